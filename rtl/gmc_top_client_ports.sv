@@ -1,0 +1,55 @@
+// Input registers of the eight client request ports.
+module gmc_top_client_ports
+  import gmc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          open_next,      // no reset and no invalidation next cycle
+
+  // PORT SIDE
+  input  logic [CLIENTS-1:0]            req_valid,
+  output logic [CLIENTS-1:0]            req_ready,
+  input  logic [CLIENTS*ADDR_BITS-1:0]  req_addr,
+  input  logic [CLIENTS*ID_BITS-1:0]    req_id,
+  input  logic [CLIENTS*CLASS_BITS-1:0] req_class,
+
+  // DISTRIBUTION SIDE
+  input  logic [CLIENTS-1:0]            cli_ready,
+  output logic [CLIENTS-1:0]            cli_valid,
+  output logic [CLIENTS*ADDR_BITS-1:0]  cli_addr,
+  output logic [CLIENTS*ID_BITS-1:0]    cli_id,
+  output logic [CLIENTS*CLASS_BITS-1:0] cli_class
+);
+
+  logic               open;
+  logic [CLIENTS-1:0] accept;
+
+  // Ready is the queue's ready flop gated by one top flop. The queue promises room for exactly
+  // two more pushes, and a second register stage on ready would let a third request in.
+  always_ff @(posedge clk) begin
+    open <= open_next;
+  end
+
+  assign req_ready = cli_ready & {CLIENTS{open}};
+  assign accept = req_valid & req_ready;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cli_valid <= '0;
+    end else begin
+      cli_valid <= accept;
+    end
+  end
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : gen_client
+    always_ff @(posedge clk) begin
+      if (accept[client]) begin
+        cli_addr[client*ADDR_BITS +: ADDR_BITS] <= req_addr[client*ADDR_BITS +: ADDR_BITS];
+        cli_id[client*ID_BITS +: ID_BITS] <= req_id[client*ID_BITS +: ID_BITS];
+        cli_class[client*CLASS_BITS +: CLASS_BITS] <= req_class[client*CLASS_BITS +: CLASS_BITS];
+      end
+    end
+  end
+
+endmodule
