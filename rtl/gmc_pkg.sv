@@ -25,6 +25,12 @@ package gmc_pkg;
   localparam int ENTRY_BITS = 4;
   localparam int MISS_TAG_BITS = 7;       // bank (3 bits) and entry
 
+  // DISTRIBUTION
+  localparam int QUEUE_DEPTH = 16;        // entries per client queue
+  localparam int STARVE_LIMIT = 16;       // head wait in lookup grants before it is urgent
+  localparam int LEVELS = CLASSES + 1;    // allocation levels, urgent first
+  localparam int HIT_COUNT_BITS = 16;     // way-partitioning hit counters
+
   // OPS
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_FILL = 2'd1;
