@@ -1,0 +1,174 @@
+// Client request queue with its head held in registers for the allocator.
+module gmc_dist_queue
+  import gmc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  push,
+  input  logic [ADDR_BITS-1:0]  push_addr,
+  input  logic [ID_BITS-1:0]    push_id,
+  input  logic [CLASS_BITS-1:0] push_class,
+  input  logic                  pop,
+  input  logic [BANKS-1:0]      bank_granted,   // banks that granted a lookup this cycle
+  output logic                  head_valid,
+  output logic [BANKS-1:0]      head_bank,      // one-hot
+  output logic [LEVELS-1:0]     level_pop,      // next level, one-hot, if the head pops
+  output logic [LEVELS-1:0]     level_hold,     // next level if it stays
+  output logic [ADDR_BITS-1:0]  head_addr,
+  output logic [ID_BITS-1:0]    head_id,
+  output logic [CLASS_BITS-1:0] head_class,
+  output logic                  ready
+);
+
+  localparam int PTR_BITS = $clog2(QUEUE_DEPTH);
+  localparam int WAIT_BITS = $clog2(STARVE_LIMIT);
+
+  logic [ADDR_BITS-1:0]  entry_addr [QUEUE_DEPTH];
+  logic [ID_BITS-1:0]    entry_id [QUEUE_DEPTH];
+  logic [CLASS_BITS-1:0] entry_class [QUEUE_DEPTH];
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [PTR_BITS-1:0]   follow_ptr;
+  logic [PTR_BITS:0]     count;
+  logic [PTR_BITS:0]     count_pushed;
+  logic [WAIT_BITS-1:0]  wait_count;
+
+  logic [ADDR_BITS-1:0]  follow_addr;
+  logic [CLASS_BITS-1:0] follow_class;
+  logic [BANKS-1:0]      follow_bank;
+  logic [BANKS-1:0]      push_bank;
+  logic                  has_follow;
+  logic                  pop_valid;
+  logic [BANKS-1:0]      pop_bank;
+  logic [CLASSES-1:0]    pop_class_hot;
+  logic                  hold_valid;
+  logic [BANKS-1:0]      hold_bank;
+  logic [CLASSES-1:0]    hold_class_hot;
+  logic [CLASSES-1:0]    head_class_hot;
+  logic [LEVELS-1:0]     head_level;     // one-hot: urgent, then classes 0 to 3
+  logic                  urgent;
+  logic                  waited;
+  logic                  waited_q;
+  logic                  stay_urgent;
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_addr[write_ptr] <= push_addr;
+      entry_id[write_ptr] <= push_id;
+      entry_class[write_ptr] <= push_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      write_ptr <= write_ptr + PTR_BITS'(push);
+      read_ptr <= read_ptr + PTR_BITS'(pop);
+      count <= pop ? count_pushed - 1'b1 : count_pushed;
+    end
+  end
+
+  assign count_pushed = count + (PTR_BITS + 1)'(push);
+
+  // Room for two more pushes, because a request accepted at the port lands a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+    end else if (pop) begin
+      ready <= count_pushed <= (PTR_BITS + 1)'(QUEUE_DEPTH - 1);
+    end else begin
+      ready <= count_pushed <= (PTR_BITS + 1)'(QUEUE_DEPTH - 2);
+    end
+  end
+
+  // HEAD PAYLOAD
+  assign head_addr = entry_addr[read_ptr];
+  assign head_id = entry_id[read_ptr];
+  assign head_class = entry_class[read_ptr];
+
+  // NEXT HEAD CANDIDATES
+  assign follow_ptr = read_ptr + 1'b1;
+  assign follow_addr = entry_addr[follow_ptr];
+  assign follow_class = entry_class[follow_ptr];
+  assign follow_bank = BANKS'(1) << bank_of(follow_addr);
+  assign push_bank = BANKS'(1) << bank_of(push_addr);
+  assign has_follow = count > (PTR_BITS + 1)'(1);
+  assign head_class_hot = head_level[LEVELS-1:1];
+  assign urgent = head_level[0];
+
+  always_comb begin
+    if (has_follow) begin
+      pop_valid = 1'b1;
+      pop_bank = follow_bank;
+      pop_class_hot = CLASSES'(1) << follow_class;
+    end else begin
+      pop_valid = push;
+      pop_bank = push_bank;
+      pop_class_hot = CLASSES'(1) << push_class;
+    end
+  end
+
+  always_comb begin
+    if (head_valid) begin
+      hold_valid = 1'b1;
+      hold_bank = head_bank;
+      hold_class_hot = head_class_hot;
+    end else begin
+      hold_valid = push;
+      hold_bank = push_bank;
+      hold_class_hot = CLASSES'(1) << push_class;
+    end
+  end
+
+  // STARVATION
+  // A wait is counted one cycle after the grant that caused it, to keep the count off the
+  // allocation loop. The head turns urgent one cycle later than an immediate count would.
+  assign waited = head_valid & ~pop & |(head_bank & bank_granted);
+  assign stay_urgent = head_valid & (urgent | waited_q & (wait_count == WAIT_BITS'(STARVE_LIMIT - 1)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited_q <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      waited_q <= waited;
+      if (pop | ~head_valid) begin
+        wait_count <= '0;
+      end else if (waited_q & ~urgent) begin
+        wait_count <= wait_count + 1'b1;
+      end
+    end
+  end
+
+  // HEAD REGISTER
+  // Every next value is formed ahead of the pop, which arrives last and only selects.
+  assign level_pop = {pop_class_hot, 1'b0};
+  assign level_hold = {hold_class_hot & {CLASSES{~stay_urgent}}, stay_urgent};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= pop ? pop_valid : hold_valid;
+    end
+  end
+
+  // Bank and level need no reset because every use is qualified by the valid bit.
+  always_ff @(posedge clk) begin
+    head_bank <= pop ? pop_bank : hold_bank;
+    head_level <= pop ? level_pop : level_hold;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!push || count < (PTR_BITS + 1)'(QUEUE_DEPTH) || pop);
+      assert (!pop || head_valid);
+    end
+  end
+
+endmodule
