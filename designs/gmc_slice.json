@@ -1,0 +1,72 @@
+{
+  "top": "gmc_slice",
+  "files": [
+    "rtl/gmc_pkg.sv",
+    "rtl/gmc_slice*.sv",
+    "rtl/gmc_bank*.sv",
+    "rtl/gmc_data_ram.sv",
+    "rtl/gmc_tag_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gmc_tb",
+    "files": [
+      "rtl/gmc_top*.sv",
+      "rtl/gmc_clock_gate.sv",
+      "rtl/gmc_sync.sv",
+      "rtl/gmc_dist*.sv",
+      "tb/gmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=collide",
+      "+test=one_line",
+      "+test=quotas",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=starve",
+      "+test=random"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gmc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gmc_slice/settings.tcl",
+    "sdc": [
+      "constraints/gmc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
