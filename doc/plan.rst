@@ -1,0 +1,853 @@
+Assabet-GMC plan
+================
+
+Assabet-GMC is the geometry and micromap cache of one shader engine's
+ray-tracing subsystem. It is a read-only cache of 32-byte lines. Eight client
+ports ask for a line by address and get it back as one 256-bit beat that
+carries the request's ID. Misses go to the shader engine's L1 through one miss
+port and come back through one 256-bit fill port. A slow register port on its
+own clock sets the way quotas and starts an invalidation of the whole cache.
+
+We build it on ASAP7 at 1.20 GHz in three levels: the top ``gmc_top``, one
+distribution partition ``gmc_dist`` (instance ``u_dist``, the hub) and four
+copies of the slice partition ``gmc_slice`` (``u_slice0`` to ``u_slice3``).
+Together they hold about 265,000 cells and 40 SRAM macros. The behaviour seen
+at the ports and registers is specified in :doc:`interface`. The miss, fill
+and replay protocol and the bank pipeline are model-checked as described in
+:doc:`protocol`, and the floorplan's coordinates are worked out in
+:doc:`floorplan`.
+
+Targets
+-------
+
+These are the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 1.20 GHz (0.833 ns) at SS, 0.63 V, 100 C
+   * - Register clock ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Modes
+     - functional, and scan shift at 100 MHz, with full scan and clock gating
+   * - Uncertainty
+     - 25 ps setup, 8 ps hold
+   * - Input and output delay
+     - triangle and state ports 375 ps, micromap ports 300 ps, fill and
+       miss 455 ps, register port 4 ns
+   * - Hit latency
+     - as stated in :doc:`interface`, Latency
+   * - Sustained workload
+     - at least 4.5 accepted requests a cycle (2.8 with one bank a slice)
+   * - SLVT share
+     - at most 25% of cells, LVT unrestricted
+   * - Idle power
+     - standard-cell power with clocks running and no request for 64
+       cycles at most 15% of full load
+   * - Outline
+     - rectangle, 1.6 times as wide as tall, partitions start at 60%
+       utilization (65% in revision B), plain channels at most 12 um
+   * - Layers
+     - partitions M1 to M6, top M1 to M7, power on M8 and M9
+   * - Static IR drop
+     - at most 3% a rail, with 6 mW for each 256x128 and 4 mW for each
+       64x256 macro
+
+Units
+-----
+
+Clients 0 to 3 are the triangle ports ``tri0`` to ``tri3``, clients 4 and 5
+the state ports ``sta0`` and ``sta1``, and clients 6 and 7 the micromap ports
+``umm0`` and ``umm1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - port input registers
+     - one register stage for each client port, on the free-running clock
+   * - top
+     - miss arbiter
+     - round robin over the banks' miss requests, then the miss port
+   * - top
+     - fill receiver and sequencer
+     - takes fill beats, writes each into its bank's fill buffer, grants one
+       fill or replay op a cycle in the whole block
+   * - top
+     - register port and register file
+     - four-phase handshake on ``reg_clk``, synchronizers, registers on
+       ``clk``
+   * - top
+     - idle detection, root clock gates, reset synchronizers
+     - one gate for ``u_dist`` and one for each slice
+   * - dist
+     - client queues
+     - one 16-entry queue a port, head presented every cycle
+   * - dist
+     - bank allocators
+     - one a bank, grant in the cycle the heads are seen
+   * - dist
+     - return crossbar
+     - eight bank returns to eight port return registers
+   * - dist
+     - way-partitioning controller
+     - counts hits by class and recency position, sets way quotas each
+       epoch
+   * - slice
+     - two banks
+     - tag pipeline, valid bits, LRU ranks and way locks in flops,
+       quota-aware victim choice, miss table, fill buffer, data pipeline
+
+The bank of a line is line address bits 2:0 XOR bits 11:9, the set is bits
+8:3 and the tag bits 34:9. The hash is reversible, so a tag and a set name
+one line.
+
+``BANKS_PER_SLICE`` is a package constant and sets the size. Two are planned.
+One is accepted by the specification, with 128 sets a bank, the same ten
+macros a slice and about 2.8 requests a cycle. It is never overridden on a
+partition instance.
+
+Pipeline
+--------
+
+A hit is counted in rising edges after the edge that loads the port input
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - top
+     - port input register loads the accepted request
+   * - 1
+     - dist
+     - client queue write, a request into an empty queue is at its head at
+       once
+   * - 2
+     - dist
+     - allocation, the winner loads the bank request register at the
+       slice-facing edge
+   * - 3
+     - slice
+     - slice input register at the hub corner
+   * - 4
+     - slice
+     - bank request register beside the bank, which drives the tag macro
+   * - 5
+     - slice
+     - tag macro read
+   * - 6
+     - slice
+     - tag compare, hit way, miss-table match, LRU update
+   * - 7
+     - slice
+     - data macro read of the pair that holds the way
+   * - 8
+     - slice
+     - data register and pair select, or the fill buffer for fill and
+       replay ops
+   * - 9
+     - slice
+     - slice output register at the hub corner
+   * - 10
+     - dist
+     - return input register of the bank
+   * - 11
+     - dist
+     - return crossbar into the port's return register, which drives
+       ``rsp``
+
+Work inside a bank may move between edges 4 and 8 where timing needs it.
+Every op still enters the slice at edge 3 and leaves it at edge 9, so all
+banks keep one latency. From idle the root gates open in the cycle after edge
+0, so a request from idle also returns on edge 11.
+
+The client queue and the allocators form a loop of one cycle. Each head goes
+to its bank's allocator, the allocator grants in the same cycle and the
+granted queue pops, so its next head competes in the next cycle. All of the
+loop sits in ``gmc_dist``, which keeps it short.
+
+Returns cannot collide. A hit returns a fixed number of cycles after its
+grant, and each queue is granted at most once a cycle. The fill sequencer
+names one bank and one client a cycle ahead. In that cycle the bank grants the
+sequencer's op instead of a lookup and the client's queue is held, so the
+op's beat takes the return slot that the held queue leaves free. At most one
+such op is granted a cycle in the whole block.
+
+Banks
+-----
+
+Each bank has 64 sets of eight 32-byte ways (128 sets with one bank a slice).
+
+* Valid bits are flops, cleared by the core reset and by invalidate-all in
+  one cycle. The tag macro has no reset and no write mask, so valid bits kept
+  in the tag word could be neither reset nor cleared without a pass over
+  every set.
+* The tag macro holds one word a set, 32 bits a way (tag in bits 25:0, owner
+  class in bits 27:26).
+* LRU ranks are flops (0 is the most recent). A hit or a fill's tag write
+  makes the way rank 0.
+* A way is locked while the primary miss that chose it as victim is open.
+
+At tag compare a tag hit on a valid way wins. Otherwise, if an open miss-table
+entry of the bank holds the line, the lookup becomes a waiter of that entry.
+Otherwise it is a new primary miss. The victim is an invalid unlocked way
+first. Then a class that owns fewer ways of the set than its quota takes the
+least recently used unlocked way of a class above its quota, and otherwise its
+own least recently used unlocked way. Failing both, it takes the least
+recently used unlocked way of any class. If all eight ways are locked the
+miss does not allocate, and its fill returns the beat without writing the
+bank.
+
+The miss table has 16 records a bank, shared by primaries and waiters, so a
+miss tag is 7 bits (bank and entry). A lookup takes a credit at its grant and
+gives it back at tag compare if it hits. Otherwise the credit stays with its
+record until the record is freed. Fill and replay ops take no credit. At one
+grant a cycle about seven credits are in flight, which leaves nine records
+for misses and waiters.
+
+A fill beat goes into the bank's fill buffer, which has two entries. The bank
+then asks the sequencer for its ops.
+
+* An allocating fill holds the bank for two slots. In the first slot it reads
+  the set's tag word, closes the entry at tag compare, writes the line into
+  the victim way at the data stage and sends the beat to the primary's client
+  on the normal return edge. The second slot writes the tag word back with the
+  new tag and class, sets the valid bit, makes the way most recent and unlocks
+  it. It holds no client.
+* A no-allocate fill is one replay slot. It closes the entry and sends the
+  beat, and writes nothing.
+* Every waiter is served from the fill buffer by a replay op of one slot,
+  which holds the waiter's client. The fill-buffer entry and the primary's
+  record are freed when every beat of the entry has been sent.
+
+A lookup that reaches tag compare before the entry closes is a waiter. The
+bank grants no lookup in either slot of a fill, so the next lookup of the line
+reads the tag word after the write-back and hits. Lookups after a no-allocate
+fill closes its entry miss again.
+
+Distribution
+------------
+
+Each client queue holds 16 requests in flops and presents its head every
+cycle. Its ready is registered and promises room for two more pushes, because
+a request accepted at the port lands one cycle later.
+
+Each bank's allocator first grants the sequencer's op if one names the bank.
+Otherwise it picks among the heads for the bank whose queue is not held and
+for which the bank has a credit.
+
+* Urgent heads come first, in round robin. A head becomes urgent once its
+  bank has granted 16 other lookups while it waited.
+* Then the lowest class number wins (class 0 is the highest priority).
+* Round robin breaks ties within a class.
+
+The way-partitioning controller adds up the hit reports of all eight banks
+each cycle, by class and recency position, in 16-bit saturating counters. At
+each epoch end it gives every class one way and hands out the remaining four
+by greedy lookahead over the counts, then broadcasts the four quotas to every
+bank and clears the counters. The quotas start at two ways each. A register
+can fix them instead, within the same bounds.
+
+Idle and invalidate
+-------------------
+
+Each root gate has a counter of cycles without a busy term and closes when it
+reaches 64. Any busy term clears the counter.
+
+* The dist gate stays open for a registered port valid, the dist's own busy
+  flag, a busy slice, a sequencer op and a beat in the fill receiver.
+* Each slice gate stays open while the dist is busy (a client queue or a bank
+  request register is occupied), while the slice is busy, while the top holds
+  a miss or a fill beat for one of its banks and while the sequencer has an op
+  for it.
+* Every gate is open during an invalidation and while the core is in reset.
+
+Invalidate-all is a register command. Every client ready is held low until
+the block has no queued request, no op in flight, no miss outstanding and no
+fill buffered. Then every valid bit is cleared in one cycle, the register
+access is acknowledged and ready is released. Fills are taken meanwhile.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Macro
+     - Bank
+     - Slice
+     - Total
+     - Use
+   * - fakeram_256x128 (16.72 x 84 um)
+     - 4
+     - 8
+     - 32
+     - data, two pairs, pair p holds ways 4p to 4p+3 at word {set, way 1:0}
+   * - fakeram7_64x256 (33.25 x 46.8 um)
+     - 1
+     - 2
+     - 8
+     - tags, one word a set
+
+With one bank a slice, the bank holds all ten macros and the set's top bit
+picks the tag macro and the data pairs. Both kinds have one read-write port, all pins on the left edge on M4, a
+typical-only Liberty view with 218 ps from clock to output, and 50 ps setup
+and hold on every input. They sit behind our own wrappers and behavioural
+models. Timing that rests on these views is an estimate, and we derate it by
+10% (240 ps to output).
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Mode
+     - Period
+     - Domain
+   * - ``clk``
+     - func
+     - 0.833 ns
+     - everything but the register port's own side
+   * - ``reg_clk``
+     - func
+     - 10 ns
+     - register port input, acknowledge and read data
+   * - both
+     - shift
+     - 10 ns
+     - ``scan_en`` and ``test_mode`` high
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes, with 5%
+derate on cells and nets and 10% on the macros.
+
+The clock enters at the west end of the band. The root gates sit below the
+hub, next to the fill and miss logic, and each drives one partition's clock
+pin. Only integrated clock gates, buffers and inverters are on the clock
+network. The gates are ICG cells whose test enable is ``test_mode``.
+
+ASAP7's scan flops have no asynchronous reset, so every flop has a
+synchronous reset or none. ``rst_n`` and ``reg_rst_n`` are asynchronous at the
+pins and each passes a two-flop synchronizer in its own domain. The
+partitions and the top's own logic register the synchronized core reset once
+more, so the port ready flops fall before any input register is cleared. The
+core side of the register handshake is reset by the register reset
+synchronized into ``clk``. :doc:`interface` states what each reset alone
+does.
+
+Full scan covers every flop. Each slice and the dist have 8 chains each, and
+the top has 4 on ``clk`` and 1 on ``reg_clk``, so the block has 45. No chain
+crosses a clock domain. Scan ports stand in the RTL of every level from the
+start.
+
+Sizes
+-----
+
+Cell area is estimated from the ASAP7 cell library (row height 0.27 um, site
+0.054 um). A scan flop (SDFHx1, 1.35 um wide) takes 0.365 um2. For the rest
+we take 0.09 um2, which lies between a two-input NAND (0.058 um2) and an
+AO22 or XOR2 (0.131 um2). Flop counts follow from the storage above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 40 12 12
+
+   * - Level
+     - Cells
+     - Flops
+     - Main storage
+     - Area um2
+     - Per cell um2
+   * - slice
+     - 45,000
+     - 11,300
+     - LRU 3,072, valid and lock 2,048, miss tables 2,080, fill buffers
+       1,044, data path registers 2,072, pipeline control 870
+     - 7,150
+     - 0.159
+   * - dist
+     - 60,000
+     - 11,800
+     - queues 6,120, return registers 4,264, hit counters 512, bank
+       request registers 408
+     - 8,640
+     - 0.144
+   * - top
+     - 25,000
+     - 1,000
+     - port input registers 376, fill receiver 264, register port 200
+     - 2,520
+     - 0.101
+
+Utilization is the cell area at the start of placement (after scan, before
+the clock tree and repair) over the core area not covered by macros. A slice
+holds 14,350 um2 of macros (11,240 data and 3,110 tag).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Level
+     - Area at 60%
+     - Outline at 60%
+     - Area at 65%
+     - Outline at 65%
+   * - slice
+     - 26,270 um2
+     - 180 x 146 um
+     - 25,350 um2
+     - 174 x 146 um
+   * - dist
+     - 14,400 um2
+     - 103 x 140 um
+     - 13,290 um2
+     - 95 x 140 um
+
+The slices keep their height, because eight 84 um data macros stand in one
+row along the slice's outer edge. They barely shrink at 65%, since the macros
+do not.
+
+The die's height is two slices and the band, 2 x 146 + 46 = 338 um, and at
+1.6:1 the width is 540.8 um. The slices, the hub and two channels take
+2 x 180 + 103 + 24 = 487 um of it in revision A. Revision B removes 8% of the
+width (43.3 um) and leaves a die of 497.5 x 338 um, in which the partitions
+at 65% take 467 um. Note that revision B's outline is 1.47:1, because the
+specification fixes the cession and the height.
+
+These figures rest on estimated cell areas and are replaced after the first
+synthesis.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+This table is filled in from the first synthesis at full size, and the
+outlines above are then derived again from its areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Flops
+     - Cell area um2
+   * - slice
+     - 45,000
+     - (not yet run)
+     -
+     -
+   * - dist
+     - 60,000
+     - (not yet run)
+     -
+     -
+   * - top
+     - 25,000
+     - (not yet run)
+     -
+     -
+
+``BANKS_PER_SLICE`` chosen: 2, as planned, until this table is filled.
+
+Floorplan
+---------
+
+The hub sits at the middle of the die's height and the four slices take the
+corners, mirrored so that each slice's hub corner holds the same pins
+(``u_slice0`` north-west R0, ``u_slice1`` north-east MY, ``u_slice2``
+south-west MX, ``u_slice3`` south-east R180). The north slices face the upper
+part of the hub's west and east edges and the south slices the lower part,
+across 12 um channels. A band of top area runs between the slice rows from the
+west edge to the east edge, cut by the hub. Above and below the hub are top
+regions as wide as the hub and its channels.
+
+* The north ports land in the top region above the hub, where their input
+  registers sit, and enter the hub's north edge.
+* The micromap ports land at the east end of the band. Their input registers
+  and repeaters are in the band, and the band enters the hub's east edge.
+* Fill and miss land below the hub, where the fill receiver, sequencer, miss
+  arbiter, idle logic and root gates sit.
+* The register port, clocks, resets and scan land at the west end of the
+  band.
+
+Slice macros stand along the slice's outer edges, in pairs that face each
+other across a logic channel so that no pin faces another macro. Bank logic
+lies toward the hub corner. Requests enter at the hub corner, and fill data
+enters from the band at the slice's inner edge. The bus to the north slices
+crosses the hub on the top's M7.
+
+Pin slots
+~~~~~~~~~
+
+A pin slot is two tracks of its layer, so that every pin keeps a free track
+beside it. The technology LEF gives pitches of 36 nm on M3, 48 nm on M4 and M5
+and 64 nm on M6 and M7. Edges that run east to west take pins on the vertical
+layers and the others on the horizontal ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 10 12 12 12 12
+
+   * - Edge
+     - Layers
+     - Pins
+     - Slots/um
+     - Needs um
+     - Has um
+     - Use
+   * - die north
+     - M3, M5, M7
+     - 1,872
+     - 32.1
+     - 58.3
+     - 89
+     - 65%
+   * - die east (band)
+     - M4, M6
+     - 624
+     - 18.2
+     - 34.2
+     - 46
+     - 74%
+   * - die south
+     - M3, M5, M7
+     - 309
+     - 32.1
+     - 9.6
+     - 89
+     - 11%
+   * - die west (band)
+     - M4, M6
+     - 171
+     - 18.2
+     - 9.4
+     - 46
+     - 20%
+   * - hub north, rev. A / B
+     - M3, M5
+     - 1,872
+     - 24.3
+     - 77.0
+     - 103 / 95
+     - 75% / 81%
+   * - hub east
+     - M4, M6
+     - 1,932
+     - 18.2
+     - 106
+     - 140
+     - 76%
+   * - hub west
+     - M4, M6
+     - 1,308
+     - 18.2
+     - 71.8
+     - 140
+     - 51%
+   * - slice, hub corner
+     - M4, M6
+     - 670
+     - 18.2
+     - 36.8
+     - 47
+     - 78%
+   * - slice, band edge
+     - M3, M5
+     - 387
+     - 24.3
+     - 15.9
+     - 174
+     - 9%
+
+The die's north pins have 89 um because they must lie over the span that both
+revisions' hubs share. With the west slices at the west edge in both
+revisions, the hub spans 192 to 295 um in revision A and 186 to 281 um in
+revision B. A client port has 312 signals, so the band's 624 micromap pins
+set its height at 45 um or more, and we take 46. Each slice faces the hub over
+47 um, with 654 of its 670 boundary pins going to the hub. The hub's east edge
+takes two slices and the band.
+
+Revision B
+~~~~~~~~~~
+
+Revision B cedes the eastern 43.3 um over the full height. No north, south or
+west pin sits in that strip in either revision, and the east pins keep their
+order, layer and height, so the band keeps its height. The RTL and the
+synthesized netlists are frozen and proved equivalent, and placement, clock
+tree and routing are redone with the partitions at 65%.
+
+We size the hub's north edge for revision B before revision A's pins are
+placed. At 65% it is 95 um, and its slots are 81% used. We keep that use at
+85% or below, so the edge must be at least 91 um. If the first synthesis gives
+a narrower hub, the north ports' request signals (282 pins) cross the hub on
+the top's M7 and enter its south edge, which leaves 1,590 pins for 66 um of
+the north edge.
+
+Channels
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Channel
+     - Width
+     - Contents
+   * - hub to each slice
+     - 12 um
+     - 654 boundary wires straight across on M4 and M6, the top's M7
+       straps
+   * - band between the slice rows
+     - 46 um
+     - top logic for the micromap and west ports, not a plain channel
+   * - top regions above and below the hub
+     - 99 um
+     - north port registers, fill and miss logic, root gates
+
+Power
+-----
+
+Inside the partitions power uses M1 to M6, with M6 straps as the
+partitions' pins. The top uses M7 to M9, with M8 and M9 as the mesh. Power
+enters the top on M9 at feed points that stand for the chip's bumps, one a
+rail every 40 um.
+
+The static drop is taken at the typical corner (0.7 V), so the 3% of each rail
+is 21 mV. We split it into 2% for the top and 1% for each partition, because
+the drops of the levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Level
+     - Share
+     - mV
+     - Load and sources
+   * - top
+     - 2%
+     - 14
+     - the whole block, 224 mW of macros (320 mA) and the cells, fed at the
+       M9 feed points
+   * - slice
+     - 1%
+     - 7
+     - 56 mW of macros (80 mA) and its cells, fed at the M7 via sites on its
+       M6 straps
+   * - dist
+     - 1%
+     - 7
+     - cells only, fed like a slice
+
+Current enters a partition's M6 strap only where a top M7 strap crosses it.
+With M7 straps 40 um apart, the spreading along M6 under a slice's data
+macros (48 mW) is about 6.6 mV, almost the whole partition share. The drop
+scales with the square of the spacing, so we place the top's M7 straps at
+20 um or less over the partitions, which leaves about 1.7 mV. Each
+partition's drop is taken with its sources at those via sites and not over
+all its M6 pins.
+
+Timing budgets
+--------------
+
+Gate figures are ASAP7 LVT values at SS and light load: about 30 ps a logic
+stage, 95 ps from clock to output of a scan flop, 45 ps setup, 52 ps setup
+on an ICGx4 enable. Wire figures come from the platform's layer RC. A 100 um
+segment of M5 with a BUFx4 repeater takes about 56 ps.
+
+Tag compare
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - tag macro clock to output, derated
+     - 240
+   * - XNOR of 26 tag bits
+     - 40
+   * - 26-bit AND in three stages
+     - 90
+   * - valid, eight-way hit and way encode
+     - 90
+   * - hit, waiter or miss, with the miss-table match ready from flops
+     - 60
+   * - fanout to LRU, credit and pipeline registers
+     - 35
+   * - setup
+     - 45
+   * - total, with 5% on the logic
+     - 618
+   * - available (833 less 25)
+     - 808
+
+The compare leaves about 190 ps. The victim choice needs the class field of
+every way from the macro, a count per class, the quota compare and an LRU
+pick, about ten stages more, which does not fit. If placed timing needs it,
+the victim choice moves to the next edge, which a miss can spare because it
+reads no data. The entry is still opened at tag compare, so the next lookup
+of the line finds it.
+
+Root-gate enable
+~~~~~~~~~~~~~~~~
+
+The root gates see the clock before the registers that form their enables.
+We take about 300 ps of tree below a gate (an estimate until the tree is
+built). The worst source is a micromap valid register at the east end of the
+band, about 330 um from the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - period less setup uncertainty
+     - 808
+   * - clock at the gate ahead of the launching register
+     - -300
+   * - ICG enable setup
+     - -52
+   * - launching register clock to output
+     - -95
+   * - OR of the busy terms, three stages
+     - -90
+   * - repeated wire over 330 um
+     - -185
+   * - margin, before 5% derate on about 420 ps
+     - 86
+
+About 65 ps remain after derate, which makes this the tightest path of the
+block. The gates and the OR tree are placed for it. If the tree is longer than
+estimated, a copy of each micromap valid register is placed beside the gates,
+fed from the pin, which has 508 ps to reach it.
+
+Queue and allocator loop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - head register clock to output
+     - 95
+   * - request qualify (held, credit, bank stored one-hot with the entry)
+     - 30
+   * - urgent and class selection
+     - 90
+   * - round robin among equals (two priority encoders)
+     - 120
+   * - grant back to the queue, OR over eight banks and 60 um of wire
+     - 95
+   * - next head select and fanout to 45 bits
+     - 90
+   * - setup
+     - 45
+   * - total, with 5% derate
+     - 593
+   * - available
+     - 808
+
+The grant also steers an eight-way AND-OR of 51 bits into the bank request
+register at the slice-facing edge, about 535 ps in all.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Most partition paths start and end on a register at the boundary. For such a
+path between ``gmc_dist`` and a slice the cycle splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ps
+   * - launching register with a port buffer, with 5% derate
+     - 137
+   * - wire across the 12 um channel (about 20 um of M4, 0.4 kohm, 3.8 fF)
+     - 5
+   * - receiving input buffer and setup, with 5% derate
+     - 79
+   * - port register spread of both levels (30 ps each)
+     - 60
+   * - setup uncertainty
+     - 25
+   * - sum
+     - 306
+
+We give each side of a boundary 308 ps, so every partition port gets an input
+or output delay of 833 - 25 - 308 = 500 ps. Two sides at their limits and the
+channel take 681 ps of the 808, which leaves 127 ps for flat timing. Inside,
+each side has 170 to 230 ps for the distance between its pin and its
+register. Every minimum delay is 0, like the top's ports, so hold at a
+boundary is met inside each partition.
+
+The same 500 ps serve the dist's outputs that go to the die. The north ports
+have 500 - 375 = 125 ps of top wire for about 100 um, and the micromap ports
+200 ps for about 250 um across the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Input
+     - Output
+     - Reason
+   * - every data and control port not named below, at both partitions
+     - 500
+     - 500
+     - register on both sides
+   * - dist ``seq_*``
+     - 200
+     -
+     - used by the same cycle's allocation
+   * - dist ``busy``, slice ``busy`` and ``pending``
+     -
+     - 550
+     - feed the root-gate enables
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - 4000
+     - 4000
+     - as the top's scan ports
+
+The sequencer's registers sit at the hub's south edge. Their clock to output,
+a buffer, 30 um of wire and 30 ps of skew come to about 180 ps, hence 200 ps,
+and the loop inside the dist keeps 608 ps. The busy flags add the gate's 300
+ps lead, its 52 ps setup, the OR tree and up to 100 ps of wire outside, about
+540 ps, hence 550 ps. ``gmc_dist`` takes the slices' returns on ``ret_valid``,
+``ret_client``, ``ret_id`` and ``ret_data``, one field per bank.
+
+Risks
+-----
+
+* The hub takes 8 x 256 bits from the slices and drives 8 x 265 bits to the
+  ports, so it is pin-limited on the north and east edges.
+* The root-gate enables against the early clock (65 ps of margin by
+  estimate).
+* Victim choice after the 240 ps macro read.
+* Hold on every macro input at every corner, which needs room for about five
+  buffers an input beside the macro pins.
+* The top's drop on ASAP7's thin M9.
