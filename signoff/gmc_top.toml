@@ -1,0 +1,81 @@
+include = "signoff/gmc_top.limits.toml"
+design = "designs/gmc_top.json"
+
+[files]
+synth = "build/synth/gmc_top/gmc_top.v"
+def = "build/flow/gmc_top/final.def"
+gds = "build/flow/gmc_top/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gmc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmc_top.shift.sdc"]
+
+# PARTITIONS AND MEMORIES
+
+[[macro]]
+name = "gmc_slice"
+lef = "build/flow/abstract/gmc_slice.lef"
+gds = "build/flow/gmc_slice/final.gds"
+lib = { slow = "build/flow/abstract/gmc_slice_slow.lib", typical = "build/flow/abstract/gmc_slice_typical.lib", fast = "build/flow/abstract/gmc_slice_fast.lib" }
+
+[[macro]]
+name = "gmc_dist"
+lef = "build/flow/abstract/gmc_dist.lef"
+gds = "build/flow/gmc_dist/final.gds"
+lib = { slow = "build/flow/abstract/gmc_dist_slow.lib", typical = "build/flow/abstract/gmc_dist_typical.lib", fast = "build/flow/abstract/gmc_dist_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and the outputs stay tied low until then"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "reset pins, each taken into its domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "register request from reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_handshake.acknowledge"]
+reason = "register acknowledge from clk into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.write", "u_register_port.address", "u_register_port.write_data"]
+reason = "register fields, frozen while the request is high and read only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_handshake.read_hold"]
+reason = "read data, held while the acknowledge is high and captured only on the synchronized acknowledge"
