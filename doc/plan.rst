@@ -107,8 +107,8 @@ the state ports ``sta0`` and ``sta1``, and clients 6 and 7 the micromap ports
        quota-aware victim choice, miss table, fill buffer, data pipeline
 
 The bank of a line is line address bits 2:0 XOR bits 11:9, the set is bits
-8:3 and the tag bits 34:9. The hash is reversible, so a tag and a set name
-one line.
+8:3 and the tag bits 34:9 (with one bank a slice, bits 1:0 XOR 10:9, and
+bits 8:2). The hash is reversible, so bank, set and tag name one line.
 
 ``BANKS_PER_SLICE`` is a package constant and sets the size. Two are planned.
 One is accepted by the specification, with 128 sets a bank, the same ten
@@ -250,7 +250,8 @@ Otherwise it picks among the heads for the bank whose queue is not held and
 for which the bank has a credit.
 
 * Urgent heads come first, in round robin. A head becomes urgent once its
-  bank has granted 16 other lookups while it waited.
+  bank has granted 16 other lookups while it waited. The count runs one
+  cycle behind the grants to keep it off the loop.
 * Then the lowest class number wins (class 0 is the highest priority).
 * Round robin breaks ties within a class.
 
@@ -480,8 +481,9 @@ regions as wide as the hub and its channels.
 
 * The north ports land in the top region above the hub, where their input
   registers sit, and enter the hub's north edge.
-* The micromap ports land at the east end of the band. Their input registers
-  and repeaters are in the band, and the band enters the hub's east edge.
+* The micromap ports land at the east end of the band. Their repeaters run
+  along the band, their input registers sit at its hub end, and the band
+  enters the hub's east edge.
 * Fill and miss land below the hub, where the fill receiver, sequencer, miss
   arbiter, idle logic and root gates sit.
 * The register port, clocks, resets and scan land at the west end of the
@@ -712,8 +714,9 @@ Root-gate enable
 
 The root gates see the clock before the registers that form their enables.
 We take about 300 ps of tree below a gate (an estimate until the tree is
-built). The worst source is a micromap valid register at the east end of the
-band, about 330 um from the gates.
+built). The farthest sources are the port input registers at the hub's north
+and east edges and the north slices' busy registers, each about 200 um from
+the gates below the hub.
 
 .. list-table::
    :header-rows: 1
@@ -731,18 +734,22 @@ band, about 330 um from the gates.
      - -95
    * - OR of the busy terms, three stages
      - -90
-   * - repeated wire over 330 um
-     - -185
-   * - margin, before 5% derate on about 420 ps
-     - 86
+   * - repeated wire over 200 um
+     - -112
+   * - margin, before 5% derate on about 350 ps
+     - 159
 
-About 65 ps remain after derate, which makes this the tightest path of the
-block. The gates and the OR tree are placed for it. If the tree is longer than
-estimated, a copy of each micromap valid register is placed beside the gates,
-fed from the pin, which has 508 ps to reach it.
+About 140 ps remain after derate. This is still the path with the least
+room for error, because the tree's lead is only estimated, so the gates and
+the OR tree are placed for it. The micromap input registers sit at the hub end
+of the band and not at the east edge, which would cost another 75 ps here.
 
 Queue and allocator loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pairwise order between the eight heads (urgent, then class, then turn)
+is kept in registers and formed ahead of the pops, so a grant passes only an
+AND-OR and each pop only selects.
 
 .. list-table::
    :header-rows: 1
@@ -752,31 +759,30 @@ Queue and allocator loop
      - ps
    * - head register clock to output
      - 95
-   * - request qualify (held, credit, bank stored one-hot with the entry)
+   * - request qualify (held, credit, sequencer slot)
      - 30
-   * - urgent and class selection
-     - 90
-   * - round robin among equals (two priority encoders)
-     - 120
+   * - blocking AND-OR over seven other heads
+     - 80
    * - grant back to the queue, OR over eight banks and 60 um of wire
      - 95
-   * - next head select and fanout to 45 bits
-     - 90
+   * - pop selects the next head, order and wait count, with fanout
+     - 65
    * - setup
      - 45
    * - total, with 5% derate
-     - 593
+     - 431
    * - available
      - 808
 
 The grant also steers an eight-way AND-OR of 51 bits into the bank request
-register at the slice-facing edge, about 535 ps in all.
+register at the slice-facing edge, about 400 ps in all. The sequencer's
+inputs arrive within their 250 ps budget and pass the same AND-OR.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Most partition paths start and end on a register at the boundary. For such a
-path between ``gmc_dist`` and a slice the cycle splits as follows.
+Most partition paths start and end on a register at the boundary. A side that
+holds only such a register and its buffer needs little of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -786,67 +792,67 @@ path between ``gmc_dist`` and a slice the cycle splits as follows.
      - ps
    * - launching register with a port buffer, with 5% derate
      - 137
-   * - wire across the 12 um channel (about 20 um of M4, 0.4 kohm, 3.8 fF)
-     - 5
    * - receiving input buffer and setup, with 5% derate
      - 79
-   * - port register spread of both levels (30 ps each)
+   * - wire across the 12 um channel (about 20 um of M4, 0.4 kohm, 3.8 fF)
+     - 5
+   * - port register spread of the two levels (30 ps each)
      - 60
-   * - setup uncertainty
-     - 25
-   * - sum
-     - 306
 
-We give each side of a boundary 308 ps, so every partition port gets an input
-or output delay of 833 - 25 - 308 = 500 ps. Two sides at their limits and the
-channel take 681 ps of the 808, which leaves 127 ps for flat timing. Inside,
-each side has 170 to 230 ps for the distance between its pin and its
-register. Every minimum delay is 0, like the top's ports, so hold at a
-boundary is met inside each partition.
-
-The same 500 ps serve the dist's outputs that go to the die. The north ports
-have 500 - 375 = 125 ps of top wire for about 100 um, and the micromap ports
-200 ps for about 250 um across the band.
+We give a side that holds only a register 250 ps, and the side with logic
+the rest of the cycle after uncertainty, 833 - 25 - 250 = 558 ps. A path with
+registers on both sides is split evenly at 404 ps. The register side's spare
+113 to 171 ps covers the channel, the spread between the levels and the
+distance from the pin to the register. The busy flags feed the root-gate
+enables, so their registers sit at the partition edge and keep 150 ps, which
+leaves 658 ps outside. The gate's 300 ps lead, its 52 ps setup, the OR tree
+and 110 ps of wire take about 550 ps of that. Every minimum delay is 0, like
+the top's ports, so hold at a boundary is met inside each partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 28
+   :widths: 56 14 30
 
    * - Ports
-     - Input
-     - Output
-     - Reason
-   * - every data and control port not named below, at both partitions
-     - 500
-     - 500
-     - register on both sides
-   * - dist ``seq_*``
-     - 200
-     -
-     - used by the same cycle's allocation
-   * - dist ``busy``, slice ``busy`` and ``pending``
-     -
-     - 550
-     - feed the root-gate enables
-   * - ``scan_in``, ``scan_out`` in shift mode
-     - 4000
-     - 4000
-     - as the top's scan ports
+     - Delay
+     - Inside
+   * - dist inputs ``cli_*``, ``seq_*``, ``credit_return``, ``hit_*``,
+       ``cfg_*``, slice inputs ``slice_id``, ``inval``
+     - in 250
+     - 558, logic
+   * - dist outputs ``cli_ready``, ``rsp_*``, slice outputs
+       ``credit_return``, ``hit_*``, ``miss_req_*``, ``fill_buf_ready``,
+       ``fill_drop``, ``op_*``, ``pending``
+     - out 558
+     - 250, register
+   * - slice inputs ``miss_req_taken``, ``op_grant``
+     - in 558
+     - 250, register
+   * - ``breq_*``, ``ret_*``, ``quota``, ``fill_wr_*``, ``rst_n`` and the
+       scan ports in functional mode
+     - 404
+     - 404
+   * - ``busy``
+     - out 658
+     - 150, register
 
-The sequencer's registers sit at the hub's south edge. Their clock to output,
-a buffer, 30 um of wire and 30 ps of skew come to about 180 ps, hence 200 ps,
-and the loop inside the dist keeps 608 ps. The busy flags add the gate's 300
-ps lead, its 52 ps setup, the OR tree and up to 100 ps of wire outside, about
-540 ps, hence 550 ps. ``gmc_dist`` takes the slices' returns on ``ret_valid``,
-``ret_client``, ``ret_id`` and ``ret_data``, one field per bank.
+The dist's returns and ready go straight to the die. They leave
+558 - 375 = 183 ps for about 100 um of top wire to the north pins, and
+558 - 300 = 258 ps for about 250 um to the east pins (140 ps repeated). The
+dist's request inputs come from the port input registers, which sit at the
+hub's north edge and at the hub end of the band, so the top reaches the hub
+within its 250 ps. The pins' 375 and 300 ps budgets leave 433 and 508 ps for
+the wire from the pin to those registers. ``gmc_dist`` takes the slices'
+returns on ``ret_valid``, ``ret_client``, ``ret_id`` and ``ret_data``, one
+field per bank.
 
 Risks
 -----
 
 * The hub takes 8 x 256 bits from the slices and drives 8 x 265 bits to the
   ports, so it is pin-limited on the north and east edges.
-* The root-gate enables against the early clock (65 ps of margin by
-  estimate).
+* The root-gate enables against the early clock, whose lead is only
+  estimated.
 * Victim choice after the 240 ps macro read.
 * Hold on every macro input at every corner, which needs room for about five
   buffers an input beside the macro pins.
