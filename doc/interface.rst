@@ -1,0 +1,484 @@
+Interface
+=========
+
+``gmc_top`` is a read-only cache of 32-byte lines with eight client ports, a
+miss port and a fill port toward the shader engine's L1, and a register port.
+Everything runs on ``clk`` except the register port, which runs on
+``reg_clk``. Signals are active high unless their name ends in ``_n``. All
+inputs are sampled on the rising edge of their clock.
+
+Ports
+-----
+
+Client ports
+~~~~~~~~~~~~
+
+Each client port ``P`` (``tri0`` to ``tri3``, ``sta0``, ``sta1``, ``umm0``,
+``umm1``, clients 0 to 7 in that order) has these signals, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``P_req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``P_req_ready``
+     - out
+     - 1
+     - the request is accepted on an edge where both are high
+   * - ``P_req_addr``
+     - in
+     - 35
+     - line address (byte address bits 39:5)
+   * - ``P_req_id``
+     - in
+     - 8
+     - returned with the beat
+   * - ``P_req_class``
+     - in
+     - 2
+     - traffic class, for priority and way quotas
+   * - ``P_rsp_valid``
+     - out
+     - 1
+     - beat valid for this one cycle, no backpressure
+   * - ``P_rsp_id``
+     - out
+     - 8
+     - the request's ID
+   * - ``P_rsp_data``
+     - out
+     - 256
+     - the line, bit for bit as the L1 returned it on ``fill_data``
+
+Miss and fill ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``miss_valid``
+     - out
+     - 1
+     - miss request valid
+   * - ``miss_ready``
+     - in
+     - 1
+     - the L1 takes the request on an edge where both are high
+   * - ``miss_addr``
+     - out
+     - 35
+     - line address to fetch
+   * - ``miss_tag``
+     - out
+     - 7
+     - bank in bits 6:4, miss-table entry in bits 3:0
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat valid
+   * - ``fill_ready``
+     - out
+     - 1
+     - the beat is taken on an edge where both are high
+   * - ``fill_tag``
+     - in
+     - 7
+     - the ``miss_tag`` of the request that this beat answers
+   * - ``fill_data``
+     - in
+     - 256
+     - the line at ``miss_addr``
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - access request, four-phase
+   * - ``reg_ack``
+     - out
+     - 1
+     - access done
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+
+All register port signals are on ``reg_clk``.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``reg_clk``
+     - in
+     - 1
+     - register clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous at the pin
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register reset, asynchronous at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - holds every clock gate open, low in functional operation
+   * - ``scan_in``
+     - in
+     - 45
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 45
+     - chain outputs
+
+Chains 7:0 run through ``u_slice0``, 15:8 through ``u_slice1``, 23:16
+through ``u_slice2``, 31:24 through ``u_slice3``, 39:32 through ``u_dist``
+and 43:40 through the top's ``clk`` flops. Chain 44 holds the top's
+``reg_clk`` flops. The chains are stitched in the layout, so ``scan_out`` is
+tied low in the RTL.
+
+Requests
+--------
+
+A request is accepted on a rising edge of ``clk`` at which ``P_req_valid``
+and ``P_req_ready`` are both high. A port accepts at most one request a cycle.
+
+* Ready comes from a register and never depends on valid in the same cycle.
+* The block samples a request only on its accepting edge. A client may change
+  or withdraw a request that has not been accepted.
+* Ready falls when the port's queue of 16 requests cannot take two more,
+  while the core is in reset and during an invalidation.
+* Requests to the same line, from one port or several, need no spacing.
+
+Responses
+---------
+
+Every accepted request gets exactly one beat on its own port, with its ID and
+the line's data, unless a core reset intervenes.
+
+* ``P_rsp_valid`` has no ready. A port carries at most one beat a cycle, and
+  the client must take every beat, so it keeps room for every request it has
+  outstanding.
+* Responses to one port may come back in any order, whatever their banks,
+  lines or classes.
+* The data is the line as the L1 returned it in a fill. The cache never
+  writes memory, so it can return a line that has since been rewritten in
+  memory, until an invalidate-all.
+
+Latency
+-------
+
+We count rising edges of ``clk`` from the edge that accepts a request to the
+edge that loads its beat onto ``P_rsp_*``. The beat is then on the port for
+the following cycle.
+
+A request that hits, finds its port's queue empty, and meets no other
+request, fill or replay at its bank or its port when it is allocated takes 11
+edges. The same request accepted while the block is idle, with its clock
+gates closed, takes at most 12. A miss waits for the L1, and conflicts at a
+bank add the cycles spent waiting for the grant.
+
+Priority
+--------
+
+Each bank grants one request a cycle. Among the heads of the port queues
+that wait for a bank, class 0 has the highest priority and class 3 the
+lowest, and ports of equal class take turns.
+
+A head that waits does not starve. It is granted after at most 24 lookups of
+its bank have been granted to other ports. Each cycle in which its own port is
+held to return one of that port's miss beats can add 8 more. Cycles in which
+the bank serves fills or has no free miss-table entry grant no lookup, so they
+add to the wait in cycles but not to the count.
+
+Misses and fills
+----------------
+
+A miss sends one miss request for its line. ``miss_valid`` stays high, with
+``miss_addr`` and ``miss_tag`` stable, until ``miss_ready`` is high on an
+edge. Several requests for a line that is already being fetched share one
+miss request.
+
+The bank field of ``miss_tag`` has three bits. With one bank a slice only four
+banks exist, and bit 6 is zero. An entry is in use from its miss request until
+its fill has been returned to every request that waits for it, so a tag is
+not sent again before its fill has arrived.
+
+The L1 must answer every miss request with exactly one fill, whose
+``fill_tag`` equals the request's ``miss_tag`` and whose ``fill_data`` is the
+line at ``miss_addr``.
+
+* Fills may come in any order and after any delay.
+* ``fill_ready`` comes from a register and never depends on ``fill_valid``.
+  It falls while an earlier beat waits for a full fill buffer at its bank and
+  while the core is in reset.
+* A fill whose tag names no bank, or no entry awaiting data, is dropped and
+  counted in ``FILL_DROPS``. No beat results.
+* The block cannot detect a repeated fill that arrives after its entry has
+  been reused by a new miss. It then serves the new miss with that data.
+
+Register port
+-------------
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. The block
+performs the access and then raises ``reg_ack``. After a read ``reg_rdata``
+is valid while ``reg_ack`` is high. The requester then lowers ``reg_req``, and
+the block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low.
+
+A write has taken effect in the register file when ``reg_ack`` rises. Register
+fields that steer the banks reach them a few cycles later.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses on ``reg_addr``. Bits not listed read 0 and
+ignore writes. Other addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 14 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x474D4301
+     - design identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``quota_fixed``, the banks use ``QUOTA`` instead of the
+       controller's quotas
+   * - 0x02
+     - ``QUOTA``
+     - RW
+     - 0x2222
+     - fixed way quota of class c in bits 4c+3:4c
+   * - 0x03
+     - ``EPOCH``
+     - RW
+     - 12
+     - bits 4:0, log2 of the epoch length in cycles
+   * - 0x04
+     - ``QUOTA_NOW``
+     - RO
+     - 0x2222
+     - quotas in force, laid out as ``QUOTA``
+   * - 0x05
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``idle``, every clock gate closed; bit 1 ``invalidate_busy``;
+       bit 2 ``quota_error``, write 1 to clear
+   * - 0x06
+     - ``COMMAND``
+     - WO
+     - 0
+     - bit 0 starts invalidate-all, reads 0
+   * - 0x07
+     - ``FILL_DROPS``
+     - RO, write clears
+     - 0
+     - dropped fills, 16 bits, saturating
+   * - 0x08
+     - ``MISSES``
+     - RO, write clears
+     - 0
+     - miss requests taken by the L1, 32 bits, wrapping
+
+* A write to ``QUOTA`` is taken only if every field is at least 1 and the
+  four add up to 8 (the ways of a set). Otherwise it is ignored and sets
+  ``quota_error``.
+* A write of a value below 6 to ``EPOCH`` stores 6.
+* A write to ``FILL_DROPS`` or ``MISSES`` clears it, whatever the data. An
+  event in the cycle of the clearing write may be counted.
+* A write to ``COMMAND`` with bit 0 set is acknowledged only once the
+  invalidation has finished.
+
+Idle
+----
+
+Each partition's clock stops after 64 cycles in which it has nothing to do,
+and starts again when a request, a fill or a pending miss needs it. The only
+effect seen at the ports is the idle latency above. A slice whose bank holds
+a miss request that the L1 has not taken keeps its clock.
+
+Invalidate-all
+--------------
+
+Writing ``COMMAND`` bit 0 invalidates every line. From the cycle in which the
+block performs the write, ready is low on every client port. Requests already accepted are served as usual,
+including their misses, whose fills the L1 must still return. When nothing is
+queued, in flight or outstanding, every line is made invalid at once, the
+register access is acknowledged and ready rises. Requests accepted after that
+miss. Fills are taken throughout. Software issues the command after it has
+rewritten memory that the cache may hold.
+
+Resets
+------
+
+The register file is in the core domain. Each reset must be held low for at
+least 4 cycles of its own clock, with ``clk`` running for both. Counting
+rising edges after the pin falls, ready on every client port and
+``fill_ready`` are low from the fourth ``clk`` edge at the latest, and the
+rest of the core reset holds from the fifth. Beats can appear on ``P_rsp_*``
+until then. Ready and ``fill_ready`` rise within 8 cycles after ``rst_n``
+rises. ``reg_ack`` is low from the fourth ``reg_clk`` edge after
+``reg_rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - client ports
+     - ready low
+     - run on
+   * - requests
+     - every request accepted before the reset is lost
+     - run on
+   * - miss port
+     - ``miss_valid`` low, outstanding misses are forgotten
+     - runs on
+   * - fill port
+     - ``fill_ready`` low
+     - runs on
+   * - cache
+     - every line invalid, quotas back to 2 ways a class, epoch restarted
+     - unchanged
+   * - registers
+     - every register back to its reset value
+     - unchanged
+   * - register access
+     - waits until the core reset ends, then completes
+     - ``reg_ack`` low, the access in progress is abandoned and the
+       handshake starts again from idle
+   * - clock gates
+     - held open
+     - unchanged
+
+* The L1 must be reset with ``rst_n`` and must not send a fill for a miss
+  request made before the reset.
+* A register access that the core took before its reset completes with the
+  data it read. One that it had not taken is performed after the reset, on
+  reset values. A core reset during an invalidation ends it, since the reset
+  clears every line, and the access is acknowledged once the reset ends.
+* After a register reset the requester must repeat any access in progress,
+  which may or may not have taken effect. An invalidation that has started
+  runs to its end and holds ready low meanwhile, without an acknowledge.
+* A request on the first edge at which ready is high after a reset, and a
+  register access started in the first ``reg_clk`` cycle after
+  ``reg_rst_n`` rises, are served like any other.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - the same line from two ports in one cycle
+     - The bank grants them in turn. If the line is absent, the first to
+       reach tag compare sends the one miss request, and the other waits for
+       its fill or, if it reaches the bank after the fill, hits. Each port
+       gets one beat, in either order.
+   * - a request for a line whose miss is outstanding
+     - It waits without a new miss request and gets its beat from the fill
+       buffer after the fill arrives, in any order with the other requests
+       that wait for that line.
+   * - a request for the line that a pending miss will evict
+     - It hits and returns the old line until the fill writes the new tag.
+       After that it misses.
+   * - a fill and a lookup of its line at once
+     - A lookup that reaches tag compare before the fill closes the entry
+       waits and is served from the fill buffer. A later lookup hits.
+   * - a fill whose tag is unknown
+     - dropped and counted, no beat
+   * - two fills for one tag
+     - The first is used. The second is dropped and counted while the
+       entry is not awaiting data (see Misses and fills for a reused entry).
+   * - a miss in a set whose eight ways all wait for fills
+     - The miss request goes out as usual and its fill returns the beat
+       without storing the line. Requests that join it before its fill are
+       served from the fill buffer. Later requests miss again.
+   * - invalidate-all with requests queued and misses outstanding
+     - All of them are served first, as in Invalidate-all.
+   * - a write to ``QUOTA``, ``CONTROL`` or ``EPOCH`` during an epoch
+     - Fixed quotas take effect in the banks a few cycles after the write
+       and only steer later victim choices. A write to ``QUOTA`` while
+       ``quota_fixed`` is 0 only stores the value, and clearing
+       ``quota_fixed`` brings back the controller's quotas at once. A new
+       ``EPOCH`` value ends the epoch in progress within the new length. No
+       request is lost or held by any of these writes.
+   * - requests of one port to different banks
+     - served in any order
+   * - a miss request held by ``miss_ready`` low while the block is idle
+     - It stays on the miss port unchanged and is sent exactly once. Its
+       slice keeps its clock, and the rest of the block may stop.
+   * - a fill for a bank whose fill buffer is full
+     - It waits in the fill receiver with ``fill_ready`` low, which also
+       holds fills for other banks.
+   * - a register access during a core reset
+     - as in Resets
