@@ -42,9 +42,11 @@ module gmc_top_client_ports
     end
   end
 
+  // The fields load on valid alone, which keeps ready off their load enable. They matter only
+  // in the cycle after an accepted request.
   for (genvar client = 0; client < CLIENTS; client++) begin : gen_client
     always_ff @(posedge clk) begin
-      if (accept[client]) begin
+      if (req_valid[client]) begin
         cli_addr[client*ADDR_BITS +: ADDR_BITS] <= req_addr[client*ADDR_BITS +: ADDR_BITS];
         cli_id[client*ID_BITS +: ID_BITS] <= req_id[client*ID_BITS +: ID_BITS];
         cli_class[client*CLASS_BITS +: CLASS_BITS] <= req_class[client*CLASS_BITS +: CLASS_BITS];

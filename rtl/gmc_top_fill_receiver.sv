@@ -48,21 +48,25 @@ module gmc_top_fill_receiver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= 1'b0;
+      bank <= '0;
     end else begin
       full <= full_next;
+      if (fill_ready) begin
+        bank <= fill_tag[MISS_TAG_BITS-1 -: 3];
+      end
     end
   end
 
+  // The beat is taken whenever ready is high, which keeps fill_valid off the wide load enable.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      bank <= fill_tag[MISS_TAG_BITS-1 -: 3];
+    if (fill_ready) begin
       fill_wr_entry <= fill_tag[ENTRY_BITS-1:0];
       fill_wr_data <= fill_data;
     end
   end
 
   // SLICE CLOCK HOLD
-  assign bank_next = accept ? fill_tag[MISS_TAG_BITS-1 -: 3] : bank;
+  assign bank_next = fill_ready ? fill_tag[MISS_TAG_BITS-1 -: 3] : bank;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_hold
     assign slice_hold_next[slice] = full_next & (32'(bank_next) / BANKS_PER_SLICE == slice);

@@ -21,84 +21,80 @@ module gmc_top_fill_sequencer
   output logic [SLICES-1:0]             slice_hold_next
 );
 
-  logic [BANKS-1:0]       grant_last;
+  logic [BANKS-1:0]       blocked;
   logic [BANKS-1:0]       candidate;
-  logic [BANK_BITS-1:0]   last;
-  logic [BANK_BITS-1:0]   index;
-  logic [BANK_BITS-1:0]   choice;
+  logic [BANKS-1:0]       grant;
   logic                   found;
   logic                   tag_write;
+  logic                   issue;
+  logic [1:0]             chosen_kind;
+  logic [CLIENT_BITS-1:0] chosen_client;
+  logic [2:0]             chosen_bank;
   logic                   valid_next;
-  logic [1:0]             op_next;
-  logic [BANK_BITS-1:0]   bank_next;
-  logic [CLIENT_BITS-1:0] client_next;
   logic [BANKS-1:0]       grant_next;
 
   // A bank updates its op request one or two edges after the grant pulse, so it is masked for
   // two cycles to avoid granting the same op twice.
-  assign candidate = op_req & ~op_grant & ~grant_last;
+  assign candidate = op_req & ~blocked;
 
-  // ROUND ROBIN
+  gmc_top_round_robin #(
+    .WIDTH (BANKS)
+  ) u_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (candidate),
+    .advance (issue),
+    .grant   (grant),
+    .found   (found)
+  );
+
+  // CHOSEN OP
   always_comb begin
-    found = 1'b0;
-    choice = last;
-    for (int step = 1; step <= BANKS; step++) begin
-      index = last + BANK_BITS'(step);
-      if (!found && candidate[index]) begin
-        found = 1'b1;
-        choice = index;
-      end
+    chosen_kind = '0;
+    chosen_client = '0;
+    chosen_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      chosen_kind = chosen_kind | (op_kind[bank*2 +: 2] & {2{grant[bank]}});
+      chosen_client = chosen_client | (op_client[bank*CLIENT_BITS +: CLIENT_BITS] & {CLIENT_BITS{grant[bank]}});
+      chosen_bank = chosen_bank | (3'(bank) & {3{grant[bank]}});
     end
   end
 
   // NEXT SLOT
   // The slot after a fill is always its tag write on the same bank, with no client held.
   assign tag_write = seq_valid & (seq_op == OP_FILL);
+  assign issue = found & ~tag_write;
+  assign valid_next = issue | tag_write;
+  assign grant_next = grant & {BANKS{issue}};
 
-  always_comb begin
-    if (tag_write) begin
-      valid_next = 1'b1;
-      op_next = OP_TAGWR;
-      bank_next = BANK_BITS'(seq_bank);
-      client_next = seq_client;
-      grant_next = '0;
-    end else begin
-      valid_next = found;
-      op_next = op_kind[choice*2 +: 2];
-      bank_next = choice;
-      client_next = op_client[choice*CLIENT_BITS +: CLIENT_BITS];
-      grant_next = found ? BANKS'(1) << choice : '0;
-    end
-  end
-
-  // SLOT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_valid <= 1'b0;
+      seq_op <= OP_LOOKUP;
       op_grant <= '0;
-      grant_last <= '0;
-      last <= '0;
+      blocked <= '0;
     end else begin
       seq_valid <= valid_next;
+      seq_op <= tag_write ? OP_TAGWR : chosen_kind;
       op_grant <= grant_next;
-      grant_last <= op_grant;
-      if (!tag_write && found) begin
-        last <= choice;
-      end
+      blocked <= grant_next | op_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    seq_op <= op_next;
-    seq_bank <= 3'(bank_next);
-    seq_client <= client_next;
+    if (!tag_write) begin
+      seq_bank <= chosen_bank;
+      seq_client <= chosen_client;
+    end
   end
 
   // CLOCK HOLD
+  // A slice needs its clock for the grant pulse. Both slots of a fill reach it through the
+  // distribution partition, whose busy flag holds the clock from there.
   assign dist_hold_next = valid_next;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_hold
-    assign slice_hold_next[slice] = valid_next & (32'(bank_next) / BANKS_PER_SLICE == slice);
+    assign slice_hold_next[slice] = |grant_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE];
   end
 
 endmodule

@@ -18,71 +18,79 @@ module gmc_top_miss_arbiter
   output logic [MISS_TAG_BITS-1:0]     miss_tag,
 
   output logic                         miss_sent,
-  output logic [SLICES-1:0]            slice_hold_next  // miss register or taken pulse next cycle
+  output logic [SLICES-1:0]            slice_hold_next  // taken pulse next cycle
 );
 
-  logic [BANKS-1:0]     taken_last;
-  logic [BANKS-1:0]     candidate;
-  logic [BANK_BITS-1:0] last;
-  logic [BANK_BITS-1:0] index;
-  logic [BANK_BITS-1:0] choice;
-  logic                 found;
-  logic                 load;
-  logic                 valid_next;
-  logic [BANKS-1:0]     taken_next;
+  logic [BANKS-1:0]      blocked;
+  logic [BANKS-1:0]      candidate;
+  logic [BANKS-1:0]      grant;
+  logic                  found;
+  logic                  load;
+  logic                  valid_next;
+  logic [BANKS-1:0]      taken_next;
+  logic [ADDR_BITS-1:0]  chosen_addr;
+  logic [ENTRY_BITS-1:0] chosen_entry;
+  logic [2:0]            chosen_bank;
 
   // A bank drops its request one or two edges after the taken pulse, so it is masked for two
   // cycles to avoid sending the same miss twice.
-  assign candidate = miss_req_valid & ~miss_req_taken & ~taken_last;
+  assign candidate = miss_req_valid & ~blocked;
 
-  // ROUND ROBIN
+  gmc_top_round_robin #(
+    .WIDTH (BANKS)
+  ) u_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (candidate),
+    .advance (load),
+    .grant   (grant),
+    .found   (found)
+  );
+
+  // CHOSEN REQUEST
   always_comb begin
-    found = 1'b0;
-    choice = last;
-    for (int step = 1; step <= BANKS; step++) begin
-      index = last + BANK_BITS'(step);
-      if (!found && candidate[index]) begin
-        found = 1'b1;
-        choice = index;
-      end
+    chosen_addr = '0;
+    chosen_entry = '0;
+    chosen_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      chosen_addr = chosen_addr | (miss_req_addr[bank*ADDR_BITS +: ADDR_BITS] & {ADDR_BITS{grant[bank]}});
+      chosen_entry = chosen_entry | (miss_req_entry[bank*ENTRY_BITS +: ENTRY_BITS] & {ENTRY_BITS{grant[bank]}});
+      chosen_bank = chosen_bank | (3'(bank) & {3{grant[bank]}});
     end
   end
 
   // OUTPUT REGISTER
-  assign load = found & (~miss_valid | miss_ready);
+  // The register loads only when empty, so miss_ready reaches a single flop and not the wide
+  // load enable. A miss then goes out at most every other cycle, the rate of the fill path.
+  assign load = found & ~miss_valid;
   assign valid_next = load | (miss_valid & ~miss_ready);
-  assign taken_next = load ? BANKS'(1) << choice : '0;
+  assign taken_next = grant & {BANKS{load}};
   assign miss_sent = miss_valid & miss_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
       miss_req_taken <= '0;
-      taken_last <= '0;
-      last <= '0;
+      blocked <= '0;
     end else begin
       miss_valid <= valid_next;
       miss_req_taken <= taken_next;
-      taken_last <= miss_req_taken;
-      if (load) begin
-        last <= choice;
-      end
+      blocked <= taken_next | miss_req_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      miss_addr <= miss_req_addr[choice*ADDR_BITS +: ADDR_BITS];
-      miss_tag <= {3'(choice), miss_req_entry[choice*ENTRY_BITS +: ENTRY_BITS]};
+      miss_addr <= chosen_addr;
+      miss_tag <= {chosen_bank, chosen_entry};
     end
   end
 
   // SLICE CLOCK HOLD
+  // A slice needs its clock for the taken pulse alone. A miss waiting in the output register
+  // needs nothing more from it, and its fill will hold the clock on its own.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_hold
-    logic [BANK_BITS-1:0] bank_next;
-    assign bank_next = load ? choice : BANK_BITS'(miss_tag[ENTRY_BITS +: BANK_BITS]);
-    assign slice_hold_next[slice] = |taken_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE]
-                                  | (valid_next & (32'(bank_next) / BANKS_PER_SLICE == slice));
+    assign slice_hold_next[slice] = |taken_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE];
   end
 
 endmodule

@@ -49,8 +49,15 @@ module gmc_top_register_file
   logic                 quota_error;
   logic [15:0]          drop_count;
   logic [16:0]          drop_sum;
+  logic [BANKS:0]       drop_events;
   logic [DROP_BITS-1:0] drops_now;
-  logic [31:0]          miss_count;
+  logic [DROP_BITS-1:0] drops_counted;
+  logic                 drops_clear;
+  logic                 miss_event;
+  logic                 misses_clear;
+  logic [15:0]          miss_low;
+  logic [15:0]          miss_high;
+  logic                 miss_low_full;
   logic [3:0]           quiet_count;
 
   assign write_strobe = access & write;
@@ -110,29 +117,43 @@ module gmc_top_register_file
   always_comb begin
     drops_now = '0;
     for (int index = 0; index <= BANKS; index++) begin
-      drops_now = drops_now + DROP_BITS'(fill_drops[index]);
+      drops_now = drops_now + DROP_BITS'(drop_events[index]);
     end
   end
 
-  assign drop_sum = 17'(drop_count) + 17'(drops_now);
+  always_ff @(posedge clk) begin
+    drop_events <= fill_drops;
+    drops_counted <= drops_now;
+    miss_event <= miss_sent;
+  end
+
+  assign drop_sum = 17'(drop_count) + 17'(drops_counted);
+  assign drops_clear = write_strobe & (address == ADDR_FILL_DROPS);
+  assign misses_clear = write_strobe & (address == ADDR_MISSES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
-      miss_count <= '0;
+    end else if (drops_clear) begin
+      drop_count <= 16'(drops_counted);
+    end else if (drop_sum[16]) begin
+      drop_count <= '1;
     end else begin
-      if (write_strobe && address == ADDR_FILL_DROPS) begin
-        drop_count <= 16'(drops_now);
-      end else if (drop_sum[16]) begin
-        drop_count <= '1;
-      end else begin
-        drop_count <= drop_sum[15:0];
-      end
-      if (write_strobe && address == ADDR_MISSES) begin
-        miss_count <= 32'(miss_sent);
-      end else begin
-        miss_count <= miss_count + 32'(miss_sent);
-      end
+      drop_count <= drop_sum[15:0];
+    end
+  end
+
+  // The miss counter is two halves. A flag registered beside the low half marks it all ones,
+  // which keeps the carry into the high half off a 32-bit chain.
+  always_ff @(posedge clk) begin
+    if (!rst_n || misses_clear) begin
+      miss_low <= 16'(miss_event);
+      miss_high <= '0;
+      miss_low_full <= 1'b0;
+    end else if (miss_event) begin
+      miss_low <= miss_low + 1'b1;
+      miss_high <= miss_high + 16'(miss_low_full);
+      miss_low_full <= miss_low == 16'hFFFE;
     end
   end
 
@@ -171,7 +192,7 @@ module gmc_top_register_file
       ADDR_QUOTA_NOW: read_data = {16'd0, quota_now};
       ADDR_STATUS: read_data = {29'd0, quota_error, invalidate_busy, idle};
       ADDR_FILL_DROPS: read_data = {16'd0, drop_count};
-      ADDR_MISSES: read_data = miss_count;
+      ADDR_MISSES: read_data = {miss_high, miss_low};
       default: read_data = '0;
     endcase
   end
