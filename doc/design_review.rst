@@ -1,0 +1,182 @@
+Design review
+=============
+
+Each row is a fault of the plan shown by a concrete case that fails, or a
+later change to the architecture with the case that called for it. The
+plan now carries every fix. Severity is high where ordinary traffic loses,
+corrupts or hangs a request, or where a level cannot be built as planned, and
+medium otherwise. Bench runs are those of the top-level testbench, and the
+models are those in :doc:`protocol`.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill's beat left in its second slot, one cycle after the only
+       cycle that held its client. The client's queue won another bank in
+       that cycle, and both beats reached the port on one edge, with no ready
+       to stall either.
+     - high
+     - The first slot acts as a hit (tag read, data write, beat from the
+       fill buffer on the hit's return edge). The second slot only writes
+       the tag back and holds no client.
+     - bank pipeline model, bench run collide
+   * - R2
+     - With 8 entries a bank and about seven taken as credits by lookups in
+       flight, eight requests for one missing line after reset used every
+       entry. Fill and replay ops needed a credit, so the bank hung.
+     - high
+     - 16 entries a bank, a 7-bit miss tag, no credit for fill or replay
+       ops.
+     - deadlock check of both models, bench run one_line followed by bench
+       run workload
+   * - R3
+     - A class with no quota missed in a full set and owned no way to evict.
+       A class whose only way was locked by its own miss had none unlocked.
+       The pipeline cannot stall, so the request was lost.
+     - high
+     - Every quota is at least one. The victim falls back to the least
+       recently used unlocked way of any class, and a fully locked set sends
+       a no-allocate miss.
+     - bank pipeline model, bench run quotas
+   * - R4
+     - A waiter replayed after the fill hit its way and also matched its own
+       open entry, so it waited again forever and the way stayed locked. A
+       lookup granted one cycle before the fill could miss the replay list.
+     - high
+     - The fill's tag write closes the entry and a tag hit wins. A lookup
+       that matched before the close is a waiter. D2 later removed the
+       replayed read.
+     - bank pipeline model, bench run misses
+   * - R5
+     - A bank missed, the L1 held ``miss_ready`` low for over 64 cycles, and
+       the slice's clock stopped with the request inside. When the arbiter
+       took it the bank saw no edge, so it was sent twice or never.
+     - high
+     - A slice's gate stays open while a bank has an op in flight, an unsent
+       miss or a pending replay, or the top holds a miss or fill for it.
+     - bench run idle
+   * - R6
+     - A read was acknowledged, then ``rst_n`` fell. The core reset cleared
+       the acknowledge and read data while a ``reg_clk`` edge could still
+       sample them, so the requester took reset data.
+     - medium
+     - The core side of the handshake is reset by the register reset
+       synchronized into ``clk``, and no access starts during a core reset.
+     - bench runs core_reset and reg_reset, each reset asserted in every
+       phase of the handshake
+   * - R7
+     - At the first sizes the revision-B hub was 75 um wide. Its north edge
+       had fewer M3 and M5 slots than its 1,872 signals, the north die pins
+       did not fit over the span both hubs share, and the hub would start at
+       80% utilization.
+     - high
+     - The die height from R8 leaves a strip that revision B removes. The
+       revision-B hub is sized at 65%, its north edge is held to 85% slot
+       use, and the north die pins use M3, M5 and M7.
+     - revision-B trial floorplan and pin placement, held to the floorplan
+       check before revision A's pins are placed
+   * - R8
+     - The 624 micromap pins on M4 and M6 filled 98% of the slots of a
+       35 um band, whose height revision B freezes.
+     - medium
+     - A band of at least 45 um, which sets the die's height.
+     - floorplan check, counting pins against slots on every edge of every
+       level in both revisions
+   * - R9
+     - Current enters a partition's M6 strap only where a top M7 strap
+       crosses it. With M7 straps 40 um apart, about 0.95% of drop along M6
+       under a slice's data macros was counted at neither level.
+     - medium
+     - Top M7 straps at 20 um or less over the partitions, and each
+       partition's drop taken with its sources at those via sites.
+     - sign-off IR runs of the partitions with those sources, and of the top
+       with its feed points
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A second request for a line fetched by a no-allocate miss waited for
+       a replayed read, which could only miss, since the line is never
+       stored. It never got its data.
+     - high
+     - Waiters of every entry are served from the fill buffer, and lookups
+       after the fill op no longer match the entry.
+     - bench run quotas, bank pipeline model
+   * - S2
+     - A request waited in a client queue of ``gmc_dist`` behind a long
+       drain while its slice had been idle for 64 cycles. The slice's clock
+       stopped, and the request was granted into a slice that saw no edge.
+     - high
+     - Any occupied client queue or bank request register keeps the dist and
+       all four slices clocked.
+     - bench run idle
+   * - S3
+     - Software rewrote geometry in memory between frames. The cache kept
+       the old lines and had no way to drop them, so later requests returned
+       old data.
+     - high
+     - An invalidate-all register command, which drains the block and then
+       clears every valid bit.
+     - bench run registers
+   * - S4
+     - A stream of class-0 requests to one bank held a class-3 head at
+       another port without limit.
+     - medium
+     - Each queue counts the lookups its bank grants to others while its
+       head waits. After 16 the head is urgent and ranks above every class,
+       with turns among urgent heads. :doc:`interface` states the bound.
+     - bench run starve
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - D1
+     - The plan kept each way's valid bit in the tag word. The tag macro has
+       no reset and no write mask, so after a core reset a lookup could hit
+       on old or random contents, and invalidate-all needed a read and a
+       write of every set of every bank.
+     - high
+     - Valid bits are flops, cleared in one cycle by the core reset and by
+       invalidate-all.
+     - bench runs core_reset and registers, the four-state simulation after
+       reset
+   * - D2
+     - The plan replayed each waiter as an ordinary read after the fill's
+       tag write. That read misses for a no-allocate fill (S1), had to be
+       kept from matching its own entry (R4), and kept the way locked until
+       the last waiter had read it.
+     - high
+     - Each waiter gets a replay op of one slot that sends the beat from the
+       fill buffer (two entries a bank). The way unlocks at the tag write,
+       and the buffer entry and the primary's record are freed once every
+       beat has been sent.
+     - bank pipeline model, bench runs misses and quotas
