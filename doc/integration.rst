@@ -1,0 +1,161 @@
+Integration notes
+=================
+
+``gmc_top`` is delivered as a hard block in two revisions that share one RTL
+and one synthesized netlist. Revision A is 540.8 x 338 um. Revision B cedes
+the eastern 43.3 um over the full height and is 497.5 x 338 um. Both sizes
+are estimates until the first synthesis (:doc:`plan`, Sizes). The ports and
+their behaviour are specified in :doc:`interface`.
+
+Not yet available
+-----------------
+
+* Every view below. No level has been placed or routed yet.
+* Pin files, and with them the final pin coordinates of both revisions.
+* Measured power, static drop and clock latency at the port registers.
+* Revision B as a whole, which follows revision A's sign-off.
+
+Hand-off
+--------
+
+The Makefile builds each view from a clean checkout, for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - the block with both partition types and the SRAM macros merged in
+   * - LEF
+     - abstract with pins, obstructions on M1 to M7 and the power straps on
+       M8 and M9
+   * - Liberty
+     - one view for each corner (slow, typical, fast), each written in a
+       session with only that corner loaded
+   * - netlist
+     - routed Verilog of the top, with the partitions as modules
+   * - SPEF
+     - one for each corner
+   * - SDC
+     - functional and shift modes, as used for sign-off
+   * - pin file
+     - name, layer, edge and coordinates of every pin
+
+The SRAM macros have a typical-only timing view. Slow and fast timing of
+paths through them rests on that view with a 10% derate, so it is an
+estimate. The Liberty views are written without a driving cell on the clock
+port, to avoid counting that cell into every arc.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Expected
+   * - ``clk``
+     - 1.20 GHz in functional mode and 100 MHz in shift, free running,
+       including while ``rst_n`` is low
+   * - ``reg_clk``
+     - up to 100 MHz, no phase relation to ``clk``
+   * - ``rst_n``
+     - asynchronous, synchronized inside, held for the time stated in
+       :doc:`interface`, Resets. The L1's miss and fill logic must be reset
+       with it.
+   * - ``reg_rst_n``
+     - asynchronous, synchronized inside, independent of ``rst_n``
+   * - ``scan_en``, ``test_mode``
+     - low in functional mode and high in shift
+
+The block gates its own partitions' clocks. Only clock gates, buffers and
+inverters lie between ``clk`` and any register, and no clock leaves the block.
+
+Port timing
+-----------
+
+The budgets are those of the specification (:doc:`plan`, Targets). Each
+counts from the mean clock arrival at the block's port registers. For inputs
+it is the time the chip may take after that edge, and for outputs the time
+the chip needs before the next one. Every minimum delay is 0. The block is
+closed with a BUFx2 driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget
+     - Block's share of the 833 ps cycle, after 25 ps of uncertainty
+   * - ``tri*``, ``sta*``
+     - 375 ps
+     - 433 ps
+   * - ``umm*``
+     - 300 ps
+     - 508 ps
+   * - ``fill_*``, ``miss_*``
+     - 455 ps
+     - 353 ps
+   * - ``reg_*``
+     - 4 ns on ``reg_clk``
+     -
+
+The clock latency to the port registers is given in the Liberty views, so
+the chip's tree must be balanced to them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 16 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place
+   * - north
+     - ``tri0`` to ``tri3``, ``sta0``, ``sta1``
+     - 1,872
+     - M3, M5, M7
+     - about 58 um over the hub, the same in both revisions
+   * - east
+     - ``umm0``, ``umm1``
+     - 624
+     - M4, M6
+     - within the 46 um band between the slice rows
+   * - south
+     - ``fill_*``, ``miss_*``
+     - 309
+     - M3, M5, M7
+     - below the hub, the same in both revisions
+   * - west
+     - ``reg_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - 171
+     - M4, M6
+     - within the band, the same in both revisions
+
+Revision B
+----------
+
+Revision B removes the eastern 8% of the width over the full height. No
+north, south or west pin lies in that strip in either revision, so those pins
+keep their coordinates. The east pins move west with the edge and keep their
+order, layer and height. Placement, clock tree and routing are redone, so
+revision B has its own views, and its netlist is proved equivalent to
+revision A's.
+
+Power
+-----
+
+The block has one supply and one ground. Its mesh uses M8 and M9, and the
+chip connects to it on M9. The block's static drop is taken from feed points
+on its M9 straps, one a rail every 40 um, which stand for the chip's bump
+field. The 3% a rail of the specification covers the block from those points
+down (2% in the top, 1% in each partition). The drop above them is the
+chip's. The 40 SRAM macros take 224 mW in all, and the cells' power will come
+from the workload run.
