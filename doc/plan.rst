@@ -150,10 +150,11 @@ register.
      - tag macro read
    * - 6
      - slice
-     - tag compare, hit way, miss-table match, LRU update
+     - tag compare registered, a hit and a valid bit for each way
    * - 7
      - slice
-     - data macro read of the pair that holds the way
+     - decision (hit, waiter or new miss, victim), LRU and lock update, data
+       macro read of the pair that holds the way
    * - 8
      - slice
      - data register and pair select, or the fill buffer for fill and
@@ -674,40 +675,62 @@ stage, 95 ps from clock to output of a scan flop, 45 ps setup, 52 ps setup
 on an ICGx4 enable. Wire figures come from the platform's layer RC. A 100 um
 segment of M5 with a BUFx4 repeater takes about 56 ps.
 
-Tag compare
-~~~~~~~~~~~
+Tag compare and decision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank registers the tag compare at edge 6 (a hit and a valid bit for each
+way, and each way's owner class) and decides in the next cycle. The decision
+cycle reads the miss-table matches, locks and ranks one stage early and
+applies the op one stage ahead as a bypass, so two ops on one set need no
+stall.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Step
+   * - Compare, edge 5 to 6
      - ps
    * - tag macro clock to output, derated
      - 240
    * - XNOR of 26 tag bits
      - 40
-   * - 26-bit AND in three stages
-     - 90
-   * - valid, eight-way hit and way encode
-     - 90
-   * - hit, waiter or miss, with the miss-table match ready from flops
-     - 60
-   * - fanout to LRU, credit and pipeline registers
-     - 35
+   * - 26-bit AND in three stages, then the valid bit
+     - 120
    * - setup
      - 45
    * - total, with 5% on the logic
-     - 618
+     - 455
    * - available (833 less 25)
      - 808
 
-The compare leaves about 190 ps. The victim choice needs the class field of
-every way from the macro, a count per class, the quota compare and an LRU
-pick, about ten stages more, which does not fit. If placed timing needs it,
-the victim choice moves to the next edge, which a miss can spare because it
-reads no data. The entry is still opened at tag compare, so the next lookup
-of the line finds it.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Decision, edge 6 to 7
+     - ps
+   * - compare register clock to output
+     - 95
+   * - bypass of the op one stage ahead
+     - 60
+   * - ways owned by each class in the set
+     - 120
+   * - quota compare and candidate filter
+     - 90
+   * - least recent candidate among eight
+     - 120
+   * - record write enables and fanout
+     - 60
+   * - setup
+     - 45
+   * - total, with 5% derate
+     - 620
+   * - available
+     - 808
+
+The compare keeps about 350 ps and the decision about 190 ps. The hit way
+also addresses the data macros at edge 7, about 300 ps with the macros' 50 ps
+setup.
 
 Root-gate enable
 ~~~~~~~~~~~~~~~~
@@ -853,7 +876,8 @@ Risks
   ports, so it is pin-limited on the north and east edges.
 * The root-gate enables against the early clock, whose lead is only
   estimated.
-* Victim choice after the 240 ps macro read.
+* The decision cycle after the tag compare, which holds the victim choice
+  and its bypasses.
 * Hold on every macro input at every corner, which needs room for about five
   buffers an input beside the macro pins.
 * The top's drop on ASAP7's thin M9.
