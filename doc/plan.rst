@@ -202,7 +202,7 @@ Each bank has 64 sets of eight 32-byte ways (128 sets with one bank a slice).
   makes the way rank 0.
 * A way is locked while the primary miss that chose it as victim is open.
 
-At tag compare a tag hit on a valid way wins. Otherwise, if an open miss-table
+A lookup whose tag matches a valid way is a hit. Otherwise, if an open miss-table
 entry of the bank holds the line, the lookup becomes a waiter of that entry.
 Otherwise it is a new primary miss. The victim is an invalid unlocked way
 first. Then a class that owns fewer ways of the set than its quota takes the
@@ -306,9 +306,9 @@ Memories
      - tags, one word a set
 
 With one bank a slice, the bank holds all ten macros and the set's top bit
-picks the tag macro and the data pairs. Both kinds have one read-write port, all pins on the left edge on M4, a
-typical-only Liberty view with 218 ps from clock to output, and 50 ps setup
-and hold on every input. They sit behind our own wrappers and behavioural
+picks the tag macro and the data pairs. Both kinds have one read-write port,
+all pins on the left edge on M4, a typical-only Liberty view with 218 ps from
+clock to output, and 50 ps setup and hold on every input. They sit behind our own wrappers and behavioural
 models. Timing that rests on these views is an estimate, and we derate it by
 10% (240 ps to output).
 
@@ -353,7 +353,7 @@ core side of the register handshake is reset by the register reset
 synchronized into ``clk``. :doc:`interface` states what each reset alone
 does.
 
-Full scan covers every flop. Each slice and the dist have 8 chains each, and
+Full scan covers every flop. Each slice and the dist have 8 chains, and
 the top has 4 on ``clk`` and 1 on ``reg_clk``, so the block has 45. No chain
 crosses a clock domain. Scan ports stand in the RTL of every level from the
 start.
@@ -480,8 +480,8 @@ across 12 um channels. A band of top area runs between the slice rows from the
 west edge to the east edge, cut by the hub. Above and below the hub are top
 regions as wide as the hub and its channels.
 
-* The north ports land in the top region above the hub, where their input
-  registers sit, and enter the hub's north edge.
+* The north ports land in the top region above the hub. Their input
+  registers sit along the hub's north edge, which they enter.
 * The micromap ports land at the east end of the band. Their repeaters run
   along the band, their input registers sit at its hub end, and the band
   enters the hub's east edge.
@@ -583,8 +583,9 @@ The die's north pins have 89 um because they must lie over the span that both
 revisions' hubs share. With the west slices at the west edge in both
 revisions, the hub spans 192 to 295 um in revision A and 186 to 281 um in
 revision B. A client port has 312 signals, so the band's 624 micromap pins
-set its height at 45 um or more, and we take 46. Each slice faces the hub over
-47 um, with 654 of its 670 boundary pins going to the hub. The hub's east edge
+set its height at 45 um or more, and we take 46. The hub is 140 um tall and
+centred on the band, so it reaches 47 um into each slice row. Each slice faces
+it there with 654 of its 670 boundary pins. The hub's east edge
 takes two slices and the band.
 
 Revision B
@@ -599,7 +600,7 @@ tree and routing are redone with the partitions at 65%.
 We size the hub's north edge for revision B before revision A's pins are
 placed. At 65% it is 95 um, and its slots are 81% used. We keep that use at
 85% or below, so the edge must be at least 91 um. If the first synthesis gives
-a narrower hub, the north ports' request signals (282 pins) cross the hub on
+a hub narrower than that, the north ports' request signals (282 pins) cross the hub on
 the top's M7 and enter its south edge, which leaves 1,590 pins for 66 um of
 the north edge.
 
