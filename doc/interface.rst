@@ -262,8 +262,9 @@ line at ``miss_addr``.
 
 * Fills may come in any order and after any delay.
 * ``fill_ready`` comes from a register and never depends on ``fill_valid``.
-  It falls while an earlier beat waits for a full fill buffer at its bank and
-  while the core is in reset.
+  The port takes at most one beat every two cycles. Ready stays low while an
+  earlier beat waits for a full fill buffer at its bank and while the core is
+  in reset.
 * A fill whose tag names no bank, or no entry awaiting data, is dropped and
   counted in ``FILL_DROPS``. No beat results.
 * The block cannot detect a repeated fill that arrives after its entry has
