@@ -327,8 +327,8 @@ ignore writes. Other addresses read 0 and ignore writes.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``idle``, every clock gate closed; bit 1 ``invalidate_busy``;
-       bit 2 ``quota_error``, write 1 to clear
+     - bit 0 ``idle`` (every clock gate closed), bit 1
+       ``invalidate_busy``, bit 2 ``quota_error`` (write 1 to clear)
    * - 0x06
      - ``COMMAND``
      - WO
