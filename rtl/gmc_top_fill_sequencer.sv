@@ -21,7 +21,6 @@ module gmc_top_fill_sequencer
   output logic [SLICES-1:0]             slice_hold_next
 );
 
-  logic [BANKS-1:0]       blocked;
   logic [BANKS-1:0]       candidate;
   logic [BANKS-1:0]       grant;
   logic                   found;
@@ -33,9 +32,9 @@ module gmc_top_fill_sequencer
   logic                   valid_next;
   logic [BANKS-1:0]       grant_next;
 
-  // A bank updates its op request one or two edges after the grant pulse, so it is masked for
-  // two cycles to avoid granting the same op twice.
-  assign candidate = op_req & ~blocked;
+  // A bank shows its next op on the edge that ends its grant pulse, so the bank under the pulse
+  // is left out to avoid granting the same op twice.
+  assign candidate = op_req & ~op_grant;
 
   gmc_top_round_robin #(
     .WIDTH (BANKS)
@@ -72,12 +71,10 @@ module gmc_top_fill_sequencer
       seq_valid <= 1'b0;
       seq_op <= OP_LOOKUP;
       op_grant <= '0;
-      blocked <= '0;
     end else begin
       seq_valid <= valid_next;
       seq_op <= tag_write ? OP_TAGWR : chosen_kind;
       op_grant <= grant_next;
-      blocked <= grant_next | op_grant;
     end
   end
 

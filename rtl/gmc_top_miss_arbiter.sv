@@ -21,8 +21,6 @@ module gmc_top_miss_arbiter
   output logic [SLICES-1:0]            slice_hold_next  // taken pulse next cycle
 );
 
-  logic [BANKS-1:0]      blocked;
-  logic [BANKS-1:0]      candidate;
   logic [BANKS-1:0]      grant;
   logic                  found;
   logic                  load;
@@ -32,16 +30,14 @@ module gmc_top_miss_arbiter
   logic [ENTRY_BITS-1:0] chosen_entry;
   logic [2:0]            chosen_bank;
 
-  // A bank drops its request one or two edges after the taken pulse, so it is masked for two
-  // cycles to avoid sending the same miss twice.
-  assign candidate = miss_req_valid & ~blocked;
-
+  // A bank shows its next request on the edge that ends its taken pulse. The output register is
+  // full in that cycle, so a request already taken is never chosen again.
   gmc_top_round_robin #(
     .WIDTH (BANKS)
   ) u_round_robin (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (candidate),
+    .request (miss_req_valid),
     .advance (load),
     .grant   (grant),
     .found   (found)
@@ -71,11 +67,9 @@ module gmc_top_miss_arbiter
     if (!rst_n) begin
       miss_valid <= 1'b0;
       miss_req_taken <= '0;
-      blocked <= '0;
     end else begin
       miss_valid <= valid_next;
       miss_req_taken <= taken_next;
-      blocked <= taken_next | miss_req_taken;
     end
   end
 
