@@ -26,11 +26,12 @@ module gmc_dist_alloc
 
   localparam int CREDIT_BITS = $clog2(MT_ENTRIES) + 1;
 
-  logic [CLIENTS-1:0]     after_last;     // clients above the last lookup grant
+  logic [CLIENTS-1:1]     above_last;     // clients above the last lookup grant
   logic [CREDIT_BITS-1:0] credits;
   logic                   has_credit;
 
-  logic [CLIENTS-1:0]     after_grant;
+  logic [CLIENTS-1:0]     after_last;
+  logic [CLIENTS-1:1]     after_grant;
   logic [CLIENTS-1:0]     turn_before [CLIENTS];
   logic [CLIENTS-1:0]     blocked;
   logic [CLIENTS-1:0]     pick;
@@ -44,6 +45,8 @@ module gmc_dist_alloc
 
   // ROUND ROBIN ORDER
   // Client d comes before client c when it follows the last grantee more closely.
+  assign after_last = {above_last, 1'b0};
+
   always_comb begin
     for (int d = 0; d < CLIENTS; d++) begin
       for (int c = 0; c < CLIENTS; c++) begin
@@ -78,16 +81,16 @@ module gmc_dist_alloc
   assign granted = |request & open;
 
   always_comb begin
-    for (int c = 0; c < CLIENTS; c++) begin
+    for (int c = 1; c < CLIENTS; c++) begin
       after_grant[c] = |(grant & CLIENTS'((1 << c) - 1));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      after_last <= '0;
+      above_last <= '0;
     end else if (granted) begin
-      after_last <= after_grant;
+      above_last <= after_grant;
     end
   end
 

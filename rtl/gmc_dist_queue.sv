@@ -28,16 +28,21 @@ module gmc_dist_queue
   logic [CLASS_BITS-1:0] entry_class [QUEUE_DEPTH];
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
-  logic [PTR_BITS-1:0]   follow_ptr;
+  logic [PTR_BITS-1:0]   third_ptr;
   logic [PTR_BITS:0]     count;
   logic [PTR_BITS:0]     count_pushed;
   logic [WAIT_BITS-1:0]  wait_count;
 
-  logic [ADDR_BITS-1:0]  follow_addr;
-  logic [CLASS_BITS-1:0] follow_class;
-  logic [BANKS-1:0]      follow_bank;
+  logic [BANKS-1:0]      follow_bank;    // second entry, kept beside the head
+  logic [CLASSES-1:0]    follow_class_hot;
+  logic [ADDR_BITS-1:0]  third_addr;
+  logic [CLASS_BITS-1:0] third_class;
   logic [BANKS-1:0]      push_bank;
+  logic [CLASSES-1:0]    push_class_hot;
   logic                  has_follow;
+  logic                  has_third;
+  logic                  follow_from_push;
+  logic                  third_from_push;
   logic                  pop_valid;
   logic [BANKS-1:0]      pop_bank;
   logic [CLASSES-1:0]    pop_class_hot;
@@ -91,12 +96,12 @@ module gmc_dist_queue
   assign head_class = entry_class[read_ptr];
 
   // NEXT HEAD CANDIDATES
-  assign follow_ptr = read_ptr + 1'b1;
-  assign follow_addr = entry_addr[follow_ptr];
-  assign follow_class = entry_class[follow_ptr];
-  assign follow_bank = BANKS'(1) << bank_of(follow_addr);
   assign push_bank = BANKS'(1) << bank_of(push_addr);
+  assign push_class_hot = CLASSES'(1) << push_class;
   assign has_follow = count > (PTR_BITS + 1)'(1);
+  assign has_third = count > (PTR_BITS + 1)'(2);
+  assign follow_from_push = push & (count == (PTR_BITS + 1)'(1));
+  assign third_from_push = push & (count == (PTR_BITS + 1)'(2));
   assign head_class_hot = head_level[LEVELS-1:1];
   assign urgent = head_level[0];
 
@@ -104,11 +109,11 @@ module gmc_dist_queue
     if (has_follow) begin
       pop_valid = 1'b1;
       pop_bank = follow_bank;
-      pop_class_hot = CLASSES'(1) << follow_class;
+      pop_class_hot = follow_class_hot;
     end else begin
       pop_valid = push;
       pop_bank = push_bank;
-      pop_class_hot = CLASSES'(1) << push_class;
+      pop_class_hot = push_class_hot;
     end
   end
 
@@ -120,7 +125,28 @@ module gmc_dist_queue
     end else begin
       hold_valid = push;
       hold_bank = push_bank;
-      hold_class_hot = CLASSES'(1) << push_class;
+      hold_class_hot = push_class_hot;
+    end
+  end
+
+  // The second entry is registered so that a pop needs no read of the storage. After a pop
+  // it is reloaded from the third entry, which the read pointer addresses a cycle early.
+  assign third_ptr = read_ptr + PTR_BITS'(2);
+  assign third_addr = entry_addr[third_ptr];
+  assign third_class = entry_class[third_ptr];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (has_third) begin
+        follow_bank <= BANKS'(1) << bank_of(third_addr);
+        follow_class_hot <= CLASSES'(1) << third_class;
+      end else if (third_from_push) begin
+        follow_bank <= push_bank;
+        follow_class_hot <= push_class_hot;
+      end
+    end else if (follow_from_push) begin
+      follow_bank <= push_bank;
+      follow_class_hot <= push_class_hot;
     end
   end
 

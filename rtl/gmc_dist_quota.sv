@@ -20,8 +20,9 @@ module gmc_dist_quota
   localparam int SPARE_WAYS = WAYS - CLASSES;
   localparam logic [CLASSES*QUOTA_BITS-1:0] QUOTA_RESET = {CLASSES{QUOTA_BITS'(WAYS / CLASSES)}};
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     COUNTING,
+    FETCHING,
     SUMMING,
     COMPARING,
     APPLYING
@@ -44,6 +45,7 @@ module gmc_dist_quota
   logic [2:0]                remaining;        // ways not yet given out
   logic [CLASS_BITS-1:0]     scan_class;
   logic [2:0]                scan_ways;
+  logic [HIT_COUNT_BITS-1:0] fetched;
   logic [SUM_BITS-1:0]       scan_sum;
   logic [SUM_BITS-1:0]       best_sum;
   logic [2:0]                best_ways;
@@ -134,7 +136,7 @@ module gmc_dist_quota
   end
 
   // GREEDY LOOKAHEAD
-  // Each candidate (class, extra ways) takes a summing and a comparing cycle. Utilities are
+  // Each candidate (class, extra ways) takes a fetch, a sum and a compare cycle. Utilities are
   // compared by cross products to avoid a divider. Ties go to the lower class, then to fewer ways.
   assign scan_pos = WAY_BITS'(share[scan_class] + QUOTA_BITS'(scan_ways) - 1'b1);
   assign scan_product = scan_sum * best_ways;
@@ -149,10 +151,11 @@ module gmc_dist_quota
       state <= COUNTING;
     end else begin
       case (state)
-        COUNTING: state <= epoch_end ? SUMMING : COUNTING;
+        COUNTING: state <= epoch_end ? FETCHING : COUNTING;
+        FETCHING: state <= SUMMING;
         SUMMING: state <= COMPARING;
-        COMPARING: state <= class_done && last_class ? APPLYING : SUMMING;
-        default: state <= last_step ? COUNTING : SUMMING;
+        COMPARING: state <= class_done && last_class ? APPLYING : FETCHING;
+        default: state <= last_step ? COUNTING : FETCHING;
       endcase
     end
   end
@@ -169,8 +172,11 @@ module gmc_dist_quota
         scan_sum <= '0;
         best_found <= 1'b0;
       end
+      FETCHING: begin
+        fetched <= hit_count[{scan_class, scan_pos}];
+      end
       SUMMING: begin
-        scan_sum <= scan_sum + SUM_BITS'(hit_count[{scan_class, scan_pos}]);
+        scan_sum <= scan_sum + SUM_BITS'(fetched);
       end
       COMPARING: begin
         if (better) begin
