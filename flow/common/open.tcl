@@ -1,0 +1,2 @@
+read_db $::env(FLOW_DIR)/$previous_stage.odb
+source $::env(FLOW_COMMON)/liberty.tcl

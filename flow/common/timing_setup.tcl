@@ -1,0 +1,11 @@
+# CONSTRAINTS
+if {![file exists $::env(SDC)]} {
+  error "TIMING: $::env(SDC) is missing"
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment

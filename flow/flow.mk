@@ -1,0 +1,75 @@
+include tools/pnr.mk
+
+# LOCATIONS
+REVISION ?= A
+FLOW_ROOT ?= $(abspath $(BUILD))/flow
+SYNTH_ROOT ?= $(abspath $(BUILD))/synth
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PICTURE_TOOL ?= openroad
+PYTHON ?= python3
+CONSTRAINTS_DIR ?= constraints
+revision_suffix := $(if $(filter B,$(REVISION)),-revB)
+level_dir = $(FLOW_ROOT)/$(1)$(revision_suffix)
+ABSTRACT_DIR := $(call level_dir,abstract)
+
+export PLATFORM_DIR REVISION ABSTRACT_DIR
+export FLOW_COMMON := $(abspath flow/common)
+export AREA_DIR := $(FLOW_ROOT)/area
+
+# AREA
+# Cell area after scan and the port widths of each level, which the
+# geometry of every level reads.
+define flow_area
+$(AREA_DIR)/$(1).tcl: $(SYNTH_ROOT)/$(1)/$(1).v flow/common/area.tcl flow/common/read.tcl $(2)
+	@mkdir -p $$(@D)
+	DESIGN=$(1) NETLIST=$$< AREA_FILE=$$@ $(PNR_RUN) $(PNR_LOG) $(AREA_DIR)/$(1).log flow/common/area.tcl
+endef
+
+$(eval $(call flow_area,gmc_slice))
+$(eval $(call flow_area,gmc_dist))
+$(eval $(call flow_area,gmc_top,$(ABSTRACT_DIR)/gmc_slice.lef $(ABSTRACT_DIR)/gmc_dist.lef))
+
+# STAGES
+# Each stage reads the database of the one before and writes its own, with
+# a DEF beside it for other tools.
+define flow_stage
+$(call level_dir,$(1))/$(2)_$(3).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl
+	@mkdir -p $$(@D)
+	DESIGN=$(1) FLOW_DIR=$$(@D) NETLIST=$(SYNTH_ROOT)/$(1)/$(1).v SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
+	  $(PNR_RUN) $(PNR_LOG) $$(@D)/$(2)_$(3).log flow/$(1)/$(3).tcl
+
+.PHONY: $(1)-$(3)
+$(1)-$(3): $(call level_dir,$(1))/$(2)_$(3).odb
+endef
+
+define flow_level
+$(call flow_stage,$(1),1,floorplan,$(AREA_DIR)/gmc_slice.tcl $(AREA_DIR)/gmc_dist.tcl flow/common/geometry.tcl flow/common/read.tcl $(2))
+$(call flow_stage,$(1),2,macros,$(call level_dir,$(1))/1_floorplan.odb)
+$(call flow_stage,$(1),3,pins,$(call level_dir,$(1))/2_macros.odb flow/common/pins.tcl)
+$(call flow_stage,$(1),4,pdn,$(call level_dir,$(1))/3_pins.odb)
+$(call flow_stage,$(1),5,place,$(call level_dir,$(1))/4_pdn.odb)
+endef
+
+$(eval $(call flow_level,gmc_slice))
+$(eval $(call flow_level,gmc_dist))
+$(eval $(call flow_level,gmc_top,$(ABSTRACT_DIR)/gmc_slice.lef $(ABSTRACT_DIR)/gmc_dist.lef))
+
+# ABSTRACTS
+# The top is floorplanned on each partition's abstract, written from the
+# partition's power grid stage.
+$(ABSTRACT_DIR)/%.lef: $(call level_dir,%)/4_pdn.odb flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* FLOW_DIR=$(call level_dir,$*) $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/common/abstract.tcl
+
+# PICTURES AND CHECKS
+PICTURE_RESOLUTION ?= 0.4
+.PRECIOUS: $(FLOW_ROOT)/%/5_place.png
+$(FLOW_ROOT)/%/5_place.png: $(FLOW_ROOT)/%/5_place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=5_place PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl
+
+.PHONY: flow-pictures flow-check
+flow-pictures: $(foreach level,gmc_slice gmc_dist gmc_top,$(call level_dir,$(level))/5_place.png)
+
+flow-check:
+	$(PYTHON) scripts/floorplan_check.py --revision $(REVISION) --flow-root $(FLOW_ROOT)

@@ -1,0 +1,25 @@
+# FLOORPLAN
+set site asap7sc7p5t
+
+# TAPS
+set tap_distance 25
+
+# PINS
+set pin_edge_margin 0.5
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set routing_adjustment 0.25

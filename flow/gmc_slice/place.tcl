@@ -1,0 +1,20 @@
+set previous_stage 4_pdn
+source $::env(FLOW_COMMON)/open.tcl
+source [file dirname [info script]]/settings.tcl
+source $::env(FLOW_COMMON)/timing_setup.tcl
+
+# START OF PLACEMENT
+source $::env(FLOW_COMMON)/utilization.tcl
+report_utilization_start $::env(FLOW_DIR)/place_start.rpt
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+detailed_placement
+check_placement
+
+# JUDGE THE FLOORPLAN
+source $::env(FLOW_COMMON)/placement_report.tcl
+
+write_db $::env(FLOW_DIR)/5_place.odb
+write_def $::env(FLOW_DIR)/5_place.def
