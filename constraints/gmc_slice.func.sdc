@@ -59,13 +59,15 @@ set_input_delay {*}$outside -min 0 [get_ports {quota[*]}]
 set miss_outputs [get_ports {miss_req_valid[*] miss_req_addr[*] miss_req_entry[*]}]
 set_output_delay {*}$outside -max $logic_side $miss_outputs
 set_output_delay {*}$outside -min 0 $miss_outputs
-set_input_delay {*}$outside -max $logic_side [get_ports {miss_req_taken[*]}]
+set_input_delay {*}$outside -max $register_side [get_ports {miss_req_taken[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {miss_req_taken[*]}]
 
 # FILL BEATS
-set fill_inputs [get_ports {fill_wr_valid[*] fill_wr_entry[*] fill_wr_data[*]}]
-set_input_delay {*}$outside -max $even_side $fill_inputs
+set fill_inputs [get_ports {fill_wr_entry[*] fill_wr_data[*]}]
+set_input_delay {*}$outside -max $register_side $fill_inputs
 set_input_delay {*}$outside -min 0 $fill_inputs
+set_input_delay {*}$outside -max $even_side [get_ports {fill_wr_valid[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_wr_valid[*]}]
 set fill_outputs [get_ports {fill_buf_ready[*] fill_drop[*]}]
 set_output_delay {*}$outside -max $logic_side $fill_outputs
 set_output_delay {*}$outside -min 0 $fill_outputs
@@ -74,7 +76,7 @@ set_output_delay {*}$outside -min 0 $fill_outputs
 set op_outputs [get_ports {op_req[*] op_kind[*] op_client[*]}]
 set_output_delay {*}$outside -max $logic_side $op_outputs
 set_output_delay {*}$outside -min 0 $op_outputs
-set_input_delay {*}$outside -max $logic_side [get_ports {op_grant[*]}]
+set_input_delay {*}$outside -max $register_side [get_ports {op_grant[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {op_grant[*]}]
 
 # INVALIDATE AND ACTIVITY

@@ -27,6 +27,46 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# PORT BUDGETS
+# Derived in the functional constraints from where the boundary registers sit.
+
+[[timing.port]]
+name = ["cli_valid*", "cli_addr*", "cli_id*", "cli_class*", "seq_*", "credit_return*", "hit_*", "cfg_*"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_n", "ret_*"]
+input_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["breq_*", "quota*"]
+output_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["cli_ready*", "rsp_*"]
+output_ns = [0.0, 0.558]
+
+[[timing.port]]
+name = ["busy"]
+output_ns = [0.0, 0.658]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.404]
+output_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 
 [[inserted]]

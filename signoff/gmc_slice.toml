@@ -26,6 +26,46 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# PORT BUDGETS
+# Derived in the functional constraints from where the boundary registers sit.
+
+[[timing.port]]
+name = ["slice_id*", "inval", "miss_req_taken*", "op_grant*", "fill_wr_entry*", "fill_wr_data*"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_n", "breq_*", "quota*", "fill_wr_valid*"]
+input_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["ret_*"]
+output_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["credit_return*", "hit_*", "miss_req_valid*", "miss_req_addr*", "miss_req_entry*", "fill_buf_ready*", "fill_drop*", "op_req*", "op_kind*", "op_client*", "pending"]
+output_ns = [0.0, 0.558]
+
+[[timing.port]]
+name = ["busy"]
+output_ns = [0.0, 0.658]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.404]
+output_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 
 [[inserted]]
