@@ -29,8 +29,8 @@ flow_source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # Flops without a scan twin, and those with an asynchronous set or reset, which no scan flop has.
 set_dont_use {DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN*}
-# Scan flops and clock gates come from the layout's scan step and the RTL wrappers, never from mapping.
-set_dont_use {SDF* ICG*}
+# Scan flops come from the layout's scan step, never from mapping.
+set_dont_use {SDF*}
 set_dont_use {DHLx* DLLx*}
 
 # REGISTERS
