@@ -38,6 +38,45 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# PORT BUDGETS
+# Where the specification times a port in one mode only, the other mode keeps the same budget. The scan ports
+# take half the clk period after uncertainty in functional mode.
+
+[[timing.port]]
+name = ["tri*", "sta*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "umm*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["fill_*", "miss_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.404]
+output_ns = [0.0, 0.404]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 
 [[inserted]]
