@@ -31,9 +31,10 @@ module gmc_bank
   output logic [ADDR_BITS-1:0]          miss_req_addr,
   output logic [ENTRY_BITS-1:0]         miss_req_entry,
   input  logic                          miss_req_taken,
-  input  logic                          fill_wr_valid,
-  input  logic [ENTRY_BITS-1:0]         fill_wr_entry,
-  input  logic [LINE_BITS-1:0]          fill_wr_data,
+  input  logic                          fill_incoming,
+  input  logic                          fill_valid,
+  input  logic [ENTRY_BITS-1:0]         fill_entry,
+  input  logic [LINE_BITS-1:0]          fill_data,
   output logic                          fill_buf_ready,
   output logic                          fill_drop,
   output logic                          op_req,
@@ -180,6 +181,21 @@ module gmc_bank
     .compare_owner (compare_owner)
   );
 
+  // QUOTA STANDING
+  logic [WAYS-1:0]        compare_over_ways;
+  logic [WAYS-1:0]        compare_own_ways;
+  logic                   compare_below;
+
+  gmc_bank_quota u_quota (
+    .valid         (compare_way_valid),
+    .owner         (compare_owner),
+    .quota         (quota),
+    .request_class (compare_class),
+    .over_ways     (compare_over_ways),
+    .own_ways      (compare_own_ways),
+    .below         (compare_below)
+  );
+
   // COMMIT STAGE
   logic                   commit_valid;
   logic [1:0]             commit_op;
@@ -194,7 +210,9 @@ module gmc_bank
   logic                   commit_primary;
   logic [WAYS-1:0]        commit_hit;
   logic [WAYS-1:0]        commit_way_valid;
-  logic [WAYS*CLASS_BITS-1:0] commit_owner;
+  logic [WAYS-1:0]        commit_over_ways;
+  logic [WAYS-1:0]        commit_own_ways;
+  logic                   commit_below;
   logic [MT_ENTRIES-1:0]  commit_match;
   logic [WAYS-1:0]        commit_lock;
   logic                   ahead_same_set;    // the op one stage ahead works on this set
@@ -220,7 +238,9 @@ module gmc_bank
     commit_primary <= compare_primary;
     commit_hit <= compare_hit;
     commit_way_valid <= compare_way_valid;
-    commit_owner <= compare_owner;
+    commit_over_ways <= compare_over_ways;
+    commit_own_ways <= compare_own_ways;
+    commit_below <= compare_below;
     commit_match <= lookup_match;
     commit_lock <= lookup_lock;
     ahead_same_set <= commit_valid && commit_set == compare_set;
@@ -302,10 +322,10 @@ module gmc_bank
   gmc_bank_victim u_victim (
     .valid         (commit_way_valid),
     .lock          (lock),
-    .owner         (commit_owner),
     .ranks         (ranks),
-    .quota         (quota),
-    .request_class (commit_class),
+    .over_ways     (commit_over_ways),
+    .own_ways      (commit_own_ways),
+    .below         (commit_below),
     .way           (victim),
     .none          (no_alloc)
   );
@@ -404,8 +424,8 @@ module gmc_bank
     .miss_req_addr     (miss_req_addr),
     .miss_req_entry    (miss_req_entry),
     .miss_req_taken    (miss_req_taken),
-    .fill_valid        (fill_wr_valid),
-    .fill_entry        (fill_wr_entry),
+    .fill_valid        (fill_valid),
+    .fill_entry        (fill_entry),
     .fill_slot         (fill_slot),
     .fill_accept       (fill_accept),
     .fill_drop         (fill_drop),
@@ -421,8 +441,9 @@ module gmc_bank
   gmc_bank_fill u_fill (
     .clk           (clk),
     .rst           (rst),
+    .incoming      (fill_incoming),
     .write         (fill_accept),
-    .write_data    (fill_wr_data),
+    .write_data    (fill_data),
     .write_slot    (fill_slot),
     .release_valid (release_valid),
     .release_slot  (release_slot),
@@ -469,7 +490,6 @@ module gmc_bank
       assert (!(access_valid && access_op == OP_FILL) || (req_valid && req_op == OP_TAGWR));
       assert (!(req_valid && req_op == OP_TAGWR) || (access_valid && access_op == OP_FILL));
       assert (!issue_take || issue_valid);
-      assert (!fill_accept || fill_buf_ready);
       assert (!(lookup && hit && select_write));
     end
   end

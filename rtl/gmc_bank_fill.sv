@@ -4,6 +4,7 @@ module gmc_bank_fill
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 incoming,       // a beat enters the input register
   input  logic                 write,
   input  logic [LINE_BITS-1:0] write_data,
   output logic                 write_slot,     // slot that a write takes
@@ -11,7 +12,7 @@ module gmc_bank_fill
   input  logic                 release_slot,
   input  logic                 read_slot,
   output logic [LINE_BITS-1:0] read_data,
-  output logic                 ready,          // a write is accepted in this cycle
+  output logic                 ready,          // a beat offered in this cycle finds a slot
   output logic                 held            // any slot in use
 );
 
@@ -19,6 +20,8 @@ module gmc_bank_fill
   logic [1:0]           used_next;
   logic [LINE_BITS-1:0] line [2];
 
+  // A beat waits a cycle in the slice input register, so a slot is kept for
+  // the beat that enters it now.
   assign write_slot = used[0];
 
   always_comb begin
@@ -35,7 +38,7 @@ module gmc_bank_fill
       ready <= 1'b0;
     end else begin
       used <= used_next;
-      ready <= ~&used_next;
+      ready <= incoming ? ~|used_next : ~&used_next;
     end
   end
 
@@ -46,5 +49,11 @@ module gmc_bank_fill
 
   assign read_data = line[read_slot];
   assign held = |used;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(write && &used));
+  end
 
 endmodule

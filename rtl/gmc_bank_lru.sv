@@ -36,16 +36,34 @@ module gmc_bank_lru
   endfunction
 
   // RANK FLOPS
+  // The new ranks of a set are registered before they are written, to keep the
+  // wide write off the commit path. A read of that set meanwhile takes them
+  // from the register.
   logic [WAYS*WAY_BITS-1:0] rank_rows [SETS];
+  logic                     write_pending;
+  logic [SET_BITS-1:0]      write_set;
+  logic [WAYS*WAY_BITS-1:0] write_row;
   logic [WAYS*WAY_BITS-1:0] snapshot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_pending <= 1'b0;
+    else
+      write_pending <= update;
+  end
+
+  always_ff @(posedge clk) begin
+    write_set <= commit_set;
+    write_row <= make_recent(ranks, update_way);
+  end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
       if (rst) begin
         for (int way = 0; way < WAYS; way++)
           rank_rows[set][way*WAY_BITS +: WAY_BITS] <= WAY_BITS'(way);
-      end else if (update && commit_set == SET_BITS'(set)) begin
-        rank_rows[set] <= make_recent(ranks, update_way);
+      end else if (write_pending && write_set == SET_BITS'(set)) begin
+        rank_rows[set] <= write_row;
       end
     end
   end
@@ -54,7 +72,10 @@ module gmc_bank_lru
   // The snapshot is taken a stage early, so it misses the update of the op
   // one stage ahead, which is applied here.
   always_ff @(posedge clk) begin
-    snapshot <= rank_rows[read_set];
+    if (write_pending && write_set == read_set)
+      snapshot <= write_row;
+    else
+      snapshot <= rank_rows[read_set];
   end
 
   assign ranks = ahead_update ? make_recent(snapshot, ahead_way) : snapshot;

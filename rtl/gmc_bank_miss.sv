@@ -76,6 +76,13 @@ module gmc_bank_miss
   localparam int ISSUE_DEPTH = 4;
   localparam int ISSUE_BITS = $clog2(ISSUE_DEPTH);
 
+  function automatic logic [ENTRY_BITS-1:0] first_entry(input logic [MT_ENTRIES-1:0] entries);
+    first_entry = '0;
+    for (int entry = MT_ENTRIES - 1; entry >= 0; entry--)
+      if (entries[entry])
+        first_entry = ENTRY_BITS'(entry);
+  endfunction
+
   // RECORDS
   logic [MT_ENTRIES-1:0]  used;
   logic [MT_ENTRIES-1:0]  primary;
@@ -84,7 +91,7 @@ module gmc_bank_miss
   logic [MT_ENTRIES-1:0]  no_alloc;
   logic [MT_ENTRIES-1:0]  requested;     // miss request not yet taken
   logic [MT_ENTRIES-1:0]  sent;
-  logic [MT_ENTRIES-1:0]  filled;        // beat is in the fill buffer
+  logic [MT_ENTRIES-1:0]  filled;        // beat of the line is in the fill buffer
   logic [MT_ENTRIES-1:0]  issued;        // op granted
   logic [MT_ENTRIES-1:0]  served;        // primary beat returned
   logic [MT_ENTRIES-1:0]  slot;
@@ -129,10 +136,7 @@ module gmc_bank_miss
 
   // FREE RECORD
   always_comb begin
-    free_entry = '0;
-    for (int entry = MT_ENTRIES - 1; entry >= 0; entry--)
-      if (!used[entry])
-        free_entry = ENTRY_BITS'(entry);
+    free_entry = first_entry(~used);
   end
 
   // PRIMARY RELEASE
@@ -148,10 +152,7 @@ module gmc_bank_miss
         has_waiter[parent[entry]] = 1'b1;
     releasable = used & primary & served & ~locked & ~has_waiter;
     release_valid = |releasable;
-    release_entry = '0;
-    for (int entry = MT_ENTRIES - 1; entry >= 0; entry--)
-      if (releasable[entry])
-        release_entry = ENTRY_BITS'(entry);
+    release_entry = first_entry(releasable);
     release_slot = slot[release_entry];
   end
 
@@ -171,6 +172,12 @@ module gmc_bank_miss
   end
 
   // RECORD UPDATE
+  // A waiter copies the fill state of its primary, so that the op choice
+  // needs no lookup through the parent.
+  logic parent_filling;
+
+  assign parent_filling = fill_accept && fill_entry == allocate_parent;
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MT_ENTRIES; entry++) begin
       if (rst) begin
@@ -183,7 +190,8 @@ module gmc_bank_miss
         no_alloc[entry] <= allocate_no_alloc;
         requested[entry] <= allocate_primary;
         sent[entry] <= 1'b0;
-        filled[entry] <= 1'b0;
+        filled[entry] <= allocate_waiter && (filled[allocate_parent] || parent_filling);
+        slot[entry] <= parent_filling ? fill_slot : slot[allocate_parent];
         issued[entry] <= 1'b0;
         served[entry] <= 1'b0;
       end else begin
@@ -195,7 +203,7 @@ module gmc_bank_miss
           requested[entry] <= 1'b0;
           sent[entry] <= 1'b1;
         end
-        if (fill_accept && fill_entry == ENTRY_BITS'(entry)) begin
+        if (fill_accept && (primary[entry] ? fill_entry == ENTRY_BITS'(entry) : parent[entry] == fill_entry)) begin
           filled[entry] <= 1'b1;
           slot[entry] <= fill_slot;
         end
@@ -226,42 +234,36 @@ module gmc_bank_miss
 
   // OP CHOICE
   // A primary goes first, so that its fill closes the entry early. Every
-  // waiter of a filled entry then replays from the fill buffer.
-  logic [MT_ENTRIES-1:0] primary_ready;
-  logic [MT_ENTRIES-1:0] waiter_ready;
-  logic [MT_ENTRIES-1:0] candidates;
-  logic                  next_valid;
-  logic [ENTRY_BITS-1:0] next_entry;
+  // waiter of a filled entry then replays from the fill buffer. The head on
+  // show is held until granted, because the grant can come a cycle after the
+  // sequencer chose it, and the next head is formed without it, so that the
+  // late grant only enables the load.
+  logic [MT_ENTRIES-1:0]  ready;
+  logic [MT_ENTRIES-1:0]  candidates;
+  logic [ENTRY_BITS-1:0]  next_entry;
 
   always_comb begin
-    for (int entry = 0; entry < MT_ENTRIES; entry++) begin
-      primary_ready[entry] = used[entry] && primary[entry] && filled[entry] && !issued[entry];
-      waiter_ready[entry] = used[entry] && !primary[entry] && !issued[entry] && filled[parent[entry]];
-      if (op_entry_grant && op_entry == ENTRY_BITS'(entry)) begin
-        primary_ready[entry] = 1'b0;
-        waiter_ready[entry] = 1'b0;
-      end
-    end
-    candidates = |primary_ready ? primary_ready : waiter_ready;
-    next_valid = |candidates;
-    next_entry = '0;
-    for (int entry = MT_ENTRIES - 1; entry >= 0; entry--)
-      if (candidates[entry])
-        next_entry = ENTRY_BITS'(entry);
+    ready = used & filled & ~issued;
+    if (op_req)
+      ready[op_entry] = 1'b0;
+    candidates = |(ready & primary) ? ready & primary : ready;
+    next_entry = first_entry(candidates);
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       op_req <= 1'b0;
-    else
-      op_req <= next_valid;
+    else if (!op_req || op_grant)
+      op_req <= |candidates;
   end
 
   always_ff @(posedge clk) begin
-    op_entry <= next_entry;
-    op_kind <= (primary[next_entry] && !no_alloc[next_entry]) ? OP_FILL : OP_REPLAY;
-    op_client <= client[next_entry];
-    op_slot <= primary[next_entry] ? slot[next_entry] : slot[parent[next_entry]];
+    if (!op_req || op_grant) begin
+      op_entry <= next_entry;
+      op_kind <= (primary[next_entry] && !no_alloc[next_entry]) ? OP_FILL : OP_REPLAY;
+      op_client <= client[next_entry];
+      op_slot <= slot[next_entry];
+    end
   end
 
   // GRANTED OPS
@@ -299,17 +301,16 @@ module gmc_bank_miss
   assign issue_slot = issue_slots[issue_head];
 
   // MISS REQUEST
+  // The request on show is held until taken. The next one is formed without
+  // it, so that the late taken pulse only selects between the two.
   logic [MT_ENTRIES-1:0] wanted;
   logic [ENTRY_BITS-1:0] wanted_entry;
 
   always_comb begin
     wanted = used & requested;
-    if (miss_req_taken)
+    if (miss_req_valid)
       wanted[miss_req_entry] = 1'b0;
-    wanted_entry = '0;
-    for (int entry = MT_ENTRIES - 1; entry >= 0; entry--)
-      if (wanted[entry])
-        wanted_entry = ENTRY_BITS'(entry);
+    wanted_entry = first_entry(wanted);
   end
 
   always_ff @(posedge clk) begin
@@ -328,7 +329,7 @@ module gmc_bank_miss
   end
 
   // STATUS
-  assign busy = op_req || issue_valid || |(used & requested) || |(used & primary & filled);
+  assign busy = op_req || issue_valid || |(used & requested) || |(used & filled);
   assign pending = |used;
 
   // CHECKS

@@ -44,18 +44,23 @@ module gmc_bank_tag
 
   // MEMORIES
   logic [SELECT_BITS-1:0] access_select;
-  logic [SELECT_BITS-1:0] compare_select;
   logic [255:0]           read_word [RAMS];
   logic [255:0]           word;
   logic [255:0]           write_word;
 
   assign access_select = SELECT_BITS'({1'b0, access_set} >> RAM_SET_BITS);
 
-  always_ff @(posedge clk) begin
-    compare_select <= access_select;
-  end
+  if (RAMS > 1) begin : g_select
+    logic [SELECT_BITS-1:0] compare_select;
 
-  assign word = read_word[compare_select];
+    always_ff @(posedge clk) begin
+      compare_select <= access_select;
+    end
+
+    assign word = read_word[compare_select];
+  end else begin : g_single
+    assign word = read_word[0];
+  end
 
   // The write-back follows its fill by one cycle, so the fill's word is still
   // held on the memory output and only the victim way's field is replaced.

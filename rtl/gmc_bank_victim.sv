@@ -4,50 +4,32 @@ module gmc_bank_victim
 (
   input  logic [WAYS-1:0]               valid,
   input  logic [WAYS-1:0]               lock,
-  input  logic [WAYS*CLASS_BITS-1:0]    owner,
   input  logic [WAYS*WAY_BITS-1:0]      ranks,
-  input  logic [CLASSES*QUOTA_BITS-1:0] quota,
-  input  logic [CLASS_BITS-1:0]         request_class,
+  input  logic [WAYS-1:0]               over_ways,     // valid ways of a class above its quota
+  input  logic [WAYS-1:0]               own_ways,      // valid ways of the request's class
+  input  logic                          below,         // the request's class is below its quota
   output logic [WAY_BITS-1:0]           way,
   output logic                          none           // every way locked
 );
 
-  // OWNERSHIP
-  logic [QUOTA_BITS-1:0] owned [CLASSES];
-  logic [CLASSES-1:0]    over;
-  logic                  below;
-
-  always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      owned[class_index] = '0;
-      for (int index = 0; index < WAYS; index++)
-        if (valid[index] && owner[index*CLASS_BITS +: CLASS_BITS] == CLASS_BITS'(class_index))
-          owned[class_index] = owned[class_index] + 1'b1;
-      over[class_index] = owned[class_index] > quota[class_index*QUOTA_BITS +: QUOTA_BITS];
-    end
-    below = owned[request_class] < quota[request_class*QUOTA_BITS +: QUOTA_BITS];
-  end
-
   // CANDIDATES
   logic [WAYS-1:0] unlocked;
   logic [WAYS-1:0] empty;
-  logic [WAYS-1:0] over_ways;
-  logic [WAYS-1:0] own_ways;
+  logic [WAYS-1:0] over_unlocked;
+  logic [WAYS-1:0] own_unlocked;
   logic [WAYS-1:0] candidates;
 
   always_comb begin
     unlocked = ~lock;
     empty = ~valid & unlocked;
-    for (int index = 0; index < WAYS; index++) begin
-      over_ways[index] = valid[index] && unlocked[index] && over[owner[index*CLASS_BITS +: CLASS_BITS]];
-      own_ways[index] = valid[index] && unlocked[index] && owner[index*CLASS_BITS +: CLASS_BITS] == request_class;
-    end
+    over_unlocked = over_ways & unlocked;
+    own_unlocked = own_ways & unlocked;
     if (|empty)
       candidates = empty;
-    else if (below && |over_ways)
-      candidates = over_ways;
-    else if (|own_ways)
-      candidates = own_ways;
+    else if (below && |over_unlocked)
+      candidates = over_unlocked;
+    else if (|own_unlocked)
+      candidates = own_unlocked;
     else
       candidates = unlocked;
   end

@@ -74,6 +74,25 @@ module gmc_slice
     end
   end
 
+  // FILL INPUT REGISTER
+  logic [BANKS_PER_SLICE-1:0] fill_valid;
+  logic [ENTRY_BITS-1:0]      fill_entry;
+  logic [LINE_BITS-1:0]       fill_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill_valid <= '0;
+    else
+      fill_valid <= fill_wr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|fill_wr_valid) begin
+      fill_entry <= fill_wr_entry;
+      fill_data <= fill_wr_data;
+    end
+  end
+
   // BANKS
   logic [BANKS_PER_SLICE-1:0] bank_busy;
   logic [BANKS_PER_SLICE-1:0] bank_pending;
@@ -136,9 +155,10 @@ module gmc_slice
       .miss_req_addr  (miss_req_addr[bank*ADDR_BITS +: ADDR_BITS]),
       .miss_req_entry (miss_req_entry[bank*ENTRY_BITS +: ENTRY_BITS]),
       .miss_req_taken (miss_req_taken[bank]),
-      .fill_wr_valid  (fill_wr_valid[bank]),
-      .fill_wr_entry  (fill_wr_entry),
-      .fill_wr_data   (fill_wr_data),
+      .fill_incoming  (fill_wr_valid[bank]),
+      .fill_valid     (fill_valid[bank]),
+      .fill_entry     (fill_entry),
+      .fill_data      (fill_data),
       .fill_buf_ready (fill_buf_ready[bank]),
       .fill_drop      (fill_drop[bank]),
       .op_req         (op_req[bank]),
@@ -175,7 +195,7 @@ module gmc_slice
       busy <= 1'b0;
       pending <= 1'b0;
     end else begin
-      busy <= |bank_busy || |in_valid || |out_valid;
+      busy <= |bank_busy || |in_valid || |out_valid || |fill_valid;
       pending <= |bank_pending;
     end
   end
