@@ -63,7 +63,9 @@
   "model": "model/gmc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "gmc_slice",
+    "gmc_dist"
   ],
   "platform": "asap7",
   "flow": {
