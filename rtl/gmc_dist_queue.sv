@@ -42,7 +42,10 @@ module gmc_dist_queue
   logic                  has_follow;
   logic                  has_third;
   logic                  follow_from_push;
-  logic                  third_from_push;
+  logic [BANKS-1:0]      refill_bank;    // second entry after a pop
+  logic [CLASSES-1:0]    refill_class_hot;
+  logic [BANKS-1:0]      keep_bank;      // second entry without a pop
+  logic [CLASSES-1:0]    keep_class_hot;
   logic                  pop_valid;
   logic [BANKS-1:0]      pop_bank;
   logic [CLASSES-1:0]    pop_class_hot;
@@ -55,6 +58,7 @@ module gmc_dist_queue
   logic                  waited;
   logic                  waited_q;
   logic                  stay_urgent;
+  logic [WAIT_BITS-1:0]  wait_hold;
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -72,7 +76,7 @@ module gmc_dist_queue
       count <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_BITS'(push);
-      read_ptr <= read_ptr + PTR_BITS'(pop);
+      read_ptr <= pop ? read_ptr + 1'b1 : read_ptr;
       count <= pop ? count_pushed - 1'b1 : count_pushed;
     end
   end
@@ -101,7 +105,6 @@ module gmc_dist_queue
   assign has_follow = count > (PTR_BITS + 1)'(1);
   assign has_third = count > (PTR_BITS + 1)'(2);
   assign follow_from_push = push & (count == (PTR_BITS + 1)'(1));
-  assign third_from_push = push & (count == (PTR_BITS + 1)'(2));
   assign head_class_hot = head_level[LEVELS-1:1];
   assign urgent = head_level[0];
 
@@ -135,19 +138,26 @@ module gmc_dist_queue
   assign third_addr = entry_addr[third_ptr];
   assign third_class = entry_class[third_ptr];
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (has_third) begin
-        follow_bank <= BANKS'(1) << bank_of(third_addr);
-        follow_class_hot <= CLASSES'(1) << third_class;
-      end else if (third_from_push) begin
-        follow_bank <= push_bank;
-        follow_class_hot <= push_class_hot;
-      end
-    end else if (follow_from_push) begin
-      follow_bank <= push_bank;
-      follow_class_hot <= push_class_hot;
+  always_comb begin
+    if (has_third) begin
+      refill_bank = BANKS'(1) << bank_of(third_addr);
+      refill_class_hot = CLASSES'(1) << third_class;
+    end else begin
+      refill_bank = push_bank;
+      refill_class_hot = push_class_hot;
     end
+    if (follow_from_push) begin
+      keep_bank = push_bank;
+      keep_class_hot = push_class_hot;
+    end else begin
+      keep_bank = follow_bank;
+      keep_class_hot = follow_class_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_bank <= pop ? refill_bank : keep_bank;
+    follow_class_hot <= pop ? refill_class_hot : keep_class_hot;
   end
 
   // STARVATION
@@ -156,17 +166,23 @@ module gmc_dist_queue
   assign waited = head_valid & ~pop & |(head_bank & bank_granted);
   assign stay_urgent = head_valid & (urgent | waited_q & (wait_count == WAIT_BITS'(STARVE_LIMIT - 1)));
 
+  always_comb begin
+    if (~head_valid) begin
+      wait_hold = '0;
+    end else if (waited_q & ~urgent) begin
+      wait_hold = wait_count + 1'b1;
+    end else begin
+      wait_hold = wait_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       waited_q <= 1'b0;
       wait_count <= '0;
     end else begin
       waited_q <= waited;
-      if (pop | ~head_valid) begin
-        wait_count <= '0;
-      end else if (waited_q & ~urgent) begin
-        wait_count <= wait_count + 1'b1;
-      end
+      wait_count <= pop ? '0 : wait_hold;
     end
   end
 
