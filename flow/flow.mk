@@ -61,11 +61,22 @@ $(ABSTRACT_DIR)/%.lef: $(call level_dir,%)/4_pdn.odb flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	DESIGN=$* FLOW_DIR=$(call level_dir,$*) $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/common/abstract.tcl
 
+# The top times its paths into the partitions against views of the placed
+# partitions.
+$(ABSTRACT_DIR)/%.lib: $(call level_dir,%)/5_place.odb flow/common/model.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* FLOW_DIR=$(call level_dir,$*) SDC=$(abspath $(CONSTRAINTS_DIR)/$*.func.sdc) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.model.log flow/common/model.tcl
+
+$(call level_dir,gmc_top)/5_place.odb: $(ABSTRACT_DIR)/gmc_slice.lib $(ABSTRACT_DIR)/gmc_dist.lib
+
 # PICTURES AND CHECKS
-PICTURE_RESOLUTION ?= 0.4
+# Cells are drawn only where a row is a pixel or more, so the partitions are
+# drawn at 0.2 um a pixel.
+picture_resolution = $(if $(findstring gmc_top,$(1)),0.4,0.2)
 .PRECIOUS: $(FLOW_ROOT)/%/5_place.png
 $(FLOW_ROOT)/%/5_place.png: $(FLOW_ROOT)/%/5_place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=5_place PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=5_place PICTURE_RESOLUTION=$(call picture_resolution,$*) \
 	  $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl
 
 .PHONY: flow-pictures flow-check

@@ -5,7 +5,8 @@ set channel 11.5              ;# plain channel to the hub, under 12 after snappi
 set band_least 45.0           ;# band between the slice rows
 set pin_fill 0.90             ;# pins over two-track slots on a crowded edge
 set macro_margin 1.08         ;# macro to partition edge
-set channel_least 9.0         ;# logic channel between facing macro pins
+set channel_least 6.0         ;# logic channel between facing macro pins
+set tier_gap_least 4.0        ;# logic between the tag pair and the data row
 set partition_margin 0.54     ;# core to die inside a partition
 set width_grid 0.432          ;# whole sites and M1, M3 and M5 tracks
 set height_grid 0.54          ;# two placement rows
@@ -81,7 +82,7 @@ proc slots_per_um {layers} {
 # The hub's client ports are flat vectors over the eight clients: clients 0
 # to 5 leave by the north edge and clients 6 and 7 by the east edge.
 set client_ports {cli_valid cli_ready cli_addr cli_id cli_class rsp_valid rsp_id rsp_data}
-set pins(corner) [port_count gmc_slice {breq_* ret_* credit_return hit_* quota}]
+set pins(corner) [port_count gmc_slice {breq_* ret_* credit_return hit_*}]
 set pins(north) [port_count gmc_dist $client_ports 0.75]
 set pins(east) [port_count gmc_dist $client_ports 0.25]
 set slots(partition,horizontal) [slots_per_um $pin_layers(partition,horizontal)]
@@ -105,19 +106,20 @@ foreach revision {A B} {
 }
 
 # HUB
-# The hub's north edge is sized for revision B, where it is narrowest, and
+# Areas are core areas, and outlines add the margin around the core. The
+# hub's north edge is sized for revision B, where it is narrowest, and
 # revision A keeps the same height so that the slice faces do not move.
-set hub_width(B) [expr {$pins(north) / $slots(partition,vertical) / $pin_fill}]
-set hub_height [expr {$core_area(gmc_dist,B) / $hub_width(B)}]
+set margins [expr {2 * $partition_margin}]
+set north_width [expr {$pins(north) / $slots(partition,vertical) / $pin_fill}]
+set hub_height [expr {$core_area(gmc_dist,B) / ($north_width - $margins) + $margins}]
 if {$hub_height < $band + 2 * $face_least} {
   set hub_height [expr {$band + 2 * $face_least}]
 }
-set hub_height [snap_up [expr {($hub_height - $band) / 2}] $height_grid]
-set hub_height [expr {$band + 2 * $hub_height}]
+set hub_height [expr {$band + 2 * [snap_up [expr {($hub_height - $band) / 2}] $height_grid]}]
 foreach revision {A B} {
-  set width [expr {$core_area(gmc_dist,$revision) / $hub_height}]
+  set width [expr {$core_area(gmc_dist,$revision) / ($hub_height - $margins) + $margins}]
   if {$revision eq "B"} {
-    set width [expr {max($width, $pins(north) / $slots(partition,vertical) / $pin_fill)}]
+    set width [expr {max($width, $north_width)}]
   }
   set hub_width($revision) [snap_up $width $width_grid]
 }
@@ -127,25 +129,31 @@ if {$hub_width(A) < $hub_width(B)} {
 
 # SLICES
 # Revision A fixes the die: the slices, two channels and the hub take the
-# western 92% of a 1.6:1 die, so 2W^2 + (2c + Wh - kB)W - 2kA = 0 with
-# k = 1.6 * 0.92. Revision B keeps the slice height and narrows the slice.
+# western 92% of a 1.6:1 die. With core width W and k = 1.6 * 0.92,
+# 2W^2 + (4m + 2c + Wh - k(B + 4m))W - 2kA = 0. Revision B keeps the slice
+# height and narrows the slice.
 set data_width $macro_width($data_macro)
 set slice_width_least [expr {$macro_margin + 5 * $channel_least + 8 * $data_width}]
 set slice_height_least [expr {2 * $macro_margin + $macro_height($data_macro) \
-  + $channel_least + $macro_height($tag_macro)}]
+  + $tier_gap_least + $macro_height($tag_macro)}]
 set k [expr {$aspect * (1 - $strip_share)}]
-set b [expr {2 * $channel + $hub_width(A) - $k * $band}]
+set b [expr {2 * $margins + 2 * $channel + $hub_width(A) - $k * ($band + 2 * $margins)}]
 set c [expr {-2 * $k * $core_area(gmc_slice,A)}]
-set width [expr {(-$b + sqrt($b * $b - 8 * $c)) / 4}]
+set width [expr {(-$b + sqrt($b * $b - 8 * $c)) / 4 + $margins}]
 set slice_width(A) [snap_up [expr {max($width, $slice_width_least)}] $width_grid]
-set slice_height [snap_up [expr {max($core_area(gmc_slice,A) / $slice_width(A), $slice_height_least, ($hub_height - $band) / 2)}] $height_grid]
-set slice_width(B) [snap_up [expr {max($core_area(gmc_slice,B) / $slice_height, $slice_width_least)}] $width_grid]
+set height [expr {$core_area(gmc_slice,A) / ($slice_width(A) - $margins) + $margins}]
+set slice_height [snap_up [expr {max($height, $slice_height_least, ($hub_height - $band) / 2)}] $height_grid]
+set width [expr {$core_area(gmc_slice,B) / ($slice_height - $margins) + $margins}]
+set slice_width(B) [snap_up [expr {max($width, $slice_width_least)}] $width_grid]
 
 # DIE
 set die_height [expr {2 * $slice_height + $band}]
 set span(A) [expr {2 * $slice_width(A) + 2 * $channel + $hub_width(A)}]
 set die_width(A) [snap_up [expr {max($aspect * $die_height, $span(A) / (1 - $strip_share))}] $width_grid]
 set strip_width [snap_up [expr {$strip_share * $die_width(A)}] $width_grid]
+if {$die_width(A) - $strip_width < $span(A)} {
+  set die_width(A) [snap_up [expr {$span(A) + $strip_width}] $width_grid]
+}
 set die_width(B) [expr {$die_width(A) - $strip_width}]
 set span(B) [expr {2 * $slice_width(B) + 2 * $channel + $hub_width(B)}]
 set band_low $slice_height

@@ -2,7 +2,7 @@
 set site asap7sc7p5t
 
 # MACROS
-set macro_halo 2.0            ;# keep-out around every SRAM, also cuts the rows
+set macro_halo 1.0            ;# keep-out around every SRAM, also cuts the rows
 set tap_distance 25
 
 # PINS

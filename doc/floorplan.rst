@@ -1,0 +1,336 @@
+Floorplan
+=========
+
+The block is a rectangle 1.6 times as wide as it is tall. The four slices
+stand at its corners and the hub (``u_dist``) stands between them, so that
+every slice reaches the hub across one plain channel. The slices are mirrored
+(``u_slice0`` R0 at the north-west, ``u_slice1`` MY at the north-east,
+``u_slice2`` MX at the south-west, ``u_slice3`` R180 at the south-east), so
+each slice's hub corner holds the same pins in the same order. A band of top
+area runs west to east between the slice rows and is interrupted by the hub.
+The top regions above and below the hub are as wide as the hub and its two
+channels. East of the east slices a strip of about 8% of the die width holds
+only top logic, decap and filler, and revision B removes it.
+
+Every outline is derived from data by ``flow/common/geometry.tcl``: the cell
+area of each partition's netlist, the macro sizes in their LEF views, the
+track pitches in the technology LEF and the port widths of the netlists. The
+figures below are from the first synthesis. The flow recomputes them whenever
+a netlist changes, until the outline is frozen with the limits.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - die (um)
+     - 520.992 x 325.08
+     - 479.088 x 325.08
+   * - slice (um)
+     - 181.440 x 139.86
+     - 175.824 x 139.86
+   * - hub (um)
+     - 92.880 x 149.04
+     - 85.968 x 149.04
+   * - band between the slice rows (um)
+     - 45.36
+     - 45.36
+   * - plain channel, slice to hub (um)
+     - 11.5 to 11.52
+     - 11.5 to 11.52
+   * - partition utilization at the start of placement
+     - 60%
+     - 65%
+   * - eastern strip (um)
+     - 41.904 (8.04%)
+     - none
+
+Revision B keeps the die height, the band and the west edge. Its slices keep
+their height and lose width, and its hub keeps its height.
+
+Derivation
+----------
+
+Utilization is the cell area at the start of placement over the core area
+that macros leave free. Scan flops replace the plain flops after the
+floorplan, so the cell area is counted with every plain flop at the area of
+its scan twin (``DFFHQNx1`` 0.2916 um2 becomes ``SDFHx1`` 0.3645 um2). Taps
+and endcaps are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area (um2)
+     - after scan (um2)
+     - core, A (um2)
+     - core, B (um2)
+   * - gmc_slice
+     - 39,763
+     - 9,102
+     - 5,736
+     - 6,399
+     - 25,014
+     - 24,193
+   * - gmc_dist
+     - 48,757
+     - 11,713
+     - 7,271
+     - 8,125
+     - 13,542
+     - 12,500
+   * - gmc_top
+     - 3,551
+     - 955
+     - 503
+     -
+     -
+     -
+
+A slice's core holds its ten SRAMs (14,348 um2) besides its cells. The
+sizes follow in this order.
+
+- Pin slots are every other track. On M4 and M6 an edge holds
+  1/0.096 + 1/0.128 = 18.23 pins per um, on M3 and M5 1/0.072 + 1/0.096 =
+  24.31, and on M3, M5 and M7 together 32.12. No edge is planned above 90%
+  of its slots.
+- The band must hold the 624 micromap pins at the east edge:
+  624 / 18.23 / 0.9 = 38 um, so the plan's 45 um floor governs. On the grid of
+  two placement rows the band is 45.36 um.
+- Each slice must face the hub over enough edge for its 654 bank pins
+  (requests, returns, credits and hit reports): 654 / 18.23 / 0.9 = 39.9 um.
+- The hub's north edge carries the 1,872 pins of the six north clients on M3
+  and M5: 1,872 / 24.31 / 0.9 = 85.6 um. That sets the revision-B hub width
+  (85.968 um). Its height follows from the revision-B core area,
+  12,500 / (85.968 - 1.08) + 1.08 = 148.3 um, rounded so that both slice faces
+  are whole rows: 149.04 um, with faces of 51.84 um. Revision A keeps that
+  height and takes its width from its own area: 92.88 um.
+- Revision A fixes the die. With the slice core width W, the channel c, the
+  hub width Wh, the band B, the core margin m and k = 1.6 x 0.92, the slices,
+  channels and hub fill the western 92% of the die when
+  2W^2 + (4m + 2c + Wh - k(B + 4m))W - 2kA = 0. This gives slices of
+  181.44 x 139.86 um.
+- The die is 2 x 139.86 + 45.36 = 325.08 um tall and 1.6 times that wide,
+  widened by 0.86 um so that the 8% strip (41.904 um) starts east of the
+  slices. Revision B is 479.088 um wide.
+- Revision B keeps the slice height, so its slice width comes from its own
+  core area: 175.824 um.
+- Widths are rounded up to 0.432 um (whole sites and M1, M3 and M5 tracks),
+  heights to 0.54 um (two rows). The partitions' cores stand 0.54 um inside
+  their outlines.
+
+The plan's estimates (45,000, 60,000 and 25,000 cells) gave a die of about
+540 x 338 um. The first synthesis is smaller in every level, and most in the
+slice, whose outline is now close to the least that its SRAMs allow:
+164.84 x 136.96 um with logic channels of 6 um and 4 um between the tag pair
+and the data row.
+
+Slice
+-----
+
+The slice is drawn in its own R0 frame with the hub corner at the
+south-east. The SRAMs stand along the outer edges.
+
+- The eight data SRAMs form a row along the north edge, 1.08 um from it.
+  They stand in four facing pairs, the low and high halves of one line
+  (``g_pair[p].u_ram.u_low`` and ``u_high``). The west SRAM of a pair is
+  mirrored (MY), so both pin edges face the logic channel between them, and
+  pairs stand back to back. The leftover width is shared by the four
+  channels and a fifth along the east edge, where the fill pins enter. Each
+  channel is 9.3 um wide in revision A and 8.2 um in revision B.
+- The two tag SRAMs face each other across a channel of the same width in the
+  south-west corner, 1.08 um from both edges.
+- The bank logic takes the south-east, between the tags and the hub corner.
+- Every SRAM has a keep-out of 1 um, where the rows are cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - layers
+     - place
+   * - east, south part
+     - ``breq_*``, ``ret_*``, ``credit_return``, ``hit_*`` (654 pins)
+     - M4, M6
+     - faces the hub, from the band outward
+   * - east, north part
+     - fill, miss, op, busy, clock, reset, scan (387 pins)
+     - M4, M6
+     - faces the top region above or below the hub
+   * - south, east end
+     - ``quota`` (16 pins)
+     - M5
+     - faces the band
+
+Hub
+---
+
+The hub holds no macro. Its pins face its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - layers
+   * - north
+     - client ports 0 to 5 (``cli_*``, ``rsp_*``, 1,872 pins)
+     - M3, M5
+   * - west, upper and lower face
+     - banks 0 and 1 (``u_slice0``), banks 4 and 5 (``u_slice2``)
+     - M4, M6
+   * - east, upper and lower face
+     - banks 2 and 3 (``u_slice1``), banks 6 and 7 (``u_slice3``)
+     - M4, M6
+   * - east, band
+     - client ports 6 and 7 (624 pins)
+     - M4, M6
+   * - west, band
+     - ``quota``
+     - M4, M6
+   * - south
+     - sequencer, configuration, ``busy``, clock, reset, scan
+     - M3, M5
+
+A slice and the hub list the bank signals in one order and spread them
+evenly over faces of equal length, each starting at the band. The wires
+through a channel therefore run straight across it and never cross. The top
+lists the client ports in the hub's order too, so the north die pins stand
+above the hub pins that they feed.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - north
+     - ``tri0`` to ``tri3``, ``sta0``, ``sta1``
+     - 1,872
+     - M3, M5, M7
+     - 192.94 to 273.29 um, shared by both revisions' hubs
+   * - east
+     - ``umm0``, ``umm1``
+     - 624
+     - M4, M6
+     - the band
+   * - south
+     - ``fill_*``, ``miss_*``
+     - 309
+     - M3, M5, M7
+     - 181.44 to 284.79 um, below the hub and its channels in both revisions
+   * - west
+     - registers, clocks, resets, scan
+     - 171
+     - M4, M6
+     - the band
+
+No north, south or west pin stands in the eastern strip, and none moves
+between the revisions. The east pins keep their order, layer and height.
+
+Tracks
+------
+
+All levels use the platform's track pitches, but the M6 tracks start at
+20 nm instead of 16 nm. Mirroring a slice about its x axis reverses the
+offset between its M4 and M6 tracks. Both layers' pins land on the top's
+tracks in every orientation only when that offset is half of the layers'
+common step of 16 nm. The same reason limits the slice's north and south
+pins to one vertical layer (M5).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - partitions
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - partitions
+     - M5
+     - 0.12
+     - 5.4
+     - straps, also over the SRAMs' M4 supply bars
+   * - partitions
+     - M6
+     - 0.288
+     - 5.4
+     - straps and supply pins
+   * - top
+     - M5, M6
+     - 0.12, 0.288
+     - 10.8
+     - straps in the top area only
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - straps over the whole die, also across the partitions
+   * - top
+     - M8, M9
+     - 1.6
+     - 20
+     - mesh
+
+Current enters a partition's M6 straps only where a top M7 strap crosses
+them, which the 10.8 um pitch keeps well under the 20 um that the partition
+IR budget assumes. The top's M1 to M6 shapes stop at the partitions, whose
+abstracts block M1 to M6 over their whole area.
+
+Revision B
+----------
+
+``REVISION=B`` runs the same scripts into ``build/flow/NAME-revB``. The
+geometry then narrows the die by the strip, sizes the partitions at 65% and
+places the east slices and the hub further west. The hub's north edge was
+sized for revision B from the first synthesis, and the north, south and west
+die pins are placed from spans that both revisions share, so they are the same
+in both.
+
+Floorplan check
+---------------
+
+``make flow-check`` (``scripts/floorplan_check.py``) reads the DEF of the
+power grid stage and the placed DEF of every level of one revision and fails
+on any of these:
+
+- partition utilization at the start of placement off its target (60% or
+  65%) by more than 1.5 points, judged at the scan-flop area while plain
+  flops remain;
+- a pin on the wrong edge or layer, pins on one layer of one edge closer than
+  two tracks, or more pins than two-track slots;
+- at the top, a north pin outside the hub's span, a south pin not below the
+  hub, an east or west pin outside the band, a north, south or west pin in
+  the eastern strip of revision A, or a pin that differs between the two
+  revisions (a missing revision fails);
+- an SRAM turned by 90 degrees, not fixed, or with another SRAM or the edge
+  within 6 um in front of its pins;
+- a partition not in its planned orientation, in the strip, more than 12 um
+  from the hub, a band under 45 um or an aspect other than 1.6:1 in
+  revision A;
+- a placed cell inside a keep-out, or an unplaced cell;
+- signal or clock layers above M6 in a partition or above M7 at the top, a
+  partition grid above M6, a top grid without M7, M8 and M9, or M7 straps
+  wider apart than 20 um.
+
+It does not judge the order of pins along an edge, timing or congestion.
