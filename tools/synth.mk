@@ -27,7 +27,9 @@ $(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn --run-record $(SYNTH_DIR)/$(1)/run.json tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) \
 		> $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/$(1)/synth.log
+	@{ date -u +%FT%TZ; grep -h "\[FLOW-040\]" $(SYNTH_DIR)/$(1)/synth.log; sed 1d $(SYNTH_DIR)/$(1)/results.txt; } \
+		> $(SYNTH_DIR)/$(1)/record.txt
+	@sed -n 2p $(SYNTH_DIR)/$(1)/record.txt
 
 synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
 endef
