@@ -342,8 +342,13 @@ module gmc_bank
   end
 
   always_ff @(posedge clk) begin
-    hit_class <= commit_class;
-    hit_pos <= ranks[hit_way*WAY_BITS +: WAY_BITS];
+    if (rst) begin
+      hit_class <= '0;
+      hit_pos <= '0;
+    end else if (lookup && hit) begin
+      hit_class <= commit_class;
+      hit_pos <= ranks[hit_way*WAY_BITS +: WAY_BITS];
+    end
   end
 
   // SELECT STAGE

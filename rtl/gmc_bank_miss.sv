@@ -258,10 +258,18 @@ module gmc_bank_miss
   end
 
   always_ff @(posedge clk) begin
-    if (!op_req || op_grant) begin
-      op_entry <= next_entry;
+    if (rst) begin
+      op_kind <= OP_REPLAY;
+      op_client <= '0;
+    end else if ((!op_req || op_grant) && |candidates) begin
       op_kind <= (primary[next_entry] && !no_alloc[next_entry]) ? OP_FILL : OP_REPLAY;
       op_client <= client[next_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!op_req || op_grant) begin
+      op_entry <= next_entry;
       op_slot <= slot[next_entry];
     end
   end
@@ -321,11 +329,16 @@ module gmc_bank_miss
   end
 
   always_ff @(posedge clk) begin
-    if (!miss_req_valid || miss_req_taken) begin
+    if (rst)
+      miss_req_entry <= '0;
+    else if ((!miss_req_valid || miss_req_taken) && |wanted)
       miss_req_entry <= wanted_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((!miss_req_valid || miss_req_taken) && |wanted)
       miss_req_addr <= {line_tag[wanted_entry], line_set[wanted_entry],
                         bank ^ line_tag[wanted_entry][BANK_BITS-1:0]};
-    end
   end
 
   // STATUS

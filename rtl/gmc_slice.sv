@@ -178,11 +178,18 @@ module gmc_slice
     end
 
     always_ff @(posedge clk) begin
-      if (bank_ret_valid) begin
+      if (rst) begin
+        ret_client[bank*CLIENT_BITS +: CLIENT_BITS] <= '0;
+        ret_id[bank*ID_BITS +: ID_BITS] <= '0;
+      end else if (bank_ret_valid) begin
         ret_client[bank*CLIENT_BITS +: CLIENT_BITS] <= bank_ret_client;
         ret_id[bank*ID_BITS +: ID_BITS] <= bank_ret_id;
-        ret_data[bank*LINE_BITS +: LINE_BITS] <= bank_ret_data;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_ret_valid)
+        ret_data[bank*LINE_BITS +: LINE_BITS] <= bank_ret_data;
     end
 
   end
