@@ -328,9 +328,12 @@ on any of these:
 - a partition not in its planned orientation, in the strip, more than 12 um
   from the hub, a band under 45 um or an aspect other than 1.6:1 in
   revision A;
+- a slice pin more than 1 um from the hub pin of the same bank signal across
+  the channel, or north die pins out of the hub's pin order;
 - a placed cell inside a keep-out, or an unplaced cell;
 - signal or clock layers above M6 in a partition or above M7 at the top, a
   partition grid above M6, a top grid without M7, M8 and M9, or M7 straps
   wider apart than 20 um.
 
-It does not judge the order of pins along an edge, timing or congestion.
+It does not judge timing or congestion. With ``--unplaced`` it judges the
+floorplans alone and says that placement was not judged.

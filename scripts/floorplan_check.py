@@ -353,6 +353,70 @@ def check_top_pins(report, design, boxes, revision, die_width_a, other):
                 "north, south and west pins keep their coordinates, east pins their layer and height" if not moved else "; ".join(moved[:4]))
 
 
+# ACROSS THE LEVELS
+# A slice's bank pins and the hub's pins for the same bank must line up
+# across the channel, and the north die pins must keep the hub's order.
+def to_top(component, width, height, x, y):
+    master, status, left, bottom, orient = component
+    flipped_x = orient in ("FN", "S")
+    flipped_y = orient in ("FS", "S")
+    return (left + (width - x if flipped_x else x), bottom + (height - y if flipped_y else y))
+
+
+def check_faces(report, slice_design, hub_design, top):
+    width, height = slice_design.die[2], slice_design.die[3]
+    hub = top.components["u_dist"]
+    widths = defaultdict(int)
+    for name in slice_design.pins:
+        widths[pin_bit(name)[0]] += 1
+    worst = 0.0
+    missing = 0
+    for index in range(4):
+        component = top.components[f"u_slice{index}"]
+        for name, pin in slice_design.pins.items():
+            port, bit = pin_bit(name)
+            if pin is None or not BANK_SIGNALS.match(port):
+                continue
+            per_bank = widths[port] // 2
+            hub_pin = hub_design.pins.get(f"{port}[{(2 * index + bit // per_bank) * per_bank + bit % per_bank}]")
+            if hub_pin is None:
+                missing += 1
+                continue
+            x, y = to_top(component, width, height, pin[1], pin[2])
+            worst = max(worst, abs(y - (hub[3] + hub_pin[2])))
+    report.item("gmc_top", "bank faces", worst <= 1.0 and missing == 0,
+                f"slice and hub pins of one bank differ by {worst:.3f} um across the channel, {missing} without a partner")
+
+
+def check_north_order(report, hub_design, top):
+    names = ["tri0", "tri1", "tri2", "tri3", "sta0", "sta1"]
+    kinds = {"cli_valid": "req_valid", "cli_ready": "req_ready", "cli_addr": "req_addr", "cli_id": "req_id",
+             "cli_class": "req_class", "rsp_valid": "rsp_valid", "rsp_id": "rsp_id", "rsp_data": "rsp_data"}
+    widths = defaultdict(int)
+    for name in hub_design.pins:
+        widths[pin_bit(name)[0]] += 1
+    pairs = []
+    for name, pin in hub_design.pins.items():
+        port, bit = pin_bit(name)
+        if pin is None or port not in kinds:
+            continue
+        per_client = widths[port] // CLIENTS
+        client = bit // per_client
+        if client >= len(names):
+            continue
+        top_name = f"{names[client]}_{kinds[port]}"
+        if per_client > 1:
+            top_name += f"[{bit % per_client}]"
+        top_pin = top.pins.get(top_name)
+        if top_pin is None:
+            report.item("gmc_top", "north order", False, f"{top_name} has no die pin")
+            return
+        pairs.append((pin[1], top_pin[1]))
+    pairs.sort()
+    inversions = sum(1 for a, b in zip(pairs, pairs[1:]) if b[1] < a[1])
+    report.item("gmc_top", "north order", inversions == 0, f"{len(pairs)} north pins, {inversions} out of the hub's order")
+
+
 # KEEP-OUTS
 def check_keepouts(report, level, placed, sizes, keepouts):
     bins = defaultdict(list)
@@ -461,6 +525,15 @@ def main():
             report.item(level, "placement", False, f"{placed} is missing")
         else:
             check_keepouts(report, level, Design(placed), sizes, keepouts)
+
+    if "gmc_top" in arguments.levels:
+        paths = [root / f"{level}{suffix}" / "4_pdn.def" for level in LEVELS]
+        if all(path.exists() for path in paths):
+            slice_design, hub_design, top = (Design(path) for path in paths)
+            check_faces(report, slice_design, hub_design, top)
+            check_north_order(report, hub_design, top)
+        else:
+            report.item("gmc_top", "across the levels", False, "a level's floorplan is missing")
 
     print(f"FLOORPLAN CHECK {'FAIL' if report.failed else 'PASS'} revision {arguments.revision}: {report.failed} failed")
     return 1 if report.failed else 0
