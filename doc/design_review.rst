@@ -81,8 +81,9 @@ Plan
        80% utilization.
      - high
      - The die height from R8 leaves a strip that revision B removes. The
-       revision-B hub is sized at 65%, its north edge is held to 85% slot
-       use, and the north die pins use M3, M5 and M7.
+       revision-B hub takes its width from its north edge at 90% slot use and
+       its height from its area at 65%, and the north die pins use M3, M5
+       and M7.
      - revision-B trial floorplan and pin placement, held to the floorplan
        check before revision A's pins are placed
    * - R8

@@ -2,10 +2,11 @@ Integration notes
 =================
 
 ``gmc_top`` is delivered as a hard block in two revisions that share one RTL
-and one synthesized netlist. Revision A is 540.8 x 338 um. Revision B cedes
-the eastern 43.3 um over the full height and is 497.5 x 338 um. Both sizes
-are estimates until the first synthesis (:doc:`plan`, Sizes). The ports and
-their behaviour are specified in :doc:`interface`.
+and one synthesized netlist. Revision B cedes the eastern 8% of revision A's
+width over the full height. The outlines follow from the first synthesis and
+are given in :doc:`floorplan`, Outline. They are fixed when the outline joins
+the sign-off limits. The ports and their behaviour are specified in
+:doc:`interface`.
 
 Not yet available
 -----------------
@@ -122,12 +123,12 @@ Pins
      - ``tri0`` to ``tri3``, ``sta0``, ``sta1``
      - 1,872
      - M3, M5, M7
-     - about 58 um over the hub, the same in both revisions
+     - over the hub, the same in both revisions
    * - east
      - ``umm0``, ``umm1``
      - 624
      - M4, M6
-     - within the 46 um band between the slice rows
+     - within the band between the slice rows
    * - south
      - ``fill_*``, ``miss_*``
      - 309

@@ -399,7 +399,8 @@ AO22 or XOR2 (0.131 um2). Flop counts follow from the storage above.
 
 Utilization is the cell area at the start of placement (after scan, before
 the clock tree and repair) over the core area not covered by macros. A slice
-holds 14,350 um2 of macros (11,240 data and 3,110 tag).
+holds 14,350 um2 of macros (11,240 data and 3,110 tag). At the estimates above
+the outlines come out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -432,14 +433,14 @@ width (43.3 um) and leaves a die of 497.5 x 338 um, in which the partitions
 at 65% take 467 um. Note that revision B's outline is 1.47:1, because the
 specification fixes the cession and the height.
 
-These figures rest on estimated cell areas and are replaced after the first
-synthesis.
+The first synthesis came out smaller at every level. :doc:`floorplan`
+derives the outlines from its areas by the same rules, and its figures
+replace the ones above.
 
 First synthesis
 ~~~~~~~~~~~~~~~
 
-This table is filled in from the first synthesis at full size, and the
-outlines above are then derived again from its areas.
+This table is filled in from the first synthesis at full size.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +477,9 @@ corners, mirrored so that each slice's hub corner holds the same pins
 (``u_slice0`` north-west R0, ``u_slice1`` north-east MY, ``u_slice2``
 south-west MX, ``u_slice3`` south-east R180). The north slices face the upper
 part of the hub's west and east edges and the south slices the lower part,
-across 12 um channels. A band of top area runs between the slice rows from the
-west edge to the east edge, cut by the hub. Above and below the hub are top
-regions as wide as the hub and its channels.
+across plain channels of at most 12 um. A band of top area runs between the
+slice rows from the west edge to the east edge, cut by the hub. Above and
+below the hub are top regions as wide as the hub and its channels.
 
 * The north ports land in the top region above the hub. Their input
   registers sit along the hub's north edge, which they enter.
@@ -493,8 +494,8 @@ regions as wide as the hub and its channels.
 Slice macros stand along the slice's outer edges, in pairs that face each
 other across a logic channel so that no pin faces another macro. Bank logic
 lies toward the hub corner. Requests enter at the hub corner, and fill data
-enters from the band at the slice's inner edge. The bus to the north slices
-crosses the hub on the top's M7.
+enters from the top area next to it. The bus to the north slices crosses the
+hub on the top's M7.
 
 Pin slots
 ~~~~~~~~~
@@ -502,127 +503,115 @@ Pin slots
 A pin slot is two tracks of its layer, so that every pin keeps a free track
 beside it. The technology LEF gives pitches of 36 nm on M3, 48 nm on M4 and M5
 and 64 nm on M6 and M7. Edges that run east to west take pins on the vertical
-layers and the others on the horizontal ones.
+layers and the others on the horizontal ones. We plan no edge above 90% of
+its slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 10 12 12 12 12
+   :widths: 30 18 12 14 13 13
 
    * - Edge
      - Layers
      - Pins
      - Slots/um
      - Needs um
-     - Has um
-     - Use
+     - At 90%
    * - die north
      - M3, M5, M7
      - 1,872
      - 32.1
      - 58.3
-     - 89
-     - 65%
+     - 64.8
    * - die east (band)
      - M4, M6
      - 624
      - 18.2
      - 34.2
-     - 46
-     - 74%
+     - 38.0
    * - die south
      - M3, M5, M7
      - 309
      - 32.1
      - 9.6
-     - 89
-     - 11%
+     - 10.7
    * - die west (band)
      - M4, M6
      - 171
      - 18.2
      - 9.4
-     - 46
-     - 20%
-   * - hub north, rev. A / B
+     - 10.4
+   * - hub north
      - M3, M5
      - 1,872
      - 24.3
      - 77.0
-     - 103 / 95
-     - 75% / 81%
-   * - hub east
+     - 85.6
+   * - hub east, two slice faces and the band
      - M4, M6
      - 1,932
      - 18.2
      - 106
-     - 140
-     - 76%
-   * - hub west
+     - 118
+   * - hub west, two slice faces and ``quota``
      - M4, M6
-     - 1,308
+     - 1,324
      - 18.2
-     - 71.8
-     - 140
-     - 51%
-   * - slice, hub corner
+     - 72.6
+     - 80.7
+   * - slice face toward the hub
      - M4, M6
-     - 670
+     - 654
      - 18.2
-     - 36.8
-     - 47
-     - 78%
-   * - slice, band edge
-     - M3, M5
+     - 35.9
+     - 39.9
+   * - slice edge toward the top area
+     - M4, M6
      - 387
-     - 24.3
-     - 15.9
-     - 174
-     - 9%
+     - 18.2
+     - 21.2
+     - 23.6
 
-The die's north pins have 89 um because they must lie over the span that both
-revisions' hubs share. With the west slices at the west edge in both
-revisions, the hub spans 192 to 295 um in revision A and 186 to 281 um in
-revision B. A client port has 312 signals, so the band's 624 micromap pins
-set its height at 45 um or more, and we take 46. The hub is 140 um tall and
-centred on the band, so it reaches 47 um into each slice row. Each slice faces
-it there with 654 of its 670 boundary pins. The hub's east edge
-takes two slices and the band.
+A client port has 312 signals. The band's 624 micromap pins need 38 um, so
+the band's floor of 45 um governs. It stays at least 45 um because revision B
+keeps the east pins' heights. The hub is centred on the band and reaches into
+each slice row far enough for that slice's 654 bank pins. The die's north pins
+must lie over the span that both revisions' hubs share, and the south pins
+below it.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B cedes the eastern 43.3 um over the full height. No north, south or
-west pin sits in that strip in either revision, and the east pins keep their
-order, layer and height, so the band keeps its height. The RTL and the
-synthesized netlists are frozen and proved equivalent, and placement, clock
-tree and routing are redone with the partitions at 65%.
+Revision B cedes the eastern 8% of the width over the full height. No north,
+south or west pin sits in that strip in either revision, and the east pins
+keep their order, layer and height, so the band keeps its height. The RTL and
+the synthesized netlists are frozen and proved equivalent, and placement,
+clock tree and routing are redone with the partitions at 65%.
 
-We size the hub's north edge for revision B before revision A's pins are
-placed. At 65% it is 95 um, and its slots are 81% used. We keep that use at
-85% or below, so the edge must be at least 91 um. If the first synthesis gives
-a hub narrower than that, the north ports' request signals (282 pins) cross the hub on
-the top's M7 and enter its south edge, which leaves 1,590 pins for 66 um of
-the north edge.
+We size the hub for revision B before revision A's pins are placed. Its north
+edge sets its width, at least 85.6 um, and its area at 65% sets its height.
+Revision A keeps that height and takes its width from its own area at 60%. If
+the north edge ever needs more room, the north ports' request signals (282
+pins) can cross the hub on the top's M7 and enter its south edge, which
+leaves 1,590 pins for the north edge.
 
 Channels
 ~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 30 18 52
 
    * - Channel
      - Width
      - Contents
    * - hub to each slice
-     - 12 um
-     - 654 boundary wires straight across on M4 and M6, the top's M7
-       straps
+     - at most 12 um
+     - 654 bank wires straight across on M4 and M6, the top's M7 straps
    * - band between the slice rows
-     - 46 um
+     - at least 45 um
      - top logic for the micromap and west ports, not a plain channel
    * - top regions above and below the hub
-     - 99 um
+     - half of what the hub leaves of the die height
      - north port registers, fill and miss logic, root gates
 
 Power
