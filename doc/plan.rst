@@ -830,24 +830,22 @@ the top's ports, so hold at a boundary is met inside each partition.
      - Delay
      - Inside
    * - dist inputs ``cli_*``, ``seq_*``, ``credit_return``, ``hit_*``,
-       ``cfg_*``, slice inputs ``slice_id``, ``inval``
+       ``cfg_*``, slice inputs ``slice_id``, ``inval``, ``miss_req_taken``,
+       ``op_grant``, ``fill_wr_entry``, ``fill_wr_data``
      - in 250
-     - 558, logic
+     - 558
    * - dist outputs ``cli_ready``, ``rsp_*``, slice outputs
        ``credit_return``, ``hit_*``, ``miss_req_*``, ``fill_buf_ready``,
        ``fill_drop``, ``op_*``, ``pending``
      - out 558
-     - 250, register
-   * - slice inputs ``miss_req_taken``, ``op_grant``
-     - in 558
-     - 250, register
-   * - ``breq_*``, ``ret_*``, ``quota``, ``fill_wr_*``, ``rst_n`` and the
-       scan ports in functional mode
+     - 250
+   * - ``breq_*``, ``ret_*``, ``quota``, ``fill_wr_valid``, ``rst_n`` and
+       the scan ports in functional mode
      - 404
      - 404
    * - ``busy``
      - out 658
-     - 150, register
+     - 150
 
 The dist's returns and ready go straight to the die. They leave
 558 - 375 = 183 ps for about 100 um of top wire to the north pins, and
