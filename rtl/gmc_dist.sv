@@ -70,6 +70,8 @@ module gmc_dist
   logic [BANKS-1:0]             head_bank [CLIENTS];
   logic [CLIENTS*LEVELS-1:0]    level_pop;
   logic [CLIENTS*LEVELS-1:0]    level_hold;
+  logic [CLIENTS*CLASSES-1:0]   below_pop;
+  logic [CLIENTS*CLASSES-1:0]   below_hold;
   logic [CLIENTS*CLIENTS-1:0]   above;
   logic [CLIENTS*CLIENTS-1:0]   equal;
   logic [CLIENTS*ADDR_BITS-1:0] head_addr;
@@ -111,6 +113,8 @@ module gmc_dist
       .head_bank    (head_bank[c]),
       .level_pop    (level_pop[c*LEVELS +: LEVELS]),
       .level_hold   (level_hold[c*LEVELS +: LEVELS]),
+      .below_pop    (below_pop[c*CLASSES +: CLASSES]),
+      .below_hold   (below_hold[c*CLASSES +: CLASSES]),
       .head_addr    (head_addr[c*ADDR_BITS +: ADDR_BITS]),
       .head_id      (head_id[c*ID_BITS +: ID_BITS]),
       .head_class   (head_class[c*CLASS_BITS +: CLASS_BITS]),
@@ -124,6 +128,8 @@ module gmc_dist
     .pop        (pop),
     .level_pop  (level_pop),
     .level_hold (level_hold),
+    .below_pop  (below_pop),
+    .below_hold (below_hold),
     .above      (above),
     .equal      (equal)
   );

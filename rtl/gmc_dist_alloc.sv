@@ -108,16 +108,18 @@ module gmc_dist_alloc
   end
 
   // WINNER PAYLOAD
+  // Selected by the pick rather than the grant, to keep the credit and the sequencer slot off
+  // this path. The payload of a sequencer op or of a bank without credit is not used.
   always_comb begin
     pick_addr = '0;
     pick_id = '0;
     pick_class = '0;
     pick_client = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      pick_addr = pick_addr | head_addr[c*ADDR_BITS +: ADDR_BITS] & {ADDR_BITS{grant[c]}};
-      pick_id = pick_id | head_id[c*ID_BITS +: ID_BITS] & {ID_BITS{grant[c]}};
-      pick_class = pick_class | head_class[c*CLASS_BITS +: CLASS_BITS] & {CLASS_BITS{grant[c]}};
-      pick_client = pick_client | CLIENT_BITS'(c) & {CLIENT_BITS{grant[c]}};
+      pick_addr = pick_addr | head_addr[c*ADDR_BITS +: ADDR_BITS] & {ADDR_BITS{pick[c]}};
+      pick_id = pick_id | head_id[c*ID_BITS +: ID_BITS] & {ID_BITS{pick[c]}};
+      pick_class = pick_class | head_class[c*CLASS_BITS +: CLASS_BITS] & {CLASS_BITS{pick[c]}};
+      pick_client = pick_client | CLIENT_BITS'(c) & {CLIENT_BITS{pick[c]}};
     end
   end
 

@@ -6,13 +6,15 @@ module gmc_dist_order
   input  logic [CLIENTS-1:0]           pop,
   input  logic [CLIENTS*LEVELS-1:0]    level_pop,
   input  logic [CLIENTS*LEVELS-1:0]    level_hold,
+  input  logic [CLIENTS*CLASSES-1:0]   below_pop,
+  input  logic [CLIENTS*CLASSES-1:0]   below_hold,
   output logic [CLIENTS*CLIENTS-1:0]   above,      // [d*CLIENTS + c]: d ranks above c
   output logic [CLIENTS*CLIENTS-1:0]   equal       // [d*CLIENTS + c]: d and c rank equal
 );
 
   logic [LEVELS-1:0] pop_level [CLIENTS];
   logic [LEVELS-1:0] hold_level [CLIENTS];
-  logic [LEVELS-1:0] pop_below [CLIENTS];     // levels that rank above the head if it pops
+  logic [LEVELS-1:0] pop_below [CLIENTS];
   logic [LEVELS-1:0] hold_below [CLIENTS];
 
   logic [3:0]        above_case [CLIENTS][CLIENTS];
@@ -25,10 +27,8 @@ module gmc_dist_order
     for (int c = 0; c < CLIENTS; c++) begin
       pop_level[c] = level_pop[c*LEVELS +: LEVELS];
       hold_level[c] = level_hold[c*LEVELS +: LEVELS];
-      for (int l = 0; l < LEVELS; l++) begin
-        pop_below[c][l] = |(pop_level[c] >> (l + 1));
-        hold_below[c][l] = |(hold_level[c] >> (l + 1));
-      end
+      pop_below[c] = {1'b0, below_pop[c*CLASSES +: CLASSES]};
+      hold_below[c] = {1'b0, below_hold[c*CLASSES +: CLASSES]};
     end
   end
 

@@ -14,6 +14,8 @@ module gmc_dist_queue
   output logic [BANKS-1:0]      head_bank,      // one-hot
   output logic [LEVELS-1:0]     level_pop,      // next level, one-hot, if the head pops
   output logic [LEVELS-1:0]     level_hold,     // next level if it stays
+  output logic [CLASSES-1:0]    below_pop,      // levels that rank above the head if it pops
+  output logic [CLASSES-1:0]    below_hold,     // levels that rank above the head if it stays
   output logic [ADDR_BITS-1:0]  head_addr,
   output logic [ID_BITS-1:0]    head_id,
   output logic [CLASS_BITS-1:0] head_class,
@@ -39,6 +41,9 @@ module gmc_dist_queue
   logic [CLASS_BITS-1:0] third_class;
   logic [BANKS-1:0]      push_bank;
   logic [CLASSES-1:0]    push_class_hot;
+  logic [CLASSES-1:0]    push_below;
+  logic [CLASSES-1:0]    follow_below;
+  logic [CLASSES-1:0]    head_below;
   logic                  has_follow;
   logic                  has_third;
   logic                  follow_from_push;
@@ -102,6 +107,16 @@ module gmc_dist_queue
   // NEXT HEAD CANDIDATES
   assign push_bank = BANKS'(1) << bank_of(push_addr);
   assign push_class_hot = CLASSES'(1) << push_class;
+
+  // Level l ranks above a head of class k when l <= k, counting the urgent level as 0. These
+  // come straight from the class bits, to keep the ordering short for a fresh push.
+  always_comb begin
+    for (int l = 0; l < CLASSES; l++) begin
+      push_below[l] = push_class >= CLASS_BITS'(l);
+      follow_below[l] = |(follow_class_hot >> l);
+      head_below[l] = |(head_level >> (l + 1));
+    end
+  end
   assign has_follow = count > (PTR_BITS + 1)'(1);
   assign has_third = count > (PTR_BITS + 1)'(2);
   assign follow_from_push = push & (count == (PTR_BITS + 1)'(1));
@@ -190,6 +205,8 @@ module gmc_dist_queue
   // Every next value is formed ahead of the pop, which arrives last and only selects.
   assign level_pop = {pop_class_hot, 1'b0};
   assign level_hold = {hold_class_hot & {CLASSES{~stay_urgent}}, stay_urgent};
+  assign below_pop = has_follow ? follow_below : push_below;
+  assign below_hold = stay_urgent ? '0 : head_valid ? head_below : push_below;
 
   always_ff @(posedge clk) begin
     if (reset) begin
