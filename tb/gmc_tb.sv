@@ -1,0 +1,1729 @@
+// Self-checking top-level testbench of the geometry and micromap cache.
+module gmc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gmc_pkg::*;
+
+  // BENCH LIMITS
+  localparam int IDS = 1 << ID_BITS;
+  localparam int RESET_READY_EDGES = 4;     // ready must be low from this many low edges of rst_n
+  localparam int RESET_QUIET_EDGES = 5;     // every output valid must be low from here on
+  localparam int RESET_WAKE_EDGES = 8;      // ready must be back this many edges after rst_n rises
+  localparam int REG_RESET_EDGES = 4;
+  localparam int REG_TIMEOUT_CYCLES = 3000;
+  localparam int STALL_EDGES = 6000;
+  localparam int ERROR_LIMIT = 20;
+  localparam logic [31:0] ID_VALUE = 32'h474D4301;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_QUOTA = 8'h02;
+  localparam logic [7:0] REG_EPOCH = 8'h03;
+  localparam logic [7:0] REG_QUOTA_NOW = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h05;
+  localparam logic [7:0] REG_COMMAND = 8'h06;
+  localparam logic [7:0] REG_FILL_DROPS = 8'h07;
+  localparam logic [7:0] REG_MISSES = 8'h08;
+
+  // REQUEST KINDS
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_HIT = 1;               // counts toward the hit latency
+  localparam int KIND_IDLE = 2;              // counts toward the idle hit latency
+  localparam int KIND_COLD = 3;              // a line that no request has named before
+
+  // STREAM PATTERNS
+  localparam int PATTERN_SET = 0;            // random line of the working set
+  localparam int PATTERN_COLD_MIX = 1;       // working set, and a share of cold lines
+  localparam int PATTERN_MIXED = 2;          // small and large working sets
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.833;
+  real half_ns = 0.4165;
+  real quarter_ns = 0.208;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  longint edge_count = 0;
+  int core_low_edges = 0;
+  int core_up_edges = 0;
+  int reg_low_edges = 0;
+  int reg_up_edges = 0;
+  longint core_release_edge = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = period_ns / 2.0;
+    quarter_ns = period_ns / 4.0;
+    forever #(half_ns) clk = ~clk;
+  end
+
+  // The register clock starts at an odd offset and its period is no multiple of the core period, so
+  // the two drift through every phase relation.
+  initial begin
+    #3.137;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_up_edges <= rst_n ? core_up_edges + 1 : 0;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_low_edges <= reg_rst_n ? 0 : reg_low_edges + 1;
+    reg_up_edges <= reg_rst_n ? reg_up_edges + 1 : 0;
+  end
+
+  // DESIGN PORTS
+  logic [CLIENTS-1:0] req_valid;
+  logic [CLIENTS-1:0] req_ready;
+  logic [ADDR_BITS-1:0] req_addr [CLIENTS];
+  logic [ID_BITS-1:0] req_id [CLIENTS];
+  logic [CLASS_BITS-1:0] req_class [CLIENTS];
+  logic [CLIENTS-1:0] rsp_valid;
+  logic [ID_BITS-1:0] rsp_id [CLIENTS];
+  logic [LINE_BITS-1:0] rsp_data [CLIENTS];
+
+  logic miss_valid;
+  logic miss_ready = 1'b0;
+  logic [ADDR_BITS-1:0] miss_addr;
+  logic [MISS_TAG_BITS-1:0] miss_tag;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic [MISS_TAG_BITS-1:0] fill_tag = '0;
+  logic [LINE_BITS-1:0] fill_data = '0;
+
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+
+  logic [44:0] scan_out;
+
+  gmc_top dut (
+    .clk (clk),
+    .reg_clk (reg_clk),
+    .rst_n (rst_n),
+    .reg_rst_n (reg_rst_n),
+    .scan_en (1'b0),
+    .test_mode (1'b0),
+    .scan_in (45'd0),
+    .scan_out (scan_out),
+    .tri0_req_valid (req_valid[0]),
+    .tri0_req_ready (req_ready[0]),
+    .tri0_req_addr (req_addr[0]),
+    .tri0_req_id (req_id[0]),
+    .tri0_req_class (req_class[0]),
+    .tri0_rsp_valid (rsp_valid[0]),
+    .tri0_rsp_id (rsp_id[0]),
+    .tri0_rsp_data (rsp_data[0]),
+    .tri1_req_valid (req_valid[1]),
+    .tri1_req_ready (req_ready[1]),
+    .tri1_req_addr (req_addr[1]),
+    .tri1_req_id (req_id[1]),
+    .tri1_req_class (req_class[1]),
+    .tri1_rsp_valid (rsp_valid[1]),
+    .tri1_rsp_id (rsp_id[1]),
+    .tri1_rsp_data (rsp_data[1]),
+    .tri2_req_valid (req_valid[2]),
+    .tri2_req_ready (req_ready[2]),
+    .tri2_req_addr (req_addr[2]),
+    .tri2_req_id (req_id[2]),
+    .tri2_req_class (req_class[2]),
+    .tri2_rsp_valid (rsp_valid[2]),
+    .tri2_rsp_id (rsp_id[2]),
+    .tri2_rsp_data (rsp_data[2]),
+    .tri3_req_valid (req_valid[3]),
+    .tri3_req_ready (req_ready[3]),
+    .tri3_req_addr (req_addr[3]),
+    .tri3_req_id (req_id[3]),
+    .tri3_req_class (req_class[3]),
+    .tri3_rsp_valid (rsp_valid[3]),
+    .tri3_rsp_id (rsp_id[3]),
+    .tri3_rsp_data (rsp_data[3]),
+    .sta0_req_valid (req_valid[4]),
+    .sta0_req_ready (req_ready[4]),
+    .sta0_req_addr (req_addr[4]),
+    .sta0_req_id (req_id[4]),
+    .sta0_req_class (req_class[4]),
+    .sta0_rsp_valid (rsp_valid[4]),
+    .sta0_rsp_id (rsp_id[4]),
+    .sta0_rsp_data (rsp_data[4]),
+    .sta1_req_valid (req_valid[5]),
+    .sta1_req_ready (req_ready[5]),
+    .sta1_req_addr (req_addr[5]),
+    .sta1_req_id (req_id[5]),
+    .sta1_req_class (req_class[5]),
+    .sta1_rsp_valid (rsp_valid[5]),
+    .sta1_rsp_id (rsp_id[5]),
+    .sta1_rsp_data (rsp_data[5]),
+    .umm0_req_valid (req_valid[6]),
+    .umm0_req_ready (req_ready[6]),
+    .umm0_req_addr (req_addr[6]),
+    .umm0_req_id (req_id[6]),
+    .umm0_req_class (req_class[6]),
+    .umm0_rsp_valid (rsp_valid[6]),
+    .umm0_rsp_id (rsp_id[6]),
+    .umm0_rsp_data (rsp_data[6]),
+    .umm1_req_valid (req_valid[7]),
+    .umm1_req_ready (req_ready[7]),
+    .umm1_req_addr (req_addr[7]),
+    .umm1_req_id (req_id[7]),
+    .umm1_req_class (req_class[7]),
+    .umm1_rsp_valid (rsp_valid[7]),
+    .umm1_rsp_id (rsp_id[7]),
+    .umm1_rsp_data (rsp_data[7]),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr (miss_addr),
+    .miss_tag (miss_tag),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_tag (fill_tag),
+    .fill_data (fill_data),
+    .reg_req (reg_req),
+    .reg_ack (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit finishing = 1'b0;
+  bit core_checks_on = 1'b0;
+  bit reg_checks_on = 1'b0;
+  bit flushed = 1'b0;
+  string port_name [CLIENTS] = '{"tri0", "tri1", "tri2", "tri3", "sta0", "sta1", "umm0", "umm1"};
+
+  task automatic fail(input string message);
+    if (finishing)
+      return;
+    errors++;
+    $display("ERROR edge %0d (%0t): %s", edge_count, $time, message);
+    if (errors >= ERROR_LIMIT && !finishing) begin
+      finishing = 1'b1;
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  // A bench-own generator keeps the stimulus the same in every simulator for one seed.
+  longint unsigned random_state = 64'h2545F4914F6CDD1D;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // ADDRESSES AND DATA
+  function automatic logic [ADDR_BITS-1:0] line_address(input int bank, input int set, input int tag);
+    logic [TAG_BITS-1:0] tag_bits;
+    logic [BANK_BITS-1:0] low_bits;
+    tag_bits = TAG_BITS'(tag);
+    low_bits = BANK_BITS'(bank) ^ tag_bits[BANK_BITS-1:0];
+    return {tag_bits, SET_BITS'(set), low_bits};
+  endfunction
+
+  function automatic int bank_of_line(input logic [ADDR_BITS-1:0] line);
+    return int'(line[BANK_BITS-1:0] ^ line[9 +: BANK_BITS]);
+  endfunction
+
+  // Every line of memory holds a fixed mix of its own address, so any beat can be checked alone.
+  function automatic logic [LINE_BITS-1:0] line_data(input logic [ADDR_BITS-1:0] line);
+    logic [63:0] mix;
+    logic [LINE_BITS-1:0] data;
+    for (int word = 0; word < LINE_BITS / 32; word++) begin
+      mix = ({29'd0, line} + 64'(word + 1) * 64'h9E3779B97F4A7C15) * 64'hBF58476D1CE4E5B9;
+      mix = mix ^ (mix >> 31);
+      data[word * 32 +: 32] = mix[31:0] ^ mix[63:32];
+    end
+    return data;
+  endfunction
+
+  // SCOREBOARD
+  bit id_busy [CLIENTS][IDS];
+  bit beat_pending [CLIENTS][IDS];
+  logic [ADDR_BITS-1:0] beat_line [CLIENTS][IDS];
+  longint beat_accept_edge [CLIENTS][IDS];
+  int beat_kind [CLIENTS][IDS];
+  int id_cursor [CLIENTS];
+  int outstanding [CLIENTS];
+  int outstanding_total = 0;
+  int line_requests [logic [ADDR_BITS-1:0]];
+  longint accepted [CLIENTS];
+  longint accepted_from_queue [CLIENTS];
+  longint accepted_total = 0;
+  longint beats [CLIENTS];
+  longint last_port_beat_edge [CLIENTS];
+  longint beats_total = 0;
+  longint cold_accepted = 0;
+  longint last_beat_edge = 0;
+  int hit_latency_max = 0;
+  int idle_latency_max = 0;
+  int hit_latency_count = 0;
+  int idle_latency_count = 0;
+
+  // Beats of one bank, kept while the starvation run measures grants.
+  bit log_bank_beats = 1'b0;
+  int logged_bank = 0;
+  longint bank_beat_edge [$];
+  int bank_beat_port [$];
+
+  // REQUEST SOURCES
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [CLASS_BITS-1:0] class_id;
+    logic [ADDR_BITS-1:0] line;
+  } request_t;
+
+  request_t port_queue [CLIENTS][$];
+  bit stream_on [CLIENTS];
+  int offer_percent [CLIENTS];
+  int stream_class [CLIENTS];                // -1 picks a random class
+  int stream_bank [CLIENTS];                 // -1 picks a random bank
+  int stream_kind [CLIENTS];
+  int stream_pattern = PATTERN_SET;
+  int set_low = 0;
+  int set_high = SETS - 1;
+  int tag_low = 0;
+  int tag_high = 1;
+  int cold_percent = 10;
+  int withdraw_percent = 0;
+  int cold_set_low = SETS / 2;
+  int cold_tag = 4096;
+  int large_set_high = 15;
+  int large_tag_high = 15;
+
+  bit drive_valid [CLIENTS];
+  bit drive_taken [CLIENTS];
+  bit drive_queued [CLIENTS];
+  request_t drive_request [CLIENTS];
+  logic [ID_BITS-1:0] drive_id [CLIENTS];
+
+  // MEMORY MODEL
+  typedef struct {
+    logic [ADDR_BITS-1:0] line;
+    longint due;
+    bit held;
+  } miss_t;
+
+  miss_t pending_miss [int];
+  int pending_line [logic [ADDR_BITS-1:0]];
+  int line_misses [logic [ADDR_BITS-1:0]];
+  longint misses_total = 0;
+  longint fills_total = 0;
+  int fill_delay_min = 4;
+  int fill_delay_max = 40;
+  int fill_gap_percent = 0;
+  bit hold_fills = 1'b0;
+  int miss_ready_percent = 100;
+  bit miss_ready_block = 1'b0;
+  bit miss_waiting = 1'b0;
+  logic [ADDR_BITS-1:0] miss_waiting_line;
+  logic [MISS_TAG_BITS-1:0] miss_waiting_tag;
+  bit miss_seen = 1'b0;
+  logic [ADDR_BITS-1:0] expected_misses [$];
+  bit expect_misses = 1'b0;
+  int bogus_fills [$];
+  longint bogus_sent = 0;
+
+  bit fill_drive_valid = 1'b0;
+  bit fill_drive_taken = 1'b0;
+  bit fill_drive_bogus = 1'b0;
+  int fill_drive_tag = 0;
+
+  // CLIENT DRIVERS
+  function automatic int free_id(input int port);
+    int id;
+    for (int step = 0; step < IDS; step++) begin
+      id = (id_cursor[port] + step) % IDS;
+      if (!id_busy[port][id]) begin
+        id_cursor[port] = (id + 1) % IDS;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic request_t stream_request(input int port);
+    request_t request;
+    int bank;
+    bank = stream_bank[port] >= 0 ? stream_bank[port] : random_range(0, BANKS - 1);
+    request.kind = 2'(stream_kind[port]);
+    request.class_id = stream_class[port] >= 0 ? CLASS_BITS'(stream_class[port]) : CLASS_BITS'(random_range(0, CLASSES - 1));
+    case (stream_pattern)
+      PATTERN_COLD_MIX: begin
+        if (chance(cold_percent)) begin
+          request.kind = 2'(KIND_COLD);
+          request.line = line_address(bank, random_range(cold_set_low, SETS - 1), cold_tag);
+          cold_tag++;
+        end else begin
+          request.line = line_address(bank, random_range(set_low, set_high), random_range(tag_low, tag_high));
+        end
+      end
+      PATTERN_MIXED: begin
+        if (chance(70))
+          request.line = line_address(bank, random_range(set_low, set_high), random_range(tag_low, tag_high));
+        else
+          request.line = line_address(bank, random_range(0, large_set_high), random_range(0, large_tag_high));
+      end
+      default: request.line = line_address(bank, random_range(set_low, set_high), random_range(tag_low, tag_high));
+    endcase
+    return request;
+  endfunction
+
+  task automatic next_request(input int port);
+    request_t request;
+    int id;
+    bit from_queue;
+    if (port_queue[port].size() != 0) begin
+      request = port_queue[port][0];
+      from_queue = 1'b1;
+    end else if (stream_on[port] && chance(offer_percent[port])) begin
+      request = stream_request(port);
+      from_queue = 1'b0;
+    end else begin
+      return;
+    end
+    id = free_id(port);
+    if (id < 0)
+      return;
+    if (from_queue)
+      void'(port_queue[port].pop_front());
+    id_busy[port][id] = 1'b1;
+    drive_valid[port] = 1'b1;
+    drive_queued[port] = from_queue;
+    drive_request[port] = request;
+    drive_id[port] = ID_BITS'(id);
+  endtask
+
+  task automatic drive_clients();
+    for (int port = 0; port < CLIENTS; port++) begin
+      if (drive_taken[port]) begin
+        drive_valid[port] = 1'b0;
+        drive_taken[port] = 1'b0;
+      end else if (drive_valid[port] && !drive_queued[port] && chance(withdraw_percent)) begin
+        // a client may change or withdraw a request that has not been accepted
+        id_busy[port][int'(drive_id[port])] = 1'b0;
+        drive_valid[port] = 1'b0;
+      end
+      if (!drive_valid[port])
+        next_request(port);
+      req_valid[port] = drive_valid[port];
+      if (drive_valid[port]) begin
+        req_addr[port] = drive_request[port].line;
+        req_id[port] = drive_id[port];
+        req_class[port] = drive_request[port].class_id;
+      end else begin
+        req_addr[port] = {random_word(), 3'(random_word())};
+        req_id[port] = ID_BITS'(random_word());
+        req_class[port] = CLASS_BITS'(random_word());
+      end
+    end
+  endtask
+
+  // MEMORY DRIVER
+  task automatic drive_memory();
+    int ready_tags [$];
+    if (rst_n !== 1'b1) begin
+      miss_ready = 1'b0;
+      fill_drive_valid = 1'b0;
+      fill_drive_taken = 1'b0;
+    end else begin
+      miss_ready = !miss_ready_block && chance(miss_ready_percent);
+      if (fill_drive_taken) begin
+        fill_drive_valid = 1'b0;
+        fill_drive_taken = 1'b0;
+      end
+      if (!fill_drive_valid && !chance(fill_gap_percent)) begin
+        if (bogus_fills.size() != 0) begin
+          fill_drive_valid = 1'b1;
+          fill_drive_bogus = 1'b1;
+          fill_drive_tag = bogus_fills.pop_front();
+          fill_data = {8{random_word()}};
+        end else begin
+          foreach (pending_miss[tag])
+            if (!pending_miss[tag].held && pending_miss[tag].due <= edge_count)
+              ready_tags.push_back(tag);
+          if (ready_tags.size() != 0) begin
+            fill_drive_valid = 1'b1;
+            fill_drive_bogus = 1'b0;
+            fill_drive_tag = ready_tags[random_range(0, ready_tags.size() - 1)];
+            fill_data = line_data(pending_miss[fill_drive_tag].line);
+          end
+        end
+      end
+    end
+    fill_valid = fill_drive_valid;
+    fill_tag = MISS_TAG_BITS'(fill_drive_tag);
+    if (!fill_drive_valid)
+      fill_data = {8{random_word()}};
+  endtask
+
+  // CHECKS AT EVERY EDGE
+  task automatic flush_core();
+    for (int port = 0; port < CLIENTS; port++) begin
+      for (int id = 0; id < IDS; id++) begin
+        beat_pending[port][id] = 1'b0;
+        if (!(drive_valid[port] && drive_id[port] == ID_BITS'(id)))
+          id_busy[port][id] = 1'b0;
+      end
+      outstanding[port] = 0;
+    end
+    outstanding_total = 0;
+    line_requests.delete();
+    pending_miss.delete();
+    pending_line.delete();
+    miss_waiting = 1'b0;
+  endtask
+
+  task automatic take_request(input int port, input longint accept_edge);
+    int id;
+    logic [ADDR_BITS-1:0] line;
+    id = int'(drive_id[port]);
+    line = drive_request[port].line;
+    drive_taken[port] = 1'b1;
+    beat_pending[port][id] = 1'b1;
+    beat_line[port][id] = line;
+    beat_accept_edge[port][id] = accept_edge;
+    beat_kind[port][id] = int'(drive_request[port].kind);
+    outstanding[port]++;
+    outstanding_total++;
+    if (line_requests.exists(line))
+      line_requests[line]++;
+    else
+      line_requests[line] = 1;
+    accepted[port]++;
+    accepted_total++;
+    if (drive_queued[port])
+      accepted_from_queue[port]++;
+    if (drive_request[port].kind == 2'(KIND_COLD))
+      cold_accepted++;
+  endtask
+
+  task automatic take_beat(input int port);
+    int id;
+    int latency;
+    logic [ADDR_BITS-1:0] line;
+    if ($isunknown(rsp_id[port]) || $isunknown(rsp_data[port])) begin
+      fail($sformatf("%s: beat with unknown ID or data", port_name[port]));
+      return;
+    end
+    id = int'(rsp_id[port]);
+    if (!beat_pending[port][id]) begin
+      fail($sformatf("%s: beat with ID %0d that is not outstanding (repeated or stray)", port_name[port], id));
+      return;
+    end
+    line = beat_line[port][id];
+    if (rsp_data[port] !== line_data(line))
+      fail($sformatf("%s: ID %0d line %h: data %h, expected %h", port_name[port], id, line, rsp_data[port], line_data(line)));
+    latency = int'(edge_count - beat_accept_edge[port][id]);
+    if (beat_kind[port][id] == KIND_HIT) begin
+      hit_latency_count++;
+      if (latency > hit_latency_max)
+        hit_latency_max = latency;
+    end
+    if (beat_kind[port][id] == KIND_IDLE) begin
+      idle_latency_count++;
+      if (latency > idle_latency_max)
+        idle_latency_max = latency;
+    end
+    if (log_bank_beats && bank_of_line(line) == logged_bank) begin
+      bank_beat_edge.push_back(edge_count);
+      bank_beat_port.push_back(port);
+    end
+    beat_pending[port][id] = 1'b0;
+    id_busy[port][id] = 1'b0;
+    outstanding[port]--;
+    outstanding_total--;
+    line_requests[line]--;
+    if (line_requests[line] == 0)
+      line_requests.delete(line);
+    beats[port]++;
+    last_port_beat_edge[port] = edge_count;
+    beats_total++;
+    last_beat_edge = edge_count;
+  endtask
+
+  task automatic take_miss();
+    int tag;
+    logic [ADDR_BITS-1:0] line;
+    line = miss_addr;
+    tag = int'(miss_tag);
+    misses_total++;
+    if (line_misses.exists(line))
+      line_misses[line]++;
+    else
+      line_misses[line] = 1;
+    if (int'(miss_tag[MISS_TAG_BITS-1:ENTRY_BITS]) != bank_of_line(line))
+      fail($sformatf("miss for line %h names bank %0d, the line is in bank %0d", line, miss_tag[MISS_TAG_BITS-1:ENTRY_BITS], bank_of_line(line)));
+    if (!line_requests.exists(line))
+      fail($sformatf("miss for line %h, which no outstanding request names", line));
+    if (pending_miss.exists(tag))
+      fail($sformatf("miss tag %h reused while its fill for line %h is pending", tag, pending_miss[tag].line));
+    if (pending_line.exists(line))
+      fail($sformatf("second miss for line %h while its first (tag %h) is unanswered", line, pending_line[line]));
+    pending_miss[tag] = '{line: line, due: edge_count + longint'(random_range(fill_delay_min, fill_delay_max)), held: hold_fills};
+    pending_line[line] = tag;
+    if (expect_misses) begin
+      if (expected_misses.size() == 0)
+        fail($sformatf("miss for line %h where none is expected", line));
+      else if (expected_misses[0] != line)
+        fail($sformatf("miss for line %h where line %h is expected", line, expected_misses[0]));
+      else
+        void'(expected_misses.pop_front());
+    end
+  endtask
+
+  task automatic sample_cycle();
+    longint next_edge;
+    next_edge = edge_count + 1;
+    if (core_low_edges >= RESET_QUIET_EDGES)
+      core_checks_on = 1'b1;
+    if (!core_checks_on)
+      return;
+
+    // core reset
+    if (core_low_edges >= RESET_QUIET_EDGES && !flushed) begin
+      flush_core();
+      flushed = 1'b1;
+    end
+    if (core_low_edges == 0)
+      flushed = 1'b0;
+
+    // unknown controls
+    if ($isunknown(req_ready) || $isunknown(rsp_valid) || $isunknown(miss_valid) || $isunknown(fill_ready))
+      fail($sformatf("unknown control output: ready %b rsp_valid %b miss_valid %b fill_ready %b", req_ready, rsp_valid, miss_valid, fill_ready));
+
+    // ports held in reset
+    if (core_low_edges >= RESET_READY_EDGES) begin
+      if (req_ready !== '0)
+        fail($sformatf("request ready %b while the core is in reset", req_ready));
+      if (fill_ready !== 1'b0)
+        fail("fill_ready high while the core is in reset");
+    end
+    if (core_up_edges == RESET_WAKE_EDGES && (req_ready !== '1 || fill_ready !== 1'b1))
+      fail($sformatf("%0d cycles after the core reset, request ready is %b and fill_ready %b", RESET_WAKE_EDGES, req_ready, fill_ready));
+    if (core_low_edges >= RESET_QUIET_EDGES) begin
+      if (rsp_valid !== '0)
+        fail($sformatf("rsp_valid %b while the core is in reset", rsp_valid));
+      if (miss_valid !== 1'b0)
+        fail("miss_valid high while the core is in reset");
+    end
+
+    // client ports
+    for (int port = 0; port < CLIENTS; port++) begin
+      if (drive_valid[port] && req_ready[port] === 1'b1 && core_low_edges < RESET_READY_EDGES)
+        take_request(port, next_edge);
+      if (rsp_valid[port] === 1'b1 && core_low_edges < RESET_QUIET_EDGES)
+        take_beat(port);
+    end
+
+    // miss port
+    if (core_low_edges == 0 && miss_valid === 1'b1) begin
+      miss_seen = 1'b1;
+      if ($isunknown(miss_addr) || $isunknown(miss_tag))
+        fail("miss request with unknown address or tag");
+      else if (miss_waiting && (miss_addr != miss_waiting_line || miss_tag != miss_waiting_tag))
+        fail($sformatf("miss request changed from line %h tag %h to line %h tag %h before miss_ready", miss_waiting_line, miss_waiting_tag, miss_addr, miss_tag));
+      if (miss_ready) begin
+        take_miss();
+        miss_waiting = 1'b0;
+      end else begin
+        miss_waiting = 1'b1;
+        miss_waiting_line = miss_addr;
+        miss_waiting_tag = miss_tag;
+      end
+    end else if (core_low_edges == 0 && miss_waiting) begin
+      fail($sformatf("miss request for line %h withdrawn before miss_ready", miss_waiting_line));
+      miss_waiting = 1'b0;
+    end
+
+    // fill port
+    if (fill_drive_valid && fill_ready === 1'b1 && core_low_edges < RESET_READY_EDGES) begin
+      fill_drive_taken = 1'b1;
+      if (fill_drive_bogus) begin
+        bogus_sent++;
+      end else begin
+        pending_line.delete(pending_miss[fill_drive_tag].line);
+        pending_miss.delete(fill_drive_tag);
+        fills_total++;
+      end
+    end
+  endtask
+
+  // The bench drives at the falling edge and samples a quarter period before the rising edge, so
+  // neither the design's gated clocks nor a netlist's ordering can race with it.
+  always begin
+    @(negedge clk);
+    if (!finishing) begin
+      drive_clients();
+      drive_memory();
+      #(quarter_ns);
+      sample_cycle();
+    end
+  end
+
+  // REGISTER PORT
+  bit reg_port_busy = 1'b0;
+  bit reg_prev_req = 1'b0;
+  bit reg_prev_ack = 1'b0;
+  longint reg_reads = 0;
+  longint reg_writes = 0;
+  longint reg_aborts = 0;
+  bit core_reset_read_window = 1'b0;
+
+  always begin
+    @(negedge reg_clk);
+    #1;
+    if (reg_low_edges >= 3)
+      reg_checks_on = 1'b1;
+    if (reg_checks_on && !finishing) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_low_edges >= REG_RESET_EDGES && reg_ack !== 1'b0)
+        fail("reg_ack high while the register domain is in reset");
+      if (reg_up_edges > 4 && reg_low_edges == 0) begin
+        if (reg_ack === 1'b1 && !reg_prev_ack && !reg_prev_req)
+          fail("reg_ack rose with no request");
+        if (reg_ack === 1'b0 && reg_prev_ack && reg_prev_req)
+          fail("reg_ack fell while reg_req was still high");
+      end
+      if (core_reset_read_window && reg_ack === 1'b1)
+        fail("register access completed while the core was in reset");
+    end
+    reg_prev_req = reg_req;
+    reg_prev_ack = reg_ack === 1'b1;
+  end
+
+  // One four-phase access. A register reset aborts it as it would abort a requester on the same
+  // reset, and done stays low unless the data was taken.
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    while (reg_port_busy)
+      @(negedge reg_clk);
+    reg_port_busy = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while ((reg_rst_n !== 1'b1 || reg_ack === 1'b1) && waited < REG_TIMEOUT_CYCLES);
+    if (waited >= REG_TIMEOUT_CYCLES) begin
+      fail("register port never returned to idle");
+      reg_port_busy = 1'b0;
+      return;
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    while (1) begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req = 1'b0;
+        reg_aborts++;
+        reg_port_busy = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > REG_TIMEOUT_CYCLES) begin
+        fail($sformatf("no reg_ack for the access to register %h", address));
+        reg_req = 1'b0;
+        reg_port_busy = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    done = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'(random_word());
+    reg_wdata = random_word();
+    waited = 0;
+    while (reg_ack === 1'b1 && reg_rst_n === 1'b1 && waited <= REG_TIMEOUT_CYCLES) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited > REG_TIMEOUT_CYCLES)
+      fail($sformatf("reg_ack stayed high after the access to register %h", address));
+    if (write)
+      reg_writes++;
+    else
+      reg_reads++;
+    reg_port_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit done;
+    do
+      register_access(1'b0, address, '0, value, done);
+    while (!done && !finishing);
+    if ($isunknown(value))
+      fail($sformatf("register %h read as %h", address, value));
+  endtask
+
+  task automatic reg_write_value(input logic [7:0] address, input logic [31:0] value);
+    bit done;
+    logic [31:0] unused;
+    do
+      register_access(1'b1, address, value, unused, done);
+    while (!done && !finishing);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  // TEST HELPERS
+  task automatic wait_edges(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic issue(input int port, input int class_id, input logic [ADDR_BITS-1:0] line, input int kind = KIND_PLAIN);
+    request_t request;
+    request.kind = 2'(kind);
+    request.class_id = CLASS_BITS'(class_id);
+    request.line = line;
+    port_queue[port].push_back(request);
+  endtask
+
+  task automatic wait_queues_empty(input int limit = 20000);
+    int waited = 0;
+    bit busy;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 1'b0;
+      for (int port = 0; port < CLIENTS; port++)
+        if (port_queue[port].size() != 0 || (drive_valid[port] && drive_queued[port]))
+          busy = 1'b1;
+    end while (busy && waited < limit);
+    if (busy)
+      fail("requests were never accepted");
+  endtask
+
+  task automatic stop_streams();
+    for (int port = 0; port < CLIENTS; port++)
+      stream_on[port] = 1'b0;
+  endtask
+
+  task automatic start_streams(input int percent);
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_on[port] = 1'b1;
+      offer_percent[port] = percent;
+    end
+  endtask
+
+  // Waits until every request has its beat and every miss its fill.
+  task automatic drain(input int limit = 30000);
+    int waited = 0;
+    wait_queues_empty(limit);
+    while ((outstanding_total != 0 || pending_miss.size() != 0 || fill_drive_valid || bogus_fills.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding_total != 0) begin
+      fail($sformatf("%0d beats never returned", outstanding_total));
+      for (int port = 0; port < CLIENTS; port++)
+        for (int id = 0; id < IDS; id++)
+          if (beat_pending[port][id])
+            $display("  lost: %s ID %0d line %h accepted at edge %0d", port_name[port], id, beat_line[port][id], beat_accept_edge[port][id]);
+    end
+    if (pending_miss.size() != 0)
+      fail($sformatf("%0d fills were never taken", pending_miss.size()));
+  endtask
+
+  task automatic wait_miss_pending(input logic [ADDR_BITS-1:0] line, input int limit = 400);
+    int waited = 0;
+    while (!pending_line.exists(line) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!pending_line.exists(line))
+      fail($sformatf("no miss request for line %h", line));
+  endtask
+
+  task automatic release_line(input logic [ADDR_BITS-1:0] line);
+    wait_miss_pending(line);
+    if (pending_line.exists(line)) begin
+      pending_miss[pending_line[line]].held = 1'b0;
+      pending_miss[pending_line[line]].due = edge_count;
+    end
+  endtask
+
+  task automatic release_all();
+    hold_fills = 1'b0;
+    foreach (pending_miss[tag])
+      pending_miss[tag].held = 1'b0;
+  endtask
+
+  function automatic int misses_of(input logic [ADDR_BITS-1:0] line);
+    return line_misses.exists(line) ? line_misses[line] : 0;
+  endfunction
+
+  task automatic expect_line_misses(input logic [ADDR_BITS-1:0] line, input int count, input string where);
+    if (misses_of(line) != count)
+      fail($sformatf("%s: line %h sent %0d miss requests, expected %0d", where, line, misses_of(line), count));
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_edge = edge_count;
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    core_release_edge = edge_count;
+  endtask
+
+  // Ports must take requests again soon after a reset ends.
+  task automatic expect_recovery(input string where);
+    longint accepted_before;
+    accepted_before = accepted_total;
+    wait_edges(200);
+    if (accepted_total == accepted_before)
+      fail($sformatf("%s: no request accepted in 200 cycles after the reset", where));
+  endtask
+
+  // Warms lines of a grid one request at a time from all ports.
+  task automatic warm_lines(input int bank_count, input int set_count, input int tag_count);
+    int port = 0;
+    for (int tag = 0; tag < tag_count; tag++)
+      for (int set = 0; set < set_count; set++)
+        for (int bank = 0; bank < bank_count; bank++) begin
+          issue(port, 0, line_address(bank, set, tag));
+          port = (port + 1) % CLIENTS;
+        end
+    drain();
+  endtask
+
+  // CASE FILES
+  localparam int CASE_WORDS = 8192;
+  localparam int OP_END = 0;
+  localparam int OP_REQUEST = 1;
+  localparam int OP_RELEASE = 2;
+  localparam int OP_HOLD = 3;
+  localparam int OP_DRAIN = 4;
+  localparam int OP_REG_WRITE = 5;
+  localparam int OP_REG_EXPECT = 6;
+  localparam int OP_WAIT = 7;
+  localparam int OP_EXPECT_MISS = 8;
+  localparam int OP_WAIT_UNTIL = 9;
+
+  logic [63:0] case_words [CASE_WORDS];
+
+  // Word layout: op [63:60], port [59:57], class [56:55], gap [54:44], register [43:36], line or data [34:0].
+  task automatic run_case(input string file);
+    int op;
+    int port;
+    int class_id;
+    int gap;
+    logic [7:0] register;
+    logic [ADDR_BITS-1:0] line;
+    int steps = 0;
+    longint target;
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words[index] = 64'hFFFF_FFFF_FFFF_FFFF;
+    $readmemh(file, case_words);
+    if (case_words[0][63:60] == 4'hF) begin
+      fail($sformatf("case file %s is missing or empty", file));
+      return;
+    end
+    expected_misses.delete();
+    for (int index = 0; index < CASE_WORDS && case_words[index][63:60] != 4'(OP_END); index++)
+      if (case_words[index][63:60] == 4'(OP_EXPECT_MISS))
+        expected_misses.push_back(case_words[index][34:0]);
+    expect_misses = 1'b1;
+    $display("case %s: %0d expected miss requests", file, expected_misses.size());
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      op = int'(case_words[index][63:60]);
+      port = int'(case_words[index][59:57]);
+      class_id = int'(case_words[index][56:55]);
+      gap = int'(case_words[index][54:44]);
+      register = case_words[index][43:36];
+      line = case_words[index][34:0];
+      if (op == OP_END || op == 4'hF)
+        break;
+      steps++;
+      case (op)
+        OP_REQUEST: begin
+          target = accepted_from_queue[port] + port_queue[port].size() + 1;
+          issue(port, class_id, line);
+          while (accepted_from_queue[port] < target && !finishing)
+            @(posedge clk);
+        end
+        OP_RELEASE: release_line(line);
+        OP_HOLD: begin
+          if (line[0])
+            hold_fills = 1'b1;
+          else
+            release_all();
+        end
+        OP_DRAIN: drain();
+        OP_REG_WRITE: reg_write_value(register, line[31:0]);
+        OP_REG_EXPECT: reg_expect(register, line[31:0]);
+        OP_WAIT_UNTIL: begin
+          if (edge_count - core_release_edge > longint'(line))
+            fail($sformatf("case %s step %0d: edge %0d after reset is already past %0d", file, steps, edge_count - core_release_edge, line));
+          while (edge_count - core_release_edge < longint'(line))
+            @(posedge clk);
+        end
+        OP_WAIT, OP_EXPECT_MISS: ;
+        default: fail($sformatf("case %s: unknown op %0d", file, op));
+      endcase
+      wait_edges(gap);
+    end
+    drain();
+    if (expected_misses.size() != 0)
+      fail($sformatf("case %s: %0d expected miss requests never came, the first for line %h", file, expected_misses.size(), expected_misses[0]));
+    expect_misses = 1'b0;
+    $display("case %s: %0d steps done", file, steps);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int warm_cycles = 4000;
+    int window_cycles = 4000;
+    longint start_accepted;
+    longint start_misses;
+    real rate;
+    void'($value$plusargs("warm=%d", warm_cycles));
+    void'($value$plusargs("window=%d", window_cycles));
+    release_core_reset();
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = SETS - 1;
+    tag_low = 0;
+    tag_high = 1;
+    fill_delay_min = 8;
+    fill_delay_max = 60;
+    start_streams(100);
+    wait_edges(warm_cycles);
+    start_accepted = accepted_total;
+    start_misses = misses_total;
+    wait_edges(window_cycles);
+    rate = real'(accepted_total - start_accepted) / real'(window_cycles);
+    $display("workload: %0d requests in %0d cycles, %0d misses in the window", accepted_total - start_accepted, window_cycles, misses_total - start_misses);
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    stop_streams();
+    drain();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    longint start_misses;
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+    warm_lines(BANKS, 8, 1);
+    start_misses = misses_total;
+
+    // one port across the banks
+    for (int step = 0; step < 200; step++)
+      issue(0, step % CLASSES, line_address(step % BANKS, (step / BANKS) % 8, 0), KIND_HIT);
+    drain();
+
+    // every port, each on its own bank
+    for (int step = 0; step < 64; step++)
+      for (int port = 0; port < CLIENTS; port++)
+        issue(port, port % CLASSES, line_address((port + step) % BANKS, step % 8, 0), KIND_HIT);
+    drain();
+
+    // from idle
+    for (int round = 0; round < 8; round++) begin
+      wait_edges(100);
+      issue(round, round % CLASSES, line_address((round * 3) % BANKS, round, 0), KIND_IDLE);
+      drain();
+    end
+    if (misses_total != start_misses)
+      fail($sformatf("latency: %0d misses among lines that were warmed", misses_total - start_misses));
+    if (hit_latency_count == 0 || idle_latency_count == 0)
+      fail("latency: no timed beat returned");
+    $display("latency: %0d hits timed, %0d from idle", hit_latency_count, idle_latency_count);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE idle_hit_latency_cycles %0d", idle_latency_max);
+  endtask
+
+  // MISSES
+  task automatic test_misses();
+    logic [ADDR_BITS-1:0] line;
+    release_core_reset();
+
+    // capacity misses and waiters under load
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 7;
+    tag_low = 0;
+    tag_high = 11;
+    fill_delay_min = 5;
+    fill_delay_max = 150;
+    miss_ready_percent = 80;
+    start_streams(60);
+    wait_edges(2500);
+    stop_streams();
+    drain();
+
+    // Two waiters, then a lookup at each offset around the fill, so that one is granted in the cycle
+    // before the fill op.
+    miss_ready_percent = 100;
+    for (int offset = -4; offset <= 12; offset++) begin
+      line = line_address((offset + 4) % BANKS, 40 + (offset + 4) % 16, 200 + offset);
+      hold_fills = 1'b1;
+      issue(0, 0, line);
+      wait_miss_pending(line);
+      wait_edges(3);
+      issue(1, 1, line);
+      wait_edges(4);
+      issue(2, 2, line);
+      wait_edges(30);
+      if (offset >= 0) begin
+        release_line(line);
+        wait_edges(offset);
+        issue(3, 3, line);
+      end else begin
+        issue(3, 3, line);
+        wait_edges(-offset);
+        release_line(line);
+      end
+      hold_fills = 1'b0;
+      drain();
+      expect_line_misses(line, 1, $sformatf("waiters at offset %0d", offset));
+    end
+
+    // more load
+    miss_ready_percent = 80;
+    start_streams(60);
+    wait_edges(1500);
+    stop_streams();
+    drain();
+  endtask
+
+  // COLLIDE
+  task automatic test_collide();
+    longint start_misses;
+    longint start_cold;
+    release_core_reset();
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 15;
+    tag_low = 0;
+    tag_high = 1;
+    fill_delay_min = 3;
+    fill_delay_max = 40;
+    warm_lines(BANKS, 16, 2);
+
+    // Hits stream every cycle on every port while fills return to the same ports.
+    start_misses = misses_total;
+    start_cold = cold_accepted;
+    stream_pattern = PATTERN_COLD_MIX;
+    cold_percent = 10;
+    start_streams(100);
+    wait_edges(3000);
+    stop_streams();
+    drain();
+    if (misses_total - start_misses != cold_accepted - start_cold)
+      fail($sformatf("collide: %0d misses for %0d cold requests", misses_total - start_misses, cold_accepted - start_cold));
+    $display("collide: %0d cold requests, %0d fills", cold_accepted - start_cold, fills_total);
+  endtask
+
+  // ONE LINE
+  task automatic test_one_line();
+    logic [ADDR_BITS-1:0] line;
+    line = line_address(5, 33, 77);
+    fill_delay_min = 150;
+    fill_delay_max = 150;
+
+    // The requests wait at the ports during the reset and meet its first cycle.
+    for (int port = 0; port < CLIENTS; port++)
+      for (int count = 0; count < 24; count++)
+        issue(port, random_range(0, CLASSES - 1), line);
+    release_core_reset();
+    drain();
+    expect_line_misses(line, 1, "one_line");
+
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = SETS - 1;
+    tag_low = 0;
+    tag_high = 1;
+    fill_delay_min = 8;
+    fill_delay_max = 60;
+    start_streams(100);
+    wait_edges(2000);
+    stop_streams();
+    drain();
+  endtask
+
+  // QUOTAS
+  task automatic test_quotas();
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    run_case("tests/cases/quotas_epoch.hex");
+    run_case("tests/cases/quotas_victims.hex");
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    logic [ADDR_BITS-1:0] line;
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    warm_lines(BANKS, 8, 1);
+
+    // A miss waits at the port while every clock gate could close.
+    wait_edges(100);
+    miss_ready_block = 1'b1;
+    miss_seen = 1'b0;
+    line = line_address(2, 50, 300);
+    issue(0, 1, line);
+    wait_edges(40);
+    if (!miss_seen)
+      fail("idle: no miss request for a cold line");
+    wait_edges(200);
+    expect_line_misses(line, 0, "idle with miss_ready low");
+    miss_ready_block = 1'b0;
+    drain();
+    expect_line_misses(line, 1, "idle with miss_ready low");
+
+    // a fill that arrives long after the miss
+    wait_edges(100);
+    fill_delay_min = 200;
+    fill_delay_max = 200;
+    line = line_address(6, 51, 301);
+    issue(3, 2, line);
+    drain();
+    expect_line_misses(line, 1, "idle before the fill");
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+
+    // A request to an idle slice waits behind a long queue for a busy bank.
+    wait_edges(100);
+    for (int port = 1; port < CLIENTS; port++) begin
+      stream_bank[port] = 0;
+      stream_class[port] = 0;
+    end
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 7;
+    tag_low = 0;
+    tag_high = 0;
+    for (int port = 1; port < CLIENTS; port++) begin
+      stream_on[port] = 1'b1;
+      offer_percent[port] = 100;
+    end
+    for (int count = 0; count < 16; count++)
+      issue(0, 3, line_address(0, count % 8, 0));
+    issue(0, 3, line_address(BANKS - 1, 3, 0));
+    wait_queues_empty();
+    wait_edges(100);
+    stop_streams();
+    drain();
+    for (int port = 1; port < CLIENTS; port++) begin
+      stream_bank[port] = -1;
+      stream_class[port] = -1;
+    end
+  endtask
+
+  // CORE RESET
+  bit reader_on = 1'b0;
+  longint reader_reads = 0;
+
+  task automatic id_reader();
+    logic [31:0] value;
+    bit done;
+    while (reader_on && !finishing) begin
+      register_access(1'b0, REG_ID, '0, value, done);
+      if (done) begin
+        reader_reads++;
+        if (value !== ID_VALUE)
+          fail($sformatf("ID register reads %h, expected %h", value, ID_VALUE));
+      end
+    end
+  endtask
+
+  // Waits for a phase of the register handshake: 0 request only, 1 request and
+  // acknowledge, 2 acknowledge only, 3 neither.
+  task automatic wait_handshake_phase(input int phase, input bit on_reg_clock);
+    int waited = 0;
+    bit found;
+    do begin
+      if (on_reg_clock) begin
+        @(posedge reg_clk);
+        #1;
+      end else
+        @(negedge clk);
+      waited++;
+      case (phase)
+        0: found = reg_req && reg_ack === 1'b0;
+        1: found = reg_req && reg_ack === 1'b1;
+        2: found = !reg_req && reg_ack === 1'b1;
+        default: found = !reg_req && reg_ack === 1'b0;
+      endcase
+    end while (!found && waited < 5000);
+    if (!found)
+      fail($sformatf("handshake phase %0d never seen", phase));
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int cycles;
+    longint start_misses;
+    release_core_reset();
+    reg_write_value(REG_QUOTA, 32'h0000_1115);
+    reg_write_value(REG_CONTROL, 32'd1);
+    reg_write_value(REG_EPOCH, 32'd9);
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 15;
+    tag_low = 0;
+    tag_high = 9;
+    fill_delay_min = 5;
+    fill_delay_max = 80;
+    miss_ready_percent = 80;
+    start_streams(70);
+    reader_on = 1'b1;
+    fork
+      id_reader();
+    join_none
+
+    // a reset in each phase of a register read
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_edges(random_range(200, 400));
+      wait_handshake_phase(phase, 1'b0);
+      cycles = random_range(8, 40);
+      start_streams(100);
+      rst_n = 1'b0;
+      repeat (cycles) @(negedge clk);
+      rst_n = 1'b1;
+      core_release_edge = edge_count;
+      expect_recovery($sformatf("core reset in handshake phase %0d", phase));
+      start_streams(70);
+    end
+    reader_on = 1'b0;
+    wait (!reg_port_busy);
+
+    // registers are back at their reset values
+    reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_QUOTA, 32'h0000_2222);
+    reg_expect(REG_EPOCH, 32'd12);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_2222);
+    stop_streams();
+    drain();
+
+    // A read raised during a long reset must wait for its end, and the reset empties the cache.
+    miss_ready_percent = 100;
+    warm_lines(BANKS, 2, 1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(10);
+    core_reset_read_window = 1'b1;
+    fork
+      reg_expect(REG_ID, ID_VALUE);
+    join_none
+    repeat (80) @(negedge clk);
+    core_reset_read_window = 1'b0;
+    rst_n = 1'b1;
+    core_release_edge = edge_count;
+    wait_edges(2);
+    wait (!reg_port_busy);
+    start_misses = misses_total;
+    warm_lines(BANKS, 2, 1);
+    if (misses_total - start_misses != 2 * BANKS)
+      fail($sformatf("core_reset: %0d misses for %0d lines cached before the reset", misses_total - start_misses, 2 * BANKS));
+
+    // registers work after the resets
+    reg_write_value(REG_EPOCH, 32'd9);
+    reg_expect(REG_EPOCH, 32'd9);
+    if (reader_reads < 4)
+      fail($sformatf("core_reset: only %0d ID reads completed", reader_reads));
+    $display("core_reset: %0d ID reads, %0d requests", reader_reads, accepted_total);
+  endtask
+
+  // REGISTER RESET
+  task automatic test_reg_reset();
+    longint accepted_before;
+    int cycles;
+    release_core_reset();
+    reg_write_value(REG_QUOTA, 32'h0000_3311);
+    reg_write_value(REG_CONTROL, 32'd1);
+    reg_write_value(REG_EPOCH, 32'd9);
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 15;
+    tag_low = 0;
+    tag_high = 9;
+    fill_delay_min = 5;
+    fill_delay_max = 80;
+    start_streams(70);
+    reader_on = 1'b1;
+    fork
+      id_reader();
+    join_none
+
+    // a register reset in each phase; the core must keep serving meanwhile
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_edges(random_range(200, 400));
+      wait_handshake_phase(phase, 1'b1);
+      cycles = random_range(4, 7);
+      accepted_before = accepted_total;
+      reg_rst_n = 1'b0;
+      repeat (cycles) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      if (accepted_total == accepted_before)
+        fail($sformatf("reg_reset phase %0d: the core took no request during the register reset", phase));
+    end
+    wait_edges(1000);
+    reader_on = 1'b0;
+    wait (!reg_port_busy);
+    reg_expect(REG_QUOTA, 32'h0000_3311);
+    reg_expect(REG_CONTROL, 32'd1);
+    reg_expect(REG_EPOCH, 32'd9);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_3311);
+    stop_streams();
+    drain();
+    if (reg_aborts < 2)
+      fail($sformatf("reg_reset: only %0d accesses were cut by a reset", reg_aborts));
+    $display("reg_reset: %0d ID reads, %0d cut by a reset", reader_reads, reg_aborts);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [ADDR_BITS-1:0] line;
+    longint start_misses;
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_QUOTA, 32'h0000_2222);
+    reg_expect(REG_EPOCH, 32'd12);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_2222);
+    reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFE);
+    reg_expect(REG_FILL_DROPS, 32'd0);
+    reg_expect(REG_MISSES, 32'd0);
+    reg_expect(8'h09, 32'd0);
+    reg_expect(8'hFF, 32'd0);
+
+    // read-only and unmapped writes
+    reg_write_value(REG_ID, 32'd0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write_value(8'h0A, 32'hFFFF_FFFF);
+    reg_expect(8'h0A, 32'd0);
+
+    // control and fixed quotas
+    reg_write_value(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'd1);
+    reg_write_value(REG_QUOTA, 32'h0000_1115);
+    reg_expect(REG_QUOTA, 32'h0000_1115);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_1115);
+    reg_write_value(REG_QUOTA, 32'h0000_5111);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_5111);
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
+
+    // quotas out of bounds are ignored and flagged
+    reg_write_value(REG_QUOTA, 32'h0000_0116);
+    reg_expect(REG_QUOTA, 32'h0000_5111);
+    reg_expect(REG_STATUS, 32'd4, 32'h0000_0004);
+    reg_write_value(REG_STATUS, 32'd4);
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
+    reg_write_value(REG_QUOTA, 32'h0000_1114);
+    reg_expect(REG_STATUS, 32'd4, 32'h0000_0004);
+    reg_write_value(REG_QUOTA, 32'h0000_2223);
+    reg_write_value(REG_QUOTA, 32'h0000_0008);
+    reg_write_value(REG_QUOTA, 32'h0000_9111);
+    reg_expect(REG_QUOTA, 32'h0000_5111);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_5111);
+    reg_write_value(REG_STATUS, 32'd4);
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
+    reg_write_value(REG_CONTROL, 32'd0);
+    reg_expect(REG_CONTROL, 32'd0);
+
+    // epoch length
+    reg_write_value(REG_EPOCH, 32'd5);
+    reg_expect(REG_EPOCH, 32'd6);
+    reg_write_value(REG_EPOCH, 32'd0);
+    reg_expect(REG_EPOCH, 32'd6);
+    reg_write_value(REG_EPOCH, 32'd20);
+    reg_expect(REG_EPOCH, 32'd20);
+    reg_write_value(REG_EPOCH, 32'hFFFF_FFEC);
+    reg_expect(REG_EPOCH, 32'd12);
+
+    // miss counter against the misses seen
+    for (int count = 0; count < 12; count++)
+      issue(count % CLIENTS, 0, line_address(count % BANKS, 60, 500 + count));
+    drain();
+    reg_expect(REG_MISSES, 32'(misses_total));
+    reg_write_value(REG_MISSES, 32'd0);
+    reg_expect(REG_MISSES, 32'd0);
+
+    // fills that name no outstanding miss
+    bogus_fills.push_back(7'h00);
+    bogus_fills.push_back(7'h35);
+    bogus_fills.push_back(7'h7F);
+    drain();
+    reg_expect(REG_FILL_DROPS, 32'd3);
+    reg_write_value(REG_FILL_DROPS, 32'd0);
+    reg_expect(REG_FILL_DROPS, 32'd0);
+
+    // Invalidate-all while ports stream to other lines. The lines warmed before it must each
+    // miss once afterwards.
+    warm_lines(BANKS, 4, 1);
+    stream_pattern = PATTERN_SET;
+    set_low = 8;
+    set_high = 15;
+    tag_low = 0;
+    tag_high = 2;
+    start_streams(80);
+    wait_edges(200);
+    fork
+      begin
+        wait (reg_req);
+        stop_streams();
+      end
+    join_none
+    reg_write_value(REG_COMMAND, 32'd1);
+    stop_streams();
+    drain();
+    start_misses = misses_total;
+    for (int set = 0; set < 4; set++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        line = line_address(bank, set, 0);
+        issue(bank, 1, line);
+        drain();
+      end
+    if (misses_total - start_misses != 4 * BANKS)
+      fail($sformatf("registers: %0d misses after invalidate-all, expected %0d", misses_total - start_misses, 4 * BANKS));
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_0006);
+    $display("registers: %0d reads, %0d writes", reg_reads, reg_writes);
+  endtask
+
+  // STARVE
+  task automatic test_starve();
+    int waits_largest = 0;
+    int grants;
+    longint accept_edge;
+    longint grant_edge;
+    longint own_beats;
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    warm_lines(BANKS, 8, 1);
+
+    // Seven ports saturate bank 0 with top-class hits, and the eighth sends one lowest-class
+    // hit at a time. Hit beats come a fixed time after their grant, so the grants each request
+    // waited for can be counted from the beats.
+    stream_pattern = PATTERN_SET;
+    set_low = 0;
+    set_high = 7;
+    tag_low = 0;
+    tag_high = 0;
+    for (int port = 0; port < CLIENTS - 1; port++) begin
+      stream_bank[port] = 0;
+      stream_class[port] = 0;
+      stream_on[port] = 1'b1;
+      offer_percent[port] = 100;
+    end
+    logged_bank = 0;
+    log_bank_beats = 1'b1;
+    wait_edges(100);
+    for (int round = 0; round < 20; round++) begin
+      bank_beat_edge.delete();
+      bank_beat_port.delete();
+      own_beats = beats[CLIENTS - 1];
+      issue(CLIENTS - 1, 3, line_address(0, round % 8, 0));
+      wait_queues_empty();
+      accept_edge = beat_accept_edge[CLIENTS - 1][int'(drive_id[CLIENTS - 1])];
+      while (beats[CLIENTS - 1] == own_beats && edge_count - accept_edge < 2000)
+        @(posedge clk);
+      if (beats[CLIENTS - 1] == own_beats) begin
+        fail("starve: the low-class request never returned");
+        break;
+      end
+      grant_edge = last_port_beat_edge[CLIENTS - 1] - 9;
+      grants = 0;
+      foreach (bank_beat_edge[index])
+        if (bank_beat_port[index] != CLIENTS - 1 && bank_beat_edge[index] - 9 >= accept_edge + 2 && bank_beat_edge[index] - 9 < grant_edge)
+          grants++;
+      if (grants > waits_largest)
+        waits_largest = grants;
+      if (grants > 24)
+        fail($sformatf("starve: the low-class head waited for %0d grants to others, the bound is 24", grants));
+      wait_edges(random_range(1, 6));
+    end
+    log_bank_beats = 1'b0;
+    stop_streams();
+    drain();
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_bank[port] = -1;
+      stream_class[port] = -1;
+    end
+    $display("starve: largest wait %0d grants", waits_largest);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int cycles = 8000;
+    logic [31:0] value;
+    int quota_sum;
+    void'($value$plusargs("cycles=%d", cycles));
+    release_core_reset();
+    reg_write_value(REG_EPOCH, 32'd6);
+    stream_pattern = PATTERN_MIXED;
+    set_low = 0;
+    set_high = SETS - 1;
+    tag_low = 0;
+    tag_high = 2;
+    large_set_high = 15;
+    large_tag_high = 15;
+    fill_delay_min = 1;
+    fill_delay_max = 200;
+    fill_gap_percent = 20;
+    miss_ready_percent = 70;
+    withdraw_percent = 10;
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_on[port] = 1'b1;
+      offer_percent[port] = random_range(30, 100);
+    end
+    for (int elapsed = 0; elapsed < cycles; elapsed += 400) begin
+      wait_edges(400);
+      reg_read(REG_QUOTA_NOW, value);
+      quota_sum = 0;
+      for (int class_id = 0; class_id < CLASSES; class_id++) begin
+        if (value[class_id * 4 +: 4] < 1 || value[class_id * 4 +: 4] > 8)
+          fail($sformatf("QUOTA_NOW %h has a quota out of bounds", value));
+        quota_sum += int'(value[class_id * 4 +: 4]);
+      end
+      if (quota_sum != WAYS || value[31:16] != 0)
+        fail($sformatf("QUOTA_NOW %h does not give out exactly %0d ways", value, WAYS));
+      if (chance(25)) begin
+        reg_write_value(REG_QUOTA, chance(50) ? 32'h0000_1115 : 32'h0000_2411);
+        reg_write_value(REG_CONTROL, 32'(chance(50)));
+      end
+      for (int port = 0; port < CLIENTS; port++)
+        offer_percent[port] = random_range(30, 100);
+    end
+    stop_streams();
+    drain();
+  endtask
+
+  // WATCHDOG
+  longint watchdog_edges = 100000;
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_edges));
+    forever begin
+      @(posedge clk);
+      if (edge_count > watchdog_edges && !finishing) begin
+        fail($sformatf("watchdog: run passed %0d cycles", watchdog_edges));
+        finishing = 1'b1;
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (outstanding_total != 0 && edge_count - last_beat_edge > STALL_EDGES && !finishing) begin
+        fail($sformatf("watchdog: %0d beats outstanding and none returned for %0d cycles", outstanding_total, STALL_EDGES));
+        finishing = 1'b1;
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_on[port] = 1'b0;
+      offer_percent[port] = 100;
+      stream_class[port] = -1;
+      stream_bank[port] = -1;
+      stream_kind[port] = KIND_PLAIN;
+      id_cursor[port] = 0;
+      outstanding[port] = 0;
+      accepted[port] = 0;
+      accepted_from_queue[port] = 0;
+      beats[port] = 0;
+      drive_valid[port] = 1'b0;
+      drive_taken[port] = 1'b0;
+      for (int id = 0; id < IDS; id++) begin
+        id_busy[port][id] = 1'b0;
+        beat_pending[port][id] = 1'b0;
+      end
+    end
+    $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Both resets start asserted. The register reset ends first and each test ends the core reset.
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "misses": test_misses();
+      "collide": test_collide();
+      "one_line": test_one_line();
+      "quotas": test_quotas();
+      "idle": test_idle();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "starve": test_starve();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait (!reg_port_busy);
+    finishing = 1'b1;
+    $display("requests %0d, beats %0d, misses %0d, fills %0d, register accesses %0d", accepted_total, beats_total, misses_total, fills_total, reg_reads + reg_writes);
+    $display("FIGURE cycles %0d", edge_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
