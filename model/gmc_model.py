@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+"""Reference model of the cache as seen at its ports.
+
+The model keeps, for every bank and set, the ways (line, valid, owner class,
+LRU rank, lock) and the open misses. It decides for each lookup whether it
+hits, waits on an open miss or misses, chooses the victim way with quotas,
+LRU ranks and locks, sends a no-allocate miss when every way is locked, and
+computes the quotas at the end of an epoch by greedy lookahead over the hits
+counted by class and recency position.
+
+It leaves out all timing: queues, arbitration, pipelines, miss-table credits,
+clock gating, the register handshake and resets. It is exact only for
+lookups that reach the banks one at a time in a known order, which is how
+the directed cases drive the block. Where the rules leave a choice open (the
+owner of a locked way, the fallback of a class below its quota), the case
+writer stops rather than guess.
+
+Run it to write the directed cases into tests/cases, or with --check to
+compare the files in place with what it would write.
+"""
+
+import argparse
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+# SIZES
+BANKS = 8
+BANK_BITS = 3
+SETS = 512 // BANKS
+WAYS = 8
+CLASSES = 4
+COUNT_LIMIT = (1 << 16) - 1
+
+# REGISTERS
+REG_CONTROL = 0x01
+REG_QUOTA = 0x02
+REG_EPOCH = 0x03
+REG_QUOTA_NOW = 0x04
+
+# CASE OPS
+OP_END = 0
+OP_REQUEST = 1
+OP_RELEASE = 2
+OP_HOLD = 3
+OP_DRAIN = 4
+OP_REG_WRITE = 5
+OP_REG_EXPECT = 6
+OP_WAIT = 7
+OP_EXPECT_MISS = 8
+OP_WAIT_UNTIL = 9
+
+CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def bank_of(line):
+    return (line ^ (line >> 9)) & (BANKS - 1)
+
+
+def set_of(line):
+    return (line >> BANK_BITS) & (SETS - 1)
+
+
+def tag_of(line):
+    return line >> 9
+
+
+def line_address(bank, set_index, tag):
+    return (tag << 9) | (set_index << BANK_BITS) | (bank ^ (tag & (BANKS - 1)))
+
+
+def pack_quotas(quotas):
+    return sum(quota << (4 * class_id) for class_id, quota in enumerate(quotas))
+
+
+class Ambiguous(Exception):
+    """A case depends on a choice that the rules leave open."""
+
+
+class Way:
+    def __init__(self, rank):
+        self.valid = False
+        self.tag = 0
+        self.owner = 0
+        self.rank = rank
+        self.locked = False
+        self.pending_class = None
+
+
+class Miss:
+    def __init__(self, line, way, class_id):
+        self.line = line
+        self.way = way
+        self.class_id = class_id
+
+
+def greedy_quotas(counts):
+    """Quotas for one epoch's hit counts, and whether a tie decided them."""
+    quotas = [1] * CLASSES
+    remaining = WAYS - CLASSES
+    tie = False
+    while remaining:
+        best = None
+        for class_id in range(CLASSES):
+            for extra in range(1, remaining + 1):
+                first = quotas[class_id]
+                if first + extra > WAYS:
+                    break
+                utility = Fraction(sum(counts[class_id][first:first + extra]), extra)
+                if best is None or utility > best[0]:
+                    best = (utility, class_id, extra)
+                elif utility == best[0] and utility > 0:
+                    tie = True
+        utility, class_id, extra = best
+        if utility == 0:
+            # Nothing left to gain: the lowest class takes the rest whatever the step size.
+            quotas[0] += remaining
+            break
+        quotas[class_id] += extra
+        remaining -= extra
+    return quotas, tie
+
+
+class Cache:
+    def __init__(self):
+        self.sets = [[[Way(rank) for rank in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
+        self.misses = {}
+        self.controller_quotas = [2, 2, 2, 2]
+        self.fixed_quotas = [2, 2, 2, 2]
+        self.quota_fixed = False
+        self.counts = [[0] * WAYS for _ in range(CLASSES)]
+        self.epoch_tie = False
+
+    def quotas(self):
+        return self.fixed_quotas if self.quota_fixed else self.controller_quotas
+
+    @staticmethod
+    def touch(ways, way):
+        old = way.rank
+        for other in ways:
+            if other.rank < old:
+                other.rank += 1
+        way.rank = 0
+
+    def choose_victim(self, ways, class_id, owner_rule, below_rule):
+        unlocked = [way for way in ways if not way.locked]
+        invalid = [way for way in unlocked if not way.valid]
+        if invalid:
+            return invalid[0]
+        owned = [0] * CLASSES
+        for way in ways:
+            if way.locked and owner_rule == "unlocked":
+                continue
+            if way.locked and owner_rule == "new":
+                owned[way.pending_class] += 1
+            elif way.valid:
+                owned[way.owner] += 1
+        quotas = self.quotas()
+
+        def least_recent(candidates):
+            return max(candidates, key=lambda way: way.rank) if candidates else None
+
+        if owned[class_id] < quotas[class_id]:
+            over = [way for way in unlocked if way.valid and owned[way.owner] > quotas[way.owner]]
+            if over:
+                return least_recent(over)
+            if below_rule == "any":
+                return least_recent(unlocked)
+        own = [way for way in unlocked if way.valid and way.owner == class_id]
+        if own:
+            return least_recent(own)
+        return least_recent(unlocked)
+
+    def lookup(self, line, class_id):
+        """Returns 'hit', 'wait' or 'miss'."""
+        ways = self.sets[bank_of(line)][set_of(line)]
+        for way in ways:
+            if way.valid and way.tag == tag_of(line):
+                position = way.rank
+                self.counts[class_id][position] = min(self.counts[class_id][position] + 1, COUNT_LIMIT)
+                self.touch(ways, way)
+                return "hit"
+        if line in self.misses:
+            return "wait"
+        choices = set()
+        for owner_rule in ("old", "new", "unlocked"):
+            for below_rule in ("own", "any"):
+                victim = self.choose_victim(ways, class_id, owner_rule, below_rule)
+                choices.add(None if victim is None else ways.index(victim))
+        if len(choices) != 1:
+            raise Ambiguous(f"victim for line {line:09x} class {class_id} depends on an open rule: ways {choices}")
+        victim = self.choose_victim(ways, class_id, "old", "own")
+        if victim is not None:
+            victim.locked = True
+            victim.pending_class = class_id
+        self.misses[line] = Miss(line, victim, class_id)
+        return "miss"
+
+    def fill(self, line):
+        miss = self.misses.pop(line)
+        if miss.way is None:
+            return
+        ways = self.sets[bank_of(line)][set_of(line)]
+        miss.way.valid = True
+        miss.way.tag = tag_of(line)
+        miss.way.owner = miss.class_id
+        miss.way.locked = False
+        miss.way.pending_class = None
+        self.touch(ways, miss.way)
+
+    def end_epoch(self):
+        self.controller_quotas, tie = greedy_quotas(self.counts)
+        self.epoch_tie = self.epoch_tie or tie
+        self.counts = [[0] * WAYS for _ in range(CLASSES)]
+
+
+class CaseWriter:
+    """Steps for the bench's case runner, with the miss requests the model expects."""
+
+    def __init__(self, title):
+        self.cache = Cache()
+        self.lines = [f"// Generated by model/gmc_model.py from the rules of the cache; do not edit.", f"// {title}"]
+        self.hold = False
+        self.port = 0
+
+    def word(self, op, comment, port=0, class_id=0, gap=0, register=0, value=0):
+        assert gap < (1 << 11) and value < (1 << 35)
+        word = (op << 60) | (port << 57) | (class_id << 55) | (gap << 44) | (register << 36) | value
+        self.lines.append(f"{word:016x} // {comment}")
+
+    def request(self, class_id, line, gap=0):
+        port = self.port
+        self.port = (self.port + 1) % 8
+        result = self.cache.lookup(line, class_id)
+        if result == "miss":
+            self.word(OP_EXPECT_MISS, f"expect miss {line:09x}", value=line)
+        self.word(OP_REQUEST, f"class {class_id} line {line:09x}: {result}", port=port, class_id=class_id, gap=gap, value=line)
+        return result
+
+    def access(self, class_id, line):
+        """One request, then wait until its beat and any fill have returned."""
+        assert not self.hold
+        result = self.request(class_id, line)
+        if result == "miss":
+            self.cache.fill(line)
+        self.word(OP_DRAIN, "drain", gap=2)
+        return result
+
+    def hold_fills(self, hold):
+        self.hold = hold
+        if not hold:
+            for line in list(self.cache.misses):
+                self.cache.fill(line)
+        self.word(OP_HOLD, "hold fills" if hold else "release every fill", value=int(hold))
+
+    def release(self, line, gap=40):
+        self.cache.fill(line)
+        self.word(OP_RELEASE, f"release fill of {line:09x}", gap=gap, value=line)
+
+    def drain(self):
+        self.word(OP_DRAIN, "drain", gap=2)
+
+    def reg_write(self, register, value):
+        if register == REG_CONTROL:
+            self.cache.quota_fixed = bool(value & 1)
+        if register == REG_QUOTA:
+            self.cache.fixed_quotas = [(value >> (4 * class_id)) & 0xF for class_id in range(CLASSES)]
+        self.word(OP_REG_WRITE, f"write register {register:02x} = {value:08x}", register=register, value=value)
+
+    def reg_expect(self, register, value, comment):
+        self.word(OP_REG_EXPECT, comment, register=register, value=value)
+
+    def wait(self, cycles):
+        self.word(OP_WAIT, f"wait {cycles} cycles", gap=cycles)
+
+    def wait_until(self, edge):
+        self.word(OP_WAIT_UNTIL, f"wait until {edge} cycles after the reset", value=edge)
+
+    def text(self):
+        self.word(OP_END, "end")
+        return "\n".join(self.lines) + "\n"
+
+
+def epoch_case():
+    """Hits by class and position in the first epoch, and the quotas that follow."""
+    case = CaseWriter("Quotas from one epoch of hits: each class hits at one recency position in its own set.")
+    case.reg_expect(REG_QUOTA_NOW, 0x2222, "quotas at reset")
+    homes = {class_id: (2 * class_id, 9 + class_id) for class_id in range(CLASSES)}
+    for class_id, (bank, set_index) in homes.items():
+        for tag in range(WAYS):
+            case.access(class_id, line_address(bank, set_index, tag))
+
+    # Cycling over the k most recent lines of a full set hits at position k-1 every time.
+    cycle = {0: 1, 1: 3, 2: 5, 3: 2}
+    rounds = {0: 20, 1: 40, 2: 60, 3: 30}
+    pointer = {class_id: 0 for class_id in range(CLASSES)}
+    while any(rounds.values()):
+        for class_id in range(CLASSES):
+            if rounds[class_id] == 0:
+                continue
+            bank, set_index = homes[class_id]
+            tag = WAYS - cycle[class_id] + pointer[class_id]
+            pointer[class_id] = (pointer[class_id] + 1) % cycle[class_id]
+            rounds[class_id] -= 1
+            assert case.request(class_id, line_address(bank, set_index, tag)) == "hit"
+    case.drain()
+    case.lines.append("// hits by class and position: " + "; ".join(
+        f"class {class_id} " + " ".join(str(count) for count in case.cache.counts[class_id]) for class_id in range(CLASSES)))
+
+    # The first epoch ends 4096 cycles after the reset, the second at 8192.
+    case.cache.end_epoch()
+    if case.cache.epoch_tie:
+        raise Ambiguous("a tie decided the quotas")
+    quotas = case.cache.controller_quotas
+    case.wait_until(4700)
+    case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after the first epoch: {quotas}")
+
+    # A short epoch with no hits gives every spare way to class 0.
+    case.reg_write(REG_EPOCH, 6)
+    case.wait(400)
+    case.cache.end_epoch()
+    quotas = case.cache.controller_quotas
+    case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after an epoch without hits: {quotas}")
+    return case.text()
+
+
+def victims_case():
+    """Victim choice under fixed quotas at their bounds, with locked and pending ways."""
+    case = CaseWriter("Victims under fixed quotas, a set with every way locked and a class whose only way is pending.")
+
+    # quotas 5,1,1,1
+    case.reg_write(REG_QUOTA, 0x1115)
+    case.reg_write(REG_CONTROL, 1)
+    case.reg_expect(REG_QUOTA, 0x1115, "fixed quotas stored")
+    bank, set_index = 1, 20
+    lines = {name: line_address(bank, set_index, tag) for tag, name in enumerate(
+        ["a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7", "b0", "b1", "c0", "c1", "d0", "d1"])}
+    for name in ["a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7"]:
+        case.access(0, lines[name])
+    for class_id, name in [(1, "b0"), (1, "b1"), (2, "c0"), (0, "a0"), (3, "d0"), (3, "d1"), (2, "c1"), (0, "a1")]:
+        case.access(class_id, lines[name])
+    for class_id, name in [(0, "a4"), (1, "b0"), (0, "a5"), (2, "c0"), (3, "d0"), (0, "a7"), (0, "a6"), (1, "b1")]:
+        case.access(class_id, lines[name])
+
+    # quotas 1,1,1,5
+    case.reg_write(REG_QUOTA, 0x5111)
+    case.reg_expect(REG_QUOTA, 0x5111, "fixed quotas stored")
+    bank, set_index = 2, 21
+    lines = {name: line_address(bank, set_index, tag) for tag, name in enumerate(
+        ["e0", "e1", "e2", "e3", "e4", "e5", "e6", "e7", "f0", "f1", "g0", "h0"])}
+    for name in ["e0", "e1", "e2", "e3", "e4", "e5", "e6", "e7"]:
+        case.access(3, lines[name])
+    for class_id, name in [(0, "f0"), (0, "f1"), (1, "g0"), (2, "h0"), (3, "e0"), (3, "e1")]:
+        case.access(class_id, lines[name])
+    for class_id, name in [(0, "f0"), (3, "e2"), (3, "e3"), (1, "g0"), (2, "h0"), (3, "e4")]:
+        case.access(class_id, lines[name])
+
+    # Every way locked: the ninth line goes out as a no-allocate miss, and a request that joins it
+    # is served from the fill buffer.
+    case.reg_write(REG_QUOTA, 0x2222)
+    bank, set_index = 3, 22
+    lines = [line_address(bank, set_index, tag) for tag in range(10)]
+    case.hold_fills(True)
+    for index in range(WAYS):
+        case.request(index % CLASSES, lines[index], gap=24)
+    case.request(1, lines[8], gap=24)
+    case.request(2, lines[8], gap=24)
+    case.request(3, lines[0], gap=24)
+    for index in [3, 8, 0, 1, 2, 4, 5, 6, 7]:
+        case.release(lines[index])
+    case.hold_fills(False)
+    case.drain()
+    case.access(1, lines[8])
+    for index in range(WAYS):
+        case.access(index % CLASSES, lines[index])
+    case.access(1, lines[8])
+
+    # A class whose only way waits for its own fill takes the least recent way of any class.
+    case.reg_write(REG_QUOTA, 0x1115)
+    bank, set_index = 4, 23
+    own = [line_address(bank, set_index, tag) for tag in range(3)]
+    other = [line_address(bank, set_index, 8 + tag) for tag in range(8)]
+    case.access(3, own[0])
+    for index in range(7):
+        case.access(0, other[index])
+    case.hold_fills(True)
+    case.request(3, own[1], gap=24)
+    case.request(3, own[2], gap=24)
+    case.request(3, own[0], gap=24)
+    case.request(0, other[7], gap=24)
+    case.release(own[1])
+    case.release(own[2])
+    case.release(other[7])
+    case.hold_fills(False)
+    case.drain()
+    for line in [own[0], other[0], other[1], own[1], own[2]] + other[2:]:
+        case.access(3 if line in own else 0, line)
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
+CASES = {
+    "quotas_epoch.hex": epoch_case,
+    "quotas_victims.hex": victims_case,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true", help="compare the files in place instead of writing them")
+    parser.add_argument("--out", type=Path, default=CASE_DIR)
+    arguments = parser.parse_args()
+    stale = []
+    for name, build in CASES.items():
+        text = build()
+        path = arguments.out / name
+        if arguments.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(name)
+        else:
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+    if stale:
+        print("stale or missing cases: " + ", ".join(stale), file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
