@@ -135,9 +135,7 @@ module gmc_bank_miss
   assign read_id = id[read_entry];
 
   // FREE RECORD
-  always_comb begin
-    free_entry = first_entry(~used);
-  end
+  assign free_entry = first_entry(~used);
 
   // PRIMARY RELEASE
   // A primary frees once its beat is out, its way is written and no waiter
@@ -180,10 +178,19 @@ module gmc_bank_miss
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MT_ENTRIES; entry++) begin
-      if (rst) begin
+      if (rst)
         used[entry] <= 1'b0;
-      end else if (allocate && free_entry == ENTRY_BITS'(entry)) begin
+      else if (allocate && free_entry == ENTRY_BITS'(entry))
         used[entry] <= 1'b1;
+      else if ((waiter_beat && beat_entry == ENTRY_BITS'(entry)) ||
+               (release_valid && release_entry == ENTRY_BITS'(entry)))
+        used[entry] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MT_ENTRIES; entry++) begin
+      if (allocate && free_entry == ENTRY_BITS'(entry)) begin
         primary[entry] <= allocate_primary;
         open[entry] <= allocate_primary;
         locked[entry] <= allocate_primary && !allocate_no_alloc;
@@ -211,9 +218,6 @@ module gmc_bank_miss
           issued[entry] <= 1'b1;
         if (beat && beat_entry == ENTRY_BITS'(entry))
           served[entry] <= 1'b1;
-        if ((waiter_beat && beat_entry == ENTRY_BITS'(entry)) ||
-            (release_valid && release_entry == ENTRY_BITS'(entry)))
-          used[entry] <= 1'b0;
       end
     end
   end
