@@ -19,7 +19,14 @@ $(SYNTH_DIR)/%/inputs.sha256: FORCE
 	   sha256sum designs/$*.json constraints/$*.func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk $(call synth_files,$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# LIBRARIES FOR THE REFERENCE
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,L R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+	$(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram7_64x256.lib
+
 # NETLISTS
+# Each netlist comes with a reference of the RTL for the equivalence check, without the scan outputs that
+# layout rewires.
 define synth_level
 $(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/$(1)/stages $$@
@@ -29,6 +36,9 @@ $(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha256
 		> $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 	@{ date -u +%FT%TZ; grep -h "\[FLOW-040\]" $(SYNTH_DIR)/$(1)/synth.log; sed 1d $(SYNTH_DIR)/$(1)/results.txt; } \
 		> $(SYNTH_DIR)/$(1)/record.txt
+	@gatesyn ref --top $(1) $$(addprefix --lib ,$(SYNTH_LIBS)) $$(addprefix --blackbox ,$(SYNTH_BOXES_$(1))) \
+		--remove-port scan_out --findings $(SYNTH_DIR)/$(1)/reference.findings -o $(SYNTH_DIR)/$(1)/reference.v \
+		$$(call synth_files,$(1)) >> $(SYNTH_DIR)/$(1)/synth.log 2>&1
 	@sed -n 2p $(SYNTH_DIR)/$(1)/record.txt
 
 synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
