@@ -20,8 +20,6 @@ module gmc_bank_fill
   logic [1:0]           used_next;
   logic [LINE_BITS-1:0] line [2];
 
-  // A beat waits a cycle in the slice input register, so a slot is kept for
-  // the beat that enters it now.
   assign write_slot = used[0];
 
   always_comb begin
@@ -32,6 +30,8 @@ module gmc_bank_fill
       used_next[release_slot] = 1'b0;
   end
 
+  // A beat waits a cycle in the slice input register, so ready keeps a slot
+  // for the beat that enters it now.
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
