@@ -74,3 +74,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the outputs stay tied low until then"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no clock gate, and keeps the port so that every level has the same test ports"
