@@ -160,14 +160,16 @@ south-east. The SRAMs stand along the outer edges.
      - ``breq_*``, ``ret_*``, ``credit_return``, ``hit_*`` (654 pins)
      - M4, M6
      - faces the hub, from the band outward
-   * - east, north part
-     - fill, miss, op, busy, clock, reset, scan (387 pins)
-     - M4, M6
-     - faces the top region above or below the hub
    * - south, east end
-     - ``quota`` (16 pins)
+     - ``quota``, fill, miss, op, busy, clock, reset, scan (403 pins)
      - M5
-     - faces the band
+     - faces the band next to the hub corner, over 60 um
+
+The handshakes with the top's fill receiver, fill sequencer and miss
+arbiter leave by the south edge because the band reaches both ends of the
+hub. Placed at the east edge of the north slices, they faced the region
+above the hub and had to go round the hub to the top logic below it, and
+those loops missed by up to 560 ps at placement.
 
 Hub
 ---

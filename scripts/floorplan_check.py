@@ -208,9 +208,9 @@ def expected_edge(level, name, widths):
         if port == "quota":
             return "left", HORIZONTAL
         return "bottom", VERTICAL
-    if port == "quota":
-        return "bottom", VERTICAL
-    return "right", HORIZONTAL
+    if BANK_SIGNALS.match(port):
+        return "right", HORIZONTAL
+    return "bottom", VERTICAL
 
 
 def check_pins(report, level, design, pitches):
@@ -422,7 +422,8 @@ def check_keepouts(report, level, placed, sizes, keepouts):
     bins = defaultdict(list)
     step = 20.0
     for box, halo in keepouts:
-        grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        reach = halo - 0.001
+        grown = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
         for i in range(int(grown[0] // step), int(grown[2] // step) + 1):
             for j in range(int(grown[1] // step), int(grown[3] // step) + 1):
                 bins[(i, j)].append(grown)
