@@ -493,8 +493,10 @@ below the hub are top regions as wide as the hub and its channels.
 
 Slice macros stand along the slice's outer edges, in pairs that face each
 other across a logic channel so that no pin faces another macro. Bank logic
-lies toward the hub corner. Requests enter at the hub corner, and fill data
-enters from the top area next to it. The bus to the north slices crosses the
+lies toward the hub corner. Requests enter at the hub corner. Fill beats, miss
+requests, the sequencer's handshakes, ``quota``, clock, reset and scan cross
+the slice's band-facing edge next to that corner, since the band reaches the
+top logic at both ends of the hub. The bus to the north slices crosses the
 hub on the top's M7.
 
 Pin slots
@@ -564,12 +566,12 @@ its slots.
      - 18.2
      - 35.9
      - 39.9
-   * - slice edge toward the top area
-     - M4, M6
-     - 387
-     - 18.2
-     - 21.2
-     - 23.6
+   * - slice edge toward the band, at the hub corner
+     - M5
+     - 403
+     - 10.4
+     - 38.7
+     - 43.0
 
 A client port has 312 signals. The band's 624 micromap pins need 38 um, so
 the band's floor of 45 um governs. It stays at least 45 um because revision B
