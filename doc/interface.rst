@@ -270,6 +270,48 @@ line at ``miss_addr``.
 * The block cannot detect a repeated fill that arrives after its entry has
   been reused by a new miss. It then serves the new miss with that data.
 
+Replacement and way quotas
+--------------------------
+
+Which requests hit follows from these rules. Each set of a bank has eight
+ways.
+
+* Each way of a set has a recency rank from 0 (most recent) to 7. A core
+  reset gives each way the rank of its way number, and invalidate-all keeps
+  the ranks. A hit, and the tag write of an allocating fill, give the way rank
+  0, and every way that had a lower rank than it goes up by one.
+* A class owns the valid ways whose lines were fetched by its misses. A way
+  chosen as a victim keeps its old line, owner and valid bit until the tag
+  write of its fill, and is locked until then.
+* A miss replaces the least recent way among the candidates of the first of
+  these rules that has any, and does not allocate if every way is locked.
+
+  1. invalid unlocked ways
+  2. if the request's class owns fewer ways of the set than its quota, the
+     unlocked ways of classes that own more than theirs
+  3. unlocked ways of the request's class
+  4. all unlocked ways
+
+The way-partitioning controller counts, for each class and each rank, the
+lookups that hit a way of that rank (the rank before the hit), over all
+banks, in 16-bit saturating counters. Waiters, replays and misses are not
+counted. After 2 to the power ``EPOCH`` cycles of counting it computes new
+quotas, which takes at most 128 cycles. Hits in that time are not counted.
+The new quotas are then in force and in ``QUOTA_NOW``, the counters are
+cleared and counting starts again.
+
+* Every class starts with one way, and the other four ways are handed out
+  in steps.
+* In each step, for every class c that holds q ways and every k from 1 to
+  the ways still left, the utility is the sum of the counts of class c at
+  ranks q to q+k-1, divided by k.
+* The largest utility takes its k ways. Ties go to the lower class, then to
+  the smaller k, so with no hits class 0 takes all four.
+
+After a core reset the quotas are 2 ways each. While ``quota_fixed`` is set,
+``QUOTA`` is in force instead. The controller goes on counting meanwhile,
+and its latest quotas apply again when ``quota_fixed`` is cleared.
+
 Register port
 -------------
 
@@ -317,7 +359,7 @@ ignore writes. Other addresses read 0 and ignore writes.
      - ``EPOCH``
      - RW
      - 12
-     - bits 4:0, log2 of the epoch length in cycles
+     - bits 4:0, log2 of the cycles counted in each epoch
    * - 0x04
      - ``QUOTA_NOW``
      - RO
