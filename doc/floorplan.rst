@@ -160,16 +160,19 @@ south-east. The SRAMs stand along the outer edges.
      - ``breq_*``, ``ret_*``, ``credit_return``, ``hit_*`` (654 pins)
      - M4, M6
      - faces the hub, from the band outward
+   * - east, north part
+     - fill, miss, op, busy, clock, reset, scan (387 pins)
+     - M4, M6
+     - faces the top region above or below the hub
    * - south, east end
-     - ``quota``, fill, miss, op, busy, clock, reset, scan (403 pins)
+     - ``quota`` (16 pins)
      - M5
-     - faces the band next to the hub corner, over 60 um
+     - faces the band
 
-The handshakes with the top's fill receiver, fill sequencer and miss
-arbiter leave by the south edge because the band reaches both ends of the
-hub. Placed at the east edge of the north slices, they faced the region
-above the hub and had to go round the hub to the top logic below it, and
-those loops missed by up to 560 ps at placement.
+The fill, miss and op handshakes stay at the east edge. We also placed them
+on the band-facing south edge next to the hub corner. On the same netlists
+the top's worst slack at placement then fell from -689 ps to -966 ps and its
+total negative slack from -29.3 ns to -47.1 ns.
 
 Hub
 ---

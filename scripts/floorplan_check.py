@@ -208,9 +208,9 @@ def expected_edge(level, name, widths):
         if port == "quota":
             return "left", HORIZONTAL
         return "bottom", VERTICAL
-    if BANK_SIGNALS.match(port):
-        return "right", HORIZONTAL
-    return "bottom", VERTICAL
+    if port == "quota":
+        return "bottom", VERTICAL
+    return "right", HORIZONTAL
 
 
 def check_pins(report, level, design, pitches):

@@ -8,10 +8,14 @@ source $::env(FLOW_COMMON)/utilization.tcl
 report_utilization_start $::env(FLOW_DIR)/place_start.rpt
 
 # GLOBAL PLACEMENT
+# Slew, capacitance and fanout are repaired before the floorplan is judged,
+# so that long wires count with their repeaters.
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
+estimate_parasitics -placement
 
 # JUDGE THE FLOORPLAN
 source $::env(FLOW_COMMON)/placement_report.tcl

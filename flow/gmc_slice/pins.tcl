@@ -11,14 +11,18 @@ suppress_message PPL 70
 set corner [bank_face 0 2]
 place_ordered_pins $corner right $pin_edge_margin [expr {$hub_face - $pin_edge_margin}] $pin_layers(partition,horizontal)
 
+# QUOTA FROM THE BAND
+# The hub sends one quota bus to all slices through the band, which the south
+# edge faces.
+place_ordered_pins [port_bits quota] bottom [expr {$slice_width($revision) - $pin_edge_margin}] \
+  [expr {$slice_width($revision) - $hub_face}] $quota_layers
+
 # INNER EDGE
-# Quota, fill beats, miss and op handshakes, busy, clock, reset and scan
-# leave by the south edge next to the hub corner. It faces the band, which
-# carries them to the top logic at the ends of the hub, so no slice's
-# handshake has to go round the hub.
-set inner [concat [port_bits quota] [lsearch -all -inline -not -glob [unplaced_bits] quota*]]
-place_ordered_pins $inner bottom [expr {$slice_width($revision) - $pin_edge_margin}] \
-  [expr {$slice_width($revision) - $pin_edge_margin - $inner_pin_span}] $inner_pin_layers
+# The rest of the east edge faces the top region that carries the fill bus,
+# the miss and op handshakes, clock, reset and scan.
+set inner [unplaced_bits]
+place_ordered_pins $inner right [expr {$hub_face + $pin_edge_margin}] [expr {$slice_height - $pin_edge_margin}] \
+  $pin_layers(partition,horizontal)
 
 write_db $::env(FLOW_DIR)/3_pins.odb
 write_def $::env(FLOW_DIR)/3_pins.def

@@ -7,8 +7,7 @@ set tap_distance 25
 
 # PINS
 set pin_edge_margin 0.5
-set inner_pin_layers M5       ;# one vertical layer, since M3 and M5 pins cannot both align when mirrored
-set inner_pin_span 60.0       ;# south edge west of the hub corner
+set quota_layers M5           ;# one vertical layer, since M3 and M5 pins cannot both align when mirrored
 
 # POWER GRID
 set rail_width 0.018
