@@ -203,6 +203,8 @@ module gmc_top
   logic [SLICES-1:0]             slice_clk;
   logic                          idle;
   logic                          dist_hold_next;
+  logic                          op_dist_hold_next;
+  logic                          config_written;
   logic [SLICES-1:0]             miss_hold_next;
   logic [SLICES-1:0]             fill_hold_next;
   logic [SLICES-1:0]             op_hold_next;
@@ -526,7 +528,7 @@ module gmc_top
     .seq_op          (seq_op),
     .seq_bank        (seq_bank),
     .seq_client      (seq_client),
-    .dist_hold_next  (dist_hold_next),
+    .dist_hold_next  (op_dist_hold_next),
     .slice_hold_next (op_hold_next)
   );
 
@@ -579,12 +581,15 @@ module gmc_top
     .quiet           (quiet),
     .invalidate_busy (invalidate_busy),
     .invalidate      (invalidate),
+    .config_written  (config_written),
     .cfg_quota_fixed (cfg_quota_fixed),
     .cfg_quota       (cfg_quota),
     .cfg_epoch_log2  (cfg_epoch_log2)
   );
 
   // ROOT CLOCK GATES
+  // A new setting wakes the distribution partition, which registers the quotas in force.
+  assign dist_hold_next = op_dist_hold_next | config_written;
   assign slice_hold_next = miss_hold_next | fill_hold_next | op_hold_next | {SLICES{invalidate_busy}};
 
   gmc_top_clock_gating u_clock_gating (

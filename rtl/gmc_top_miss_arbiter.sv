@@ -18,7 +18,7 @@ module gmc_top_miss_arbiter
   output logic [MISS_TAG_BITS-1:0]     miss_tag,
 
   output logic                         miss_sent,
-  output logic [SLICES-1:0]            slice_hold_next  // taken pulse next cycle
+  output logic [SLICES-1:0]            slice_hold_next  // miss register or taken pulse next cycle
 );
 
   logic [BANKS-1:0]      grant;
@@ -81,10 +81,14 @@ module gmc_top_miss_arbiter
   end
 
   // SLICE CLOCK HOLD
-  // A slice needs its clock for the taken pulse alone. A miss waiting in the output register
-  // needs nothing more from it, and its fill will hold the clock on its own.
+  // A slice keeps its clock while its miss waits on the port, as well as for the taken pulse.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_hold
-    assign slice_hold_next[slice] = |taken_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE];
+    logic granted;
+    logic waiting;
+
+    assign granted = |grant[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE];
+    assign waiting = 32'(miss_tag[MISS_TAG_BITS-1 -: 3]) / BANKS_PER_SLICE == slice;
+    assign slice_hold_next[slice] = valid_next & (load ? granted : waiting);
   end
 
 endmodule

@@ -22,6 +22,7 @@ module gmc_top_register_file
   input  logic                          quiet,          // nothing queued, in flight or pending
   output logic                          invalidate_busy,
   output logic                          invalidate,
+  output logic                          config_written, // the partitions must clock in a new setting
 
   // CONFIGURATION
   output logic                          cfg_quota_fixed,
@@ -61,6 +62,7 @@ module gmc_top_register_file
   logic [3:0]           quiet_count;
 
   assign write_strobe = access & write;
+  assign config_written = write_strobe & (address == ADDR_CONTROL || address == ADDR_QUOTA || address == ADDR_EPOCH);
 
   // QUOTA CHECK
   always_comb begin
