@@ -346,6 +346,7 @@ module gmc_tb;
   bit miss_seen = 1'b0;
   logic [ADDR_BITS-1:0] expected_misses [$];
   bit expect_misses = 1'b0;
+  bit case_lines [logic [ADDR_BITS-1:0]];
   int bogus_fills [$];
   longint bogus_sent = 0;
 
@@ -587,7 +588,7 @@ module gmc_tb;
       fail($sformatf("second miss for line %h while its first (tag %h) is unanswered", line, pending_line[line]));
     pending_miss[tag] = '{line: line, due: edge_count + longint'(random_range(fill_delay_min, fill_delay_max)), held: hold_fills};
     pending_line[line] = tag;
-    if (expect_misses) begin
+    if (expect_misses && case_lines.exists(line)) begin
       if (expected_misses.size() == 0)
         fail($sformatf("miss for line %h where none is expected", line));
       else if (expected_misses[0] != line)
@@ -965,9 +966,13 @@ module gmc_tb;
       return;
     end
     expected_misses.delete();
-    for (int index = 0; index < CASE_WORDS && case_words[index][63:60] != 4'(OP_END); index++)
+    case_lines.delete();
+    for (int index = 0; index < CASE_WORDS && case_words[index][63:60] != 4'(OP_END); index++) begin
       if (case_words[index][63:60] == 4'(OP_EXPECT_MISS))
         expected_misses.push_back(case_words[index][34:0]);
+      if (case_words[index][63:60] == 4'(OP_REQUEST))
+        case_lines[case_words[index][34:0]] = 1'b1;
+    end
     expect_misses = 1'b1;
     $display("case %s: %0d expected miss requests", file, expected_misses.size());
     for (int index = 0; index < CASE_WORDS; index++) begin
@@ -1194,7 +1199,23 @@ module gmc_tb;
     release_core_reset();
     fill_delay_min = 4;
     fill_delay_max = 30;
+
+    // An epoch lasts its length in cycles even while every clock gate is closed, and an epoch
+    // without hits gives class 0 every spare way.
+    wait_edges(4400);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_1115);
+
+    // Cold misses on one port keep the clocks running through the epoch case. Misses are not
+    // counted, so the hits of the case alone decide the quotas.
+    pulse_core_reset(10);
+    stream_pattern = PATTERN_COLD_MIX;
+    cold_percent = 100;
+    cold_set_low = SETS / 2;
+    stream_on[CLIENTS - 1] = 1'b1;
+    offer_percent[CLIENTS - 1] = 3;
     run_case("tests/cases/quotas_epoch.hex");
+    stream_on[CLIENTS - 1] = 1'b0;
+    drain();
     run_case("tests/cases/quotas_victims.hex");
   endtask
 
