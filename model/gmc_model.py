@@ -11,9 +11,8 @@ counted by class and recency position.
 It leaves out all timing: queues, arbitration, pipelines, miss-table credits,
 clock gating, the register handshake and resets. It is exact only for
 lookups that reach the banks one at a time in a known order, which is how
-the directed cases drive the block. Where the rules leave a choice open (the
-owner of a locked way, the fallback of a class below its quota), the case
-writer stops rather than guess.
+the directed cases drive the block, and for epochs whose hits it is told
+about in full.
 
 Run it to write the directed cases into tests/cases, or with --check to
 compare the files in place with what it would write.
@@ -74,7 +73,7 @@ def pack_quotas(quotas):
 
 
 class Ambiguous(Exception):
-    """A case depends on a choice that the rules leave open."""
+    """A case whose outcome a tie would decide."""
 
 
 class Way:
@@ -84,7 +83,6 @@ class Way:
         self.owner = 0
         self.rank = rank
         self.locked = False
-        self.pending_class = None
 
 
 class Miss:
@@ -142,34 +140,23 @@ class Cache:
                 other.rank += 1
         way.rank = 0
 
-    def choose_victim(self, ways, class_id, owner_rule, below_rule):
+    def choose_victim(self, ways, class_id):
+        """The least recent way of the first candidate group that has any, or None."""
         unlocked = [way for way in ways if not way.locked]
-        invalid = [way for way in unlocked if not way.valid]
-        if invalid:
-            return invalid[0]
         owned = [0] * CLASSES
         for way in ways:
-            if way.locked and owner_rule == "unlocked":
-                continue
-            if way.locked and owner_rule == "new":
-                owned[way.pending_class] += 1
-            elif way.valid:
+            if way.valid:
                 owned[way.owner] += 1
         quotas = self.quotas()
-
-        def least_recent(candidates):
-            return max(candidates, key=lambda way: way.rank) if candidates else None
-
+        groups = [[way for way in unlocked if not way.valid]]
         if owned[class_id] < quotas[class_id]:
-            over = [way for way in unlocked if way.valid and owned[way.owner] > quotas[way.owner]]
-            if over:
-                return least_recent(over)
-            if below_rule == "any":
-                return least_recent(unlocked)
-        own = [way for way in unlocked if way.valid and way.owner == class_id]
-        if own:
-            return least_recent(own)
-        return least_recent(unlocked)
+            groups.append([way for way in unlocked if way.valid and owned[way.owner] > quotas[way.owner]])
+        groups.append([way for way in unlocked if way.valid and way.owner == class_id])
+        groups.append(unlocked)
+        for group in groups:
+            if group:
+                return max(group, key=lambda way: way.rank)
+        return None
 
     def lookup(self, line, class_id):
         """Returns 'hit', 'wait' or 'miss'."""
@@ -182,17 +169,11 @@ class Cache:
                 return "hit"
         if line in self.misses:
             return "wait"
-        choices = set()
-        for owner_rule in ("old", "new", "unlocked"):
-            for below_rule in ("own", "any"):
-                victim = self.choose_victim(ways, class_id, owner_rule, below_rule)
-                choices.add(None if victim is None else ways.index(victim))
-        if len(choices) != 1:
-            raise Ambiguous(f"victim for line {line:09x} class {class_id} depends on an open rule: ways {choices}")
-        victim = self.choose_victim(ways, class_id, "old", "own")
+
+        # The victim keeps its old line, owner and valid bit until the fill's tag write.
+        victim = self.choose_victim(ways, class_id)
         if victim is not None:
             victim.locked = True
-            victim.pending_class = class_id
         self.misses[line] = Miss(line, victim, class_id)
         return "miss"
 
@@ -205,7 +186,6 @@ class Cache:
         miss.way.tag = tag_of(line)
         miss.way.owner = miss.class_id
         miss.way.locked = False
-        miss.way.pending_class = None
         self.touch(ways, miss.way)
 
     def end_epoch(self):
@@ -395,6 +375,46 @@ def victims_case():
     case.drain()
     for line in [own[0], other[0], other[1], own[1], own[2]] + other[2:]:
         case.access(3 if line in own else 0, line)
+
+    # A victim keeps its owner until its fill, so class 0 stays above its quota while its first
+    # victim is pending.
+    bank, set_index = 5, 24
+    old = line_address(bank, set_index, 0)
+    first = [line_address(bank, set_index, 1 + tag) for tag in range(6)]
+    recent = line_address(bank, set_index, 7)
+    new = [line_address(bank, set_index, 8 + tag) for tag in range(2)]
+    case.access(3, old)
+    for line in first:
+        case.access(0, line)
+    case.access(1, recent)
+    case.hold_fills(True)
+    case.request(2, new[0], gap=24)
+    case.request(2, new[1], gap=24)
+    case.release(new[0])
+    case.release(new[1])
+    case.hold_fills(False)
+    case.drain()
+    for line in [old, recent] + first:
+        case.access(0 if line in first else 3, line)
+
+    # A class below its quota whose over-quota victims are all locked takes its own way.
+    case.reg_write(REG_QUOTA, 0x2222)
+    bank, set_index = 6, 25
+    owners = [2, 2, 3, 3, 0, 0, 0, 1]
+    lines = [line_address(bank, set_index, tag) for tag in range(len(owners))]
+    for owner, line in zip(owners, lines):
+        case.access(owner, line)
+    new = [line_address(bank, set_index, 8 + tag) for tag in range(4)]
+    case.hold_fills(True)
+    for line in new[:3]:
+        case.request(0, line, gap=24)
+    case.request(1, new[3], gap=24)
+    for line in new:
+        case.release(line)
+    case.hold_fills(False)
+    case.drain()
+    for owner, line in zip(owners, lines):
+        case.access(owner, line)
     case.reg_write(REG_CONTROL, 0)
     return case.text()
 
