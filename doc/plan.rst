@@ -270,7 +270,8 @@ Each root gate has a counter of cycles without a busy term and closes when it
 reaches 64. Any busy term clears the counter.
 
 * The dist gate stays open for a registered port valid, the dist's own busy
-  flag, a busy slice, a sequencer op and a beat in the fill receiver.
+  flag, a busy slice, a sequencer op, a beat in the fill receiver and a
+  register write of the settings, which the dist registers.
 * Each slice gate stays open while the dist is busy (a client queue or a bank
   request register is occupied), while the slice is busy, while the top holds
   a miss or a fill beat for one of its banks and while the sequencer has an op
@@ -494,9 +495,9 @@ below the hub are top regions as wide as the hub and its channels.
 Slice macros stand along the slice's outer edges, in pairs that face each
 other across a logic channel so that no pin faces another macro. Bank logic
 lies toward the hub corner. Requests enter at the hub corner. Fill beats, miss
-requests, the sequencer's handshakes, ``quota``, clock, reset and scan cross
-the slice's band-facing edge next to that corner, since the band reaches the
-top logic at both ends of the hub. The bus to the north slices crosses the
+requests, the sequencer's handshakes, clock, reset and scan cross the same
+edge farther from the band, facing the top region above or below the hub,
+and ``quota`` enters from the band. The bus to the north slices crosses the
 hub on the top's M7.
 
 Pin slots
@@ -566,12 +567,18 @@ its slots.
      - 18.2
      - 35.9
      - 39.9
-   * - slice edge toward the band, at the hub corner
+   * - slice hub-side edge toward the top area
+     - M4, M6
+     - 387
+     - 18.2
+     - 21.2
+     - 23.6
+   * - slice edge toward the band (``quota``)
      - M5
-     - 403
+     - 16
      - 10.4
-     - 38.7
-     - 43.0
+     - 1.5
+     - 1.7
 
 A client port has 312 signals. The band's 624 micromap pins need 38 um, so
 the band's floor of 45 um governs. It stays at least 45 um because revision B
