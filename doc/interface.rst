@@ -296,7 +296,10 @@ The way-partitioning controller counts, for each class and each rank, the
 lookups that hit a way of that rank (the rank before the hit), over all
 banks, in 16-bit saturating counters. Waiters, replays and misses are not
 counted. After 2 to the power ``EPOCH`` cycles of counting it computes new
-quotas, which takes at most 128 cycles. Hits in that time are not counted.
+quotas, which takes at most 128 cycles. Only cycles in which the
+distribution partition's clock runs are counted, so an epoch stands still
+while the block is idle, and quotas learned from traffic are not replaced by
+those of an empty epoch. Hits in that time are not counted.
 The new quotas are then in force and in ``QUOTA_NOW``, the counters are
 cleared and counting starts again.
 
@@ -400,8 +403,9 @@ Idle
 ----
 
 Each partition's clock stops after 64 cycles in which it has nothing to do,
-and starts again when a request, a fill or a pending miss needs it. The only
-effect seen at the ports is the idle latency above. A slice whose bank holds
+and starts again when a request, a fill, a pending miss or a write to
+``CONTROL``, ``QUOTA`` or ``EPOCH`` needs it. The effects seen at the ports
+are the idle latency above and the pause of the quota epoch. A slice whose bank holds
 a miss request that the L1 has not taken keeps its clock.
 
 Invalidate-all
