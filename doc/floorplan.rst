@@ -15,8 +15,8 @@ only top logic, decap and filler, and revision B removes it.
 Every outline is derived from data by ``flow/common/geometry.tcl``: the cell
 area of each partition's netlist, the macro sizes in their LEF views, the
 track pitches in the technology LEF and the port widths of the netlists. The
-figures below are from the first synthesis. The flow recomputes them whenever
-a netlist changes, until the outline is frozen with the limits.
+figures below are from the netlists placed last. The flow recomputes them
+whenever a netlist changes, until the outline is frozen with the limits.
 
 Outline
 -------
@@ -28,17 +28,17 @@ Outline
      - revision A
      - revision B
    * - die (um)
-     - 520.992 x 325.08
-     - 479.088 x 325.08
+     - 520.560 x 324.00
+     - 478.656 x 324.00
    * - slice (um)
-     - 181.440 x 139.86
-     - 175.824 x 139.86
+     - 181.440 x 139.32
+     - 175.824 x 139.32
    * - hub (um)
-     - 92.880 x 149.04
-     - 85.968 x 149.04
+     - 92.448 x 151.20
+     - 85.968 x 151.20
    * - band between the slice rows (um)
-     - 45.36
-     - 45.36
+     - 45.14
+     - 45.14
    * - plain channel, slice to hub (um)
      - 11.5 to 11.52
      - 11.5 to 11.52
@@ -46,7 +46,7 @@ Outline
      - 60%
      - 65%
    * - eastern strip (um)
-     - 41.904 (8.04%)
+     - 41.904 (8.05%)
      - none
 
 Revision B keeps the die height, the band and the west edge. Its slices keep
@@ -72,21 +72,21 @@ and endcaps are not counted.
      - core, A (um2)
      - core, B (um2)
    * - gmc_slice
-     - 39,763
-     - 9,102
-     - 5,736
-     - 6,399
-     - 25,014
-     - 24,193
+     - 39,012
+     - 9,428
+     - 5,650
+     - 6,337
+     - 24,910
+     - 24,098
    * - gmc_dist
-     - 48,757
-     - 11,713
-     - 7,271
-     - 8,125
-     - 13,542
-     - 12,500
+     - 49,917
+     - 11,818
+     - 7,345
+     - 8,207
+     - 13,678
+     - 12,625
    * - gmc_top
-     - 3,551
+     - 3,546
      - 955
      - 503
      -
@@ -102,23 +102,24 @@ sizes follow in this order.
   of its slots.
 - The band must hold the 624 micromap pins at the east edge:
   624 / 18.23 / 0.9 = 38 um, so the plan's 45 um floor governs. On the grid of
-  two placement rows the band is 45.36 um.
+  two placement rows the band is 45.36 um, and snapping the mirrored slices'
+  pins to the top's tracks leaves 45.14 um.
 - Each slice must face the hub over enough edge for its 654 bank pins
   (requests, returns, credits and hit reports): 654 / 18.23 / 0.9 = 39.9 um.
 - The hub's north edge carries the 1,872 pins of the six north clients on M3
   and M5: 1,872 / 24.31 / 0.9 = 85.6 um. That sets the revision-B hub width
   (85.968 um). Its height follows from the revision-B core area,
-  12,500 / (85.968 - 1.08) + 1.08 = 148.3 um, rounded so that both slice faces
-  are whole rows: 149.04 um, with faces of 51.84 um. Revision A keeps that
-  height and takes its width from its own area: 92.88 um.
+  12,625 / (85.968 - 1.08) + 1.08 = 149.8 um, rounded so that both slice faces
+  are whole rows: 151.20 um, with faces of 52.92 um. Revision A keeps that
+  height and takes its width from its own area: 92.448 um.
 - Revision A fixes the die. With the slice core width W, the channel c, the
   hub width Wh, the band B, the core margin m and k = 1.6 x 0.92, the slices,
   channels and hub fill the western 92% of the die when
   2W^2 + (4m + 2c + Wh - k(B + 4m))W - 2kA = 0. This gives slices of
-  181.44 x 139.86 um.
-- The die is 2 x 139.86 + 45.36 = 325.08 um tall and 1.6 times that wide,
-  widened by 0.86 um so that the 8% strip (41.904 um) starts east of the
-  slices. Revision B is 479.088 um wide.
+  181.44 x 139.32 um.
+- The die is 2 x 139.32 + 45.36 = 324.00 um tall and 1.6 times that wide,
+  widened by 2.16 um so that the 8% strip (41.904 um) starts east of the
+  slices after rounding. Revision B is 478.656 um wide.
 - Revision B keeps the slice height, so its slice width comes from its own
   core area: 175.824 um.
 - Widths are rounded up to 0.432 um (whole sites and M1, M3 and M5 tracks),
@@ -126,8 +127,8 @@ sizes follow in this order.
   their outlines.
 
 The plan's estimates (45,000, 60,000 and 25,000 cells) gave a die of about
-540 x 338 um. The first synthesis is smaller in every level, and most in the
-slice, whose outline is now close to the least that its SRAMs allow:
+540 x 338 um. The synthesized netlists are smaller in every level, and most
+in the slice, whose outline is now close to the least that its SRAMs allow:
 164.84 x 136.96 um with logic channels of 6 um and 4 um between the tag pair
 and the data row.
 
@@ -311,6 +312,79 @@ places the east slices and the hub further west. The hub's north edge was
 sized for revision B from the first synthesis, and the north, south and west
 die pins are placed from spans that both revisions share, so they are the same
 in both.
+
+Placement
+---------
+
+Each level is placed with timing at the slow corner (SS, 0.63 V, 100 C) and
+its own constraints, after the power grid. Clocks are ideal, slew and
+fanout are repaired, and a global route measures congestion. The SRAMs have
+only typical views, and the top times its partitions by views written from
+their placements, so all slacks below are estimates. Scan flops are not
+swapped in yet, and utilization is given both as placed and after scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - utilization (after scan)
+     - worst slack (ps)
+     - total negative slack (ps)
+     - most tracks over a gcell's capacity
+   * - gmc_slice
+     - A
+     - 53.4% (59.9%)
+     - +21.2
+     - 0
+     - 4
+   * - gmc_dist
+     - A
+     - 53.5% (59.8%)
+     - -11.4
+     - -31.7
+     - 5
+   * - gmc_top
+     - A
+     - 0.9% (1.1%)
+     - -689.1
+     - -29,319
+     - 6
+   * - gmc_slice
+     - B
+     - 57.6% (64.6%)
+     - +9.7
+     - 0
+     - 5
+   * - gmc_dist
+     - B
+     - 57.6% (64.4%)
+     - -38.3
+     - -363.0
+     - 5
+   * - gmc_top
+     - B
+     - 1.1% (1.3%)
+     - -659.5
+     - -27,345
+     - 5
+
+Capacity here is the router's capacity less its 25% reserve, and every gcell
+over it still had free tracks. The worst paths are these.
+
+- The slice's worst path runs from a tag SRAM's read data to a register of
+  the bank's commit stage. It meets timing in both revisions.
+- The hub's worst paths run from the clients' class inputs to the queue
+  order registers, which compare the classes of all eight clients, so their
+  logic lies between the north edge and the band. They miss by 11 ps in
+  revision A and 38 ps in revision B.
+- The top's worst paths are single-cycle loops between the slices and the
+  logic below the hub: the miss arbiter's choice among eight banks and its
+  address multiplexer, the fill sequencer's op grant, the fill receiver's
+  ready-to-valid turn, and the idle and clock-gate enables formed from port
+  valids at three edges. They span 200 to 300 um of die and miss by up to
+  690 ps. Their length follows from the plan's pin edges, so a transport
+  register on each is the likely fix, in the top's RTL.
 
 Floorplan check
 ---------------

@@ -3,7 +3,7 @@ include tools/pnr.mk
 # LOCATIONS
 REVISION ?= A
 FLOW_ROOT ?= $(abspath $(BUILD))/flow
-SYNTH_ROOT ?= $(abspath $(BUILD))/synth
+SYNTH_ROOT ?= $(BUILD)/synth
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PICTURE_TOOL ?= openroad
 PYTHON ?= python3
@@ -73,7 +73,7 @@ $(call level_dir,gmc_top)/5_place.odb: $(ABSTRACT_DIR)/gmc_slice.lib $(ABSTRACT_
 # PICTURES AND CHECKS
 # Cells are drawn only where a row is a pixel or more, so the partitions are
 # drawn at 0.2 um a pixel.
-picture_resolution = $(if $(findstring gmc_top,$(1)),0.4,0.2)
+picture_resolution = $(if $(findstring gmc_top,$(1)),0.25,0.2)
 .PRECIOUS: $(FLOW_ROOT)/%/5_place.png
 $(FLOW_ROOT)/%/5_place.png: $(FLOW_ROOT)/%/5_place.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=5_place PICTURE_RESOLUTION=$(call picture_resolution,$*) \
