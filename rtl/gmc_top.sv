@@ -194,6 +194,7 @@ module gmc_top
   logic [31:0]                   read_hold;
   logic                          access;
   logic [31:0]                   read_data;
+  logic                          invalidate_start;
   logic                          invalidate_busy;
   logic                          invalidate;
   logic                          quiet;
@@ -263,7 +264,7 @@ module gmc_top
   gmc_top_client_ports u_client_ports (
     .clk       (clk),
     .rst_n     (core_active),
-    .open_next (core_reset_n & ~invalidate_busy),
+    .open_next (core_reset_n & ~invalidate_start & ~invalidate_busy),
     .req_valid (req_valid),
     .req_ready (req_ready),
     .req_addr  (req_addr),
@@ -567,24 +568,25 @@ module gmc_top
   assign quiet = ~(|cli_valid | dist_busy | |slice_busy | |slice_pending | miss_valid | fill_full | seq_valid);
 
   gmc_top_register_file u_register_file (
-    .clk             (clk),
-    .rst_n           (core_active),
-    .access          (access),
-    .write           (write),
-    .address         (address),
-    .write_data      (write_data),
-    .read_data       (read_data),
-    .quota_now       (quota),
-    .idle            (idle),
-    .fill_drops      ({fill_unknown, fill_drop}),
-    .miss_sent       (miss_sent),
-    .quiet           (quiet),
-    .invalidate_busy (invalidate_busy),
-    .invalidate      (invalidate),
-    .config_written  (config_written),
-    .cfg_quota_fixed (cfg_quota_fixed),
-    .cfg_quota       (cfg_quota),
-    .cfg_epoch_log2  (cfg_epoch_log2)
+    .clk              (clk),
+    .rst_n            (core_active),
+    .access           (access),
+    .write            (write),
+    .address          (address),
+    .write_data       (write_data),
+    .read_data        (read_data),
+    .quota_now        (quota),
+    .idle             (idle),
+    .fill_drops       ({fill_unknown, fill_drop}),
+    .miss_sent        (miss_sent),
+    .quiet            (quiet),
+    .invalidate_start (invalidate_start),
+    .invalidate_busy  (invalidate_busy),
+    .invalidate       (invalidate),
+    .config_written   (config_written),
+    .cfg_quota_fixed  (cfg_quota_fixed),
+    .cfg_quota        (cfg_quota),
+    .cfg_epoch_log2   (cfg_epoch_log2)
   );
 
   // ROOT CLOCK GATES

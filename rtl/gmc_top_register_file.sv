@@ -20,6 +20,7 @@ module gmc_top_register_file
 
   // INVALIDATE
   input  logic                          quiet,          // nothing queued, in flight or pending
+  output logic                          invalidate_start,
   output logic                          invalidate_busy,
   output logic                          invalidate,
   output logic                          config_written, // the partitions must clock in a new setting
@@ -62,6 +63,7 @@ module gmc_top_register_file
   logic [3:0]           quiet_count;
 
   assign write_strobe = access & write;
+  assign invalidate_start = write_strobe & (address == ADDR_COMMAND) & write_data[0];
   assign config_written = write_strobe & (address == ADDR_CONTROL || address == ADDR_QUOTA || address == ADDR_EPOCH);
 
   // QUOTA CHECK
@@ -167,7 +169,7 @@ module gmc_top_register_file
       invalidate_busy <= 1'b0;
       invalidate <= 1'b0;
       quiet_count <= '0;
-    end else if (write_strobe && address == ADDR_COMMAND && write_data[0]) begin
+    end else if (invalidate_start) begin
       invalidate_busy <= 1'b1;
       quiet_count <= '0;
     end else if (invalidate) begin

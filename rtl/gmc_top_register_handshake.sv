@@ -26,8 +26,8 @@ module gmc_top_register_handshake (
   );
 
   // HANDSHAKE
-  // An access waits while the core is in reset. One that has started finishes on its own state,
-  // because a core reset clears nothing here and ends any invalidation it waits for.
+  // An access neither starts nor completes while the core is in reset. One that has started keeps
+  // its read data, because a core reset clears nothing here and ends any invalidation it waits for.
   assign access = request_sync & ~pending & ~acknowledge & core_active;
 
   always_ff @(posedge clk) begin
@@ -37,7 +37,7 @@ module gmc_top_register_handshake (
     end else begin
       if (access) begin
         pending <= 1'b1;
-      end else if (pending && !command_busy) begin
+      end else if (pending && !command_busy && core_active) begin
         pending <= 1'b0;
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
