@@ -3,14 +3,23 @@ source $::env(FLOW_COMMON)/open.tcl
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/timing_setup.tcl
 
+# SCAN FLOPS
+source $::env(FLOW_COMMON)/scan_swap.tcl
+
 # START OF PLACEMENT
 source $::env(FLOW_COMMON)/utilization.tcl
 report_utilization_start $::env(FLOW_DIR)/place_start.rpt
 
 # GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched by location once the flops have their places.
+source $::env(FLOW_COMMON)/scan_stitch.tcl
+
+# ELECTRICAL REPAIR
 # Slew, capacitance and fanout are repaired before the floorplan is judged,
 # so that long wires count with their repeaters.
-global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
