@@ -496,6 +496,7 @@ module gmc_bank
       assert (!(req_valid && req_op == OP_TAGWR) || (access_valid && access_op == OP_FILL));
       assert (!issue_take || issue_valid);
       assert (!(lookup && hit && select_write));
+      assert (!lookup || (commit_hit & (commit_hit - 1'b1)) == '0);
     end
   end
 
