@@ -317,11 +317,12 @@ Placement
 ---------
 
 Each level is placed with timing at the slow corner (SS, 0.63 V, 100 C) and
-its own constraints, after the power grid. Clocks are ideal, slew and
-fanout are repaired, and a global route measures congestion. The SRAMs have
-only typical views, and the top times its partitions by views written from
-their placements, so all slacks below are estimates. Scan flops are not
-swapped in yet, and utilization is given both as placed and after scan.
+its own constraints, after the power grid. Scan flops replace the plain flops
+before placement starts, and the chains are stitched by location after
+global placement. Clocks are ideal, slew and fanout are repaired, and a
+global route measures congestion. The SRAMs have only typical views, and the
+top times its partitions by views written from their placements, so all
+slacks below are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +411,9 @@ on any of these:
 - a slice pin more than 1 um from the hub pin of the same bank signal across
   the channel, or north die pins out of the hub's pin order;
 - a placed cell inside a keep-out, or an unplaced cell;
+- scan chains other than eight on ``clk`` in a partition, or four on ``clk``
+  and one on ``reg_clk`` at the top, or chains of one clock whose lengths
+  differ by more than 10%;
 - signal or clock layers above M6 in a partition or above M7 at the top, a
   partition grid above M6, a top grid without M7, M8 and M9, or M7 straps
   wider apart than 20 um.

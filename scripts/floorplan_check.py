@@ -25,6 +25,7 @@ BANK_SIGNALS = re.compile(r"^(breq_\w+|ret_\w+|credit_return|hit_\w+)$")
 CLIENT_SIGNALS = re.compile(r"^(cli_\w+|rsp_\w+)$")
 SCAN_TWIN = re.compile(r"^DFF([HL])QN?x(\d)_(ASAP7_75t_\w+)$")
 LEVELS = ["gmc_slice", "gmc_dist", "gmc_top"]
+CHAINS = {"gmc_slice": {"clk": 8}, "gmc_dist": {"clk": 8}, "gmc_top": {"clk": 4, "reg_clk": 1}}
 
 
 class Report:
@@ -445,6 +446,26 @@ def check_keepouts(report, level, placed, sizes, keepouts):
     report.item(level, "keep-outs", not inside, f"{len(inside)} cells inside a halo" + (f", first {inside[:3]}" if inside else ""))
 
 
+# SCAN CHAINS
+# Each chain runs on one clock, and a level has the plan's number of chains
+# on each clock, of lengths within 10% of each other.
+def check_chains(report, level, path):
+    if not path.exists():
+        report.item(level, "scan chains", False, f"{path} is missing")
+        return
+    lengths = defaultdict(list)
+    for line in path.read_text().splitlines()[1:]:
+        words = line.split()
+        if not words:
+            break
+        lengths[words[1]].append(int(words[2]))
+    counts = {clock: len(values) for clock, values in lengths.items()}
+    balanced = all(max(values) <= 1.1 * min(values) for values in lengths.values())
+    report.item(level, "scan chains", counts == CHAINS[level] and balanced,
+                ", ".join(f"{count} on {clock} ({min(lengths[clock])} to {max(lengths[clock])} flops)"
+                          for clock, count in sorted(counts.items())) + f", plan {CHAINS[level]}")
+
+
 # ROUTING AND POWER LAYERS
 def check_layers(report, level, settings, design, abstract_dir):
     highest = max(int(layer[1:]) for layer in re.findall(r"M\d", settings["signal_layers"] + settings["clock_layers"]))
@@ -526,6 +547,7 @@ def main():
             report.item(level, "placement", False, f"{placed} is missing")
         else:
             check_keepouts(report, level, Design(placed), sizes, keepouts)
+            check_chains(report, level, level_dir / "scan_chains.rpt")
 
     if "gmc_top" in arguments.levels:
         paths = [root / f"{level}{suffix}" / "4_pdn.def" for level in LEVELS]
