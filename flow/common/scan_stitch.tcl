@@ -81,6 +81,64 @@ proc synchronizer_partners {first} {
   return $partners
 }
 
+# Placement may already have buffered a port's net, so the walks from the
+# top's pass-through ports to the partitions step over buffers.
+proc buffered_load {net} {
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return NULL
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      return $load
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc buffered_driver {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Removes a cell and then every buffer, inverter or tie cell that fed only it.
+proc remove_with_dead_fanin {inst} {
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB|INV|TIE)} [[[$driver getInst] getMaster] getName]]} {
+      remove_with_dead_fanin [$driver getInst]
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 proc instance_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -148,20 +206,22 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] > 0} {
       lappend problems "scan_in\[$bit\] already has loads"
     }
+    set driver [buffered_driver [$out_port getNet]]
+    if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend problems "scan_out\[$bit\] is driven by [[$driver getInst] getName], not by a tie cell"
+    }
     continue
   }
-  set out_net [$out_port getNet]
   set passed 0
-  if {[llength $loads] == 1 && $out_net ne "NULL"} {
-    set load [lindex $loads 0]
+  set load [buffered_load $in_net]
+  set driver [buffered_driver [$out_port getNet]]
+  if {$load ne "NULL" && $driver ne "NULL"} {
     set partition [$load getInst]
-    if {[[$partition getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$load getMTerm] getName] -> inner]} {
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] eq $partition && [[$iterm getMTerm] getName] eq "scan_out\[$inner\]"} {
-          set passed 1
-          lappend passing [list $bit [$partition getName] $inner]
-        }
-      }
+    if {[[$partition getMaster] isBlock] && [$driver getInst] eq $partition
+        && [regexp {^scan_in\[([0-9]+)\]$} [[$load getMTerm] getName] -> inner]
+        && [[$driver getMTerm] getName] eq "scan_out\[$inner\]"} {
+      set passed 1
+      lappend passing [list $bit [$partition getName] $inner]
     }
   }
   if {!$passed} {
@@ -364,28 +424,9 @@ foreach bit [lsort -integer [array names chain_order]] {
   }
 
   set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    set inputs {}
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} {
-        lappend inputs [$input getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    foreach net $inputs {
-      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      set tie [[lindex [$net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-      }
-    }
+  set driver [net_driver $out_net]
+  if {$driver ne "NULL"} {
+    remove_with_dead_fanin [$driver getInst]
   }
   set buffer [odb::dbInst_create $block [$database findMaster $scan_out_buffer] "scan_out_buffer_$bit"]
   [$buffer findITerm A] connect $previous
