@@ -187,7 +187,8 @@ Chains 7:0 run through ``u_slice0``, 15:8 through ``u_slice1``, 23:16
 through ``u_slice2``, 31:24 through ``u_slice3``, 39:32 through ``u_dist``
 and 43:40 through the top's ``clk`` flops. Chain 44 holds the top's
 ``reg_clk`` flops. The chains are stitched in the layout, so ``scan_out`` is
-tied low in the RTL.
+tied low in the RTL. :doc:`scan` gives their lengths and the inversion of an
+odd chain.
 
 Requests
 --------
