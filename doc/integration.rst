@@ -11,7 +11,7 @@ the sign-off limits. The ports and their behaviour are specified in
 Not yet available
 -----------------
 
-* Every view below. No level has been placed or routed yet.
+* Every view below. The levels are placed, but none is routed yet.
 * Pin files, and with them the final pin coordinates of both revisions.
 * Measured power, static drop and clock latency at the port registers.
 * Revision B as a whole, which follows revision A's sign-off.
