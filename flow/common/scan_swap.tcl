@@ -16,7 +16,7 @@ set unscannable {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
-    if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![string match SDF* $master_name]} {
+    if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
       lappend unscannable "[$inst getName] ($master_name)"
     }
     continue
