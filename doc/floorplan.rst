@@ -329,62 +329,65 @@ slacks below are estimates.
 
    * - level
      - revision
-     - utilization (after scan)
+     - utilization at the start
      - worst slack (ps)
      - total negative slack (ps)
      - most tracks over a gcell's capacity
    * - gmc_slice
      - A
-     - 53.4% (59.9%)
-     - +21.2
-     - 0
+     - 59.9%
+     - -31.4
+     - -122.9
      - 4
    * - gmc_dist
      - A
-     - 53.5% (59.8%)
-     - -11.4
-     - -31.7
-     - 5
+     - 59.8%
+     - -7.3
+     - -12.9
+     - 6
    * - gmc_top
      - A
-     - 0.9% (1.1%)
-     - -689.1
-     - -29,319
+     - 1.1%
+     - -647.2
+     - -41,277
      - 6
    * - gmc_slice
      - B
-     - 57.6% (64.6%)
-     - +9.7
-     - 0
-     - 5
+     - 64.6%
+     - -101.6
+     - -809.0
+     - 3
    * - gmc_dist
      - B
-     - 57.6% (64.4%)
-     - -38.3
-     - -363.0
+     - 64.4%
+     - +3.9
+     - 0
      - 5
    * - gmc_top
      - B
-     - 1.1% (1.3%)
-     - -659.5
-     - -27,345
+     - 1.3%
+     - -579.5
+     - -36,622
      - 5
 
 Capacity here is the router's capacity less its 25% reserve, and every gcell
 over it still had free tracks. The worst paths are these.
 
-- The slice's worst path runs from a tag SRAM's read data to a register of
-  the bank's commit stage. It meets timing in both revisions.
+- The slice's worst paths end at the miss request. The request address
+  leaves from a 1x scan flop against a 250 ps output budget, and the miss
+  table's entry select reaches the request registers through about fifteen
+  gates. They miss by 31 ps in revision A and 102 ps in revision B, and are
+  left to timing repair, which this stage does not run.
 - The hub's worst paths run from the clients' class inputs to the queue
   order registers, which compare the classes of all eight clients, so their
-  logic lies between the north edge and the band. They miss by 11 ps in
-  revision A and 38 ps in revision B.
+  logic lies between the north edge and the band. They miss by 7 ps in
+  revision A and meet timing in revision B.
 - The top's worst paths are single-cycle loops between the slices and the
   logic below the hub: the miss arbiter's choice among eight banks and its
   address multiplexer, the fill sequencer's op grant, the fill receiver's
   ready-to-valid turn, and the idle and clock-gate enables formed from port
   valids at three edges. They span 200 to 300 um of die and miss by up to
-  690 ps. Their length follows from the plan's pin edges, so a transport
+  650 ps. Their length follows from the plan's pin edges, so a transport
   register on each is the likely fix, in the top's RTL.
 
 Floorplan check
