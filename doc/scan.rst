@@ -120,46 +120,66 @@ fails the check.
 Results
 -------
 
-These figures come from the placement stage of revision A (``5_place``),
-built by the flow from the current netlists, and from ``make scan-check`` on
-those databases.
+These figures come from the placement stage (``5_place``) of both
+revisions, built by the flow from the current netlists, and from
+``make scan-check`` and ``make scan-check REVISION=B`` on those databases.
+Both revisions have the chain lengths of the table above.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - chains
+     - revision
      - wire per chain (mm)
      - all chains (mm)
-     - chains in name order (mm)
      - shift check
      - broken run
    * - ``gmc_slice``
-     - 8
+     - A
      - 1.77 to 3.09
      - 18.1
-     - 143
+     - pass
+     - fails as required
+   * - ``gmc_slice``
+     - B
+     - 1.65 to 3.12
+     - 17.7
      - pass
      - fails as required
    * - ``gmc_dist``
-     - 8
+     - A
      - 1.61 to 2.37
      - 15.8
-     - 205
      - pass
      - fails as required
-   * - ``gmc_top`` with both partitions
-     - 45
+   * - ``gmc_dist``
+     - B
+     - 1.59 to 2.17
+     - 15.1
+     - pass
+     - fails as required
+   * - ``gmc_top``, 45 chains with both partitions
+     - A
      - 0.62 to 2.22 (top chains)
      - 6.6 (top chains)
-     - not measured
+     - pass
+     - fails as required
+   * - ``gmc_top``, 45 chains with both partitions
+     - B
+     - 0.56 to 2.35 (top chains)
+     - 6.8 (top chains)
      - pass
      - fails as required
 
 The wire lengths are the Manhattan distances between consecutive cells at
-global placement, from ``scan_in`` to ``scan_out``. Ordering by location
-takes the partitions' chain wire down by a factor of 8 to 13 against chains
-cut from the flops in name order.
+global placement, from ``scan_in`` to ``scan_out``. Chains cut from the same
+flops in name order would need 143 mm in ``gmc_slice`` and 205 mm in
+``gmc_dist`` (revision A), so ordering by location takes the partitions'
+chain wire down by a factor of 8 to 13.
+
+``scan_en`` reaches 9,428 to 11,818 flops in a partition. Electrical repair
+at placement gives it a buffer tree, with at most 44 loads on a net in
+``gmc_slice`` and 42 in ``gmc_dist``.
 
 Open points
 -----------
@@ -171,12 +191,7 @@ Open points
   input delay is zero) and 7.0 ps of slack on the tightest flop-to-flop
   shift path in ``gmc_slice``. Hold must be repaired in shift mode too once
   the clock tree is built.
-- ``scan_en`` reaches 9,428 to 11,818 flops in a partition. Electrical repair
-  at placement builds it a buffer tree (at most 44 loads a net in
-  ``gmc_slice``).
 - The chains are checked at the placement stage. The check must move to the
   last netlist of the flow once the levels route (``SCAN_STAGE``).
-- Revision B uses the same netlists and the same scripts, and its chains
-  have the same lengths. We have not run its check yet.
 - The specification asks for a shift mode only. Capture and fault coverage
   are not measured.
