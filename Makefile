@@ -4,11 +4,14 @@
 SHELL := /bin/bash
 export BUILD := build
 
--include tools/tools.mk
+include tools/tools.mk
+include tb/bench.mk
+include flow/flow.mk
+include scan/scan.mk
 -include model/model.mk
--include tb/bench.mk
--include flow/flow.mk
--include scripts/checks.mk
 
-.PHONY: all
-all:
+.PHONY: all ci
+all: synth gmc_top-place
+
+ci:
+	scripts/ci.sh
