@@ -591,7 +591,7 @@ module gmc_top
 
   // ROOT CLOCK GATES
   // A new setting wakes the distribution partition, which registers the quotas in force.
-  assign dist_hold_next = op_dist_hold_next | config_written;
+  assign dist_hold_next = op_dist_hold_next | |fill_hold_next | config_written;
   assign slice_hold_next = miss_hold_next | fill_hold_next | op_hold_next | {SLICES{invalidate_busy}};
 
   gmc_top_clock_gating u_clock_gating (
