@@ -313,36 +313,55 @@ module gmc_bank_miss
   assign issue_slot = issue_slots[issue_head];
 
   // MISS REQUEST
-  // The request on show is held until taken. The next one is formed without
-  // it, so that the late taken pulse only selects between the two.
+  // The next request is chosen a cycle ahead into a staging register, so that
+  // the request registers load only from it and the late taken pulse only
+  // enables that load. A bank then sends at most one request every other
+  // cycle, which is no slower than the miss port.
   logic [MT_ENTRIES-1:0] wanted;
-  logic [ENTRY_BITS-1:0] wanted_entry;
+  logic                  staged_valid;
+  logic [ENTRY_BITS-1:0] staged_entry;
+  logic [ADDR_BITS-1:0]  staged_addr;
+  logic                  advance;
 
   always_comb begin
     wanted = used & requested;
     if (miss_req_valid)
       wanted[miss_req_entry] = 1'b0;
-    wanted_entry = first_entry(wanted);
   end
+
+  assign advance = staged_valid && (!miss_req_valid || miss_req_taken);
 
   always_ff @(posedge clk) begin
     if (rst)
+      staged_valid <= 1'b0;
+    else if (!staged_valid)
+      staged_valid <= |wanted;
+    else if (advance)
+      staged_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!staged_valid) begin
+      staged_entry <= first_entry(wanted);
+      staged_addr <= {line_tag[first_entry(wanted)], line_set[first_entry(wanted)],
+                      bank ^ line_tag[first_entry(wanted)][BANK_BITS-1:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       miss_req_valid <= 1'b0;
-    else if (!miss_req_valid || miss_req_taken)
-      miss_req_valid <= |wanted;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
       miss_req_entry <= '0;
-    else if ((!miss_req_valid || miss_req_taken) && |wanted)
-      miss_req_entry <= wanted_entry;
+    end else if (!miss_req_valid || miss_req_taken) begin
+      miss_req_valid <= staged_valid;
+      if (staged_valid)
+        miss_req_entry <= staged_entry;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if ((!miss_req_valid || miss_req_taken) && |wanted)
-      miss_req_addr <= {line_tag[wanted_entry], line_set[wanted_entry],
-                        bank ^ line_tag[wanted_entry][BANK_BITS-1:0]};
+    if (advance)
+      miss_req_addr <= staged_addr;
   end
 
   // STATUS
