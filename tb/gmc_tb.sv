@@ -285,6 +285,10 @@ module gmc_tb;
   int hit_latency_count = 0;
   int idle_latency_count = 0;
 
+  // Acceptance edges, kept while an invalidation runs.
+  bit log_accepts = 1'b0;
+  longint accept_edges [$];
+
   // Beats of one bank, kept while the starvation run measures grants.
   bit log_bank_beats = 1'b0;
   int logged_bank = 0;
@@ -518,6 +522,8 @@ module gmc_tb;
       line_requests[line] = 1;
     accepted[port]++;
     accepted_total++;
+    if (log_accepts)
+      accept_edges.push_back(accept_edge);
     if (drive_queued[port])
       accepted_from_queue[port]++;
     if (drive_request[port].kind == 2'(KIND_COLD))
@@ -1041,7 +1047,9 @@ module gmc_tb;
     wait_edges(warm_cycles);
     start_accepted = accepted_total;
     start_misses = misses_total;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     wait_edges(window_cycles);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     rate = real'(accepted_total - start_accepted) / real'(window_cycles);
     $display("workload: %0d requests in %0d cycles, %0d misses in the window", accepted_total - start_accepted, window_cycles, misses_total - start_misses);
     $display("FIGURE requests_per_cycle %0.3f", rate);
@@ -1226,6 +1234,13 @@ module gmc_tb;
     fill_delay_min = 4;
     fill_delay_max = 20;
     warm_lines(BANKS, 8, 1);
+
+    // a quiet stretch for idle power, from 64 cycles after the last beat
+    wait_edges(64);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_edges(400);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    reg_expect(REG_STATUS, 32'd1, 32'h0000_0001);
 
     // A miss waits at the port while every clock gate could close.
     wait_edges(100);
@@ -1448,6 +1463,9 @@ module gmc_tb;
     logic [31:0] value;
     logic [ADDR_BITS-1:0] line;
     longint start_misses;
+    longint request_edge;
+    longint acknowledge_edge;
+    int late_accepts = 0;
     release_core_reset();
     fill_delay_min = 4;
     fill_delay_max = 30;
@@ -1525,8 +1543,9 @@ module gmc_tb;
     reg_write_value(REG_FILL_DROPS, 32'd0);
     reg_expect(REG_FILL_DROPS, 32'd0);
 
-    // Invalidate-all while ports stream to other lines. The lines warmed before it must each
-    // miss once afterwards.
+    // Invalidate-all while ports stream to other lines. No port may take a request from shortly
+    // after the write reaches the core until shortly before reg_ack rises, and the lines warmed
+    // before it must each miss once afterwards.
     warm_lines(BANKS, 4, 1);
     stream_pattern = PATTERN_SET;
     set_low = 8;
@@ -1535,15 +1554,27 @@ module gmc_tb;
     tag_high = 2;
     start_streams(80);
     wait_edges(200);
+    accept_edges.delete();
+    log_accepts = 1'b1;
     fork
       begin
         wait (reg_req);
-        stop_streams();
+        request_edge = edge_count;
+        wait (reg_ack === 1'b1);
+        acknowledge_edge = edge_count;
       end
     join_none
     reg_write_value(REG_COMMAND, 32'd1);
+    log_accepts = 1'b0;
     stop_streams();
     drain();
+    foreach (accept_edges[index])
+      if (accept_edges[index] > request_edge + 24 && accept_edges[index] < acknowledge_edge - 48)
+        late_accepts++;
+    if (late_accepts != 0)
+      fail($sformatf("registers: %0d requests accepted during the invalidation (write raised at edge %0d, acknowledged at %0d)", late_accepts, request_edge, acknowledge_edge));
+    if (acknowledge_edge - request_edge < 96)
+      $display("registers: invalidation took %0d cycles, too short to check ready", acknowledge_edge - request_edge);
     start_misses = misses_total;
     for (int set = 0; set < 4; set++)
       for (int bank = 0; bank < BANKS; bank++) begin
