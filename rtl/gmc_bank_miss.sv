@@ -238,13 +238,19 @@ module gmc_bank_miss
 
   // OP CHOICE
   // A primary goes first, so that its fill closes the entry early. Every
-  // waiter of a filled entry then replays from the fill buffer. The head on
-  // show is held until granted, because the grant can come a cycle after the
-  // sequencer chose it, and the next head is formed without it, so that the
-  // late grant only enables the load.
+  // waiter of a filled entry then replays from the fill buffer. The op on
+  // show is held until granted, because the grant comes a cycle after the
+  // sequencer chose it. The next op waits in a staging register, so that the
+  // late grant only enables the load of the op registers.
   logic [MT_ENTRIES-1:0]  ready;
   logic [MT_ENTRIES-1:0]  candidates;
   logic [ENTRY_BITS-1:0]  next_entry;
+  logic                   staged_op;
+  logic [ENTRY_BITS-1:0]  staged_op_entry;
+  logic [1:0]             staged_op_kind;
+  logic [CLIENT_BITS-1:0] staged_op_client;
+  logic                   staged_op_slot;
+  logic                   op_advance;
 
   always_comb begin
     ready = used & filled & ~issued;
@@ -254,27 +260,44 @@ module gmc_bank_miss
     next_entry = first_entry(candidates);
   end
 
+  assign op_advance = staged_op && (!op_req || op_grant);
+
   always_ff @(posedge clk) begin
     if (rst)
-      op_req <= 1'b0;
-    else if (!op_req || op_grant)
-      op_req <= |candidates;
+      staged_op <= 1'b0;
+    else if (!staged_op)
+      staged_op <= |candidates;
+    else if (op_advance)
+      staged_op <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op_kind <= OP_REPLAY;
-      op_client <= '0;
-    end else if ((!op_req || op_grant) && |candidates) begin
-      op_kind <= (primary[next_entry] && !no_alloc[next_entry]) ? OP_FILL : OP_REPLAY;
-      op_client <= client[next_entry];
+    if (!staged_op) begin
+      staged_op_entry <= next_entry;
+      staged_op_kind <= (primary[next_entry] && !no_alloc[next_entry]) ? OP_FILL : OP_REPLAY;
+      staged_op_client <= client[next_entry];
+      staged_op_slot <= slot[next_entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!op_req || op_grant) begin
-      op_entry <= next_entry;
-      op_slot <= slot[next_entry];
+    if (rst) begin
+      op_req <= 1'b0;
+      op_kind <= OP_REPLAY;
+      op_client <= '0;
+    end else if (!op_req || op_grant) begin
+      op_req <= staged_op;
+      if (staged_op) begin
+        op_kind <= staged_op_kind;
+        op_client <= staged_op_client;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_advance) begin
+      op_entry <= staged_op_entry;
+      op_slot <= staged_op_slot;
     end
   end
 
@@ -365,7 +388,7 @@ module gmc_bank_miss
   end
 
   // STATUS
-  assign busy = op_req || issue_valid || |(used & requested) || |(used & filled);
+  assign busy = op_req || staged_op || issue_valid || |(used & requested) || |(used & filled);
   assign pending = |used;
 
   // CHECKS
