@@ -341,6 +341,7 @@ module gmc_bank_miss
   // enables that load. A bank then sends at most one request every other
   // cycle, which is no slower than the miss port.
   logic [MT_ENTRIES-1:0] wanted;
+  logic [ENTRY_BITS-1:0] wanted_entry;
   logic                  staged_valid;
   logic [ENTRY_BITS-1:0] staged_entry;
   logic [ADDR_BITS-1:0]  staged_addr;
@@ -350,6 +351,7 @@ module gmc_bank_miss
     wanted = used & requested;
     if (miss_req_valid)
       wanted[miss_req_entry] = 1'b0;
+    wanted_entry = first_entry(wanted);
   end
 
   assign advance = staged_valid && (!miss_req_valid || miss_req_taken);
@@ -365,9 +367,9 @@ module gmc_bank_miss
 
   always_ff @(posedge clk) begin
     if (!staged_valid) begin
-      staged_entry <= first_entry(wanted);
-      staged_addr <= {line_tag[first_entry(wanted)], line_set[first_entry(wanted)],
-                      bank ^ line_tag[first_entry(wanted)][BANK_BITS-1:0]};
+      staged_entry <= wanted_entry;
+      staged_addr <= {line_tag[wanted_entry], line_set[wanted_entry],
+                      bank ^ line_tag[wanted_entry][BANK_BITS-1:0]};
     end
   end
 
