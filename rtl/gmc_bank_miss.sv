@@ -398,6 +398,7 @@ module gmc_bank_miss
     if (!rst) begin
       assert (!allocate || !used[free_entry]);
       assert (!(op_grant && !op_req));
+      assert (!(op_entry_grant && issued[op_entry]));
       assert (!(op_entry_grant && issue_count == (ISSUE_BITS+1)'(ISSUE_DEPTH) && !issue_take));
       assert (!(issue_take && !issue_valid));
       assert (!(miss_req_taken && !miss_req_valid));
