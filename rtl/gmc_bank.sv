@@ -266,7 +266,8 @@ module gmc_bank
 
   // BYPASS
   // Miss-table match, locks and ranks were read one stage early, so the
-  // commit of the op one stage ahead is applied to them here.
+  // commit of the op one stage ahead is applied to them here. A lookup just
+  // behind the close of an entry therefore misses again instead of joining it.
   logic [MT_ENTRIES-1:0]  match;
   logic [WAYS-1:0]        lock;
   logic [WAYS*WAY_BITS-1:0] ranks;
