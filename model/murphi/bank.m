@@ -113,6 +113,8 @@ var
   data: array [WayIndex] of Line;
   entry: array [RecordIndex] of MissRecord;
   buffer: array [BufferIndex] of Buffer;
+  buffer_before: array [BufferIndex] of Buffer;  -- defined only within an edge
+  entry_before: array [RecordIndex] of MissRecord;
   fill_buf_ready: boolean;
   l1_pending: array [RecordIndex] of boolean;
 
@@ -253,6 +255,17 @@ begin
   return FILL_BUFFERS;
 end;
 
+-- The fill-buffer entry of a record as it was before this edge.
+function BufferBefore(p: RecordIndex): 0..FILL_BUFFERS;
+begin
+  for b: BufferIndex do
+    if buffer_before[b].valid & buffer_before[b].entry = p then
+      return b;
+    endif;
+  end;
+  return FILL_BUFFERS;
+end;
+
 procedure ClearRecord(r: RecordIndex);
 begin
   undefine entry[r];
@@ -263,6 +276,15 @@ end;
 procedure Retire(p: RecordIndex);
 var b: 0..FILL_BUFFERS;
 begin
+  if entry[p].kind = PRIMARY & entry[p].phase = CLOSED
+     & (entry[p].noalloc | entry[p].written) then
+    for r: RecordIndex do
+      if entry[r].kind = WAITER & entry[r].primary = p & entry_before[r].kind = FREE
+         & WaiterCount(p) = 1 then
+        error "primary retires on the edge that a waiter joins it";
+      endif;
+    end;
+  endif;
   if entry[p].kind = PRIMARY & entry[p].phase = CLOSED & WaiterCount(p) = 0
      & (entry[p].noalloc | entry[p].written) then
     b := BufferOf(p);
@@ -314,11 +336,11 @@ begin
 
   case FILL, REPLAY:
     p := s.primary;
-    b := BufferOf(p);
+    b := BufferBefore(p);
     if b = FILL_BUFFERS then
       error "fill buffer no longer holds the line at the data register";
     endif;
-    Beat(s.client, s.id, buffer[b].data);
+    Beat(s.client, s.id, buffer_before[b].data);
     if FREE_AT_DATA then
       if s.entry != p then
         ClearRecord(s.entry);
@@ -340,11 +362,11 @@ begin
       s.data := data[s.way];
     endif;
   case FILL:
-    b := BufferOf(s.entry);
+    b := BufferBefore(s.entry);
     if b = FILL_BUFFERS then
       error "fill op with no fill buffer";
     endif;
-    data[s.way] := buffer[b].data;
+    data[s.way] := buffer_before[b].data;
   else
   endswitch;
 end;
@@ -570,6 +592,9 @@ procedure Edge(lookup: boolean; c: ClientIndex; var line: Line; fill: FillChoice
       sequencer_next: SequencerSlot;
       new_slot: Slot;
   begin
+    buffer_before := buffer;
+    entry_before := entry;
+
     -- TAG READ
     entering := slot[4];
     EdgeFive(entering, slot[5]);
@@ -693,6 +718,8 @@ procedure Edge(lookup: boolean; c: ClientIndex; var line: Line; fill: FillChoice
     slot[2] := new_slot;
     sequencer := sequencer_next;
     op_grant := grant_next;
+    undefine buffer_before;
+    undefine entry_before;
   end;
 
 function EdgeAllowed(fill: FillChoice; go: boolean): boolean;
@@ -755,6 +782,8 @@ begin
     buffer[b].valid := false;
   end;
   fill_buf_ready := true;
+  undefine buffer_before;
+  undefine entry_before;
   undefine op_req;
   op_req.valid := false;
   granted_count := 0;
