@@ -29,7 +29,7 @@ Plan
      - The first slot acts as a hit (tag read, data write, beat from the
        fill buffer on the hit's return edge). The second slot only writes
        the tag back and holds no client.
-     - bank pipeline model, bench run collide
+     - bank model, bench run collide
    * - R2
      - With 8 entries a bank and about seven taken as credits by lookups in
        flight, eight requests for one missing line after reset used every
@@ -37,7 +37,7 @@ Plan
      - high
      - 16 entries a bank, a 7-bit miss tag, no credit for fill or replay
        ops.
-     - deadlock check of both models, bench run one_line followed by bench
+     - liveness check of both models, bench run one_line followed by bench
        run workload
    * - R3
      - A class with no quota missed in a full set and owned no way to evict.
@@ -47,7 +47,7 @@ Plan
      - Every quota is at least one. The victim falls back to the least
        recently used unlocked way of any class, and a fully locked set sends
        a no-allocate miss.
-     - bank pipeline model, bench run quotas
+     - bank model, bench run quotas
    * - R4
      - A waiter replayed after the fill hit its way and also matched its own
        open entry, so it waited again forever and the way stayed locked. A
@@ -56,7 +56,7 @@ Plan
      - The fill's tag write closes the entry and a tag hit wins. A lookup
        that matched before the close is a waiter. D2 later removed the
        replayed read.
-     - bank pipeline model, bench run misses
+     - bank model, bench run misses
    * - R5
      - A bank missed, the L1 held ``miss_ready`` low for over 64 cycles, and
        the slice's clock stopped with the request inside. When the arbiter
@@ -122,7 +122,7 @@ Later findings
      - high
      - Waiters of every entry are served from the fill buffer, and lookups
        after the fill op no longer match the entry.
-     - bench run quotas, bank pipeline model
+     - bench run quotas, bank model
    * - S2
      - A request waited in a client queue of ``gmc_dist`` behind a long
        drain while its slice had been idle for 64 cycles. The slice's clock
@@ -180,4 +180,4 @@ Architecture changes
        fill buffer (two entries a bank). The way unlocks at the tag write,
        and the buffer entry and the primary's record are freed once every
        beat has been sent.
-     - bank pipeline model, bench runs misses and quotas
+     - bank model, bench runs misses and quotas
