@@ -266,9 +266,8 @@ line at ``miss_addr``.
   The port takes at most one beat every two cycles. Ready stays low while an
   earlier beat waits for a full fill buffer at its bank and while the core is
   in reset.
-* A fill whose tag names no bank, or no entry whose miss request the L1 has
-  taken and not yet answered, is dropped and counted in ``FILL_DROPS``. No
-  beat results.
+* A fill whose tag names no bank, or an entry with no miss request
+  outstanding, is dropped and counted in ``FILL_DROPS``. No beat results.
 * The L1 must send no other fill. A stray or repeated fill is checked only
   when it reaches its bank, and if its entry has sent a new miss request by
   then, the block takes it as that miss's data. The miss tag carries no
