@@ -239,6 +239,24 @@ bank grants no lookup in either slot of a fill, so the next lookup of the line
 reads the tag word after the write-back and hits. Lookups after a no-allocate
 fill closes its entry miss again.
 
+The decision reads its tables one edge early, so it applies the work of the
+op one stage ahead in the same set. The bank model in :doc:`protocol` shows
+a failing case for each of these rules.
+
+* The lock of a victim just chosen, and the unlock at a tag write.
+* A record just opened, both for the miss-table match and for the choice of
+  a free record.
+* Valid bit and owner written by a tag write.
+* LRU ranks updated by a hit or a tag write.
+* The close of an entry, so that a lookup just behind it misses again. The
+  model passes without this one, since such a lookup would be served as a
+  late waiter, but it keeps the rule for lookups after the close uniform.
+
+Besides, records and the fill-buffer entry are freed when the last beat of
+the entry loads the data register, the tag write-back writes at its own tag
+edge, a bank holds its op request until the sequencer grants it, and the
+sequencer grants no bank in the cycle after it granted that bank.
+
 Distribution
 ------------
 
