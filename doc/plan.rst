@@ -246,7 +246,9 @@ a failing case for each of these rules.
 * The lock of a victim just chosen, and the unlock at a tag write.
 * A record just opened, both for the miss-table match and for the choice of
   a free record.
-* Valid bit and owner written by a tag write.
+* Valid bit and owner written by a tag write. The bank sets the valid bit on
+  the tag write's own edge, together with the tag word, so the next lookup
+  reads both without a bypass.
 * LRU ranks updated by a hit or a tag write.
 * The close of an entry, so that a lookup just behind it misses again. The
   model passes without this one, since such a lookup would be served as a
