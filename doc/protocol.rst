@@ -157,6 +157,47 @@ Most of the time goes into the liveness proof, which runs on one thread. The
 liveness check was seen to fail on a property that is false (a way that holds
 a line can become invalid again), and it then printed a path.
 
+``make model-hazards`` builds each case below with one rule off and passes
+only if the verifier stops with the named error. All ten cases were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Rule turned off
+     - Error shown
+   * - ``no_lock_bypass``
+     - ``BYPASS_LOCK``
+     - victim way is locked
+   * - ``no_entry_bypass``
+     - ``BYPASS_NEW_ENTRY``
+     - primary takes a record that is in use
+   * - ``no_valid_bypass``
+     - ``BYPASS_VALID``
+     - lookup misses a line that the bank holds
+   * - ``no_rank_bypass`` (three ways)
+     - ``BYPASS_RANK``
+     - LRU ranks follow the order of use
+   * - ``free_at_compare``
+     - ``FREE_AT_DATA``
+     - fill buffer no longer holds the line at the data register
+   * - ``op_repick``
+     - ``OP_HOLD``
+     - replay slot holds another client than its record
+   * - ``no_sequencer_gap``
+     - ``SEQUENCER_GAP``
+     - op grant with no op requested
+   * - ``late_tag_write``
+     - ``TAG_WRITE_EARLY``
+     - tag write and tag read at one edge
+   * - ``retire_on_lock``
+     - ``RETIRE_ON_TAG_WRITE`` (messages)
+     - deadlock
+   * - ``stray_fill_race``
+     - ``STRAY_FILL_HELD`` (messages)
+     - beat carries the wrong line
+
 Findings
 --------
 
@@ -184,16 +225,20 @@ valid copy is taken on the edge at which the TAGWR sets the valid bit. The
 lookup misses a line that the bank holds and sends a needless miss. The
 decision must see valid and owner from a tag write one stage ahead.
 
-**LRU bypass.** With three ways, two hits to different ways in consecutive
-cycles leave the ranks as if the first hit had not happened. With two ways
-the update is the same either way, so this case runs at three ways. The
-decision must take the ranks written by the op one stage ahead.
+**LRU bypass.** With three ways, a fill's TAGWR slot in cycle g+1 and a hit
+to another way granted in g+2 decide on consecutive edges. The hit updates
+the ranks from a copy taken before the TAGWR made its way the most recent,
+so the filled way ends up least recent and is the next victim. Two hits in
+consecutive cycles lose an update the same way. With two ways both orders
+give the same ranks, so this case runs at three ways. The decision must take
+the ranks written by the op one stage ahead.
 
-**Free at edge 8.** A waiter's replay and the primary's fill beat are both
-in flight when the last of them decides. If records and the fill-buffer entry
-are freed at the decision, the next fill can be written into the entry before
-the beats read it at edge 8, and a beat carries the wrong line. Records and
-the entry must be freed when the last beat loads the data register.
+**Free at edge 8.** An allocating fill with no waiters is granted in cycle
+g. Its TAGWR slot decides one edge before the FILL slot's beat reads the fill
+buffer at edge 8. If records and the fill-buffer entry are freed at the
+decision, the entry is free (and can take the next fill) when the beat reads
+it. Records and the entry must be freed when the last beat of the entry loads
+the data register.
 
 **No close bypass.** A lookup granted in the cycle after a no-allocate
 replay decides from a copy taken before the replay closed the entry, and
