@@ -8,7 +8,7 @@ to its beat, with every message taken in any order that the protocol allows.
 The bank model steps one bank edge by edge, with all of its tables, from the
 allocator's grant to the data register. Both run with ``make model`` (Debian
 package ``rumur``, outside CI). ``make model-hazards`` turns off, one at a
-time, each rule that the bank model found necessary and expects its
+time, each rule that the models found necessary and expects its
 counterexample, so every check has been seen to fail.
 
 In both models a message or an op that the receiving state does not expect
@@ -153,7 +153,10 @@ Run ``make model`` (four threads).
      - 52 s
      - no error
 
-Most of the time goes into the liveness proof, which runs on one thread. The
+Cover points in the bank model show that the run reaches two waiters on one
+primary, a filled no-allocate miss, a waiter on a no-allocate miss, and a hit
+on a way whose new line is still pending. Most of the time goes into the
+liveness proof, which runs on one thread. The
 liveness check was seen to fail on a property that is false (a way that holds
 a line can become invalid again), and it then printed a path.
 

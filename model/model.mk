@@ -1,5 +1,3 @@
-# Protocol models, run by hand before bank RTL changes (not part of CI)
-
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := $(BUILD)/murphi
 MURPHI_THREADS ?= 4

@@ -1,5 +1,3 @@
--- One bank, cycle by cycle, from the allocator's grant to the return register.
-
 const
   CLIENTS: 2;             -- client c sends class c
   IDS: 2;

@@ -1,5 +1,3 @@
--- Messages between allocator, bank, miss arbiter, L1, fill buffer and sequencer.
-
 const
   CLIENTS: 1;
   IDS: 4;                 -- outstanding requests of the client
