@@ -262,20 +262,18 @@ module gmc_bank
   logic [ENTRY_BITS-1:0]  select_new_entry;
   logic                   select_touch;
   logic                   select_unlock;
-  logic                   select_close;
 
   // BYPASS
   // Miss-table match, locks and ranks were read one stage early, so the
-  // commit of the op one stage ahead is applied to them here. A lookup just
-  // behind the close of an entry therefore misses again instead of joining it.
+  // commit of the op one stage ahead is applied to them here. The close of an
+  // entry is not: a lookup just behind it joins the closed entry, which cannot
+  // free before that lookup's beat is counted, and is served like any waiter.
   logic [MT_ENTRIES-1:0]  match;
   logic [WAYS-1:0]        lock;
   logic [WAYS*WAY_BITS-1:0] ranks;
 
   always_comb begin
     match = commit_match;
-    if (select_close)
-      match[select_entry] = 1'b0;
     if (ahead_same_line && select_allocate)
       match[select_new_entry] = 1'b1;
     lock = commit_lock;
@@ -360,14 +358,12 @@ module gmc_bank
       select_allocate <= 1'b0;
       select_touch <= 1'b0;
       select_unlock <= 1'b0;
-      select_close <= 1'b0;
     end else begin
       select_valid <= (lookup && hit) || (commit_valid && (commit_op == OP_FILL || commit_op == OP_REPLAY));
       select_write <= commit_valid && commit_op == OP_FILL;
       select_allocate <= allocate_primary;
       select_touch <= touch;
       select_unlock <= tag_write;
-      select_close <= close;
     end
   end
 
