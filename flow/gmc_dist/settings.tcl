@@ -23,3 +23,18 @@ set clock_layers M4-M6
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set routing_adjustment 0.25
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25          ;# ps, inside the 30 ps that port registers may stray from the mean
+
+# TIMING REPAIR
+set setup_margin 10            ;# ps, for the wires that routing adds
+set hold_margin 15             ;# ps, flat timing at the top reads hold 4 to 6 ps worse
+
+# DETAILED ROUTE
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_iterations 64
