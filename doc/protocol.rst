@@ -74,8 +74,8 @@ compete for it. Every stage reads the tables as they were before the edge.
      - transport
    * - 5
      - tag macro read, and copies of valid, owner, lock, LRU ranks, the
-       miss-table match and the free record; a TAGWR slot writes the tag word
-       here instead
+       miss-table match and the free record. A TAGWR slot writes the tag word
+       here instead.
    * - 6
      - decision and every table update (hit, waiter, primary and victim,
        close, tag-write updates)
@@ -134,7 +134,8 @@ order.
 Results
 -------
 
-Run ``make model`` (four threads).
+The figures are from ``make model`` runs on four threads. The times vary with
+the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +147,11 @@ Run ``make model`` (four threads).
      - Result
    * - messages
      - 1,816,330
-     - 123 s
+     - 80 to 160 s
      - no error
    * - bank
      - 777,428
-     - 52 s
+     - 50 to 65 s
      - no error
 
 Cover points in the bank model show that the run reaches two waiters on one
@@ -226,7 +227,9 @@ FILL slot is granted in cycle g and its TAGWR in g+1, and another client's
 lookup to line 1 is granted in g+2. Its tag read sees the new tag, but its
 valid copy is taken on the edge at which the TAGWR sets the valid bit. The
 lookup misses a line that the bank holds and sends a needless miss. The
-decision must see valid and owner from a tag write one stage ahead.
+decision must see valid and owner from a tag write one stage ahead. Setting
+the valid bit on the tag-write edge, where the owner class is written with
+the tag, removes the hazard as well.
 
 **LRU bypass.** With three ways, a fill's TAGWR slot in cycle g+1 and a hit
 to another way granted in g+2 decide on consecutive edges. The hit updates
