@@ -119,10 +119,19 @@ module gmc_top
 
 
   localparam int BPS = BANKS_PER_SLICE;
+  localparam int ROWS = 2;                               // slices 0 and 1 north of the band, 2 and 3 south
+
+  // Copies of the top's reset, one for each client port and then one for each unit below.
+  localparam int ACTIVE_MISS = CLIENTS;
+  localparam int ACTIVE_FILL = CLIENTS + 1;
+  localparam int ACTIVE_SEQUENCER = CLIENTS + 2;
+  localparam int ACTIVE_GATES = CLIENTS + 3;
+  localparam int ACTIVE_REGISTERS = CLIENTS + 4;
+  localparam int ACTIVE_COPIES = CLIENTS + 5;
 
   // RESETS
   logic core_reset_n;
-  logic core_active;
+  logic [ACTIVE_COPIES-1:0] core_active;
   logic handshake_reset_n;
 
   // CLIENT PORTS
@@ -139,6 +148,7 @@ module gmc_top
   logic [CLIENTS*ID_BITS-1:0]    cli_id;
   logic [CLIENTS*CLASS_BITS-1:0] cli_class;
   logic [CLIENTS-1:0]            cli_ready;
+  logic [CLIENTS-1:0]            wake;
 
   // DISTRIBUTION AND BANKS
   logic                          seq_valid;
@@ -166,6 +176,10 @@ module gmc_top
   logic                          dist_busy;
   logic [SLICES-1:0]             slice_busy;
   logic [SLICES-1:0]             slice_pending;
+  logic                          dist_busy_seen;
+  logic [SLICES-1:0]             slice_busy_seen;
+  logic [SLICES-1:0]             slice_pending_seen;
+  logic                          wake_seen;
 
   // MISS, FILL AND OPS
   logic [BANKS-1:0]              miss_req_valid;
@@ -173,30 +187,34 @@ module gmc_top
   logic [BANKS*ENTRY_BITS-1:0]   miss_req_entry;
   logic [BANKS-1:0]              miss_req_taken;
   logic                          miss_sent;
+  logic                          miss_in_flight;
   logic [BANKS-1:0]              fill_buf_ready;
   logic [BANKS-1:0]              fill_wr_valid;
-  logic [ENTRY_BITS-1:0]         fill_wr_entry;
-  logic [LINE_BITS-1:0]          fill_wr_data;
+  logic [ROWS*ENTRY_BITS-1:0]    fill_wr_entry;
+  logic [ROWS*LINE_BITS-1:0]     fill_wr_data;
   logic [BANKS-1:0]              fill_drop;
   logic                          fill_full;
+  logic                          fill_in_flight;
   logic                          fill_unknown;
   logic [BANKS-1:0]              op_req;
   logic [BANKS*2-1:0]            op_kind;
   logic [BANKS*CLIENT_BITS-1:0]  op_client;
   logic [BANKS-1:0]              op_grant;
+  logic                          op_in_flight;
 
   // REGISTERS
   logic                          request;
   logic                          write;
   logic [7:0]                    address;
   logic [31:0]                   write_data;
+  logic                          quota_valid;
   logic                          acknowledge;
   logic [31:0]                   read_hold;
   logic                          access;
   logic [31:0]                   read_data;
-  logic                          invalidate_start;
   logic                          invalidate_busy;
   logic                          invalidate;
+  logic [SLICES-1:0]             slice_invalidate;
   logic                          quiet;
 
   // CLOCKS
@@ -251,7 +269,9 @@ module gmc_top
   assign umm1_rsp_data = rsp_data[7*LINE_BITS +: LINE_BITS];
 
   // RESET SYNCHRONIZERS
-  gmc_top_reset u_reset (
+  gmc_top_reset #(
+    .COPIES (ACTIVE_COPIES)
+  ) u_reset (
     .clk               (clk),
     .rst_n             (rst_n),
     .reg_rst_n         (reg_rst_n),
@@ -261,10 +281,12 @@ module gmc_top
   );
 
   // CLIENT INPUT REGISTERS
+  // Ready falls on the edge after the invalidation has started, a cycle after the write that
+  // starts it, which keeps the register decode off the ready flops at the port edges.
   gmc_top_client_ports u_client_ports (
     .clk       (clk),
-    .rst_n     (core_active),
-    .open_next (core_reset_n & ~invalidate_start & ~invalidate_busy),
+    .rst_n     (core_active[CLIENTS-1:0]),
+    .open_next (core_reset_n & ~invalidate_busy),
     .req_valid (req_valid),
     .req_ready (req_ready),
     .req_addr  (req_addr),
@@ -274,7 +296,8 @@ module gmc_top
     .cli_valid (cli_valid),
     .cli_addr  (cli_addr),
     .cli_id    (cli_id),
-    .cli_class (cli_class)
+    .cli_class (cli_class),
+    .wake      (wake)
   );
 
   // DISTRIBUTION PARTITION
@@ -347,15 +370,15 @@ module gmc_top
     .miss_req_entry (miss_req_entry[0*BPS*ENTRY_BITS +: BPS*ENTRY_BITS]),
     .miss_req_taken (miss_req_taken[0*BPS +: BPS]),
     .fill_wr_valid  (fill_wr_valid[0*BPS +: BPS]),
-    .fill_wr_entry  (fill_wr_entry),
-    .fill_wr_data   (fill_wr_data),
+    .fill_wr_entry  (fill_wr_entry[0*ENTRY_BITS +: ENTRY_BITS]),
+    .fill_wr_data   (fill_wr_data[0*LINE_BITS +: LINE_BITS]),
     .fill_buf_ready (fill_buf_ready[0*BPS +: BPS]),
     .fill_drop      (fill_drop[0*BPS +: BPS]),
     .op_req         (op_req[0*BPS +: BPS]),
     .op_kind        (op_kind[0*BPS*2 +: BPS*2]),
     .op_client      (op_client[0*BPS*CLIENT_BITS +: BPS*CLIENT_BITS]),
     .op_grant       (op_grant[0*BPS +: BPS]),
-    .inval          (invalidate),
+    .inval          (slice_invalidate[0]),
     .busy           (slice_busy[0]),
     .pending        (slice_pending[0])
   );
@@ -388,15 +411,15 @@ module gmc_top
     .miss_req_entry (miss_req_entry[1*BPS*ENTRY_BITS +: BPS*ENTRY_BITS]),
     .miss_req_taken (miss_req_taken[1*BPS +: BPS]),
     .fill_wr_valid  (fill_wr_valid[1*BPS +: BPS]),
-    .fill_wr_entry  (fill_wr_entry),
-    .fill_wr_data   (fill_wr_data),
+    .fill_wr_entry  (fill_wr_entry[0*ENTRY_BITS +: ENTRY_BITS]),
+    .fill_wr_data   (fill_wr_data[0*LINE_BITS +: LINE_BITS]),
     .fill_buf_ready (fill_buf_ready[1*BPS +: BPS]),
     .fill_drop      (fill_drop[1*BPS +: BPS]),
     .op_req         (op_req[1*BPS +: BPS]),
     .op_kind        (op_kind[1*BPS*2 +: BPS*2]),
     .op_client      (op_client[1*BPS*CLIENT_BITS +: BPS*CLIENT_BITS]),
     .op_grant       (op_grant[1*BPS +: BPS]),
-    .inval          (invalidate),
+    .inval          (slice_invalidate[1]),
     .busy           (slice_busy[1]),
     .pending        (slice_pending[1])
   );
@@ -429,15 +452,15 @@ module gmc_top
     .miss_req_entry (miss_req_entry[2*BPS*ENTRY_BITS +: BPS*ENTRY_BITS]),
     .miss_req_taken (miss_req_taken[2*BPS +: BPS]),
     .fill_wr_valid  (fill_wr_valid[2*BPS +: BPS]),
-    .fill_wr_entry  (fill_wr_entry),
-    .fill_wr_data   (fill_wr_data),
+    .fill_wr_entry  (fill_wr_entry[1*ENTRY_BITS +: ENTRY_BITS]),
+    .fill_wr_data   (fill_wr_data[1*LINE_BITS +: LINE_BITS]),
     .fill_buf_ready (fill_buf_ready[2*BPS +: BPS]),
     .fill_drop      (fill_drop[2*BPS +: BPS]),
     .op_req         (op_req[2*BPS +: BPS]),
     .op_kind        (op_kind[2*BPS*2 +: BPS*2]),
     .op_client      (op_client[2*BPS*CLIENT_BITS +: BPS*CLIENT_BITS]),
     .op_grant       (op_grant[2*BPS +: BPS]),
-    .inval          (invalidate),
+    .inval          (slice_invalidate[2]),
     .busy           (slice_busy[2]),
     .pending        (slice_pending[2])
   );
@@ -470,15 +493,15 @@ module gmc_top
     .miss_req_entry (miss_req_entry[3*BPS*ENTRY_BITS +: BPS*ENTRY_BITS]),
     .miss_req_taken (miss_req_taken[3*BPS +: BPS]),
     .fill_wr_valid  (fill_wr_valid[3*BPS +: BPS]),
-    .fill_wr_entry  (fill_wr_entry),
-    .fill_wr_data   (fill_wr_data),
+    .fill_wr_entry  (fill_wr_entry[1*ENTRY_BITS +: ENTRY_BITS]),
+    .fill_wr_data   (fill_wr_data[1*LINE_BITS +: LINE_BITS]),
     .fill_buf_ready (fill_buf_ready[3*BPS +: BPS]),
     .fill_drop      (fill_drop[3*BPS +: BPS]),
     .op_req         (op_req[3*BPS +: BPS]),
     .op_kind        (op_kind[3*BPS*2 +: BPS*2]),
     .op_client      (op_client[3*BPS*CLIENT_BITS +: BPS*CLIENT_BITS]),
     .op_grant       (op_grant[3*BPS +: BPS]),
-    .inval          (invalidate),
+    .inval          (slice_invalidate[3]),
     .busy           (slice_busy[3]),
     .pending        (slice_pending[3])
   );
@@ -486,7 +509,7 @@ module gmc_top
   // MISS ARBITER
   gmc_top_miss_arbiter u_miss_arbiter (
     .clk             (clk),
-    .rst_n           (core_active),
+    .rst_n           (core_active[ACTIVE_MISS]),
     .miss_req_valid  (miss_req_valid),
     .miss_req_addr   (miss_req_addr),
     .miss_req_entry  (miss_req_entry),
@@ -496,13 +519,16 @@ module gmc_top
     .miss_addr       (miss_addr),
     .miss_tag        (miss_tag),
     .miss_sent       (miss_sent),
+    .in_flight       (miss_in_flight),
     .slice_hold_next (miss_hold_next)
   );
 
   // FILL RECEIVER
-  gmc_top_fill_receiver u_fill_receiver (
+  gmc_top_fill_receiver #(
+    .ROWS (ROWS)
+  ) u_fill_receiver (
     .clk             (clk),
-    .rst_n           (core_active),
+    .rst_n           (core_active[ACTIVE_FILL]),
     .open_next       (core_reset_n),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -513,6 +539,7 @@ module gmc_top
     .fill_wr_entry   (fill_wr_entry),
     .fill_wr_data    (fill_wr_data),
     .full            (fill_full),
+    .in_flight       (fill_in_flight),
     .drop            (fill_unknown),
     .slice_hold_next (fill_hold_next)
   );
@@ -520,7 +547,7 @@ module gmc_top
   // FILL SEQUENCER
   gmc_top_fill_sequencer u_fill_sequencer (
     .clk             (clk),
-    .rst_n           (core_active),
+    .rst_n           (core_active[ACTIVE_SEQUENCER]),
     .op_req          (op_req),
     .op_kind         (op_kind),
     .op_client       (op_client),
@@ -529,6 +556,7 @@ module gmc_top
     .seq_op          (seq_op),
     .seq_bank        (seq_bank),
     .seq_client      (seq_client),
+    .in_flight       (op_in_flight),
     .dist_hold_next  (op_dist_hold_next),
     .slice_hold_next (op_hold_next)
   );
@@ -547,6 +575,7 @@ module gmc_top
     .write       (write),
     .address     (address),
     .write_data  (write_data),
+    .quota_valid (quota_valid),
     .acknowledge (acknowledge),
     .read_data   (read_hold)
   );
@@ -554,7 +583,7 @@ module gmc_top
   gmc_top_register_handshake u_register_handshake (
     .clk          (clk),
     .rst_n        (handshake_reset_n),
-    .core_active  (core_active),
+    .core_active  (core_active[ACTIVE_REGISTERS]),
     .request      (request),
     .write        (write),
     .acknowledge  (acknowledge),
@@ -565,22 +594,36 @@ module gmc_top
   );
 
   // REGISTER FILE
-  assign quiet = ~(|cli_valid | dist_busy | |slice_busy | |slice_pending | miss_valid | fill_full | seq_valid);
+  // Quiet is formed from flops beside the register file and registered once more. The terms trail
+  // the work they show by a few cycles at most, which the run of quiet cycles before an
+  // invalidation covers.
+  always_ff @(posedge clk) begin
+    if (!core_active[ACTIVE_REGISTERS]) begin
+      slice_pending_seen <= '0;
+      wake_seen <= 1'b0;
+      quiet <= 1'b0;
+    end else begin
+      slice_pending_seen <= slice_pending;
+      wake_seen <= |wake;
+      quiet <= ~(wake_seen | dist_busy_seen | |slice_busy_seen | |slice_pending_seen | miss_valid | miss_in_flight |
+                 fill_full | fill_in_flight | seq_valid | op_in_flight);
+    end
+  end
 
   gmc_top_register_file u_register_file (
     .clk              (clk),
-    .rst_n            (core_active),
+    .rst_n            (core_active[ACTIVE_REGISTERS]),
     .access           (access),
     .write            (write),
     .address          (address),
     .write_data       (write_data),
+    .quota_valid      (quota_valid),
     .read_data        (read_data),
     .quota_now        (quota),
     .idle             (idle),
     .fill_drops       ({fill_unknown, fill_drop}),
     .miss_sent        (miss_sent),
     .quiet            (quiet),
-    .invalidate_start (invalidate_start),
     .invalidate_busy  (invalidate_busy),
     .invalidate       (invalidate),
     .config_written   (config_written),
@@ -589,6 +632,17 @@ module gmc_top
     .cfg_epoch_log2   (cfg_epoch_log2)
   );
 
+  // INVALIDATE TRANSPORT
+  // Each slice takes the pulse from a register of its own beside its pins. The cycle that this
+  // adds comes before the first request that the reopened ports can accept reaches a bank.
+  always_ff @(posedge clk) begin
+    if (!core_active[ACTIVE_REGISTERS]) begin
+      slice_invalidate <= '0;
+    end else begin
+      slice_invalidate <= {SLICES{invalidate}};
+    end
+  end
+
   // ROOT CLOCK GATES
   // A new setting wakes the distribution partition, which registers the quotas in force.
   assign dist_hold_next = op_dist_hold_next | |fill_hold_next | config_written;
@@ -596,14 +650,16 @@ module gmc_top
 
   gmc_top_clock_gating u_clock_gating (
     .clk             (clk),
-    .rst_n           (core_active),
+    .rst_n           (core_active[ACTIVE_GATES]),
     .core_reset_n    (core_reset_n),
     .test_mode       (test_mode),
-    .cli_valid       (cli_valid),
+    .wake            (wake),
     .dist_busy       (dist_busy),
     .slice_busy      (slice_busy),
     .dist_hold_next  (dist_hold_next),
     .slice_hold_next (slice_hold_next),
+    .dist_busy_seen  (dist_busy_seen),
+    .slice_busy_seen (slice_busy_seen),
     .dist_clk        (dist_clk),
     .slice_clk       (slice_clk),
     .idle            (idle)

@@ -8,12 +8,14 @@ module gmc_top_clock_gating
   input  logic                test_mode,
 
   // BUSY TERMS
-  input  logic [CLIENTS-1:0]  cli_valid,
+  input  logic [CLIENTS-1:0]  wake,              // port requests loaded on this edge
   input  logic                dist_busy,
   input  logic [SLICES-1:0]   slice_busy,
   input  logic                dist_hold_next,
   input  logic [SLICES-1:0]   slice_hold_next,
 
+  output logic                dist_busy_seen,    // partition flags registered beside the gates
+  output logic [SLICES-1:0]   slice_busy_seen,
   output logic                dist_clk,
   output logic [SLICES-1:0]   slice_clk,
   output logic                idle               // every gate closed
@@ -28,19 +30,35 @@ module gmc_top_clock_gating
   logic [SLICES:0]       enable;
   logic [COUNT_BITS-1:0] idle_count [SLICES+1];
 
-  // The top's own terms are registered from their next state, which leaves each enable a shallow
-  // OR of flop outputs. The gates see the clock early, and this path sets their setup margin.
+  // Each enable is a shallow OR of flops, because the gates see the clock early and this path
+  // sets their setup margin. The top's own terms are registered from their next state. The
+  // partitions' busy flags are registered beside the gates and arrive a cycle late, which only
+  // keeps a gate open: a partition cannot turn busy while its gate is closed, and the idle count
+  // covers the extra cycle.
   always_ff @(posedge clk) begin
     dist_hold <= dist_hold_next;
     slice_hold <= slice_hold_next;
   end
 
-  // ENABLES
-  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice_busy
-    assign busy[slice] = slice_hold[slice] | slice_busy[slice] | dist_busy;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dist_busy_seen <= 1'b0;
+      slice_busy_seen <= '0;
+    end else begin
+      dist_busy_seen <= dist_busy;
+      slice_busy_seen <= slice_busy;
+    end
   end
 
-  assign busy[SLICES] = dist_hold | dist_busy | |slice_busy | |cli_valid;
+  // ENABLES
+  // A port request wakes every gate at once, from copies of the input registers' valid flags.
+  // Its lookup reaches a slice three edges later, before the distribution partition's busy flag
+  // could open that slice's gate.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice_busy
+    assign busy[slice] = |wake | slice_hold[slice] | slice_busy_seen[slice] | dist_busy_seen;
+  end
+
+  assign busy[SLICES] = |wake | dist_hold | dist_busy_seen | |slice_busy_seen;
 
   // IDLE COUNTERS
   for (genvar gate = 0; gate <= SLICES; gate++) begin : gen_idle

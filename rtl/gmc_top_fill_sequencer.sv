@@ -17,24 +17,48 @@ module gmc_top_fill_sequencer
   output logic [2:0]                    seq_bank,
   output logic [CLIENT_BITS-1:0]        seq_client,
 
+  output logic                          in_flight,        // a grant is on its way to a bank
   output logic                          dist_hold_next,
   output logic [SLICES-1:0]             slice_hold_next
 );
 
-  logic [BANKS-1:0]       candidate;
-  logic [BANKS-1:0]       grant;
-  logic                   found;
-  logic                   tag_write;
-  logic                   issue;
-  logic [1:0]             chosen_kind;
-  logic [CLIENT_BITS-1:0] chosen_client;
-  logic [2:0]             chosen_bank;
-  logic                   valid_next;
-  logic [BANKS-1:0]       grant_next;
+  logic [BANKS*2-1:0]           request_kind;
+  logic [BANKS*CLIENT_BITS-1:0] request_client;
+  logic [BANKS-1:0]             granted;             // grant pulse at the sequencer
+  logic [BANKS-1:0]             granted_late;
+  logic [BANKS-1:0]             candidate;          // the banks' ops, a cycle old, less stale ones
+  logic [BANKS-1:0]             grant;
+  logic                         found;
+  logic                         tag_write;
+  logic                         issue;
+  logic [1:0]                   chosen_kind;
+  logic [CLIENT_BITS-1:0]       chosen_client;
+  logic [2:0]                   chosen_bank;
+  logic                         valid_next;
+  logic [BANKS-1:0]             grant_next;
 
-  // A bank shows its next op on the edge that ends its grant pulse, so the bank under the pulse
-  // is left out to avoid granting the same op twice.
-  assign candidate = op_req & ~op_grant;
+  // TRANSPORT TO THE SEQUENCER
+  // The sequencer works on registered copies of the ops, because a turn from the slices' outputs
+  // through the choice and back to their inputs does not fit one cycle. The grant reaches a bank
+  // two cycles after the choice, and its next op reaches the sequencer two cycles after that. A
+  // bank is left out for the three cycles in which its copy still shows the op already granted,
+  // and the copy is masked as it loads to keep the mask off the choice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= '0;
+      granted <= '0;
+      granted_late <= '0;
+    end else begin
+      candidate <= op_req & ~(grant_next | granted | granted_late);
+      granted <= grant_next;
+      granted_late <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_kind <= op_kind;
+    request_client <= op_client;
+  end
 
   gmc_top_round_robin #(
     .WIDTH (BANKS)
@@ -53,8 +77,8 @@ module gmc_top_fill_sequencer
     chosen_client = '0;
     chosen_bank = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      chosen_kind = chosen_kind | (op_kind[bank*2 +: 2] & {2{grant[bank]}});
-      chosen_client = chosen_client | (op_client[bank*CLIENT_BITS +: CLIENT_BITS] & {CLIENT_BITS{grant[bank]}});
+      chosen_kind = chosen_kind | (request_kind[bank*2 +: 2] & {2{grant[bank]}});
+      chosen_client = chosen_client | (request_client[bank*CLIENT_BITS +: CLIENT_BITS] & {CLIENT_BITS{grant[bank]}});
       chosen_bank = chosen_bank | (3'(bank) & {3{grant[bank]}});
     end
   end
@@ -70,11 +94,9 @@ module gmc_top_fill_sequencer
     if (!rst_n) begin
       seq_valid <= 1'b0;
       seq_op <= OP_LOOKUP;
-      op_grant <= '0;
     end else begin
       seq_valid <= valid_next;
       seq_op <= tag_write ? OP_TAGWR : chosen_kind;
-      op_grant <= grant_next;
     end
   end
 
@@ -85,13 +107,28 @@ module gmc_top_fill_sequencer
     end
   end
 
+  // TRANSPORT TO THE BANKS
+  // The grant reaches the bank a cycle after the slot leaves for the distribution partition.
+  // The bank's issue queue then holds the op in the cycle that the slot arrives, with no cycle
+  // to spare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_grant <= '0;
+    end else begin
+      op_grant <= granted;
+    end
+  end
+
+  assign in_flight = |granted | |granted_late;
+
   // CLOCK HOLD
   // A slice needs its clock for the grant pulse. Both slots of a fill reach it through the
   // distribution partition, whose busy flag holds the clock from there.
   assign dist_hold_next = valid_next;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_hold
-    assign slice_hold_next[slice] = |grant_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE];
+    assign slice_hold_next[slice] = (|grant_next[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE]) |
+                                    (|granted[slice*BANKS_PER_SLICE +: BANKS_PER_SLICE]);
   end
 
 endmodule

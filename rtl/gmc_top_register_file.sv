@@ -9,7 +9,10 @@ module gmc_top_register_file
   input  logic                          access,
   input  logic                          write,
   input  logic [7:0]                    address,
-  input  logic [31:0]                   write_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]                   write_data,     // no register has a field above bit 15
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                          quota_valid,    // write_data holds quotas within their bounds
   output logic [31:0]                   read_data,
 
   // STATUS AND EVENTS
@@ -20,7 +23,6 @@ module gmc_top_register_file
 
   // INVALIDATE
   input  logic                          quiet,          // nothing queued, in flight or pending
-  output logic                          invalidate_start,
   output logic                          invalidate_busy,
   output logic                          invalidate,
   output logic                          config_written, // the partitions must clock in a new setting
@@ -46,8 +48,7 @@ module gmc_top_register_file
   localparam int DROP_BITS = $clog2(BANKS + 2);
 
   logic                 write_strobe;
-  logic                 quota_valid;
-  logic [5:0]           quota_sum;
+  logic                 invalidate_start;
   logic                 quota_error;
   logic [15:0]          drop_count;
   logic [16:0]          drop_sum;
@@ -59,30 +60,13 @@ module gmc_top_register_file
   logic                 misses_clear;
   logic [15:0]          miss_low;
   logic [15:0]          miss_high;
+  logic [15:0]          miss_high_plus;
   logic                 miss_low_full;
   logic [3:0]           quiet_count;
 
   assign write_strobe = access & write;
   assign invalidate_start = write_strobe & (address == ADDR_COMMAND) & write_data[0];
   assign config_written = write_strobe & (address == ADDR_CONTROL || address == ADDR_QUOTA || address == ADDR_EPOCH);
-
-  // QUOTA CHECK
-  always_comb begin
-    quota_valid = 1'b1;
-    quota_sum = '0;
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      quota_sum = quota_sum + 6'(write_data[class_index*QUOTA_BITS +: QUOTA_BITS]);
-      if (write_data[class_index*QUOTA_BITS +: QUOTA_BITS] == '0) begin
-        quota_valid = 1'b0;
-      end
-      if (write_data[class_index*QUOTA_BITS +: QUOTA_BITS] > QUOTA_BITS'(WAYS)) begin
-        quota_valid = 1'b0;
-      end
-    end
-    if (quota_sum != 6'(WAYS)) begin
-      quota_valid = 1'b0;
-    end
-  end
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
@@ -156,9 +140,17 @@ module gmc_top_register_file
       miss_low_full <= 1'b0;
     end else if (miss_event) begin
       miss_low <= miss_low + 1'b1;
-      miss_high <= miss_high + 16'(miss_low_full);
+      if (miss_low_full) begin
+        miss_high <= miss_high_plus;
+      end
       miss_low_full <= miss_low == 16'hFFFE;
     end
+  end
+
+  // The high half's next value is formed a cycle ahead. The high half never steps twice within
+  // 65,536 events, so the copy is always current when it is used.
+  always_ff @(posedge clk) begin
+    miss_high_plus <= miss_high + 1'b1;
   end
 
   // INVALIDATE ALL

@@ -1,5 +1,7 @@
 // Register port logic in the reg_clk domain.
-module gmc_top_register_port (
+module gmc_top_register_port
+  import gmc_pkg::*;
+(
   input  logic        reg_clk,
   input  logic        reg_rst_n,        // raw pin
 
@@ -16,12 +18,15 @@ module gmc_top_register_port (
   output logic        write,
   output logic [7:0]  address,
   output logic [31:0] write_data,
+  output logic        quota_valid,      // write_data holds quotas within their bounds
   input  logic        acknowledge,      // clk domain
   input  logic [31:0] read_data         // clk domain, held while acknowledge is high
 );
 
   logic reset_n;
   logic acknowledge_sync;
+  logic quota_fits;
+  logic [5:0] quota_sum;
 
   // RESET
   gmc_sync u_reset_sync (
@@ -39,6 +44,26 @@ module gmc_top_register_port (
     end
   end
 
+  // QUOTA CHECK
+  // The bounds are checked on this side, where the fields wait for the core for several cycles,
+  // so that the check is not part of the core's single-cycle write.
+  always_comb begin
+    quota_fits = 1'b1;
+    quota_sum = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      quota_sum = quota_sum + 6'(reg_wdata[class_index*QUOTA_BITS +: QUOTA_BITS]);
+      if (reg_wdata[class_index*QUOTA_BITS +: QUOTA_BITS] == '0) begin
+        quota_fits = 1'b0;
+      end
+      if (reg_wdata[class_index*QUOTA_BITS +: QUOTA_BITS] > QUOTA_BITS'(WAYS)) begin
+        quota_fits = 1'b0;
+      end
+    end
+    if (quota_sum != 6'(WAYS)) begin
+      quota_fits = 1'b0;
+    end
+  end
+
   // The fields are frozen while the request is up, so the core can read them at any time after
   // it sees the synchronized request.
   always_ff @(posedge reg_clk) begin
@@ -46,6 +71,7 @@ module gmc_top_register_port (
       write <= reg_write;
       address <= reg_addr;
       write_data <= reg_wdata;
+      quota_valid <= quota_fits;
     end
   end
 
