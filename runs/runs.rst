@@ -1,0 +1,145 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the SS corner
+(0.63 V, 100 C) against the 0.833 ns clock with OCV and uncertainty, by ideal
+clocks until a tree is built, and are estimates while the SRAMs have only
+typical views. Area is the standard-cell area without macros. A dash means
+that the stage did not measure the figure. Each record is in the file named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - rev
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 9cd2b65, d7069fa, 7efbbc1
+     - gmc_slice
+     - A
+     - synthesis
+     - -52
+     - -5,354
+     - -
+     - -
+     - -
+     - 5,344
+     - ``synth-first.rst``
+   * - synth-1
+     - 9cd2b65, d7069fa, 7efbbc1
+     - gmc_dist
+     - A
+     - synthesis
+     - -141
+     - -7,192
+     - -
+     - -
+     - -
+     - 7,345
+     - ``synth-first.rst``
+   * - synth-1
+     - 9cd2b65, d7069fa, 7efbbc1
+     - gmc_top
+     - A
+     - synthesis
+     - +2
+     - 0
+     - -
+     - -
+     - -
+     - 503
+     - ``synth-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_slice
+     - A
+     - placement
+     - -31.4
+     - -123
+     - -
+     - 0
+     - -
+     - 6,337
+     - ``place-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_dist
+     - A
+     - placement
+     - -7.3
+     - -13
+     - -
+     - 0
+     - -
+     - 8,207
+     - ``place-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_top
+     - A
+     - placement
+     - -647.2
+     - -41,277
+     - -
+     - 0
+     - -
+     - -
+     - ``place-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_slice
+     - B
+     - placement
+     - -101.6
+     - -809
+     - -
+     - 0
+     - -
+     - 6,337
+     - ``place-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_dist
+     - B
+     - placement
+     - +3.9
+     - 0
+     - -
+     - 0
+     - -
+     - 8,207
+     - ``place-first.rst``
+   * - place-1
+     - 24915d9
+     - gmc_top
+     - B
+     - placement
+     - -579.5
+     - -36,622
+     - -
+     - 0
+     - -
+     - -
+     - ``place-first.rst``
+   * - place-pins
+     - b61799d
+     - gmc_top
+     - A
+     - placement
+     - -966
+     - -47,100
+     - -
+     - 0
+     - -
+     - -
+     - ``slice-pin-edge.rst``
