@@ -10,6 +10,9 @@ source $::env(FLOW_COMMON)/scan_swap.tcl
 source $::env(FLOW_COMMON)/utilization.tcl
 report_utilization_start $::env(FLOW_DIR)/place_start.rpt
 
+# REGIONS
+source [file dirname [info script]]/regions.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
