@@ -511,8 +511,9 @@ Where requests meet
        entry is not awaiting data (see Misses and fills for a reused entry).
    * - a miss in a set whose eight ways all wait for fills
      - The miss request goes out as usual and its fill returns the beat
-       without storing the line. Requests that join it before its fill are
-       served from the fill buffer. Later requests miss again.
+       without storing the line. Requests that reach the bank before that
+       beat is sent, or in the cycle after, are served from the fill buffer.
+       Later requests miss again.
    * - invalidate-all with requests queued and misses outstanding
      - All of them are served first, as in Invalidate-all.
    * - a write to ``QUOTA``, ``CONTROL`` or ``EPOCH`` during an epoch

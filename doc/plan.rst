@@ -236,8 +236,8 @@ then asks the sequencer for its ops.
 
 A lookup that reaches tag compare before the entry closes is a waiter. The
 bank grants no lookup in either slot of a fill, so the next lookup of the line
-reads the tag word after the write-back and hits. Lookups after a no-allocate
-fill closes its entry miss again.
+reads the tag word after the write-back and hits. Lookups granted more than
+one cycle after a no-allocate fill's replay miss again.
 
 The decision reads its tables one edge early, so it applies the work of the
 op one stage ahead in the same set. The bank model in :doc:`protocol` shows
@@ -250,12 +250,13 @@ a failing case for each of these rules.
   the tag write's own edge, together with the tag word, so the next lookup
   reads both without a bypass.
 * LRU ranks updated by a hit or a tag write.
-* The close of an entry, so that a lookup just behind it misses again. The
-  model passes without this one, since such a lookup would be served as a
-  late waiter, but it keeps the rule for lookups after the close uniform.
 
-Besides, records and the fill-buffer entry are freed when the last beat of
-the entry loads the data register, the tag write-back writes at its own tag
+The close of an entry needs no bypass. A lookup one stage behind it still
+joins the entry as a late waiter, and the fill buffer serves it, because the
+entry is freed only after its last beat has been read.
+
+Records and the fill-buffer entry are freed when the last beat of the entry
+loads the data register, the tag write-back writes at its own tag
 edge, a bank holds its op request until the sequencer grants it, and the
 sequencer grants no bank in the cycle after it granted that bank.
 
