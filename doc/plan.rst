@@ -758,8 +758,8 @@ Root-gate enable
 The root gates see the clock before the registers that form their enables.
 We take about 300 ps of tree below a gate (an estimate until the tree is
 built). The farthest sources are the port input registers at the hub's north
-and east edges and the north slices' busy registers, each about 200 um from
-the gates below the hub.
+and east edges, about 200 um from the gates below the hub. The slices' busy
+flags are registered again below the hub before they join the enables.
 
 .. list-table::
    :header-rows: 1
