@@ -84,3 +84,37 @@ flow-pictures: $(foreach level,gmc_slice gmc_dist gmc_top,$(call level_dir,$(lev
 
 flow-check:
 	$(PYTHON) scripts/floorplan_check.py --revision $(REVISION) --flow-root $(FLOW_ROOT)
+
+# CLOCK TREE AND ROUTING
+# The partitions go on from placement to a routed layout, its GDS and one
+# timing view a corner. The stream step needs a Python with KLayout's module.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+VIEW_CORNERS := slow typical fast
+route_common := flow/common/stage_setup.tcl flow/common/corners.tcl flow/common/stage_report.tcl
+
+define route_level
+$(call flow_stage,$(1),6,cts,$(call level_dir,$(1))/5_place.odb $(route_common) $(2))
+$(call flow_stage,$(1),7,groute,$(call level_dir,$(1))/6_cts.odb $(route_common))
+$(call flow_stage,$(1),8,droute,$(call level_dir,$(1))/7_groute.odb $(route_common))
+
+$(call level_dir,$(1))/final.def: $(call level_dir,$(1))/8_droute.odb flow/$(1)/finish.tcl flow/$(1)/settings.tcl $(route_common)
+	DESIGN=$(1) FLOW_DIR=$$(@D) SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
+	  $(PNR_RUN) $(PNR_LOG) $$(@D)/9_finish.log flow/$(1)/finish.tcl
+
+$(call level_dir,$(1))/final.gds: $(call level_dir,$(1))/final.def flow/common/stream.py
+	DESIGN=$(1) FLOW_DIR=$$(@D) $(KLAYOUT_PYTHON) flow/common/stream.py
+
+$(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_DIR)/$(1)_$(corner).lib): $(ABSTRACT_DIR)/$(1)_%.lib: \
+    $(call level_dir,$(1))/final.def flow/common/views.tcl flow/common/corners.tcl
+	@mkdir -p $$(@D)
+	DESIGN=$(1) VIEW_CORNER=$$* FLOW_DIR=$(call level_dir,$(1)) SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
+	  $(PNR_RUN) $(PNR_LOG) $(call level_dir,$(1))/views_$$*.log flow/common/views.tcl
+
+.PHONY: $(1)-finish $(1)-gds $(1)-views
+$(1)-finish: $(call level_dir,$(1))/final.def
+$(1)-gds: $(call level_dir,$(1))/final.gds
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_DIR)/$(1)_$(corner).lib)
+endef
+
+$(eval $(call route_level,gmc_slice,flow/common/macro_clocks.tcl))
+$(eval $(call route_level,gmc_dist))

@@ -1,8 +1,10 @@
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own and clock them
 # well before the flops. Their clock pins are taken off the clock net before
-# the tree is built and joined afterwards to the nearest leaf of the
-# register tree, so that they share the flops' latency.
+# the tree is built. Afterwards each SRAM gets a copy of the nearest leaf
+# buffer of the register tree, driven from that leaf's parent net, so that it
+# shares the flops' latency. A leaf buffer would slow its flops' edges with
+# the SRAM's 25 fF clock pin.
 proc detach_macro_clocks {pin_name} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,12 +46,12 @@ proc attach_macro_clocks {detached} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    if {$net eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [list $net [iterm_center $iterm]]
+        dict set leaves [[$iterm getInst] getName] [list [$iterm getInst] [iterm_center $iterm]]
       }
     }
   }
@@ -57,6 +59,7 @@ proc attach_macro_clocks {detached} {
     error "MACRO CLOCKS: no leaf of the register tree found"
   }
 
+  set count 0
   foreach iterm $detached {
     lassign [iterm_center $iterm] pin_x pin_y
     set best ""
@@ -69,8 +72,23 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "MACRO CLOCKS: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+    set parent [[$best findITerm A] getNet]
+
+    # own copy of the leaf buffer beside the SRAM clock pin
+    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "MACRO CLOCKS: %s/%s by %s from %s, %.1f um from the nearest leaf" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$best getMaster] getName] [$parent getName] \
+      [expr {$best_distance / double([$block getDefUnits])}]]
+    incr count
+  }
+  if {[llength [$block getGlobalConnects]] > 0} {
+    global_connect
   }
 }

@@ -38,6 +38,10 @@ set setup_margin 10            ;# ps, for the wires that routing adds
 set hold_margin 15             ;# ps, flat timing at the top reads hold 4 to 6 ps worse
 
 # DETAILED ROUTE
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {}                ;# every threshold, since a gap takes its neighbours' implant
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set route_iterations 64
