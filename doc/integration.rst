@@ -11,12 +11,11 @@ the sign-off limits. The ports and their behaviour are specified in
 Not yet available
 -----------------
 
-* Every view of the block below. The partitions are routed and have their
-  own GDS and timing views, but the top is only placed, and no level has
-  signed off.
+* Every view of the block below, in either revision. The partitions are
+  routed and have their own GDS and timing views, but the top is only placed,
+  and no level has signed off.
 * Pin files, and with them the final pin coordinates of both revisions.
 * Measured power, static drop and clock latency at the port registers.
-* Revision B as a whole, which follows revision A's sign-off.
 
 Hand-off
 --------
