@@ -852,6 +852,16 @@ module gmc_tb;
     end
   endtask
 
+  task automatic list_outstanding();
+    int listed = 0;
+    for (int port = 0; port < CLIENTS; port++)
+      for (int id = 0; id < IDS; id++)
+        if (beat_pending[port][id] && listed < 16) begin
+          $display("  outstanding: %s ID %0d line %h accepted at edge %0d, %0d misses for the line", port_name[port], id, beat_line[port][id], beat_accept_edge[port][id], misses_of(beat_line[port][id]));
+          listed++;
+        end
+  endtask
+
   // Waits until every request has its beat and every miss its fill.
   task automatic drain(input int limit = 30000);
     int waited = 0;
@@ -862,10 +872,7 @@ module gmc_tb;
     end
     if (outstanding_total != 0) begin
       fail($sformatf("%0d beats never returned", outstanding_total));
-      for (int port = 0; port < CLIENTS; port++)
-        for (int id = 0; id < IDS; id++)
-          if (beat_pending[port][id])
-            $display("  lost: %s ID %0d line %h accepted at edge %0d", port_name[port], id, beat_line[port][id], beat_accept_edge[port][id]);
+      list_outstanding();
     end
     if (pending_miss.size() != 0)
       fail($sformatf("%0d fills were never taken", pending_miss.size()));
@@ -1712,6 +1719,7 @@ module gmc_tb;
       end
       if (outstanding_total != 0 && edge_count - last_beat_edge > STALL_EDGES && !finishing) begin
         fail($sformatf("watchdog: %0d beats outstanding and none returned for %0d cycles", outstanding_total, STALL_EDGES));
+        list_outstanding();
         finishing = 1'b1;
         $display("BENCH FAIL");
         $finish;
