@@ -2,6 +2,11 @@ set previous_stage 5_place
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 source $::env(FLOW_COMMON)/stage_report.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
+
+# PORT BUFFERS
+buffer_bare_ports $port_buffer_cell $clock_ports
+detailed_placement
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 source $::env(FLOW_COMMON)/stage_report.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 
 # GLOBAL ROUTE
 # Overflow stops the flow here, before detailed routing.
@@ -16,6 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer_cell $clock_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement

@@ -2,7 +2,12 @@ set previous_stage 5_place
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 source $::env(FLOW_COMMON)/stage_report.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 source $::env(FLOW_COMMON)/macro_clocks.tcl
+
+# PORT BUFFERS
+buffer_bare_ports $port_buffer_cell $clock_ports
+detailed_placement
 
 # CLOCK TREE
 set sram_clocks [detach_macro_clocks $macro_clock_pin]

@@ -26,6 +26,10 @@ set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set routing_adjustment 0.25
 
+# PORT BUFFERS
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports {clk}
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
