@@ -462,7 +462,8 @@ replace the ones above.
 First synthesis
 ~~~~~~~~~~~~~~~
 
-This table is filled in from the first synthesis at full size.
+The first synthesis at full size (the run record synth-1 in the runs
+table) gave these counts, at the SS corner with every register kept.
 
 .. list-table::
    :header-rows: 1
@@ -475,21 +476,23 @@ This table is filled in from the first synthesis at full size.
      - Cell area um2
    * - slice
      - 45,000
-     - (not yet run)
-     -
-     -
+     - 39,022
+     - 9,428
+     - 5,344
    * - dist
      - 60,000
-     - (not yet run)
-     -
-     -
+     - 49,917
+     - 11,818
+     - 7,345
    * - top
      - 25,000
-     - (not yet run)
-     -
-     -
+     - 3,551
+     - 955
+     - 503
 
-``BANKS_PER_SLICE`` chosen: 2, as planned, until this table is filled.
+The block holds 209,556 cells with two banks a slice, against 157,300 in a
+trial with one bank a slice. ``BANKS_PER_SLICE`` is 2, which comes nearer
+265,000 and is the only setting that sustains 4.5 requests a cycle.
 
 Floorplan
 ---------
