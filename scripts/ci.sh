@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs every check that CI makes on a landing and ends with a count of
+# passed and failed steps. Each step's log is in build/ci/.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench --out build/ci/function-gmc_top
+step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --out build/ci/function-gmc_dist
+step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
+
+# FLOW AT FULL SIZE
+step synthesis make synth
+step place-partitions make -j 2 gmc_slice-place gmc_dist-place
+step place-top make gmc_top-place
+
+# CONSTRAINTS ON THE PLACED LEVELS
+for level in gmc_slice gmc_dist gmc_top; do
+  step early-$level signoff run signoff/$level.toml --early build/flow/$level/5_place.def --out build/ci/early-$level
+done
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan-A make flow-check REVISION=A
+step scan-shift make scan-check
+
+echo "${#failures[@]} failing step(s): ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
