@@ -1439,7 +1439,7 @@ module gmc_tb;
       id_reader();
     join_none
 
-    // a register reset in each phase; the core must keep serving meanwhile
+    // a register reset in each phase while the core serves
     for (int phase = 0; phase < 4; phase++) begin
       wait_edges(random_range(200, 400));
       wait_handshake_phase(phase, 1'b1);
