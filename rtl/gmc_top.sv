@@ -121,15 +121,15 @@ module gmc_top
   localparam int BPS = BANKS_PER_SLICE;
   localparam int ROWS = 2;                               // slices 0 and 1 north of the band, 2 and 3 south
 
-  // Copies of the top's reset, one for each client port and then one for each unit below.
-  localparam int ACTIVE_MISS = CLIENTS;
-  localparam int ACTIVE_FILL = CLIENTS + 1;
-  localparam int ACTIVE_SEQUENCER = CLIENTS + 2;
-  localparam int ACTIVE_GATES = CLIENTS + 3;
-  localparam int ACTIVE_REGISTERS = CLIENTS + 4;
-  localparam int ACTIVE_COPIES = CLIENTS + 5;
+  // Copies of the top's reset, one for each group of registers that stands together.
+  localparam int ACTIVE_NORTH = 0;                       // input registers of the north ports
+  localparam int ACTIVE_EAST = 1;                        // input registers of the micromap ports
+  localparam int ACTIVE_CONTROL = 2;                     // units below the hub
+  localparam int ACTIVE_REGISTERS = 3;                   // register file and invalidate
+  localparam int ACTIVE_COPIES = 4;
 
   // RESETS
+  logic partition_reset_n;
   logic core_reset_n;
   logic [ACTIVE_COPIES-1:0] core_active;
   logic handshake_reset_n;
@@ -173,6 +173,9 @@ module gmc_top
   logic                          cfg_quota_fixed;
   logic [CLASSES*QUOTA_BITS-1:0] cfg_quota;
   logic [4:0]                    cfg_epoch_log2;
+  logic                          dist_quota_fixed;
+  logic [CLASSES*QUOTA_BITS-1:0] dist_quota;
+  logic [4:0]                    dist_epoch_log2;
   logic                          dist_busy;
   logic [SLICES-1:0]             slice_busy;
   logic [SLICES-1:0]             slice_pending;
@@ -180,6 +183,7 @@ module gmc_top
   logic [SLICES-1:0]             slice_busy_seen;
   logic [SLICES-1:0]             slice_pending_seen;
   logic                          wake_seen;
+  logic                          control_busy;
 
   // MISS, FILL AND OPS
   logic [BANKS-1:0]              miss_req_valid;
@@ -187,20 +191,19 @@ module gmc_top
   logic [BANKS*ENTRY_BITS-1:0]   miss_req_entry;
   logic [BANKS-1:0]              miss_req_taken;
   logic                          miss_sent;
-  logic                          miss_in_flight;
+  logic                          miss_busy;
   logic [BANKS-1:0]              fill_buf_ready;
   logic [BANKS-1:0]              fill_wr_valid;
   logic [ROWS*ENTRY_BITS-1:0]    fill_wr_entry;
   logic [ROWS*LINE_BITS-1:0]     fill_wr_data;
   logic [BANKS-1:0]              fill_drop;
-  logic                          fill_full;
-  logic                          fill_in_flight;
+  logic                          fill_busy;
   logic                          fill_unknown;
   logic [BANKS-1:0]              op_req;
   logic [BANKS*2-1:0]            op_kind;
   logic [BANKS*CLIENT_BITS-1:0]  op_client;
   logic [BANKS-1:0]              op_grant;
-  logic                          op_in_flight;
+  logic                          op_busy;
 
   // REGISTERS
   logic                          request;
@@ -275,6 +278,7 @@ module gmc_top
     .clk               (clk),
     .rst_n             (rst_n),
     .reg_rst_n         (reg_rst_n),
+    .partition_reset_n (partition_reset_n),
     .core_reset_n      (core_reset_n),
     .core_active       (core_active),
     .handshake_reset_n (handshake_reset_n)
@@ -285,7 +289,7 @@ module gmc_top
   // starts it, which keeps the register decode off the ready flops at the port edges.
   gmc_top_client_ports u_client_ports (
     .clk       (clk),
-    .rst_n     (core_active[CLIENTS-1:0]),
+    .rst_n     ({{2{core_active[ACTIVE_EAST]}}, {6{core_active[ACTIVE_NORTH]}}}),
     .open_next (core_reset_n & ~invalidate_busy),
     .req_valid (req_valid),
     .req_ready (req_ready),
@@ -303,7 +307,7 @@ module gmc_top
   // DISTRIBUTION PARTITION
   gmc_dist u_dist (
     .clk             (dist_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (partition_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[39:32]),
@@ -335,16 +339,16 @@ module gmc_top
     .hit_class       (hit_class),
     .hit_pos         (hit_pos),
     .quota           (quota),
-    .cfg_quota_fixed (cfg_quota_fixed),
-    .cfg_quota       (cfg_quota),
-    .cfg_epoch_log2  (cfg_epoch_log2),
+    .cfg_quota_fixed (dist_quota_fixed),
+    .cfg_quota       (dist_quota),
+    .cfg_epoch_log2  (dist_epoch_log2),
     .busy            (dist_busy)
   );
 
   // SLICES
   gmc_slice u_slice0 (
     .clk            (slice_clk[0]),
-    .rst_n          (core_reset_n),
+    .rst_n          (partition_reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:0]),
@@ -385,7 +389,7 @@ module gmc_top
 
   gmc_slice u_slice1 (
     .clk            (slice_clk[1]),
-    .rst_n          (core_reset_n),
+    .rst_n          (partition_reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:8]),
@@ -426,7 +430,7 @@ module gmc_top
 
   gmc_slice u_slice2 (
     .clk            (slice_clk[2]),
-    .rst_n          (core_reset_n),
+    .rst_n          (partition_reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:16]),
@@ -467,7 +471,7 @@ module gmc_top
 
   gmc_slice u_slice3 (
     .clk            (slice_clk[3]),
-    .rst_n          (core_reset_n),
+    .rst_n          (partition_reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[31:24]),
@@ -509,7 +513,7 @@ module gmc_top
   // MISS ARBITER
   gmc_top_miss_arbiter u_miss_arbiter (
     .clk             (clk),
-    .rst_n           (core_active[ACTIVE_MISS]),
+    .rst_n           (core_active[ACTIVE_CONTROL]),
     .miss_req_valid  (miss_req_valid),
     .miss_req_addr   (miss_req_addr),
     .miss_req_entry  (miss_req_entry),
@@ -519,7 +523,7 @@ module gmc_top
     .miss_addr       (miss_addr),
     .miss_tag        (miss_tag),
     .miss_sent       (miss_sent),
-    .in_flight       (miss_in_flight),
+    .busy            (miss_busy),
     .slice_hold_next (miss_hold_next)
   );
 
@@ -528,7 +532,7 @@ module gmc_top
     .ROWS (ROWS)
   ) u_fill_receiver (
     .clk             (clk),
-    .rst_n           (core_active[ACTIVE_FILL]),
+    .rst_n           (core_active[ACTIVE_CONTROL]),
     .open_next       (core_reset_n),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -538,8 +542,7 @@ module gmc_top
     .fill_wr_valid   (fill_wr_valid),
     .fill_wr_entry   (fill_wr_entry),
     .fill_wr_data    (fill_wr_data),
-    .full            (fill_full),
-    .in_flight       (fill_in_flight),
+    .busy            (fill_busy),
     .drop            (fill_unknown),
     .slice_hold_next (fill_hold_next)
   );
@@ -547,7 +550,7 @@ module gmc_top
   // FILL SEQUENCER
   gmc_top_fill_sequencer u_fill_sequencer (
     .clk             (clk),
-    .rst_n           (core_active[ACTIVE_SEQUENCER]),
+    .rst_n           (core_active[ACTIVE_CONTROL]),
     .op_req          (op_req),
     .op_kind         (op_kind),
     .op_client       (op_client),
@@ -556,7 +559,7 @@ module gmc_top
     .seq_op          (seq_op),
     .seq_bank        (seq_bank),
     .seq_client      (seq_client),
-    .in_flight       (op_in_flight),
+    .busy            (op_busy),
     .dist_hold_next  (op_dist_hold_next),
     .slice_hold_next (op_hold_next)
   );
@@ -594,19 +597,20 @@ module gmc_top
   );
 
   // REGISTER FILE
-  // Quiet is formed from flops beside the register file and registered once more. The terms trail
-  // the work they show by a few cycles at most, which the run of quiet cycles before an
+  // Quiet is formed in two register stages from flops near their sources. The terms trail the
+  // work they show by a few cycles at most, which the run of quiet cycles before an
   // invalidation covers.
   always_ff @(posedge clk) begin
     if (!core_active[ACTIVE_REGISTERS]) begin
       slice_pending_seen <= '0;
       wake_seen <= 1'b0;
+      control_busy <= 1'b0;
       quiet <= 1'b0;
     end else begin
       slice_pending_seen <= slice_pending;
       wake_seen <= |wake;
-      quiet <= ~(wake_seen | dist_busy_seen | |slice_busy_seen | |slice_pending_seen | miss_valid | miss_in_flight |
-                 fill_full | fill_in_flight | seq_valid | op_in_flight);
+      control_busy <= dist_busy_seen | |slice_busy_seen | miss_busy | fill_busy | op_busy;
+      quiet <= ~(wake_seen | control_busy | |slice_pending_seen);
     end
   end
 
@@ -634,13 +638,21 @@ module gmc_top
 
   // INVALIDATE TRANSPORT
   // Each slice takes the pulse from a register of its own beside its pins. The cycle that this
-  // adds comes before the first request that the reopened ports can accept reaches a bank.
+  // adds comes before the first request that the reopened ports can accept reaches a bank. The
+  // registers need no reset, because the pulse is low from the first edge of a core reset, which
+  // the slices see for several cycles more.
   always_ff @(posedge clk) begin
-    if (!core_active[ACTIVE_REGISTERS]) begin
-      slice_invalidate <= '0;
-    end else begin
-      slice_invalidate <= {SLICES{invalidate}};
-    end
+    slice_invalidate <= {SLICES{invalidate}};
+  end
+
+  // CONFIGURATION TRANSPORT
+  // The distribution partition takes the settings from copies beside its pins, a cycle after the
+  // register file, whose own registers also feed the read multiplexer. The wake on a settings
+  // write keeps its clock running for the copy.
+  always_ff @(posedge clk) begin
+    dist_quota_fixed <= cfg_quota_fixed;
+    dist_quota <= cfg_quota;
+    dist_epoch_log2 <= cfg_epoch_log2;
   end
 
   // ROOT CLOCK GATES
@@ -650,7 +662,7 @@ module gmc_top
 
   gmc_top_clock_gating u_clock_gating (
     .clk             (clk),
-    .rst_n           (core_active[ACTIVE_GATES]),
+    .rst_n           (core_active[ACTIVE_CONTROL]),
     .core_reset_n    (core_reset_n),
     .test_mode       (test_mode),
     .wake            (wake),

@@ -27,6 +27,7 @@ module gmc_top_clock_gating
   logic                  dist_hold;
   logic [SLICES-1:0]     slice_hold;
   logic [SLICES:0]       busy;
+  logic [SLICES:0]       busy_last;                // busy a cycle ago, which clears the counters
   logic [SLICES:0]       enable;
   logic [COUNT_BITS-1:0] idle_count [SLICES+1];
 
@@ -61,16 +62,24 @@ module gmc_top_clock_gating
   assign busy[SLICES] = |wake | dist_hold | dist_busy_seen | |slice_busy_seen;
 
   // IDLE COUNTERS
+  // The counters are cleared by the busy terms of the cycle before, which keeps the wake's long
+  // wires off the counter logic. The enable takes the terms at once and those of the cycle
+  // before, which covers the cycle in which an expired counter has not yet been cleared. A gate
+  // then closes a cycle later than it would otherwise.
+  always_ff @(posedge clk) begin
+    busy_last <= busy;
+  end
+
   for (genvar gate = 0; gate <= SLICES; gate++) begin : gen_idle
     always_ff @(posedge clk) begin
-      if (!rst_n || busy[gate]) begin
+      if (!rst_n || busy_last[gate]) begin
         idle_count[gate] <= '0;
       end else if (!idle_count[gate][COUNT_BITS-1]) begin
         idle_count[gate] <= idle_count[gate] + 1'b1;
       end
     end
 
-    assign enable[gate] = busy[gate] | ~idle_count[gate][COUNT_BITS-1] | ~core_reset_n;
+    assign enable[gate] = busy[gate] | busy_last[gate] | ~idle_count[gate][COUNT_BITS-1] | ~core_reset_n;
   end
 
   always_ff @(posedge clk) begin

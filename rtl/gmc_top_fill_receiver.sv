@@ -20,27 +20,29 @@ module gmc_top_fill_receiver
   output logic [ROWS*ENTRY_BITS-1:0]    fill_wr_entry,   // one copy for each slice row
   output logic [ROWS*LINE_BITS-1:0]     fill_wr_data,
 
-  output logic                          full,
-  output logic                          in_flight,       // a beat is on its way to a bank
+  output logic                          busy,            // registered: a beat held or on its way to a bank
   output logic                          drop,            // tag names no bank
   output logic [SLICES-1:0]             slice_hold_next
 );
 
-  localparam int ROW_BANKS = BANKS / ROWS;
+  localparam int TAKE_COPIES = 4;
+  localparam int TAKE_BITS = LINE_BITS / TAKE_COPIES;
 
-  logic [2:0]            bank;
-  logic [ENTRY_BITS-1:0] entry;
-  logic [LINE_BITS-1:0]  data;
-  logic                  take;                    // copy of fill_ready for the load enables
-  logic                  accept;
-  logic                  forward;
-  logic                  full_next;
-  logic [BANKS-1:0]      buffer_ready;            // the banks' ready, a cycle old
-  logic [BANKS-1:0]      send;
-  logic [BANKS-1:0]      sent;                    // beat leaves the receiver
-  logic [BANKS-1:0]      sent_late;
-  logic [BANKS-1:0]      sent_last;
-  logic [BANKS-1:0]      stale;
+  logic                   full;
+  logic [2:0]             bank;
+  logic [ENTRY_BITS-1:0]  entry;
+  logic [LINE_BITS-1:0]   data;
+  logic                   take;                    // copy of fill_ready for the control logic
+  logic [TAKE_COPIES-1:0] take_data;               // and copies for the holding register's load enable
+  logic                   accept;
+  logic                   forward;
+  logic                   full_next;
+  logic [BANKS-1:0]       buffer_ready;            // the banks' ready, a cycle old
+  logic [BANKS-1:0]       send;
+  logic [BANKS-1:0]       sent;                    // beat leaves the receiver
+  logic [BANKS-1:0]       sent_late;
+  logic [BANKS-1:0]       sent_last;
+  logic [BANKS-1:0]       stale;
 
   // TRANSPORT TO THE RECEIVER
   always_ff @(posedge clk) begin
@@ -81,11 +83,12 @@ module gmc_top_fill_receiver
   assign accept = fill_valid & take;
   assign full_next = accept | (full & ~forward);
 
-  // The port's ready has a flop of its own beside the pin, apart from the copy that drives the
-  // holding register's wide load enable.
+  // The port's ready has a flop of its own beside the pin, apart from the copies that drive the
+  // holding register's wide load enable, a quarter of the line each.
   always_ff @(posedge clk) begin
     fill_ready <= open_next & ~full_next;
     take <= open_next & ~full_next;
+    take_data <= {TAKE_COPIES{open_next & ~full_next}};
   end
 
   always_ff @(posedge clk) begin
@@ -104,13 +107,21 @@ module gmc_top_fill_receiver
   always_ff @(posedge clk) begin
     if (take) begin
       entry <= fill_tag[ENTRY_BITS-1:0];
-      data <= fill_data;
+    end
+  end
+
+  for (genvar part = 0; part < TAKE_COPIES; part++) begin : gen_take
+    always_ff @(posedge clk) begin
+      if (take_data[part]) begin
+        data[part*TAKE_BITS +: TAKE_BITS] <= fill_data[part*TAKE_BITS +: TAKE_BITS];
+      end
     end
   end
 
   // TRANSPORT TO THE BANKS
-  // The row registers copy the beat one edge after it is sent. The holding register can reload
-  // on that edge at the earliest, so the copy still takes the beat that was sent.
+  // The row registers copy the holding register on every edge, so that no wide load enable has
+  // to reach them. The holding register keeps a beat for the cycle after it is sent, so the row
+  // copy holds it in the cycle that the bank takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_wr_valid <= '0;
@@ -119,16 +130,18 @@ module gmc_top_fill_receiver
     end
   end
 
-  for (genvar row = 0; row < ROWS; row++) begin : gen_row
-    always_ff @(posedge clk) begin
-      if (|sent[row*ROW_BANKS +: ROW_BANKS]) begin
-        fill_wr_entry[row*ENTRY_BITS +: ENTRY_BITS] <= entry;
-        fill_wr_data[row*LINE_BITS +: LINE_BITS] <= data;
-      end
-    end
+  always_ff @(posedge clk) begin
+    fill_wr_entry <= {ROWS{entry}};
+    fill_wr_data <= {ROWS{data}};
   end
 
-  assign in_flight = |sent | |sent_late;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= full | |sent_late | |sent_last;
+    end
+  end
 
   // SLICE CLOCK HOLD
   // The hold is formed from the holding register and not from the port, which keeps the port's

@@ -18,7 +18,7 @@ module gmc_top_miss_arbiter
   output logic [MISS_TAG_BITS-1:0]     miss_tag,
 
   output logic                         miss_sent,
-  output logic                         in_flight,       // a taken pulse is on its way to a bank
+  output logic                         busy,            // registered: a request chosen, on the port or being taken
   output logic [SLICES-1:0]            slice_hold_next  // miss register or taken pulse next cycle
 );
 
@@ -151,7 +151,13 @@ module gmc_top_miss_arbiter
     end
   end
 
-  assign in_flight = chosen_valid | |taken | |taken_late;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= chosen_valid | miss_valid | |taken | |taken_late;
+    end
+  end
 
   // SLICE CLOCK HOLD
   // A slice keeps its clock while its miss waits on the port, as well as for the taken pulse.

@@ -5,10 +5,23 @@ module gmc_top_reset #(
   input  logic              clk,
   input  logic              rst_n,               // raw pin
   input  logic              reg_rst_n,           // raw pin
-  output logic              core_reset_n,        // to the partitions, which register it once
+  output logic              partition_reset_n,   // to the partitions, which register it once
+  output logic              core_reset_n,        // to the top's ready, wake and gate logic
   output logic [COPIES-1:0] core_active,         // the same reset registered once, for the top's own logic
   output logic              handshake_reset_n    // register reset, for the core side of the handshake
 );
+
+  // The partitions have a synchronizer of their own, so that its output drives only their five
+  // reset pins at the four corners and the hub, and not the top's logic as well. The two may
+  // resolve a cycle apart. A request taken in the first cycle of ready reaches the distribution
+  // partition three edges after the top's release, when a partition released a cycle later is
+  // already out of reset. On entry the gates open by the top's own synchronizer, which is still
+  // early enough for a gated partition to reach reset by the fifth edge.
+  gmc_sync u_partition_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (partition_reset_n)
+  );
 
   gmc_sync u_core_sync (
     .clk (clk),

@@ -12,40 +12,63 @@ module gmc_top_round_robin #(
 
   logic [WIDTH-1:0] after_last;            // requests after the last grant come first
   logic [WIDTH-1:0] first_pass;
-  logic [WIDTH-1:0] pick;
-  logic [WIDTH-1:0] earlier;
+  logic [WIDTH-1:0] first_earlier;
+  logic [WIDTH-1:0] any_earlier;
+  logic [WIDTH-1:0] last_grant;
+  logic             last_valid;
   logic [WIDTH-1:0] after_grant;
-  logic             picked_below;
+  logic             first_below;
+  logic             any_below;
   logic             granted_below;
 
   assign first_pass = request & after_last;
-  assign pick = |first_pass ? first_pass : request;
   assign found = |request;
 
-  // LOWEST PICKED
+  // LOWEST REQUEST
+  // Both passes are resolved side by side and only then chosen between, which keeps the choice
+  // off the front of the priority chain.
   always_comb begin
-    picked_below = 1'b0;
+    first_below = 1'b0;
+    any_below = 1'b0;
     for (int index = 0; index < WIDTH; index++) begin
-      earlier[index] = picked_below;
-      picked_below = picked_below | pick[index];
+      first_earlier[index] = first_below;
+      any_earlier[index] = any_below;
+      first_below = first_below | first_pass[index];
+      any_below = any_below | request[index];
     end
   end
 
-  assign grant = pick & ~earlier;
+  assign grant = |first_pass ? first_pass & ~first_earlier : request & ~any_earlier;
 
   // POINTER
+  // The pointer moves a cycle after the grant, which keeps it off the grant's path. Both users
+  // leave a granted request out for several cycles, so the late pointer costs no fairness.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      last_grant <= grant;
+    end
+  end
+
   always_comb begin
     granted_below = 1'b0;
     for (int index = 0; index < WIDTH; index++) begin
       after_grant[index] = granted_below;
-      granted_below = granted_below | grant[index];
+      granted_below = granted_below | last_grant[index];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '0;
-    end else if (advance) begin
+    end else if (last_valid) begin
       after_last <= after_grant;
     end
   end
