@@ -266,3 +266,70 @@ dict for {partitions instances} $shared_members {
 }
 
 keep_in_box control $control $control_box
+
+# RESET
+# The register that feeds every partition, the core reset synchronizer, stands
+# in the band beside the hub's west edge, the free top area nearest the middle
+# of the die, on the side where the reset pins enter. Its first stage joins it.
+proc reached_partitions {inst} {
+  set reached {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        lappend reached [[$iterm getInst] getName]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $reached]
+}
+
+set partition_names [lsort [lmap partition [partition_instances] {$partition getName}]]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach partition [partition_instances] {
+  set outline [$partition getBBox]
+  if {$partition eq [$block findInst u_dist]} {
+    continue
+  }
+  if {[$outline yMax] <= ([$hub yMin] + [$hub yMax]) / 2} {
+    set band_low [expr {max($band_low, [$outline yMax] + $halo)}]
+  } else {
+    set band_high [expr {min($band_high, [$outline yMin] - $halo)}]
+  }
+}
+set band_middle [expr {($band_low + $band_high) / 2}]
+set reset {}
+foreach inst [$block getInsts] {
+  if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]] && [reached_partitions $inst] eq $partition_names} {
+    lappend reset $inst
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [regexp {^S?DFF|^SDF} [[[$driver getInst] getMaster] getName]]} {
+      lappend reset [$driver getInst]
+    }
+  }
+}
+if {[llength $reset] > 0} {
+  keep_in_box reset $reset [list [expr {[$hub xMin] - $halo - $transport_depth}] [expr {$band_middle - $transport_depth / 2}] \
+                               [expr {[$hub xMin] - $halo}] [expr {$band_middle + $transport_depth / 2}]]
+}
