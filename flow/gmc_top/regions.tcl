@@ -237,40 +237,28 @@ foreach inst [$block getInsts] {
 }
 
 # SHARED TRANSPORT REGISTERS
-# Registers that feed the same partitions stand together at the middle of
-# their pins if that spot is free top area. Near the control units they join
-# them, and elsewhere they are left to the placer.
-set partition_boxes [lmap partition [partition_instances] {
-  set outline [$partition getBBox]
-  list [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $halo}] [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $halo}]
-}]
+# Registers that feed the same partitions join the control units when the
+# middle of their pins lies among them. Elsewhere they are left to the placer,
+# which sets them between their source and their pins better than a box at
+# the pins did, where the wire from the source took the whole cycle.
 dict for {partitions instances} $shared_members {
   lassign [pin_span [dict get $shared_pins $partitions]] x_low y_low x_high y_high
   set x [expr {($x_low + $x_high) / 2}]
   set y [expr {($y_low + $y_high) / 2}]
-  set box [clip_to_core [list [expr {$x - $transport_depth / 2}] [expr {$y - $transport_depth / 2}] \
-                           [expr {$x + $transport_depth / 2}] [expr {$y + $transport_depth / 2}]]]
+  set box [list [expr {$x - $transport_depth / 2}] [expr {$y - $transport_depth / 2}] \
+              [expr {$x + $transport_depth / 2}] [expr {$y + $transport_depth / 2}]]
   if {[overlaps $box $control_box]} {
     lappend control {*}$instances
-    continue
-  }
-  set free 1
-  foreach other [concat $fenced $partition_boxes] {
-    if {[overlaps $box $other]} {
-      set free 0
-    }
-  }
-  if {$free} {
-    keep_in_box shared_[join $partitions _] $instances $box
   }
 }
 
 keep_in_box control $control $control_box
 
 # RESET
-# The register that feeds every partition, the core reset synchronizer, stands
-# in the band beside the hub's west edge, the free top area nearest the middle
-# of the die, on the side where the reset pins enter. Its first stage joins it.
+# The register that feeds every partition, the partitions' reset
+# synchronizer, stands in the band beside the hub's west edge, the free top
+# area nearest the middle of the die, on the side where the reset pins enter.
+# Its first stage joins it.
 proc reached_partitions {inst} {
   set reached {}
   set frontier {}
