@@ -11,6 +11,7 @@ proc buffer_bare_ports {buffer_name skipped_ports} {
     error "PORT BUFFERS: no cell $buffer_name"
   }
   set count 0
+  set index 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skipped_ports} {
@@ -26,8 +27,11 @@ proc buffer_bare_ports {buffer_name skipped_ports} {
       continue
     }
 
-    set buffer [odb::dbInst_create $block $master "port_buffer_$count"]
-    set inner [odb::dbNet_create $block "port_buffer_net_$count"]
+    while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_buffer_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_buffer_net_$index]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner
