@@ -69,6 +69,7 @@ $(ABSTRACT_DIR)/%.lib: $(call level_dir,%)/5_place.odb flow/common/model.tcl
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.model.log flow/common/model.tcl
 
 $(call level_dir,gmc_top)/5_place.odb: $(ABSTRACT_DIR)/gmc_slice.lib $(ABSTRACT_DIR)/gmc_dist.lib
+$(call level_dir,gmc_top)/5_place.odb: flow/gmc_top/regions.tcl
 
 # PICTURES AND CHECKS
 # Cells are drawn only where a row is a pixel or more, so the partitions are

@@ -40,7 +40,7 @@ model = ["sim/fakeram7_64x256.v"]
 
 # PORT BUDGETS
 # Where the specification times a port in one mode only, the other mode keeps the same budget. The scan ports
-# take half the clk period after uncertainty in functional mode.
+# carry no data in functional mode and keep no outside budget there.
 
 [[timing.port]]
 name = ["tri*", "sta*"]
@@ -65,12 +65,6 @@ name = ["reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.404]
-output_ns = [0.0, 0.404]
 
 [[timing.port]]
 name = "*"
@@ -111,8 +105,8 @@ reason = "register acknowledge from clk into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.write", "u_register_port.address", "u_register_port.write_data"]
-reason = "register fields, frozen while the request is high and read only on the synchronized request"
+from = ["u_register_port.write", "u_register_port.address", "u_register_port.write_data", "u_register_port.quota_valid"]
+reason = "register fields and the quota bounds flag, frozen while the request is high and read only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
