@@ -34,8 +34,17 @@ step place-partitions make -j 2 gmc_slice-place gmc_dist-place
 step place-top make gmc_top-place
 
 # CONSTRAINTS ON THE PLACED LEVELS
+# The three levels are checked side by side, and each is then counted as a step.
 for level in gmc_slice gmc_dist gmc_top; do
-  step early-$level signoff run signoff/$level.toml --early build/flow/$level/5_place.def --out build/ci/early-$level
+  (
+    signoff run signoff/$level.toml --early build/flow/$level/5_place.def --out build/ci/early-$level \
+      > build/ci/early-$level.out 2>&1
+    echo $? > build/ci/early-$level.rc
+  ) &
+done
+wait
+for level in gmc_slice gmc_dist gmc_top; do
+  step early-$level bash -c "cat build/ci/early-$level.out; exit \$(cat build/ci/early-$level.rc 2>/dev/null || echo 1)"
 done
 
 # FLOORPLAN AND SCAN TARGETS
