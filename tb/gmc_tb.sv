@@ -1426,14 +1426,18 @@ module gmc_tb;
     reg_write_value(REG_QUOTA, 32'h0000_3311);
     reg_write_value(REG_CONTROL, 32'd1);
     reg_write_value(REG_EPOCH, 32'd9);
-    stream_pattern = PATTERN_SET;
+
+    // Mostly hits, so that the ports keep taking requests through every register reset.
+    stream_pattern = PATTERN_COLD_MIX;
+    cold_percent = 5;
     set_low = 0;
     set_high = 15;
     tag_low = 0;
-    tag_high = 9;
+    tag_high = 3;
     fill_delay_min = 5;
     fill_delay_max = 80;
     start_streams(70);
+    wait_edges(600);
     reader_on = 1'b1;
     fork
       id_reader();
