@@ -43,7 +43,7 @@ $(1)-$(3): $(call level_dir,$(1))/$(2)_$(3).odb
 endef
 
 define flow_level
-$(call flow_stage,$(1),1,floorplan,$(AREA_DIR)/gmc_slice.tcl $(AREA_DIR)/gmc_dist.tcl flow/common/geometry.tcl flow/common/read.tcl $(2))
+$(call flow_stage,$(1),1,floorplan,$(SYNTH_ROOT)/$(1)/$(1).v $(AREA_DIR)/gmc_slice.tcl $(AREA_DIR)/gmc_dist.tcl flow/common/geometry.tcl flow/common/read.tcl $(2))
 $(call flow_stage,$(1),2,macros,$(call level_dir,$(1))/1_floorplan.odb)
 $(call flow_stage,$(1),3,pins,$(call level_dir,$(1))/2_macros.odb flow/common/pins.tcl)
 $(call flow_stage,$(1),4,pdn,$(call level_dir,$(1))/3_pins.odb)
