@@ -266,20 +266,20 @@ def epoch_case():
     case = CaseWriter("Quotas from one epoch of hits: each class hits at one recency position in its own set.")
     case.reg_expect(REG_QUOTA_NOW, 0x2222, "quotas at reset")
     homes = {class_id: (2 * class_id, 9 + class_id) for class_id in range(CLASSES)}
-    for class_id, (bank, set_index) in homes.items():
-        for tag in range(WAYS):
-            case.access(class_id, line_address(bank, set_index, tag))
 
-    # Cycling over the k most recent lines of a full set hits at position k-1 every time.
+    # Cycling over the k lines of a set, oldest first, hits at position k-1 every time.
     cycle = {0: 1, 1: 3, 2: 5, 3: 2}
     rounds = {0: 20, 1: 40, 2: 60, 3: 30}
+    for class_id, (bank, set_index) in homes.items():
+        for tag in range(cycle[class_id]):
+            case.access(class_id, line_address(bank, set_index, tag))
     pointer = {class_id: 0 for class_id in range(CLASSES)}
     while any(rounds.values()):
         for class_id in range(CLASSES):
             if rounds[class_id] == 0:
                 continue
             bank, set_index = homes[class_id]
-            tag = WAYS - cycle[class_id] + pointer[class_id]
+            tag = pointer[class_id]
             pointer[class_id] = (pointer[class_id] + 1) % cycle[class_id]
             rounds[class_id] -= 1
             assert case.request(class_id, line_address(bank, set_index, tag)) == "hit"
@@ -287,7 +287,9 @@ def epoch_case():
     case.lines.append("// hits by class and position: " + "; ".join(
         f"class {class_id} " + " ".join(str(count) for count in case.cache.counts[class_id]) for class_id in range(CLASSES)))
 
-    # The first epoch ends 4096 cycles after the reset, the second at 8192.
+    # The first epoch ends 4096 cycles after the reset and takes up to 128 more to compute, the
+    # second ends at 8192. The hits must all fall in the first.
+    case.wait_until(3900)
     case.cache.end_epoch()
     if case.cache.epoch_tie:
         raise Ambiguous("a tie decided the quotas")

@@ -1016,8 +1016,9 @@ module gmc_tb;
         OP_REG_WRITE: reg_write_value(register, line[31:0]);
         OP_REG_EXPECT: reg_expect(register, line[31:0]);
         OP_WAIT_UNTIL: begin
+          $display("case %s step %0d: edge %0d after the reset, waiting until %0d", file, steps, edge_count - core_release_edge, line);
           if (edge_count - core_release_edge > longint'(line))
-            fail($sformatf("case %s step %0d: edge %0d after reset is already past %0d", file, steps, edge_count - core_release_edge, line));
+            fail($sformatf("case %s step %0d: edge %0d after the reset is already past %0d", file, steps, edge_count - core_release_edge, line));
           while (edge_count - core_release_edge < longint'(line))
             @(posedge clk);
         end
