@@ -32,6 +32,7 @@ step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --
 step synthesis make synth
 step place-partitions make -j 2 gmc_slice-place gmc_dist-place
 step place-top make gmc_top-place
+step place-revision-B make -j 2 gmc_top-place REVISION=B
 
 # CONSTRAINTS ON THE PLACED LEVELS
 # The three levels are checked side by side, and each is then counted as a step.
@@ -49,6 +50,7 @@ done
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-A make flow-check REVISION=A
+step floorplan-B make flow-check REVISION=B
 step scan-shift make scan-check
 
 echo "${#failures[@]} failing step(s): ${failures[*]:-none}"
