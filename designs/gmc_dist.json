@@ -30,7 +30,7 @@
       "tb/gmc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

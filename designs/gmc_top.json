@@ -42,7 +42,7 @@
       "tb/gmc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

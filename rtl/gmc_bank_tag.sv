@@ -65,8 +65,13 @@ module gmc_bank_tag
   // The write-back follows its fill by one cycle, so the fill's word is still
   // held on the memory output and only the victim way's field is replaced.
   always_comb begin
-    write_word = word;
-    write_word[access_way*WAY_FIELD +: WAY_FIELD] = {4'b0, access_class, access_tag};
+    for (int way = 0; way < WAYS; way++) begin
+      if (access_way == WAY_BITS'(way)) begin
+        write_word[way*WAY_FIELD +: WAY_FIELD] = {4'b0, access_class, access_tag};
+      end else begin
+        write_word[way*WAY_FIELD +: WAY_FIELD] = word[way*WAY_FIELD +: WAY_FIELD];
+      end
+    end
   end
 
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
