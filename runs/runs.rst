@@ -143,3 +143,75 @@ in the last column.
      - -
      - -
      - ``slice-pin-edge.rst``
+   * - place-2
+     - 1151052
+     - gmc_slice
+     - A
+     - placement
+     - -38.6
+     - -109
+     - -
+     - 0
+     - -
+     - 6,380
+     - ``top-transport.rst``
+   * - place-2
+     - 1151052
+     - gmc_dist
+     - A
+     - placement
+     - -7.3
+     - -13
+     - -
+     - 0
+     - -
+     - 8,207
+     - ``top-transport.rst``
+   * - place-2
+     - 1151052
+     - gmc_top
+     - A
+     - placement
+     - -5.4
+     - -5
+     - -
+     - 0
+     - -
+     - 1,013
+     - ``top-transport.rst``
+   * - place-2
+     - 1151052
+     - gmc_slice
+     - B
+     - placement
+     - -25.3
+     - -718
+     - -
+     - 0
+     - -
+     - 6,380
+     - ``top-transport.rst``
+   * - place-2
+     - 1151052
+     - gmc_dist
+     - B
+     - placement
+     - +3.9
+     - 0
+     - -
+     - 0
+     - -
+     - 8,207
+     - ``top-transport.rst``
+   * - place-2
+     - 1151052
+     - gmc_top
+     - B
+     - placement
+     - +11.2
+     - 0
+     - -
+     - 0
+     - -
+     - 1,013
+     - ``top-transport.rst``
