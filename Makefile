@@ -15,3 +15,9 @@ all: synth gmc_top-place
 
 ci:
 	scripts/ci.sh
+
+# README PICTURE
+# doc/layout.png is made from the placed top's picture by this rule.
+.PHONY: layout-picture
+layout-picture: $(abspath $(BUILD))/flow/gmc_top/5_place.png
+	convert $< -resize 900x -strip doc/layout.png
