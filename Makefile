@@ -9,6 +9,7 @@ include tb/bench.mk
 include flow/flow.mk
 include scan/scan.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 .PHONY: all ci
 all: synth gmc_top-place
