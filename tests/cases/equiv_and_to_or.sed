@@ -1,0 +1,2 @@
+# Deliberate bad case for the equivalence check: the first two-input AND of a netlist becomes an OR.
+0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /
