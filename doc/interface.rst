@@ -196,7 +196,7 @@ Requests
 A request is accepted on a rising edge of ``clk`` at which ``P_req_valid``
 and ``P_req_ready`` are both high. A port accepts at most one request a cycle.
 
-* Ready comes from a register and never depends on valid in the same cycle.
+* Ready is formed from registers alone and never depends on valid.
 * The block samples a request only on its accepting edge. A client may change
   or withdraw a request that has not been accepted.
 * Ready falls when the port's queue of 16 requests cannot take two more,
@@ -252,6 +252,11 @@ A miss sends one miss request for its line. ``miss_valid`` stays high, with
 edge. Several requests for a line that is already being fetched share one
 miss request.
 
+* ``miss_valid`` is low for at least one cycle after each request is taken,
+  so the port sends at most one request every two cycles.
+* Requests from one bank (one value of ``miss_tag`` bits 6:4) are valid on
+  the port at least five cycles apart.
+
 The bank field of ``miss_tag`` has three bits. With one bank a slice only four
 banks exist, and bit 6 is zero. An entry is in use from its miss request until
 its fill has been returned to every request that waits for it, so a tag is
@@ -264,14 +269,19 @@ line at ``miss_addr``.
 * Fills may come in any order and after any delay.
 * ``fill_ready`` comes from a register and never depends on ``fill_valid``.
   The port takes at most one beat every two cycles. Ready stays low while an
-  earlier beat waits for a full fill buffer at its bank and while the core is
-  in reset.
+  earlier beat waits for its bank and while the core is in reset.
+* Beats for one bank are passed on to it at least four cycles apart. A beat
+  right behind one for the same bank therefore waits, and keeps
+  ``fill_ready`` low for two more cycles than a beat for another bank would.
+  A beat also waits while its bank's fill buffer is full.
 * A fill whose tag names no bank, or an entry with no miss request
   outstanding, is dropped and counted in ``FILL_DROPS``. No beat results.
-* The L1 must send no other fill. A stray or repeated fill is checked only
-  when it reaches its bank, and if its entry has sent a new miss request by
-  then, the block takes it as that miss's data. The miss tag carries no
-  sequence number, so the block cannot tell the two apart.
+* The L1 must send no other fill. Every fill must name a miss request that
+  the block sent after the last core reset and that has had no fill yet. A
+  stray or repeated fill is checked only when it reaches its bank, and if its
+  entry has sent a new miss request by then, the block takes it as that
+  miss's data. The miss tag carries no sequence number, so the block cannot
+  tell the two apart.
 
 Replacement and way quotas
 --------------------------
@@ -299,12 +309,13 @@ The way-partitioning controller counts, for each class and each rank, the
 lookups that hit a way of that rank (the rank before the hit), over all
 banks, in 16-bit saturating counters. Waiters, replays and misses are not
 counted. After 2 to the power ``EPOCH`` cycles of counting it computes new
-quotas, which takes at most 128 cycles. Only cycles in which the
-distribution partition's clock runs are counted, so an epoch stands still
-while the block is idle, and quotas learned from traffic are not replaced by
-those of an empty epoch. Hits in that time are not counted.
-The new quotas are then in force and in ``QUOTA_NOW``, the counters are
-cleared and counting starts again.
+quotas, which takes at most 128 cycles, and hits in that time are not
+counted. The new quotas are then in force and in ``QUOTA_NOW``, the counters
+are cleared and counting starts again.
+
+An epoch counts only the cycles in which the distribution partition's clock
+runs (see Idle). It stands still while the block is idle, so quotas learned
+from traffic are not replaced by those of an empty epoch.
 
 * Every class starts with one way, and the other four ways are handed out
   in steps.
@@ -405,22 +416,29 @@ ignore writes. Other addresses read 0 and ignore writes.
 Idle
 ----
 
-Each partition's clock stops after 64 cycles in which it has nothing to do,
-and starts again when a request, a fill, a pending miss or a write to
-``CONTROL``, ``QUOTA`` or ``EPOCH`` needs it. The effects seen at the ports
-are the idle latency above and the pause of the quota epoch. A slice whose bank holds
-a miss request that the L1 has not taken keeps its clock.
+Each partition's clock stops when the partition has had nothing to do for
+64 cycles. The gates learn of that work one or two cycles late, so the clock
+stops 65 or 66 cycles after the last work. It starts again when a request, a
+fill, a pending miss or a write to ``CONTROL``, ``QUOTA`` or ``EPOCH`` needs
+it. An accepted request starts every clock at once. ``STATUS`` bit 0 is set
+while every clock is stopped.
+
+The effects seen at the ports are the latency from idle (see Latency) and the
+pause of the quota epoch. A slice whose bank holds a miss request that the L1
+has not taken keeps its clock.
 
 Invalidate-all
 --------------
 
-Writing ``COMMAND`` bit 0 invalidates every line. From the cycle in which the
-block performs the write, ready is low on every client port. Requests already accepted are served as usual,
-including their misses, whose fills the L1 must still return. When nothing is
-queued, in flight or outstanding, every line is made invalid at once, the
-register access is acknowledged and ready rises. Requests accepted after that
-miss. Fills are taken throughout. Software issues the command after it has
-rewritten memory that the cache may hold.
+Writing ``COMMAND`` bit 0 invalidates every line. Ready on every client port
+falls one cycle after the ``clk`` edge at which the block performs the write,
+so a request can still be accepted on the edge after it. Requests already
+accepted, that one included, are served as usual with their misses, whose
+fills the L1 must still return. When nothing is queued, in flight or
+outstanding, every line is made invalid at once, the register access is
+acknowledged and ready rises. Requests accepted after that miss. Fills are taken throughout.
+Software issues the command after it has rewritten memory that the cache may
+hold.
 
 Resets
 ------
@@ -467,8 +485,8 @@ rises. ``reg_ack`` is low from the fourth ``reg_clk`` edge after
      - held open
      - unchanged
 
-* The L1 must be reset with ``rst_n`` and must not send a fill for a miss
-  request made before the reset.
+* The L1 must be reset with ``rst_n``, and it drops the misses outstanding
+  at the reset (see Misses and fills).
 * A register access that the core took before its reset completes with the
   data it read. One that it had not taken is performed after the reset, on
   reset values. A core reset during an invalidation ends it, since the reset
