@@ -12,7 +12,9 @@ It leaves out all timing: queues, arbitration, pipelines, miss-table credits,
 clock gating, the register handshake and resets. It is exact only for
 lookups that reach the banks one at a time in a known order, which is how
 the directed cases drive the block, and for epochs whose hits it is told
-about in full.
+about in full. An epoch counts only the cycles in which the distribution
+partition is clocked, so the cases keep the clocks running with cold misses
+wherever an epoch must end on time, and an idle stretch ends no epoch.
 
 Run it to write the directed cases into tests/cases, or with --check to
 compare the files in place with what it would write.
@@ -48,6 +50,8 @@ OP_REG_EXPECT = 6
 OP_WAIT = 7
 OP_EXPECT_MISS = 8
 OP_WAIT_UNTIL = 9
+OP_CLOCKS = 10
+WAIT_LIMIT = (1 << 11) - 1
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -256,6 +260,18 @@ class CaseWriter:
     def wait_until(self, edge):
         self.word(OP_WAIT_UNTIL, f"wait until {edge} cycles after the reset", value=edge)
 
+    def keep_clocks(self, on):
+        self.word(OP_CLOCKS, "cold misses keep the clocks running" if on else "no more cold misses", value=int(on))
+
+    def idle(self, cycles):
+        """A stretch with no traffic, in which the clock gates close and no epoch ends."""
+        self.keep_clocks(False)
+        self.drain()
+        while cycles:
+            step = min(cycles, WAIT_LIMIT)
+            self.wait(step)
+            cycles -= step
+
     def text(self):
         self.word(OP_END, "end")
         return "\n".join(self.lines) + "\n"
@@ -264,6 +280,7 @@ class CaseWriter:
 def epoch_case():
     """Hits by class and position in the first epoch, and the quotas that follow."""
     case = CaseWriter("Quotas from one epoch of hits: each class hits at one recency position in its own set.")
+    case.keep_clocks(True)
     case.reg_expect(REG_QUOTA_NOW, 0x2222, "quotas at reset")
     homes = {class_id: (2 * class_id, 9 + class_id) for class_id in range(CLASSES)}
 
@@ -297,12 +314,18 @@ def epoch_case():
     case.wait_until(4700)
     case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after the first epoch: {quotas}")
 
+    # Longer than an epoch, but idle, so the learned quotas stay in force.
+    case.idle(6000)
+    case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after an idle stretch: {quotas}")
+    case.keep_clocks(True)
+
     # A short epoch with no hits gives every spare way to class 0.
     case.reg_write(REG_EPOCH, 6)
     case.wait(400)
     case.cache.end_epoch()
     quotas = case.cache.controller_quotas
     case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after an epoch without hits: {quotas}")
+    case.keep_clocks(False)
     return case.text()
 
 

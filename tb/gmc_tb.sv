@@ -514,6 +514,8 @@ module gmc_tb;
     beat_line[port][id] = line;
     beat_accept_edge[port][id] = accept_edge;
     beat_kind[port][id] = int'(drive_request[port].kind);
+    if (outstanding_total == 0)
+      last_beat_edge = accept_edge;                 // the stall watchdog starts from here
     outstanding[port]++;
     outstanding_total++;
     if (line_requests.exists(line))
@@ -946,6 +948,27 @@ module gmc_tb;
     drain();
   endtask
 
+  // CLOCK KEEPER
+  bit clocks_kept = 1'b0;
+  bit keeper_running = 1'b0;
+
+  // Cold misses on the last port, each sent some 24 cycles after the last one returned, keep the
+  // clock gates open without hits that the quota controller would count, and leave gaps in which
+  // a drain can find nothing outstanding.
+  task automatic keep_clocks();
+    logic [ADDR_BITS-1:0] line;
+    keeper_running = 1'b1;
+    while (clocks_kept && !finishing) begin
+      line = line_address(random_range(0, BANKS - 1), random_range(SETS / 2, SETS - 1), cold_tag);
+      cold_tag++;
+      issue(CLIENTS - 1, 3, line, KIND_COLD);
+      while ((port_queue[CLIENTS - 1].size() != 0 || drive_valid[CLIENTS - 1] || line_requests.exists(line)) && !finishing)
+        @(posedge clk);
+      wait_edges(24);
+    end
+    keeper_running = 1'b0;
+  endtask
+
   // CASE FILES
   localparam int CASE_WORDS = 8192;
   localparam int OP_END = 0;
@@ -958,6 +981,7 @@ module gmc_tb;
   localparam int OP_WAIT = 7;
   localparam int OP_EXPECT_MISS = 8;
   localparam int OP_WAIT_UNTIL = 9;
+  localparam int OP_CLOCKS = 10;
 
   logic [63:0] case_words [CASE_WORDS];
 
@@ -1022,11 +1046,19 @@ module gmc_tb;
           while (edge_count - core_release_edge < longint'(line))
             @(posedge clk);
         end
+        OP_CLOCKS: begin
+          clocks_kept = line[0];
+          if (clocks_kept && !keeper_running)
+            fork
+              keep_clocks();
+            join_none
+        end
         OP_WAIT, OP_EXPECT_MISS: ;
         default: fail($sformatf("case %s: unknown op %0d", file, op));
       endcase
       wait_edges(gap);
     end
+    clocks_kept = 1'b0;
     drain();
     if (expected_misses.size() != 0)
       fail($sformatf("case %s: %0d expected miss requests never came, the first for line %h", file, expected_misses.size(), expected_misses[0]));
@@ -1216,22 +1248,13 @@ module gmc_tb;
     fill_delay_min = 4;
     fill_delay_max = 30;
 
-    // An epoch lasts its length in cycles even while every clock gate is closed, and an epoch
-    // without hits gives class 0 every spare way.
+    // The epoch counts only cycles in which the distribution partition is clocked, so the reset
+    // quotas outlast an idle stretch longer than an epoch.
     wait_edges(4400);
-    reg_expect(REG_QUOTA_NOW, 32'h0000_1115);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_2222);
 
-    // Cold misses on one port keep the clocks running through the epoch case. Misses are not
-    // counted, so the hits of the case alone decide the quotas.
     pulse_core_reset(10);
-    stream_pattern = PATTERN_COLD_MIX;
-    cold_percent = 100;
-    cold_set_low = SETS / 2;
-    stream_on[CLIENTS - 1] = 1'b1;
-    offer_percent[CLIENTS - 1] = 3;
     run_case("tests/cases/quotas_epoch.hex");
-    stream_on[CLIENTS - 1] = 1'b0;
-    drain();
     run_case("tests/cases/quotas_victims.hex");
   endtask
 
