@@ -284,25 +284,100 @@ by greedy lookahead over the counts, then broadcasts the four quotas to every
 bank and clears the counters. The quotas start at two ways each. A register
 can fix them instead, within the same bounds.
 
+Top transport
+-------------
+
+The slices stand at the corners, 200 to 300 um from the arbiter, sequencer,
+fill receiver and gating logic below the hub, too far for a turn from a
+slice's output back to its input in one cycle. Every handshake between them
+therefore crosses a register at each end.
+
+* The slices' miss requests, op requests, fill-buffer ready and busy flags
+  are registered below the hub before any logic reads them.
+* The taken, grant, fill-write and invalidate pulses leave through
+  registers beside each slice's pins, and the fill data through one copy for
+  each slice row.
+* The miss arbiter's and the sequencer's choices are registered before they
+  steer the address multiplexer and the allocator slot.
+* A bank is left out of a choice for the cycles in which its registered copy
+  still shows a request, op or ready that has already been used.
+
+The grant still reaches the bank in the cycle in which its slot leaves for
+``gmc_dist``, as the bank's op FIFO needs. The costs, in cycles against a top
+without these registers, are listed below. Hits and their 11-cycle latency
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Cycles
+     - Added
+   * - a bank's miss request to ``miss_valid``
+     - 3
+     - 2
+   * - an accepted fill beat to its bank's fill write
+     - 3
+     - 2
+   * - a bank's op request to its allocator slot
+     - 3
+     - 2
+   * - a fill beat to the primary's beat (fill write and op request)
+     -
+     - 4
+   * - each replay of a waiter (op request)
+     -
+     - 2
+   * - one bank's miss requests, at the least
+     - 5 apart
+     - 3
+   * - one bank's op requests, at the least
+     - 4 apart
+     - 2
+   * - one bank's fill writes, at the least
+     - 4 apart
+     - 2
+
+The miss port still sends at most one request every other cycle, and the
+fill port takes at most one beat every other cycle. The top's flops grew from
+955 to 2,047. None of them is gated, so they add to idle power.
+
 Idle and invalidate
 -------------------
 
-Each root gate has a counter of cycles without a busy term and closes when it
-reaches 64. Any busy term clears the counter.
+Each root gate has a counter of idle cycles and closes when it reaches 64.
 
-* The dist gate stays open for a registered port valid, the dist's own busy
-  flag, a busy slice, a sequencer op, a beat in the fill receiver and a
-  register write of the settings, which the dist registers.
-* Each slice gate stays open while the dist is busy (a client queue or a bank
-  request register is occupied), while the slice is busy, while the top holds
-  a miss or a fill beat for one of its banks and while the sequencer has an op
-  for it.
-* Every gate is open during an invalidation and while the core is in reset.
+* The dist gate stays open for a port request, the dist's own busy flag, a
+  busy slice, a sequencer slot, a beat in the fill receiver and a register
+  write of the settings, which the dist registers.
+* Each slice gate stays open for a port request, while the dist is busy (a
+  client queue or a bank request register is occupied), while the slice is
+  busy, while the top holds a miss, a taken pulse, a fill beat or a grant for
+  one of its banks, and during an invalidation.
+* Every gate is open while the core is in reset.
 
-Invalidate-all is a register command. Every client ready is held low until
-the block has no queued request, no op in flight, no miss outstanding and no
-fill buffered. Then every valid bit is cleared in one cycle, the register
-access is acknowledged and ready is released. Fills are taken meanwhile.
+A port request opens every gate at once, from copies of the port input
+registers' valid flags that load on the same edge (see Root-gate enable for
+where they stand). The gates then open for edge 1, and a lookup reaches its slice at
+edge 3, before the dist's busy flag could open that slice's gate, so the
+latency from idle stays 11. The partitions' busy flags are registered beside
+the gates and arrive a cycle late, which only keeps a gate open longer,
+because a partition cannot turn busy while its gate is closed. The top's own
+terms are registered from their next state. The counters are cleared by the
+terms of the cycle before, and each enable takes both cycles' terms, which
+covers the cycle in which an expired counter has not yet been cleared. A gate
+therefore closes 65 cycles after its last top term and 66 after its
+partition's busy flag falls, two cycles later than with unregistered terms.
+
+Invalidate-all is a register command. Ready falls a cycle after the write,
+which keeps the register decode off the ready flops at the port edges. Every
+client ready is then held low until the block has no queued request, no op in
+flight, no miss outstanding and no fill buffered, seen for eight cycles in a
+row because the busy flags trail the hand-off of a request across each
+boundary. Then every valid bit is cleared in one cycle, through a register
+beside each slice, the register access is acknowledged and ready is
+released. Fills are taken meanwhile.
 
 Memories
 --------
@@ -330,9 +405,21 @@ Memories
 With one bank a slice, the bank holds all ten macros and the set's top bit
 picks the tag macro and the data pairs. Both kinds have one read-write port,
 all pins on the left edge on M4, a typical-only Liberty view with 218 ps from
-clock to output, and 50 ps setup and hold on every input. They sit behind our own wrappers and behavioural
-models. Timing that rests on these views is an estimate, and we derate it by
-10% (240 ps to output).
+clock to output, and 50 ps setup and hold on every input. They sit behind
+our own wrappers and behavioural models. Timing that rests on these views is
+an estimate, and we derate it by 10% (240 ps to output).
+
+The tag write-back requires the tag macro to keep its read data on its
+output after a read. The FILL slot reads the set's word, and the TAGWR slot
+writes it back on the next edge, built from the word still on the macro's
+output with only the victim way's field replaced. The word must therefore
+stay valid through the cycle after the read, until the write edge, and the
+write must sample it before the output changes (50 ps hold against 218 ps
+from clock to output). The macro is enabled on both edges, so the write-back
+does not depend on what the output does while the macro is not enabled. Our
+behavioural model holds the output then and through a write. The kit's
+behavioural models of this macro family instead drive unknowns on the output
+after an edge without chip enable, and load the stored word on a write.
 
 Clocks, resets and test
 -----------------------
@@ -368,12 +455,25 @@ network. The gates are ICG cells whose test enable is ``test_mode``.
 
 ASAP7's scan flops have no asynchronous reset, so every flop has a
 synchronous reset or none. ``rst_n`` and ``reg_rst_n`` are asynchronous at the
-pins and each passes a two-flop synchronizer in its own domain. The
-partitions and the top's own logic register the synchronized core reset once
-more, so the port ready flops fall before any input register is cleared. The
-core side of the register handshake is reset by the register reset
-synchronized into ``clk``. :doc:`interface` states what each reset alone
-does.
+pins and each passes a two-flop synchronizer in its own domain.
+
+* The partitions have a core reset synchronizer of their own, which drives
+  only their five reset pins and stands in the band beside the hub. Each
+  partition registers its reset once more.
+* The top's logic takes its own synchronizer's output registered once, from
+  four copies that stand among the north port registers, the micromap port
+  registers, the units below the hub and the register file. The port ready
+  flops fall from the synchronizer's output, one edge before any input
+  register is cleared.
+* The core side of the register handshake is reset by the register reset
+  synchronized into ``clk``.
+
+The two core synchronizers may resolve a cycle apart. A request taken in the
+first cycle of ready reaches ``gmc_dist`` three edges after the top's release,
+and a partition released a cycle later is out of reset by then. On entry the
+gates are opened by the top's synchronizer, early enough for every partition
+to be in reset from the fifth edge. :doc:`interface` states what each reset
+alone does.
 
 Full scan covers every flop. Each slice and the dist have 8 chains, and
 the top has 4 on ``clk`` and 1 on ``reg_clk``, so the block has 45. No chain
@@ -452,47 +552,64 @@ The die's height is two slices and the band, 2 x 146 + 46 = 338 um, and at
 1.6:1 the width is 540.8 um. The slices, the hub and two channels take
 2 x 180 + 103 + 24 = 487 um of it in revision A. Revision B removes 8% of the
 width (43.3 um) and leaves a die of 497.5 x 338 um, in which the partitions
-at 65% take 467 um. Note that revision B's outline is 1.47:1, because the
-specification fixes the cession and the height.
+at 65% take 467 um. Revision B's aspect is an open item (see Open items).
 
-The first synthesis came out smaller at every level. :doc:`floorplan`
-derives the outlines from its areas by the same rules, and its figures
+The synthesized netlists came out smaller at every level. :doc:`floorplan`
+derives the outlines from their areas by the same rules, and its figures
 replace the ones above.
 
-First synthesis
-~~~~~~~~~~~~~~~
+Synthesized sizes
+~~~~~~~~~~~~~~~~~
 
-The first synthesis at full size (the run record synth-1 in the runs
-table) gave these counts, at the SS corner with every register kept.
+The first synthesis at full size (run synth-1) gave 209,556 cells in the
+block with two banks a slice, against 157,300 in a trial with one bank a
+slice. ``BANKS_PER_SLICE`` is 2, which comes nearer 265,000 and is the only
+setting that sustains 4.5 requests a cycle.
+
+The netlists of the second placement (run place-2), with every register
+kept and the top's transport registers, give these sizes. Cell area is at
+the start of placement, before and after the scan flops replace the plain
+ones, and utilization is taken as above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 12 12 12 12 13 13 13 13
 
    * - Level
      - Estimate
-     - Synthesized cells
+     - Cells
      - Flops
-     - Cell area um2
+     - Area um2
+     - With scan um2
+     - Rev A
+     - Rev B
    * - slice
      - 45,000
-     - 39,022
-     - 9,428
-     - 5,344
+     - 39,541
+     - 9,528
+     - 5,685
+     - 6,380
+     - 59.7%
+     - 64.8%
    * - dist
      - 60,000
      - 49,917
      - 11,818
      - 7,345
+     - 8,207
+     - 59.8%
+     - 64.4%
    * - top
      - 25,000
-     - 3,551
-     - 955
-     - 503
+     - 5,401
+     - 2,047
+     - 864
+     - 1,013
+     -
+     -
 
-The block holds 209,556 cells with two banks a slice, against 157,300 in a
-trial with one bank a slice. ``BANKS_PER_SLICE`` is 2, which comes nearer
-265,000 and is the only setting that sustains 4.5 requests a cycle.
+The block holds 213,482 cells. The top is a fifth of its estimate, and it is
+mostly registers: 2,047 of its 5,401 cells are flops.
 
 Floorplan
 ---------
@@ -515,6 +632,9 @@ below the hub are top regions as wide as the hub and its channels.
   arbiter, idle logic and root gates sit.
 * The register port, clocks, resets and scan land at the west end of the
   band.
+* The top's registers that drive one partition edge stand in a strip along
+  that edge, and the partitions' reset synchronizer stands in the band beside
+  the hub. :doc:`floorplan` gives these placement regions.
 
 Slice macros stand along the slice's outer edges, in pairs that face each
 other across a logic channel so that no pin faces another macro. Bank logic
@@ -760,9 +880,19 @@ Root-gate enable
 
 The root gates see the clock before the registers that form their enables.
 We take about 300 ps of tree below a gate (an estimate until the tree is
-built). The farthest sources are the port input registers at the hub's north
-and east edges, about 200 um from the gates below the hub. The slices' busy
-flags are registered again below the hub before they join the enables.
+built). Every term of an enable is therefore a flop, and the enable is a
+shallow OR of them.
+
+* The wake terms are copies of the port input registers' valid flags, loaded
+  on the same edge. They are meant to stand beside the gates, so that the
+  long wire from the ports falls on their inputs, which have the ports' own
+  budgets.
+* The partitions' busy flags, the top's hold terms, the counters and the
+  terms of the cycle before are registered beside the gates, in the region
+  below the hub.
+
+The table follows the worst enable at the second placement (the gate of
+``u_slice0``), by ideal clocks with wires estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -772,23 +902,29 @@ flags are registered again below the hub before they join the enables.
      - ps
    * - period less setup uncertainty
      - 808
-   * - clock at the gate ahead of the launching register
-     - -300
+   * - wake copy clock to output, two loads
+     - -176
+   * - OR of the eight wake copies
+     - -74
+   * - repeated wire over about 170 um
+     - -117
+   * - OR with the other terms and the reset
+     - -82
    * - ICG enable setup
-     - -52
-   * - launching register clock to output
-     - -95
-   * - OR of the busy terms, three stages
-     - -90
-   * - repeated wire over 200 um
-     - -112
-   * - margin, before 5% derate on about 350 ps
-     - 159
+     - -57
+   * - slack by ideal clocks
+     - 302
+   * - clock at the gate ahead of the launching register, estimated
+     - -300
+   * - margin
+     - 2
 
-About 140 ps remain after derate. This is still the path with the least
-room for error, because the tree's lead is only estimated, so the gates and
-the OR tree are placed for it. The micromap input registers sit at the hub end
-of the band and not at the east edge, which would cost another 75 ps here.
+The five gates have 302 to 327 ps by ideal clocks, so the enables only just
+fit the estimated lead. The placement regions put the wake copies beside the
+port input registers that load the same data, at the hub's north edge and at
+the hub end of the band, and not at the gates. Placed beside the gates they
+would save the 117 ps of repeated wire on this path. This is still the path
+with the least room for error.
 
 Queue and allocator loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -849,11 +985,12 @@ We give a side that holds only a register 250 ps, and the side with logic
 the rest of the cycle after uncertainty, 833 - 25 - 250 = 558 ps. A path with
 registers on both sides is split evenly at 404 ps. The register side's spare
 113 to 171 ps covers the channel, the spread between the levels and the
-distance from the pin to the register. The busy flags feed the root-gate
-enables, so their registers sit at the partition edge and keep 150 ps, which
-leaves 658 ps outside. The gate's 300 ps lead, its 52 ps setup, the OR tree
-and 110 ps of wire take about 550 ps of that. Every minimum delay is 0, like
-the top's ports, so hold at a boundary is met inside each partition.
+distance from the pin to the register. The busy flags keep only 150 ps
+inside, so their registers sit at the partition edge, and 658 ps outside.
+They were budgeted to reach the enables in that time, and now only need to
+reach their registers beside the gates, 200 to 300 um away. Every minimum
+delay is 0, like the top's ports, so hold at a boundary is met inside each
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -889,6 +1026,18 @@ within its 250 ps. The pins' 375 and 300 ps budgets leave 433 and 508 ps for
 the wire from the pin to those registers. ``gmc_dist`` takes the slices'
 returns on ``ret_valid``, ``ret_client``, ``ret_id`` and ``ret_data``, one
 field per bank.
+
+Open items
+----------
+
+The specification asks that revision B meet every target, the 1.6:1
+outline included, and also that it cede the eastern 8% of the width over the
+full height while the north, south and west pins keep their coordinates.
+Both cannot hold. Ceding 8% of the width of a 1.6:1 die at the same height
+leaves 0.92 x 1.6 = 1.47:1 (478.656 x 325.08 um). We keep revision A at
+1.6:1 and build revision B at the ceded outline, and the floorplan check holds
+the aspect in revision A only. This stays open until the specification says
+which rule gives way.
 
 Risks
 -----
