@@ -28,11 +28,11 @@ Outline
      - revision A
      - revision B
    * - die (um)
-     - 520.560 x 324.00
-     - 478.656 x 324.00
+     - 520.560 x 325.08
+     - 478.656 x 325.08
    * - slice (um)
-     - 181.440 x 139.32
-     - 175.824 x 139.32
+     - 181.440 x 139.86
+     - 175.392 x 139.86
    * - hub (um)
      - 92.448 x 151.20
      - 85.968 x 151.20
@@ -72,12 +72,12 @@ and endcaps are not counted.
      - core, A (um2)
      - core, B (um2)
    * - gmc_slice
-     - 39,012
-     - 9,428
-     - 5,650
-     - 6,337
-     - 24,910
-     - 24,098
+     - 39,541
+     - 9,528
+     - 5,685
+     - 6,380
+     - 24,981
+     - 24,163
    * - gmc_dist
      - 49,917
      - 11,818
@@ -86,10 +86,10 @@ and endcaps are not counted.
      - 13,678
      - 12,625
    * - gmc_top
-     - 3,546
-     - 955
-     - 503
-     -
+     - 5,401
+     - 2,047
+     - 864
+     - 1,013
      -
      -
 
@@ -116,12 +116,12 @@ sizes follow in this order.
   hub width Wh, the band B, the core margin m and k = 1.6 x 0.92, the slices,
   channels and hub fill the western 92% of the die when
   2W^2 + (4m + 2c + Wh - k(B + 4m))W - 2kA = 0. This gives slices of
-  181.44 x 139.32 um.
-- The die is 2 x 139.32 + 45.36 = 324.00 um tall and 1.6 times that wide,
-  widened by 2.16 um so that the 8% strip (41.904 um) starts east of the
-  slices after rounding. Revision B is 478.656 um wide.
+  181.44 x 139.86 um.
+- The die is 2 x 139.86 + 45.36 = 325.08 um tall and 1.6 times that wide,
+  520.128 um, widened by 0.432 um so that the 8% strip (41.904 um) starts
+  east of the slices after rounding. Revision B is 478.656 um wide.
 - Revision B keeps the slice height, so its slice width comes from its own
-  core area: 175.824 um.
+  core area: 175.392 um.
 - Widths are rounded up to 0.432 um (whole sites and M1, M3 and M5 tracks),
   heights to 0.54 um (two rows). The partitions' cores stand 0.54 um inside
   their outlines.
@@ -138,15 +138,15 @@ Slice
 The slice is drawn in its own R0 frame with the hub corner at the
 south-east. The SRAMs stand along the outer edges.
 
-- The eight data SRAMs form a row along the north edge, 1.08 um from it.
+- The eight data SRAMs form a row along the north edge, about 1 um from it.
   They stand in four facing pairs, the low and high halves of one line
   (``g_pair[p].u_ram.u_low`` and ``u_high``). The west SRAM of a pair is
   mirrored (MY), so both pin edges face the logic channel between them, and
   pairs stand back to back. The leftover width is shared by the four
   channels and a fifth along the east edge, where the fill pins enter. Each
-  channel is 9.3 um wide in revision A and 8.2 um in revision B.
+  channel is 9.3 um wide in revision A and 8.1 um in revision B.
 - The two tag SRAMs face each other across a channel of the same width in the
-  south-west corner, 1.08 um from both edges.
+  south-west corner, about 1 um from both edges.
 - The bank logic takes the south-east, between the tags and the hub corner.
 - Every SRAM has a keep-out of 1 um, where the rows are cut.
 
@@ -226,7 +226,7 @@ Top
      - ``tri0`` to ``tri3``, ``sta0``, ``sta1``
      - 1,872
      - M3, M5, M7
-     - 192.94 to 273.29 um, shared by both revisions' hubs
+     - 192.94 to 272.86 um, shared by both revisions' hubs
    * - east
      - ``umm0``, ``umm1``
      - 624
@@ -236,7 +236,7 @@ Top
      - ``fill_*``, ``miss_*``
      - 309
      - M3, M5, M7
-     - 181.44 to 284.79 um, below the hub and its channels in both revisions
+     - 181.44 to 284.36 um, below the hub and its channels in both revisions
    * - west
      - registers, clocks, resets, scan
      - 171
@@ -313,6 +313,62 @@ sized for revision B from the first synthesis, and the north, south and west
 die pins are placed from spans that both revisions share, so they are the same
 in both.
 
+Top regions
+-----------
+
+The top's transport registers only shorten a path where they stand at the
+right end of it, and placement by wire length alone leaves a register
+anywhere on the line between its two ends. ``flow/gmc_top/regions.tcl``
+therefore fences them, finding each group by its connections and not by
+name. Every region is a fence, and no two may overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - holds
+     - place
+   * - one strip for each partition edge
+     - registers whose outputs reach only that edge's pins, through buffers
+       alone, and any copy that loads the same data
+     - along the edge, 2 um from the partition, 16 um deep and as long as
+       the pins it serves, at least square
+   * - control
+     - the miss arbiter, fill receiver, fill sequencer and clock gating, and
+       the registers that feed several partitions from among them
+     - below the hub, between the strips of the south slices, from the die's
+       south edge to the hub's south strip
+   * - reset
+     - the partitions' reset synchronizer
+     - in the band beside the hub's west edge, 16 um square
+
+Registers that feed both north slices (the north row's copy of the fill entry
+and data) are left to the placer, which sets them between their source and their pins.
+A box at the pins made the wire from the source take the whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells, revision A and B
+   * - hub, north edge (north port input registers)
+     - 282
+   * - hub, east edge (micromap port input registers)
+     - 94
+   * - hub, south edge (sequencer slot and settings)
+     - 30
+   * - each slice, hub-side edge (taken, grant, fill-write and invalidate
+       pulses)
+     - 7
+   * - control
+     - 1,125
+   * - reset
+     - 2
+
+The wake copies of the port valids load the same data as the port input
+registers, so they stand in the hub's north and east strips, about 170 um
+from the root gates, which sit at the top of the control region.
+
 Placement
 ---------
 
@@ -323,6 +379,12 @@ global placement. Clocks are ideal, slew and fanout are repaired, and a
 global route measures congestion. The SRAMs have only typical views, and the
 top times its partitions by views written from their placements, so all
 slacks below are estimates.
+
+The first placement (place-1 in the runs table) left the top 647 ps short in
+revision A, on one-cycle loops between the slices and the logic below the
+hub. Its figures and the fix are in the runs records "First placement of
+every level" and "Transport registers at the top". The table below is the
+second placement (place-2), with the transport registers and regions.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +397,10 @@ slacks below are estimates.
      - most tracks over a gcell's capacity
    * - gmc_slice
      - A
-     - 59.9%
-     - -31.4
-     - -122.9
-     - 4
+     - 59.7%
+     - -38.6
+     - -108.7
+     - 3
    * - gmc_dist
      - A
      - 59.8%
@@ -347,16 +409,16 @@ slacks below are estimates.
      - 6
    * - gmc_top
      - A
-     - 1.1%
-     - -647.2
-     - -41,277
-     - 6
+     - 1.9%
+     - -5.4
+     - -5.4
+     - 1
    * - gmc_slice
      - B
-     - 64.6%
-     - -101.6
-     - -809.0
-     - 3
+     - 64.8%
+     - -25.3
+     - -717.9
+     - 5
    * - gmc_dist
      - B
      - 64.4%
@@ -365,30 +427,26 @@ slacks below are estimates.
      - 5
    * - gmc_top
      - B
-     - 1.3%
-     - -579.5
-     - -36,622
-     - 5
+     - 2.3%
+     - +11.2
+     - 0
+     - 1
 
 Capacity here is the router's capacity less its 25% reserve, and every gcell
 over it still had free tracks. The worst paths are these.
 
-- The slice's worst paths end at the miss request. The request address
-  leaves from a 1x scan flop against a 250 ps output budget, and the miss
-  table's entry select reaches the request registers through about fifteen
-  gates. They miss by 31 ps in revision A and 102 ps in revision B, and are
-  left to timing repair, which this stage does not run.
-- The hub's worst paths run from the clients' class inputs to the queue
-  order registers, which compare the classes of all eight clients, so their
-  logic lies between the north edge and the band. They miss by 7 ps in
-  revision A and meet timing in revision B.
-- The top's worst paths are single-cycle loops between the slices and the
-  logic below the hub: the miss arbiter's choice among eight banks and its
-  address multiplexer, the fill sequencer's op grant, the fill receiver's
-  ready-to-valid turn, and the idle and clock-gate enables formed from port
-  valids at three edges. They span 200 to 300 um of die and miss by up to
-  650 ps. Their length follows from the plan's pin edges, so a transport
-  register on each is the likely fix, in the top's RTL.
+- The slice's worst paths run from the compare stage's set register to the
+  copy of the set's LRU ranks that the decision reads, through the set match
+  of the bypass from the op ahead. They miss by 39 ps in revision A and 25 ps
+  in revision B, and are left to timing repair, which this stage does not
+  run.
+- The hub's worst paths run from the sequencer's op inputs to the client
+  queues' ready registers. They miss by 7 ps in revision A and meet timing
+  in revision B.
+- The top's worst path runs from the hub's return registers to the micromap
+  response pins, about 250 um away, against their 300 ps budget. It misses by
+  5 ps in revision A and meets timing in revision B, where the east edge is
+  closer to the hub.
 
 Floorplan check
 ---------------
