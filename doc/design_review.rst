@@ -84,8 +84,8 @@ Plan
        revision-B hub takes its width from its north edge at 90% slot use and
        its height from its area at 65%, and the north die pins use M3, M5
        and M7.
-     - revision-B trial floorplan and pin placement, held to the floorplan
-       check before revision A's pins are placed
+     - floorplan check of both revisions in CI, which also compares their
+       die pins
    * - R8
      - The 624 micromap pins on M4 and M6 filled 98% of the slots of a
        35 um band, whose height revision B freezes.
@@ -101,7 +101,7 @@ Plan
      - Top M7 straps at 20 um or less over the partitions, and each
        partition's drop taken with its sources at those via sites.
      - sign-off IR runs of the partitions with those sources, and of the top
-       with its feed points
+       with its feed points (not yet run)
 
 Later findings
 --------------
@@ -147,6 +147,19 @@ Later findings
        head waits. After 16 the head is urgent and ranks above every class,
        with turns among urgent heads. :doc:`interface` states the bound.
      - bench run starve
+   * - S5
+     - A fill for a miss sent before a core reset, or any stray fill, waited
+       in the fill receiver while its entry sent a new miss. The bank took it
+       as that miss's data and returned the wrong line. The miss tag has no
+       sequence number, so no bank logic can tell the two apart.
+     - high
+     - A rule of the interface: every fill names a miss that the block sent
+       after the last core reset and that has had no fill yet. The block
+       drops only fills whose entry awaits none.
+     - hazard case stray_fill_race of the message model, bench run
+       registers (fills that name no outstanding miss are dropped and
+       counted), bench run core_reset (the bench's L1 drops its outstanding
+       misses)
 
 Architecture changes
 --------------------
@@ -181,3 +194,14 @@ Architecture changes
        and the buffer entry and the primary's record are freed once every
        beat has been sent.
      - bank model, bench runs misses and quotas
+   * - D3
+     - At the first placement the one-cycle turns between the slices at the
+       corners and the arbiter, sequencer, fill receiver and gating logic
+       below the hub, 200 to 300 um apart, missed by up to 647 ps.
+     - high
+     - Transport registers at both ends of each turn, with a bank left out
+       while its registered copy is stale, registered choices, wake copies of
+       the port valids for the root gates and placement regions for the
+       registers. Misses, fills and replays take two to four more cycles, and
+       hits keep their latency.
+     - second placement of every level, every bench run
