@@ -3,8 +3,8 @@ Integration notes
 
 ``gmc_top`` is delivered as a hard block in two revisions that share one RTL
 and one synthesized netlist. Revision B cedes the eastern 8% of revision A's
-width over the full height. The outlines follow from the first synthesis and
-are given in :doc:`floorplan`, Outline. They are fixed when the outline joins
+width over the full height. The outlines follow from the synthesized
+netlists and are given in :doc:`floorplan`, Outline. They are fixed when the outline joins
 the sign-off limits. The ports and their behaviour are specified in
 :doc:`interface`.
 
@@ -47,7 +47,16 @@ The Makefile builds each view from a clean checkout, for each revision.
 
 The SRAM macros have a typical-only timing view. Slow and fast timing of
 paths through them rests on that view with a 10% derate, so it is an
-estimate. The Liberty views are written without a driving cell on the clock
+estimate.
+
+A memory that takes the place of the tag macro (``fakeram7_64x256``) must
+keep a read's data on its output through the cycle after the read. A fill's
+tag write-back writes that word back on the next edge, with one way's field
+replaced, and must sample it before the output changes. Our behavioural
+model holds the output while the macro is not enabled and through a write.
+The kit's behavioural models of this macro family drive unknowns on the
+output after an edge without chip enable, which the design does not depend
+on. The Liberty views are written without a driving cell on the clock
 port, to avoid counting that cell into every arc.
 
 Clocks and resets
