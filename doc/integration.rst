@@ -47,7 +47,8 @@ The Makefile builds each view from a clean checkout, for each revision.
 
 The SRAM macros have a typical-only timing view. Slow and fast timing of
 paths through them rests on that view with a 10% derate, so it is an
-estimate.
+estimate. The Liberty views are written without a driving cell on the clock
+port, to avoid counting that cell into every arc.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -56,8 +57,7 @@ replaced, and must sample it before the output changes. Our behavioural
 model holds the output while the macro is not enabled and through a write.
 The kit's behavioural models of this macro family drive unknowns on the
 output after an edge without chip enable, which the design does not depend
-on. The Liberty views are written without a driving cell on the clock
-port, to avoid counting that cell into every arc.
+on.
 
 Clocks and resets
 -----------------
