@@ -481,3 +481,107 @@ on any of these:
 
 It does not judge timing or congestion. With ``--unplaced`` it judges the
 floorplans alone and says that placement was not judged.
+
+Clock tree and routing
+----------------------
+
+Each partition goes on from its placed database in four stages, each of
+which saves its own database and DEF (``make gmc_dist-cts``, ``-groute``,
+``-droute`` and ``-finish``, with ``REVISION=B`` for revision B).
+
+- ``cts`` buffers bare ports, builds the clock tree, reads the constraints
+  again and repairs slew, setup and hold on estimated wires.
+- ``groute`` routes globally, stops on any overflow, and repairs timing
+  again on the routes.
+- ``droute`` fills the rows with decaps and fillers and routes in detail.
+- ``finish`` writes ``final.odb``, ``final.def`` and the netlist, then
+  extracts the layout and reports timing on the extracted wires.
+
+``make gmc_dist-gds`` streams ``final.gds`` from the DEF, and
+``make gmc_dist-views`` writes the partition's timing model for the slow,
+typical and fast corners into the abstract folder, one corner a session.
+
+Corners and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired at the slow corner (SS, 0.63 V, 100 C) and hold at the
+slow and fast (FF) corners together, since the fast corner sets most hold
+buffers. The SRAMs have a typical view only, which both corners read, so
+every slack through them is an estimate.
+
+The flow reads the functional constraints with ``scan_en`` and
+``test_mode`` left free. Hold repair then also sees the paths from each
+scan flop into the next one's scan input, which are timed only in shift
+mode and have no other hold margin. The partition budgets count from the
+mean clock arrival at the registers, which exists only once the tree is
+built, so the constraints are read again right after it.
+
+The timing views are written from the functional constraints without their
+driving cells, which the timing model would otherwise count into every
+arc. The routed abstract (``final.lef`` beside the layout) has the same
+outline, pins and routing blockages as the abstract written at the power
+grid stage, which the top is floorplanned with. It differs only in the
+SLVT implant layers, which it also covers.
+
+Clock tree
+~~~~~~~~~~
+
+- The root and tree buffers are LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``.
+  Clock wires are estimated on M5, where the tree is routed, at 19 ohm/um
+  rather than the platform's 51 ohm/um averaged over all layers.
+- Skew is bounded at 25 ps. The registers at a partition's ports must stay
+  within 30 ps of the mean arrival, and an unbounded tree spends skew on
+  timing.
+- The SRAM clock pins are taken off the clock net before the tree is
+  built. The tree builder would otherwise clock the SRAMs from a tree of
+  their own, well before the flops. After the tree each SRAM gets a copy of
+  the nearest leaf buffer, driven by that leaf's parent net. Joined to a
+  leaf instead, the 25 fF clock pins of two SRAMs slowed the leaf's edge to
+  113 ps and put the SRAMs 85 ps after the flops.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port that switches must meet only buffers or inverters inside the
+partition. After placement 1,382 ports of the hub and 352 of the slice met
+a flop or a gate directly. Each such port gets a ``BUFx2`` at its pin
+before the tree is built. These buffers are kept out of timing repair,
+because the repair removes buffers that it finds of no use. Without them,
+48 ports of the hub were still bare after routing. A second pass after the
+repair on global routes catches any port that the repair leaves bare.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - setup
+     - 10 ps
+     - wires still to be routed and the repair's own estimate
+   * - hold
+     - 15 ps
+     - flat timing across the levels reads hold inside a block 4 to 6 ps
+       worse than the block alone, and the top's tree is balanced to the
+       views
+   * - clock skew
+     - 25 ps
+     - port registers within 30 ps of the mean arrival
+
+The SRAM inputs need 50 ps of hold at every corner, which the repair meets
+with buffers in the logic channels in front of the macro pins.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only pins and
+rails. Decaps and fillers of all three thresholds go into the rows before
+detailed routing, because a decap placed after it can break spacing to the
+wires. The layout is written before extraction, which drops the router's
+patches. The GDS is streamed by KLayout with the platform's layer map. Each
+standard cell stays an instance of the platform's own cell layout, and the
+SRAMs stay empty cells of their LEF names, since the kit has no layout for
+them.
