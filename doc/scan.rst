@@ -24,8 +24,8 @@ Chains
      - ``scan_in``/``scan_out`` 7:0
      - ``clk``
      - 8
-     - 9,428
-     - 1,178 to 1,179
+     - 9,528
+     - 1,191
    * - ``gmc_dist``
      - ``scan_in``/``scan_out`` 7:0
      - ``clk``
@@ -36,14 +36,14 @@ Chains
      - ``scan_in``/``scan_out`` 43:40
      - ``clk``
      - 4
-     - 892
-     - 223
+     - 1,983
+     - 495 to 496
    * - ``gmc_top``
      - ``scan_in``/``scan_out`` 44
      - ``reg_clk``
      - 1
-     - 63
-     - 63
+     - 64
+     - 64
 
 The top's bits 39:0 are not stitched at the top. They pass straight to the
 partitions' own ports (7:0 to ``u_slice0``, 15:8 to ``u_slice1``, 23:16 to
@@ -77,7 +77,8 @@ A synchronizer's first stage must feed only its second stage, or the
 crossing check fails. The stitch therefore places each first stage directly
 before its own second stage, and where a chain is free it puts the pair at
 the head of the chain, where the first stage shifts in the scan input pin.
-At the top the three ``clk`` synchronizers head chains 40 to 42. The
+At the top the four ``clk`` synchronizers (the partitions' and the top's core
+reset, the register reset and the register request) head chains 40 to 43. The
 ``reg_clk`` chain has two synchronizers, so the acknowledge synchronizer heads
 it and the reset synchronizer sits inside it, still directly before its
 second stage. The first stages are found by name (``*_sync.meta*``, the first
@@ -120,10 +121,10 @@ fails the check.
 Results
 -------
 
-These figures come from the placement stage (``5_place``) of both
-revisions, built by the flow from the current netlists, and from
-``make scan-check`` and ``make scan-check REVISION=B`` on those databases.
-Both revisions have the chain lengths of the table above.
+These figures come from the second placement (``5_place``) of both
+revisions, and from ``make scan-check`` and ``make scan-check REVISION=B`` on
+netlists written from those databases. Both revisions have the chain lengths
+of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +137,14 @@ Both revisions have the chain lengths of the table above.
      - broken run
    * - ``gmc_slice``
      - A
-     - 1.77 to 3.09
-     - 18.1
+     - 1.74 to 3.11
+     - 18.4
      - pass
      - fails as required
    * - ``gmc_slice``
      - B
-     - 1.65 to 3.12
-     - 17.7
+     - 1.67 to 3.11
+     - 17.8
      - pass
      - fails as required
    * - ``gmc_dist``
@@ -160,37 +161,40 @@ Both revisions have the chain lengths of the table above.
      - fails as required
    * - ``gmc_top``, 45 chains with both partitions
      - A
-     - 0.62 to 2.22 (top chains)
-     - 6.6 (top chains)
+     - 0.51 to 3.27 (top chains)
+     - 10.0 (top chains)
      - pass
      - fails as required
    * - ``gmc_top``, 45 chains with both partitions
      - B
-     - 0.56 to 2.35 (top chains)
-     - 6.8 (top chains)
+     - 0.45 to 3.02 (top chains)
+     - 9.7 (top chains)
      - pass
      - fails as required
 
 The wire lengths are the Manhattan distances between consecutive cells at
-global placement, from ``scan_in`` to ``scan_out``. Chains cut from the same
-flops in name order would need 143 mm in ``gmc_slice`` and 205 mm in
-``gmc_dist`` (revision A), so ordering by location takes the partitions'
-chain wire down by a factor of 8 to 13.
+global placement, from ``scan_in`` to ``scan_out``. At the first placement,
+chains cut from the same flops in name order would have needed 143 mm in
+``gmc_slice`` and 205 mm in ``gmc_dist`` (revision A), so ordering by
+location takes the partitions' chain wire down by a factor of 8 to 13. The
+top's chains grew from 6.6 mm to 10.0 mm, because its flops grew from 955 to
+2,047 and many of them stand in strips along the partition edges.
 
-``scan_en`` reaches 9,428 to 11,818 flops in a partition. Electrical repair
-at placement gives it a buffer tree, with at most 44 loads on a net in
-``gmc_slice`` and 42 in ``gmc_dist``.
+At the first placement, electrical repair gave ``scan_en`` a buffer tree with
+at most 44 loads on a net in ``gmc_slice`` and 42 in ``gmc_dist``.
 
 Open points
 -----------
 
-- Shift-mode hold is not repaired yet. The flow times the functional SDC,
-  which holds ``scan_en`` low, so paths into ``SI`` get no hold repair. With
-  ideal clocks at placement the shift SDC shows -6.2 ps on the ``gmc_dist``
-  path from ``scan_in`` to the first flop of a chain (the port's minimum
-  input delay is zero) and 7.0 ps of slack on the tightest flop-to-flop
-  shift path in ``gmc_slice``. Hold must be repaired in shift mode too once
-  the clock tree is built.
+- Shift-mode hold is repaired in the partitions from the clock tree on,
+  where the flow reads the functional constraints with ``scan_en`` and
+  ``test_mode`` left free, so that hold repair also sees the paths into each
+  scan input. The top has no clock tree yet, and no level has been timed in
+  shift mode after routing. With ideal clocks at the first placement the
+  shift constraints showed -6.2 ps on the ``gmc_dist`` path from
+  ``scan_in`` to the first flop of a chain (the port's minimum input delay
+  is zero) and 7.0 ps of slack on the tightest flop-to-flop shift path in
+  ``gmc_slice``.
 - The chains are checked at the placement stage. The check must move to the
   last netlist of the flow once the levels route (``SCAN_STAGE``).
 - The specification asks for a shift mode only. Capture and fault coverage
