@@ -420,8 +420,7 @@ Each partition's clock stops when the partition has had nothing to do for
 64 cycles. The gates learn of that work one or two cycles late, so the clock
 stops 65 or 66 cycles after the last work. It starts again when a request, a
 fill, a pending miss or a write to ``CONTROL``, ``QUOTA`` or ``EPOCH`` needs
-it. An accepted request starts every clock at once. ``STATUS`` bit 0 is set
-while every clock is stopped.
+it. An accepted request starts every clock at once.
 
 The effects seen at the ports are the latency from idle (see Latency) and the
 pause of the quota epoch. A slice whose bank holds a miss request that the L1
