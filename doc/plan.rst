@@ -1045,7 +1045,8 @@ Risks
 * The hub takes 8 x 256 bits from the slices and drives 8 x 265 bits to the
   ports, so it is pin-limited on the north and east edges.
 * The root-gate enables against the early clock, whose lead is only
-  estimated.
+  estimated. They keep almost no margin while the wake copies stand beside
+  the port input registers.
 * The decision cycle after the tag compare, which holds the victim choice
   and its bypasses.
 * Hold on every macro input at every corner, which needs room for about five
