@@ -37,3 +37,33 @@ set clock_layers M4-M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set routing_adjustment 0.25
+
+# PORT BUFFERS
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports {clk reg_clk}
+
+# ROOT GATES
+set root_gate_count 5          ;# one for the hub, one for each slice
+set root_gate_gap 1.0          ;# between neighbouring gates in their row
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25          ;# ps, inside the 30 ps that port registers may stray from the mean
+
+# SCAN ENABLE
+set scan_enable_fanout 64      ;# largest fanout in the scan enable tree, which switches only between shift and capture
+
+# TIMING REPAIR
+set setup_margin 10            ;# ps, for the wires that routing adds
+set hold_margin 10             ;# ps
+
+# DETAILED ROUTE
+set fill_cells {}              ;# every threshold, since a gap takes its neighbours' implant
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set route_iterations 64
