@@ -435,9 +435,9 @@ so a request can still be accepted on the edge after it. Requests already
 accepted, that one included, are served as usual with their misses, whose
 fills the L1 must still return. When nothing is queued, in flight or
 outstanding, every line is made invalid at once, the register access is
-acknowledged and ready rises. Requests accepted after that miss. Fills are taken throughout.
-Software issues the command after it has rewritten memory that the cache may
-hold.
+acknowledged and ready rises. Requests accepted after that miss. Fills are
+taken throughout. Software issues the command after it has rewritten memory
+that the cache may hold.
 
 Resets
 ------
@@ -484,7 +484,7 @@ rises. ``reg_ack`` is low from the fourth ``reg_clk`` edge after
      - held open
      - unchanged
 
-* The L1 must be reset with ``rst_n``, and it drops the misses outstanding
+* The L1 must be reset with ``rst_n`` and must drop the misses outstanding
   at the reset (see Misses and fills).
 * A register access that the core took before its reset completes with the
   data it read. One that it had not taken is performed after the reset, on
