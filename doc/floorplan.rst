@@ -335,7 +335,7 @@ name. Every region is a fence, and no two may overlap.
        the pins it serves, at least square
    * - control
      - the miss arbiter, fill receiver, fill sequencer and clock gating, and
-       the registers that feed several partitions from among them
+       registers that feed several partitions whose pins lie around it
      - below the hub, between the strips of the south slices, from the die's
        south edge to the hub's south strip
    * - reset
