@@ -24,8 +24,9 @@ edd0a1b, 19b7dbb, e868eac):
 - The miss choice and the sequencer choice are registered before the address
   multiplexer and the allocator slot.
 - The root gates wake from copies of each port's valid-and-ready, loaded on
-  the same edge as the port input registers and placed at the gates, so the
-  gates still open in the cycle after a request is accepted. The busy flags
+  the same edge as the port input registers, so the gates still open in the
+  cycle after a request is accepted. The placement regions keep these copies
+  beside the port input registers, about 170 um from the gates. The busy flags
   that only keep a gate open are registered beside the gates, and the idle
   count covers the extra cycle.
 - The partitions get a reset synchronizer of their own, and wide fan-outs
@@ -85,5 +86,6 @@ The root-gate enables have +278 to +335 ps by ideal clocks, which the early
 clock at the gates will take most of once the tree is built.
 
 The top's always-clocked flops grew from 955 to 2,047, which adds to idle
-power, and a bank can now send one miss or op request every four cycles.
+power, and a bank can now send one miss request every five cycles and one op
+request every four.
 Not run: clock tree, routing and hold at the top.
