@@ -56,7 +56,7 @@ set clock_max_skew 25          ;# ps, inside the 30 ps that port registers may s
 set scan_enable_fanout 64      ;# largest fanout in the scan enable tree, which switches only between shift and capture
 
 # TIMING REPAIR
-set setup_margin 10            ;# ps, for the wires that routing adds
+set setup_margin 30            ;# ps, extraction read the hub's port paths 27 ps worse than global routing
 set hold_margin 10             ;# ps
 
 # DETAILED ROUTE
