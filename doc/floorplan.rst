@@ -585,3 +585,116 @@ patches. The GDS is streamed by KLayout with the platform's layer map. Each
 standard cell stays an instance of the platform's own cell layout, and the
 SRAMs stay empty cells of their LEF names, since the kit has no layout for
 them.
+
+Top clock tree and routing
+--------------------------
+
+The top goes on from its placed database in the same four stages as the
+partitions (``make gmc_top-cts``, ``-groute``, ``-droute`` and ``-finish``),
+and ``make gmc_top-gds`` streams its ``final.gds``. Every stage times the
+partitions by their routed views at the slow and the fast corner. A
+partition without a routed view is timed by its placed view at both
+corners, which has an ideal clock inside, and the figures are then
+estimates.
+
+Root gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree balances the top's registers against the partitions' registers,
+and takes each partition's insertion delay (about 240 ps at the slow
+corner) from its view. A root gate stands ahead of that insertion and of
+its own gated wire, so it sees the clock well before the registers that
+form its enable. In the routed layout the gates are clocked 255 ps (hub)
+to 372 ps (north slices) before the mean arrival at the top's registers.
+The enable must settle within what is left of the cycle, so the enable
+logic is kept short and close to the gates.
+
+- The five gates stand side by side in the top row of the control region
+  below the hub, centred between the slices' clock pins. The gated clocks
+  leave through the channels on both sides of the hub.
+- Before the tree is built, the enable logic of the gates (68 cells, 29 of
+  them registers: the port-valid copies, the registered busy flags, the
+  hold terms and the idle counters) is moved beside the gates and held in
+  the control region. Placement puts the port-valid copies beside the
+  port input registers at the hub's north and east edges, because they
+  load the same data, and their wires then ran round the hub.
+- The port-valid copies are port registers, so they stay on the common
+  tree. Clocking them early would move them away from the mean arrival that
+  the port budgets count from.
+
+A tree that ignores the partitions' insertion delay gives the gates their
+full margin, but clocks the partitions 300 ps after the top. That cost
+4,314 hold buffers on the paths into the partitions and left -227 ps on the
+paths out of them, so the balanced tree was kept.
+
+.. list-table:: Gating check and timing of the top, revision A
+   :header-rows: 1
+
+   * - layout
+     - gating setup, slow (ps)
+     - gating hold, fast (ps)
+     - WNS, slow (ps)
+     - worst hold, fast (ps)
+   * - gates in one row, enable logic as placed, after repair at the tree
+     - -52
+     - +254
+     - -52
+     - +6.6
+   * - tree without the partitions' insertion delay, after repair
+     - +86
+     - +68
+     - -227
+     - -144
+   * - enable logic beside the gates, after repair at the tree
+     - +65
+     - +236
+     - +14.5
+     - +10.7
+   * - the same with 30 ps of setup margin, routed and extracted
+     - +116
+     - +211
+     - +33.6
+     - +10.3
+
+The slack of each gate is written beside every stage's database as
+``STAGE_gating.rpt``.
+
+Clock tree
+~~~~~~~~~~
+
+- The root and tree buffers are LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``,
+  and clock wires are estimated on M5, as in the partitions.
+- Skew is bounded at 25 ps. The tree builder reports the early gates as
+  skew, which this bound does not count.
+- The partitions' clock pins stay on the tree behind their gates, so the
+  partitions' registers are balanced with the top's own.
+
+Scan enable
+~~~~~~~~~~~
+
+The flow reads the constraints with ``scan_en`` free, so electrical repair
+builds its buffer tree. The tree stage stops if any net of that tree
+drives more than 64 loads. The routed top has 129 nets in the tree, and
+the largest drives 44 loads.
+
+Margins
+~~~~~~~
+
+Setup is repaired with 30 ps of margin and hold with 10 ps. With 10 ps of
+setup margin, 16 outputs fed from the hub's return registers met timing at
+global routing and missed it by up to 10.8 ps once extracted.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7. Over the partitions only
+M7 is free, which carries the fill bus to the north slices and the other
+wires across the hub. Global routing left 61 gcell edges over their
+adjusted capacity, all with free tracks, at the west and east edges of the
+control region, where its wires leave it. Detailed routing ended with no
+violations and 707 mm of wire, 69 mm of it on M7.
+
+The GDS is streamed with the platform's layer map. Standard cells and
+partitions stay instances of their own layouts. Each partition's GDS is
+read in with the cells that the top already holds skipped, so that the
+standard cells and vias that both levels use are not drawn twice.
