@@ -1,12 +1,14 @@
 # EQUIVALENCE
 # eqcheck proves each level's netlist against the reference that synthesis writes from the RTL. The netlist
-# is the synthesized one unless EQUIV_NETLIST names another, such as build/flow/gmc_slice/final.v.
+# is the synthesized one, the flow's final one with EQUIV_FROM=final, or the file that EQUIV_NETLIST names.
 EQUIV := eqcheck
 EQUIV_LEVELS := gmc_slice gmc_dist gmc_top
 EQUIV_DIR ?= $(BUILD)/checks/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 EQUIV_NETLIST ?=
+EQUIV_FROM ?= synth
+equiv_netlist = $(or $(EQUIV_NETLIST),$(if $(filter final,$(EQUIV_FROM)),$(BUILD)/flow/$(1)/final.v,$(SYNTH_DIR)/$(1)/$(1).v))
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(sort $(foreach vt,SL L R,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*))) \
 	$(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram7_64x256.lib
@@ -24,7 +26,7 @@ define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1):
 	@set -e; \
-	netlist=$(or $(EQUIV_NETLIST),$(SYNTH_DIR)/$(1)/$(1).v); \
+	netlist=$$(call equiv_netlist,$(1)); \
 	for input in $(SYNTH_DIR)/$(1)/reference.v $$$$netlist; do \
 	  test -s $$$$input || { echo "FAIL equiv-$(1): $$$$input is missing"; exit 1; }; \
 	done; \
