@@ -32,3 +32,27 @@ reset-x:
 	else \
 	  tail -5 $(RESET_X_DIR)/run.log; echo "FAIL reset-x: exit $$status, see $(RESET_X_DIR)/run.log"; exit 1; \
 	fi
+
+# FLAT TIMING
+# Every level's netlist is linked into one design, with each partition copy's parasitics under its instance.
+# The estimate times what exists when the top is not yet routed, and never passes.
+.PHONY: flat-timing flat-timing-estimate
+flat-timing:
+	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing
+
+flat-timing-estimate:
+	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_estimate estimate
+
+# IDLE POWER
+# Two power runs of each level on its final layout, one over the workload's window and one over the idle
+# stretch, about 12 minutes each.
+.PHONY: idle-power
+idle-power:
+	$(PYTHON) scripts/idle_power.py --out $(CHECKS_DIR)/power
+
+# ALL PROJECT CHECKS
+.PHONY: checks
+checks:
+	@status=0; for check in vt-share reset-x equiv flat-timing idle-power; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status

@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+set -u
+out=$1
+estimate=${2:-}
+build=${BUILD:-build}
+top=gmc_top
+partitions="gmc_slice gmc_dist"
+copies="{u_slice0 gmc_slice} {u_slice1 gmc_slice} {u_slice2 gmc_slice} {u_slice3 gmc_slice} {u_dist gmc_dist}"
+
+fail() {
+  echo "FAIL flat timing: $*"
+  exit 1
+}
+
+# LEVEL DATA
+# A whole sign-off run's layout netlist and corner parasitics come first, then the flow's final netlist with its
+# one extraction for both corners. The estimate takes the top's synthesized netlist without parasitics when the
+# top has no routed data.
+level_data() {
+  local name=$1
+  local netlist slow fast
+  netlist=$(find "$build/signoff/$name" -path '*layout/final.v' 2>/dev/null | head -1)
+  if [ -n "$netlist" ]; then
+    local parasitics
+    parasitics=$(dirname "$(dirname "$netlist")")/parasitics
+    slow=$(ls "$parasitics"/*.spef 2>/dev/null | grep -i -E 'slow|ss' | head -1)
+    fast=$(ls "$parasitics"/*.spef 2>/dev/null | grep -i -E 'fast|ff' | head -1)
+    [ -n "$slow" ] && [ -n "$fast" ] || fail "$netlist has no slow and fast parasitics beside it"
+  elif [ -s "$build/flow/$name/final.v" ] && [ -s "$build/flow/$name/final.spef" ]; then
+    netlist=$build/flow/$name/final.v
+    slow=$build/flow/$name/final.spef
+    fast=$slow
+  elif [ "$name" = "$top" ] && [ "$estimate" = estimate ] && [ -s "$build/synth/$name/$name.v" ]; then
+    netlist=$build/synth/$name/$name.v
+    slow=""
+    fast=""
+  else
+    fail "$name has no routed netlist and parasitics"
+  fi
+  echo "$name: $netlist ($(date -u -r "$netlist" +%FT%TZ)) ${slow:-no parasitics} ${fast}" >&2
+  echo "{$name $(realpath "$netlist") {${slow:+$(realpath "$slow")}} {${fast:+$(realpath "$fast")}}}"
+}
+
+levels=""
+for name in $top $partitions; do
+  data=$(level_data "$name") || { echo "$data"; exit 1; }
+  levels="$levels $data"
+done
+
+# MODES
+status=0
+for mode in func shift; do
+  rm -rf "$out/$mode"; mkdir -p "$out/$mode"
+  FLAT_LEVELS="$levels" FLAT_COPIES="$copies" FLAT_MODE=$mode FLAT_SDC=$(realpath constraints/$top.$mode.sdc) \
+    FLAT_OUT=$(realpath "$out/$mode") $FLAT_RUN scripts/flat_timing.tcl > "$out/$mode/run.log" 2>&1
+  if ! grep -q '^complete$' "$out/$mode/summary.txt" 2>/dev/null; then
+    tail -20 "$out/$mode/run.log"
+    fail "the $mode run ended without a summary, see $out/$mode/run.log"
+  fi
+  cat "$out/$mode/summary.txt"
+  # A boundary pin that the top's parasitics name but the linked design cannot attach leaves that wire's
+  # delay out, so the run is then no better than an estimate.
+  unattached=$(grep -c 'STA-1647' "$out/$mode/run.log")
+  if [ "$unattached" -gt 0 ]; then
+    echo "$mode: $unattached or more boundary pins of the parasitics are not attached"
+    status=1
+  fi
+  if awk '$3 == "worst" && $4 < 0 { found = 1 } END { exit !found }' "$out/$mode/summary.txt"; then
+    status=1
+  fi
+done
+
+if [ "$estimate" = estimate ]; then
+  echo "FAIL flat timing: an estimate on data that are not all routed, never a pass"
+  exit 1
+fi
+if [ $status -ne 0 ]; then
+  echo "FAIL flat timing: negative slack, see $out/*/*.paths.txt"
+  exit 1
+fi
+echo "PASS flat timing: setup and hold met at both corners in both modes"
