@@ -80,3 +80,16 @@ reason = "scan flops and chains are put in after synthesis, and the outputs stay
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no clock gate, and keeps the port so that every level has the same test ports"
+
+# POWER WINDOW
+# The workload run's window by default. The idle power check selects the idle run's window with -D.
+
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -112,3 +112,16 @@ reason = "register fields and the quota bounds flag, frozen while the request is
 scheme = "qualified"
 from = ["u_register_handshake.read_hold"]
 reason = "read data, held while the acknowledge is high and captured only on the synchronized acknowledge"
+
+# POWER WINDOW
+# The workload run's window by default. The idle power check selects the idle run's window with -D.
+
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
