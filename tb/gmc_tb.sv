@@ -526,6 +526,8 @@ module gmc_tb;
     accepted_total++;
     if (log_accepts)
       accept_edges.push_back(accept_edge);
+    if (accept_log_on)
+      accept_log.push_back(accept_edge);
     if (drive_queued[port])
       accepted_from_queue[port]++;
     if (drive_request[port].kind == 2'(KIND_COLD))
@@ -1066,6 +1068,309 @@ module gmc_tb;
     $display("case %s: %0d steps done", file, steps);
   endtask
 
+  // PROTOCOL CASES
+  // Each case below places at the ports a counterexample that the protocol models found with one
+  // of the bank's rules turned off. The bank sees the requests a fixed number of edges after the
+  // ports, so a case that needs two ops on adjacent edges sends them on adjacent edges, and one
+  // that needs an op right beside a fill's slots sweeps its offset from the fill.
+  bit accept_log_on = 1'b0;
+  longint accept_log [$];
+
+  task automatic wait_fill_taken(input logic [ADDR_BITS-1:0] line, input int limit = 2000);
+    int waited = 0;
+    while (pending_line.exists(line) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pending_line.exists(line))
+      fail($sformatf("the fill of line %h was never taken", line));
+  endtask
+
+  // Releases held fills one after another, each as soon as the port has taken the one before.
+  task automatic release_in_order(input logic [ADDR_BITS-1:0] first, input logic [ADDR_BITS-1:0] second,
+                                  input logic [ADDR_BITS-1:0] third);
+    release_line(first);
+    wait_fill_taken(first);
+    release_line(second);
+    wait_fill_taken(second);
+    release_line(third);
+    wait_fill_taken(third);
+  endtask
+
+  // Two requests of one port accepted on adjacent edges reach tag compare on adjacent edges.
+  task automatic send_pair(input int port, input logic [ADDR_BITS-1:0] first, input logic [ADDR_BITS-1:0] second,
+                           input string where);
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    issue(port, 0, first);
+    issue(port, 0, second);
+    wait_queues_empty();
+    accept_log_on = 1'b0;
+    if (accept_log.size() != 2 || accept_log[1] != accept_log[0] + 1)
+      fail($sformatf("%s: the two requests were not accepted on adjacent edges", where));
+  endtask
+
+  // Lock: two misses to one empty set on adjacent edges take two different ways, so both lines
+  // stay cached.
+  task automatic case_lock();
+    logic [ADDR_BITS-1:0] first;
+    logic [ADDR_BITS-1:0] second;
+    first = line_address(0, 0, 1);
+    second = line_address(0, 0, 2);
+    send_pair(0, first, second, "lock");
+    drain();
+    issue(0, 0, first);
+    issue(0, 0, second);
+    drain();
+    expect_line_misses(first, 1, "lock");
+    expect_line_misses(second, 1, "lock");
+  endtask
+
+  // New entry: the second of two adjacent lookups to one missing line joins the first's entry.
+  task automatic case_new_entry();
+    logic [ADDR_BITS-1:0] line;
+    line = line_address(0, 0, 3);
+    send_pair(0, line, line, "new entry");
+    drain();
+    expect_line_misses(line, 1, "new entry");
+  endtask
+
+  // Valid at the tag write: a primary and a waiter, then a burst of lookups of the line from a
+  // second port that spans the fill's two slots. The lookup granted right after the tag write must
+  // hit and send no second miss.
+  task automatic case_tag_write();
+    logic [ADDR_BITS-1:0] line;
+    for (int round = 0; round < 8; round++) begin
+      line = line_address(0, 1 + round, 1);
+      hold_fills = 1'b1;
+      issue(0, 0, line);
+      wait_miss_pending(line);
+      issue(0, 0, line);
+      wait_edges(20);
+      if (round < 4) begin
+        release_line(line);
+        wait_edges(3 * (4 - round));
+        for (int count = 0; count < 12; count++)
+          issue(1, 1, line);
+      end else begin
+        for (int count = 0; count < 12; count++)
+          issue(1, 1, line);
+        wait_edges(3 * (round - 4));
+        release_line(line);
+      end
+      hold_fills = 1'b0;
+      drain();
+      expect_line_misses(line, 1, $sformatf("tag write, round %0d", round));
+    end
+  endtask
+
+  // LRU: a full set, a fill, and hits to another way every cycle around the fill, so that one is
+  // granted right after the tag write. The filled line must rank just below the hit line, so the
+  // next miss evicts the oldest line and nothing else.
+  task automatic case_rank();
+    logic [ADDR_BITS-1:0] lines [10];
+    for (int round = 0; round < 4; round++) begin
+      for (int tag = 1; tag <= 9; tag++)
+        lines[tag] = line_address(0, 10 + round, tag);
+      for (int tag = 1; tag <= 7; tag++) begin
+        issue(0, 0, lines[tag]);
+        drain();
+      end
+      hold_fills = 1'b1;
+      issue(0, 0, lines[8]);
+      wait_miss_pending(lines[8]);
+      for (int count = 0; count < 32; count++)
+        issue(1, 0, lines[1]);
+      wait_edges(4 * round);
+      release_line(lines[8]);
+      hold_fills = 1'b0;
+      drain();
+      issue(2, 0, lines[9]);
+      drain();
+
+      // Only the oldest line is gone, and the rest hit without moving it back.
+      for (int tag = 1; tag <= 9; tag++)
+        if (tag != 2) begin
+          issue(3, 0, lines[tag]);
+          drain();
+          expect_line_misses(lines[tag], 1, $sformatf("rank, round %0d", round));
+        end
+    end
+  endtask
+
+  // Free at edge 8: three fills to one bank as close as the port allows, the first with no
+  // waiters. Each beat must still carry its own line after the next fill has reached the buffer.
+  task automatic case_free();
+    logic [ADDR_BITS-1:0] lines [3];
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 3; index++)
+        lines[index] = line_address(round % 2, 20 + 3 * round + index, 1);
+      hold_fills = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        issue(index, 0, lines[index]);
+        wait_miss_pending(lines[index]);
+      end
+      if (round >= 2) begin
+        issue(4, 1, lines[1]);
+        issue(5, 1, lines[2]);
+        wait_edges(30);
+      end
+      release_in_order(lines[0], lines[1], lines[2]);
+      hold_fills = 1'b0;
+      drain();
+    end
+  endtask
+
+  // Sequencer gap: eight held misses lock every way of a set, and the ninth line goes out without
+  // a way. Its fill, alone in the block, is a single replay slot that must give one beat.
+  task automatic case_gap();
+    logic [ADDR_BITS-1:0] lines [9];
+    longint beats_before;
+    for (int tag = 0; tag < 9; tag++)
+      lines[tag] = line_address(0, 40, 1 + tag);
+    hold_fills = 1'b1;
+    for (int tag = 0; tag < 8; tag++) begin
+      issue(tag, 0, lines[tag]);
+      wait_miss_pending(lines[tag]);
+    end
+    issue(6, 2, lines[8]);
+    wait_miss_pending(lines[8]);
+    wait_edges(20);
+    beats_before = beats_total;
+    release_line(lines[8]);
+    wait_fill_taken(lines[8]);
+    wait_edges(60);
+    if (beats_total - beats_before != 1)
+      fail($sformatf("sequencer gap: %0d beats for one no-allocate fill", beats_total - beats_before));
+    release_all();
+    drain();
+  endtask
+
+  // Retire: a full set with seven ways locked by held misses, a miss with one waiter takes the
+  // eighth, and a miss to a new line follows its fill at a swept offset. Once the tag write has
+  // unlocked the way, the new miss must take it again, and the first entry must still retire.
+  task automatic case_retire();
+    logic [ADDR_BITS-1:0] lines [18];
+    int taken = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int tag = 1; tag <= 17; tag++)
+        lines[tag] = line_address(0, 44 + round, tag);
+      for (int tag = 1; tag <= 8; tag++)
+        issue(tag - 1, 0, lines[tag]);
+      drain();
+      hold_fills = 1'b1;
+      for (int tag = 10; tag <= 16; tag++)
+        issue(2, 0, lines[tag]);
+      for (int tag = 10; tag <= 16; tag++)
+        wait_miss_pending(lines[tag]);
+      issue(0, 0, lines[9]);
+      wait_miss_pending(lines[9]);
+      issue(1, 0, lines[9]);
+      wait_edges(20);
+      release_line(lines[9]);
+      wait_fill_taken(lines[9]);
+      wait_edges(round);
+      issue(3, 0, lines[17]);
+      wait_miss_pending(lines[17]);
+      release_all();
+      drain();
+      issue(4, 0, lines[9]);
+      drain();
+      if (misses_of(lines[9]) == 2)
+        taken++;
+    end
+    if (taken == 0)
+      fail("retire: no new miss took the way that a fill had just unlocked");
+    $display("retire: the new miss took the unlocked way in %0d of 12 rounds", taken);
+  endtask
+
+  // Op hold: fills with two waiters each in seven banks keep the sequencer busy while bank 0 has
+  // a waiter's replay pending and then takes the fill of a second entry. Every port streams hits
+  // meanwhile, so a slot that held the wrong client would meet a hit at that client's port.
+  task automatic case_op_hold();
+    logic [ADDR_BITS-1:0] waited_line;
+    logic [ADDR_BITS-1:0] second_line;
+    logic [ADDR_BITS-1:0] others [BANKS];
+    for (int round = 0; round < 6; round++) begin
+      waited_line = line_address(0, 40 + 2 * round, 1);
+      second_line = line_address(0, 41 + 2 * round, 1);
+      hold_fills = 1'b1;
+      issue(0, 0, waited_line);
+      issue(2, 2, second_line);
+      for (int bank = 1; bank < BANKS; bank++) begin
+        others[bank] = line_address(bank, 40 + round, 1);
+        issue(3 + bank % 5, 0, others[bank]);
+      end
+      wait_miss_pending(waited_line);
+      wait_miss_pending(second_line);
+      for (int bank = 1; bank < BANKS; bank++)
+        wait_miss_pending(others[bank]);
+      issue(1, 1, waited_line);
+      for (int bank = 1; bank < BANKS; bank++) begin
+        issue((bank + 1) % CLIENTS, 1, others[bank]);
+        issue((bank + 2) % CLIENTS, 2, others[bank]);
+      end
+      wait_queues_empty();
+      wait_edges(40);
+      start_streams(100);
+      for (int bank = 1; bank < BANKS; bank++)
+        release_line(others[bank]);
+      for (int bank = 1; bank < 4; bank++)
+        wait_fill_taken(others[bank]);
+      release_line(waited_line);
+      wait_fill_taken(waited_line);
+      wait_edges(3 * round + 2);
+      release_line(second_line);
+      hold_fills = 1'b0;
+      wait_edges(200);
+      stop_streams();
+      drain();
+      expect_line_misses(waited_line, 1, "op hold");
+      expect_line_misses(second_line, 1, "op hold");
+    end
+  endtask
+
+  // Stray fills: every entry of a bank whose only miss is still in the bank, behind a miss that
+  // waits on the miss port, is named by a fill. All of them are dropped, the entry with the held
+  // miss among them, and both misses are served once miss_ready rises.
+  task automatic case_stray_fills();
+    logic [ADDR_BITS-1:0] waiting_line;
+    logic [ADDR_BITS-1:0] held_line;
+    int waited = 0;
+    reg_write_value(REG_FILL_DROPS, 32'd0);
+    waiting_line = line_address(1, 61, 600);
+    held_line = line_address(2, 61, 601);
+    miss_ready_block = 1'b1;
+    miss_waiting = 1'b0;
+    issue(0, 0, waiting_line);
+    while (!miss_waiting && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!miss_waiting)
+      fail("stray fills: no miss request waits on the miss port");
+    issue(1, 0, held_line);
+    wait_queues_empty();
+    wait_edges(40);
+    for (int entry = 0; entry < MT_ENTRIES; entry++)
+      bogus_fills.push_back({3'd2, ENTRY_BITS'(entry)});
+    waited = 0;
+    while ((bogus_fills.size() != 0 || fill_drive_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_edges(40);
+    if (miss_addr !== waiting_line)
+      fail("stray fills: the waiting miss request left the miss port");
+    reg_expect(REG_FILL_DROPS, 32'(MT_ENTRIES));
+    miss_ready_block = 1'b0;
+    drain();
+    expect_line_misses(waiting_line, 1, "stray fills");
+    expect_line_misses(held_line, 1, "stray fills");
+    reg_expect(REG_FILL_DROPS, 32'(MT_ENTRIES));
+    reg_write_value(REG_FILL_DROPS, 32'd0);
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int warm_cycles = 4000;
@@ -1136,6 +1441,17 @@ module gmc_tb;
   task automatic test_misses();
     logic [ADDR_BITS-1:0] line;
     release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+
+    // protocol cases from a cold cache
+    case_lock();
+    case_new_entry();
+    case_tag_write();
+    case_rank();
+    case_free();
+    case_gap();
+    case_retire();
 
     // capacity misses and waiters under load
     stream_pattern = PATTERN_SET;
@@ -1199,6 +1515,7 @@ module gmc_tb;
     fill_delay_min = 3;
     fill_delay_max = 40;
     warm_lines(BANKS, 16, 2);
+    case_op_hold();
 
     // Hits stream every cycle on every port while fills return to the same ports.
     start_misses = misses_total;
@@ -1577,6 +1894,7 @@ module gmc_tb;
     reg_expect(REG_FILL_DROPS, 32'd3);
     reg_write_value(REG_FILL_DROPS, 32'd0);
     reg_expect(REG_FILL_DROPS, 32'd0);
+    case_stray_fills();
 
     // Invalidate-all while ports stream to other lines. No port may take a request from shortly
     // after the write reaches the core until shortly before reg_ack rises, and the lines warmed
