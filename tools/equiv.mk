@@ -1,6 +1,7 @@
 # EQUIVALENCE
-# eqcheck proves each level's netlist against the reference that synthesis writes from the RTL. The netlist
-# is the synthesized one, the flow's final one with EQUIV_FROM=final, or the file that EQUIV_NETLIST names.
+# eqcheck proves each level's netlist against a reference written afresh from the current RTL, so that a
+# netlist built from older RTL fails. The netlist is the synthesized one, the flow's final one with
+# EQUIV_FROM=final, or the file that EQUIV_NETLIST names. The synthesis stages serve only as hints.
 EQUIV := eqcheck
 EQUIV_LEVELS := gmc_slice gmc_dist gmc_top
 EQUIV_DIR ?= $(BUILD)/checks/equiv
@@ -27,12 +28,12 @@ define equiv_level
 equiv-$(1):
 	@set -e; \
 	netlist=$$(call equiv_netlist,$(1)); \
-	for input in $(SYNTH_DIR)/$(1)/reference.v $$$$netlist; do \
-	  test -s $$$$input || { echo "FAIL equiv-$(1): $$$$input is missing"; exit 1; }; \
-	done; \
+	test -s $$$$netlist || { echo "FAIL equiv-$(1): $$$$netlist is missing"; exit 1; }; \
 	rm -rf $(EQUIV_DIR)/$(1); mkdir -p $(EQUIV_DIR)/$(1)/in; \
 	folder=$$$$(realpath $(EQUIV_DIR)/$(1)); \
-	cp $(SYNTH_DIR)/$(1)/reference.v $(SYNTH_DIR)/$(1)/reference.v.boxes $$$$folder/in/; \
+	gatesyn ref --top $(1) $$(addprefix --lib ,$(SYNTH_LIBS)) $$(addprefix --blackbox ,$(SYNTH_BOXES_$(1))) \
+	  --remove-port scan_out --findings $$$$folder/reference.findings -o $$$$folder/in/reference.v \
+	  $$(call synth_files,$(1)) > $$$$folder/reference.log 2>&1 || { tail -5 $$$$folder/reference.log; exit 1; }; \
 	cp -r $(SYNTH_DIR)/$(1)/stages $$$$folder/in/stages; \
 	scripts/remove_port.py $$$$netlist $(1) scan_out -o $$$$folder/in/net.v; \
 	echo "$(1): $$$$netlist" > $$$$folder/netlist.txt; \
