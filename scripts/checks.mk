@@ -8,7 +8,7 @@ include tools/equiv.mk
 .PHONY: vt-share
 vt-share:
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/vt_share.py --flow $(BUILD)/flow $(if $(filter B,$(REVISION)),--suffix=-revB) | tee $(CHECKS_DIR)/vt_share$(if $(filter B,$(REVISION)),-revB).txt; exit $${PIPESTATUS[0]}
+	@$(PYTHON) scripts/vt_share.py --flow $(BUILD)/flow $(if $(filter B,$(REVISION)),--suffix=-revB) | tee $(CHECKS_DIR)/vt_share$(if $(filter B,$(REVISION)),-revB).txt; exit $${PIPESTATUS[0]}
 
 # UNKNOWN OUTPUTS AFTER RESET
 # RESET_X_PATCH names a patch that the check applies to a copy of the RTL, such as the deliberate bad case

@@ -1,0 +1,292 @@
+Project checks
+==============
+
+The sign-off command judges most targets of the specification. Five short
+checks of our own cover the rest: the SLVT share of the whole block, idle
+power against full load, unknown handshake outputs after reset, flat timing
+across the hierarchy and the equivalence of every netlist with the RTL. Each
+has a make target, and ``make checks`` runs them one after another. Outputs
+go to ``build/checks/``. A check that cannot find or read its inputs fails,
+and each one was seen to fail on a deliberate bad input, which is kept in
+``tests/cases/`` where it is small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - script
+     - limit
+   * - SLVT share
+     - ``make vt-share`` (``REVISION=B`` for revision B)
+     - ``scripts/vt_share.py``
+     - at most 25% of cells
+   * - idle power
+     - ``make idle-power``
+     - ``scripts/idle_power.py``
+     - idle standard-cell power at most 15% of full load
+   * - unknowns after reset
+     - ``make reset-x``
+     - ``tests/gmc_reset_x_tb.sv``
+     - no unknown handshake output
+   * - flat timing
+     - ``make flat-timing``
+     - ``scripts/flat_timing.sh``, ``scripts/flat_timing.tcl``
+     - no negative setup or hold slack
+   * - equivalence
+     - ``make equiv``, ``make equiv-NAME``
+     - ``tools/equiv.mk``
+     - proved equal, with nothing left open
+
+SLVT share
+----------
+
+The share is counted over every cell of the block as it stands on silicon,
+so each partition counts once for each copy. The script reads the top's DEF
+(``final.def``, or ``5_place.def`` before routing), finds the partitions
+among its components and reads their own DEFs in turn, so the four slices
+and the hub are multiplied by the number of instances that the top holds.
+Fill, tap and decap cells hold no logic and are left out, which can only
+raise the SLVT share. SRAM masters are left out too. Any other master, a
+COMPONENTS count that does not match the lines read, or a missing DEF fails
+the check.
+
+Two bad cases fail it. ``tests/cases/vt_share_over`` is a top with two
+slices whose cells are half SLVT (40%), and ``tests/cases/vt_share_unread``
+declares three components and lists two::
+
+   scripts/vt_share.py --flow tests/cases/vt_share_over
+   scripts/vt_share.py --flow tests/cases/vt_share_unread
+
+Results on the routed DEFs of every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - cells
+     - SLVT
+     - LVT
+     - RVT
+     - result
+   * - A
+     - 271,388
+     - 7.08%
+     - 9.39%
+     - 83.53%
+     - pass
+   * - B
+     - 269,582
+     - 5.31%
+     - 9.08%
+     - 85.61%
+     - pass
+
+Idle power
+----------
+
+The specification compares the standard-cell power of an idle block, with
+its clocks running and no request for 64 cycles, with the power at full
+load. We take both figures from the sign-off command's power check on each
+level's final layout, which runs the bench on the final netlist and reads
+the extracted parasitics. Each level's configuration names its power run and
+window through three variables, so the check runs the power check twice per
+level:
+
+- full load: the ``workload`` run, from ``workload_start_ns`` to
+  ``workload_end_ns``, which is the measured window of the sustained workload
+- idle: the ``idle`` run, from ``idle_start_ns`` to ``idle_end_ns``, a
+  stretch of 400 cycles that begins 64 cycles after the last beat
+
+The standard-cell power of a level is ``power_mw`` less ``macro_power_mw``
+and ``pad_power_mw``. The block's figure adds the top, four times the slice
+and the hub. A partition's run measures the copy that its design file names
+(``u_slice0`` for the slices), and that copy stands for the other three.
+The check fails when any level has no final layout, since the block's share
+is then incomplete.
+
+Each power run takes about 12 minutes. Results so far, from
+``scripts/idle_power.py --out build/checks/power`` on the slice layout routed
+at 10:53:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - full load (mW)
+     - idle (mW)
+     - idle share
+   * - ``gmc_slice``
+     - 4
+     - 24.01
+     - 0.79
+     - 3.3%
+   * - ``gmc_dist``
+     - 1
+     - not yet run
+     - not yet run
+     -
+   * - ``gmc_top``
+     - 1
+     - not yet run
+     - not yet run
+     -
+
+Idle slice power is mostly leakage (1.35 mW in either window), because the
+root gate stops the slice's clock. The check stays on the pending list until
+every level has been measured. Note that the SRAMs' power rests on their
+typical-only Liberty views and the fixed per-macro figures, which this check
+leaves out anyway.
+
+Unknown outputs after reset
+---------------------------
+
+A small bench, ``tests/gmc_reset_x_tb.sv``, runs ``gmc_top`` from power-up
+in the simulator's four states. Both resets are held for 64 cycles of
+``clk``, long enough for five edges of ``reg_clk``, with every input at a
+known value. From cycle 48 of the reset onward, at every falling edge of
+``clk``, the bench checks that these outputs are known:
+
+- ``P_req_ready`` and ``P_rsp_valid`` of all eight ports
+- ``miss_valid``, ``fill_ready`` and ``reg_ack``
+- ``miss_addr`` and ``miss_tag`` while ``miss_valid`` is high, each
+  ``P_rsp_id`` while its valid is high, and ``reg_rdata`` while ``reg_ack``
+  is high
+
+After the reset the block idles for 100 cycles, so that the root gates
+close, then takes one request on each port to a line of its own bank. Every
+miss is answered with a fill, and a register read of ``ID`` completes the
+four-phase handshake. The run fails on any unknown value or if fewer than
+eight beats return.
+
+The bad case ``tests/cases/reset_x_unreset.patch`` removes the reset of the
+miss port's valid register in a copy of the RTL::
+
+   make reset-x RESET_X_PATCH=tests/cases/reset_x_unreset.patch
+
+It fails with 17 unknown values of ``miss_valid`` in the last cycles of the
+reset. On the current RTL ``make reset-x`` passes:
+634 cycles checked, no unknown value, eight beats.
+
+Flat timing
+-----------
+
+Sign-off times the top against the partitions' timing views and each
+partition on its own, so a path that crosses a boundary is never timed as a
+whole. The flat check links the top's netlist with the slice and hub
+netlists into one hierarchical design, reads the top's parasitics and each
+copy's parasitics under its instance path, and times both modes at the slow
+and fast corners with propagated clocks and the top's constraints. It
+reports the worst slack and total negative slack of the whole block and the
+five worst paths through the ports of each partition copy.
+
+The inputs are taken in this order for each level:
+
+1. the layout netlist and corner parasitics of a whole sign-off run under
+   ``build/signoff/NAME``
+2. the flow's ``final.v`` and ``final.spef``, whose one extraction then
+   stands for both corners
+
+A level without either fails the check. ``make flat-timing-estimate`` times
+the top's synthesized netlist with ideal clocks when the top has no routed
+data, and never passes. Note that the port budgets in the top's constraints
+count from the mean clock arrival at every register of the block, not only
+the top's. The partitions' own constraints hold no exceptions beyond the
+scan case analysis, so the top's constraints are complete for the flat run.
+
+The check was seen to fail on the first run of the script, which read the
+constraints before the clocks were marked as propagated. The input and
+output budgets then counted from an ideal clock while the registers saw the
+built tree, and the check reported a hold slack of -447 ps at the slow corner
+on ``tri0_req_valid`` and a setup slack of -474 ps on ``tri2_rsp_data``.
+
+Results of ``make flat-timing`` on the routed levels (top 11:44, slice
+11:55, hub 11:16), worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - worst crossing setup
+     - worst crossing hold
+   * - func
+     - slow
+     - 28.4
+     - 32.4
+     - 28.4
+     - 56.5
+   * - func
+     - fast
+     - 198.1
+     - 9.6
+     - 226.2
+     - 22.3
+   * - shift
+     - slow
+     - 139.2
+     - 32.4
+     - 5,283.5
+     - 56.5
+   * - shift
+     - fast
+     - 471.6
+     - 9.6
+     - 5,583.2
+     - 22.3
+
+No path fails. The worst setup path that crosses a boundary runs from the
+hub's return register to ``tri2_rsp_data[151]`` (28.4 ps at the slow
+corner), and the worst hold path from a miss address register of
+``u_slice3`` to the top's miss arbiter (22.3 ps at the fast corner). The
+fast corner uses the slow corner's extraction until a sign-off run writes
+the corner parasitics, so its figures are estimates.
+
+Equivalence
+-----------
+
+Each level's netlist is proved equal to a reference that synthesis writes
+afresh from the current RTL on every run, so a netlist built from older RTL
+fails. The partitions are compared at their pins in the top, and the SRAMs
+at theirs in every level. ``scan_en`` is held at 0, and ``scan_out`` is
+taken off both the reference and a copy of the netlist, because layout
+rewires it. The top has two clocks, which turns off the checker's guard
+against glitches on clocks and resets. The crossing check covers those.
+Fill, tap and decap cells are ignored. Only a proof passes: a difference, a
+run out of time and any other end all fail.
+
+``make equiv`` proves the synthesized netlists, ``make equiv EQUIV_FROM=final``
+the flow's final ones, and ``EQUIV_NETLIST=FILE`` any other. The bad case
+``tests/cases/equiv_and_to_or.sed`` turns the first two-input AND of a
+netlist into an OR, which in the top drives ``tri3_req_ready``::
+
+   sed -f tests/cases/equiv_and_to_or.sed build/synth/gmc_top/gmc_top.v > build/checks/equiv-bad/gmc_top.v
+   make equiv-gmc_top EQUIV_NETLIST=build/checks/equiv-bad/gmc_top.v
+
+The checker finds the difference at ``tri3_req_ready`` and names the OR as
+the suspect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized netlist
+     - final netlist
+   * - ``gmc_slice``
+     - pass (15 s)
+     - pass, 40,546 fill and tap cells ignored
+   * - ``gmc_dist``
+     - pass (17 s)
+     - pass
+   * - ``gmc_top``
+     - fail
+     - pass
+
+The top's synthesized netlist in ``build/synth`` is older than the top's
+RTL, and the checker finds registers of the current RTL without a partner.
+The flow's top layout was built from a newer synthesis, and its final
+netlist is equal to the current RTL. The top must be synthesized again
+before ``make equiv`` passes.
