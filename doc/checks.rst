@@ -195,11 +195,17 @@ count from the mean clock arrival at every register of the block, not only
 the top's. The partitions' own constraints hold no exceptions beyond the
 scan case analysis, so the top's constraints are complete for the flat run.
 
-The check was seen to fail on the first run of the script, which read the
-constraints before the clocks were marked as propagated. The input and
-output budgets then counted from an ideal clock while the registers saw the
-built tree, and the check reported a hold slack of -447 ps at the slow corner
-on ``tri0_req_valid`` and a setup slack of -474 ps on ``tri2_rsp_data``.
+The bad case ``tests/cases/flat_timing_tight.sed`` runs the core clock at
+600 ps instead of 833 ps in a copy of the constraints::
+
+   make flat-timing FLAT_SDC_EDIT=tests/cases/flat_timing_tight.sed
+
+It fails with -204.6 ps of setup slack at the slow corner and -34.9 ps at
+the fast corner. The check also failed plainly while the top had no routed
+netlist, and on its first run, which read the constraints before the clocks
+were marked as propagated. The input and output budgets then counted from an
+ideal clock while the registers saw the built tree, and the check reported a
+hold slack of -447 ps on ``tri0_req_valid``.
 
 Results of ``make flat-timing`` on the routed levels (top 11:44, slice
 11:55, hub 11:16), worst slack in ps:

@@ -38,7 +38,8 @@ reset-x:
 # The estimate times what exists when the top is not yet routed, and never passes.
 .PHONY: flat-timing flat-timing-estimate
 flat-timing:
-	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing
+	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) FLAT_SDC_EDIT=$(FLAT_SDC_EDIT) \
+	  scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing$(if $(FLAT_SDC_EDIT),-edited)
 
 flat-timing-estimate:
 	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_estimate estimate

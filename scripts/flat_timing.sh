@@ -48,10 +48,16 @@ for name in $top $partitions; do
 done
 
 # MODES
+# FLAT_SDC_EDIT names a sed script that the run applies to a copy of each mode's constraints.
 status=0
 for mode in func shift; do
   rm -rf "$out/$mode"; mkdir -p "$out/$mode"
-  FLAT_LEVELS="$levels" FLAT_COPIES="$copies" FLAT_MODE=$mode FLAT_SDC=$(realpath constraints/$top.$mode.sdc) \
+  sdc=constraints/$top.$mode.sdc
+  if [ -n "${FLAT_SDC_EDIT:-}" ]; then
+    sed -f "$FLAT_SDC_EDIT" "$sdc" > "$out/$mode/$top.$mode.sdc" || fail "cannot apply $FLAT_SDC_EDIT"
+    sdc=$out/$mode/$top.$mode.sdc
+  fi
+  FLAT_LEVELS="$levels" FLAT_COPIES="$copies" FLAT_MODE=$mode FLAT_SDC=$(realpath "$sdc") \
     FLAT_OUT=$(realpath "$out/$mode") $FLAT_RUN scripts/flat_timing.tcl > "$out/$mode/run.log" 2>&1
   if ! grep -q '^complete$' "$out/$mode/summary.txt" 2>/dev/null; then
     tail -20 "$out/$mode/run.log"
