@@ -698,3 +698,45 @@ The GDS is streamed with the platform's layer map. Standard cells and
 partitions stay instances of their own layouts. Each partition's GDS is
 read in with the cells that the top already holds skipped, so that the
 standard cells and vias that both levels use are not drawn twice.
+
+Routed top
+~~~~~~~~~~
+
+Both revisions go through the same scripts. The figures below are from the
+sign-off command's own extraction, run on the placement, routing, slack,
+electrical and clock checks only, with every partition timed by its
+routed views. Every item of those checks passed in both revisions. DRC,
+LVS, antennas, the power grid, IR drop and flat timing across the levels
+were not run on the top yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow (ps)
+     - +55.8
+     - +47.6
+   * - hold slack, fast (ps)
+     - +5.2
+     - +2.2
+   * - gating setup, slow, worst gate (ps)
+     - +105.6
+     - +93.1
+   * - gating hold, fast, worst gate (ps)
+     - +219.7
+     - +248.3
+   * - router violations
+     - 0
+     - 0
+   * - wire (mm)
+     - 701
+     - 668
+   * - top cell area (um2)
+     - 2,278
+     - 2,378
+
+Repair on global routes buffered about 9,400 nets into or over the
+partitions for sharper edges, which no limit asks for. It added 0.6% of
+area and kept routing clean, but it is power that the idle target pays for.
