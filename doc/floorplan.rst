@@ -705,7 +705,8 @@ Routed top
 Both revisions go through the same scripts. The figures below are from the
 sign-off command's own extraction, run on the placement, routing, slack,
 electrical and clock checks only, with every partition timed by its
-routed views. Every item of those checks passed in both revisions. DRC,
+routed views. Every item of those checks passed in both revisions, except
+the one that asks for their rows in the pending list to be removed. DRC,
 LVS, antennas, the power grid, IR drop and flat timing across the levels
 were not run on the top yet.
 
@@ -739,4 +740,4 @@ were not run on the top yet.
 
 Repair on global routes buffered about 9,400 nets into or over the
 partitions for sharper edges, which no limit asks for. It added 0.6% of
-area and kept routing clean, but it is power that the idle target pays for.
+area and kept routing clean, and it adds to the top's power.
