@@ -580,11 +580,87 @@ Routing
 Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only pins and
 rails. Decaps and fillers of all three thresholds go into the rows before
 detailed routing, because a decap placed after it can break spacing to the
-wires. The layout is written before extraction, which drops the router's
+wires. The kit's technology LEF has no antenna rules, so no antenna repair
+runs. The layout is written before extraction, which drops the router's
 patches. The GDS is streamed by KLayout with the platform's layer map. Each
 standard cell stays an instance of the platform's own cell layout, and the
 SRAMs stay empty cells of their LEF names, since the kit has no layout for
 them.
+
+Results
+~~~~~~~
+
+Slacks below are at the slow corner for setup and at the fast corner for
+hold, on extracted wires. The flow's own figures come from the finish
+stage, and the sign-off figures from the sign-off command's slack, clocks,
+electrical, routing and placement checks, which were run on revision A
+only. Paths through the SRAMs rest on their typical view and are estimates.
+Utilization counts every cell but taps, decaps and fillers over the core
+area that the SRAMs leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - setup, flow (ps)
+     - hold, flow (ps)
+     - setup, sign-off (ps)
+     - hold, sign-off (ps)
+     - global route overflow
+     - router violations
+     - utilization at the end
+   * - gmc_slice
+     - A
+     - +14.8
+     - +12.7
+     - +19.8
+     - +13.2
+     - 0
+     - 0
+     - 65.4%
+   * - gmc_dist
+     - A
+     - +5.8
+     - +14.2
+     - +19.9
+     - +7.1
+     - 0
+     - 0
+     - 67.8%
+   * - gmc_slice
+     - B
+     - +10.7
+     - +12.8
+     - not run
+     - not run
+     - 0
+     - 0
+     - 70.7%
+   * - gmc_dist
+     - B
+     - +19.5
+     - +13.6
+     - not run
+     - not run
+     - 0
+     - 0
+     - 73.1%
+
+In the slice of revision A the sign-off command reads a clock latency of
+235 ps at the slow corner, 27 ps of skew, port registers within 18 ps of
+the mean arrival and a clock slew of 29 ps at the typical corner. The slice
+and the hub each route in under two minutes on four threads.
+
+- Setup after the tree is met in every partition. Global routing costs 13
+  to 40 ps, in the hub on the return crossbar and the queue-to-allocator
+  loop, in the slice on the tag compare and the LRU update, and the repair
+  on the routes wins it back. The hub then reads -0.5 ps on global routes
+  and +5.8 ps after extraction, which the sign-off command reads as
+  +19.9 ps.
+- Hold is met with the 15 ps margin at the fast corner. The repair adds
+  about 2,900 hold buffers in the hub and 1,500 in the slice.
+- Every partition keeps SLVT under 9% of its cells.
 
 Top clock tree and routing
 --------------------------
@@ -741,78 +817,3 @@ were not run on the top yet.
 Repair on global routes buffered about 9,400 nets into or over the
 partitions for sharper edges, which no limit asks for. It added 0.6% of
 area and kept routing clean, and it adds to the top's power.
-
-Results
-~~~~~~~
-
-Slacks below are at the slow corner for setup and at the fast corner for
-hold, on extracted wires. The flow's own figures come from the finish
-stage, and the sign-off figures from the sign-off command's slack, clocks,
-electrical, routing and placement checks, which were run on revision A
-only. Paths through the SRAMs rest on their typical view and are estimates.
-Utilization counts every cell but taps, decaps and fillers over the core
-area that the SRAMs leave free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - revision
-     - setup, flow (ps)
-     - hold, flow (ps)
-     - setup, sign-off (ps)
-     - hold, sign-off (ps)
-     - global route overflow
-     - router violations
-     - utilization at the end
-   * - gmc_slice
-     - A
-     - +14.8
-     - +12.7
-     - +19.8
-     - +13.2
-     - 0
-     - 0
-     - 65.4%
-   * - gmc_dist
-     - A
-     - +5.8
-     - +14.2
-     - +19.9
-     - +7.1
-     - 0
-     - 0
-     - 67.8%
-   * - gmc_slice
-     - B
-     - +10.7
-     - +12.8
-     - not run
-     - not run
-     - 0
-     - 0
-     - 70.7%
-   * - gmc_dist
-     - B
-     - +19.5
-     - +13.6
-     - not run
-     - not run
-     - 0
-     - 0
-     - 73.1%
-
-In the slice of revision A the sign-off command reads a clock latency of
-235 ps at the slow corner, 27 ps of skew, port registers within 18 ps of
-the mean arrival and a clock slew of 29 ps at the typical corner. The slice
-and the hub each route in under two minutes on four threads.
-
-- Setup after the tree is met in every partition. Global routing costs 13
-  to 40 ps, in the hub on the return crossbar and the queue-to-allocator
-  loop, in the slice on the tag compare and the LRU update, and the repair
-  on the routes wins it back. The hub then reads -0.5 ps on global routes
-  and +5.8 ps after extraction, which the sign-off command reads as
-  +19.9 ps.
-- Hold is met with the 15 ps margin at the fast corner. The repair adds
-  about 2,900 hold buffers in the hub and 1,500 in the slice.
-- Every partition keeps SLVT under 9% of its cells.
