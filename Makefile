@@ -22,3 +22,13 @@ ci:
 .PHONY: layout-picture
 layout-picture: $(abspath $(BUILD))/flow/gmc_top/5_place.png
 	convert $< -resize 900x -strip doc/layout.png
+
+# ROUTED RESULTS
+# Negative slack or a router violation fails unless signoff/pending lists it.
+# The deliberate bad case in tests/cases/route_check_bad must fail.
+.PHONY: route-check route-check-bad
+route-check:
+	$(PYTHON) scripts/route_check.py --flow-root $(FLOW_ROOT) --revision $(REVISION)
+
+route-check-bad:
+	! $(PYTHON) scripts/route_check.py --flow-root tests/cases/route_check_bad --pending /dev/null
