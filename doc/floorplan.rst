@@ -649,8 +649,12 @@ area that the SRAMs leave free.
 
 In the slice of revision A the sign-off command reads a clock latency of
 235 ps at the slow corner, 27 ps of skew, port registers within 18 ps of
-the mean arrival and a clock slew of 29 ps at the typical corner. The slice
-and the hub each route in under two minutes on four threads.
+the mean arrival and a clock slew of 29 ps at the typical corner. On the
+hub the sign-off command's clock check did not finish within its time-out
+of 60 minutes, so the hub's skew at its 5,177 ports is not yet checked. The
+flow's own report puts the hub's register clock arrivals between 206 and
+255 ps at the slow corner, derates included. The slice and the hub each
+route in under two minutes on four threads.
 
 - Setup after the tree is met in every partition. Global routing costs 13
   to 40 ps, in the hub on the return crossbar and the queue-to-allocator
