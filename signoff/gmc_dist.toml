@@ -1,5 +1,6 @@
 include = "signoff/gmc_dist.limits.toml"
 design = "designs/gmc_dist.json"
+patience = 3
 
 [files]
 synth = "build/synth/gmc_dist/gmc_dist.v"

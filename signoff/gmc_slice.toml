@@ -1,5 +1,6 @@
 include = "signoff/gmc_slice.limits.toml"
 design = "designs/gmc_slice.json"
+patience = 2
 
 [files]
 synth = "build/synth/gmc_slice/gmc_slice.v"

@@ -1,5 +1,6 @@
 include = "signoff/gmc_top.limits.toml"
 design = "designs/gmc_top.json"
+patience = 3
 
 [files]
 synth = "build/synth/gmc_top/gmc_top.v"
