@@ -21,6 +21,7 @@ compare the files in place with what it would write.
 """
 
 import argparse
+import random
 import sys
 from fractions import Fraction
 from pathlib import Path
@@ -162,6 +163,10 @@ class Cache:
                 return max(group, key=lambda way: way.rank)
         return None
 
+    def holds(self, line):
+        ways = self.sets[bank_of(line)][set_of(line)]
+        return any(way.valid and way.tag == tag_of(line) for way in ways)
+
     def lookup(self, line, class_id):
         """Returns 'hit', 'wait' or 'miss'."""
         ways = self.sets[bank_of(line)][set_of(line)]
@@ -212,9 +217,11 @@ class CaseWriter:
         word = (op << 60) | (port << 57) | (class_id << 55) | (gap << 44) | (register << 36) | value
         self.lines.append(f"{word:016x} // {comment}")
 
-    def request(self, class_id, line, gap=0):
-        port = self.port
-        self.port = (self.port + 1) % 8
+    def request(self, class_id, line, gap=0, port=None):
+        """A request from the next port in turn, or from the given one."""
+        if port is None:
+            port = self.port
+            self.port = (self.port + 1) % 8
         result = self.cache.lookup(line, class_id)
         if result == "miss":
             self.word(OP_EXPECT_MISS, f"expect miss {line:09x}", value=line)
@@ -279,27 +286,32 @@ class CaseWriter:
 
 def epoch_case():
     """Hits by class and position in the first epoch, and the quotas that follow."""
-    case = CaseWriter("Quotas from one epoch of hits: each class hits at one recency position in its own set.")
+    case = CaseWriter("Quotas from one epoch of hits: each class hits at one recency position in two sets of its own.")
     case.keep_clocks(True)
     case.reg_expect(REG_QUOTA_NOW, 0x2222, "quotas at reset")
-    homes = {class_id: (2 * class_id, 9 + class_id) for class_id in range(CLASSES)}
+
+    # Each class has a home set in two banks, 2c and 2c+1, so every bank reports hits of one class
+    # and the bank four apart reports another. The counts are chosen so that the quotas change if
+    # any one bank's hits were counted for another class.
+    homes = {(class_id, half): (2 * class_id + half, 9 + class_id) for class_id in range(CLASSES) for half in range(2)}
 
     # Cycling over the k lines of a set, oldest first, hits at position k-1 every time.
-    cycle = {0: 1, 1: 3, 2: 5, 3: 2}
-    rounds = {0: 20, 1: 40, 2: 60, 3: 30}
-    for class_id, (bank, set_index) in homes.items():
+    cycle = {0: 4, 1: 4, 2: 2, 3: 2}
+    rounds = {(0, 0): 20, (0, 1): 5, (1, 0): 5, (1, 1): 15, (2, 0): 5, (2, 1): 5, (3, 0): 5, (3, 1): 10}
+    for (class_id, half), (bank, set_index) in homes.items():
         for tag in range(cycle[class_id]):
             case.access(class_id, line_address(bank, set_index, tag))
-    pointer = {class_id: 0 for class_id in range(CLASSES)}
+    # A home always uses one port, whose queue keeps the order of its hits.
+    pointer = {home: 0 for home in homes}
     while any(rounds.values()):
-        for class_id in range(CLASSES):
-            if rounds[class_id] == 0:
+        for port, (home, (bank, set_index)) in enumerate(homes.items()):
+            if rounds[home] == 0:
                 continue
-            bank, set_index = homes[class_id]
-            tag = pointer[class_id]
-            pointer[class_id] = (pointer[class_id] + 1) % cycle[class_id]
-            rounds[class_id] -= 1
-            assert case.request(class_id, line_address(bank, set_index, tag)) == "hit"
+            class_id = home[0]
+            tag = pointer[home]
+            pointer[home] = (pointer[home] + 1) % cycle[class_id]
+            rounds[home] -= 1
+            assert case.request(class_id, line_address(bank, set_index, tag), port=port) == "hit"
     case.drain()
     case.lines.append("// hits by class and position: " + "; ".join(
         f"class {class_id} " + " ".join(str(count) for count in case.cache.counts[class_id]) for class_id in range(CLASSES)))
@@ -444,9 +456,40 @@ def victims_case():
     return case.text()
 
 
+def replacement_case():
+    """LRU and quota victims in a fresh set of every bank, with misses in flight."""
+    case = CaseWriter("Replacement in every bank: mixed classes under fixed quotas, and a miss sent while others hold their ways.")
+    choose = random.Random(7)
+
+    # quotas 2,1,3,2
+    case.reg_write(REG_QUOTA, 0x2312)
+    case.reg_write(REG_CONTROL, 1)
+    for bank in range(BANKS):
+        lines = [line_address(bank, bank, tag) for tag in range(12)]
+        for _ in range(32):
+            case.access(choose.randrange(CLASSES), choose.choice(lines))
+
+        # The fourth miss is sent after the first fill, while the next two still lock their ways.
+        absent = [line for line in lines if not case.cache.holds(line)][:4]
+        case.hold_fills(True)
+        for line in absent[:3]:
+            case.request(choose.randrange(CLASSES), line, gap=24)
+        case.release(absent[0])
+        case.request(choose.randrange(CLASSES), absent[3], gap=24)
+        for line in absent[1:]:
+            case.release(line)
+        case.hold_fills(False)
+        case.drain()
+        for _ in range(12):
+            case.access(choose.randrange(CLASSES), choose.choice(lines))
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
+    "replacement.hex": replacement_case,
 }
 
 

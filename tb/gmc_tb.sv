@@ -561,6 +561,8 @@ module gmc_tb;
       if (latency > idle_latency_max)
         idle_latency_max = latency;
     end
+    if (port == watch_port && line != watch_skip_line && latency > watch_latency_max)
+      watch_latency_max = latency;
     if (log_bank_beats && bank_of_line(line) == logged_bank) begin
       bank_beat_edge.push_back(edge_count);
       bank_beat_port.push_back(port);
@@ -1222,28 +1224,43 @@ module gmc_tb;
   endtask
 
   // Sequencer gap: eight held misses lock every way of a set, and the ninth line goes out without
-  // a way. Its fill, alone in the block, is a single replay slot that must give one beat.
+  // a way. Its fill, alone in the block, is a single replay slot that must give one beat. The line
+  // then misses again, and a burst of lookups from another port spans its second fill: those that
+  // reach the bank before the replay, or in the cycle after, are served from the fill buffer, and
+  // later ones miss once more.
   task automatic case_gap();
     logic [ADDR_BITS-1:0] lines [9];
     longint beats_before;
-    for (int tag = 0; tag < 9; tag++)
-      lines[tag] = line_address(0, 40, 1 + tag);
-    hold_fills = 1'b1;
-    for (int tag = 0; tag < 8; tag++) begin
-      issue(tag, 0, lines[tag]);
-      wait_miss_pending(lines[tag]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tag = 0; tag < 9; tag++)
+        lines[tag] = line_address(bank, 40, 1 + tag);
+      hold_fills = 1'b1;
+      for (int tag = 0; tag < 8; tag++) begin
+        issue(tag, 0, lines[tag]);
+        wait_miss_pending(lines[tag]);
+      end
+      issue(6, 2, lines[8]);
+      wait_miss_pending(lines[8]);
+      wait_edges(20);
+      beats_before = beats_total;
+      release_line(lines[8]);
+      wait_fill_taken(lines[8]);
+      wait_edges(60);
+      if (beats_total - beats_before != 1)
+        fail($sformatf("sequencer gap, bank %0d: %0d beats for one no-allocate fill", bank, beats_total - beats_before));
+
+      issue(6, 2, lines[8]);
+      wait_miss_pending(lines[8]);
+      wait_edges(10);
+      release_line(lines[8]);
+      wait_edges(bank);
+      for (int count = 0; count < 16; count++)
+        issue(7, 1, lines[8]);
+      wait_queues_empty();
+      wait_edges(40);
+      release_all();
+      drain();
     end
-    issue(6, 2, lines[8]);
-    wait_miss_pending(lines[8]);
-    wait_edges(20);
-    beats_before = beats_total;
-    release_line(lines[8]);
-    wait_fill_taken(lines[8]);
-    wait_edges(60);
-    if (beats_total - beats_before != 1)
-      fail($sformatf("sequencer gap: %0d beats for one no-allocate fill", beats_total - beats_before));
-    release_all();
-    drain();
   endtask
 
   // Retire: a full set with seven ways locked by held misses, a miss with one waiter takes the
@@ -1282,6 +1299,35 @@ module gmc_tb;
     if (taken == 0)
       fail("retire: no new miss took the way that a fill had just unlocked");
     $display("retire: the new miss took the unlocked way in %0d of 12 rounds", taken);
+  endtask
+
+  // Fill hold: a port streams hits to an otherwise idle bank while its own miss is filled in
+  // another. The fill's first slot holds the port for one cycle and its tag write holds none, so
+  // the hits behind it take exactly one cycle more than the hit latency.
+  int watch_port = -1;
+  logic [ADDR_BITS-1:0] watch_skip_line;
+  int watch_latency_max = 0;
+
+  task automatic case_fill_hold();
+    logic [ADDR_BITS-1:0] line;
+    for (int round = 0; round < 4; round++) begin
+      line = line_address(0, 52 + round, 1);
+      hold_fills = 1'b1;
+      issue(round, 0, line);
+      wait_miss_pending(line);
+      watch_port = round;
+      watch_skip_line = line;
+      watch_latency_max = 0;
+      for (int count = 0; count < 48; count++)
+        issue(round, 0, line_address(1 + round, count % 16, count / 16 % 2));
+      wait_edges(4 * round);
+      release_line(line);
+      hold_fills = 1'b0;
+      drain();
+      watch_port = -1;
+      if (watch_latency_max != 12)
+        fail($sformatf("fill hold, round %0d: hits behind the fill took %0d cycles, expected 12", round, watch_latency_max));
+    end
   endtask
 
   // Op hold: fills with two waiters each in seven banks keep the sequencer busy while bank 0 has
@@ -1515,6 +1561,7 @@ module gmc_tb;
     fill_delay_min = 3;
     fill_delay_max = 40;
     warm_lines(BANKS, 16, 2);
+    case_fill_hold();
     case_op_hold();
 
     // Hits stream every cycle on every port while fills return to the same ports.
@@ -1573,6 +1620,7 @@ module gmc_tb;
     pulse_core_reset(10);
     run_case("tests/cases/quotas_epoch.hex");
     run_case("tests/cases/quotas_victims.hex");
+    run_case("tests/cases/replacement.hex");
   endtask
 
   // IDLE
