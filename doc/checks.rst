@@ -105,9 +105,9 @@ and the hub. A partition's run measures the copy that its design file names
 The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
-Each power run takes about 12 minutes. Results so far, from
-``scripts/idle_power.py --out build/checks/power`` on the slice layout routed
-at 10:53:
+Each power run takes 12 to 17 minutes. Results of
+``scripts/idle_power.py --out build/checks/power`` on the routed partitions
+(the slice as routed at 10:53, the hub at 11:16):
 
 .. list-table::
    :header-rows: 1
@@ -124,20 +124,30 @@ at 10:53:
      - 3.3%
    * - ``gmc_dist``
      - 1
-     - not yet run
-     - not yet run
-     -
+     - 47.16
+     - 0.32
+     - 0.7%
    * - ``gmc_top``
      - 1
-     - not yet run
-     - not yet run
+     - not measured
+     - not measured
      -
+   * - partitions together
+     -
+     - 143.20
+     - 3.49
+     - 2.4%
 
-Idle slice power is mostly leakage (1.35 mW in either window), because the
-root gate stops the slice's clock. The check stays on the pending list until
-every level has been measured. Note that the SRAMs' power rests on their
-typical-only Liberty views and the fixed per-macro figures, which this check
-leaves out anyway.
+Idle partition power is mostly leakage, because the root gates stop the
+partitions' clocks. The top's own registers and the clock root keep running
+while the block idles, so the top's share will be larger than the
+partitions'. Its power run does not finish yet: the extraction of the top's
+layout writes 1,094 nets with no connections, and the power check then stops
+on a syntax error in those parasitics. Every net of those that we looked at
+joins a partition pin to a top buffer. The check therefore fails, and stays
+on the pending list until the top is measured. Note that the SRAMs' power
+rests on their typical-only Liberty views and fixed per-macro figures, which
+this check leaves out anyway.
 
 Unknown outputs after reset
 ---------------------------

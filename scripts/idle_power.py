@@ -38,7 +38,13 @@ def run_power(level, window, out, jobs):
     print(" ".join(command), flush=True)
     with open(out / f"{level}-{window}.log", "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    return read_power(folder)
+    try:
+        return read_power(folder)
+    except CheckError:
+        for line in open(out / f"{level}-{window}.log"):
+            if line.lstrip().lower().startswith("error"):
+                print(line.rstrip())
+        raise
 
 
 def read_power(folder):
@@ -93,7 +99,7 @@ def main():
     for level, workload, idle in rows:
         share = 100.0 * idle[0] / workload[0] if workload[0] > 0 else float("nan")
         print(f"{level:10} {COPIES[level]:6d} {workload[0]:9.3f} {idle[0]:9.3f} {share:6.1f}%  "
-              f"({workload[2]} / {idle[2]})")
+              f"({workload[2]:.1f} / {idle[2]:.1f})")
     if totals["workload"] <= 0:
         print("FAIL idle_power: no full-load power")
         return 1
