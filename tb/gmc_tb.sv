@@ -14,6 +14,7 @@ module gmc_tb;
   localparam int REG_TIMEOUT_CYCLES = 3000;
   localparam int STALL_EDGES = 6000;
   localparam int ERROR_LIMIT = 20;
+  localparam int MISS_BANK_SPACING = 5;    // cycles between miss requests of one bank
   localparam logic [31:0] ID_VALUE = 32'h474D4301;
 
   // REGISTER MAP
@@ -348,6 +349,10 @@ module gmc_tb;
   logic [ADDR_BITS-1:0] miss_waiting_line;
   logic [MISS_TAG_BITS-1:0] miss_waiting_tag;
   bit miss_seen = 1'b0;
+  bit miss_just_taken = 1'b0;
+  bit fill_just_taken = 1'b0;
+  int miss_bank;
+  longint miss_bank_edge [BANKS] = '{default: -100};
   logic [ADDR_BITS-1:0] expected_misses [$];
   bit expect_misses = 1'b0;
   bit case_lines [logic [ADDR_BITS-1:0]];
@@ -502,6 +507,10 @@ module gmc_tb;
     pending_miss.delete();
     pending_line.delete();
     miss_waiting = 1'b0;
+    miss_just_taken = 1'b0;
+    fill_just_taken = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++)
+      miss_bank_edge[bank] = -100;
   endtask
 
   task automatic take_request(input int port, input longint accept_edge);
@@ -661,6 +670,15 @@ module gmc_tb;
         fail("miss request with unknown address or tag");
       else if (miss_waiting && (miss_addr != miss_waiting_line || miss_tag != miss_waiting_tag))
         fail($sformatf("miss request changed from line %h tag %h to line %h tag %h before miss_ready", miss_waiting_line, miss_waiting_tag, miss_addr, miss_tag));
+      if (miss_just_taken)
+        fail("miss_valid high in the cycle after a request was taken");
+      if (!miss_waiting && !$isunknown(miss_tag)) begin
+        miss_bank = int'(miss_tag[MISS_TAG_BITS-1:ENTRY_BITS]);
+        if (next_edge - miss_bank_edge[miss_bank] < MISS_BANK_SPACING)
+          fail($sformatf("miss requests of bank %0d valid %0d cycles apart", miss_bank, next_edge - miss_bank_edge[miss_bank]));
+        miss_bank_edge[miss_bank] = next_edge;
+      end
+      miss_just_taken = miss_ready;
       if (miss_ready) begin
         take_miss();
         miss_waiting = 1'b0;
@@ -669,14 +687,21 @@ module gmc_tb;
         miss_waiting_line = miss_addr;
         miss_waiting_tag = miss_tag;
       end
-    end else if (core_low_edges == 0 && miss_waiting) begin
-      fail($sformatf("miss request for line %h withdrawn before miss_ready", miss_waiting_line));
-      miss_waiting = 1'b0;
+    end else begin
+      miss_just_taken = 1'b0;
+      if (core_low_edges == 0 && miss_waiting) begin
+        fail($sformatf("miss request for line %h withdrawn before miss_ready", miss_waiting_line));
+        miss_waiting = 1'b0;
+      end
     end
 
     // fill port
+    if (fill_just_taken && fill_ready === 1'b1)
+      fail("fill_ready high in the cycle after a beat was taken");
+    fill_just_taken = 1'b0;
     if (fill_drive_valid && fill_ready === 1'b1 && core_low_edges < RESET_READY_EDGES) begin
       fill_drive_taken = 1'b1;
+      fill_just_taken = 1'b1;
       if (fill_drive_bogus) begin
         bogus_sent++;
       end else begin
@@ -1905,6 +1930,8 @@ module gmc_tb;
     reg_write_value(REG_STATUS, 32'd4);
     reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
     reg_write_value(REG_QUOTA, 32'h0000_1114);
+    reg_expect(REG_STATUS, 32'd4, 32'h0000_0004);
+    reg_write_value(REG_STATUS, 32'hFFFF_FFFB);
     reg_expect(REG_STATUS, 32'd4, 32'h0000_0004);
     reg_write_value(REG_QUOTA, 32'h0000_2223);
     reg_write_value(REG_QUOTA, 32'h0000_0008);
