@@ -29,10 +29,16 @@ step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --ou
 step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
 
 # FLOW AT FULL SIZE
+# Every level of both revisions goes through detailed routing to GDS.
 step synthesis make synth
-step place-partitions make -j 2 gmc_slice-place gmc_dist-place
-step place-top make gmc_top-place
-step place-revision-B make -j 2 gmc_top-place REVISION=B
+step flow-revision-A make -j 3 gmc_top-gds
+step flow-revision-B make -j 3 gmc_top-gds REVISION=B
+
+# ROUTED RESULTS
+step route-revision-A make route-check REVISION=A
+step route-revision-B make route-check REVISION=B
+step route-check-fails-on-bad-case make route-check-bad
+step equivalence make equiv EQUIV_FROM=final
 
 # CONSTRAINTS ON THE PLACED LEVELS
 # The three levels are checked side by side, and each is then counted as a step.
@@ -51,7 +57,8 @@ done
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-A make flow-check REVISION=A
 step floorplan-B make flow-check REVISION=B
-step scan-shift make scan-check
+step scan-shift make scan-check SCAN_STAGE=final
+step vt-share make vt-share
 
 echo "${#failures[@]} failing step(s): ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
