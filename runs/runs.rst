@@ -215,3 +215,99 @@ in the last column.
      - -
      - 1,013
      - ``top-transport.rst``
+   * - route-1
+     - 2959ae4
+     - gmc_slice
+     - A
+     - GDS
+     - +14.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
+   * - route-1
+     - 2959ae4
+     - gmc_dist
+     - A
+     - GDS
+     - +5.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
+   * - route-1
+     - 2959ae4
+     - gmc_slice
+     - B
+     - GDS
+     - +10.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
+   * - route-1
+     - 2959ae4
+     - gmc_dist
+     - B
+     - GDS
+     - +19.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
+   * - route-top-1
+     - 1690c60
+     - gmc_top
+     - A
+     - GDS
+     - +55.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,278
+     - ``route-first.rst``
+   * - route-top-1
+     - 1690c60
+     - gmc_top
+     - B
+     - GDS
+     - +47.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 2,378
+     - ``route-first.rst``
+   * - route-2
+     - 2376923
+     - gmc_top
+     - A
+     - GDS
+     - -35.4
+     - -2,298
+     - +4.6
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
+   * - route-2
+     - 2376923
+     - gmc_top
+     - B
+     - GDS
+     - +4.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - -
+     - ``route-first.rst``
