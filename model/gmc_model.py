@@ -466,7 +466,11 @@ def replacement_case():
     case.reg_write(REG_CONTROL, 1)
     for bank in range(BANKS):
         lines = [line_address(bank, bank, tag) for tag in range(12)]
-        for _ in range(32):
+
+        # One class over ten lines first, where each miss evicts the plain least recent way.
+        for _ in range(40):
+            case.access(0, choose.choice(lines[:10]))
+        for _ in range(24):
             case.access(choose.randrange(CLASSES), choose.choice(lines))
 
         # The fourth miss is sent after the first fill, while the next two still lock their ways.
