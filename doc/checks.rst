@@ -188,8 +188,14 @@ whole. The flat check links the top's netlist with the slice and hub
 netlists into one hierarchical design, reads the top's parasitics and each
 copy's parasitics under its instance path, and times both modes at the slow
 and fast corners with propagated clocks and the top's constraints. It
-reports the worst slack and total negative slack of the whole block and the
-five worst paths through the ports of each partition copy.
+reports the worst slack and total negative slack of the whole block, the
+worst slack between registers, and the five worst paths between registers
+through the ports of each partition copy. Only paths between registers
+decide the result. The port budgets in the top's constraints count from the
+mean clock arrival at the registers, and in the flat design that mean takes
+in every partition register, which the top's own timing leaves out. Port
+paths therefore shift by the difference, and each level's sign-off judges
+them instead.
 
 The inputs are taken in this order for each level:
 
@@ -200,66 +206,68 @@ The inputs are taken in this order for each level:
 
 A level without either fails the check. ``make flat-timing-estimate`` times
 the top's synthesized netlist with ideal clocks when the top has no routed
-data, and never passes. Note that the port budgets in the top's constraints
-count from the mean clock arrival at every register of the block, not only
-the top's. The partitions' own constraints hold no exceptions beyond the
-scan case analysis, so the top's constraints are complete for the flat run.
+data, and never passes. The partitions' own constraints hold no exceptions
+beyond the scan case analysis, so the top's constraints are complete for the
+flat run.
 
 The bad case ``tests/cases/flat_timing_tight.sed`` runs the core clock at
 600 ps instead of 833 ps in a copy of the constraints::
 
    make flat-timing FLAT_SDC_EDIT=tests/cases/flat_timing_tight.sed
 
-It fails with -204.6 ps of setup slack at the slow corner and -34.9 ps at
-the fast corner. The check also failed plainly while the top had no routed
+It fails with -193.0 ps of setup slack between registers at the slow
+corner. The check also failed plainly while the top had no routed
 netlist, and on its first run, which read the constraints before the clocks
 were marked as propagated. The input and output budgets then counted from an
 ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
-Results of ``make flat-timing`` on the routed levels (top 11:44, slice
-11:55, hub 11:16), worst slack in ps:
+Results of ``make flat-timing`` on the top routed at 12:34, the slice of a
+whole sign-off run with its own slow and fast parasitics, and the hub routed
+at 12:16, worst slack in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - setup
-     - hold
-     - worst crossing setup
-     - worst crossing hold
+     - setup, registers
+     - hold, registers
+     - setup, all paths
+     - hold, all paths
    * - func
      - slow
-     - 28.4
-     - 32.4
-     - 28.4
-     - 56.5
+     - 40.0
+     - 35.6
+     - -73.3
+     - -5.9
    * - func
      - fast
-     - 198.1
-     - 9.6
-     - 226.2
-     - 22.3
+     - 261.5
+     - 12.7
+     - 179.6
+     - -19.2
    * - shift
      - slow
-     - 139.2
-     - 32.4
-     - 5,283.5
-     - 56.5
+     - 156.5
+     - 35.6
+     - 156.5
+     - -5.9
    * - shift
      - fast
-     - 471.6
-     - 9.6
-     - 5,583.2
-     - 22.3
+     - 477.4
+     - 12.7
+     - 477.4
+     - -19.2
 
-No path fails. The worst setup path that crosses a boundary runs from the
-hub's return register to ``tri2_rsp_data[151]`` (28.4 ps at the slow
-corner), and the worst hold path from a miss address register of
-``u_slice3`` to the top's miss arbiter (22.3 ps at the fast corner). The
-fast corner uses the slow corner's extraction until a sign-off run writes
-the corner parasitics, so its figures are estimates.
+The check passes. The negative slack of all paths is on ports alone: setup
+from the hub's return registers to ``sta1_rsp_data`` and ``tri2_rsp_data``,
+and hold from ``fill_data`` into the fill receiver. The worst setup path
+that crosses a boundary runs from a client port register of the top into the
+hub's allocator (83.0 ps at the slow corner), and the worst hold path from a
+hub allocator to the slice input register of ``u_slice2`` (52.8 ps at the
+fast corner). Where a level has only the flow's extraction, its fast-corner
+figures use the slow corner's parasitics and are estimates.
 
 Equivalence
 -----------

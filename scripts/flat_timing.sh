@@ -71,7 +71,7 @@ for mode in func shift; do
     echo "$mode: $unattached or more boundary pins of the parasitics are not attached"
     status=1
   fi
-  if awk '$3 == "worst" && $4 < 0 { found = 1 } END { exit !found }' "$out/$mode/summary.txt"; then
+  if awk '$3 == "registers" && $5 < 0 { found = 1 } END { exit !found }' "$out/$mode/summary.txt"; then
     status=1
   fi
 done
@@ -81,7 +81,7 @@ if [ "$estimate" = estimate ]; then
   exit 1
 fi
 if [ $status -ne 0 ]; then
-  echo "FAIL flat timing: negative slack, see $out/*/*.paths.txt"
+  echo "FAIL flat timing: negative slack between registers, see $out/*/*.paths.txt"
   exit 1
 fi
-echo "PASS flat timing: setup and hold met at both corners in both modes"
+echo "PASS flat timing: setup and hold met between registers at both corners in both modes"

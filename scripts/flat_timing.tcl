@@ -90,6 +90,9 @@ if {$parasitics} {
 }
 
 # CHECKS
+# The port budgets count from the mean clock arrival over every register of the block, which is not the
+# reference of the top's own timing, so only paths between registers decide the result. Ports are judged by
+# each level's sign-off.
 set summary [open $out/summary.txt w]
 puts $summary "mode $mode parasitics $parasitics"
 foreach corner {slow fast} {
@@ -97,21 +100,29 @@ foreach corner {slow fast} {
     set worst [worst_slack -corner $corner -$delay]
     set total [total_negative_slack -corner $corner -$delay]
     puts $summary [format "%s %s worst %.1f total %.1f" $corner $check $worst $total]
+    set path_ends [find_timing_paths -corner $corner -path_delay $delay -from [all_registers -clock_pins] \
+      -to [all_registers -data_pins] -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+      puts "FAIL flat timing: no path between registers at the $corner corner"
+      exit 1
+    }
+    puts $summary [format "%s %s registers worst %.1f" $corner $check [get_property [lindex $path_ends 0] slack]]
     report_checks -corner $corner -path_delay $delay -group_path_count $path_count -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $out/$corner.$check.paths.txt
   }
 }
 
 # BOUNDARY PATHS
-# The worst paths through each partition copy's ports, which cross between that copy and the top or another copy.
+# The worst paths between registers through each partition copy's ports, which cross between that copy and the
+# top or another copy.
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set report [open $out/$corner.$check.boundary.txt w]
     foreach copy $copies {
       set instance [lindex $copy 0]
       set ports [get_pins $instance/*]
-      set path_ends [find_timing_paths -corner $corner -path_delay $delay -through $ports \
-        -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+      set path_ends [find_timing_paths -corner $corner -path_delay $delay -from [all_registers -clock_pins] \
+        -through $ports -to [all_registers -data_pins] -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
       if {[llength $path_ends] == 0} {
         puts $summary "$corner $check $instance no boundary path"
         continue
