@@ -105,9 +105,10 @@ and the hub. A partition's run measures the copy that its design file names
 The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
-Each power run takes 12 to 17 minutes. Results of
-``scripts/idle_power.py --out build/checks/power`` on the routed partitions
-(the slice as routed at 10:53, the hub at 11:16):
+Each power run takes 12 to 17 minutes. Results of the power runs on the
+routed partitions, the hub as routed at 11:16 and the slice as routed at
+11:55, gathered by ``scripts/idle_power.py --levels gmc_slice gmc_dist
+--reuse``:
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +120,9 @@ Each power run takes 12 to 17 minutes. Results of
      - idle share
    * - ``gmc_slice``
      - 4
-     - 24.01
-     - 0.79
-     - 3.3%
+     - 24.27
+     - 0.64
+     - 2.6%
    * - ``gmc_dist``
      - 1
      - 47.16
@@ -134,10 +135,11 @@ Each power run takes 12 to 17 minutes. Results of
      -
    * - partitions together
      -
-     - 143.20
-     - 3.49
-     - 2.4%
+     - 144.24
+     - 2.87
+     - 2.0%
 
+The slice's earlier layout, routed at 10:53, gave 24.01 and 0.79 mW (3.3%).
 Idle partition power is mostly leakage, because the root gates stop the
 partitions' clocks. The top's own registers and the clock root keep running
 while the block idles, so the top's share will be larger than the
