@@ -58,7 +58,8 @@ declares three components and lists two::
    scripts/vt_share.py --flow tests/cases/vt_share_over
    scripts/vt_share.py --flow tests/cases/vt_share_unread
 
-Results on the routed DEFs of every level:
+Results of ``make vt-share`` on the routed DEFs of every level, as they
+stood at 13:08:
 
 .. list-table::
    :header-rows: 1
@@ -70,16 +71,16 @@ Results on the routed DEFs of every level:
      - RVT
      - result
    * - A
-     - 271,388
-     - 7.08%
-     - 9.39%
-     - 83.53%
+     - 277,836
+     - 6.65%
+     - 9.31%
+     - 84.04%
      - pass
    * - B
-     - 269,582
-     - 5.31%
-     - 9.08%
-     - 85.61%
+     - 275,042
+     - 7.78%
+     - 10.05%
+     - 82.18%
      - pass
 
 Idle power
