@@ -11,11 +11,14 @@ include scan/scan.mk
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: all ci
+.PHONY: all ci signoff
 all: synth gmc_top-place
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 # README PICTURE
 # doc/layout.png is made from the placed top's picture by this rule.

@@ -3,25 +3,8 @@
 # passed and failed steps. Each step's log is in build/ci/.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -15 "build/ci/$name.log" | sed 's/^/    /'
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # FUNCTION
 step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench --out build/ci/function-gmc_top
@@ -60,6 +43,4 @@ step floorplan-B make flow-check REVISION=B
 step scan-shift make scan-check SCAN_STAGE=final
 step vt-share make vt-share
 
-echo "${#failures[@]} failing step(s): ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+summarize
