@@ -22,31 +22,36 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**The design is not signed off.** The sign-off command has not yet been run
-in full on a routed layout at every level, and each open item stands in
-`signoff/pending`.
+**The design is not signed off.** Every level of both revisions is routed
+and streamed, but the sign-off command has not yet given a whole run at every
+level, and each open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`, at the commit given.
-Slacks are at the SS corner (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, after placement with ideal clocks, and are
+Figures are from the runs named in `runs/runs.rst` and the project checks in
+`doc/checks.rst`, at the commit given. Slacks are at the SS corner (0.63 V,
+100 C) for setup and FF for hold, with 5% OCV and the specification's
+uncertainty, from the flow's timing of the extracted layout. They are
 estimates because the SRAMs have only typical timing views.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 0.833 ns at SS | placed WNS: slice -38.6 ps, dist -7.3 ps, top -5.4 ps (rev A); -25.3, +3.9, +11.2 ps (rev B) | place-2, 1151052 |
+| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top **-35.4 ps** (open) | route-1 2959ae4, route-2 2376923 |
+| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +4.6 ps | route-1, route-2 |
+| hold, routed | no negative slack | worst +4.6 ps (top A) | route-2 |
+| root-gate gating check | no negative slack | +110 ps setup (SS), +253 ps hold (FF), top A | route-2 |
+| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-2 |
 | sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 813af7d |
 | hit latency | <= 11 cycles | 11 | bench run latency, 813af7d |
 | hit latency from idle | <= 12 cycles | 11 | bench run latency, 813af7d |
-| SLVT share | <= 25% of cells | 4.3% of placed cells | place-2, 1151052 |
-| idle power | <= 15% of full load | not measured yet | |
-| outline | rectangle 1.6:1 | 520.56 x 324.00 um, 1.607:1 (rev A); 478.66 x 324.00 um, 1.477:1 (rev B) | place-2 |
+| SLVT share | <= 25% of cells | 6.65% (rev A), of 277,836 cells | `make vt-share`, 7629c08 |
+| idle power | <= 15% of full load | partitions 2.0%; the top is not measured yet (open) | `make idle-power`, a8850b5 |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, dist 59.8% (rev A); 64.8%, 64.4% (rev B) | place-2 |
 | plain channels | <= 12 um | 11.50 to 11.52 um | floorplan check |
 | pin edges | N, E, S, W as specified | floorplan check passes in both revisions | floorplan check |
-| layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; routing not yet checked at the top | |
-| static IR drop | <= 3% a rail | not measured yet | |
+| layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passed on the partitions | route-1 |
+| static IR drop | <= 3% a rail | not measured yet (open) | |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. This is listed as open.
@@ -80,13 +85,16 @@ every result and is never committed.
 | `make ci` | the test command: the checks that CI runs on every landing |
 | `make bench` | all twelve bench runs in Verilator |
 | `make synth` | synthesis of every level |
-| `make gmc_top-place` | every level through placement (`REVISION=B` for revision B) |
+| `make gmc_top-gds` | every level through routing to GDS (`REVISION=B` for revision B) |
+| `make signoff` | both revisions rebuilt, the sign-off command on every level, and the project's own checks |
 | `make flow-check` | the floorplan check of one revision |
 | `make scan-check` | the scan shift check through every chain |
 | `make model` | the Murphi models (outside CI) |
 
 `make ci` runs `signoff run --only lock,design,bench` on the top (and lock and
-design on the partitions), synthesizes and places every level of both
-revisions at full size, runs `signoff run --early` on each placed level, the
-floorplan check of both revisions and the scan shift check. It ends with a
-line of passed and failed steps.
+design on the partitions), takes every level of both revisions at full size
+through detailed routing to GDS, fails on negative slack or a router
+violation that `signoff/pending` does not list, proves each final netlist
+equal to the RTL, runs `signoff run --early` on each placed level, the
+floorplan check of both revisions, the scan shift check through every chain
+and the SLVT share. It ends with a line of passed and failed steps.
