@@ -15,6 +15,7 @@ step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --
 # Every level of both revisions goes through detailed routing to GDS.
 step synthesis make synth
 step flow-revision-A make -j 3 gmc_top-gds
+step partition-views make -j 3 gmc_slice-views gmc_dist-views
 step flow-revision-B make -j 3 gmc_top-gds REVISION=B
 
 # ROUTED RESULTS

@@ -10,6 +10,7 @@ source scripts/steps.sh
 # LAYOUTS
 step synthesis make synth
 step flow-revision-A make -j 3 gmc_top-gds
+step partition-views make -j 3 gmc_slice-views gmc_dist-views
 step flow-revision-B make -j 3 gmc_top-gds REVISION=B
 
 # SIGN-OFF BY LEVEL
