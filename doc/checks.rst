@@ -107,9 +107,8 @@ The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
 Each power run takes 12 to 17 minutes. Results of the power runs on the
-routed partitions, the hub as routed at 11:16 and the slice as routed at
-11:55, gathered by ``scripts/idle_power.py --levels gmc_slice gmc_dist
---reuse``:
+routed levels (the hub as routed at 11:16, the slice at 11:55 and the top at
+12:34), gathered by ``scripts/idle_power.py --reuse``:
 
 .. list-table::
    :header-rows: 1
@@ -132,27 +131,26 @@ routed partitions, the hub as routed at 11:16 and the slice as routed at
    * - ``gmc_top``
      - 1
      - 23.98
-     - not measured
+     - 12.69
+     - 52.9%
+   * - block
      -
-   * - partitions together
-     -
-     - 144.24
-     - 2.87
-     - 2.0%
+     - 168.22
+     - 15.56
+     - 9.2%
 
 The slice's earlier layout, routed at 10:53, gave 24.01 and 0.79 mW (3.3%).
-The top's full-load figure comes from its layout routed at 12:34. Its idle
-run had not finished when these notes were written, so the block's share is
-not known yet. Even if the top's idle power were half its full load, the
-block would idle at about 8.8% (14.9 of 168.2 mW).
+The check passes at 9.2%. Note that the levels were routed at different
+times, so a new run of every level on one set of layouts is still needed
+for sign-off.
 
 Idle partition power is mostly leakage, because the root gates stop the
 partitions' clocks. The top's own registers and the clock root keep running
-while the block idles, so the top's share will be larger than the
-partitions'. The top's first power run, on its layout routed at 11:44,
+while the block idles, so the top idles at over half of its full-load power
+and gives most of the block's idle power. The top's first power run, on its layout routed at 11:44,
 stopped on its extracted parasitics, where 1,094 nets that join partition
 pins to top buffers had no connections. The layout routed at 12:34 extracts
-cleanly. The check fails until every level is measured. Note that the SRAMs'
+cleanly. Note that the SRAMs'
 power rests on their typical-only Liberty views and fixed per-macro figures,
 which this check leaves out anyway.
 
