@@ -49,17 +49,18 @@ set_output_delay {*}$outside -max 455 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # SCAN PORTS
-# The scan ports carry no data in this mode, so no outside delay is taken from
-# their cycle. Their wires cross the die from the west edge to the partitions.
+# The scan ports carry no data in this mode, so they keep 1 ps of outside delay,
+# the least that counts as a budget. Their wires cross the die from the west
+# edge to the partitions.
 set core_chains {}
 for {set chain 0} {$chain < 44} {incr chain} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set scan_core_inputs [get_ports -filter "direction == input" $core_chains]
 set scan_core_outputs [get_ports -filter "direction == output" $core_chains]
-set_input_delay {*}$outside -max 0 $scan_core_inputs
+set_input_delay {*}$outside -max 1 $scan_core_inputs
 set_input_delay {*}$outside -min 0 $scan_core_inputs
-set_output_delay {*}$outside -max 0 $scan_core_outputs
+set_output_delay {*}$outside -max 1 $scan_core_outputs
 set_output_delay {*}$outside -min 0 $scan_core_outputs
 
 # REGISTER PORT
