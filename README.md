@@ -91,7 +91,7 @@ every result and is never committed.
 | `make scan-check` | the scan shift check through every chain |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` runs `signoff run --only lock,design,bench` on the top (and lock and
+`make ci` runs `signoff run --only lock,design,bench,mutants` on the top (and lock and
 design on the partitions), takes every level of both revisions at full size
 through detailed routing to GDS, fails on negative slack or a router
 violation that `signoff/pending` does not list, proves each final netlist
