@@ -44,8 +44,9 @@ estimates because the SRAMs have only typical timing views.
 | sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 813af7d |
 | hit latency | <= 11 cycles | 11 | bench run latency, 813af7d |
 | hit latency from idle | <= 12 cycles | 11 | bench run latency, 813af7d |
-| SLVT share | <= 25% of cells | 6.65% (rev A), of 277,836 cells | `make vt-share`, 7629c08 |
-| idle power | <= 15% of full load | partitions 2.0%; the top is not measured yet (open) | `make idle-power`, a8850b5 |
+| SLVT share | <= 25% of cells | 6.65% of 277,836 cells (rev A), 7.78% (rev B) | `make vt-share`, 7629c08 |
+| idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW; the levels' layouts are of different times) | `make idle-power`, doc/checks.rst |
+| flat timing across the levels | no negative slack | register paths: +40.0 ps setup, +12.7 ps hold | `make flat-timing`, doc/checks.rst |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, dist 59.8% (rev A); 64.8%, 64.4% (rev B) | place-2 |
 | plain channels | <= 12 um | 11.50 to 11.52 um | floorplan check |
@@ -55,6 +56,23 @@ estimates because the SRAMs have only typical timing views.
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. This is listed as open.
+
+## Open items
+
+`signoff/pending` lists every open item with its figure. In short:
+
+- The top misses setup by 35.4 ps after routing in revision A, on `rsp_data`
+  outputs behind hold buffers; revision B meets.
+- The mutants check catches 23 of 30 and 13 of 20 (bars 26 and 14).
+- A bench case that visits every set of every bank reported 28 of 512 sets
+  losing a line that had just been hit. It is not yet known whether the case
+  or the rank update is at fault, and the case is not committed.
+- Revision B's outline is 1.47:1, which the specification's two rules for it
+  make unavoidable.
+- No IR run has the plan's feed points yet, and no level has had a whole
+  sign-off run with a verdict.
+- The SRAMs have only typical timing views, so every slack through them is an
+  estimate.
 
 ## Layout of the repository
 
