@@ -7,7 +7,8 @@ STEP_LOGS=build/ci
 source scripts/steps.sh
 
 # FUNCTION
-step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function-gmc_top
+# The mutants check proves survivors in up to 13 GB each, so it runs on two cores.
+step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,mutants -j 2 --out build/ci/function-gmc_top
 step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --out build/ci/function-gmc_dist
 step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
 
