@@ -82,6 +82,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no clock gate, and keeps the port so that every level has the same test ports"
 
+[[allow]]
+what = "unread_input"
+names = ["breq_addr[0]", "breq_addr[1]", "breq_addr[2]", "breq_addr[35]", "breq_addr[36]", "breq_addr[37]"]
+reason = "a line address's three low bits follow from the bank number and the tag, so a bank neither stores nor compares them"
+
 # POWER WINDOW
 # The workload run's window by default. The idle power check selects the idle run's window with -D.
 
