@@ -7,8 +7,9 @@ STEP_LOGS=build/ci
 source scripts/steps.sh
 
 # FUNCTION
-# The mutants check proves survivors in up to 13 GB each, so it runs on two cores.
-step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,mutants -j 2 --out build/ci/function-gmc_top
+# Coverage counts lines and branches over every bench run. The mutants check proves survivors in up to
+# 13 GB each, so it runs on two cores.
+step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/function-gmc_top
 step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --out build/ci/function-gmc_dist
 step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
 

@@ -126,12 +126,12 @@ reason = "read data, held while the acknowledge is high and captured only on the
 
 [[coverage.exclude]]
 module = "gmc_top_register_file"
-text = ["drop_sum[16]", "drop_count <= '1"]
+text = ["drop_sum[16]"]
 reason = "FILL_DROPS saturates after 65,535 dropped fills, at least 131,000 cycles at one fill every two cycles"
 
 [[coverage.exclude]]
 module = "gmc_top_register_file"
-text = ["if (miss_low_full)", "miss_high <= miss_high_plus"]
+text = ["if (miss_low_full)"]
 reason = "the high half of MISSES steps after 65,536 miss requests, at least 131,000 cycles at one request every two cycles"
 
 [[coverage.exclude]]
