@@ -122,15 +122,17 @@ $(eval $(call route_level,gmc_dist))
 
 # TOP CLOCK TREE AND ROUTING
 # The top is timed against the routed partitions' views at each corner and
-# its GDS takes in the partitions' own.
+# its GDS takes in the partitions' own. Its last violations are repaired on
+# the routed layout by the ECO stage.
 top_views := $(foreach partition,gmc_slice gmc_dist,$(foreach corner,slow fast,$(ABSTRACT_DIR)/$(partition)_$(corner).lib))
 top_route_common := $(route_common) flow/gmc_top/partition_views.tcl flow/gmc_top/root_gates.tcl
 
 $(eval $(call flow_stage,gmc_top,6,cts,$(call level_dir,gmc_top)/5_place.odb $(top_route_common) $(top_views) flow/common/port_buffers.tcl))
 $(eval $(call flow_stage,gmc_top,7,groute,$(call level_dir,gmc_top)/6_cts.odb $(top_route_common)))
 $(eval $(call flow_stage,gmc_top,8,droute,$(call level_dir,gmc_top)/7_groute.odb $(route_common)))
+$(eval $(call flow_stage,gmc_top,9,eco,$(call level_dir,gmc_top)/8_droute.odb $(top_route_common) flow/common/eco.tcl))
 
-$(call level_dir,gmc_top)/final.def: $(call level_dir,gmc_top)/8_droute.odb flow/gmc_top/finish.tcl flow/gmc_top/settings.tcl $(top_route_common)
+$(call level_dir,gmc_top)/final.def: $(call level_dir,gmc_top)/9_eco.odb flow/gmc_top/finish.tcl flow/gmc_top/settings.tcl $(top_route_common)
 	DESIGN=gmc_top FLOW_DIR=$(@D) SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/9_finish.log flow/gmc_top/finish.tcl
 

@@ -69,11 +69,13 @@ def main():
                     print(f"PASS {level} revision {args.revision}: {corner} {kind} slack {slack} ps{note}")
 
         # ROUTER VIOLATIONS
+        # The last routing of a level decides, which is the ECO's where it has one.
         drc = folder / "8_droute_drc.rpt"
         if not drc.exists():
             print(f"FAIL {level} revision {args.revision}: {drc} is missing")
             failures += 1
             continue
+        drc = max([drc, *folder.glob("9_eco_*_drc.rpt")], key=lambda path: path.name)
         violations = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
         key = listed(rows, level, "routing")
         if violations and key is None:

@@ -1,4 +1,4 @@
-set previous_stage 8_droute
+set previous_stage 9_eco
 set ::clock_tree_built 1
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl

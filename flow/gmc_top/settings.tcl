@@ -67,3 +67,6 @@ foreach vt {R L SL} {
   }
 }
 set route_iterations 64
+
+# ECO
+set eco_hold_margin 0          ;# ps, the hold repair on routed wires pads every near miss
