@@ -311,3 +311,27 @@ in the last column.
      - 0
      - -
      - ``route-first.rst``
+   * - route-3
+     - c4cbf0c
+     - gmc_top
+     - A
+     - GDS
+     - +27.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - -
+     - ``route-eco.rst``
+   * - route-3
+     - c4cbf0c
+     - gmc_top
+     - B
+     - GDS
+     - +26.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - -
+     - ``route-eco.rst``
