@@ -29,14 +29,22 @@ $(eval $(call flow_area,gmc_slice))
 $(eval $(call flow_area,gmc_dist))
 $(eval $(call flow_area,gmc_top,$(ABSTRACT_DIR)/gmc_slice.lef $(ABSTRACT_DIR)/gmc_dist.lef))
 
+# SCRIPTS AND SETTINGS
+# A level's own stage script stands before the shared one in flow/common.
+# The partitions' settings start from the values that they share.
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/common/$(2).tcl)
+settings_gmc_slice := flow/gmc_slice/settings.tcl flow/common/partition_settings.tcl
+settings_gmc_dist := flow/gmc_dist/settings.tcl flow/common/partition_settings.tcl
+settings_gmc_top := flow/gmc_top/settings.tcl
+
 # STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it for other tools.
 define flow_stage
-$(call level_dir,$(1))/$(2)_$(3).odb: $(4) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl
+$(call level_dir,$(1))/$(2)_$(3).odb: $(4) $(call stage_script,$(1),$(3)) $(settings_$(1))
 	@mkdir -p $$(@D)
 	DESIGN=$(1) FLOW_DIR=$$(@D) NETLIST=$(SYNTH_ROOT)/$(1)/$(1).v SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
-	  $(PNR_RUN) $(PNR_LOG) $$(@D)/$(2)_$(3).log flow/$(1)/$(3).tcl
+	  $(PNR_RUN) $(PNR_LOG) $$(@D)/$(2)_$(3).log $(call stage_script,$(1),$(3))
 
 .PHONY: $(1)-$(3)
 $(1)-$(3): $(call level_dir,$(1))/$(2)_$(3).odb
@@ -94,13 +102,13 @@ VIEW_CORNERS := slow typical fast
 route_common := flow/common/stage_setup.tcl flow/common/corners.tcl flow/common/stage_report.tcl
 
 define route_level
-$(call flow_stage,$(1),6,cts,$(call level_dir,$(1))/5_place.odb $(route_common) $(2))
+$(call flow_stage,$(1),6,cts,$(call level_dir,$(1))/5_place.odb $(route_common) flow/common/macro_clocks.tcl)
 $(call flow_stage,$(1),7,groute,$(call level_dir,$(1))/6_cts.odb $(route_common))
 $(call flow_stage,$(1),8,droute,$(call level_dir,$(1))/7_groute.odb $(route_common))
 
-$(call level_dir,$(1))/final.def: $(call level_dir,$(1))/8_droute.odb flow/$(1)/finish.tcl flow/$(1)/settings.tcl $(route_common)
+$(call level_dir,$(1))/final.def: $(call level_dir,$(1))/8_droute.odb flow/common/finish.tcl $(settings_$(1)) $(route_common)
 	DESIGN=$(1) FLOW_DIR=$$(@D) SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
-	  $(PNR_RUN) $(PNR_LOG) $$(@D)/9_finish.log flow/$(1)/finish.tcl
+	  $(PNR_RUN) $(PNR_LOG) $$(@D)/9_finish.log flow/common/finish.tcl
 
 $(call level_dir,$(1))/final.gds: $(call level_dir,$(1))/final.def flow/common/stream.py
 	DESIGN=$(1) FLOW_DIR=$$(@D) $(KLAYOUT_PYTHON) flow/common/stream.py
@@ -117,7 +125,7 @@ $(1)-gds: $(call level_dir,$(1))/final.gds
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_DIR)/$(1)_$(corner).lib)
 endef
 
-$(eval $(call route_level,gmc_slice,flow/common/macro_clocks.tcl))
+$(eval $(call route_level,gmc_slice))
 $(eval $(call route_level,gmc_dist))
 
 # TOP CLOCK TREE AND ROUTING

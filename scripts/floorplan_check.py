@@ -67,6 +67,9 @@ def read_pitches(tech_lef):
 def read_settings(path):
     values = {}
     for line in Path(path).read_text().splitlines():
+        shared = re.match(r"^\s*source\s+\[file dirname \[info script\]\]/(\S+)", line)
+        if shared:
+            values.update(read_settings(Path(path).parent / shared.group(1)))
         match = re.match(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             values[match.group(1)] = match.group(2).strip("{}")

@@ -140,3 +140,6 @@ proc place_ordered_pins {names edge from to layers} {
     place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location -force_to_die_boundary
   }
 }
+
+# PIN PLACER MESSAGES
+suppress_message PPL 70

@@ -3,7 +3,6 @@ source $::env(FLOW_COMMON)/open.tcl
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/geometry.tcl
 source $::env(FLOW_COMMON)/pins.tcl
-suppress_message PPL 70
 
 # SLICE FACES
 # Each slice faces the hub above or below the band. Its bank signals start

@@ -3,7 +3,6 @@ source $::env(FLOW_COMMON)/open.tcl
 source [file dirname [info script]]/settings.tcl
 source $::env(FLOW_COMMON)/geometry.tcl
 source $::env(FLOW_COMMON)/pins.tcl
-suppress_message PPL 70
 
 # NORTH CLIENTS
 # Triangle and state ports stand over the span that both revisions' hubs

@@ -1,15 +1,24 @@
 set previous_stage 5_place
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../$::env(DESIGN)/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 source $::env(FLOW_COMMON)/stage_report.tcl
 source $::env(FLOW_COMMON)/port_buffers.tcl
+source $::env(FLOW_COMMON)/macro_clocks.tcl
 
 # PORT BUFFERS
 buffer_bare_ports $port_buffer_cell $clock_ports
 detailed_placement
 
 # CLOCK TREE
+# In a partition with SRAMs, their clock pins are kept off the clock net
+# while the tree is built.
+if {$macro_clock_pin ne ""} {
+  set sram_clocks [detach_macro_clocks $macro_clock_pin]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+if {$macro_clock_pin ne ""} {
+  attach_macro_clocks $sram_clocks
+}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,6 +1,6 @@
 set previous_stage 7_groute
 set ::clock_tree_built 1
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../$::env(DESIGN)/settings.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 
 # FILL

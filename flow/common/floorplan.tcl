@@ -1,12 +1,13 @@
 source $::env(FLOW_COMMON)/read.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../$::env(DESIGN)/settings.tcl
 source $::env(FLOW_COMMON)/geometry.tcl
 
 # OUTLINE
-lassign $die(gmc_slice) x_low y_low x_high y_high
+set outline $die($::env(DESIGN))
+lassign $outline x_low y_low x_high y_high
 set core [list [expr {$x_low + $partition_margin}] [expr {$y_low + $partition_margin}] \
   [expr {$x_high - $partition_margin}] [expr {$y_high - $partition_margin}]]
-initialize_floorplan -die_area $die(gmc_slice) -core_area $core -site $site
+initialize_floorplan -die_area $outline -core_area $core -site $site
 source $::env(FLOW_COMMON)/tracks.tcl
 geometry_report
 

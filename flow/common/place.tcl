@@ -1,6 +1,6 @@
 set previous_stage 4_pdn
 source $::env(FLOW_COMMON)/open.tcl
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../$::env(DESIGN)/settings.tcl
 source $::env(FLOW_COMMON)/timing_setup.tcl
 
 # SCAN FLOPS
