@@ -144,10 +144,10 @@ $(call level_dir,gmc_top)/final.def: $(call level_dir,gmc_top)/9_eco.odb flow/gm
 	DESIGN=gmc_top FLOW_DIR=$(@D) SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/9_finish.log flow/gmc_top/finish.tcl
 
-$(call level_dir,gmc_top)/final.gds: $(call level_dir,gmc_top)/final.def flow/gmc_top/stream.py \
+$(call level_dir,gmc_top)/final.gds: $(call level_dir,gmc_top)/final.def flow/common/stream.py \
     $(foreach partition,gmc_slice gmc_dist,$(call level_dir,$(partition))/final.gds)
 	DESIGN=gmc_top FLOW_DIR=$(@D) PARTITION_ROOT=$(FLOW_ROOT) REVISION_SUFFIX=$(revision_suffix) \
-	  $(KLAYOUT_PYTHON) flow/gmc_top/stream.py
+	  $(KLAYOUT_PYTHON) flow/common/stream.py
 
 .PHONY: gmc_top-finish gmc_top-gds
 gmc_top-finish: $(call level_dir,gmc_top)/final.def

@@ -6,6 +6,7 @@ import klayout.db as db
 design = os.environ["DESIGN"]
 platform = os.environ["PLATFORM_DIR"]
 flow_dir = os.environ["FLOW_DIR"]
+partitions = ("gmc_slice", "gmc_dist") if design == "gmc_top" else ()
 allow_empty = ("fakeram",)
 
 # TECHNOLOGY AND LAYER MAP
@@ -25,7 +26,7 @@ options.lefdef_config.lef_files = [
         "fakeram_256x128.lef",
         "fakeram7_64x256.lef",
     )
-]
+] + [os.path.join(os.environ["ABSTRACT_DIR"], f"{name}.lef") for name in partitions]
 options.lefdef_config.read_lef_with_def = False
 
 # LAYOUT FROM THE DEF
@@ -36,14 +37,32 @@ if top is None:
     sys.exit(f"STREAM: the DEF holds no cell {design}")
 
 # CELL VIEWS
-# Each cell that the DEF placed is emptied and filled again from the
-# platform's GDS, so the cells stay instances of their own layouts. The vias
-# that the DEF reader makes keep their shapes.
+# Every placed cell is emptied and filled again from its own GDS, so cells
+# and partitions stay instances. The vias that the DEF reader makes keep their
+# shapes.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# PARTITIONS OF THE TOP
+# The partitions are marked as ghost cells and read with existing cells
+# skipped, so that the standard cells and vias they share with the top are not
+# drawn twice.
+skip = db.LoadLayoutOptions()
+skip.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for name in partitions:
+    source = os.path.join(os.environ["PARTITION_ROOT"], name + os.environ.get("REVISION_SUFFIX", ""), "final.gds")
+    if not os.path.exists(source):
+        sys.exit(f"STREAM: {source} is missing")
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit(f"STREAM: the DEF places no {name}")
+    cell.ghost_cell = True
+    layout.read(source, skip)
+    if cell.is_empty():
+        sys.exit(f"STREAM: {name} stayed empty after reading {source}")
 
 # CHECK AND WRITE
 output = db.Layout()
