@@ -3,6 +3,8 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 export BUILD := build
+# A stage runs only when the content of an input has changed.
+STAGE := scripts/stage.py
 
 include tools/tools.mk
 include tb/bench.mk
