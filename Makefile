@@ -22,6 +22,16 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# ADOPTING A BUILD
+# A build made before the stages kept their input records would be redone in
+# full. This target writes the records of every result that exists and runs
+# no stage. It trusts that each existing result was built from the inputs as
+# they are now, so delete any result that is in doubt before adopting.
+.PHONY: adopt
+adopt:
+	STAGE_ADOPT=1 $(MAKE) --always-make synth gmc_top-gds gmc_slice-views gmc_dist-views flow-pictures
+	STAGE_ADOPT=1 $(MAKE) --always-make gmc_top-gds gmc_slice-views gmc_dist-views flow-pictures REVISION=B
+
 # README PICTURE
 # doc/layout.png is made from the placed top's picture by this rule.
 .PHONY: layout-picture

@@ -96,7 +96,8 @@ and removes 8% of the width, which leaves 1.47:1. This is listed as open.
 The project needs the installed tools listed in `tools/README.rst`, the ASAP7
 platform of the flow scripts at `$FLOW_HOME`, Verilator, OpenROAD and the
 machine's sign-off command `signoff`, which judges every level. `build/` holds
-every result and is never committed.
+every result and is never committed. A stage is redone only when the content
+of one of its inputs changes, so touching a file redoes nothing.
 
 | command | what it does |
 |---|---|
@@ -106,6 +107,7 @@ every result and is never committed.
 | `make gmc_top-gds` | every level through routing to GDS (`REVISION=B` for revision B) |
 | `make signoff` | both revisions rebuilt, the sign-off command on every level, and the project's own checks |
 | `make flow-check` | the floorplan check of one revision |
+| `make adopt` | input records for the results of a build made before stages kept them, which it trusts |
 | `make scan-check` | the scan shift check through every chain |
 | `make model` | the Murphi models (outside CI) |
 
