@@ -32,6 +32,15 @@ adopt:
 	STAGE_ADOPT=1 $(MAKE) --always-make synth gmc_top-gds gmc_slice-views gmc_dist-views flow-pictures
 	STAGE_ADOPT=1 $(MAKE) --always-make gmc_top-gds gmc_slice-views gmc_dist-views flow-pictures REVISION=B
 
+# STAGE RECORDS
+# The deliberate bad case in tests/cases/stage_never_skips.sed must fail.
+.PHONY: stage-check stage-check-bad
+stage-check:
+	scripts/stage_check.sh
+
+stage-check-bad:
+	! scripts/stage_check.sh tests/cases/stage_never_skips.sed
+
 # README PICTURE
 # doc/layout.png is made from the placed top's picture by this rule.
 .PHONY: layout-picture

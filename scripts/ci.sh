@@ -13,6 +13,10 @@ step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,
 step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --out build/ci/function-gmc_dist
 step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
 
+# STAGE RECORDS
+step stage-records make stage-check
+step stage-check-fails-on-bad-case make stage-check-bad
+
 # FLOW AT FULL SIZE
 # Every level of both revisions goes through detailed routing to GDS.
 step synthesis make synth
