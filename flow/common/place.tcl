@@ -10,6 +10,13 @@ source $::env(FLOW_COMMON)/scan_swap.tcl
 source $::env(FLOW_COMMON)/utilization.tcl
 report_utilization_start $::env(FLOW_DIR)/place_start.rpt
 
+# REGIONS
+# A level that fences cells keeps its regions in its own folder.
+set region_script [file dirname [info script]]/../$::env(DESIGN)/regions.tcl
+if {[file exists $region_script]} {
+  source $region_script
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
