@@ -26,7 +26,9 @@ signoff:
 # A build made before the stages kept their input records would be redone in
 # full. This target writes the records of every result that exists and runs
 # no stage. It trusts that each existing result was built from the inputs as
-# they are now, so delete any result that is in doubt before adopting.
+# they are now, so delete any result that is in doubt before adopting. It
+# remakes every target, so each rule below these goals must run through the
+# stage runner.
 .PHONY: adopt
 adopt:
 	STAGE_ADOPT=1 $(MAKE) --always-make synth gmc_top-gds gmc_slice-views gmc_dist-views flow-pictures
