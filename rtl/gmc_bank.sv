@@ -487,8 +487,18 @@ module gmc_bank
                 table_busy || buffer_held;
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(access_valid && access_op == OP_FILL) || (req_valid && req_op == OP_TAGWR));
       assert (!(req_valid && req_op == OP_TAGWR) || (access_valid && access_op == OP_FILL));
       assert (!issue_take || issue_valid);
@@ -496,5 +506,6 @@ module gmc_bank
       assert (!lookup || (commit_hit & (commit_hit - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

@@ -51,9 +51,20 @@ module gmc_bank_fill
   assign held = |used;
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (rst)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !rst)
       assert (!(write && &used));
   end
+`endif
 
 endmodule

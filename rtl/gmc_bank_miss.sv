@@ -394,8 +394,18 @@ module gmc_bank_miss
   assign pending = |used;
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!allocate || !used[free_entry]);
       assert (!(op_grant && !op_req));
       assert (!(op_entry_grant && issued[op_entry]));
@@ -405,5 +415,6 @@ module gmc_bank_miss
       assert ((lookup_match & (lookup_match - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

@@ -141,11 +141,22 @@ module gmc_dist_alloc
   end
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !reset) begin
       assert (credit_sum <= (CREDIT_BITS + 1)'(MT_ENTRIES));
       assert ((grant & (grant - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

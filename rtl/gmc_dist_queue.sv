@@ -223,11 +223,22 @@ module gmc_dist_queue
   end
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !reset) begin
       assert (!push || count < (PTR_BITS + 1)'(QUEUE_DEPTH) || pop);
       assert (!pop || head_valid);
     end
   end
+`endif
 
 endmodule

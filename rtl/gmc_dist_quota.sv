@@ -224,10 +224,21 @@ module gmc_dist_quota
   end
 
   // CHECKS
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && state != COUNTING) begin
+    if (reset)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !reset && state != COUNTING) begin
       assert (best_ways <= remaining || !best_found);
     end
   end
+`endif
 
 endmodule

@@ -73,13 +73,25 @@ module gmc_dist_return
 
   assign active = |bank_valid | |rsp_valid;
 
+  // CHECKS
   // Grants and sequencer slots keep returns apart, so two banks never return to one port together.
+  // The checks start with the first reset, because every register holds a
+  // random value before it.
+`ifndef SYNTHESIS
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !reset) begin
       for (int p = 0; p < CLIENTS; p++) begin
         assert ((match[p] & (match[p] - 1'b1)) == '0);
       end
     end
   end
+`endif
 
 endmodule
