@@ -1,4 +1,4 @@
-include = "signoff/gmc_dist.limits.toml"
+include = ["signoff/gmc_dist.limits.toml", "signoff/gmc_dist.sources.toml"]
 design = "designs/gmc_dist.json"
 patience = 3
 

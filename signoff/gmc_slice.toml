@@ -1,4 +1,4 @@
-include = "signoff/gmc_slice.limits.toml"
+include = ["signoff/gmc_slice.limits.toml", "signoff/gmc_slice.sources.toml"]
 design = "designs/gmc_slice.json"
 patience = 2
 

@@ -1,4 +1,4 @@
-include = "signoff/gmc_top.limits.toml"
+include = ["signoff/gmc_top.limits.toml", "signoff/gmc_top.sources.toml"]
 design = "designs/gmc_top.json"
 patience = 3
 
