@@ -303,6 +303,30 @@ them, which the 10.8 um pitch keeps well under the 20 um that the partition
 IR budget assumes. The top's M1 to M6 shapes stop at the partitions, whose
 abstracts block M1 to M6 over their whole area.
 
+The IR check of each level is fed where the current really enters it. Each
+configuration includes a generated ``signoff/NAME.sources.toml``, which
+``scripts/power_sources.py`` writes from the top's routed DEF and each
+partition's own:
+
+- The top is fed on M9 at one point a rail every 40 um in both directions,
+  on the M9 strap of that rail nearest to a 40 um lattice centred on the die.
+  The VSS points are offset from the VDD points by 20 um in x and in y, as in
+  a staggered bump field.
+- A partition is fed at the M6 to M7 vias that the top places over it,
+  converted into the partition's coordinates through the instance's
+  placement and orientation. The script fails when a via lands on no M6
+  strap of its net, when a strap has no via, or when two vias on one strap
+  are more than 20 um apart.
+
+The top's M7 straps run the full height, so the two west slices see the same
+sites and so do the two east slices. The east pair (``u_slice1`` and
+``u_slice3``, mirrored in x) has 16 VDD sites on each strap against 17 in
+the west pair, and its straps run on for up to 10.1 um past the last site at
+the outer edge, where the first data macro stands. The slice's IR check
+therefore uses the sites of ``u_slice1``, which stand for all four copies.
+The script must be run again whenever the top's grid or a partition's outline
+or placement changes.
+
 Revision B
 ----------
 
