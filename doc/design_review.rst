@@ -100,8 +100,9 @@ Plan
      - medium
      - Top M7 straps at 20 um or less over the partitions, and each
        partition's drop taken with its sources at those via sites.
-     - sign-off IR runs of the partitions with those sources, and of the top
-       with its feed points (not yet run)
+     - sign-off IR runs of the partitions with those sources (slice 0.91%,
+       hub 0.56%), and of the top with its feed points (open, since the
+       check draws each partition's current at the middle of its pins)
 
 Later findings
 --------------

@@ -1,0 +1,132 @@
+First IR runs with the plan's feed points
+=========================================
+
+Until now each level's IR check fed its supply nets over all of its own
+top-layer pins. A partition's M6 straps were then held at the supply along
+their whole length, so the drop along M6 between the top's M7 vias was
+counted at neither level (design review, finding R9). Each configuration now
+includes a generated feed-point file (commit f4b57cc):
+
+- Each partition is fed at the M6 to M7 vias that the top places over it,
+  taken from the top's routed DEF and converted into the partition's own
+  coordinates.
+- The top is fed on M9 at one point a rail every 40 um.
+
+The top's M7 straps already stand 10.8 um apart over the whole die, so the
+grid needed no change. We ran the power and IR checks alone, one level at a
+time on two cores, on the layouts routed at 14:02 (slice), 14:03 (hub) and
+14:18 (top). The SRAMs' power is their typical-only Liberty figure plus the
+fixed figures of the specification, so every drop below is an estimate.
+
+Partitions
+----------
+
+Both partitions pass their 1% share. The slice is fed at the sites of
+``u_slice1``. The east slices see one VDD via fewer on each strap than the
+west slices, and their straps run on past the last via by up to 7.7 um
+(VSS) and 8.3 um (VDD) at the edge that faces the hub, against 5.4 and
+4.8 um in the west slices. The worst cells of the east run stand at that
+edge (the clock root and a leaf buffer). The east sites read 0.03 (VDD) and
+0.08 (VSS) points more than the west ones, so they stand for all four
+copies.
+
+Against the old feed over all M6 pins, the via sites add 0.76 mV on VDD and
+0.68 mV on VSS. This is the spreading along M6 that R9 was about. The plan
+put it at about 1.7 mV for M7 straps 20 um apart, and the 10.8 um pitch
+keeps it under 1 mV.
+
+.. code-block:: text
+
+   gmc_slice, sites of u_slice1
+   PASS  power        3 of 3 items passed, 925 s
+   PASS  ir           2 of 2 items passed, 1108 s
+           note: static, with ideal supplies: VDD at the 416 points of power.sources; VSS at the 442 points of power.sources
+   drop/VDD  0.824 % (at most 1), 5.77 mV at clkbuf_4_15__f_clk (173.664, 99.63)
+   drop/VSS  0.91057 % (at most 1), 6.37 mV at clkbuf_0_clk (180.198, 54)
+
+   gmc_dist
+   drop/VDD  0.56086 % (at most 1), 3.93 mV at port_buffer_710 (0.783, 145.53)
+   drop/VSS  0.562 % (at most 1), 3.93 mV at u_return.rsp_data[936]$_DFF_P_ (22.059, 147.42)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - feed
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share
+   * - gmc_slice
+     - all M6 pins (before)
+     - 114.12
+     - 0.715% (5.01 mV)
+     - 0.813% (5.69 mV)
+     - 1%
+   * - gmc_slice
+     - M7 vias of ``u_slice0`` (west)
+     - 114.12
+     - 0.795% (5.57 mV)
+     - 0.834% (5.84 mV)
+     - 1%
+   * - gmc_slice
+     - M7 vias of ``u_slice1`` (east)
+     - 114.12
+     - 0.824% (5.77 mV)
+     - 0.911% (6.37 mV)
+     - 1%
+   * - gmc_dist
+     - M7 vias of ``u_dist``
+     - 47.16
+     - 0.561% (3.93 mV)
+     - 0.562% (3.93 mV)
+     - 1%
+
+The slice's power includes 89.85 mW of SRAMs.
+
+Top
+---
+
+The top's own configuration did not run:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 10 s
+           error run: corner TT: there is no file build/flow/abstract/gmc_slice_typical.lib
+
+The flow run builds only the partitions' slow and fast views, and the
+partitions have no whole sign-off run from which the check could take their
+power. For a first figure we ran a copy of the configuration, kept outside
+the project, that names the slow views in place of the typical ones and
+gives each partition the power of its run above as fixed macro power. It
+reads far over the top's 2% share:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 320 s
+   FAIL  ir           0 of 2 items passed, 801 s
+           fail drop/VDD: 8.4303 % (at most 2), 59 mV at u_slice1 (387.624, 256.212)
+           fail drop/VSS: 15.993 % (at most 2), 112 mV at u_slice2 (90.72, 69.204)
+   figures: power_mw=522.06
+
+The worst nodes are the partitions themselves, because the check draws each
+partition's current at the middle of each of its M6 pins (x = 90.72 um in
+the west slices, 387.62 um in the east slices and 239.18 um in the hub). In
+the current files, every M6 segment over a partition that carries more than
+1 mA lies within 27 um of that middle, and so does every M7 segment that
+carries more than 3 mA. A slice's 163 mA thus climbs through two or three
+columns of M7 instead of its 17, so this figure does not show the top's real
+share.
+
+Not checked
+-----------
+
+- The top's drop with each partition's current spread over its via sites.
+  The sign-off check cannot do this for a hardened block, so the top's
+  share stays open.
+- The top's own configuration, which needs the partitions' typical views
+  (``make gmc_slice-views gmc_dist-views``) and their whole sign-off runs.
+- The hub fed over all its pins, which was not run.
+- Revision B, whose layouts place the east slices and the hub elsewhere.
+  Its feed points would come from its own DEFs, and its sign-off
+  configurations do not exist yet.
