@@ -322,8 +322,9 @@ The top's M7 straps run the full height, so the two west slices see the same
 sites and so do the two east slices. The east pair (``u_slice1`` and
 ``u_slice3``, mirrored in x) has 16 VDD sites on each strap against 17 in
 the west pair, and its straps run on for up to 10.1 um past the last site at
-the outer edge, where the first data macro stands. The slice's IR check
-therefore uses the sites of ``u_slice1``, which stand for all four copies.
+the outer edge, where the first data macro stands. IR runs with both sets
+found the east pair's drop the larger by up to 0.08 points, so the slice's
+IR check uses the sites of ``u_slice1``, which stand for all four copies.
 The script must be run again whenever the top's grid or a partition's outline
 or placement changes.
 
