@@ -51,9 +51,32 @@ flat-timing-estimate:
 idle-power:
 	$(PYTHON) scripts/idle_power.py --out $(CHECKS_DIR)/power
 
+# TOP GRID IR DROP
+# The sign-off check cannot spread a hardened partition's current over the top's via sites, so the top's own
+# share of the drop is solved here. Each level's power comes from its whole sign-off run unless a report is named.
+# The deliberate bad case tests/cases/top_ir_half_feeds.sed drops every other feed point and must fail on the drop.
+TOP_IR_SLICE_REPORT ?= $(BUILD)/signoff/gmc_slice/report.json
+TOP_IR_DIST_REPORT ?= $(BUILD)/signoff/gmc_dist/report.json
+TOP_IR_TOP_REPORT ?= $(BUILD)/signoff/gmc_top/report.json
+TOP_IR_RUN = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/top_ir.py --slice-report $(TOP_IR_SLICE_REPORT) \
+	--dist-report $(TOP_IR_DIST_REPORT) --top-report $(TOP_IR_TOP_REPORT)
+
+.PHONY: top-ir top-ir-bad
+top-ir:
+	@mkdir -p $(CHECKS_DIR)
+	@$(TOP_IR_RUN) | tee $(CHECKS_DIR)/top_ir.txt; exit $${PIPESTATUS[0]}
+
+top-ir-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed -f tests/cases/top_ir_half_feeds.sed signoff/gmc_top.sources.toml > $(CHECKS_DIR)/top_ir_bad.sources.toml
+	@status=0; $(TOP_IR_RUN) --sources $(CHECKS_DIR)/top_ir_bad.sources.toml > $(CHECKS_DIR)/top_ir_bad.txt || status=$$?; \
+	grep -E '^(pass|fail|PASS|FAIL)' $(CHECKS_DIR)/top_ir_bad.txt; \
+	if [ $$status -eq 1 ]; then echo "PASS top-ir-bad: the check fails on half the feed points"; \
+	else echo "FAIL top-ir-bad: exit $$status, where only a drop over the limit may end it"; exit 1; fi
+
 # ALL PROJECT CHECKS
 .PHONY: checks
 checks:
-	@status=0; for check in vt-share reset-x equiv flat-timing idle-power; do \
+	@status=0; for check in vt-share reset-x equiv flat-timing idle-power top-ir; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
