@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-The sign-off command judges most targets of the specification. Five short
+The sign-off command judges most targets of the specification. Six short
 checks of our own cover the rest: the SLVT share of the whole block, idle
 power against full load, unknown handshake outputs after reset, flat timing
-across the hierarchy and the equivalence of every netlist with the RTL. Each
+across the hierarchy, the equivalence of every netlist with the RTL and the
+top's share of static IR drop. Each
 has a make target, and ``make checks`` runs them one after another. Outputs
 go to ``build/checks/``. A check that cannot find or read its inputs fails,
 and each one was seen to fail on a deliberate bad input, which is kept in
@@ -37,6 +38,10 @@ and each one was seen to fail on a deliberate bad input, which is kept in
      - ``make equiv``, ``make equiv-NAME``
      - ``tools/equiv.mk``
      - proved equal, with nothing left open
+   * - top IR drop
+     - ``make top-ir``
+     - ``scripts/top_ir.py``
+     - the top's share, 2% of the supply on each net
 
 SLVT share
 ----------
@@ -319,3 +324,55 @@ RTL, and the checker finds registers of the current RTL without a partner.
 The flow's top layout was built from a newer synthesis, and its final
 netlist is equal to the current RTL. The top must be synthesized again
 before ``make equiv`` passes.
+
+Top IR drop
+-----------
+
+The sign-off check draws a hardened partition's current at the middle of
+each of its M6 pins, so it cannot give the top's share of the drop. Our
+check solves the top's VDD and VSS grids as resistor networks instead. It
+reads the M7, M8 and M9 straps and the vias between them from the top's
+routed DEF and holds the M9 feed points of ``signoff/gmc_top.sources.toml``
+at the supply. Each partition copy draws its power at 0.7 V, spread evenly
+over the M6 to M7 vias above it, which are the sites that feed the
+partition's own IR check. The top's own cells draw theirs along the rows, at
+the nearest M6 to M7 via outside the partitions. Each level's power is the
+``power_mw`` of its whole sign-off run under ``build/signoff``, and the
+top's own is that figure less macro and pad power. Other reports can be
+named with ``TOP_IR_SLICE_REPORT``, ``TOP_IR_DIST_REPORT`` and
+``TOP_IR_TOP_REPORT``. M7 and the vias take the platform's layer
+resistance, and M8 and M9, which the platform leaves without one, take the
+sign-off check's 0.4 ohm a square. The check fails on a missing report or
+DEF, a line of M6 to M9 supply wiring that it cannot read, a via or feed
+point on no strap, a load with no path to a feed point, or a solution that
+does not converge to 1e-10 of the load.
+
+The bad case ``tests/cases/top_ir_half_feeds.sed`` removes every other feed
+point, and ``make top-ir-bad`` passes only if the check then fails on the
+drop and not on its inputs. It read 71.42 mV (10.20%) on VDD and 65.25 mV
+(9.32%) on VSS. The solver gave the hand figures exactly for one M9 strap
+fed at one end.
+
+Results on the top routed at 14:18, with the powers of the IR runs in the
+runs record "First IR runs with the plan's feed points" (slice 114.12 mW,
+hub 47.16 mW, top 18.42 mW from its estimate run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - place
+     - result
+   * - VDD
+     - 23.56 mV (3.37%)
+     - north edge of ``u_slice1`` (392.14, 323.71)
+     - fail
+   * - VSS
+     - 37.07 mV (5.30%)
+     - south-west corner of ``u_slice2`` (2.70, 1.70)
+     - fail
+
+The check fails. Most of the drop lies in the M8 and M9 mesh around each
+single feed point, as the runs record shows. The top's share stays open
+until the grid or its feed points change.

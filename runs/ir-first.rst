@@ -118,12 +118,94 @@ carries more than 3 mA. A slice's 163 mA thus climbs through two or three
 columns of M7 instead of its 17, so this figure does not show the top's real
 share.
 
+Top, own check
+--------------
+
+``make top-ir`` solves the top's grid on its own, one net at a time, as a
+network of resistors. It reads the VDD and VSS straps on M7, M8 and M9 from
+the top's routed DEF with the vias between them, holds the M9 feed points of
+``signoff/gmc_top.sources.toml`` at the supply (0 V for VSS), and draws each
+partition copy's current evenly over the M6 to M7 vias above it, the sites
+that ``scripts/power_sources.py`` finds. Each site gets a node below its via,
+so the via counts. The top's own current is spread along its rows, and each
+5.4 um piece of row hangs on the nearest M6 to M7 via outside the
+partitions. The network is solved by conjugate gradients to a residual of
+1e-10 of the load, and the current that the feed points deliver must match
+the load.
+
+Resistances come from the platform's layer RC where it has them: M7 at
+12.53 ohm/um at its 0.032 um minimum width (0.401 ohm a square), and 8.2 ohm
+a cut on V6 and V7 and 6.3 ohm on V8. The extraction rules agree within
+0.2%. The platform gives M8 and M9 no resistance, so both take the sign-off
+check's 0.01 kohm/um at 0.04 um (0.4 ohm a square). The extraction rules'
+lower M8 and M9 figures read 2.0 mV (VDD) and 4.1 mV (VSS) less, which does
+not change the verdict.
+
+The loads are the slice's 114.12 mW and the hub's 47.16 mW from the runs
+above, and the top's own 18.42 mW, which is the top estimate's
+``power_mw`` (522.06) less the partitions' 503.64 mW. At 0.7 V that is
+163.02 mA for each slice, 67.38 mA for the hub and 26.32 mA for the top's
+cells, 745.79 mA in all. Both nets fail the top's 2% share:
+
+.. code-block:: text
+
+   VDD: 7308 nodes, 8406 resistors, 104 feed points, 494 iterations to a residual of 7.8e-11, 745.79 mA fed
+   VDD: worst drop 18.25 mV on M9, 18.43 mV on M8, 23.45 mV on M7, 23.56 mV on M6
+   fail drop/VDD: 23.56 mV, 3.366% (at most 2%), on M6 at (392.14, 323.712) over u_slice1
+   VSS: 7372 nodes, 8466 resistors, 104 feed points, 597 iterations to a residual of 8.8e-11, 745.79 mA fed
+   VSS: worst drop 31.61 mV on M9, 33.85 mV on M8, 36.96 mV on M7, 37.07 mV on M6
+   fail drop/VSS: 37.07 mV, 5.296% (at most 2%), on M6 at (2.7, 1.704) over u_slice2
+
+Most of the drop is in the M8 and M9 mesh, which carries each feed point's
+share (about 10 mA over a slice) into a single 1.6 um M9 strap. The rest is
+on M7, where the straps run past the last M8 strap of their net at the north
+and south edges (11.3 um for VDD at the north, 8.8 and 13.9 um for VSS).
+VSS is the worse net because its staggered feed points start at (30, 32.54),
+so the south-west corner is about 30 um from its nearest feed point in both
+directions. To separate the two parts we fed each net at all 416 of its M8
+to M9 vias, which the plan does not allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD drop
+     - VSS drop
+     - result
+   * - plan's M9 points, one a rail every 40 um
+     - 3.37% (23.56 mV)
+     - 5.30% (37.07 mV)
+     - fail
+   * - every M8 to M9 via
+     - 1.26% (8.83 mV)
+     - 1.42% (9.95 mV)
+     - pass
+   * - every other plan point (bad case)
+     - 10.20% (71.42 mV)
+     - 9.32% (65.25 mV)
+     - fail
+
+The grid or the feed must therefore change before the top can meet its
+share. Feeding each bump over the length of its pad on the M9 strap, feed
+points that reach the die corners for VSS, and an M8 strap of each net
+within a few um of the north and south edges would each help. None of these
+has been tried.
+
+We checked the solver on a hand case, a single M9 strap 100 um long and
+1.6 um wide fed at one end. With 10 mA at the far end it gave 250.000 mV, and
+with 1 mA at each of ten points 10 um apart 137.500 mV, both equal to the
+hand figures (62.5 ohm times 10 mA, and times 5.5 mA).
+
 Not checked
 -----------
 
-- The top's drop with each partition's current spread over its via sites.
-  The sign-off check cannot do this for a hardened block, so the top's
-  share stays open.
+- The top's share in the sign-off check itself, which cannot spread a
+  hardened block's current over its via sites. The own check stands in.
+- In the own check, the top's M1 to M6 below its M6 to M7 vias, and the
+  top's M6 straps as paths in parallel with M7. Wide straps take the sheet
+  resistance of the minimum width.
+- The top's own power from a whole sign-off run. It comes from the estimate
+  run above, which used the partitions' slow views.
 - The top's own configuration, which needs the partitions' typical views
   (``make gmc_slice-views gmc_dist-views``) and their whole sign-off runs.
 - The hub fed over all its pins, which was not run.
