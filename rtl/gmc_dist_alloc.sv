@@ -141,13 +141,15 @@ module gmc_dist_alloc
   end
 
   // CHECKS
-  // The checks start with the first reset, because every register holds a
-  // random value before it.
+  // The checks start after four cycles of reset, because every register holds a
+  // random value before it and the reset synchronizers may pulse at first.
 `ifndef SYNTHESIS
-  logic checked = 1'b0;
+  logic [2:0] reset_cycles = '0;
+  logic       checked = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_cycles <= reset ? reset_cycles + (reset_cycles != '1) : '0;
+    if (reset_cycles >= 3'd4)
       checked <= 1'b1;
   end
 
