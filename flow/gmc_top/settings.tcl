@@ -9,8 +9,7 @@ set tap_distance 25
 set pin_edge_margin 0.5
 
 # POWER GRID
-# M7 straps must cross every partition's M6 straps at 20 um or less, and the
-# M8 and M9 mesh stands for the chip grid above the block.
+# M7 straps must cross every partition's M6 straps at 20 um or less.
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
@@ -22,12 +21,15 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 10.8
-set m8_width 1.6
+# M8 and M9 carry only power, and a feed point every 40 um reaches the die's
+# corners only through a dense mesh. M9 takes the layer's widest strap and M8
+# a little less, because 2.0 um M8 straps shut in the M7 pins at the edges.
+set m8_width 1.8
 set m8_spacing 1.0
-set m8_pitch 20.0
-set m9_width 1.6
+set m8_pitch 5.6
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_pitch 20.0
+set m9_pitch 6.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
