@@ -10,9 +10,10 @@ counted by class and recency position.
 
 It leaves out all timing: queues, arbitration, pipelines, miss-table credits,
 clock gating, the register handshake and resets. It is exact only for
-lookups that reach the banks one at a time in a known order, which is how
-the directed cases drive the block, and for epochs whose hits it is told
-about in full. An epoch counts only the cycles in which the distribution
+lookups that reach each set one at a time in a known order, which is how
+the directed cases drive the block (one set at a time, or one request to
+each of many sets in a round), and for epochs whose hits it is told about
+in full. An epoch counts only the cycles in which the distribution
 partition is clocked, so the cases keep the clocks running with cold misses
 wherever an epoch must end on time, and an idle stretch ends no epoch.
 
@@ -52,6 +53,7 @@ OP_WAIT = 7
 OP_EXPECT_MISS = 8
 OP_WAIT_UNTIL = 9
 OP_CLOCKS = 10
+OP_ANY_ORDER = 11
 WAIT_LIMIT = (1 << 11) - 1
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -279,6 +281,21 @@ class CaseWriter:
             self.wait(step)
             cycles -= step
 
+    def any_order(self, on):
+        self.word(OP_ANY_ORDER, "misses below may come in any order" if on else "misses in order again", value=int(on))
+
+    def round(self, requests):
+        """One request to each of many sets at once, then every fill. Each set sees its requests in
+        round order, whatever the order of the misses across sets."""
+        assert not self.hold
+        self.any_order(True)
+        for class_id, line in requests:
+            self.request(class_id, line)
+        self.any_order(False)
+        for line in list(self.cache.misses):
+            self.cache.fill(line)
+        self.drain()
+
     def text(self):
         self.word(OP_END, "end")
         return "\n".join(self.lines) + "\n"
@@ -490,10 +507,57 @@ def replacement_case():
     return case.text()
 
 
+def every_set_case():
+    """LRU ranks and quota victims in every set of every bank, one round of requests at a time."""
+    case = CaseWriter("Every set of every bank after a reset: fill, a hit, misses of three classes, then the hit line stays.")
+
+    # quotas 2,1,3,2
+    case.reg_write(REG_QUOTA, 0x2312)
+    case.reg_write(REG_CONTROL, 1)
+    sets = [(bank, set_index) for set_index in range(SETS) for bank in range(BANKS)]
+
+    def each_set(class_id, tag):
+        return [(class_id, line_address(bank, set_index, tag)) for bank, set_index in sets]
+
+    # Seven lines of class 0 and one of class 1 fill the set, and the oldest line is hit.
+    for tag in range(7):
+        case.round(each_set(0, tag))
+    case.round(each_set(1, 7))
+    case.round(each_set(0, 0))
+
+    # Class 0 replaces its least recent line, class 1 at its quota its only line, and class 2
+    # below its quota the least recent line of class 0, which is above its own.
+    case.round(each_set(0, 8))
+    case.round(each_set(1, 9))
+    case.round(each_set(2, 10))
+
+    # The line hit before those misses stays, and class 1's first line is gone.
+    case.round(each_set(0, 0))
+    case.round(each_set(1, 7))
+
+    # Every set holds the same ranks so far. Hits on some of the three oldest lines of class 0,
+    # chosen by the set number, now leave a different line least recent in neighbouring sets,
+    # and a miss of class 0 must evict exactly that line.
+    def oldest_lines(bank, set_index):
+        ways = [way for way in case.cache.sets[bank][set_index] if way.valid and way.owner == 0]
+        ways.sort(key=lambda way: -way.rank)
+        return [(way.tag << 9) | (set_index << BANK_BITS) | (bank ^ (way.tag & (BANKS - 1))) for way in ways]
+
+    oldest = {place: oldest_lines(*place) for place in sets}
+    for bit in range(3):
+        case.round([(0, oldest[(bank, set_index)][bit]) for bank, set_index in sets if set_index >> bit & 1])
+    held = {place: [line for line in oldest[place] if case.cache.holds(line)] for place in sets}
+    case.round(each_set(0, 11))
+    case.round([(0, line) for place in sets for line in held[place] if not case.cache.holds(line)])
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
     "replacement.hex": replacement_case,
+    "every_set.hex": every_set_case,
 }
 
 

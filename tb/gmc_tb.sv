@@ -354,6 +354,7 @@ module gmc_tb;
   int miss_bank;
   longint miss_bank_edge [BANKS] = '{default: -100};
   logic [ADDR_BITS-1:0] expected_misses [$];
+  int expected_groups [$];                   // misses of one group may come in any order
   bit expect_misses = 1'b0;
   bit case_lines [logic [ADDR_BITS-1:0]];
   int bogus_fills [$];
@@ -591,6 +592,7 @@ module gmc_tb;
 
   task automatic take_miss();
     int tag;
+    int found;
     logic [ADDR_BITS-1:0] line;
     line = miss_addr;
     tag = int'(miss_tag);
@@ -610,12 +612,18 @@ module gmc_tb;
     pending_miss[tag] = '{line: line, due: edge_count + longint'(random_range(fill_delay_min, fill_delay_max)), held: hold_fills};
     pending_line[line] = tag;
     if (expect_misses && case_lines.exists(line)) begin
-      if (expected_misses.size() == 0)
+      found = -1;
+      for (int index = 0; index < expected_misses.size() && expected_groups[index] == expected_groups[0]; index++)
+        if (expected_misses[index] == line && found < 0)
+          found = index;
+      if (expected_misses.size() == 0) begin
         fail($sformatf("miss for line %h where none is expected", line));
-      else if (expected_misses[0] != line)
+      end else if (found < 0) begin
         fail($sformatf("miss for line %h where line %h is expected", line, expected_misses[0]));
-      else
-        void'(expected_misses.pop_front());
+      end else begin
+        expected_misses.delete(found);
+        expected_groups.delete(found);
+      end
     end
   endtask
 
@@ -999,7 +1007,7 @@ module gmc_tb;
   endtask
 
   // CASE FILES
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 32768;
   localparam int OP_END = 0;
   localparam int OP_REQUEST = 1;
   localparam int OP_RELEASE = 2;
@@ -1011,6 +1019,7 @@ module gmc_tb;
   localparam int OP_EXPECT_MISS = 8;
   localparam int OP_WAIT_UNTIL = 9;
   localparam int OP_CLOCKS = 10;
+  localparam int OP_ANY_ORDER = 11;
 
   logic [63:0] case_words [CASE_WORDS];
 
@@ -1023,6 +1032,8 @@ module gmc_tb;
     logic [7:0] register;
     logic [ADDR_BITS-1:0] line;
     int steps = 0;
+    int group = 0;
+    bit any_order = 1'b0;
     longint target;
     for (int index = 0; index < CASE_WORDS; index++)
       case_words[index] = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -1032,10 +1043,19 @@ module gmc_tb;
       return;
     end
     expected_misses.delete();
+    expected_groups.delete();
     case_lines.delete();
     for (int index = 0; index < CASE_WORDS && case_words[index][63:60] != 4'(OP_END); index++) begin
-      if (case_words[index][63:60] == 4'(OP_EXPECT_MISS))
+      if (case_words[index][63:60] == 4'(OP_ANY_ORDER)) begin
+        any_order = case_words[index][0];
+        group++;
+      end
+      if (case_words[index][63:60] == 4'(OP_EXPECT_MISS)) begin
         expected_misses.push_back(case_words[index][34:0]);
+        expected_groups.push_back(group);
+        if (!any_order)
+          group++;
+      end
       if (case_words[index][63:60] == 4'(OP_REQUEST))
         case_lines[case_words[index][34:0]] = 1'b1;
     end
@@ -1082,7 +1102,7 @@ module gmc_tb;
               keep_clocks();
             join_none
         end
-        OP_WAIT, OP_EXPECT_MISS: ;
+        OP_WAIT, OP_EXPECT_MISS, OP_ANY_ORDER: ;
         default: fail($sformatf("case %s: unknown op %0d", file, op));
       endcase
       wait_edges(gap);
@@ -1646,6 +1666,10 @@ module gmc_tb;
     run_case("tests/cases/quotas_epoch.hex");
     run_case("tests/cases/quotas_victims.hex");
     run_case("tests/cases/replacement.hex");
+
+    // The sweep of every set starts from reset ranks and empty sets.
+    pulse_core_reset(10);
+    run_case("tests/cases/every_set.hex");
   endtask
 
   // IDLE
