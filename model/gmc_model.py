@@ -32,6 +32,7 @@ BANKS = 8
 BANK_BITS = 3
 SETS = 512 // BANKS
 WAYS = 8
+MT_ENTRIES = 16
 CLASSES = 4
 COUNT_LIMIT = (1 << 16) - 1
 
@@ -40,6 +41,7 @@ REG_CONTROL = 0x01
 REG_QUOTA = 0x02
 REG_EPOCH = 0x03
 REG_QUOTA_NOW = 0x04
+REG_STATUS = 0x05
 
 # CASE OPS
 OP_END = 0
@@ -553,11 +555,75 @@ def every_set_case():
     return case.text()
 
 
+def entries_case():
+    """Miss-table records at every entry of every bank, as locked primaries and as waiters."""
+    case = CaseWriter("Every miss-table entry of every bank: a locked primary while another entry unlocks, and a waiter.")
+    full_set = 62
+    filler_sets = list(range(32, 40)) + list(range(56, 62))
+
+    # A full set of class 0 in every bank.
+    for tag in range(WAYS):
+        case.round([(0, line_address(bank, full_set, tag)) for bank in range(BANKS)])
+
+    # The full set's miss takes entry k behind k fillers in other sets. Once a filler's tag write
+    # has unlocked its own way, a second miss in the full set must pass over the first one's way,
+    # and a lookup of the first line must still join its entry.
+    for entry in range(MT_ENTRIES - 2):
+        first = [line_address(bank, full_set, 16 + 2 * entry) for bank in range(BANKS)]
+        second = [line_address(bank, full_set, 17 + 2 * entry) for bank in range(BANKS)]
+        fillers = [[line_address(bank, filler_sets[index], 16 + entry) for index in range(max(entry, 1))] for bank in range(BANKS)]
+        case.hold_fills(True)
+        case.any_order(True)
+        if entry:
+            for index in range(entry):
+                for bank in range(BANKS):
+                    case.request(0, fillers[bank][index])
+            case.wait(30)
+        for bank in range(BANKS):
+            case.request(0, first[bank])
+        case.wait(30)
+        if not entry:
+            for bank in range(BANKS):
+                case.request(0, fillers[bank][0])
+        for bank in range(BANKS):
+            case.release(fillers[bank][0], gap=0)
+        case.wait(60)
+        for bank in range(BANKS):
+            case.request(0, second[bank])
+            case.request(0, first[bank])
+        case.wait(30)
+        case.hold_fills(False)
+        case.any_order(False)
+        case.drain()
+        case.round([(0, line) for line in first + second])
+
+    # Fifteen waiters of one primary fill the rest of every bank's table.
+    primaries = [line_address(bank, 63, 16) for bank in range(BANKS)]
+    case.hold_fills(True)
+    case.any_order(True)
+    for line in primaries:
+        case.request(0, line)
+    case.wait(30)
+    for _ in range(MT_ENTRIES - 1):
+        for line in primaries:
+            case.request(0, line)
+    case.wait(30)
+    case.hold_fills(False)
+    case.any_order(False)
+    case.drain()
+
+    # Every record has been freed, so every clock gate closes.
+    case.wait(150)
+    case.reg_expect(REG_STATUS, 1, "idle once every record is free")
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
     "replacement.hex": replacement_case,
     "every_set.hex": every_set_case,
+    "entries.hex": entries_case,
 }
 
 

@@ -1535,6 +1535,9 @@ module gmc_tb;
     fill_delay_min = 4;
     fill_delay_max = 30;
 
+    // miss-table records at every entry, in sets that the cases below leave alone
+    run_case("tests/cases/entries.hex");
+
     // protocol cases from a cold cache
     case_lock();
     case_new_entry();
