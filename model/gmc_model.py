@@ -360,6 +360,41 @@ def epoch_case():
     return case.text()
 
 
+def positions_case():
+    """Quotas from hits at recency positions 1 and 2, where single banks decide."""
+    case = CaseWriter("Quotas from one epoch of hits at positions 1 and 2: the hits of banks 0 to 3 and 6 each decide the quotas.")
+    case.keep_clocks(True)
+
+    # Each bank cycles over the lines of one set, so all its hits are of one class at one position.
+    # Without the hits of any one of banks 0, 1, 2, 3 or 6 the quotas come out otherwise.
+    homes = {0: (0, 1), 1: (0, 1), 2: (1, 2), 3: (1, 2), 4: (2, 2), 5: (2, 1), 6: (3, 1), 7: (3, 2)}
+    rounds = {0: 2, 1: 2, 2: 2, 3: 5, 4: 3, 5: 3, 6: 6, 7: 3}
+    set_index = 13
+    for bank, (class_id, position) in homes.items():
+        for tag in range(position + 1):
+            case.access(class_id, line_address(bank, set_index, tag))
+    pointer = {bank: 0 for bank in homes}
+    while any(rounds.values()):
+        for bank, (class_id, position) in homes.items():
+            if rounds[bank] == 0:
+                continue
+            tag = pointer[bank]
+            pointer[bank] = (tag + 1) % (position + 1)
+            rounds[bank] -= 1
+            assert case.request(class_id, line_address(bank, set_index, tag), port=bank) == "hit"
+    case.drain()
+
+    case.wait_until(3900)
+    case.cache.end_epoch()
+    if case.cache.epoch_tie:
+        raise Ambiguous("a tie decided the quotas")
+    quotas = case.cache.controller_quotas
+    case.wait_until(4700)
+    case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after the first epoch: {quotas}")
+    case.keep_clocks(False)
+    return case.text()
+
+
 def victims_case():
     """Victim choice under fixed quotas at their bounds, with locked and pending ways."""
     case = CaseWriter("Victims under fixed quotas, a set with every way locked and a class whose only way is pending.")
@@ -621,6 +656,7 @@ def entries_case():
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
+    "quotas_positions.hex": positions_case,
     "replacement.hex": replacement_case,
     "every_set.hex": every_set_case,
     "entries.hex": entries_case,

@@ -1673,6 +1673,10 @@ module gmc_tb;
     // The sweep of every set starts from reset ranks and empty sets.
     pulse_core_reset(10);
     run_case("tests/cases/every_set.hex");
+
+    // A second first epoch, with hits at other positions.
+    pulse_core_reset(10);
+    run_case("tests/cases/quotas_positions.hex");
   endtask
 
   // IDLE
