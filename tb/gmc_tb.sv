@@ -1346,16 +1346,16 @@ module gmc_tb;
     $display("retire: the new miss took the unlocked way in %0d of 12 rounds", taken);
   endtask
 
-  // Fill hold: a port streams hits to an otherwise idle bank while its own miss is filled in
-  // another. The fill's first slot holds the port for one cycle and its tag write holds none, so
-  // the hits behind it take exactly one cycle more than the hit latency.
+  // Fill hold: each port in turn streams hits to an otherwise idle bank while its own miss is
+  // filled in another. The fill's first slot holds the port for one cycle and its tag write holds
+  // none, so the hits behind it take exactly one cycle more than the hit latency.
   int watch_port = -1;
   logic [ADDR_BITS-1:0] watch_skip_line;
   int watch_latency_max = 0;
 
   task automatic case_fill_hold();
     logic [ADDR_BITS-1:0] line;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < CLIENTS; round++) begin
       line = line_address(0, 52 + round, 1);
       hold_fills = 1'b1;
       issue(round, 0, line);
@@ -1364,8 +1364,8 @@ module gmc_tb;
       watch_skip_line = line;
       watch_latency_max = 0;
       for (int count = 0; count < 48; count++)
-        issue(round, 0, line_address(1 + round, count % 16, count / 16 % 2));
-      wait_edges(4 * round);
+        issue(round, 0, line_address(1 + round % (BANKS - 1), count % 16, count / 16 % 2));
+      wait_edges(4 * (round % 4));
       release_line(line);
       hold_fills = 1'b0;
       drain();
