@@ -395,6 +395,28 @@ def positions_case():
     return case.text()
 
 
+def owners_case():
+    """A class at its quota misses in a set where another class is above its own."""
+    case = CaseWriter("Quota standing in every bank: class 0 holds its quota, with a way in the middle, while class 1 is above its own.")
+    case.reg_write(REG_QUOTA, 0x2222)
+    case.reg_write(REG_CONTROL, 1)
+
+    # From reset ranks the fills take ways 7 down to 0, so class 0 holds ways 2 and 0.
+    set_index = 14
+    owners = [1, 1, 1, 2, 3, 0, 3, 0]
+    lines = [[line_address(bank, set_index, tag) for tag in range(len(owners) + 1)] for bank in range(BANKS)]
+    for tag, owner in enumerate(owners):
+        case.round([(owner, lines[bank][tag]) for bank in range(BANKS)])
+
+    # Class 0 is not below its quota, so it replaces its own least recent line rather than the
+    # least recent line of class 1.
+    case.round([(0, lines[bank][8]) for bank in range(BANKS)])
+    case.round([(1, lines[bank][0]) for bank in range(BANKS)])
+    case.round([(0, lines[bank][5]) for bank in range(BANKS)])
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
 def victims_case():
     """Victim choice under fixed quotas at their bounds, with locked and pending ways."""
     case = CaseWriter("Victims under fixed quotas, a set with every way locked and a class whose only way is pending.")
@@ -657,6 +679,7 @@ CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
     "quotas_positions.hex": positions_case,
+    "quotas_owners.hex": owners_case,
     "replacement.hex": replacement_case,
     "every_set.hex": every_set_case,
     "entries.hex": entries_case,

@@ -1677,6 +1677,7 @@ module gmc_tb;
     // A second first epoch, with hits at other positions.
     pulse_core_reset(10);
     run_case("tests/cases/quotas_positions.hex");
+    run_case("tests/cases/quotas_owners.hex");
   endtask
 
   // IDLE
