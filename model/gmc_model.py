@@ -10,9 +10,10 @@ counted by class and recency position.
 
 It leaves out all timing: queues, arbitration, pipelines, miss-table credits,
 clock gating, the register handshake and resets. It is exact only for
-lookups that reach the banks one at a time in a known order, which is how
-the directed cases drive the block, and for epochs whose hits it is told
-about in full. An epoch counts only the cycles in which the distribution
+lookups that reach each set one at a time in a known order, which is how
+the directed cases drive the block (one set at a time, or one request to
+each of many sets in a round), and for epochs whose hits it is told about
+in full. An epoch counts only the cycles in which the distribution
 partition is clocked, so the cases keep the clocks running with cold misses
 wherever an epoch must end on time, and an idle stretch ends no epoch.
 
@@ -31,6 +32,7 @@ BANKS = 8
 BANK_BITS = 3
 SETS = 512 // BANKS
 WAYS = 8
+MT_ENTRIES = 16
 CLASSES = 4
 COUNT_LIMIT = (1 << 16) - 1
 
@@ -39,6 +41,7 @@ REG_CONTROL = 0x01
 REG_QUOTA = 0x02
 REG_EPOCH = 0x03
 REG_QUOTA_NOW = 0x04
+REG_STATUS = 0x05
 
 # CASE OPS
 OP_END = 0
@@ -52,6 +55,7 @@ OP_WAIT = 7
 OP_EXPECT_MISS = 8
 OP_WAIT_UNTIL = 9
 OP_CLOCKS = 10
+OP_ANY_ORDER = 11
 WAIT_LIMIT = (1 << 11) - 1
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -279,6 +283,21 @@ class CaseWriter:
             self.wait(step)
             cycles -= step
 
+    def any_order(self, on):
+        self.word(OP_ANY_ORDER, "misses below may come in any order" if on else "misses in order again", value=int(on))
+
+    def round(self, requests):
+        """One request to each of many sets at once, then every fill. Each set sees its requests in
+        round order, whatever the order of the misses across sets."""
+        assert not self.hold
+        self.any_order(True)
+        for class_id, line in requests:
+            self.request(class_id, line)
+        self.any_order(False)
+        for line in list(self.cache.misses):
+            self.cache.fill(line)
+        self.drain()
+
     def text(self):
         self.word(OP_END, "end")
         return "\n".join(self.lines) + "\n"
@@ -338,6 +357,63 @@ def epoch_case():
     quotas = case.cache.controller_quotas
     case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after an epoch without hits: {quotas}")
     case.keep_clocks(False)
+    return case.text()
+
+
+def positions_case():
+    """Quotas from hits at recency positions 1 and 2, where single banks decide."""
+    case = CaseWriter("Quotas from one epoch of hits at positions 1 and 2: the hits of banks 0 to 3 and 6 each decide the quotas.")
+    case.keep_clocks(True)
+
+    # Each bank cycles over the lines of one set, so all its hits are of one class at one position.
+    # Without the hits of any one of banks 0, 1, 2, 3 or 6 the quotas come out otherwise.
+    homes = {0: (0, 1), 1: (0, 1), 2: (1, 2), 3: (1, 2), 4: (2, 2), 5: (2, 1), 6: (3, 1), 7: (3, 2)}
+    rounds = {0: 2, 1: 2, 2: 2, 3: 5, 4: 3, 5: 3, 6: 6, 7: 3}
+    set_index = 13
+    for bank, (class_id, position) in homes.items():
+        for tag in range(position + 1):
+            case.access(class_id, line_address(bank, set_index, tag))
+    pointer = {bank: 0 for bank in homes}
+    while any(rounds.values()):
+        for bank, (class_id, position) in homes.items():
+            if rounds[bank] == 0:
+                continue
+            tag = pointer[bank]
+            pointer[bank] = (tag + 1) % (position + 1)
+            rounds[bank] -= 1
+            assert case.request(class_id, line_address(bank, set_index, tag), port=bank) == "hit"
+    case.drain()
+
+    case.wait_until(3900)
+    case.cache.end_epoch()
+    if case.cache.epoch_tie:
+        raise Ambiguous("a tie decided the quotas")
+    quotas = case.cache.controller_quotas
+    case.wait_until(4700)
+    case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after the first epoch: {quotas}")
+    case.keep_clocks(False)
+    return case.text()
+
+
+def owners_case():
+    """A class at its quota misses in a set where another class is above its own."""
+    case = CaseWriter("Quota standing in every bank: class 0 holds its quota, with a way in the middle, while class 1 is above its own.")
+    case.reg_write(REG_QUOTA, 0x2222)
+    case.reg_write(REG_CONTROL, 1)
+
+    # From reset ranks the fills take ways 7 down to 0, so class 0 holds ways 2 and 0.
+    set_index = 14
+    owners = [1, 1, 1, 2, 3, 0, 3, 0]
+    lines = [[line_address(bank, set_index, tag) for tag in range(len(owners) + 1)] for bank in range(BANKS)]
+    for tag, owner in enumerate(owners):
+        case.round([(owner, lines[bank][tag]) for bank in range(BANKS)])
+
+    # Class 0 is not below its quota, so it replaces its own least recent line rather than the
+    # least recent line of class 1.
+    case.round([(0, lines[bank][8]) for bank in range(BANKS)])
+    case.round([(1, lines[bank][0]) for bank in range(BANKS)])
+    case.round([(0, lines[bank][5]) for bank in range(BANKS)])
+    case.reg_write(REG_CONTROL, 0)
     return case.text()
 
 
@@ -490,10 +566,123 @@ def replacement_case():
     return case.text()
 
 
+def every_set_case():
+    """LRU ranks and quota victims in every set of every bank, one round of requests at a time."""
+    case = CaseWriter("Every set of every bank after a reset: fill, a hit, misses of three classes, then the hit line stays.")
+
+    # quotas 2,1,3,2
+    case.reg_write(REG_QUOTA, 0x2312)
+    case.reg_write(REG_CONTROL, 1)
+    sets = [(bank, set_index) for set_index in range(SETS) for bank in range(BANKS)]
+
+    def each_set(class_id, tag):
+        return [(class_id, line_address(bank, set_index, tag)) for bank, set_index in sets]
+
+    # Seven lines of class 0 and one of class 1 fill the set, and the oldest line is hit.
+    for tag in range(7):
+        case.round(each_set(0, tag))
+    case.round(each_set(1, 7))
+    case.round(each_set(0, 0))
+
+    # Class 0 replaces its least recent line, class 1 at its quota its only line, and class 2
+    # below its quota the least recent line of class 0, which is above its own.
+    case.round(each_set(0, 8))
+    case.round(each_set(1, 9))
+    case.round(each_set(2, 10))
+
+    # The line hit before those misses stays, and class 1's first line is gone.
+    case.round(each_set(0, 0))
+    case.round(each_set(1, 7))
+
+    # Every set holds the same ranks so far. Hits on some of the three oldest lines of class 0,
+    # chosen by the set number, now leave a different line least recent in neighbouring sets,
+    # and a miss of class 0 must evict exactly that line.
+    def oldest_lines(bank, set_index):
+        ways = [way for way in case.cache.sets[bank][set_index] if way.valid and way.owner == 0]
+        ways.sort(key=lambda way: -way.rank)
+        return [(way.tag << 9) | (set_index << BANK_BITS) | (bank ^ (way.tag & (BANKS - 1))) for way in ways]
+
+    oldest = {place: oldest_lines(*place) for place in sets}
+    for bit in range(3):
+        case.round([(0, oldest[(bank, set_index)][bit]) for bank, set_index in sets if set_index >> bit & 1])
+    held = {place: [line for line in oldest[place] if case.cache.holds(line)] for place in sets}
+    case.round(each_set(0, 11))
+    case.round([(0, line) for place in sets for line in held[place] if not case.cache.holds(line)])
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
+def entries_case():
+    """Miss-table records at every entry of every bank, as locked primaries and as waiters."""
+    case = CaseWriter("Every miss-table entry of every bank: a locked primary while another entry unlocks, and a waiter.")
+    full_set = 62
+    filler_sets = list(range(32, 40)) + list(range(56, 62))
+
+    # A full set of class 0 in every bank.
+    for tag in range(WAYS):
+        case.round([(0, line_address(bank, full_set, tag)) for bank in range(BANKS)])
+
+    # The full set's miss takes entry k behind k fillers in other sets. Once a filler's tag write
+    # has unlocked its own way, a second miss in the full set must pass over the first one's way,
+    # and a lookup of the first line must still join its entry.
+    for entry in range(MT_ENTRIES - 2):
+        first = [line_address(bank, full_set, 16 + 2 * entry) for bank in range(BANKS)]
+        second = [line_address(bank, full_set, 17 + 2 * entry) for bank in range(BANKS)]
+        fillers = [[line_address(bank, filler_sets[index], 16 + entry) for index in range(max(entry, 1))] for bank in range(BANKS)]
+        case.hold_fills(True)
+        case.any_order(True)
+        if entry:
+            for index in range(entry):
+                for bank in range(BANKS):
+                    case.request(0, fillers[bank][index])
+            case.wait(30)
+        for bank in range(BANKS):
+            case.request(0, first[bank])
+        case.wait(30)
+        if not entry:
+            for bank in range(BANKS):
+                case.request(0, fillers[bank][0])
+        for bank in range(BANKS):
+            case.release(fillers[bank][0], gap=0)
+        case.wait(60)
+        for bank in range(BANKS):
+            case.request(0, second[bank])
+            case.request(0, first[bank])
+        case.wait(30)
+        case.hold_fills(False)
+        case.any_order(False)
+        case.drain()
+        case.round([(0, line) for line in first + second])
+
+    # Fifteen waiters of one primary fill the rest of every bank's table.
+    primaries = [line_address(bank, 63, 16) for bank in range(BANKS)]
+    case.hold_fills(True)
+    case.any_order(True)
+    for line in primaries:
+        case.request(0, line)
+    case.wait(30)
+    for _ in range(MT_ENTRIES - 1):
+        for line in primaries:
+            case.request(0, line)
+    case.wait(30)
+    case.hold_fills(False)
+    case.any_order(False)
+    case.drain()
+
+    # Every record has been freed, so every clock gate closes.
+    case.wait(150)
+    case.reg_expect(REG_STATUS, 1, "idle once every record is free")
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
+    "quotas_positions.hex": positions_case,
+    "quotas_owners.hex": owners_case,
     "replacement.hex": replacement_case,
+    "every_set.hex": every_set_case,
+    "entries.hex": entries_case,
 }
 
 
