@@ -349,13 +349,13 @@ does not converge to 1e-10 of the load.
 
 The bad case ``tests/cases/top_ir_half_feeds.sed`` removes every other feed
 point, and ``make top-ir-bad`` passes only if the check then fails on the
-drop and not on its inputs. It read 71.42 mV (10.20%) on VDD and 65.25 mV
-(9.32%) on VSS. The solver gave the hand figures exactly for one M9 strap
-fed at one end.
+drop and not on its inputs. On the current grid it read 29.41 mV (4.20%) on
+VDD and 23.14 mV (3.31%) on VSS. The solver gave the hand figures exactly for
+one M9 strap fed at one end.
 
-Results on the top routed at 14:18, with the powers of the IR runs in the
-runs record "First IR runs with the plan's feed points" (slice 114.12 mW,
-hub 47.16 mW, top 18.42 mW from its estimate run):
+Results of ``make top-ir`` on the top of commit 295bf16, with the powers of
+the IR runs in the runs record "First IR runs with the plan's feed points"
+(slice 114.12 mW, hub 47.16 mW, top 18.42 mW from its estimate run):
 
 .. list-table::
    :header-rows: 1
@@ -365,14 +365,16 @@ hub 47.16 mW, top 18.42 mW from its estimate run):
      - place
      - result
    * - VDD
-     - 23.56 mV (3.37%)
+     - 10.66 mV (1.52%)
      - north edge of ``u_slice1`` (392.14, 323.71)
-     - fail
+     - pass
    * - VSS
-     - 37.07 mV (5.30%)
+     - 13.94 mV (1.99%)
      - south-west corner of ``u_slice2`` (2.70, 1.70)
-     - fail
+     - pass
 
-The check fails. Most of the drop lies in the M8 and M9 mesh around each
-single feed point, as the runs record shows. The top's share stays open
-until the grid or its feed points change.
+The check passes with 0.06 mV to spare on VSS, at the die corner farthest
+from its rail's feed points. On the first mesh (1.6 um M8 and M9 straps
+every 20 um) it read 23.56 mV (3.37%) and 37.07 mV (5.30%), most of it in
+the spreading around each single feed point. Every figure rests on the
+SRAMs' typical-only power.

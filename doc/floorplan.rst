@@ -293,10 +293,22 @@ Power grid
      - 10.8
      - straps over the whole die, also across the partitions
    * - top
-     - M8, M9
-     - 1.6
-     - 20
+     - M8
+     - 1.8
+     - 5.6
      - mesh
+   * - top
+     - M9
+     - 2.0
+     - 6.0
+     - mesh, fed at one point a rail every 40 um
+
+M8 and M9 carry only power, so their straps are as wide and as close as the
+rules allow. M9 takes the layer's widest strap (2.0 um). M8 stays at 1.8 um,
+because 2.0 um M8 straps shut in the M7 pins at the north edge. With the
+first mesh (1.6 um straps every 20 um) the top's own IR check read 3.37% on
+VDD and 5.30% on VSS, most of it in the spreading around single feed points
+on a thin M9 strap.
 
 Current enters a partition's M6 straps only where a top M7 strap crosses
 them, which the 10.8 um pitch keeps well under the 20 um that the partition

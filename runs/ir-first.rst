@@ -185,11 +185,46 @@ to M9 vias, which the plan does not allow:
      - 9.32% (65.25 mV)
      - fail
 
-The grid or the feed must therefore change before the top can meet its
-share. Feeding each bump over the length of its pad on the M9 strap, feed
-points that reach the die corners for VSS, and an M8 strap of each net
-within a few um of the north and south edges would each help. None of these
-has been tried.
+Denser mesh
+-----------
+
+M8 and M9 carry only power, so we made their straps as wide and as close as
+the rules allow (commit 295bf16): M9 at its 2.0 um width limit every 6.0 um,
+M8 at 1.8 um every 5.6 um. A 2.0 um M8 left 26 M7 pins at the north edge
+with no access point, and the router stopped. Narrow M9 straps (0.48 um
+every 1.12 um) were worse, because a feed point then enters a single thin
+strap. The M7 straps and the partitions' via sites did not change, and the
+partitions' feed points came out the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top grid
+     - VDD drop
+     - VSS drop
+     - result
+   * - M8 and M9 1.6 um every 20 um
+     - 3.37% (23.56 mV)
+     - 5.30% (37.07 mV)
+     - fail
+   * - M8 and M9 1.8 um every 5.6 um
+     - 1.59% (11.12 mV)
+     - 2.01% (14.08 mV)
+     - fail
+   * - M9 0.48 um every 1.12 um, M8 1.8 um every 5.6 um
+     - 2.27% (15.89 mV)
+     - 3.26% (22.81 mV)
+     - fail
+   * - M9 2.0 um every 6.0 um, M8 1.8 um every 5.6 um (kept)
+     - 1.52% (10.66 mV)
+     - 1.99% (13.94 mV)
+     - pass
+
+VSS passes with 0.06 mV to spare, at the die's south-west corner, about
+44 um from the nearest VSS feed point. Feeding each bump over its pad, as a
+real bump does, would leave more margin, but the plan gives one point a
+rail. The top's routed setup slack moved from +27.4 to +17.4 ps (revision
+A) and +13.8 ps (revision B), with hold met.
 
 We checked the solver on a hand case, a single M9 strap 100 um long and
 1.6 um wide fed at one end. With 10 mA at the far end it gave 250.000 mV, and
