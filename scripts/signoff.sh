@@ -13,6 +13,11 @@ step flow-revision-A make -j 3 gmc_top-gds
 step partition-views make -j 3 gmc_slice-views gmc_dist-views
 step flow-revision-B make -j 3 gmc_top-gds REVISION=B
 
+# FEED POINTS
+# The IR checks' feed points follow the routed grids, so they are written
+# again, and git shows any change to the committed files.
+step feed-points python3 scripts/power_sources.py
+
 # SIGN-OFF BY LEVEL
 # One whole run at a time, because a run of a large level takes most of the
 # machine's memory.
@@ -29,6 +34,7 @@ step vt-share make vt-share
 step vt-share-revision-B make vt-share REVISION=B
 step reset-x make reset-x
 step flat-timing make flat-timing
+step top-ir make top-ir
 step idle-power make idle-power
 step floorplan-A make flow-check REVISION=A
 step floorplan-B make flow-check REVISION=B
