@@ -335,3 +335,27 @@ in the last column.
      - 0
      - -
      - ``route-eco.rst``
+   * - route-4
+     - 295bf16
+     - gmc_top
+     - A
+     - GDS
+     - +17.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - -
+     - ``ir-first.rst``
+   * - route-4
+     - 295bf16
+     - gmc_top
+     - B
+     - GDS
+     - +13.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - ``ir-first.rst``
