@@ -2,6 +2,7 @@
   "top": "gmc_dist",
   "files": [
     "rtl/gmc_pkg.sv",
+    "rtl/gmc_check_enable.sv",
     "rtl/gmc_dist*.sv"
   ],
   "inc": [],

@@ -2,6 +2,7 @@
   "top": "gmc_slice",
   "files": [
     "rtl/gmc_pkg.sv",
+    "rtl/gmc_check_enable.sv",
     "rtl/gmc_slice*.sv",
     "rtl/gmc_bank*.sv",
     "rtl/gmc_data_ram.sv",

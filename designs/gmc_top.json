@@ -2,6 +2,7 @@
   "top": "gmc_top",
   "files": [
     "rtl/gmc_pkg.sv",
+    "rtl/gmc_check_enable.sv",
     "rtl/gmc_top*.sv",
     "rtl/gmc_clock_gate.sv",
     "rtl/gmc_sync.sv",

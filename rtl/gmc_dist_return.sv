@@ -75,20 +75,17 @@ module gmc_dist_return
 
   // CHECKS
   // Grants and sequencer slots keep returns apart, so two banks never return to one port together.
-  // The checks start after four cycles of reset, because every register holds a
-  // random value before it and the reset synchronizers may pulse at first.
 `ifndef SYNTHESIS
-  logic [2:0] reset_cycles = '0;
-  logic       checked = 1'b0;
+  logic checked;
+
+  gmc_check_enable u_check_enable (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (checked)
+  );
 
   always_ff @(posedge clk) begin
-    reset_cycles <= reset ? reset_cycles + (reset_cycles != '1) : '0;
-    if (reset_cycles >= 3'd4)
-      checked <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (checked && !reset) begin
+    if (checked) begin
       for (int p = 0; p < CLIENTS; p++) begin
         assert ((match[p] & (match[p] - 1'b1)) == '0);
       end
