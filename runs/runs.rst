@@ -359,3 +359,27 @@ in the last column.
      - 0
      - -
      - ``ir-first.rst``
+   * - signoff-slice-2
+     - fb857cf
+     - gmc_slice
+     - A
+     - sign-off (PASS)
+     - +19.8
+     - 0
+     - +13.2
+     - -
+     - 0
+     - 6,983
+     - ``signoff-whole.rst``
+   * - signoff-hub-A
+     - a8cb1f5
+     - gmc_dist
+     - A
+     - sign-off (FAIL)
+     - +19.9
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 9,304
+     - ``signoff-whole.rst``
