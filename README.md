@@ -23,8 +23,12 @@ rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
 **The design is not signed off.** Every level of both revisions is routed
-and streamed, but the sign-off command has not yet given a whole run at every
-level, and each open item stands in `signoff/pending`.
+and streamed, and every level of revision A has been through a whole run of
+the sign-off command. The slice passes (`SIGNOFF PASS gmc_slice`). The hub
+and the top do not, and each open item stands in `signoff/pending`.
+
+The RTL is frozen at commit 1cc17f9. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -36,23 +40,27 @@ estimates because the SRAMs have only typical timing views.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top **-35.4 ps** (open) | route-1 2959ae4, route-2 2376923 |
-| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +4.6 ps | route-1, route-2 |
-| hold, routed | no negative slack | worst +4.6 ps (top A) | route-2 |
-| root-gate gating check | no negative slack | +110 ps setup (SS), +253 ps hold (FF), top A | route-2 |
-| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-2 |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 813af7d |
-| hit latency | <= 11 cycles | 11 | bench run latency, 813af7d |
-| hit latency from idle | <= 12 cycles | 11 | bench run latency, 813af7d |
-| SLVT share | <= 25% of cells | 6.65% of 277,836 cells (rev A), 7.78% (rev B) | `make vt-share`, 7629c08 |
-| idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW; the levels' layouts are of different times) | `make idle-power`, doc/checks.rst |
-| flat timing across the levels | no negative slack | register paths: +40.0 ps setup, +12.7 ps hold | `make flat-timing`, doc/checks.rst |
+| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top +17.4 ps | route-1 2959ae4, route-4 295bf16 |
+| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +13.8 ps | route-1, route-4 |
+| core clock, sign-off | no negative slack | slice +19.8 ps setup, +13.2 ps hold (pass); hub +19.9 ps, +7.1 ps | signoff-slice-2, signoff-hub-A |
+| hold, routed | no negative slack | worst +1.4 ps (top A, FF) | route-4 |
+| root-gate gating check | no negative slack | +92.9 ps setup (SS), +234.4 ps hold (FF), top A | route-4 |
+| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-4 |
+| sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 1b98dc9 |
+| hit latency | <= 11 cycles | 11 | bench run latency, 1b98dc9 |
+| hit latency from idle | <= 12 cycles | 11 | bench run latency, 1b98dc9 |
+| coverage, all bench runs | >= 90% of lines and branches | 100% of 1,122 lines and 418 branches, six points excluded with reasons | sign-off coverage, 8c520c2 |
+| mutants | 85% caught, 70% in control | slice 2 of 2 bars met; hub 26 of 30, 13 of 20 (open); top 25 of 30, 17 of 20 | signoff-slice-2, signoff-hub-A, `runs/bench-mutants.rst` |
+| SLVT share | <= 25% of cells | 6.44% of 264,738 cells (rev A), 7.25% of 265,867 (rev B) | `make vt-share`, 295bf16 |
+| idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW), on the layouts before the top's ECO stage | `make idle-power`, doc/checks.rst |
+| flat timing across the levels | no negative slack | register paths: +28.6 ps setup, +9.0 ps hold, on the top of route-3 | `make flat-timing`, doc/checks.rst |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, dist 59.8% (rev A); 64.8%, 64.4% (rev B) | place-2 |
 | plain channels | <= 12 um | 11.50 to 11.52 um | floorplan check |
 | pin edges | N, E, S, W as specified | floorplan check passes in both revisions | floorplan check |
-| layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passed on the partitions | route-1 |
-| static IR drop | <= 3% a rail | not measured yet (open) | |
+| layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passes on the partitions | signoff-slice-2 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.91%, hub 0.56%, fed at the top's M7 via sites | `runs/ir-first.rst` |
+| static IR drop, top | 2% (of 3% a rail) | 1.52% VDD, 1.99% VSS by the own check (`make top-ir`); the sign-off check cannot spread a partition's current (open, tool) | `runs/ir-first.rst`, 295bf16 |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. This is listed as open.
@@ -61,18 +69,19 @@ and removes 8% of the width, which leaves 1.47:1. This is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top misses setup by 35.4 ps after routing in revision A, on `rsp_data`
-  outputs behind hold buffers; revision B meets.
-- The mutants check catches 23 of 30 and 13 of 20 (bars 26 and 14).
-- A bench case that visits every set of every bank reported 28 of 512 sets
-  losing a line that had just been hit. It is not yet known whether the case
-  or the rank update is at fault, and the case is not committed.
+- The hub's mutants check catches 13 of 20 control mutants (bar 14), and the
+  top's last measured run caught 25 of 30 (bar 26).
+- The hub's RTL comparison leaves its queue counters and the allocators'
+  last-grant masks unpaired and fails, although the netlist is proved equal
+  to the RTL by the equivalence tool and passes every gate-level test. The
+  cause is not yet found.
+- The sign-off IR check cannot draw a hardened partition's current where
+  the top feeds it, so the project's own check `make top-ir` stands in for
+  the top's share. It passes with 0.06 mV to spare on VSS.
 - Revision B's outline is 1.47:1, which the specification's two rules for it
-  make unavoidable.
-- No IR run has the plan's feed points yet, and no level has had a whole
-  sign-off run with a verdict.
-- The SRAMs have only typical timing views, so every slack through them is an
-  estimate.
+  make unavoidable. Revision B has no sign-off configuration yet.
+- The SRAMs have only typical timing and power views, so every slack and
+  drop through them is an estimate.
 
 ## Layout of the repository
 
@@ -110,9 +119,11 @@ of one of its inputs changes, so touching a file redoes nothing.
 | `make adopt` | input records for the results of a build made before stages kept them, which it trusts |
 | `make scan-check` | the scan shift check through every chain |
 | `make model` | the Murphi models (outside CI) |
+| `make top-ir` | the top's own IR check, with each partition's current at the top's via sites |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top (and lock and
-design on the partitions), takes every level of both revisions at full size
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top
+(and lock and design on the partitions), checks that a stage is redone only
+when its inputs change, takes every level of both revisions at full size
 through detailed routing to GDS, fails on negative slack or a router
 violation that `signoff/pending` does not list, proves each final netlist
 equal to the RTL, runs `signoff run --early` on each placed level, the
