@@ -78,6 +78,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 15, and the register map has bits that it does not list ignore writes"
+
 # SCAN
 
 [[inserted]]
