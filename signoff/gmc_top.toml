@@ -102,12 +102,6 @@ modes = ["func"]
 reason = "reset pins, each taken into its domains through two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request"]
 reason = "register request from reg_clk into clk"
