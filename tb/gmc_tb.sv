@@ -2049,65 +2049,166 @@ module gmc_tb;
   endtask
 
   // STARVE
-  task automatic test_starve();
-    int waits_largest = 0;
-    int grants;
+  localparam int STARVE_BOUND = 24;          // grants to others before a head must be granted
+  localparam int URGENT_GRANTS = 17;         // in a bank that grants every cycle
+
+  // Aims the streams of the ports in a mask at one bank and class.
+  task automatic aim_streams(input logic [CLIENTS-1:0] mask, input int bank, input int class_id);
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_bank[port] = bank;
+      stream_class[port] = class_id;
+      stream_on[port] = mask[port];
+      offer_percent[port] = 100;
+    end
+  endtask
+
+  task automatic free_streams();
+    stop_streams();
+    for (int port = 0; port < CLIENTS; port++) begin
+      stream_bank[port] = -1;
+      stream_class[port] = -1;
+    end
+  endtask
+
+  // One lowest-class hit from a port into a bank that the other ports keep busy with top-class
+  // hits. Hit beats come a fixed time after their grant, so the grants that it waited for, and
+  // the cycles, are read from the bank's beats.
+  task automatic starve_round(input int port, input int bank, input int set, output int grants, output int cycles);
     longint accept_edge;
     longint grant_edge;
     longint own_beats;
+    grants = -1;
+    cycles = -1;
+    bank_beat_edge.delete();
+    bank_beat_port.delete();
+    own_beats = beats[port];
+    issue(port, 3, line_address(bank, set, 0));
+    wait_queues_empty();
+    accept_edge = beat_accept_edge[port][int'(drive_id[port])];
+    while (beats[port] == own_beats && edge_count - accept_edge < 2000)
+      @(posedge clk);
+    if (beats[port] == own_beats) begin
+      fail($sformatf("starve: the low-class request of %s never returned from bank %0d", port_name[port], bank));
+      return;
+    end
+    grant_edge = last_port_beat_edge[port] - 9;
+    cycles = int'(grant_edge - accept_edge - 2);
+    grants = 0;
+    foreach (bank_beat_edge[index])
+      if (bank_beat_port[index] != port && bank_beat_edge[index] - 9 >= accept_edge + 2 && bank_beat_edge[index] - 9 < grant_edge)
+        grants++;
+  endtask
+
+  // Each window of as many grants as there are contenders must hold every contender once.
+  task automatic check_turns(input logic [CLIENTS-1:0] mask, input int bank);
+    int contenders;
+    logic [CLIENTS-1:0] seen;
+    contenders = $countones(mask);
+    if (bank_beat_port.size() < 4 * contenders)
+      fail($sformatf("round robin, bank %0d: only %0d grants seen", bank, bank_beat_port.size()));
+    for (int first = 0; first + contenders <= bank_beat_port.size(); first++) begin
+      seen = '0;
+      for (int index = first; index < first + contenders; index++)
+        seen[bank_beat_port[index]] = 1'b1;
+      if (seen != mask) begin
+        fail($sformatf("round robin, bank %0d: grants %0d to %0d went to ports %b, contenders %b", bank, first, first + contenders - 1, seen, mask));
+        return;
+      end
+    end
+  endtask
+
+  // Lines whose tag and set walk a one and a zero through every bit.
+  function automatic logic [ADDR_BITS-1:0] walk_line(input int bank, input int bit_index, input bit ones);
+    logic [TAG_BITS-1:0] tag;
+    int set;
+    tag = TAG_BITS'(1) << bit_index;
+    set = (bit_index + bank) % SETS;
+    if (!ones) begin
+      tag = ~tag;
+      set = SETS - 1 - set;
+    end
+    return line_address(bank, set, int'(tag));
+  endfunction
+
+  task automatic test_starve();
+    int waits_largest = 0;
+    int grants;
+    int cycles;
+    int bank;
+    logic [CLIENTS-1:0] mask;
     release_core_reset();
     fill_delay_min = 4;
     fill_delay_max = 20;
     warm_lines(BANKS, 8, 1);
-
-    // Seven ports saturate bank 0 with top-class hits, and the eighth sends one lowest-class
-    // hit at a time. Hit beats come a fixed time after their grant, so the grants each request
-    // waited for can be counted from the beats.
     stream_pattern = PATTERN_SET;
     set_low = 0;
     set_high = 7;
     tag_low = 0;
     tag_high = 0;
-    for (int port = 0; port < CLIENTS - 1; port++) begin
-      stream_bank[port] = 0;
-      stream_class[port] = 0;
-      stream_on[port] = 1'b1;
-      offer_percent[port] = 100;
-    end
+
+    // Every port in turn sends one lowest-class hit at a time while the seven others saturate a
+    // bank with top-class hits. The head turns urgent once 16 other grants are counted, and the
+    // count lags a cycle, so a bank that grants every cycle serves it after exactly 17.
     logged_bank = 0;
     log_bank_beats = 1'b1;
-    wait_edges(100);
-    for (int round = 0; round < 20; round++) begin
-      bank_beat_edge.delete();
-      bank_beat_port.delete();
-      own_beats = beats[CLIENTS - 1];
-      issue(CLIENTS - 1, 3, line_address(0, round % 8, 0));
-      wait_queues_empty();
-      accept_edge = beat_accept_edge[CLIENTS - 1][int'(drive_id[CLIENTS - 1])];
-      while (beats[CLIENTS - 1] == own_beats && edge_count - accept_edge < 2000)
-        @(posedge clk);
-      if (beats[CLIENTS - 1] == own_beats) begin
-        fail("starve: the low-class request never returned");
-        break;
+    for (int port = 0; port < CLIENTS; port++) begin
+      bank = (3 * port + 1) % BANKS;
+      aim_streams(~(CLIENTS'(1) << port), bank, 0);
+      logged_bank = bank;
+      wait_edges(60);
+      for (int round = 0; round < 4; round++) begin
+        starve_round(port, bank, round % 8, grants, cycles);
+        if (grants < 0)
+          break;
+        if (grants > waits_largest)
+          waits_largest = grants;
+        if (grants > STARVE_BOUND)
+          fail($sformatf("starve: the low-class head of %s waited for %0d grants to others, the bound is %0d", port_name[port], grants, STARVE_BOUND));
+        else if (grants != cycles)
+          fail($sformatf("starve, %s: bank %0d granted others %0d times in %0d cycles, expected every cycle", port_name[port], bank, grants, cycles));
+        else if (grants != URGENT_GRANTS)
+          fail($sformatf("starve, %s: the low-class head was granted after %0d grants to others in bank %0d, expected %0d", port_name[port], grants, bank, URGENT_GRANTS));
+        wait_edges(random_range(1, 6));
       end
-      grant_edge = last_port_beat_edge[CLIENTS - 1] - 9;
-      grants = 0;
-      foreach (bank_beat_edge[index])
-        if (bank_beat_port[index] != CLIENTS - 1 && bank_beat_edge[index] - 9 >= accept_edge + 2 && bank_beat_edge[index] - 9 < grant_edge)
-          grants++;
-      if (grants > waits_largest)
-        waits_largest = grants;
-      if (grants > 24)
-        fail($sformatf("starve: the low-class head waited for %0d grants to others, the bound is 24", grants));
-      wait_edges(random_range(1, 6));
+      free_streams();
+      drain();
+    end
+
+    // Equal-class heads take turns in every bank, all eight ports and then a random few.
+    for (bank = 0; bank < BANKS; bank++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        mask = '1;
+        if (phase == 1)
+          do
+            mask = CLIENTS'(random_word());
+          while ($countones(mask) < 2);
+        aim_streams(mask, bank, bank % CLASSES);
+        wait_edges(40);
+        bank_beat_edge.delete();
+        bank_beat_port.delete();
+        logged_bank = bank;
+        wait_edges(60);
+        log_bank_beats = 1'b0;
+        free_streams();
+        check_turns(mask, bank);
+        drain();
+        log_bank_beats = 1'b1;
+      end
     end
     log_bank_beats = 1'b0;
-    stop_streams();
+
+    // Every port reads lines whose address bits each take both values, in every bank.
+    for (int ones = 0; ones < 2; ones++)
+      for (int bit_index = 0; bit_index < TAG_BITS; bit_index++)
+        for (bank = 0; bank < BANKS; bank++)
+          issue((bit_index + bank) % CLIENTS, bank % CLASSES, walk_line(bank, bit_index, ones));
     drain();
-    for (int port = 0; port < CLIENTS; port++) begin
-      stream_bank[port] = -1;
-      stream_class[port] = -1;
-    end
+    for (int port = 0; port < CLIENTS; port++)
+      for (int step = 0; step < 2 * TAG_BITS * BANKS; step++) begin
+        bank = (step + port) % BANKS;
+        issue(port, port % CLASSES, walk_line(bank, step / BANKS % TAG_BITS, step / BANKS / TAG_BITS));
+      end
+    drain();
     $display("starve: largest wait %0d grants", waits_largest);
   endtask
 
