@@ -56,6 +56,7 @@ OP_EXPECT_MISS = 8
 OP_WAIT_UNTIL = 9
 OP_CLOCKS = 10
 OP_ANY_ORDER = 11
+OP_RESET = 12
 WAIT_LIMIT = (1 << 11) - 1
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -282,6 +283,11 @@ class CaseWriter:
             step = min(cycles, WAIT_LIMIT)
             self.wait(step)
             cycles -= step
+
+    def reset(self):
+        """A core reset, which clears the cache, the quotas and the epoch."""
+        self.cache = Cache()
+        self.word(OP_RESET, "core reset")
 
     def any_order(self, on):
         self.word(OP_ANY_ORDER, "misses below may come in any order" if on else "misses in order again", value=int(on))
@@ -675,6 +681,64 @@ def entries_case():
     return case.text()
 
 
+def races_case():
+    """Races for the last ways between two classes, at every class and recency position."""
+    case = CaseWriter("Two classes race for the same ways at one recency position, with the hits of every bank deciding.")
+
+    # The winner takes the race by the least it can, on a tie where it is the lower class and by
+    # one hit otherwise, and every bank hits at its position. A winner's hit lost in any bank, or
+    # one counted for the loser, hands the ways to the loser. Where both would fit in the ways
+    # left, a third class first takes three ways, or one, with hits at another position.
+    epoch_log2 = 10
+    races = []
+    for position in range(1, 5):
+        spare = {1: (3, 4), 2: (1, 1)}.get(position)
+        races.append((0, 1, position, 2, spare))
+        races.append((2, 3, position, 0, spare))
+        races.append((1, 2, position, 3, spare))
+        races.append((3, 2, position, 1, spare))
+    for winner, loser, position, third, spare in races:
+        case.keep_clocks(False)
+        case.drain()
+        case.reset()
+        case.keep_clocks(True)
+        case.reg_write(REG_EPOCH, epoch_log2)
+
+        # Each bank gets a set for each class, filled so that its oldest line ranks at the position.
+        homes = [(winner, position, 1), (loser, position, 2)]
+        hits = {winner: [1] * BANKS, loser: [1] * BANKS}
+        if winner > loser:
+            hits[winner][0] += 1
+        if spare:
+            spare_position, spare_hits = spare
+            homes.append((third, spare_position, 3))
+            hits[third] = [spare_hits] * BANKS
+        depth = max(home[1] for home in homes) + 1
+        for tag in range(depth):
+            case.round([(class_id, line_address(bank, set_index, tag))
+                        for class_id, home_position, set_index in homes if tag <= home_position
+                        for bank in range(BANKS)])
+
+        # Each bank's hits come from its own port, so every set sees them oldest line first.
+        for class_id, home_position, set_index in homes:
+            for bank in range(BANKS):
+                for count in range(hits[class_id][bank]):
+                    line = line_address(bank, set_index, count % (home_position + 1))
+                    assert case.request(class_id, line, port=bank) == "hit"
+        case.drain()
+        case.lines.append(f"// race of class {winner} against class {loser} at position {position}: " + "; ".join(
+            f"class {class_id} " + " ".join(str(count) for count in case.cache.counts[class_id]) for class_id in range(CLASSES)))
+
+        epoch_end = 1 << epoch_log2
+        case.wait_until(epoch_end - 40)
+        case.cache.end_epoch()
+        quotas = case.cache.controller_quotas
+        case.wait_until(epoch_end + 200)
+        case.reg_expect(REG_QUOTA_NOW, pack_quotas(quotas), f"quotas after the race: {quotas}")
+    case.keep_clocks(False)
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
@@ -683,6 +747,7 @@ CASES = {
     "replacement.hex": replacement_case,
     "every_set.hex": every_set_case,
     "entries.hex": entries_case,
+    "quotas_races.hex": races_case,
 }
 
 

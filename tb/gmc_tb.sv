@@ -1020,6 +1020,7 @@ module gmc_tb;
   localparam int OP_WAIT_UNTIL = 9;
   localparam int OP_CLOCKS = 10;
   localparam int OP_ANY_ORDER = 11;
+  localparam int OP_RESET = 12;
 
   logic [63:0] case_words [CASE_WORDS];
 
@@ -1102,6 +1103,7 @@ module gmc_tb;
               keep_clocks();
             join_none
         end
+        OP_RESET: pulse_core_reset(10);
         OP_WAIT, OP_EXPECT_MISS, OP_ANY_ORDER: ;
         default: fail($sformatf("case %s: unknown op %0d", file, op));
       endcase
@@ -1678,6 +1680,9 @@ module gmc_tb;
     pulse_core_reset(10);
     run_case("tests/cases/quotas_positions.hex");
     run_case("tests/cases/quotas_owners.hex");
+
+    // Races for the same ways at every class and position, each from its own reset.
+    run_case("tests/cases/quotas_races.hex");
   endtask
 
   // IDLE
