@@ -739,6 +739,123 @@ def races_case():
     return case.text()
 
 
+def bypass_case():
+    """Victims and ranks of ops one stage apart in a set, and class standing at every way."""
+    case = CaseWriter("Bank bypasses and quota standing in every bank: held misses behind a fill, hits back to back, and a class at its quota in each way.")
+    case.reset()
+    case.reg_write(REG_QUOTA, 0x2222)
+    case.reg_write(REG_CONTROL, 1)
+
+    def fill_sets(places, owners):
+        for tag in range(WAYS):
+            case.round([(owners(place, tag), line_address(*place, tag)) for place in places])
+
+    # Two held misses in a full set, right after a fill has freed the entry that the first of
+    # them then takes, for every entry. Fillers in other sets hold the entries below it, and the
+    # second miss must still pass over the first one's way.
+    fill_sets([(bank, 32) for bank in range(BANKS)], lambda place, tag: 0)
+    for entry in range(MT_ENTRIES - 1):
+        first = [line_address(bank, 32, 8 + 2 * entry) for bank in range(BANKS)]
+        second = [line_address(bank, 32, 9 + 2 * entry) for bank in range(BANKS)]
+        opener = [line_address(bank, 62, 16 + entry) for bank in range(BANKS)]
+        case.hold_fills(True)
+        case.any_order(True)
+        for index in range(entry):
+            for bank in range(BANKS):
+                case.request(0, line_address(bank, 48 + index, 16 + entry), port=bank)
+        for bank in range(BANKS):
+            case.request(0, opener[bank], port=bank)
+        case.wait(30)
+        for bank in range(BANKS):
+            case.release(opener[bank], gap=0)
+        case.wait(60)
+        for lines in (first, second):
+            for bank in range(BANKS):
+                case.request(0, lines[bank], port=bank)
+            case.wait(30)
+        case.any_order(False)
+        case.hold_fills(False)
+        case.drain()
+        case.round([(0, line) for line in first + second])
+
+    # A class at its quota in a set where another class is above its own, with one of its two
+    # lines in each way in turn. From reset ranks the fill of tag t takes way 7 - t. Its miss must
+    # replace its own older line, and the oldest line of the class above its quota stays.
+    def standing(class_id, way):
+        other = (class_id + 1) % CLASSES
+        owners = [other] * WAYS
+        owners[WAYS - 1 - way] = class_id
+        owners[WAYS - 1 - (way + 4) % WAYS] = class_id
+        spare = [tag for tag in range(WAYS) if owners[tag] == other]
+        owners[spare[-1]] = (class_id + 2) % CLASSES
+        owners[spare[-2]] = (class_id + 3) % CLASSES
+        return owners
+
+    places = [(bank, 8 * class_id + way) for class_id in range(CLASSES) for way in range(WAYS) for bank in range(BANKS)]
+    fill_sets(places, lambda place, tag: standing(place[1] // 8, place[1] % 8)[tag])
+    case.round([(set_index // 8, line_address(bank, set_index, 8)) for bank, set_index in places])
+    kept = []
+    for bank, set_index in places:
+        class_id = set_index // 8
+        owners = standing(class_id, set_index % 8)
+        kept.append((class_id, line_address(bank, set_index, 8)))
+        kept.append(((class_id + 1) % CLASSES, line_address(bank, set_index, owners.index((class_id + 1) % CLASSES))))
+    case.round(kept)
+
+    # Two hits back to back in a set, the first on its oldest way, where the way whose number
+    # differs from it in bit 2 comes next. The second hit takes its ranks from the first, and a
+    # miss must then evict that next oldest way.
+    rank_sets = [33, 34, 35, 36, 37, 38, 39, 63]
+    places = [(bank, set_index) for set_index in rank_sets for bank in range(BANKS)]
+    fill_sets(places, lambda place, tag: 0)
+
+    def tag_of_way(way):
+        return WAYS - 1 - way
+
+    def setup(oldest):
+        partner = oldest ^ 4
+        return [partner] + [way for way in range(WAYS) if way not in (oldest, partner)]
+
+    for step in range(WAYS - 1):
+        case.round([(0, line_address(bank, set_index, tag_of_way(setup(rank_sets.index(set_index))[step])))
+                    for bank, set_index in places])
+    for bank, set_index in places:
+        oldest = rank_sets.index(set_index)
+        for way in (oldest, setup(oldest)[-1]):
+            assert case.request(0, line_address(bank, set_index, tag_of_way(way)), port=bank) == "hit"
+    case.drain()
+    case.round([(0, line_address(bank, set_index, 8)) for bank, set_index in places])
+    for tag in range(WAYS + 1):
+        held = [(0, line_address(bank, set_index, tag)) for bank, set_index in places
+                if case.cache.holds(line_address(bank, set_index, tag))]
+        if held:
+            case.round(held)
+
+    # A burst of misses spans a fill's tag write in the same set, at a swept offset. The miss
+    # right behind the tag write sees the fill's way unlocked and every other way as it is.
+    trials = 8
+    places = [(bank, 40 + trial) for trial in range(trials) for bank in range(BANKS)]
+    fill_sets(places, lambda place, tag: 0)
+    for trial in range(trials):
+        for bank in range(BANKS):
+            set_index = 40 + trial
+            case.hold_fills(True)
+            case.request(0, line_address(bank, set_index, 8), port=bank)
+            case.wait(30)
+            case.release(line_address(bank, set_index, 8), gap=3 * trial)
+            case.any_order(True)
+            for tag in range(9, 14):
+                case.request(0, line_address(bank, set_index, tag), port=(bank + 1) % 8)
+            case.any_order(False)
+            case.wait(30)
+            case.hold_fills(False)
+            case.drain()
+    for tag in range(8, 14):
+        case.round([(0, line_address(bank, set_index, tag)) for bank, set_index in places])
+    case.reg_write(REG_CONTROL, 0)
+    return case.text()
+
+
 CASES = {
     "quotas_epoch.hex": epoch_case,
     "quotas_victims.hex": victims_case,
@@ -748,6 +865,7 @@ CASES = {
     "every_set.hex": every_set_case,
     "entries.hex": entries_case,
     "quotas_races.hex": races_case,
+    "bypasses.hex": bypass_case,
 }
 
 

@@ -1596,6 +1596,12 @@ module gmc_tb;
     wait_edges(1500);
     stop_streams();
     drain();
+
+    // Ops one stage apart in a set, and a class at its quota in every way, from a reset.
+    miss_ready_percent = 100;
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    run_case("tests/cases/bypasses.hex");
   endtask
 
   // COLLIDE
