@@ -175,6 +175,287 @@ Two things make a hit line leave without any fault.
   3, sets 32 to 63) leave lines behind. Run without the reset before it, the
   rebuilt sweep fails in many sets.
 
+Hub survivors of the whole sign-off run
+---------------------------------------
+
+The whole sign-off run of ``gmc_dist`` caught 13 of 20 control mutants
+against a bar of 14, and 26 of 30 over all modules. Its mutants are drawn in
+the hub's RTL and judged by the top-level bench. That run started before the
+cases of the third run were merged (commit 1b98dc9), so its bench had
+neither the second first epoch nor the quota standing case. Every survivor
+sat in the allocation loop or in the hit counters of the way-partitioning
+controller, and the bench checked both only loosely. The starve run timed
+one port's queue against the bound of 24 and never looked at the order of
+grants, and the quota cases left some positions and banks without a deciding
+hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 95
+     - ``sta0`` counts its waits 0, 3, 6, 5, 4, 7 and so on, and turns
+       urgent two grants early
+     - urgency point of every port, starve run
+   * - 99, 103
+     - bit 1 of the wait count of ``tri2`` read inverted, and of ``tri3``
+       read as 0
+     - urgency point of every port, starve run
+   * - 28
+     - ``sta0`` counts its waits only once it is urgent, so it never is
+     - urgency point of every port, starve run
+   * - 96, 102
+     - the round-robin pointer of bank 7, and of bank 3, never moves
+     - turns in every bank, starve run
+   * - 15
+     - address bit 23 of ``tri3`` reads as 0 in bank 6
+     - address walk, starve run
+   * - 12, 19
+     - one hit counter compares the wrong class for one bank
+     - races, quotas run
+   * - 90
+     - ``tri3``'s wait flag takes the inverse of its next value, so it is set
+       in every cycle without a grant
+     - urgency point of every port, starve run
+   * - 108
+     - the controller loads its best step size outside the compare state
+     - none, it cannot show
+
+The starve run now does three things in turn.
+
+* Each port sends one lowest-class hit at a time into its own bank while the
+  seven others keep that bank busy with top-class hits. The head turns
+  urgent once 16 other grants are counted, and the count lags the grants by
+  one cycle, so in a bank that grants every cycle it must be granted after
+  exactly 17 others. The run also fails if the bank idles in a wait. The
+  bound of 24 still holds for every round.
+* All eight ports, and then a random set of at least two, stream hits of one
+  class into one bank, for every bank. In every window of as many grants as
+  there are contenders, each contender must be granted exactly once.
+* Every port reads, from every bank, lines whose tag and set walk a one and a
+  zero through every bit, so each address bit takes both values on every
+  path from a port to a bank.
+
+The races in the quotas run are sixteen epochs of 1,024 cycles, each started
+by a core reset with ``EPOCH`` written to 10 and the clocks kept running by
+cold misses. In each, two classes hit at one position from 1 to 4, once in
+every bank, and race for the same ways. Where both would fit in the ways
+left, a third class first takes three ways, or one, with hits at another
+position. The winner is ahead by a tie that it wins as the lower class, or
+by one hit where it is the higher class. A hit of the winner lost in any
+bank, or a hit counted for the loser, hands the ways to the loser, and
+``QUOTA_NOW`` then differs from the reference model. The races cover every
+class as winner at every position, and classes 1 and 3 as losers to classes
+0 and 2. The third class never hits at the race's position, so no counter
+that reads another class's hits there can make up a loss.
+
+Each check was seen to fail on a hand mutant in a scratch copy of the RTL
+outside the repository, built with every mutant selectable at run time and
+each applied only in the queue, bank or counter that the report names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand mutant
+     - run
+     - first error
+   * - 95
+     - starve
+     - ``sta0``: the low-class head was granted after 15 grants to others in
+       bank 5, expected 17
+   * - 99
+     - starve
+     - ``tri2``: granted after 15 grants to others in bank 7, expected 17
+   * - 103
+     - starve
+     - the low-class request of ``tri3`` never returned from bank 2
+   * - 28
+     - starve
+     - the low-class request of ``sta0`` never returned from bank 5
+   * - 96
+     - starve
+     - round robin, bank 7: grants 0 to 7 went to ports 00000011
+   * - 102
+     - starve
+     - ``umm0``: granted after 21 grants to others in bank 3, expected 17
+   * - 15
+     - starve
+     - miss for line 7ff7fbfa1, which no outstanding request names
+   * - 12, at class 0 position 2 of bank 5
+     - quotas
+     - ``QUOTA_NOW`` reads 00001232, expected 00001214
+   * - 12, at class 1 position 3 of bank 2
+     - quotas
+     - ``QUOTA_NOW`` reads 00001412, expected 00001142
+   * - 19, at class 3 position 1 of bank 6
+     - quotas
+     - ``QUOTA_NOW`` reads 00002114, expected 00001214
+   * - 19, bank 4 at every counter
+     - quotas
+     - ``QUOTA_NOW`` reads 00002114, expected 00002213 (an earlier case)
+   * - 108
+     - quotas
+     - none, the run passes
+
+Mutant 99 looks harmless at first, since the inverted bit only relabels the
+count. It is not, because a cycle without a wait writes the inverted value
+back, so the count drifts. Our first hand copy of mutant 90 inverted only
+the reset value of ``waited_q``, which cannot show, because the head is empty
+in the first cycle after reset. The report's mutant inverts the output of
+the reset multiplexer in every cycle, and the mutants run below shows the
+urgency check catching it.
+
+Mutant 108 changes no port. It lets ``best_ways`` load the step size under
+test in every state. It loads only when the candidate is better, which
+outside the compare state happens only before the first candidate of a step,
+whose compare overwrites it. A later candidate's partial sum cannot beat the
+best before its compare, because the candidate one position shorter already
+lost or became the best. In the apply state the sum under test is 0. No
+proof has settled it.
+
+Mutants 12 and 19 name the compare and the read, but not the counter or the
+bank. The controller never reads the counters of positions 0 and 5 to 7 (a
+class that holds q ways is offered positions q to q+k-1, which lie between
+1 and 4), so if the drawn counter is at one of those positions the mutant
+cannot show, and the races cannot catch it.
+
+The starve run grows from 1,159 to about 7,800 cycles and the quotas run by
+about 22,000 cycles. All twelve runs take 10.0 s to 11.9 s a seed on seeds 1
+to 5, against 9 s before, and every run passes.
+
+We then ran the bench and mutants checks of ``gmc_dist`` alone on these
+commits, with the RTL unchanged, so the draw is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants run of ``gmc_dist``
+     - caught of 30 (bar 26)
+     - caught of 20 in control (bar 14)
+   * - whole sign-off run, before the merge
+     - 26 (one more proved harmless)
+     - 13
+   * - with the urgency, turn, address and race cases
+     - 30 (one more proved harmless)
+     - 19
+
+The bench and mutants checks took 14 minutes with two jobs. The run reports
+100 % of all mutants and 95 % in control, with mutant 108 the only survivor.
+Mutant 19 fails first in the second first epoch, which the earlier run did
+not have, and again in the races. Mutant 12 fails first in the races
+(``QUOTA_NOW`` 00001313 against 00001214). Every other former survivor fails
+first in the starve run, mutant 90 because the low-class request of
+``tri3`` never returns from bank 2, and the rest with the errors listed
+above.
+
+Slice survivors of the whole sign-off run
+-----------------------------------------
+
+The whole sign-off run of ``gmc_slice`` passed both mutant bars, 26 of 30
+over all modules (one more proved harmless) and 14 of 20 in control, and
+left ten survivors. The slice's mutants sit in every copy of the slice, so a
+mutant of ``g_bank[0]`` lives in banks 0, 2, 4 and 6, and one of
+``g_bank[1]`` in banks 1, 3, 5 and 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 2
+     - the unlock bypass of a tag write one stage ahead inverts the lock of
+       way 6
+     - miss bursts across a fill, misses run
+   * - 3
+     - way 3 is left out of one class's count of the ways it holds
+     - a class at its quota in every way, misses run
+   * - 30
+     - the rank bypass of a hit one stage ahead compares one way with the
+       way four apart
+     - hits back to back on the oldest way, misses run
+   * - 101
+     - an entry's lock is cleared in every cycle without a tag write, and
+       not by its own
+     - two held misses after a fill, for every entry, misses run
+   * - 8, 102
+     - the slice's return client resets to 2, and its return data loads
+       while not valid
+     - none, the hub reads both only with the valid bit
+   * - 90
+     - the tag memory is also read for replays
+     - none, a replay's compare is not used
+   * - 106
+     - a lookup loads the entry field of the access stage
+     - none, only fill, replay and tag-write ops read it
+   * - 94
+     - one way of one set resets to the rank of its neighbour
+     - none, see below
+   * - 97
+     - a no-allocate replay never closes its entry
+     - none, as mutant 92 above
+
+The new cases stand in one file, run at the end of the misses run from a
+core reset, with ``QUOTA`` fixed at 2,2,2,2 and every expectation from the
+reference model.
+
+* Two misses are held in a full set of every bank right after a fill has
+  freed the entry that the first takes, for every entry from 0 to 14, with
+  fillers in other sets holding the entries below. The second miss must
+  pass over the first one's way, so both lines must hit afterwards.
+* In 32 sets of every bank a class holds exactly its quota, in way w and
+  way w+4, while the next class holds four ways. Every class is placed in
+  every way. A miss of the class must replace its own older line, and the
+  oldest line of the class above its quota must stay.
+* In eight sets of every bank the oldest way is hit, and another way right
+  behind it, while the way whose number differs in bit 2 is next oldest. A
+  miss must then evict that next oldest way.
+* A miss in a full set is held, its fill is released at one of eight
+  offsets, and five more misses of the set follow back to back, so that in
+  some trials the fill's two slots fall inside the burst. Every new line
+  must hit afterwards.
+
+Mutant 94 gives one way of one set the reset rank of its neighbour, so two
+invalid ways share a rank. Where that pair is the oldest, the victim logic
+ORs their numbers and picks the odd way of the pair, which is the way the
+reset ranks pick anyway, and the first fill into either way resolves the
+tie. Where the tie would pick a valid way instead, we expect the set sweep,
+which fills every set from reset ranks, to fail, so the drawn variant is
+most likely one of the others. No proof has settled it.
+
+The misses run grows from about 24,000 to 55,000 cycles. All twelve runs
+now take 11.4 s to 13.5 s a seed on seeds 1 to 5, and every run passes.
+
+Each case was seen to fail on a hand mutant in a scratch copy of the RTL,
+applied only in the banks that the report names, with the run passing
+without a mutant. The report names no class, way index or entry for
+mutants 3, 30 and 101, so we tried one or two of each. A first hand copy of
+mutant 101 that cleared every entry's lock was already caught by the entry
+sweep, which is why the new case walks the entries one at a time. A first
+version of the rank case, with sixteen hits back to back in one set, caught
+the rank mutant at way 1 but not at way 6, and was replaced by the one
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand mutant
+     - first error in the misses run
+   * - 2, in banks 0, 2, 4 and 6
+     - miss for line 000001351 where none is expected
+   * - 3, class 2 in way 3 of banks 1, 3, 5 and 7
+     - miss for line 000000298 where line 000000108 is expected
+   * - 30, way 1 of the odd banks
+     - miss for line 000000f36 where line 000000140 is expected
+   * - 30, way 6 of the odd banks
+     - miss for line 000000338 where line 000000140 is expected
+   * - 101, entry 5 of the odd banks
+     - miss for line 000002505 where line 000002d86 is expected
+   * - 101, entry 13 of the odd banks
+     - miss for line 000004505 where line 000003d86 is expected
+
 Coverage
 --------
 
@@ -212,6 +493,10 @@ Not checked
   cover the four cycles from the bank request register to tag compare, and
   no case aims a lookup at that moment.
 
+* Mutant 108 of the hub is the only survivor of the last mutants run. We
+  argue above that it cannot show, but no proof has settled it.
+* The slice cases were checked on hand mutants only. No mutants run of
+  ``gmc_slice`` has been made with them.
 * Mutant 92 matters only after a fill or replay op has closed entry 9 of
   bank 2 and before the entry frees, which for a normal fill is the cycle
   of its tag write, where a tag hit wins anyway. For a no-allocate entry a
