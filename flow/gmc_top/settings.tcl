@@ -71,4 +71,5 @@ foreach vt {R L SL} {
 set route_iterations 64
 
 # ECO
+set eco_setup_margin 25        ;# ps, sign-off read an input port's path 18 ps worse than the final report
 set eco_hold_margin 0          ;# ps, the hold repair on routed wires pads every near miss
