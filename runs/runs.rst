@@ -383,3 +383,51 @@ in the last column.
      - 0
      - 9,304
      - ``signoff-whole.rst``
+   * - route-5
+     - 79b30c2
+     - gmc_top
+     - A
+     - GDS
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - -
+     - ``signoff-whole.rst``
+   * - route-5
+     - 79b30c2
+     - gmc_top
+     - B
+     - GDS
+     - +42.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - -
+     - ``signoff-whole.rst``
+   * - signoff-top-A
+     - 1cc17f9
+     - gmc_top
+     - A
+     - sign-off (FAIL)
+     - -0.8
+     - -0.8
+     - -
+     - -
+     - 0
+     - -
+     - ``signoff-whole.rst``
+   * - signoff-top-eco
+     - 79b30c2
+     - gmc_top
+     - A
+     - sign-off slack only
+     - +9.7
+     - 0
+     - +7.2
+     - -
+     - -
+     - -
+     - ``signoff-whole.rst``

@@ -40,6 +40,18 @@ slice's first attempt, stopped before a verdict, is in
      - PASS
      - none
      - 61 min
+   * - top-A
+     - 1cc17f9, layout 295bf16
+     - ``gmc_top``
+     - FAIL
+     - structure, crossings, electrical, slack, levels; ir open
+     - see below
+   * - top, new ECO (``--only slack,electrical``)
+     - layout 79b30c2
+     - ``gmc_top``
+     - PARTIAL
+     - none (setup +9.7 ps, hold +7.2 ps)
+     - 20 min
 
 Gate-level simulation
 ---------------------
@@ -109,8 +121,42 @@ do the proof of each final netlist against the RTL (``make equiv
 EQUIV_FROM=final``) and every gate-level test. The cause is not yet found,
 and the item stands in the pending list.
 
+Top
+---
+
+The top's first whole run passed placement, equivalence, the RTL
+comparison, clocks, constraints, LVS, routing, power, coverage, bench and
+gate-level simulation (24 of 24). It failed these:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 16 unread inputs not listed under [[allow]]: reg_wdata[16], ...
+   FAIL  crossings    fail other/rst_n: rst_n, reg_rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   fail port_buffers: 3 ports meet logic with no buffer or pad between: sta1_req_valid, tri0_req_valid, tri1_req_valid
+   FAIL  slack        fail setup/func/SS: -0.000834 ns, tri0_req_valid to u_client_ports.cli_addr[15]$_DFFE_PP_/D
+   OPEN  ir           fail drop/VDD: 4.9671 % (at most 2), 34.8 mV at u_slice3 [open: tool: ...]
+
+- No register has a writable field above bit 15, so ``reg_wdata[31:16]``
+  are now allowed as unread with that reason. The structure check passes.
+- The shift-mode entry for the resets matched nothing, because the crossing
+  check does not search the shift mode. It was removed, and the crossing
+  check passes (7 of 7).
+- Timing repair after the tree had put logic straight on three valid
+  inputs, whose buffers the global-route stage used to restore. The ECO
+  stage now buffers bare ports itself, and repairs setup with 25 ps of
+  margin on the SPEF wires before hold, since sign-off read the input path
+  18 ps worse than the flow's report. On that layout sign-off's slack and
+  electrical checks pass, with +9.7 ps setup and +7.2 ps hold.
+- The IR figure is the sign-off check's own limit for a hardened block, and
+  stands open under a reason that starts with ``tool:``. The project's own
+  check reads 1.52% and 1.99%.
+- The levels check needs a passing run of every partition, and the hub's
+  run failed.
+
 Not run
 -------
+
+- A second whole run of the top on the new ECO layout.
 
 - A second whole run of the hub with the assertion change and new bench
   cases.

@@ -40,18 +40,18 @@ estimates because the SRAMs have only typical timing views.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top +17.4 ps | route-1 2959ae4, route-4 295bf16 |
-| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +13.8 ps | route-1, route-4 |
-| core clock, sign-off | no negative slack | slice +19.8 ps setup, +13.2 ps hold (pass); hub +19.9 ps, +7.1 ps | signoff-slice-2, signoff-hub-A |
-| hold, routed | no negative slack | worst +1.4 ps (top A, FF) | route-4 |
-| root-gate gating check | no negative slack | +92.9 ps setup (SS), +234.4 ps hold (FF), top A | route-4 |
-| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-4 |
+| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top +26.6 ps | route-1 2959ae4, route-5 79b30c2 |
+| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +42.1 ps | route-1, route-5 |
+| core clock, sign-off | no negative slack | slice +19.8 ps setup, +13.2 ps hold (pass); hub +19.9 ps, +7.1 ps; top +9.7 ps, +7.2 ps | signoff-slice-2, signoff-hub-A, signoff-top-eco |
+| hold, routed | no negative slack | worst +1.8 ps (top A, FF) | route-5 |
+| root-gate gating check | no negative slack | +92.8 ps setup (SS), +234.4 ps hold (FF), top A | route-5 |
+| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-5 |
 | sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 1b98dc9 |
 | hit latency | <= 11 cycles | 11 | bench run latency, 1b98dc9 |
 | hit latency from idle | <= 12 cycles | 11 | bench run latency, 1b98dc9 |
 | coverage, all bench runs | >= 90% of lines and branches | 100% of 1,122 lines and 418 branches, six points excluded with reasons | sign-off coverage, 8c520c2 |
-| mutants | 85% caught, 70% in control | slice 2 of 2 bars met; hub 26 of 30, 13 of 20 (open); top 25 of 30, 17 of 20 | signoff-slice-2, signoff-hub-A, `runs/bench-mutants.rst` |
-| SLVT share | <= 25% of cells | 6.44% of 264,738 cells (rev A), 7.25% of 265,867 (rev B) | `make vt-share`, 295bf16 |
+| mutants | 85% caught, 70% in control | slice: both bars met; hub 30 of 30, 19 of 20; top 25 of 30, 17 of 20 (open) | signoff-slice-2, `runs/bench-mutants.rst`, 1169962 |
+| SLVT share | <= 25% of cells | 6.60% of 265,450 cells (rev A), 7.42% of 266,411 (rev B) | `make vt-share`, 79b30c2 |
 | idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW), on the layouts before the top's ECO stage | `make idle-power`, doc/checks.rst |
 | flat timing across the levels | no negative slack | register paths: +28.6 ps setup, +9.0 ps hold, on the top of route-3 | `make flat-timing`, doc/checks.rst |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
@@ -60,7 +60,7 @@ estimates because the SRAMs have only typical timing views.
 | pin edges | N, E, S, W as specified | floorplan check passes in both revisions | floorplan check |
 | layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passes on the partitions | signoff-slice-2 |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.91%, hub 0.56%, fed at the top's M7 via sites | `runs/ir-first.rst` |
-| static IR drop, top | 2% (of 3% a rail) | 1.52% VDD, 1.99% VSS by the own check (`make top-ir`); the sign-off check cannot spread a partition's current (open, tool) | `runs/ir-first.rst`, 295bf16 |
+| static IR drop, top | 2% (of 3% a rail) | 1.52% VDD, 1.99% VSS by the own check (`make top-ir`); the sign-off check, which cannot spread a partition's current, reads 4.97% and 4.83% (open, tool) | `runs/ir-first.rst`, 295bf16 |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. This is listed as open.
@@ -69,8 +69,13 @@ and removes 8% of the width, which leaves 1.47:1. This is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The hub's mutants check catches 13 of 20 control mutants (bar 14), and the
-  top's last measured run caught 25 of 30 (bar 26).
+- The top's last measured mutants run caught 25 of 30 (bar 26). The hub's
+  whole run caught 13 of 20 control mutants, and a mutants run on the newer
+  bench 30 of 30 and 19 of 20, which a whole run has yet to confirm.
+- The top's first whole run failed four checks that are fixed since
+  (unread register bits, an unused crossing entry, three unbuffered ports
+  and a 0.8 ps setup miss), and the levels check, which needs every
+  partition to pass. The top has not had a second whole run.
 - The hub's RTL comparison leaves its queue counters and the allocators'
   last-grant masks unpaired and fails, although the netlist is proved equal
   to the RTL by the equivalence tool and passes every gate-level test. The
