@@ -232,9 +232,9 @@ were marked as propagated. The input and output budgets then counted from an
 ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
-Results of ``make flat-timing`` on the top routed at 12:34, the slice of a
-whole sign-off run with its own slow and fast parasitics, and the hub routed
-at 12:16, worst slack in ps:
+Results of ``make flat-timing`` on every level as the flow of commit 79b30c2
+builds it (route-5), each with the flow's own extraction for both corners,
+worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -247,37 +247,34 @@ at 12:16, worst slack in ps:
      - hold, all paths
    * - func
      - slow
-     - 40.0
-     - 35.6
-     - -73.3
-     - -5.9
+     - 35.3
+     - 44.8
+     - 31.5
+     - 20.2
    * - func
      - fast
-     - 261.5
-     - 12.7
-     - 179.6
-     - -19.2
+     - 261.9
+     - 10.7
+     - 180.2
+     - 3.6
    * - shift
      - slow
-     - 156.5
-     - 35.6
-     - 156.5
-     - -5.9
+     - 163.9
+     - 44.8
+     - 163.9
+     - 20.2
    * - shift
      - fast
-     - 477.4
-     - 12.7
-     - 477.4
-     - -19.2
+     - 480.7
+     - 10.7
+     - 480.7
+     - 3.6
 
-The check passes. The negative slack of all paths is on ports alone: setup
-from the hub's return registers to ``sta1_rsp_data`` and ``tri2_rsp_data``,
-and hold from ``fill_data`` into the fill receiver. The worst setup path
-that crosses a boundary runs from a client port register of the top into the
-hub's allocator (83.0 ps at the slow corner), and the worst hold path from a
-hub allocator to the slice input register of ``u_slice2`` (52.8 ps at the
-fast corner). Where a level has only the flow's extraction, its fast-corner
-figures use the slow corner's parasitics and are estimates.
+The check passes, and no path of the block has negative slack. The worst
+hold path that crosses a boundary ends in ``u_slice3`` (23.2 ps at the fast
+corner). The fast-corner figures use the slow corner's parasitics, so they
+are estimates. Not run: the flat timing with the sign-off runs' own corner
+parasitics.
 
 Equivalence
 -----------

@@ -53,7 +53,7 @@ estimates because the SRAMs have only typical timing views.
 | mutants | 85% caught, 70% in control | slice: both bars met; hub 30 of 30, 19 of 20; top 25 of 30, 17 of 20 (open) | signoff-slice-2, `runs/bench-mutants.rst`, 1169962 |
 | SLVT share | <= 25% of cells | 6.60% of 265,450 cells (rev A), 7.42% of 266,411 (rev B) | `make vt-share`, 79b30c2 |
 | idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW), on the layouts before the top's ECO stage | `make idle-power`, doc/checks.rst |
-| flat timing across the levels | no negative slack | register paths: +28.6 ps setup, +9.0 ps hold, on the top of route-3 | `make flat-timing`, doc/checks.rst |
+| flat timing across the levels | no negative slack | register paths: +35.3 ps setup, +10.7 ps hold; all paths +31.5 ps, +3.6 ps | `make flat-timing` on route-5, doc/checks.rst |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, dist 59.8% (rev A); 64.8%, 64.4% (rev B) | place-2 |
 | plain channels | <= 12 um | 11.50 to 11.52 um | floorplan check |
