@@ -126,7 +126,9 @@ Top
 
 The top's first whole run passed placement, equivalence, the RTL
 comparison, clocks, constraints, LVS, routing, power, coverage, bench and
-gate-level simulation (24 of 24). It failed these:
+gate-level simulation (24 of 24). Its mutants check caught 26 of 30 and 17
+of 20 in control logic, both over their bars, so the pending row for the
+top's mutants was removed. It failed these:
 
 .. code-block:: text
 

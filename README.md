@@ -50,7 +50,7 @@ estimates because the SRAMs have only typical timing views.
 | hit latency | <= 11 cycles | 11 | bench run latency, 1b98dc9 |
 | hit latency from idle | <= 12 cycles | 11 | bench run latency, 1b98dc9 |
 | coverage, all bench runs | >= 90% of lines and branches | 100% of 1,122 lines and 418 branches, six points excluded with reasons | sign-off coverage, 8c520c2 |
-| mutants | 85% caught, 70% in control | slice: both bars met; hub 30 of 30, 19 of 20; top 25 of 30, 17 of 20 (open) | signoff-slice-2, `runs/bench-mutants.rst`, 1169962 |
+| mutants | 85% caught, 70% in control | slice: both bars met; hub 30 of 30, 19 of 20; top 26 of 30, 17 of 20 | signoff-slice-2, `runs/bench-mutants.rst` (1169962), signoff-top-A |
 | SLVT share | <= 25% of cells | 6.60% of 265,450 cells (rev A), 7.42% of 266,411 (rev B) | `make vt-share`, 79b30c2 |
 | idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW), on the layouts before the top's ECO stage | `make idle-power`, doc/checks.rst |
 | flat timing across the levels | no negative slack | register paths: +35.3 ps setup, +10.7 ps hold; all paths +31.5 ps, +3.6 ps | `make flat-timing` on route-5, doc/checks.rst |
@@ -69,9 +69,9 @@ and removes 8% of the width, which leaves 1.47:1. This is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top's last measured mutants run caught 25 of 30 (bar 26). The hub's
-  whole run caught 13 of 20 control mutants, and a mutants run on the newer
-  bench 30 of 30 and 19 of 20, which a whole run has yet to confirm.
+- The hub's whole run caught 13 of 20 control mutants (bar 14). A mutants
+  run on the newer bench caught 30 of 30 and 19 of 20, which a whole run
+  has yet to confirm.
 - The top's first whole run failed four checks that are fixed since
   (unread register bits, an unused crossing entry, three unbuffered ports
   and a 0.8 ps setup miss), and the levels check, which needs every
