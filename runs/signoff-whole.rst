@@ -44,8 +44,8 @@ slice's first attempt, stopped before a verdict, is in
      - 1cc17f9, layout 295bf16
      - ``gmc_top``
      - FAIL
-     - structure, crossings, electrical, slack, levels; ir open
-     - see below
+     - structure, crossings, electrical, slack, levels, mutants (an unused pending row); ir open
+     - 104 min
    * - top, new ECO (``--only slack,electrical``)
      - layout 79b30c2
      - ``gmc_top``
@@ -128,7 +128,8 @@ The top's first whole run passed placement, equivalence, the RTL
 comparison, clocks, constraints, LVS, routing, power, coverage, bench and
 gate-level simulation (24 of 24). Its mutants check caught 26 of 30 and 17
 of 20 in control logic, both over their bars, so the pending row for the
-top's mutants was removed. It failed these:
+top's mutants was removed. DRC passed on 350 of the die's 1,749 windows. It
+failed these:
 
 .. code-block:: text
 
@@ -158,7 +159,9 @@ top's mutants was removed. It failed these:
 Not run
 -------
 
-- A second whole run of the top on the new ECO layout.
+- A second whole run of the top on the new ECO layout. Its figures in
+  ``runs/signoff.csv`` are those of the first run (setup -0.8 ps), so the
+  next whole run must be made with ``--record``.
 
 - A second whole run of the hub with the assertion change and new bench
   cases.
