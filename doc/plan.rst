@@ -1034,10 +1034,17 @@ The specification asks that revision B meet every target, the 1.6:1
 outline included, and also that it cede the eastern 8% of the width over the
 full height while the north, south and west pins keep their coordinates.
 Both cannot hold. Ceding 8% of the width of a 1.6:1 die at the same height
-leaves 0.92 x 1.6 = 1.47:1 (478.656 x 325.08 um). We keep revision A at
-1.6:1 and build revision B at the ceded outline, and the floorplan check holds
-the aspect in revision A only. This stays open until the specification says
-which rule gives way.
+leaves 0.92 x 1.6 = 1.47:1 (478.656 x 325.08 um), and a 1.6:1 outline of
+that width would be 299.2 um high, which moves every east pin and the south
+edge's pins off revision A's coordinates.
+
+The Revision B section governs. It is the rule written for this revision,
+the chip's integration depends on it (pins that keep their coordinates and
+a strip of the die that is free), and the specification's outline goal for
+revision B (156,400 um2, the eastern 8% ceded at full height) takes the same
+outline. The 1.6:1 aspect is held in revision A only, by the floorplan
+check, and revision B's aspect stays listed as an open item
+(``outline_revision_b``).
 
 Risks
 -----
