@@ -8,8 +8,8 @@ source scripts/steps.sh
 
 # FUNCTION
 # Coverage counts lines and branches over every bench run. The mutants check proves survivors in up to
-# 13 GB each, so it runs on two cores.
-step function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/function-gmc_top
+# 13 GB each, so it runs on two cores, beside the flow.
+background function-gmc_top signoff run signoff/gmc_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/function-gmc_top
 step function-gmc_dist signoff run signoff/gmc_dist.toml --only lock,design --out build/ci/function-gmc_dist
 step function-gmc_slice signoff run signoff/gmc_slice.toml --only lock,design --out build/ci/function-gmc_slice
 
@@ -28,20 +28,14 @@ step flow-revision-B make -j 3 gmc_top-gds REVISION=B
 step route-revision-A make route-check REVISION=A
 step route-revision-B make route-check REVISION=B
 step route-check-fails-on-bad-case make route-check-bad
-step equivalence make equiv EQUIV_FROM=final
 
 # CONSTRAINTS ON THE PLACED LEVELS
-# The three levels are checked side by side, and each is then counted as a step.
+# The equivalence proof and the three levels' constraint checks run side by side, and are counted with
+# the function check at the end.
+background equivalence make equiv EQUIV_FROM=final
 for level in gmc_slice gmc_dist gmc_top; do
-  (
-    signoff run signoff/$level.toml --early build/flow/$level/5_place.def --out build/ci/early-$level \
-      > build/ci/early-$level.out 2>&1
-    echo $? > build/ci/early-$level.rc
-  ) &
-done
-wait
-for level in gmc_slice gmc_dist gmc_top; do
-  step early-$level bash -c "cat build/ci/early-$level.out; exit \$(cat build/ci/early-$level.rc 2>/dev/null || echo 1)"
+  background early-$level signoff run signoff/$level.toml --early build/flow/$level/5_place.def \
+    --out build/ci/early-$level
 done
 
 # FLOORPLAN AND SCAN TARGETS
@@ -50,4 +44,5 @@ step floorplan-B make flow-check REVISION=B
 step scan-shift make scan-check SCAN_STAGE=final
 step vt-share make vt-share
 
+collect
 summarize

@@ -3,21 +3,61 @@
 passed=0
 failed=0
 failures=()
+background_names=()
 mkdir -p "$STEP_LOGS"
+
+count() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($seconds s)"
+    tail -15 "$STEP_LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
 
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" > "$STEP_LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -15 "$STEP_LOGS/$name.log" | sed 's/^/    /'
-  fi
+  local start=$SECONDS status=0
+  "$@" > "$STEP_LOGS/$name.log" 2>&1 || status=$?
+  count "$name" "$status" $((SECONDS - start))
+}
+
+# BACKGROUND STEPS
+# A step started in the background writes its exit status and time beside
+# its log; collect waits for every such step and counts it. A step whose
+# status file is missing counts as failed.
+background() {
+  local name=$1
+  shift
+  rm -f "$STEP_LOGS/$name.status"
+  (
+    start=$SECONDS
+    status=0
+    "$@" > "$STEP_LOGS/$name.log" 2>&1 || status=$?
+    echo "$status $((SECONDS - start))" > "$STEP_LOGS/$name.status"
+  ) &
+  background_names+=("$name")
+}
+
+collect() {
+  wait
+  local name status seconds
+  for name in "${background_names[@]}"; do
+    if [ -s "$STEP_LOGS/$name.status" ]; then
+      read -r status seconds < "$STEP_LOGS/$name.status"
+    else
+      status=1
+      seconds=0
+      echo "no status written" >> "$STEP_LOGS/$name.log"
+    fi
+    count "$name" "$status" "$seconds"
+  done
+  background_names=()
 }
 
 summarize() {
