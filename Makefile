@@ -49,6 +49,15 @@ stage-check-bad:
 layout-picture: $(abspath $(BUILD))/flow/gmc_top/5_place.png
 	convert $< -resize 900x -strip doc/layout.png
 
+# The routed slice and hub of revision A, and revision B's routed top.
+.PHONY: doc-pictures
+doc-pictures:
+	$(MAKE) $(abspath $(BUILD))/flow/gmc_slice/final.png $(abspath $(BUILD))/flow/gmc_dist/final.png
+	$(MAKE) REVISION=B $(abspath $(BUILD))/flow/gmc_top-revB/final.png
+	convert $(abspath $(BUILD))/flow/gmc_slice/final.png -resize 600x -strip doc/slice_routed.png
+	convert $(abspath $(BUILD))/flow/gmc_dist/final.png -resize 320x -strip doc/hub_routed.png
+	convert $(abspath $(BUILD))/flow/gmc_top-revB/final.png -resize 800x -strip doc/top_revision_b.png
+
 # ROUTED RESULTS
 # Negative slack or a router violation fails unless signoff/pending lists it.
 # The deliberate bad case in tests/cases/route_check_bad must fail.

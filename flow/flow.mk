@@ -107,6 +107,14 @@ $(FLOW_ROOT)/%/5_place.png: $(FLOW_ROOT)/%/5_place.odb flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=5_place PICTURE_RESOLUTION=$(call picture_resolution,$*) \
 	  $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl
 
+# A routed top is drawn with its signal wires, and a routed partition without
+# them so that its SRAMs stay visible.
+.PRECIOUS: $(FLOW_ROOT)/%/final.png
+$(FLOW_ROOT)/%/final.png: $(FLOW_ROOT)/%/final.def flow/common/picture.tcl
+	$(STAGE) $@ $^ $(stage_values) -- \
+	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(@D) PICTURE_STAGE=final $(if $(findstring gmc_top,$*),PICTURE_WIRES=1) \
+	  PICTURE_RESOLUTION=$(call picture_resolution,$*) $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl
+
 .PHONY: flow-pictures flow-check
 flow-pictures: $(foreach level,gmc_slice gmc_dist gmc_top,$(call level_dir,$(level))/5_place.png)
 

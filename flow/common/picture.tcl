@@ -15,7 +15,9 @@ if {[string match gmc_top* [file tail $::env(FLOW_DIR)]]} {
 read_def $::env(FLOW_DIR)/$::env(PICTURE_STAGE).def
 
 # PICTURE
-# Supply and signal wires are hidden so that cells and macros stay visible.
+# Supply wires are hidden so that cells and macros stay visible, and signal
+# wires are drawn only where asked.
+set signal_wires [expr {[info exists ::env(PICTURE_WIRES)] ? "true" : "false"}]
 save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Ground false} -display_option [list Nets/Signal $signal_wires] \
   $::env(FLOW_DIR)/$::env(PICTURE_STAGE).png
