@@ -19,8 +19,6 @@ module gmc_dist_order
 
   logic [3:0]        above_case [CLIENTS][CLIENTS];
   logic [3:0]        equal_case [CLIENTS][CLIENTS];
-  logic              above_q [CLIENTS][CLIENTS];
-  logic              equal_q [CLIENTS][CLIENTS];
 
   // CANDIDATE LEVELS
   always_comb begin
@@ -51,35 +49,33 @@ module gmc_dist_order
   end
 
   // ORDER REGISTERS
-  // Pairs of a client with itself are never used and are left out, and equal is symmetric.
+  // Each pair keeps its own flop in its generate scope rather than an entry of an unpacked matrix, which
+  // the RTL comparison reads with the inner index reversed. Pairs of a client with itself are never used,
+  // and equal is symmetric, so only d < c has an equal flop.
   for (genvar d = 0; d < CLIENTS; d++) begin : g_row
     for (genvar c = 0; c < CLIENTS; c++) begin : g_column
-      if (d != c) begin : g_above
-        always_ff @(posedge clk) begin
-          above_q[d][c] <= above_case[d][c][{pop[d], pop[c]}];
-        end
-      end
-      if (d < c) begin : g_equal
-        always_ff @(posedge clk) begin
-          equal_q[d][c] <= equal_case[d][c][{pop[d], pop[c]}];
-        end
-      end
-    end
-  end
+      if (d == c) begin : g_self
+        assign above[d*CLIENTS + c] = 1'b0;
+        assign equal[d*CLIENTS + c] = 1'b0;
+      end else begin : g_pair
+        logic above_q;
 
-  always_comb begin
-    for (int d = 0; d < CLIENTS; d++) begin
-      for (int c = 0; c < CLIENTS; c++) begin
-        if (d == c) begin
-          above[d*CLIENTS + c] = 1'b0;
-          equal[d*CLIENTS + c] = 1'b0;
-        end else if (d < c) begin
-          above[d*CLIENTS + c] = above_q[d][c];
-          equal[d*CLIENTS + c] = equal_q[d][c];
-        end else begin
-          above[d*CLIENTS + c] = above_q[d][c];
-          equal[d*CLIENTS + c] = equal_q[c][d];
+        always_ff @(posedge clk) begin
+          above_q <= above_case[d][c][{pop[d], pop[c]}];
         end
+
+        assign above[d*CLIENTS + c] = above_q;
+      end
+
+      if (d < c) begin : g_equal
+        logic equal_q;
+
+        always_ff @(posedge clk) begin
+          equal_q <= equal_case[d][c][{pop[d], pop[c]}];
+        end
+
+        assign equal[d*CLIENTS + c] = equal_q;
+        assign equal[c*CLIENTS + d] = equal_q;
       end
     end
   end
