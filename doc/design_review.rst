@@ -161,6 +161,74 @@ Later findings
        registers (fills that name no outstanding miss are dropped and
        counted), bench run core_reset (the bench's L1 drops its outstanding
        misses)
+   * - S6
+     - Bank 3 had every way of a set locked by held misses and a
+       no-allocate entry for a ninth line with no waiter. Its replay closed
+       the entry while a lookup of the line, granted in the next slot, was
+       at tag compare. As the plan read, the replay's beat was the last, so
+       the record and the fill-buffer entry were freed on the edge at which
+       the lookup joined as a waiter. Its beat was then lost, or read from a
+       buffer entry that the next fill had taken.
+     - high
+     - None in the RTL, which frees the primary's record and buffer entry
+       only on an edge after the primary's beat, and only while no waiter
+       record names the entry. The late waiter's record is written on the
+       beat's edge and holds both until its own replay. The plan now gives
+       that rule.
+     - bench run misses, which sweeps a lookup across such a replay in two
+       passes, with a fill to another set of the bank just after it.
+       Lookups up to 8 cycles after the fill join the entry, and later ones
+       miss.
+   * - S7
+     - The block was idle for over 66 cycles with every gate closed, and
+       ``COMMAND`` was written. The dist gate has no term for an
+       invalidation, so a ready registered in the dist would stay high, and
+       a request accepted after the write would hit a line before the clear.
+     - medium
+     - None in the RTL. Each port's ready is ANDed with a top flop on the
+       ungated clock that loads "no core reset and no invalidation", so it
+       falls a cycle after the write whatever the dist's clock does. The
+       plan now gives that rule.
+     - bench run idle (from idle, ready is low on every port from the
+       second edge after the write, and a request swept across it hits when
+       taken before and misses when taken after the clear)
+   * - S8
+     - "The core side of the register handshake is reset by the register
+       reset synchronized into ``clk``." A core reset falls during the drain
+       of an invalidation, or in its eight quiet cycles, and clears
+       ``invalidate_busy`` with no clear pulse. The acknowledge either never
+       comes or comes while ``rst_n`` is still low.
+     - high
+     - None in the RTL. The handshake completes an access only while the
+       register file's copy of the core reset is released, and the reset
+       clears ``invalidate_busy``, so the write is acknowledged on the edge
+       after that copy rises. The plan now says so.
+     - bench run invalidate_reset (a reset with a fill held, and at ten
+       offsets after ready falls)
+   * - S9
+     - "Ready and ``fill_ready`` rise within 8 cycles after ``rst_n``
+       rises." A ``COMMAND`` write raised during a core reset is performed
+       on the fourth edge after it. Its invalidation holds ready low for its
+       eight quiet cycles, so ready is back some 14 cycles after the reset.
+     - medium
+     - The interface makes this the one exception and bounds it at 16
+       cycles. Acknowledging such a write at once would need the port
+       valids in the invalidation's decode, and requests taken on the
+       write's edge and the next would keep lines that the command must
+       clear.
+     - bench run invalidate_reset (a write held over a reset)
+   * - S10
+     - "The dist gate stays open for ... the dist's own busy flag." The
+       quota computation (124 cycles for an epoch with no hits) is not in
+       that flag, so the gate stops it partway, and ``QUOTA_NOW`` keeps the
+       old quotas through the idle stretch, where "at most 128 cycles" was
+       read as time.
+     - medium
+     - None in the RTL. The computation counts the dist's clock cycles like
+       the epoch, and goes on with the next work. A gate held open for it
+       would never close with a 64-cycle epoch. The interface and the plan
+       now say so.
+     - bench run quota_idle
 
 Architecture changes
 --------------------

@@ -313,9 +313,12 @@ quotas, which takes at most 128 cycles, and hits in that time are not
 counted. The new quotas are then in force and in ``QUOTA_NOW``, the counters
 are cleared and counting starts again.
 
-An epoch counts only the cycles in which the distribution partition's clock
-runs (see Idle). It stands still while the block is idle, so quotas learned
-from traffic are not replaced by those of an empty epoch.
+The epoch and the computation count only the cycles in which the
+distribution partition's clock runs (see Idle). Both stand still while that
+clock is stopped, so an idle stretch adds at most the 66 cycles before the
+clock stops to an epoch. A computation that the stop cuts short goes on
+when the clock starts again, and the old quotas stay in force and in
+``QUOTA_NOW`` until it ends.
 
 * Every class starts with one way, and the other four ways are handed out
   in steps.
@@ -411,7 +414,7 @@ ignore writes. Other addresses read 0 and ignore writes.
 * A write to ``FILL_DROPS`` or ``MISSES`` clears it, whatever the data. An
   event in the cycle of the clearing write may be counted.
 * A write to ``COMMAND`` with bit 0 set is acknowledged only once the
-  invalidation has finished.
+  invalidation has finished, or once a core reset that ends it is over.
 
 Idle
 ----
@@ -448,7 +451,8 @@ rising edges after the pin falls, ready on every client port and
 ``fill_ready`` are low from the fourth ``clk`` edge at the latest, and the
 rest of the core reset holds from the fifth. Beats can appear on ``P_rsp_*``
 until then. Ready and ``fill_ready`` rise within 8 cycles after ``rst_n``
-rises. ``reg_ack`` is low from the fourth ``reg_clk`` edge after
+rises, except for ready after a ``COMMAND`` write held over the reset (see
+below). ``reg_ack`` is low from the fourth ``reg_clk`` edge after
 ``reg_rst_n`` falls.
 
 .. list-table::
@@ -490,6 +494,10 @@ rises. ``reg_ack`` is low from the fourth ``reg_clk`` edge after
   data it read. One that it had not taken is performed after the reset, on
   reset values. A core reset during an invalidation ends it, since the reset
   clears every line, and the access is acknowledged once the reset ends.
+* A write to ``COMMAND`` that the core had not taken before the reset starts
+  an invalidation after it, as in Invalidate-all. Ready can then be high for
+  a cycle or two before it falls, and it is back within 16 cycles after
+  ``rst_n`` rises.
 * After a register reset the requester must repeat any access in progress,
   which may or may not have taken effect. An invalidation that has started
   runs to its end and holds ready low meanwhile, without an acknowledge.
@@ -528,9 +536,9 @@ Where requests meet
        entry is not awaiting data (see Misses and fills for a reused entry).
    * - a miss in a set whose eight ways all wait for fills
      - The miss request goes out as usual and its fill returns the beat
-       without storing the line. Requests that reach the bank before that
-       beat is sent, or in the cycle after, are served from the fill buffer.
-       Later requests miss again.
+       without storing the line. Requests that the bank takes before the
+       replay that sends that beat, or in the cycle after it, are served
+       from the fill buffer. Later requests miss again.
    * - invalidate-all with requests queued and misses outstanding
      - All of them are served first, as in Invalidate-all.
    * - a write to ``QUOTA``, ``CONTROL`` or ``EPOCH`` during an epoch

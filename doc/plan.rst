@@ -252,13 +252,18 @@ a failing case for each of these rules.
 * LRU ranks updated by a hit or a tag write.
 
 The close of an entry needs no bypass. A lookup one stage behind it still
-joins the entry as a late waiter, and the fill buffer serves it, because the
-entry is freed only after its last beat has been read.
+joins the entry as a late waiter, and the fill buffer serves it. That lookup
+can only follow a no-allocate fill, whose replay beat may be the entry's
+only one, and it writes its waiter record on the edge at which that beat
+loads the data register.
 
-Records and the fill-buffer entry are freed when the last beat of the entry
-loads the data register, the tag write-back writes at its own tag
-edge, a bank holds its op request until the sequencer grants it, and the
-sequencer grants no bank in the cycle after it granted that bank.
+A waiter's record is freed when its beat loads the data register. The
+primary's record and the fill-buffer entry are freed on a later edge, once
+the primary's beat is out, its way is unlocked and no waiter record names the
+entry, so the late waiter holds them until its own replay. The tag
+write-back writes at its own tag edge, a bank holds its op request until the
+sequencer grants it, and the sequencer grants no bank in the cycle after it
+granted that bank.
 
 Distribution
 ------------
@@ -283,6 +288,13 @@ each epoch end it gives every class one way and hands out the remaining four
 by greedy lookahead over the counts, then broadcasts the four quotas to every
 bank and clears the counters. The quotas start at two ways each. A register
 can fix them instead, within the same bounds.
+
+The controller runs on the dist clock, so the epoch and the computation (at
+most 128 cycles, 124 when every step gives one way) stand still while the
+dist gate is closed, and a computation cut short goes on with the next
+work. The dist's busy flag leaves the computation out on purpose. With the
+shortest epoch of 64 cycles, a gate held open for it would reach the next
+epoch's end before its idle count expired, and the block would never stop.
 
 Top transport
 -------------
@@ -370,14 +382,25 @@ covers the cycle in which an expired counter has not yet been cleared. A gate
 therefore closes 65 cycles after its last top term and 66 after its
 partition's busy flag falls, two cycles later than with unregistered terms.
 
-Invalidate-all is a register command. Ready falls a cycle after the write,
-which keeps the register decode off the ready flops at the port edges. Every
-client ready is then held low until the block has no queued request, no op in
-flight, no miss outstanding and no fill buffered, seen for eight cycles in a
-row because the busy flags trail the hand-off of a request across each
-boundary. Then every valid bit is cleared in one cycle, through a register
-beside each slice, the register access is acknowledged and ready is
+Invalidate-all is a register command. Each port's ready is the queue's ready
+ANDed with a top flop on the ungated clock, which loads "no core reset and no
+invalidation". Ready therefore falls a cycle after the write, also while the
+dist gate is closed, and the dist gate needs no term for an invalidation. The
+extra cycle keeps the register decode off the ready flops at the port edges.
+Every client ready is then held low until the block has no queued request,
+no op in flight, no miss outstanding and no fill buffered, seen for eight
+cycles in a row because the busy flags trail the hand-off of a request across
+each boundary. Then every valid bit is cleared in one cycle, through a
+register beside each slice, the register access is acknowledged and ready is
 released. Fills are taken meanwhile.
+
+A core reset ends an invalidation, because it clears every valid bit and
+``invalidate_busy``. The handshake neither takes nor completes an access
+while the register file's copy of the core reset is asserted, so the
+acknowledge follows on the first edge after that copy is released. A
+``COMMAND`` write that the core takes only after a reset starts an ordinary
+invalidation on the fourth edge after ``rst_n`` rises, and its eight quiet
+cycles put ready back some 14 cycles after the reset instead of 8.
 
 Memories
 --------
@@ -1017,7 +1040,8 @@ partition.
      - out 658
      - 150
 
-The dist's returns and ready go straight to the die. They leave
+The dist's returns and ready go straight to the die, ready through one AND
+with the top's flop (see Idle and invalidate). They leave
 558 - 375 = 183 ps for about 100 um of top wire to the north pins, and
 558 - 300 = 258 ps for about 250 um to the east pins (140 ps repeated). The
 dist's request inputs come from the port input registers, which sit at the

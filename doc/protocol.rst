@@ -243,8 +243,10 @@ the ranks written by the op one stage ahead.
 g. Its TAGWR slot decides one edge before the FILL slot's beat reads the fill
 buffer at edge 8. If records and the fill-buffer entry are freed at the
 decision, the entry is free (and can take the next fill) when the beat reads
-it. Records and the entry must be freed when the last beat of the entry loads
-the data register.
+it. Records and the entry must be freed no earlier than the edge at which the
+last beat of the entry loads the data register. The RTL frees a primary's
+record and its buffer entry one edge after that beat, and only while no
+waiter names the entry.
 
 **No close bypass.** A lookup granted in the cycle after a no-allocate
 replay decides from a copy taken before the replay closed the entry, and

@@ -4,7 +4,7 @@
 
 BENCH_DIR := $(BUILD)/tb
 BENCH_DESIGN := designs/gmc_top.json
-BENCH_RUNS := workload latency misses collide one_line quotas idle core_reset reg_reset registers starve random
+BENCH_RUNS := workload latency misses collide one_line quotas idle core_reset reg_reset registers starve random invalidate_reset quota_idle
 BENCH_PERIOD := 0.833
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4

@@ -10,6 +10,7 @@ module gmc_tb;
   localparam int RESET_READY_EDGES = 4;     // ready must be low from this many low edges of rst_n
   localparam int RESET_QUIET_EDGES = 5;     // every output valid must be low from here on
   localparam int RESET_WAKE_EDGES = 8;      // ready must be back this many edges after rst_n rises
+  localparam int RESET_COMMAND_WAKE_EDGES = 16;  // the same with a COMMAND write held over the reset
   localparam int REG_RESET_EDGES = 4;
   localparam int REG_TIMEOUT_CYCLES = 3000;
   localparam int STALL_EDGES = 6000;
@@ -204,6 +205,7 @@ module gmc_tb;
   bit core_checks_on = 1'b0;
   bit reg_checks_on = 1'b0;
   bit flushed = 1'b0;
+  int ready_wake_edges = RESET_WAKE_EDGES;
   string port_name [CLIENTS] = '{"tri0", "tri1", "tri2", "tri3", "sta0", "sta1", "umm0", "umm1"};
 
   task automatic fail(input string message);
@@ -654,13 +656,20 @@ module gmc_tb;
       if (fill_ready !== 1'b0)
         fail("fill_ready high while the core is in reset");
     end
-    if (core_up_edges == RESET_WAKE_EDGES && (req_ready !== '1 || fill_ready !== 1'b1))
-      fail($sformatf("%0d cycles after the core reset, request ready is %b and fill_ready %b", RESET_WAKE_EDGES, req_ready, fill_ready));
+    if (core_up_edges == RESET_WAKE_EDGES && fill_ready !== 1'b1)
+      fail($sformatf("%0d cycles after the core reset, fill_ready is %b", RESET_WAKE_EDGES, fill_ready));
+    if (core_up_edges == ready_wake_edges && req_ready !== '1)
+      fail($sformatf("%0d cycles after the core reset, request ready is %b", ready_wake_edges, req_ready));
     if (core_low_edges >= RESET_QUIET_EDGES) begin
       if (rsp_valid !== '0)
         fail($sformatf("rsp_valid %b while the core is in reset", rsp_valid));
       if (miss_valid !== 1'b0)
         fail("miss_valid high while the core is in reset");
+    end
+
+    if (ready_log_on) begin
+      ready_log_edge.push_back(next_edge);
+      ready_log_value.push_back(req_ready);
     end
 
     // client ports
@@ -1310,6 +1319,82 @@ module gmc_tb;
     end
   endtask
 
+  // Late waiter: eight held misses lock every way of a set in bank 3, and a ninth line goes out
+  // without a way, with no other request for it. A lookup of that line from another port follows
+  // its fill at a swept offset. The last offset that sends no second miss puts the lookup one slot
+  // behind the replay that closes the entry, and the replay's beat is then the entry's only beat.
+  // A fill to another set of the bank follows, so a buffer entry freed too early would be
+  // overwritten before the late waiter reads it.
+  task automatic case_late_waiter();
+    logic [ADDR_BITS-1:0] lockers [8];
+    logic [ADDR_BITS-1:0] line;
+    logic [ADDR_BITS-1:0] other;
+    int misses [int];
+    int last_joined = -1;
+    int first_missed = -1;
+    int waited;
+    for (int tag = 0; tag < 8; tag++)
+      lockers[tag] = line_address(3, 63, 1 + tag);
+    hold_fills = 1'b1;
+    for (int tag = 0; tag < 8; tag++) begin
+      issue(tag, 0, lockers[tag]);
+      wait_miss_pending(lockers[tag]);
+    end
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset <= 14; offset++) begin
+        line = line_address(3, 63, 100 + 20 * pass + offset);
+        other = line_address(3, 42, 700 + 20 * pass + offset);
+        issue(0, 2, line);
+        issue(2, 0, other);
+        wait_miss_pending(line);
+        wait_miss_pending(other);
+        wait_edges(20);
+        release_line(line);
+        wait_fill_taken(line);
+        for (int step = 0; step <= 16; step++) begin
+          if (step == offset)
+            issue(5, 1, line);
+          if (step == 10 + 4 * pass)
+            release_line(other);
+          if (step < 16)
+            wait_edges(1);
+        end
+        wait_queues_empty();
+        wait_edges(60);
+        if (pending_line.exists(line))
+          release_line(line);
+        waited = 0;
+        while ((line_requests.exists(line) || line_requests.exists(other)) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (line_requests.exists(line) || line_requests.exists(other))
+          fail($sformatf("late waiter, offset %0d: beats for line %h or %h never returned", offset, line, other));
+        if (pass == 0)
+          misses[offset] = misses_of(line);
+        else if (misses_of(line) != misses[offset])
+          fail($sformatf("late waiter, offset %0d: %0d and %0d miss requests in the two passes", offset, misses[offset], misses_of(line)));
+      end
+
+    // Lookups join the entry up to the slot after its replay and miss from the slot after that.
+    for (int offset = 0; offset <= 14; offset++) begin
+      if (misses[offset] == 1 && first_missed < 0)
+        last_joined = offset;
+      if (misses[offset] == 2 && first_missed < 0)
+        first_missed = offset;
+      if (misses[offset] == 1 && first_missed >= 0)
+        fail($sformatf("late waiter: a lookup at offset %0d joined the entry after one at offset %0d missed", offset, first_missed));
+      if (misses[offset] != 1 && misses[offset] != 2)
+        fail($sformatf("late waiter, offset %0d: %0d miss requests", offset, misses[offset]));
+    end
+    if (last_joined < 0 || first_missed < 0)
+      fail($sformatf("late waiter: the sweep did not span the close (last join %0d, first miss %0d)", last_joined, first_missed));
+    $display("late waiter: lookups %0d to %0d cycles after the fill joined the entry, from %0d they missed", 0, last_joined, first_missed);
+    release_all();
+    drain();
+  endtask
+
   // Retire: a full set with seven ways locked by held misses, a miss with one waiter takes the
   // eighth, and a miss to a new line follows its fill at a swept offset. Once the tag write has
   // unlocked the way, the new miss must take it again, and the first entry must still retire.
@@ -1547,6 +1632,7 @@ module gmc_tb;
     case_rank();
     case_free();
     case_gap();
+    case_late_waiter();
     case_retire();
 
     // capacity misses and waiters under load
@@ -1757,6 +1843,96 @@ module gmc_tb;
     for (int port = 1; port < CLIENTS; port++) begin
       stream_bank[port] = -1;
       stream_class[port] = -1;
+    end
+
+    case_invalidate_idle();
+  endtask
+
+  // Invalidate from idle: a cached line, every gate closed, then the COMMAND write. The register
+  // port samples reg_req on a reg_clk edge and the core performs the write on the third clk edge
+  // after it, so ready must be high for the fourth edge and low on every port from the fifth until
+  // the invalidation is done. A request for the line offered at a swept edge after the write is
+  // either taken by the fourth edge and hits, or taken after the clear and misses.
+  bit ready_log_on = 1'b0;
+  longint ready_log_edge [$];
+  logic [CLIENTS-1:0] ready_log_value [$];
+  realtime last_clk_rise = 0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  task automatic case_invalidate_idle();
+    logic [ADDR_BITS-1:0] line;
+    longint request_edge;
+    realtime request_phase;
+    longint fall_edge;
+    longint rise_edge;
+    longint take_edge;
+    bit near;
+    for (int offset = 0; offset < 8; offset++) begin
+      line = line_address(offset, 9, 400 + offset);
+      issue(1, 0, line);
+      drain();
+      wait_edges(100);
+      reg_expect(REG_STATUS, 32'd1, 32'h0000_0003);
+      wait_edges(20);
+
+      request_edge = -1;
+      ready_log_edge.delete();
+      ready_log_value.delete();
+      accept_log.delete();
+      ready_log_on = 1'b1;
+      accept_log_on = 1'b1;
+      fork
+        begin
+          @(posedge reg_clk iff reg_req === 1'b1);
+          request_edge = edge_count;
+          request_phase = $realtime - last_clk_rise;
+          while (edge_count < request_edge + offset)
+            @(posedge clk);
+          issue(0, 2, line);
+        end
+      join_none
+      reg_write_value(REG_COMMAND, 32'd1);
+      wait_queues_empty();
+      ready_log_on = 1'b0;
+      accept_log_on = 1'b0;
+      drain();
+
+      // ready on every port around the write
+      fall_edge = -1;
+      rise_edge = -1;
+      foreach (ready_log_edge[index]) begin
+        if (ready_log_edge[index] > request_edge && fall_edge < 0 && ready_log_value[index] !== '1) begin
+          fall_edge = ready_log_edge[index];
+          if (ready_log_value[index] !== '0)
+            fail($sformatf("invalidate from idle, offset %0d: ready %b at the fall", offset, ready_log_value[index]));
+        end else if (fall_edge >= 0 && rise_edge < 0 && ready_log_value[index] !== '0) begin
+          rise_edge = ready_log_edge[index];
+        end
+      end
+      near = request_phase < 0.02 || request_phase > period_ns - 0.02;
+      if (request_edge < 0 || fall_edge < 0)
+        fail($sformatf("invalidate from idle, offset %0d: ready never fell after the write", offset));
+      else if (fall_edge != request_edge + 5 && !(near && fall_edge >= request_edge + 4 && fall_edge <= request_edge + 6))
+        fail($sformatf("invalidate from idle, offset %0d: ready fell before edge %0d, %0d edges after reg_req was sampled, expected 5", offset, fall_edge, fall_edge - request_edge));
+      if (rise_edge >= 0 && rise_edge - fall_edge < 8)
+        fail($sformatf("invalidate from idle, offset %0d: ready back after %0d cycles", offset, rise_edge - fall_edge));
+
+      // the request for the line
+      take_edge = accept_log.size() == 1 ? accept_log[0] : -1;
+      if (take_edge < 0)
+        fail($sformatf("invalidate from idle, offset %0d: %0d requests accepted, expected 1", offset, accept_log.size()));
+      else if (take_edge <= request_edge + (near ? 5 : 4))
+        expect_line_misses(line, 1, $sformatf("invalidate from idle, offset %0d, taken by the edge after the write", offset));
+      else if (take_edge < fall_edge) begin
+        fail($sformatf("invalidate from idle, offset %0d: request taken %0d edges after reg_req was sampled, later than the edge after the write", offset, take_edge - request_edge));
+        expect_line_misses(line, 2, $sformatf("invalidate from idle, offset %0d, taken late", offset));
+      end else if (rise_edge < 0 || take_edge < rise_edge)
+        fail($sformatf("invalidate from idle, offset %0d: request taken at edge %0d while ready was low", offset, take_edge));
+      else
+        expect_line_misses(line, 2, $sformatf("invalidate from idle, offset %0d, taken after the clear", offset));
+      $display("invalidate from idle, offset %0d: ready fell %0d edges after reg_req was sampled, low for %0d, request taken %0d edges after it", offset, fall_edge - request_edge, rise_edge - fall_edge, take_edge - request_edge);
     end
   endtask
 
@@ -2269,6 +2445,193 @@ module gmc_tb;
     drain();
   endtask
 
+  // INVALIDATE ACROSS A CORE RESET
+  // A core reset ends an invalidation, and the COMMAND write is acknowledged once the reset has
+  // ended, never while rst_n is low. A COMMAND write held over a reset is performed after it.
+  bit command_done = 1'b0;
+  longint command_ack_edge = -1;
+
+  task automatic start_command();
+    command_done = 1'b0;
+    command_ack_edge = -1;
+    fork
+      begin
+        logic [31:0] unused;
+        bit done;
+        register_access(1'b1, REG_COMMAND, 32'd1, unused, done);
+        if (!done)
+          fail("invalidate_reset: the COMMAND write was abandoned");
+        command_done = done;
+      end
+    join_none
+  endtask
+
+  always @(posedge reg_ack)
+    if (command_ack_edge < 0)
+      command_ack_edge = edge_count;
+
+  task automatic wait_command(input string where);
+    int waited = 0;
+    while (!command_done && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!command_done)
+      fail($sformatf("%s: no reg_ack for the COMMAND write %0d cycles after the reset", where, waited));
+    else if (command_ack_edge < core_release_edge)
+      fail($sformatf("%s: COMMAND acknowledged at edge %0d, before rst_n rose at edge %0d", where, command_ack_edge, core_release_edge));
+  endtask
+
+  task automatic wait_ready_low(input string where);
+    int waited = 0;
+    do begin
+      @(negedge clk);
+      #(quarter_ns);
+      waited++;
+    end while (req_ready !== '0 && waited < 200);
+    if (req_ready !== '0)
+      fail($sformatf("%s: ready never fell after the COMMAND write", where));
+  endtask
+
+  // Cycles after the reset's end from which every port stays ready, and the cycles before that
+  // in which every port was ready.
+  int ready_back_cycles = -1;
+  int ready_early_cycles = 0;
+
+  task automatic watch_ready_rise();
+    ready_back_cycles = -1;
+    ready_early_cycles = 0;
+    while (core_up_edges < 60) begin
+      @(negedge clk);
+      #(quarter_ns);
+      if (req_ready !== '1) begin
+        if (ready_back_cycles >= 0)
+          ready_early_cycles += core_up_edges - ready_back_cycles;
+        ready_back_cycles = -1;
+      end else if (ready_back_cycles < 0) begin
+        ready_back_cycles = core_up_edges;
+      end
+    end
+  endtask
+
+  task automatic test_invalidate_reset();
+    logic [ADDR_BITS-1:0] line;
+    longint start_misses;
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+
+    // reset while the invalidation waits for a held fill
+    warm_lines(BANKS, 1, 1);
+    hold_fills = 1'b1;
+    line = line_address(5, 20, 900);
+    issue(2, 1, line);
+    wait_miss_pending(line);
+    start_command();
+    wait_ready_low("reset in the drain");
+    wait_edges(30);
+    if (command_ack_edge >= 0)
+      fail("reset in the drain: COMMAND acknowledged with a miss outstanding");
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_read_window = 1'b1;
+    repeat (60) @(negedge clk);
+    core_reset_read_window = 1'b0;
+    rst_n = 1'b1;
+    core_release_edge = edge_count;
+    hold_fills = 1'b0;
+    wait_command("reset in the drain");
+    $display("reset in the drain: acknowledged %0d edges after rst_n rose", command_ack_edge - core_release_edge);
+    start_misses = misses_total;
+    warm_lines(BANKS, 1, 1);
+    if (misses_total - start_misses != BANKS)
+      fail($sformatf("reset in the drain: %0d misses for %0d lines cached before the reset", misses_total - start_misses, BANKS));
+
+    // Reset at a swept edge after ready fell, through the eight quiet cycles and the clear. The
+    // earliest offsets reach the register file before the clear could have been sent.
+    for (int offset = 0; offset < 10; offset++) begin
+      line = line_address(offset % BANKS, 30, 910 + offset);
+      issue(3, 0, line);
+      drain();
+      wait_edges(20);
+      start_command();
+      wait_ready_low($sformatf("reset in the window, offset %0d", offset));
+      repeat (offset) @(negedge clk);
+      rst_n = 1'b0;
+      core_reset_read_window = offset < 4;
+      repeat (40) @(negedge clk);
+      core_reset_read_window = 1'b0;
+      rst_n = 1'b1;
+      core_release_edge = edge_count;
+      while (!command_done && edge_count - core_release_edge < 2000)
+        @(posedge clk);
+      if (!command_done)
+        fail($sformatf("reset in the window, offset %0d: no reg_ack after the reset", offset));
+      else if (offset < 4 && command_ack_edge < core_release_edge)
+        fail($sformatf("reset in the window, offset %0d: COMMAND acknowledged before rst_n rose", offset));
+      $display("reset in the window, offset %0d: acknowledged %0d edges after rst_n rose", offset, command_ack_edge - core_release_edge);
+      issue(4, 0, line);
+      drain();
+      expect_line_misses(line, 2, $sformatf("reset in the window, offset %0d", offset));
+    end
+
+    // A COMMAND write raised during a reset, so the core takes it only after the reset. Ready may
+    // rise for a cycle or two, then stays low until the invalidation ends.
+    line = line_address(2, 40, 950);
+    issue(1, 2, line);
+    drain();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(10);
+    start_command();
+    wait (reg_req === 1'b1);
+    wait_edges(60);
+    if (command_ack_edge >= 0)
+      fail("command over the reset: acknowledged while the core was in reset");
+    ready_wake_edges = RESET_COMMAND_WAKE_EDGES;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_edge = edge_count;
+    watch_ready_rise();
+    ready_wake_edges = RESET_WAKE_EDGES;
+    wait_command("command over the reset");
+    $display("command over the reset: ready high for %0d cycles, then back %0d cycles after rst_n rose, acknowledged after %0d", ready_early_cycles, ready_back_cycles, command_ack_edge - core_release_edge);
+    if (ready_back_cycles < 0 || ready_back_cycles > RESET_COMMAND_WAKE_EDGES)
+      fail($sformatf("command over the reset: ready back %0d cycles after rst_n rose, limit %0d", ready_back_cycles, RESET_COMMAND_WAKE_EDGES));
+    issue(5, 2, line);
+    drain();
+    expect_line_misses(line, 2, "command over the reset");
+  endtask
+
+  // QUOTAS WHILE IDLE
+  // A new EPOCH ends the epoch within 64 cycles of the partition's clock, and the quotas of an
+  // epoch with no hits take four steps (124 cycles), so the gate stops the computation partway.
+  // The old quotas stay in force while the block is idle, and cold misses, which the controller
+  // does not count, then run the clock until the computation has finished.
+  task automatic test_quota_idle();
+    release_core_reset();
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    wait_edges(200);
+    reg_write_value(REG_EPOCH, 32'd6);
+    wait_edges(1000);
+    reg_expect(REG_STATUS, 32'd1, 32'h0000_0003);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_2222);
+
+    clocks_kept = 1'b1;
+    fork
+      keep_clocks();
+    join_none
+    wait_edges(130);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_1115);
+    clocks_kept = 1'b0;
+    wait (!keeper_running);
+    drain();
+    wait_edges(200);
+    reg_expect(REG_STATUS, 32'd1, 32'h0000_0003);
+    reg_expect(REG_QUOTA_NOW, 32'h0000_1115);
+  endtask
+
   // WATCHDOG
   longint watchdog_edges = 100000;
 
@@ -2337,6 +2700,8 @@ module gmc_tb;
       "registers": test_registers();
       "starve": test_starve();
       "random": test_random();
+      "invalidate_reset": test_invalidate_reset();
+      "quota_idle": test_quota_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
