@@ -107,6 +107,16 @@ Plan
 Later findings
 --------------
 
+S6 to S10 come from a second review of the four changes that followed it
+(invalidate-all, the urgency bound on queue heads, fill-buffer service of a
+no-allocate entry's waiters, and the busy terms that keep the slices
+clocked). That review read only the requirements, the plan and the
+interface, and worked cases at limits, resets and mode changes. It also
+worked cases that hold: the 24-grant bound (16 grants, one cycle of count
+lag and seven urgent heads in round robin), an urgent head during an
+invalidation, a register reset during an invalidation, and test mode, which
+holds every gate open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
