@@ -12,6 +12,7 @@ include flow/flow.mk
 include scan/scan.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 .PHONY: all ci signoff
 all: synth gmc_top-place
