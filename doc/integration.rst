@@ -20,35 +20,78 @@ Not yet available
 Hand-off
 --------
 
-The Makefile builds each view from a clean checkout, for each revision.
+``make handoff`` writes the views of revision A to ``$(BUILD)/handoff/A``,
+and ``make handoff REVISION=B`` those of revision B to ``$(BUILD)/handoff/B``.
+They are built from that revision's routed top and partitions, from a clean
+checkout, and are never committed. ``FLOW_ROOT`` may name the flow folder of
+another build, which is then only read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the block with both partition types and the SRAM macros merged in
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the power straps on
-       M8 and M9
-   * - Liberty
-     - one view for each corner (slow, typical, fast), each written in a
-       session with only that corner loaded
-   * - netlist
-     - routed Verilog of the top, with the partitions as modules
-   * - SPEF
-     - one for each corner
-   * - SDC
-     - functional and shift modes, as used for sign-off
-   * - pin file
-     - name, layer, edge and coordinates of every pin
+   * - ``gmc_top.gds``
+     - the block with both partition types and the SRAM macros merged in,
+       checked for 4 slices, 1 hub and 40 SRAMs before it is copied
+   * - ``gmc_top.lef``
+     - abstract with the signal pins, obstructions on M1 to M7 over the die,
+       and supply pins on every M8 and M9 stripe of the block's mesh
+   * - ``gmc_top_slow.lib``, ``gmc_top_typical.lib``, ``gmc_top_fast.lib``
+     - one view for each corner, each written in a session with only that
+       corner loaded, against the partitions' routed views of that corner
+   * - ``gmc_top.v``
+     - routed netlist of the top, with the partitions' routed netlists as
+       its ``gmc_slice`` and ``gmc_dist`` modules
+   * - ``gmc_top.spef``, ``gmc_slice.spef``, ``gmc_dist.spef``
+     - one extraction for each level, which serves every corner, because the
+       kit has one set of RC rules
+   * - ``gmc_top.func.sdc``, ``gmc_top.shift.sdc``
+     - the sign-off constraints of each mode as written. They source
+       ``sdc.tcl`` of the sign-off installation, which sets the port budgets
+       against the mean clock arrival at the block's registers.
+   * - ``gmc_top.MODE.CORNER.sdc``
+     - the same constraints resolved on the layout at each corner, with that
+       reference register named, so that no other file is needed
+   * - ``gmc_top.pins.csv``
+     - name, direction, edge, layer, centre and size of every signal pin, in
+       micrometres
+   * - ``MANIFEST.txt``
+     - the layout the views come from, notes, and a checksum of each file
+
+The SRAM cells in the GDS are empty, because the kit has no layout of its
+SRAM macros.
 
 The SRAM macros have a typical-only timing view. Slow and fast timing of
 paths through them rests on that view with a 10% derate, so it is an
 estimate. The Liberty views are written without a driving cell on the clock
 port, to avoid counting that cell into every arc.
+
+The Liberty views' setup and hold checks include the on-chip variation
+derates of our sign-off, but their delay arcs do not, so the chip must
+derate the block's arcs as it derates its own cells (5% early and late).
+With an ideal clock, a view's clock pin takes the block's insertion delay
+off the clock edge. With a propagated clock the arcs are read as they stand.
+
+``make handoff-check`` checks the views of both revisions:
+
+* the LEF, every Liberty view and the netlist have the same pins with the
+  same directions, in both revisions;
+* north, south and west pins have the same coordinates in both pin files,
+  and none lies in revision A's eastern 8%;
+* east pins keep their order, layer and height and move west by exactly the
+  ceded width;
+* each LEF outline equals the die area of that revision's whole sign-off
+  run, and a missing run fails the check;
+* each Liberty view, timed alone, gives every port group's setup and hold
+  slack within 5 ps of flat timing of the routed levels at its corner, and
+  its clock tree path covers the mean insertion delay to the port
+  registers.
+
+``make handoff-check-bad`` gives each check a deliberately wrong view, on
+which it must fail. The last run's figures are in the run record Hand-off
+views of the top.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
