@@ -15,6 +15,9 @@ PARTITIONS = ["gmc_slice", "gmc_dist"]
 # stand for all four copies.
 SLICE_COPY = "u_slice1"
 
+# Each revision's layouts and the names of its configurations.
+REVISIONS = {"A": {"layout": "", "config": ""}, "B": {"layout": "-revB", "config": "_b"}}
+
 
 class SourceError(Exception):
     pass
@@ -96,8 +99,10 @@ class Layout:
 def top_sources(top):
     width, height = top.size()
     step = BUMP_PITCH / 2 * top.units
-    columns = int(width // step)
-    rows = int(height // step)
+    # Every position of the field that lies on the die takes a point, so that each rail has points within about 30 um
+    # of every edge. One column and one row fewer leave one rail up to 40 um short of two edges.
+    columns = int(width // step) + 1
+    rows = int(height // step) + 1
     first_x = (width - (columns - 1) * step) / 2
     first_y = (height - (rows - 1) * step) / 2
     sources = {}
@@ -113,8 +118,10 @@ def top_sources(top):
                 raise SourceError(f"no {net} M9 strap within {step / 2 / top.units:g} um of x = {target / top.units:g} um")
             for row in range(parity, rows, 2):
                 y = first_y + row * step
-                if strap[1] <= y <= strap[3]:
-                    points.append((strap[0], round(y)))
+                if not strap[1] <= y <= strap[3]:
+                    raise SourceError(f"the {net} M9 strap at x = {strap[0] / top.units:g} um "
+                                      f"does not reach y = {y / top.units:g} um")
+                points.append((strap[0], round(y)))
         sources[net] = points
     return sources
 
@@ -189,25 +196,29 @@ def write_sources(path, sources, layer, units, origin):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes each level's power.sources for the IR check.")
-    parser.add_argument("--top-def", default="build/flow/gmc_top/final.def")
-    parser.add_argument("--partition-def", default="build/flow/{level}/final.def")
+    parser.add_argument("--top-def", default="build/flow/gmc_top{layout}/final.def")
+    parser.add_argument("--partition-def", default="build/flow/{level}{layout}/final.def")
     parser.add_argument("--slice-copy", default=SLICE_COPY)
     parser.add_argument("--levels", nargs="+", default=["gmc_top", *PARTITIONS])
+    parser.add_argument("--revisions", nargs="+", default=list(REVISIONS), choices=list(REVISIONS))
     parser.add_argument("--out", default="signoff")
     args = parser.parse_args()
 
     try:
-        top = Layout(args.top_def)
-        for level in args.levels:
-            path = Path(args.out) / f"{level}.sources.toml"
-            if level == "gmc_top":
-                write_sources(path, top_sources(top), "M9", top.units, args.top_def)
-                continue
-            instance = args.slice_copy if level == "gmc_slice" else "u_dist"
-            partition_def = args.partition_def.format(level=level)
-            partition = Layout(partition_def)
-            origin = f"{partition_def} and the M7 vias over {instance} in {args.top_def}"
-            write_sources(path, partition_sources(top, partition, instance), "M6", partition.units, origin)
+        for revision in args.revisions:
+            names = REVISIONS[revision]
+            top_def = args.top_def.format(**names)
+            top = Layout(top_def)
+            for level in args.levels:
+                path = Path(args.out) / f"{level}{names['config']}.sources.toml"
+                if level == "gmc_top":
+                    write_sources(path, top_sources(top), "M9", top.units, top_def)
+                    continue
+                instance = args.slice_copy if level == "gmc_slice" else "u_dist"
+                partition_def = args.partition_def.format(level=level, **names)
+                partition = Layout(partition_def)
+                origin = f"{partition_def} and the M7 vias over {instance} in {top_def}"
+                write_sources(path, partition_sources(top, partition, instance), "M6", partition.units, origin)
     except (OSError, SourceError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
