@@ -21,7 +21,7 @@ step feed-points python3 scripts/power_sources.py
 # SIGN-OFF BY LEVEL
 # One whole run at a time, because a run of a large level takes most of the
 # machine's memory.
-for level in gmc_slice gmc_dist gmc_top; do
+for level in gmc_slice gmc_dist gmc_top gmc_slice_b gmc_dist_b gmc_top_b; do
   step signoff-$level signoff run signoff/$level.toml -j 3 --out build/signoff/$level
 done
 
