@@ -60,7 +60,7 @@ estimates because the SRAMs have only typical timing views.
 | pin edges | N, E, S, W as specified | floorplan check passes in both revisions | floorplan check |
 | layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passes on the partitions | signoff-slice-2 |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.91%, hub 0.56%, fed at the top's M7 via sites | `runs/ir-first.rst` |
-| static IR drop, top | 2% (of 3% a rail) | 1.52% VDD, 1.99% VSS by the own check (`make top-ir`); the sign-off check, which cannot spread a partition's current, reads 4.97% and 4.83% (open, tool) | `runs/ir-first.rst`, 295bf16 |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check (`make top-ir`); the sign-off check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | `runs/top-ir-grid.rst`, route-5 layouts |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. This is listed as open.
