@@ -91,6 +91,7 @@ class Design:
         self.path = path
         self.components = {}
         self.pins = {}
+        self.pin_shapes = {}
         self.special = defaultdict(list)
         text = Path(path).read_text()
         self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -112,9 +113,12 @@ class Design:
                 continue
             name = re.search(r"-\s+(\S+)", entry)
             layer = re.search(r"\+ LAYER (\S+)", entry)
+            shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
             if name and layer and place:
                 self.pins[name.group(1)] = (layer.group(1), float(place.group(1)) / self.dbu, float(place.group(2)) / self.dbu)
+                if shape:
+                    self.pin_shapes[name.group(1)] = tuple(float(value) / self.dbu for value in shape.groups())
             elif name:
                 self.pins[name.group(1)] = None
         section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
@@ -321,7 +325,6 @@ def check_partitions(report, design, sizes, revision, die_width_a):
 def check_top_pins(report, design, boxes, revision, die_width_a, other):
     hub = boxes["u_dist"]
     band = (max(boxes["u_slice2"][3], boxes["u_slice3"][3]), min(boxes["u_slice0"][1], boxes["u_slice1"][1]))
-    strip_low = die_width_a * (1 - STRIP_SHARE)
     bad = []
     for name, pin in design.pins.items():
         if pin is None:
@@ -334,27 +337,82 @@ def check_top_pins(report, design, boxes, revision, die_width_a, other):
             bad.append(f"{name} not below the hub")
         if edge in ("left", "right") and not band[0] <= y <= band[1]:
             bad.append(f"{name} outside the band")
-        if edge != "right" and x > strip_low:
-            bad.append(f"{name} in the eastern strip")
+    bad += pins_in_strip(design, die_width_a)
     report.item("gmc_top", "pin spans", not bad,
                 "north over the hub, south below it, east and west in the band, none in the strip" if not bad else "; ".join(bad[:4]))
     if other is None:
         report.item("gmc_top", "pins of both revisions", False, "the other revision's top floorplan is missing")
         return
-    moved = []
+    check_revision_pins(report, design, other)
+
+
+# The strip is judged on the pin shapes, so that a pin may not reach into it.
+def pins_in_strip(design, die_width_a):
+    strip_low = die_width_a * (1 - STRIP_SHARE)
+    inside = []
     for name, pin in design.pins.items():
-        theirs = other.pins.get(name)
-        if pin is None or theirs is None:
-            moved.append(f"{name} unplaced")
+        if pin is None:
             continue
-        edge = design.edge(pin[1], pin[2])
-        if edge == "right":
-            if pin[0] != theirs[0] or abs(pin[2] - theirs[2]) > 1e-3 or other.edge(theirs[1], theirs[2]) != "right":
-                moved.append(f"{name} changed layer or height")
-        elif pin != theirs:
+        layer, x, y = pin
+        shape = design.pin_shapes.get(name)
+        if shape is None:
+            inside.append(f"{name} without a shape")
+        elif design.edge(x, y) != "right" and x + shape[2] > strip_low:
+            inside.append(f"{name} in the eastern strip")
+    return inside
+
+
+def same_shape(design, other, name):
+    shape = design.pin_shapes.get(name)
+    return shape is not None and shape == other.pin_shapes.get(name)
+
+
+# North, south and west pins keep their place and shape in both revisions.
+# East pins move with the east edge and keep their layer, shape, height and
+# order along the edge.
+def check_revision_pins(report, design, other):
+    names = {name for name, pin in design.pins.items() if pin is not None}
+    their_names = {name for name, pin in other.pins.items() if pin is not None}
+    missing = sorted(their_names - names) + sorted(names - their_names)
+    report.item("gmc_top", "pin names of both revisions", not missing,
+                f"{len(names)} placed pins in both" if not missing else f"{len(missing)} placed in one revision only, first {missing[:3]}")
+
+    moved = []
+    east = []
+    for name in sorted(names & their_names):
+        pin, theirs = design.pins[name], other.pins[name]
+        edge, their_edge = design.edge(pin[1], pin[2]), other.edge(theirs[1], theirs[2])
+        if edge == "right" and their_edge == "right":
+            east.append(name)
+            continue
+        if edge == "right" or their_edge == "right":
+            moved.append(f"{name} on the {edge} edge, {their_edge} in the other revision")
+        elif pin != theirs or not same_shape(design, other, name):
             moved.append(f"{name} moved")
-    report.item("gmc_top", "pins of both revisions", not moved,
-                "north, south and west pins keep their coordinates, east pins their layer and height" if not moved else "; ".join(moved[:4]))
+    report.item("gmc_top", "north, south and west pins", not moved,
+                "every one keeps its layer, coordinates and shape" if not moved else "; ".join(moved[:4]))
+
+    changed = []
+    off_edge = []
+    for name in east:
+        pin, theirs = design.pins[name], other.pins[name]
+        if pin[0] != theirs[0] or abs(pin[2] - theirs[2]) > 1e-3 or not same_shape(design, other, name):
+            changed.append(f"{name} {theirs[0]} at y {theirs[2]:.3f} now {pin[0]} at y {pin[2]:.3f}")
+        inset = design.die[2] - pin[1]
+        their_inset = other.die[2] - theirs[1]
+        if abs(inset - their_inset) > 1e-3:
+            off_edge.append(f"{name} {inset:.3f} um inside the edge, {their_inset:.3f} in the other revision")
+    report.item("gmc_top", "east pin layers and heights", not changed,
+                f"{len(east)} east pins keep their layer, shape and height" if not changed else "; ".join(changed[:4]))
+    report.item("gmc_top", "east pins on the edge", not off_edge,
+                f"{len(east)} east pins move with the east edge" if not off_edge else "; ".join(off_edge[:4]))
+
+    order, their_order = (sorted(east, key=lambda name: (layout.pins[name][2], layout.pins[name][0], name))
+                          for layout in (design, other))
+    first = next((index for index, (a, b) in enumerate(zip(order, their_order)) if a != b), None)
+    report.item("gmc_top", "east pin order", first is None,
+                f"{len(order)} east pins in the same order from south to north" if first is None
+                else f"position {first} holds {order[first]}, {their_order[first]} in the other revision")
 
 
 # ACROSS THE LEVELS
@@ -496,6 +554,7 @@ def main():
     parser.add_argument("--flow-root", required=True)
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
     parser.add_argument("--unplaced", action="store_true", help="judge floorplans before placement")
+    parser.add_argument("--top-def", help="the top's floorplan DEF in place of the revision's own")
     arguments = parser.parse_args()
 
     report = Report()
@@ -517,9 +576,14 @@ def main():
     if top_a.exists():
         die_width_a = Design(top_a).die[2]
 
+    def floorplan(level):
+        if level == "gmc_top" and arguments.top_def:
+            return Path(arguments.top_def)
+        return root / f"{level}{suffix}" / "4_pdn.def"
+
     for level in arguments.levels:
         level_dir = root / f"{level}{suffix}"
-        start = level_dir / "4_pdn.def"
+        start = floorplan(level)
         placed = level_dir / "5_place.def"
         settings_path = project / "flow" / level / "settings.tcl"
         if not start.exists():
@@ -553,7 +617,7 @@ def main():
             check_chains(report, level, level_dir / "scan_chains.rpt")
 
     if "gmc_top" in arguments.levels:
-        paths = [root / f"{level}{suffix}" / "4_pdn.def" for level in LEVELS]
+        paths = [floorplan(level) for level in LEVELS]
         if all(path.exists() for path in paths):
             slice_design, hub_design, top = (Design(path) for path in paths)
             check_faces(report, slice_design, hub_design, top)
