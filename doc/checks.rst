@@ -7,9 +7,15 @@ power against full load, unknown handshake outputs after reset, flat timing
 across the hierarchy, the equivalence of every netlist with the RTL and the
 top's share of static IR drop. Each
 has a make target, and ``make checks`` runs them one after another. Outputs
-go to ``build/checks/``. A check that cannot find or read its inputs fails,
+go to ``build/checks/`` (``CHECKS_DIR``). A check that cannot find or read its inputs fails,
 and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
+
+Every target runs on revision A by default and on revision B with
+``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
+check. Revision B's results go beside revision A's under names that end in
+``-revB``, so that neither overwrites the other. How each check finds
+revision B's inputs is described in the section on revision B below.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +25,7 @@ and each one was seen to fail on a deliberate bad input, which is kept in
      - script
      - limit
    * - SLVT share
-     - ``make vt-share`` (``REVISION=B`` for revision B)
+     - ``make vt-share``
      - ``scripts/vt_share.py``
      - at most 25% of cells
    * - idle power
@@ -63,8 +69,8 @@ declares three components and lists two::
    scripts/vt_share.py --flow tests/cases/vt_share_over
    scripts/vt_share.py --flow tests/cases/vt_share_unread
 
-Results of ``make vt-share`` on the routed DEFs of every level, as they
-stood at 13:08:
+Results of ``make vt-share`` and ``make vt-share REVISION=B`` on the routed
+DEFs of every level, as they stood at 21:03:
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +82,16 @@ stood at 13:08:
      - RVT
      - result
    * - A
-     - 277,836
-     - 6.65%
-     - 9.31%
-     - 84.04%
+     - 264,738
+     - 6.44%
+     - 9.44%
+     - 84.13%
      - pass
    * - B
-     - 275,042
-     - 7.78%
-     - 10.05%
-     - 82.18%
+     - 266,411
+     - 7.42%
+     - 9.35%
+     - 83.23%
      - pass
 
 Idle power
@@ -375,3 +381,147 @@ from its rail's feed points. On the first mesh (1.6 um M8 and M9 straps
 every 20 um) it read 23.56 mV (3.37%) and 37.07 mV (5.30%), most of it in
 the spreading around each single feed point. Every figure rests on the
 SRAMs' typical-only power.
+
+Revision B
+----------
+
+Revision B is placed and routed again from the same synthesized netlists,
+so its checks read the ``-revB`` layouts in ``build/flow`` and the sign-off
+runs of the ``_b`` configurations (``signoff/gmc_top_b.toml`` and the
+partitions' ones), whose results go to ``build/signoff/NAME_b``. The
+constraints are the same in both revisions.
+
+- SLVT share. ``make vt-share REVISION=B`` reads the ``-revB`` DEFs and
+  writes ``vt_share-revB.txt``.
+- Idle power. ``make idle-power REVISION=B`` runs the power check with the
+  ``_b`` configurations and writes to ``power-revB/``. Before any run it
+  checks that each configuration names its own revision's layout, so that a
+  configuration copied from revision A cannot measure revision A. It also
+  checks that every partition report named in the top's configuration
+  exists, because the top's power run adds the partitions' power from those
+  reports and otherwise fails only after its simulation.
+- Unknown outputs after reset. The bench runs on the RTL, which both
+  revisions share, so ``make reset-x`` has one result for both.
+- Flat timing. ``make flat-timing REVISION=B`` takes each level's netlist and
+  corner parasitics from ``build/signoff/NAME_b`` first and from the flow's
+  ``final.v`` and ``final.spef`` in ``NAME-revB`` otherwise, and writes to
+  ``flat_timing-revB/``. The flat design holds the partitions' netlists,
+  so it reads no partition view.
+- Equivalence. ``make equiv`` proves the synthesized netlists, which both
+  revisions share. ``EQUIV_FROM=final`` reads revision A's final netlists
+  only, so revision B's final netlists are not proved by this target.
+- Top IR drop. ``make top-ir REVISION=B`` reads the ``-revB`` DEFs, the feed
+  points of ``signoff/gmc_top_b.sources.toml`` and the power of the reports
+  in ``build/signoff/gmc_slice_b``, ``gmc_dist_b`` and ``gmc_top_b``, and
+  writes ``top_ir-revB.txt``. A missing report or feed point file fails it.
+- Floorplan and scan. ``make flow-check REVISION=B`` prints its result only.
+  ``make scan-check SCAN_STAGE=final REVISION=B`` writes under
+  ``build/scan/NAME-revB``. At the final stage the scan check reads the
+  ``final.v`` that the finish stage wrote and writes no netlist of its own.
+
+Results on revision B's routed layouts (the ``-revB`` folders as they stood
+at 21:00), each from its own make target with ``REVISION=B``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - SLVT share
+     - pass
+     - 7.42% of 266,411 cells
+   * - idle power
+     - fail
+     - the top's power run needs revision B's partition reports
+   * - unknowns after reset
+     - pass
+     - 634 cycles, no unknown value (one run for both revisions)
+   * - equivalence
+     - pass
+     - synthesized netlists of every level (one run for both revisions)
+   * - flat timing
+     - pass
+     - registers +22.5 ps setup, +11.0 ps hold
+   * - top IR drop
+     - fail
+     - no sign-off report of revision B yet
+   * - floorplan
+     - pass
+     - slice 64.8%, hub 64.4% at the start of placement
+   * - scan shift, final netlists
+     - pass
+     - 8, 8 and 45 chains, and every broken run fails
+
+Flat timing of revision B, with the flow's own extraction for both corners
+(no sign-off run of revision B existed), worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, registers
+     - hold, registers
+     - setup, all paths
+     - hold, all paths
+   * - func
+     - slow
+     - 22.5
+     - 40.2
+     - 22.5
+     - 29.1
+   * - func
+     - fast
+     - 259.4
+     - 11.0
+     - 192.8
+     - 11.0
+   * - shift
+     - slow
+     - 172.1
+     - 40.2
+     - 172.1
+     - 29.1
+   * - shift
+     - fast
+     - 501.7
+     - 11.0
+     - 501.7
+     - 11.0
+
+The worst hold path across a boundary runs from a miss address register of
+``u_slice3`` to the top's miss arbiter (33.3 ps at the fast corner). With
+``tests/cases/flat_timing_tight.sed`` the check fails on revision B too, with
+-210.5 ps of setup slack between registers at the slow corner.
+
+Idle power and the top IR drop of revision B fail, as they must, until the
+whole sign-off runs of ``gmc_slice_b``, ``gmc_dist_b`` and ``gmc_top_b``
+exist. Idle power stops before any power run, with::
+
+   FAIL idle_power: signoff/gmc_top_b.toml takes gmc_slice's power from
+   build/signoff/gmc_slice_b/report.json, which does not exist yet
+
+The partitions need no such report, and their power runs were made with
+``scripts/idle_power.py --revision B --levels gmc_slice`` (and ``gmc_dist``).
+The check then fails because the top is not measured. Standard-cell power
+of revision B's partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - full load (mW)
+     - idle (mW)
+     - idle share
+   * - ``gmc_slice``
+     - 4
+     - 24.45
+     - 0.69
+     - 2.8%
+   * - ``gmc_dist``
+     - 1
+     - 46.98
+     - 0.33
+     - 0.7%

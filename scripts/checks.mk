@@ -1,6 +1,11 @@
 # PROJECT CHECKS
+# REVISION=B runs a check on revision B's layouts and sign-off runs, and its results go beside revision
+# A's under names that end in -revB. The reset and equivalence checks read the RTL and the synthesized netlists,
+# which both revisions share, so they have one result.
 CHECKS_DIR ?= $(BUILD)/checks
+EQUIV_DIR ?= $(CHECKS_DIR)/equiv
 PYTHON ?= python3
+signoff_suffix := $(if $(filter B,$(REVISION)),_b)
 
 include tools/equiv.mk
 
@@ -8,7 +13,8 @@ include tools/equiv.mk
 .PHONY: vt-share
 vt-share:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/vt_share.py --flow $(BUILD)/flow $(if $(filter B,$(REVISION)),--suffix=-revB) | tee $(CHECKS_DIR)/vt_share$(if $(filter B,$(REVISION)),-revB).txt; exit $${PIPESTATUS[0]}
+	@$(PYTHON) scripts/vt_share.py --flow $(FLOW_ROOT) $(if $(revision_suffix),--suffix=$(revision_suffix)) \
+	  | tee $(CHECKS_DIR)/vt_share$(revision_suffix).txt; exit $${PIPESTATUS[0]}
 
 # UNKNOWN OUTPUTS AFTER RESET
 # RESET_X_PATCH names a patch that the check applies to a copy of the RTL, such as the deliberate bad case
@@ -36,47 +42,79 @@ reset-x:
 # FLAT TIMING
 # Every level's netlist is linked into one design, with each partition copy's parasitics under its instance.
 # The estimate times what exists when the top is not yet routed, and never passes.
+FLAT_ENV = FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) REVISION=$(REVISION) FLAT_FLOW_ROOT=$(FLOW_ROOT) \
+	FLAT_SIGNOFF_ROOT=$(BUILD)/signoff
+
 .PHONY: flat-timing flat-timing-estimate
 flat-timing:
-	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) FLAT_SDC_EDIT=$(FLAT_SDC_EDIT) \
-	  scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing$(if $(FLAT_SDC_EDIT),-edited)
+	@$(FLAT_ENV) FLAT_SDC_EDIT=$(FLAT_SDC_EDIT) \
+	  scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing$(revision_suffix)$(if $(FLAT_SDC_EDIT),-edited)
 
 flat-timing-estimate:
-	@FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_estimate estimate
+	@$(FLAT_ENV) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing_estimate$(revision_suffix) estimate
 
 # IDLE POWER
 # Two power runs of each level on its final layout, one over the workload's window and one over the idle
-# stretch, about 12 minutes each.
+# stretch, about 12 minutes each. IDLE_POWER_OPTIONS=--reuse reads the reports of earlier runs again.
+IDLE_POWER_JOBS ?= 3
+IDLE_POWER_OPTIONS ?=
+
 .PHONY: idle-power
 idle-power:
-	$(PYTHON) scripts/idle_power.py --out $(CHECKS_DIR)/power
+	$(PYTHON) scripts/idle_power.py --revision $(REVISION) --flow-root $(FLOW_ROOT) \
+	  --out $(CHECKS_DIR)/power$(revision_suffix) -j $(IDLE_POWER_JOBS) $(IDLE_POWER_OPTIONS)
 
 # TOP GRID IR DROP
 # The sign-off check cannot spread a hardened partition's current over the top's via sites, so the top's own
 # share of the drop is solved here. Each level's power comes from its whole sign-off run unless a report is named.
 # The deliberate bad case tests/cases/top_ir_half_feeds.sed drops every other feed point and must fail on the drop.
-TOP_IR_SLICE_REPORT ?= $(BUILD)/signoff/gmc_slice/report.json
-TOP_IR_DIST_REPORT ?= $(BUILD)/signoff/gmc_dist/report.json
-TOP_IR_TOP_REPORT ?= $(BUILD)/signoff/gmc_top/report.json
-TOP_IR_RUN = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/top_ir.py --slice-report $(TOP_IR_SLICE_REPORT) \
-	--dist-report $(TOP_IR_DIST_REPORT) --top-report $(TOP_IR_TOP_REPORT)
+TOP_IR_SLICE_REPORT ?= $(BUILD)/signoff/gmc_slice$(signoff_suffix)/report.json
+TOP_IR_DIST_REPORT ?= $(BUILD)/signoff/gmc_dist$(signoff_suffix)/report.json
+TOP_IR_TOP_REPORT ?= $(BUILD)/signoff/gmc_top$(signoff_suffix)/report.json
+TOP_IR_SOURCES ?= signoff/gmc_top$(signoff_suffix).sources.toml
+TOP_IR_OUT := $(CHECKS_DIR)/top_ir$(revision_suffix)
+TOP_IR_RUN = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/top_ir.py \
+	--top-def $(call level_dir,gmc_top)/final.def --partition-def '$(FLOW_ROOT)/{level}$(revision_suffix)/final.def' \
+	--slice-report $(TOP_IR_SLICE_REPORT) --dist-report $(TOP_IR_DIST_REPORT) --top-report $(TOP_IR_TOP_REPORT)
 
 .PHONY: top-ir top-ir-bad
 top-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@$(TOP_IR_RUN) | tee $(CHECKS_DIR)/top_ir.txt; exit $${PIPESTATUS[0]}
+	@$(TOP_IR_RUN) --sources $(TOP_IR_SOURCES) | tee $(TOP_IR_OUT).txt; exit $${PIPESTATUS[0]}
 
 top-ir-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@sed -f tests/cases/top_ir_half_feeds.sed signoff/gmc_top.sources.toml > $(CHECKS_DIR)/top_ir_bad.sources.toml
-	@status=0; $(TOP_IR_RUN) --sources $(CHECKS_DIR)/top_ir_bad.sources.toml > $(CHECKS_DIR)/top_ir_bad.txt || status=$$?; \
-	grep -E '^(pass|fail|PASS|FAIL)' $(CHECKS_DIR)/top_ir_bad.txt; \
+	@sed -f tests/cases/top_ir_half_feeds.sed $(TOP_IR_SOURCES) > $(TOP_IR_OUT)_bad.sources.toml
+	@status=0; $(TOP_IR_RUN) --sources $(TOP_IR_OUT)_bad.sources.toml > $(TOP_IR_OUT)_bad.txt || status=$$?; \
+	grep -E '^(pass|fail|PASS|FAIL)' $(TOP_IR_OUT)_bad.txt; \
 	if [ $$status -eq 1 ]; then echo "PASS top-ir-bad: the check fails on half the feed points"; \
 	else echo "FAIL top-ir-bad: exit $$status, where only a drop over the limit may end it"; exit 1; fi
 
+# FLOORPLAN CHECK BAD CASE
+# tests/cases/floorplan_moved_pins.sed moves, reorders and renames pins of revision B's top floorplan, and each
+# pin item of the check must fail on it.
+FLOORPLAN_BAD_ITEMS := "pin spans" "pin names of both revisions" "north, south and west pins" \
+	"east pin layers and heights" "east pins on the edge" "east pin order"
+
+.PHONY: flow-check-bad
+flow-check-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed -f tests/cases/floorplan_moved_pins.sed $(FLOW_ROOT)/gmc_top-revB/4_pdn.def > $(CHECKS_DIR)/floorplan_bad.def
+	@status=0; $(PYTHON) scripts/floorplan_check.py --revision B --flow-root $(FLOW_ROOT) --levels gmc_top \
+	  --top-def $(CHECKS_DIR)/floorplan_bad.def > $(CHECKS_DIR)/floorplan_bad.txt || status=$$?; \
+	grep -E '^FAIL' $(CHECKS_DIR)/floorplan_bad.txt; passed=0; \
+	for item in $(FLOORPLAN_BAD_ITEMS); do \
+	  grep -q "^FAIL gmc_top $$item:" $(CHECKS_DIR)/floorplan_bad.txt || { echo "not failed: $$item"; passed=1; }; \
+	done; \
+	if [ $$status -eq 1 ] && [ $$passed -eq 0 ]; then echo "PASS flow-check-bad: every pin item fails on the moved pins"; \
+	else echo "FAIL flow-check-bad: exit $$status, and every pin item must fail"; exit 1; fi
+
 # ALL PROJECT CHECKS
+# Each check runs for the revision given, which the sub-makes inherit.
 .PHONY: checks
 checks:
-	@status=0; for check in vt-share reset-x equiv flat-timing idle-power top-ir; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; exit $$status
+	@status=0; failed=""; for check in vt-share reset-x equiv flat-timing idle-power top-ir; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS checks: revision $(REVISION)"; \
+	else echo "FAIL checks: revision $(REVISION),$$failed"; fi; exit $$status

@@ -3,14 +3,26 @@ set -u
 out=$1
 estimate=${2:-}
 build=${BUILD:-build}
+revision=${REVISION:-A}
+flow_root=${FLAT_FLOW_ROOT:-$build/flow}
+signoff_root=${FLAT_SIGNOFF_ROOT:-$build/signoff}
 top=gmc_top
 partitions="gmc_slice gmc_dist"
 copies="{u_slice0 gmc_slice} {u_slice1 gmc_slice} {u_slice2 gmc_slice} {u_slice3 gmc_slice} {u_dist gmc_dist}"
 
 fail() {
-  echo "FAIL flat timing: $*"
+  echo "FAIL flat timing: revision ${revision:-A}, $*"
   exit 1
 }
+
+# REVISIONS
+# Revision B's layouts are in the flow's -revB folders and its sign-off runs are named after the _b
+# configurations. Both revisions share the synthesized netlists and the constraints.
+case $revision in
+  A) flow_suffix=""; run_suffix="" ;;
+  B) flow_suffix="-revB"; run_suffix="_b" ;;
+  *) fail "unknown revision $revision" ;;
+esac
 
 # LEVEL DATA
 # A whole sign-off run's layout netlist and corner parasitics come first, then the flow's final netlist with its
@@ -18,24 +30,25 @@ fail() {
 # top has no routed data.
 level_data() {
   local name=$1
+  local flow=$flow_root/$name$flow_suffix
   local netlist slow fast
-  netlist=$(find "$build/signoff/$name" -path '*layout/final.v' 2>/dev/null | head -1)
+  netlist=$(find "$signoff_root/$name$run_suffix" -path '*layout/final.v' 2>/dev/null | head -1)
   if [ -n "$netlist" ]; then
     local parasitics
     parasitics=$(dirname "$(dirname "$netlist")")/parasitics
     slow=$(ls "$parasitics"/*.spef 2>/dev/null | grep -i -E 'slow|ss' | head -1)
     fast=$(ls "$parasitics"/*.spef 2>/dev/null | grep -i -E 'fast|ff' | head -1)
     [ -n "$slow" ] && [ -n "$fast" ] || fail "$netlist has no slow and fast parasitics beside it"
-  elif [ -s "$build/flow/$name/final.v" ] && [ -s "$build/flow/$name/final.spef" ]; then
-    netlist=$build/flow/$name/final.v
-    slow=$build/flow/$name/final.spef
+  elif [ -s "$flow/final.v" ] && [ -s "$flow/final.spef" ]; then
+    netlist=$flow/final.v
+    slow=$flow/final.spef
     fast=$slow
   elif [ "$name" = "$top" ] && [ "$estimate" = estimate ] && [ -s "$build/synth/$name/$name.v" ]; then
     netlist=$build/synth/$name/$name.v
     slow=""
     fast=""
   else
-    fail "$name has no routed netlist and parasitics"
+    fail "$name has no routed netlist and parasitics in $signoff_root/$name$run_suffix or $flow"
   fi
   echo "$name: $netlist ($(date -u -r "$netlist" +%FT%TZ)) ${slow:-no parasitics} ${fast}" >&2
   echo "{$name $(realpath "$netlist") {${slow:+$(realpath "$slow")}} {${fast:+$(realpath "$fast")}}}"
@@ -57,7 +70,7 @@ for mode in func shift; do
     sed -f "$FLAT_SDC_EDIT" "$sdc" > "$out/$mode/$top.$mode.sdc" || fail "cannot apply $FLAT_SDC_EDIT"
     sdc=$out/$mode/$top.$mode.sdc
   fi
-  FLAT_LEVELS="$levels" FLAT_COPIES="$copies" FLAT_MODE=$mode FLAT_SDC=$(realpath "$sdc") \
+  FLAT_LEVELS="$levels" FLAT_COPIES="$copies" FLAT_MODE=$mode FLAT_REVISION=$revision FLAT_SDC=$(realpath "$sdc") \
     FLAT_OUT=$(realpath "$out/$mode") $FLAT_RUN scripts/flat_timing.tcl > "$out/$mode/run.log" 2>&1
   if ! grep -q '^complete$' "$out/$mode/summary.txt" 2>/dev/null; then
     tail -20 "$out/$mode/run.log"
@@ -77,11 +90,11 @@ for mode in func shift; do
 done
 
 if [ "$estimate" = estimate ]; then
-  echo "FAIL flat timing: an estimate on data that are not all routed, never a pass"
+  echo "FAIL flat timing: revision $revision, an estimate on data that are not all routed, never a pass"
   exit 1
 fi
 if [ $status -ne 0 ]; then
-  echo "FAIL flat timing: negative slack between registers, see $out/*/*.paths.txt"
+  echo "FAIL flat timing: revision $revision has negative slack between registers, see $out/*/*.paths.txt"
   exit 1
 fi
-echo "PASS flat timing: setup and hold met between registers at both corners in both modes"
+echo "PASS flat timing: revision $revision meets setup and hold between registers at both corners in both modes"

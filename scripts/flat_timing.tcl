@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set levels $::env(FLAT_LEVELS)
 set copies $::env(FLAT_COPIES)
 set mode $::env(FLAT_MODE)
+set revision $::env(FLAT_REVISION)
 set sdc $::env(FLAT_SDC)
 set out $::env(FLAT_OUT)
 set path_count 20
@@ -94,7 +95,7 @@ if {$parasitics} {
 # reference of the top's own timing, so only paths between registers decide the result. Ports are judged by
 # each level's sign-off.
 set summary [open $out/summary.txt w]
-puts $summary "mode $mode parasitics $parasitics"
+puts $summary "revision $revision mode $mode parasitics $parasitics"
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set worst [worst_slack -corner $corner -$delay]

@@ -3,6 +3,7 @@ import argparse
 import json
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 # BLOCK
@@ -21,19 +22,44 @@ class CheckError(Exception):
     pass
 
 
-def final_layout(level):
-    config = Path(f"signoff/{level}.toml")
+# REVISIONS
+# Revision B's configurations and layouts carry their own names, and each configuration must name the layout of
+# its revision, or the check would measure the other one.
+CONFIG_SUFFIX = {"A": "", "B": "_b"}
+FLOW_SUFFIX = {"A": "", "B": "-revB"}
+
+
+def configuration(level, revision):
+    return Path(f"signoff/{level}{CONFIG_SUFFIX[revision]}.toml")
+
+
+def final_layout(level, revision, flow_root):
+    config = configuration(level, revision)
     if not config.is_file():
         raise CheckError(f"{config} is missing")
-    layout = Path(f"build/flow/{level}/final.def")
+    layout = flow_root / f"{level}{FLOW_SUFFIX[revision]}" / "final.def"
     if not layout.is_file():
         raise CheckError(f"{level} has no final layout ({layout})")
+    try:
+        settings = tomllib.loads(config.read_text())
+        named = settings["files"]["def"]
+    except (KeyError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"{config} names no layout ({error})")
+    if Path(named).resolve() != layout.resolve():
+        raise CheckError(f"{config} names {named}, not revision {revision}'s layout {layout}")
+
+    # The top's power run takes each partition's power from the report that its macro entry names. A missing
+    # report fails that run only after its simulation, so it is caught here.
+    for macro in settings.get("macro", []):
+        report = macro.get("report")
+        if report and not Path(report).is_file():
+            raise CheckError(f"{config} takes {macro.get('name')}'s power from {report}, which does not exist yet")
     return config
 
 
-def run_power(level, window, out, jobs):
+def run_power(config, level, window, out, jobs):
     folder = out / f"{level}-{window}"
-    command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "-j", str(jobs), "--out", str(folder)]
+    command = ["signoff", "run", str(config), "--only", "power", "-j", str(jobs), "--out", str(folder)]
     command += WINDOWS[window]
     print(" ".join(command), flush=True)
     with open(out / f"{level}-{window}.log", "w") as log:
@@ -51,7 +77,12 @@ def read_power(folder):
     report = folder / "report.json"
     if not report.is_file():
         raise CheckError(f"{report} is missing")
-    figures = find_figures(json.loads(report.read_text()))
+    content = json.loads(report.read_text())
+    check = content.get("checks", {}).get("power")
+    if not isinstance(check, dict) or check.get("status") != "pass":
+        failed = [item.get("text", "") for item in (check or {}).get("items", []) if item.get("status") != "pass"]
+        raise CheckError(f"{report}: the power check did not pass ({'; '.join(failed) or 'not run'})")
+    figures = find_figures(content)
     if "power_mw" not in figures:
         raise CheckError(f"{report} gives no power_mw")
     total = float(figures["power_mw"])
@@ -70,6 +101,8 @@ def find_figures(report):
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power of the whole block against full load.")
     parser.add_argument("--out", default="build/checks/idle_power", type=Path)
+    parser.add_argument("--revision", choices=sorted(CONFIG_SUFFIX), default="A")
+    parser.add_argument("--flow-root", default="build/flow", type=Path)
     parser.add_argument("--levels", nargs="+", default=list(COPIES))
     parser.add_argument("--share-most", type=float, default=15.0, help="largest idle share in percent")
     parser.add_argument("--reuse", action="store_true", help="read the reports of earlier runs instead of running")
@@ -80,15 +113,14 @@ def main():
     totals = {"workload": 0.0, "idle": 0.0}
     rows = []
     try:
-        for level in options.levels:
-            final_layout(level)
+        configs = {level: final_layout(level, options.revision, options.flow_root) for level in options.levels}
         for level in options.levels:
             cells = {}
             for window in WINDOWS:
                 if options.reuse:
                     cells[window] = read_power(options.out / f"{level}-{window}")
                 else:
-                    cells[window] = run_power(level, window, options.out, options.jobs)
+                    cells[window] = run_power(configs[level], level, window, options.out, options.jobs)
                 totals[window] += COPIES[level] * cells[window][0]
             rows.append((level, cells["workload"], cells["idle"]))
     except CheckError as error:
@@ -111,7 +143,8 @@ def main():
         print(f"FAIL idle_power: {', '.join(missing)} not measured, so the block's share is incomplete")
         return 1
     verdict = "PASS" if share <= options.share_most else "FAIL"
-    print(f"{verdict} idle_power: idle standard-cell power is {share:.1f}% of full load, at most {options.share_most:.0f}%")
+    print(f"{verdict} idle_power: revision {options.revision}'s idle standard-cell power is {share:.1f}% of full load, "
+          f"at most {options.share_most:.0f}%")
     return 0 if verdict == "PASS" else 1
 
 
