@@ -9,8 +9,12 @@ SCAN_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v
 SCAN_LEVELS := gmc_slice gmc_dist gmc_top
 
 # NETLISTS AFTER STITCHING
+# The finish stage writes final.v beside the final layout, so the check reads that netlist as it stands and
+# never writes it again.
+ifneq ($(SCAN_STAGE),final)
 $(FLOW_ROOT)/%/$(SCAN_STAGE).v: $(FLOW_ROOT)/%/$(SCAN_STAGE).odb scan/write_netlist.tcl
 	FLOW_DIR=$(@D) SCAN_STAGE=$(SCAN_STAGE) $(PNR_RUN) $(PNR_LOG) $(@D)/$(SCAN_STAGE)_netlist.log scan/write_netlist.tcl
+endif
 
 scan_netlist = $(call level_dir,$(1))/$(SCAN_STAGE).v
 scan_report = $(call level_dir,$(1))/scan_chains.rpt
