@@ -13,6 +13,7 @@ include scan/scan.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/port_clocks.mk
 
 .PHONY: all ci signoff
 all: synth gmc_top-place
