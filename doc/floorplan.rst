@@ -485,6 +485,94 @@ over it still had free tracks. The worst paths are these.
   5 ps in revision A and meets timing in revision B, where the east edge is
   closer to the hub.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a late logic fix can be
+made in metal alone. ``flow/common/spares.tcl`` adds them in the placement
+stage once the scan chains are stitched, ahead of electrical repair and
+detailed placement, so that legalization places the other cells around
+them. A group is ten regular-threshold cells side by side on one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``TIELOx1``
+     - 1
+     - none, drives the group's low net
+   * - ``INVx2``
+     - 2
+     - low
+   * - ``NAND2x1``
+     - 2
+     - high
+   * - ``NOR2x1``
+     - 2
+     - low
+   * - ``AO22x1``
+     - 1
+     - low
+   * - ``SDFHx1``
+     - 1
+     - D, SI and SE low, clock on ``clk``
+   * - ``TIEHIx1``
+     - 1
+     - none, drives the group's high net
+
+The kit has no multiplexer outside the drives that the flow does not use,
+so the AO22 with one of the group's inverters on the select serves as one.
+
+Group anchors form a grid with a pitch set in each level's settings. In a
+partition the grid covers the core, and an anchor over an SRAM or its halo
+gets no group. At the top the grid covers each fenced region, with at least
+one group a region, because that is where the top's own logic stands, and
+each group joins its region's fence. A group takes the nearest run of free
+sites on one row within half a pitch of its anchor, clear of taps, fixed
+cells and blockages, and is fixed there. The places depend only on the
+floorplan, so every run gives the same names (``spare_N_MEMBER``, such as
+``spare_7_nand_1``) in the same places. ``spares.rpt`` in the stage folder
+lists every group.
+
+.. list-table:: Spare groups and all cells in the final DEF of each level, from one flow run of both revisions
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - revision A
+     - revision B
+   * - gmc_slice
+     - 19
+     - 43 groups, 430 of 46,744 cells (0.92%)
+     - 41 groups, 410 of 46,939 cells (0.87%)
+   * - gmc_dist
+     - 15
+     - 60 groups, 600 of 68,366 cells (0.88%)
+     - 60 groups, 600 of 66,247 cells (0.91%)
+   * - gmc_top
+     - 40
+     - 14 groups, 140 of 13,619 cells (1.03%)
+     - 14 groups, 140 of 13,632 cells (1.03%)
+
+Taps, fill and decap are not counted. The slice's grid loses 20 of its 63
+anchors (22 in revision B) to the SRAMs.
+
+The gates, the tie cells and the two tie nets are marked dont_touch, so
+repair and resizing never change them. The flop is left free, because the
+tree builder must connect its clock pin to a leaf, and it refuses a
+dont_touch cell. It is clocked so that an ECO that takes it needs no new
+clock wire. It is made after the chains are stitched and joins none of
+them, so the chain lengths stay as planned. Its output is left open, as
+are the gates' outputs.
+
+An ECO uses a spare by moving its inputs from the tie net to the nets of
+the new logic, connecting its output, and routing those nets again. No
+cell is added or moved, so the base layers stay as they were. A flop taken
+into the logic stays out of the chains, and the sign-off command's
+structure check finds nothing to list for an unused group.
+
 Floorplan check
 ---------------
 

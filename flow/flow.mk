@@ -26,7 +26,7 @@ read_inputs := flow/common/read.tcl flow/common/liberty.tcl
 open_inputs := flow/common/open.tcl flow/common/liberty.tcl
 geometry_inputs := flow/common/geometry.tcl $(AREA_DIR)/gmc_slice.tcl $(AREA_DIR)/gmc_dist.tcl
 place_inputs := flow/common/timing_setup.tcl flow/common/scan_swap.tcl flow/common/utilization.tcl \
-  flow/common/scan_stitch.tcl flow/common/placement_report.tcl
+  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/placement_report.tcl
 route_inputs := flow/common/stage_setup.tcl flow/common/corners.tcl flow/common/stage_report.tcl
 
 # AREA

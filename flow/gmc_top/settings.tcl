@@ -39,6 +39,7 @@ set clock_layers M4-M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set routing_adjustment 0.25
+set spare_pitch 40.0          ;# um between group anchors in each region, about 1% of the cells
 
 # PORT BUFFERS
 set port_buffer_cell BUFx2_ASAP7_75t_R
