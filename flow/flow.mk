@@ -53,13 +53,19 @@ settings_gmc_top := flow/gmc_top/settings.tcl
 
 # STAGES
 # Each stage reads the database of the one before and writes its own, with
-# a DEF beside it for other tools.
+# a DEF beside it for other tools. Revision B's placement stitches the scan
+# chains in revision A's order, and a partition of B starts from A's
+# placement, so A's placement must come first.
+kept_scan_order = $(if $(filter B,$(REVISION)),$(FLOW_ROOT)/$(1)/scan_order.txt)
+placement_seed = $(if $(and $(filter B,$(REVISION)),$(filter-out gmc_top,$(1))),$(FLOW_ROOT)/$(1)/5_place.def)
+stage_env = $(if $(filter place,$(2)),$(if $(call kept_scan_order,$(1)),SCAN_ORDER_FILE=$(call kept_scan_order,$(1))) \
+  $(if $(call placement_seed,$(1)),PLACEMENT_SEED_DEF=$(call placement_seed,$(1))))
 define flow_stage
 $(call level_dir,$(1))/$(2)_$(3).odb: $(4) $(call stage_script,$(1),$(3)) $(settings_$(1))
 	@mkdir -p $$(@D)
 	$(STAGE) $$@ $$^ $(stage_values) -- \
 	  DESIGN=$(1) FLOW_DIR=$$(@D) NETLIST=$(SYNTH_ROOT)/$(1)/$(1).v SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).func.sdc) \
-	  $(PNR_RUN) $(PNR_LOG) $$(@D)/$(2)_$(3).log $(call stage_script,$(1),$(3))
+	  $(call stage_env,$(1),$(3)) $(PNR_RUN) $(PNR_LOG) $$(@D)/$(2)_$(3).log $(call stage_script,$(1),$(3))
 
 .PHONY: $(1)-$(3)
 $(1)-$(3): $(call level_dir,$(1))/$(2)_$(3).odb
@@ -70,7 +76,8 @@ $(call flow_stage,$(1),1,floorplan,$(SYNTH_ROOT)/$(1)/$(1).v $(read_inputs) $(ge
 $(call flow_stage,$(1),2,macros,$(call level_dir,$(1))/1_floorplan.odb $(open_inputs) $(geometry_inputs))
 $(call flow_stage,$(1),3,pins,$(call level_dir,$(1))/2_macros.odb $(open_inputs) $(geometry_inputs) flow/common/pins.tcl)
 $(call flow_stage,$(1),4,pdn,$(call level_dir,$(1))/3_pins.odb $(open_inputs))
-$(call flow_stage,$(1),5,place,$(call level_dir,$(1))/4_pdn.odb $(open_inputs) $(place_inputs) $(call sdc_inputs,$(1)))
+$(call flow_stage,$(1),5,place,$(call level_dir,$(1))/4_pdn.odb $(open_inputs) $(place_inputs) $(call sdc_inputs,$(1)) \
+  $(call kept_scan_order,$(1)) $(call placement_seed,$(1)) $(if $(call placement_seed,$(1)),flow/common/placement_seed.tcl))
 endef
 
 $(eval $(call flow_level,gmc_slice))

@@ -18,11 +18,18 @@ if {[file exists $region_script]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+if {[info exists ::env(PLACEMENT_SEED_DEF)]} {
+  source $::env(FLOW_COMMON)/placement_seed.tcl
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # SCAN CHAINS
 # Chains are stitched by location once the flops have their places.
 source $::env(FLOW_COMMON)/scan_stitch.tcl
+
+# SPARE CELLS
+source $::env(FLOW_COMMON)/spares.tcl
 
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout are repaired before the floorplan is judged,

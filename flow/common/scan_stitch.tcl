@@ -405,6 +405,45 @@ dict for {clock bits} $scan_chains {
   }
 }
 
+# ORDER OF REVISION A
+# Revision B keeps revision A's chains flop for flop, so that its netlist
+# differs from A's only in sizes and buffers. The flops that the orders by
+# location above hold, and each chain's clock, must be A's.
+if {[info exists ::env(SCAN_ORDER_FILE)] && $::env(SCAN_ORDER_FILE) ne ""} {
+  set stream [open $::env(SCAN_ORDER_FILE)]
+  set kept_orders [read $stream]
+  close $stream
+  set here {}
+  foreach bit [array names chain_order] {
+    lappend here {*}[lmap inst $chain_order($bit) {$inst getName}]
+  }
+  set kept {}
+  array unset kept_order
+  foreach line [split [string trim $kept_orders] \n] {
+    set names [lassign $line bit]
+    if {![info exists chain_order($bit)]} {
+      error "SCAN STITCH: chain $bit of $::env(SCAN_ORDER_FILE) has no chain here"
+    }
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![info exists domain($name)] || $domain($name) ne $chain_clock($bit)} {
+        error "SCAN STITCH: $name of chain $bit in $::env(SCAN_ORDER_FILE) is no scan flop of clock $chain_clock($bit) here"
+      }
+      lappend kept_order($bit) $inst
+    }
+    lappend kept {*}$names
+  }
+  if {[lsort $kept] ne [lsort $here] || [lsort [array names kept_order]] ne [lsort [array names chain_order]]} {
+    error "SCAN STITCH: the chains of $::env(SCAN_ORDER_FILE) hold other flops or bits than this design"
+  }
+  array set chain_order [array get kept_order]
+}
+set stream [open $::env(FLOW_DIR)/scan_order.txt w]
+foreach bit [lsort -integer [array names chain_order]] {
+  puts $stream [list $bit {*}[lmap inst $chain_order($bit) {$inst getName}]]
+}
+close $stream
+
 # STITCH
 # Each chain shifts from scan_in through SI and QN to a new buffer that
 # drives scan_out, and the tied-off driver that synthesis left on scan_out is

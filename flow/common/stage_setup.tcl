@@ -25,5 +25,10 @@ read_sdc $flow_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+
+# LOGIC KEPT
+# Repair sizes and buffers but never rebuilds, swaps or copies logic, so that
+# revision B's netlist can be held to revision A's by the frozen check.
+set_opt_config -keep_logic 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
