@@ -1,0 +1,47 @@
+CI in a fresh clone
+===================
+
+``.ci/run`` was run once end to end in a fresh clone of commit a4c3d39, with
+an empty ``HOME``, ``CI=true`` and a new build folder, on the 15-core
+machine while other work shared it. It took 3,399 s (57 min) and failed one
+step of 20:
+
+.. code-block:: text
+
+   PASS synthesis (36 s)
+   PASS flow-revision-A (393 s)
+   PASS partition-views (24 s)
+   PASS flow-revision-B (392 s)
+   PASS route-revision-A (2 s)
+   FAIL route-revision-B (1 s)
+       FAIL gmc_dist revision B: slow setup slack -1.6 ps, not pending
+   ...
+   PASS function-gmc_top (3398 s)
+   PASS equivalence (94 s)
+   PASS early-gmc_slice (267 s)
+   PASS early-gmc_dist (428 s)
+   PASS early-gmc_top (133 s)
+   1 failing step(s): route-revision-B
+   19 passed, 1 failed
+
+Time
+----
+
+The function check of the top (bench, coverage and mutants, on two cores)
+runs in the background from the first step and takes 57 minutes, which is
+the whole run's time. The flow of both revisions, the route checks, the
+floorplan, scan and SLVT checks took 16 minutes beside it, and the
+equivalence proof and the three early constraint checks 7 minutes more.
+Before the function check was moved to the background, the same steps ran
+one after another, and an earlier CI run of them took 4,316 s.
+
+Failure
+-------
+
+Revision B's hub missed setup by 1.6 ps in the flow. Its netlist was new
+(the order matrix's pair flops, commit 81394e9, had changed the names and
+the timing-driven placement), and timing repair rebuilt cones of logic in it.
+The flow now keeps the synthesized logic and revision B takes revision A's
+placement (``revb-frozen.rst``). With that, the hub of revision B routes
+with +8.7 ps of setup slack. CI was not run again end to end after that
+change.
