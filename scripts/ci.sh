@@ -41,6 +41,7 @@ done
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-A make flow-check REVISION=A
 step floorplan-B make flow-check REVISION=B
+step floorplan-check-fails-on-moved-pins make flow-check-bad
 step scan-shift make scan-check SCAN_STAGE=final
 step vt-share make vt-share
 

@@ -12,6 +12,7 @@ step synthesis make synth
 step flow-revision-A make -j 3 gmc_top-gds
 step partition-views make -j 3 gmc_slice-views gmc_dist-views
 step flow-revision-B make -j 3 gmc_top-gds REVISION=B
+step partition-views-B make -j 3 gmc_slice-views gmc_dist-views REVISION=B
 
 # FEED POINTS
 # The IR checks' feed points follow the routed grids, so they are written
@@ -20,23 +21,29 @@ step feed-points python3 scripts/power_sources.py
 
 # SIGN-OFF BY LEVEL
 # One whole run at a time, because a run of a large level takes most of the
-# machine's memory.
+# machine's memory. A partition's run takes six cores and the top's three.
+# Each run records its figures in runs/signoff.csv, and a top's levels check
+# reads its partitions' runs.
 for level in gmc_slice gmc_dist gmc_top gmc_slice_b gmc_dist_b gmc_top_b; do
-  step signoff-$level signoff run signoff/$level.toml -j 3 --out build/signoff/$level
+  cores=$([[ $level == gmc_top* ]] && echo 3 || echo 6)
+  step signoff-$level signoff run signoff/$level.toml -j $cores --record --out build/signoff/$level
 done
 
 # OWN CHECKS
+# Each revision's checks read that revision's layouts and sign-off runs.
 step route-revision-A make route-check REVISION=A
 step route-revision-B make route-check REVISION=B
 step equivalence make equiv EQUIV_FROM=final
-step scan-shift make scan-check SCAN_STAGE=final
-step vt-share make vt-share
-step vt-share-revision-B make vt-share REVISION=B
 step reset-x make reset-x
-step flat-timing make flat-timing
-step top-ir make top-ir
-step idle-power make idle-power
-step floorplan-A make flow-check REVISION=A
-step floorplan-B make flow-check REVISION=B
+for revision in A B; do
+  step scan-shift-$revision make scan-check SCAN_STAGE=final REVISION=$revision
+  step vt-share-$revision make vt-share REVISION=$revision
+  step flat-timing-$revision make flat-timing REVISION=$revision
+  step top-ir-$revision make top-ir REVISION=$revision
+  step idle-power-$revision make idle-power REVISION=$revision
+  step floorplan-$revision make flow-check REVISION=$revision
+  step handoff-$revision make handoff REVISION=$revision
+done
+step handoff-check make handoff-check
 
 summarize
