@@ -27,18 +27,18 @@ gmc_slice,bench_idle_start_ns,277.3
 gmc_slice,bench_requests_per_cycle,4.95
 gmc_slice,bench_workload_end_ns,6741.6
 gmc_slice,bench_workload_start_ns,3405.6
-gmc_slice,cell_area_um2,6983.27
+gmc_slice,cell_area_um2,7028.93
 gmc_slice,core_area_um2,25030.4
 gmc_slice,die_area_um2,25376.2
 gmc_slice,excepted_endpoints,0
 gmc_slice,exceptions,4
-gmc_slice,hold_slack_ns,0.013174
+gmc_slice,hold_slack_ns,0.013024
 gmc_slice,period_ns,0.833
-gmc_slice,power_mw,114.117
-gmc_slice,setup_slack_ns,0.019821
+gmc_slice,power_mw,114.509
+gmc_slice,setup_slack_ns,0.01617
 gmc_slice,synth_cells,39541
 gmc_slice,timed_endpoints,42692
-gmc_slice,wire_length_um,486403
+gmc_slice,wire_length_um,491676
 gmc_top,bench_cycles,8119
 gmc_top,bench_hit_latency_cycles,11
 gmc_top,bench_idle_end_ns,610.9
