@@ -73,4 +73,4 @@ set route_iterations 64
 
 # ECO
 set eco_setup_margin 25        ;# ps, sign-off read an input port's path 18 ps worse than the final report
-set eco_hold_margin 0          ;# ps, the hold repair on routed wires pads every near miss
+set eco_hold_margin 10         ;# ps, sign-off read a fill_data input 7.7 ps closer to a hold miss than the final report
