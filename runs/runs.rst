@@ -431,3 +431,147 @@ in the last column.
      - -
      - -
      - ``signoff-whole.rst``
+   * - route-6
+     - 2d4b0bd
+     - gmc_slice
+     - A
+     - GDS
+     - +10.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - route-6
+     - 2d4b0bd
+     - gmc_dist
+     - A
+     - GDS
+     - +13.1
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - route-6
+     - 08f4b26
+     - gmc_top
+     - A
+     - GDS
+     - +28.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - route-6
+     - 2d4b0bd
+     - gmc_slice
+     - B
+     - GDS
+     - +1.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - route-6
+     - 2d4b0bd
+     - gmc_dist
+     - B
+     - GDS
+     - +8.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - route-6
+     - 08f4b26
+     - gmc_top
+     - B
+     - GDS
+     - +24.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - -
+     - ``revb-frozen.rst``
+   * - frozen-trial-1
+     - f12f47b
+     - gmc_slice
+     - B
+     - global route (failed: A's chain order)
+     - -
+     - -
+     - -
+     - 24% of die
+     - -
+     - -
+     - ``revb-frozen.rst``
+   * - frozen-trial-2
+     - f12f47b
+     - gmc_dist
+     - B
+     - detailed route (86 violations)
+     - -
+     - -
+     - -
+     - 0
+     - 86
+     - -
+     - ``revb-frozen.rst``
+   * - ci-fresh
+     - a4c3d39
+     - all
+     - A, B
+     - CI (1 of 20 steps failed)
+     - -1.6 (hub B)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``ci-fresh.rst``
+   * - signoff-slice-final
+     - 2d4b0bd
+     - gmc_slice
+     - A
+     - sign-off (PASS)
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``signoff-final.rst``
+   * - signoff-top-slack-1
+     - 2d4b0bd
+     - gmc_top
+     - A
+     - sign-off slack only (FAIL)
+     - +30.2
+     - 0
+     - -0.5
+     - -
+     - -
+     - 1,710.8
+     - ``signoff-final.rst``
+   * - signoff-top-slack-2
+     - 08f4b26
+     - gmc_top
+     - A
+     - sign-off slack only
+     - +29.8
+     - 0
+     - +5.4
+     - -
+     - -
+     - -
+     - ``signoff-final.rst``
