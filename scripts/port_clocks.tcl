@@ -52,18 +52,25 @@ dict for {instance spef} $copies {
   }
 }
 
-# Drivers without loads carry no parasitics, so a few may be left. A copy
-# whose parasitics did not apply leaves tens of thousands.
+# Drivers without loads carry no parasitics, so a few may be left, and the
+# open outputs of the spare cells are not counted. A copy whose parasitics
+# did not apply leaves tens of thousands.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "cannot read the parasitic annotation report"
 }
+set listed [lsearch -all -inline -regexp [split $annotation \n] {^\s*\S+/\S+\s*$}]
+if {[llength $listed] != $unannotated} {
+  fail "the parasitic annotation report names [llength $listed] of its $unannotated unannotated drivers"
+}
+set spare_outputs [llength [lsearch -all -regexp $listed {(^|/)spare_[0-9]+_[a-z_0-9]+/}]]
 set drivers [llength [get_pins -hierarchical -quiet -filter "direction == output"]]
-puts "PORT CLOCKS: $unannotated of $drivers drivers without parasitics"
-if {$unannotated > 0.001 * $drivers} {
-  fail "$unannotated of $drivers drivers have no parasitics"
+set missing [expr {$unannotated - $spare_outputs}]
+puts "PORT CLOCKS: $missing of $drivers drivers without parasitics, besides $spare_outputs open spare outputs"
+if {$missing > 0.001 * $drivers} {
+  fail "$missing of $drivers drivers have no parasitics"
 }
 
 # CLOCKS
