@@ -3,17 +3,24 @@ Integration notes
 
 ``gmc_top`` is delivered to the chip as a hard block in two revisions, which
 share one RTL and one synthesized netlist. Revision B cedes the eastern 8% of
-revision A's width over the full height, and is placed and routed again. The
-ports and their behaviour are specified in :doc:`interface`. These notes give
-what the chip's top level needs to place, feed, clock, reset, time and test
-the block.
+revision A's width over the full height, and is placed and routed again. Its
+final netlist differs from revision A's only in cell sizes and buffers. The
+frozen check of the sign-off command holds every level of revision B to
+revision A's final layout, and passes at each of them in revision B's
+slack-only sign-off runs (run record Revision B held to revision A). The ports
+and their behaviour are specified in :doc:`interface`. These notes give what
+the chip's top level needs to place, feed, clock, reset, time and test the
+block.
 
-The block is not signed off. The slice passes its whole sign-off run, the hub
-and the top each have open items (see Open items and estimates), and
-revision B has had no whole run. Unless a table says otherwise, the figures
-come from the route-5 layouts (commit 79b30c2), which the hand-off views of
-both revisions were made from. Each table or sentence names the run or the
-make target behind its figures, and the final closure runs will replace them.
+The block is not signed off. The slice passes its whole sign-off run on the
+final layouts, the whole runs of the hub and the top have no result yet, and
+revision B has been through the frozen, electrical and slack checks only
+(see Open items and estimates). Unless a table says otherwise, the figures
+come from the final layouts, route-6 in the runs table: the partitions of
+commit 2d4b0bd and the tops of commit 08f4b26, which adds the ECO stage's
+hold margin. Each table or sentence names the run or the make target behind
+its figures. Where no run of the final layouts exists yet, the figure of an
+earlier layout stays, and its run is named.
 
 Outline
 -------
@@ -47,11 +54,13 @@ limits hold each level's die area to a goal, which the derivation in
      - 85.968 x 151.20
      - 12,998.4 of 13,060
 
-Revision A's areas are the ``die_area_um2`` of the whole sign-off runs
-signoff-top-A, signoff-slice-2 and signoff-hub-A, and the top's equals the
-outline of the LEF that ``make handoff`` writes. Revision B has no sign-off
-run yet, so its figures are the outlines of its route-5 layouts and of its
-LEF (``make handoff REVISION=B``).
+Revision A's areas are the ``die_area_um2`` of the sign-off runs
+signoff-top-slack-1 (placement check, layouts of 2d4b0bd),
+signoff-slice-final and signoff-hub-A (an earlier hub layout of the same
+outline), and the top's equals the outline of the LEF that ``make handoff``
+writes. Revision B's sign-off runs so far do not report the die area, so its
+figures are the outlines of its final layouts and of its LEF (``make handoff
+REVISION=B`` on the layouts of 2d4b0bd).
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
 
@@ -62,11 +71,52 @@ Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
   partitions start at 65% utilization instead of 60%.
 
 It keeps the die height, the band between the slice rows, the west edge and
-every pin but the east ones, which move west with the edge. The top's
-route-5 flow figures are +42.1 ps setup and +8.7 ps hold in revision B,
-against +26.6 ps and +1.8 ps in revision A. Its partitions read +10.7 ps
-(slice) and +19.5 ps (hub) of setup, against +14.8 ps and +5.8 ps in
-revision A (route-1).
+every pin but the east ones, which move west with the edge. A partition of
+revision B takes revision A's placement, stretched to its narrower die, and
+keeps revision A's scan chain order. Every level of both revisions has
+positive slack in these runs:
+
+.. list-table:: Worst slack in ps, setup at the slow corner and hold at the fast one
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - level
+     - revision A
+     - revision B
+     - run
+   * - ``gmc_slice``, flow
+     - +10.7, +13.3
+     - +1.7, +10.4
+     - ``make route-check``, route-6
+   * - ``gmc_dist``, flow
+     - +13.1, +14.8
+     - +8.7, +11.5
+     - ``make route-check``, route-6
+   * - ``gmc_top``, flow
+     - +28.1, +10.6
+     - +24.0, +11.2
+     - ``make route-check``, route-6
+   * - ``gmc_slice``, sign-off
+     - +16.2, +13.0
+     - +17.7, +6.2
+     - signoff-slice-final (A), slack-only run (B)
+   * - ``gmc_dist``, sign-off
+     - +19.9, +7.1
+     - +30.8, +10.5
+     - signoff-hub-A on an earlier hub layout (A), slack-only run (B)
+   * - ``gmc_top``, sign-off
+     - +29.8, +5.4
+     - +36.5, +3.7
+     - signoff-top-slack-2 (A), slack-only run on the top of 2d4b0bd (B)
+   * - register paths, flat across the levels
+     - +33.2, +11.3
+     - +22.9, +8.9
+     - ``make flat-timing`` on the flow's extraction, 2d4b0bd
+
+Revision B's slack-only runs made the frozen, electrical and slack checks of
+the sign-off command on the layouts of 2d4b0bd, before the top's ECO stage
+took its hold margin. The flat timing (:doc:`checks`, Flat timing) ran on the
+same layouts.
 
 Pins
 ----
@@ -74,9 +124,13 @@ Pins
 ``make handoff`` writes ``gmc_top.pins.csv`` beside the views of each
 revision, with the name, direction, edge, layer, centre and size of every
 signal pin in micrometres. The figures below are from the pin files of both
-revisions on the route-5 layouts. ``make handoff-check`` found both files
-equal but for the east edge's x coordinate, and no north, south or west pin in
-revision A's eastern strip (run record Hand-off views of the top).
+revisions that ``make handoff`` wrote on the layouts of 2d4b0bd, which list
+the same pins as those of the route-5 layouts. On the route-5 files, ``make
+handoff-check`` found both revisions equal but for the east edge's x
+coordinate, and no north, south or west pin in revision A's eastern strip
+(run record Hand-off views of the top). On the final layouts, the frozen
+check of revision B's top holds its pins and pin order to revision A's, with
+the 624 east pins excepted from pin shapes, and passes.
 
 .. list-table:: Signal pins, the same in both revisions
    :header-rows: 1
@@ -127,7 +181,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
 typical. Its mesh runs on M8 and M9 over the whole die, and the LEF gives
 every stripe of it as a pin. The chip connects on M9.
 
-.. list-table:: Supply pins in the LEF (``make handoff``, route-5)
+.. list-table:: Supply pins in the LEF (``make handoff`` on the layouts of 2d4b0bd)
    :header-rows: 1
    :widths: 12 16 16 14 21 21
 
@@ -152,18 +206,23 @@ every stripe of it as a pin. The chip connects on M9.
 
 Our IR checks feed the block at the points listed in
 ``signoff/gmc_top.sources.toml``, which ``scripts/power_sources.py``
-generates from the top's routed DEF. There is one point a rail every 40 um on
-the M9 stripe of that rail nearest a 40 um lattice, with the VSS points
-offset from the VDD points by 20 um in x and in y, as in a staggered bump
-field. The current file holds 104 points on each rail. The block's drop
+generates from the top's routed DEF (``signoff/gmc_top_b.sources.toml`` for
+revision B). It lays a field of positions 20 um apart over the whole die and
+gives VDD the even and VSS the odd ones, so each rail has one point every
+40 um on the M9 stripe of that rail nearest its lattice point, with the VSS
+points offset from the VDD points by 20 um in x and in y, as in a staggered
+bump field. Both lattices are centred on the die. Revision A has 126 points
+on ``VDD`` and 104 on ``VSS``, and revision B 108 and 96. The block's drop
 figures hold when the chip feeds its M9 at least this densely, and the drop
 above these points is the chip's own.
 
 Current is power over 0.7 V and flows in ``VDD`` and back in ``VSS`` alike.
 Full-load power is the ``power_mw`` of each level's whole sign-off run, with
-the SRAMs at their typical-only figures. Idle power is that of ``make
-idle-power`` (:doc:`checks`, Idle power), which measures standard cells only,
-on layouts routed before the top's last ECO.
+the SRAMs at their typical-only figures. Only the slice's comes from the
+final layouts so far. The hub's, the top's and the block's come from the
+earlier whole runs named below, on layouts before 2d4b0bd. Idle power is
+that of ``make idle-power`` (:doc:`checks`, Idle power), which measures
+standard cells only, on layouts routed before the route-5 top's last ECO.
 
 .. list-table:: Power and current a rail
    :header-rows: 1
@@ -173,22 +232,23 @@ on layouts routed before the top's last ECO.
      - power (mW)
      - current (mA)
      - run
-   * - each slice, full load, with its 10 SRAMs (89.85 mW)
-     - 114.12
-     - 163.0
-     - signoff-slice-2
+   * - each slice, full load, with its 10 SRAMs (89.86 mW)
+     - 114.51
+     - 163.6
+     - signoff-slice-final
    * - hub, full load
      - 47.16
      - 67.4
-     - signoff-hub-A
+     - signoff-hub-A, earlier layout
    * - top's own cells, full load
      - 18.50
      - 26.4
-     - signoff-top-A
+     - signoff-top-A, route-4 layout
    * - block, full load
      - 522.13
      - 745.9
-     - signoff-top-A, with the partitions' runs
+     - signoff-top-A, with the partitions' earlier runs (slice 114.12 mW
+       in signoff-slice-2)
    * - block, standard cells at full load
      - 168.22
      - 240.3
@@ -198,11 +258,12 @@ on layouts routed before the top's last ECO.
      - 22.2
      - ``make idle-power``
 
-At full load the 104 feed points of a rail carry 7.2 mA each on average. The
-idle figure leaves out the SRAMs, whose timing views give them no leakage,
-so the block's idle current is 22.2 mA plus the SRAMs' leakage, which is not
-known. While the block idles, the top's own registers and the clock root
-keep running and draw 12.69 of the 15.56 mW.
+At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
+7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
+timing views give them no leakage, so the block's idle current is 22.2 mA
+plus the SRAMs' leakage, which is not known. While the block idles, the
+top's own registers and the clock root keep running and draw 12.69 of the
+15.56 mW.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
@@ -220,28 +281,35 @@ above, and a partition at the M6 to M7 vias that the top places over it.
      - run
    * - top
      - 2% (14 mV)
-     - 10.66 mV (1.52%)
-     - 13.94 mV (1.99%)
-     - ``make top-ir`` on the route-5 top, with the powers above
+     - 8.92 mV (1.28%)
+     - 8.58 mV (1.23%)
+     - ``make top-ir`` on the route-5 top with the centred feed points and
+       the earlier full-load powers (run record Top IR drop, VDD against VSS)
    * - slice
      - 1% (7 mV)
-     - 5.77 mV (0.82%)
-     - 6.37 mV (0.91%)
-     - signoff-slice-2
+     - 4.57 mV (0.65%)
+     - 5.22 mV (0.75%)
+     - signoff-slice-final
    * - hub
      - 1% (7 mV)
      - 3.93 mV (0.56%)
      - 3.93 mV (0.56%)
-     - the hub's IR run at the via sites (run record First IR runs with the
-       plan's feed points)
+     - the hub's IR run at the via sites on an earlier layout (run record
+       First IR runs with the plan's feed points)
 
-The shares add to at most 2.90% (``VSS``, top and slice), within the 3%. The
-sign-off command's own IR check of the top reads 4.97% (``VDD``) and 4.83%
-(``VSS``) in signoff-top-A. It draws each partition's current at the middle of
-each of its M6 pins instead of over the top's via sites, so a slice's 163 mA
-climbs through a few of the top's M7 straps. That item stands in the pending
-list under a ``tool:`` reason, and ``make top-ir``, which spreads each
-partition's current over its via sites, stands in for it.
+The drops of the top and a partition add to at most 13.80 mV, 1.97%
+(``VSS``, top and slice), within the 3%. The top's figures rest on the
+route-5 layout and the earlier powers. Revision B's top, with revision A's
+partition powers on its own grid and feed points, reads 1.29% (``VDD``) and
+1.56% (``VSS``) in ``make top-ir REVISION=B``.
+
+The sign-off command's own IR check of the top reads 5.30% (``VDD``) and
+5.10% (``VSS``) on the route-5 layout with the centred feed points. It draws
+each partition's current at the middle of each of its M6 pins instead of over
+the top's via sites, so a slice's 163 mA climbs through a few of the top's M7
+straps. That item stands in the pending list under a ``tool:`` reason, and
+``make top-ir``, which spreads each partition's current over its via sites,
+stands in for it.
 
 Clocks
 ------
@@ -272,10 +340,10 @@ stops 65 or 66 cycles after its last work. The gates' test enable is
 clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
-gating checks in the route-5 layouts (``9_final_gating.rpt`` of the flow)
-have +92.9 to +121.0 ps of setup at the slow corner and +234.4 to +279.1 ps
-of hold at the fast corner in revision A, and +99.0 to +128.7 ps and +217.9 to
-+288.0 ps in revision B.
+gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
+08f4b26) have +68.2 to +98.9 ps of setup at the slow corner and +248.5 to
++286.9 ps of hold at the fast corner in revision A, and +60.9 to +94.5 ps and
++212.4 to +267.1 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -287,7 +355,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, route-5)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, 08f4b26)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -301,168 +369,169 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - fast max
    * - ``tri*``, ``sta*`` in
      - 282
-     - 519.5
-     - 535.3
-     - 538.3
-     - 316.0
-     - 323.9
-     - 325.8
+     - 498.5
+     - 501.2
+     - 517.8
+     - 303.6
+     - 307.3
+     - 326.5
    * - ``tri*``, ``sta*`` out
      - 1,602
-     - 502.1
-     - 513.3
-     - 536.5
-     - 300.8
-     - 309.5
-     - 325.3
-   * - ``umm*`` in
-     - 94
-     - 519.4
-     - 522.3
-     - 527.5
-     - 311.3
-     - 314.4
-     - 323.8
-   * - ``umm*`` out
-     - 534
-     - 503.3
-     - 506.7
-     - 525.2
-     - 301.3
-     - 303.3
-     - 316.5
-   * - ``fill_*``, ``miss_*`` in
-     - 276
-     - 509.1
-     - 515.8
-     - 527.7
-     - 304.5
-     - 311.4
-     - 324.0
-   * - ``fill_*``, ``miss_*`` out
-     - 44
-     - 511.0
-     - 517.2
-     - 519.7
-     - 305.2
-     - 310.6
-     - 312.3
-   * - every ``clk`` port register
-     - 2,830
-     - 502.1
-     - 514.9
-     - 538.3
-     - 300.8
-     - 310.2
-     - 325.8
-   * - ``reg_*`` in, ``reg_clk``
-     - 27
-     - 96.7
-     - 97.0
-     - 97.3
-     - 58.4
-     - 59.1
-     - 59.3
-   * - ``reg_*`` out, ``reg_clk``
-     - 33
-     - 95.5
-     - 96.7
-     - 97.4
-     - 57.9
-     - 58.8
-     - 59.4
-
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, route-5)
-   :header-rows: 1
-   :widths: 24 10 11 11 11 11 11 11
-
-   * - ports
-     - registers
-     - slow min
-     - slow mean
-     - slow max
-     - fast min
-     - fast mean
-     - fast max
-   * - ``tri*``, ``sta*`` in
-     - 282
-     - 515.9
-     - 524.4
-     - 530.4
-     - 308.4
-     - 317.0
-     - 321.6
-   * - ``tri*``, ``sta*`` out
-     - 1,602
-     - 523.6
-     - 542.3
-     - 547.2
-     - 314.7
-     - 324.6
-     - 329.7
-   * - ``umm*`` in
-     - 94
-     - 516.0
-     - 524.5
-     - 527.4
-     - 312.3
-     - 320.7
-     - 323.4
-   * - ``umm*`` out
-     - 534
-     - 526.1
-     - 537.8
-     - 546.7
-     - 315.2
-     - 320.7
-     - 329.0
-   * - ``fill_*``, ``miss_*`` in
-     - 276
-     - 515.7
-     - 518.8
-     - 532.5
-     - 304.5
-     - 309.3
-     - 322.9
-   * - ``fill_*``, ``miss_*`` out
-     - 44
-     - 518.5
-     - 521.2
-     - 528.3
+     - 474.1
+     - 483.1
+     - 502.8
+     - 286.9
+     - 294.6
      - 311.2
-     - 313.7
-     - 315.6
+   * - ``umm*`` in
+     - 94
+     - 494.3
+     - 501.6
+     - 517.7
+     - 302.3
+     - 308.6
+     - 326.4
+   * - ``umm*`` out
+     - 534
+     - 472.2
+     - 478.0
+     - 504.9
+     - 284.7
+     - 290.4
+     - 312.1
+   * - ``fill_*``, ``miss_*`` in
+     - 276
+     - 488.2
+     - 499.7
+     - 517.8
+     - 295.0
+     - 307.2
+     - 326.4
+   * - ``fill_*``, ``miss_*`` out
+     - 44
+     - 491.4
+     - 494.1
+     - 504.5
+     - 299.3
+     - 302.2
+     - 313.3
    * - every ``clk`` port register
      - 2,830
-     - 515.7
-     - 536.5
-     - 547.2
-     - 304.5
-     - 321.3
-     - 329.7
+     - 472.2
+     - 486.3
+     - 517.8
+     - 284.7
+     - 296.9
+     - 326.5
    * - ``reg_*`` in, ``reg_clk``
      - 27
-     - 90.9
-     - 92.1
-     - 92.8
-     - 54.7
-     - 56.3
-     - 57.0
+     - 95.7
+     - 96.8
+     - 97.6
+     - 57.5
+     - 58.6
+     - 59.4
    * - ``reg_*`` out, ``reg_clk``
      - 33
-     - 91.3
-     - 92.3
+     - 95.6
+     - 96.7
+     - 97.8
+     - 57.5
+     - 58.6
+     - 59.6
+
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, 08f4b26)
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 11 11
+
+   * - ports
+     - registers
+     - slow min
+     - slow mean
+     - slow max
+     - fast min
+     - fast mean
+     - fast max
+   * - ``tri*``, ``sta*`` in
+     - 282
+     - 494.6
+     - 500.5
+     - 532.4
+     - 295.1
+     - 302.3
+     - 321.0
+   * - ``tri*``, ``sta*`` out
+     - 1,602
+     - 494.5
+     - 533.1
+     - 543.8
+     - 296.4
+     - 317.1
+     - 327.8
+   * - ``umm*`` in
+     - 94
+     - 502.3
+     - 518.5
+     - 529.2
+     - 295.1
+     - 307.3
+     - 321.0
+   * - ``umm*`` out
+     - 534
+     - 520.0
+     - 527.0
+     - 538.1
+     - 307.2
+     - 312.3
+     - 321.8
+   * - ``fill_*``, ``miss_*`` in
+     - 276
+     - 502.2
+     - 518.5
+     - 529.8
+     - 295.0
+     - 306.6
+     - 321.0
+   * - ``fill_*``, ``miss_*`` out
+     - 44
+     - 517.1
+     - 520.4
+     - 521.3
+     - 300.3
+     - 304.0
+     - 311.4
+   * - every ``clk`` port register
+     - 2,830
+     - 494.5
+     - 526.6
+     - 543.8
+     - 295.0
+     - 313.2
+     - 327.8
+   * - ``reg_*`` in, ``reg_clk``
+     - 27
+     - 92.8
+     - 94.6
+     - 95.4
+     - 55.8
+     - 57.5
+     - 58.0
+   * - ``reg_*`` out, ``reg_clk``
+     - 33
      - 93.2
-     - 55.0
-     - 56.5
-     - 57.3
+     - 94.3
+     - 95.4
+     - 56.2
+     - 57.4
+     - 58.0
 
 The chip's tree should be balanced to the mean of every port register of a
-clock. On ``clk`` that is 514.9 ps (A) and 536.5 ps (B) at the slow corner,
-and every port register lies within 23.4 ps (A) and 20.8 ps (B) of it at that
-corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views give the
-clock pin a tree path of 480.6 to 543.1 ps to the port registers at the slow
-corner of A (run record Hand-off views of the top).
+clock. On ``clk`` that is 486.3 ps (A) and 526.6 ps (B) at the slow corner,
+and every port register lies within 31.5 ps (A) and 32.1 ps (B) of it at that
+corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of the
+route-5 layout give the clock pin a tree path of 480.6 to 543.1 ps to the
+port registers at the slow corner of A (run record Hand-off views of the
+top). That comparison has not been made again on the final layouts.
 
 ``make port-clocks-bad`` runs the measurement without the parasitics of
 ``u_slice2``, and it fails, as it must. Each corner takes about 20 seconds
@@ -521,11 +590,14 @@ reference register at each corner.
 
 The block's share is what is left of the cycle after the budget and 25 ps of
 setup uncertainty. The slacks below are the worst of any path that starts at
-an input or ends at an output of the group, in the sign-off run
-signoff-top-eco (revision A on its route-5 layout, slack and electrical
-checks only), setup at the slow corner and hold at the fast one.
+an input or ends at an output of the group, setup at the slow corner and hold
+at the fast one. Revision A's come from the sign-off run signoff-top-slack-2
+(its top of 08f4b26, slack and electrical checks only), and revision B's from
+the slack-only run of its top of 2d4b0bd, before the ECO stage's hold margin.
+An input's figure is read from the worst path of each register that the
+input reaches, as the sign-off command reports it.
 
-.. list-table:: Port budgets and their use, revision A (signoff-top-eco)
+.. list-table:: Port budgets and their use, revision A (signoff-top-slack-2)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -540,40 +612,86 @@ checks only), setup at the slow corner and hold at the fast one.
    * - ``tri*``, ``sta*``
      - 375
      - 433
-     - 423.3
-     - 322.1
-     - +9.7, +110.9
-     - +7.2
-     - +80.7
+     - 400.7
+     - 307.2
+     - +32.3, +125.8
+     - +6.9
+     - +81.5
    * - ``umm*``
      - 300
      - 508
-     - 374.5
-     - 386.9
-     - +133.5, +121.1
-     - +26.6
-     - +110.5
+     - 384.7
+     - 402.6
+     - +123.3, +105.4
+     - +31.9
+     - +102.9
    * - ``fill_*``, ``miss_*``
      - 455
      - 353
-     - 327.4
-     - 259.3
-     - +25.6, +93.7
-     - +10.4
-     - +66.3
+     - 323.2
+     - 273.0
+     - +29.8, +80.0
+     - +5.4
+     - +65.5
    * - ``reg_*`` on ``reg_clk``
      - 4,000
      - 5,975
-     - 697.0
-     - 273.1
-     - +5,278.0, +5,701.9
-     - +13.7
-     - +62.0
+     - 680.7
+     - 277.4
+     - +5,294.3, +5,697.6
+     - +17.2
+     - +62.7
 
-The tightest input is ``tri0_req_valid`` at setup and ``sta0_req_valid`` at
-hold, both into the north port input registers, and the tightest output is
-``miss_addr``. Revision B has no sign-off run, so its use of the budgets is
-not measured yet.
+.. list-table:: Port budgets and their use, revision B (slack-only run of revision B's top)
+   :header-rows: 1
+   :widths: 20 11 11 12 12 12 11 11
+
+   * - ports
+     - budget (ps)
+     - share (ps)
+     - used, in (ps)
+     - used, out (ps)
+     - setup slack, in, out (ps)
+     - hold slack, in (ps)
+     - hold slack, out (ps)
+   * - ``tri*``, ``sta*``
+     - 375
+     - 433
+     - 394.1
+     - 321.0
+     - +38.9, +112.0
+     - +3.7
+     - +90.9
+   * - ``umm*``
+     - 300
+     - 508
+     - 369.1
+     - 420.5
+     - +138.9, +87.5
+     - +16.4
+     - +124.3
+   * - ``fill_*``, ``miss_*``
+     - 455
+     - 353
+     - 316.5
+     - 261.8
+     - +36.5, +91.2
+     - +9.8
+     - +67.8
+   * - ``reg_*`` on ``reg_clk``
+     - 4,000
+     - 5,975
+     - 666.8
+     - 290.9
+     - +5,308.2, +5,684.1
+     - +17.3
+     - +62.2
+
+The tightest input at setup is ``miss_ready`` in both revisions, into the
+clock-gating logic (``u_clock_gating.slice_hold``). At hold it is
+``fill_tag[2]`` into the fill receiver in revision A and ``sta0_req_valid``
+into the north port input registers in revision B. The tightest output at
+setup is ``miss_tag`` in revision A and ``miss_addr`` in revision B.
 
 Scan
 ----
@@ -586,7 +704,7 @@ root gate open. Both are low in functional operation. The scan ports have
 4 ns budgets on a 10 ns clock in shift mode, and carry no data in functional
 mode.
 
-.. list-table:: Chains (``scan_chains.rpt`` of each level in the route-5 flow, both revisions)
+.. list-table:: Chains (``scan_chains.rpt`` of each level in the final flow, both revisions)
    :header-rows: 1
    :widths: 22 22 12 14 30
 
@@ -618,10 +736,15 @@ mode.
 
 A full load takes 1,478 shift cycles, 14.8 us at 100 MHz. ``SDFH`` flops
 shift their value inverted, so a chain of odd length delivers its input
-inverted. ``make scan-check`` shifts random data through all 45 chains of
-each revision's netlists, with both partitions' chains behind the top's
-ports, and passes in both revisions (:doc:`scan`, Results). Capture and fault
-coverage are not measured.
+inverted. Revision B's chains hold the same flops in the same order as
+revision A's, at every level, because revision B stitches in revision A's
+order and stops if a chain would differ. The top of revision B keeps a
+placement of its own, so its own chains take 30.5 mm of wire against 10.0 mm
+in revision A, and the shift mode still meets setup and hold in revision B's
+slack-only run. ``make scan-check`` shifts random data through all 45 chains
+of each revision's netlists, with both partitions' chains behind the top's
+ports, and passes in both revisions on the layouts of 2d4b0bd (:doc:`scan`,
+Results). Capture and fault coverage are not measured.
 
 Spare cells
 -----------
@@ -632,9 +755,11 @@ AO22, a scan flop on ``clk`` and two tie cells) that
 over each of the top's fenced regions. A late logic fix can use them by a
 change of the metal layers inside the block alone, which leaves its outline,
 pins and supply stripes as they are. :doc:`floorplan`, Spare cells, gives the
-cells of a group and the counts of one flow run: 43 groups in each slice, 60
-in the hub and 14 in the top in revision A (2,460 cells), and 41, 60 and 14
-in revision B (2,380 cells). The route-5 layouts carry no spare cells yet.
+cells of a group and their counts. The final layouts carry 43 groups in each
+slice, 60 in the hub and 14 in the top in revision A (2,460 cells), and 41,
+60 and 14 in revision B (2,380 cells), as ``spares.rpt`` of each level's
+flow lists them. The route-5 and earlier layouts, from which some figures
+above still come, carry none.
 
 Hand-off
 --------
@@ -724,12 +849,14 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off. The slice passes its whole run
-(signoff-slice-2). The hub's whole run fails, and the top's first whole run
-(signoff-top-A, on the route-4 layout) failed four checks that are fixed
-since. The route-5 top passed the slack and electrical checks
-(signoff-top-eco) but has had no whole run, and revision B has had none at
-any level. These rows stand in the pending list:
+The block is not signed off. On the final layouts the slice passes its whole
+run (signoff-slice-final). The hub's first whole run there
+(signoff-hub-final-1) passed its RTL comparison, but failed that check because
+the pending list still held a row for it, and was stopped. The row is gone,
+and the hub's next whole run and the top's have no result yet. The top of
+08f4b26 passes the slack and electrical checks (signoff-top-slack-2). Revision
+B passes the frozen, electrical and slack checks at every level on the layouts
+of 2d4b0bd and has had no whole run. These rows stand in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -737,15 +864,6 @@ any level. These rows stand in the pending list:
 
    * - row
      - what stays open
-   * - ``gmc_top:levels``
-     - The top's levels check needs a passing whole run of every partition,
-       and the hub's fails on its RTL comparison.
-   * - ``gmc_dist:rtl``
-     - The sign-off RTL comparison leaves the hub's queue counters and the
-       allocators' last-grant masks unpaired and fails. The proof of the
-       final netlist against the RTL, the equivalence check against the
-       synthesized netlist and every gate-level test pass. The cause is not
-       found.
    * - ``outline_revision_b``
      - Revision B is 1.47:1. The specification asks for 1.6:1 and also for
        the same height with 8% of the width ceded, which cannot both hold.
@@ -755,8 +873,13 @@ any level. These rows stand in the pending list:
        outline.
    * - ``gmc_top:ir``
      - ``tool:`` the sign-off IR check cannot spread a partition's current
-       over the top's via sites and reads 4.97% and 4.83%. Our own check,
-       ``make top-ir``, stands in for it (1.52% and 1.99% of the top's 2%).
+       over the top's via sites and reads 5.30% and 5.10% on the route-5
+       layout. Our own check, ``make top-ir``, stands in for it (1.28% and
+       1.23% of the top's 2%).
+   * - ``gmc_top_b:ir``
+     - ``tool:`` the same for revision B's top. ``make top-ir REVISION=B``
+       stands in for it (1.29% and 1.56%, with revision A's partition
+       powers).
 
 These figures rest on estimates or were not measured:
 
@@ -775,13 +898,24 @@ These figures rest on estimates or were not measured:
   budgets, paths between the two clocks and paths from the resets are not
   in them.
 * The idle power comes from levels routed at different times, before the
-  top's last ECO, and revision B's is not measured. The top's own
-  full-load power is that of signoff-top-A, on the route-4 layout.
+  route-5 top's last ECO, and revision B's is not measured. The hub's
+  full-load power and IR drop come from earlier hub layouts (signoff-hub-A
+  and the run record First IR runs with the plan's feed points), the top's
+  own full-load power from signoff-top-A on the route-4 layout, and the
+  top's IR figures from the route-5 layout with those powers. The whole runs
+  of the hub and the top on the final layouts will replace them.
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.
-* The use of the port budgets is measured for revision A only.
+* Revision B's use of the port budgets and its top's sign-off slacks come
+  from its top of 2d4b0bd, before the ECO stage's hold margin, which moved
+  the top's fast hold in the flow's report from +7.0 ps to +11.2 ps.
 * No DRC of the GDS and no trial route of the LEF at a chip level have been
   run, and the LEF's pin shapes have not been compared with the GDS.
-* The route-5 layouts carry no spare cells. The layouts that add them will
-  change the figures above a little, and their runs will replace them.
+* The GDS reaches 23 nm past the die at the south and north edges in both
+  revisions (y = -0.023 to 325.103 um), while the LEF gives the die itself
+  (``make handoff`` on the layouts of 2d4b0bd). The route-5 GDS of revision
+  A reached 40 nm below the die.
+* The hand-off views were written from the tops of 2d4b0bd, and ``make
+  handoff-check`` has not been run on them. Its figures above are from the
+  route-5 views.

@@ -1,0 +1,56 @@
+Whole sign-off runs on the final layouts
+========================================
+
+Each level went through a whole run of the sign-off command with
+``--record``, one run at a time and partitions first, on the layouts of
+commit 2d4b0bd (the partitions of both revisions) and 08f4b26 (the tops,
+after the ECO stage's hold margin). Each run's figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - rev
+     - verdict
+     - setup / hold (ps)
+     - failed checks
+     - time
+   * - signoff-slice-final
+     - ``gmc_slice``
+     - A
+     - PASS
+     - +16.2 / +13.0
+     - none
+     - 45 min, six cores
+   * - signoff-hub-final-1
+     - ``gmc_dist``
+     - A
+     - stopped
+     - -
+     - rtl, on the pending row only
+     - 42 min
+
+Slice
+-----
+
+Every check passed: mutants 96.7% and 75.0% in control, coverage 100% of
+lines and branches, 24 of 24 gate-level tests, the RTL comparison, DRC on
+sampled windows (0 violations), LVS by tracing, IR drop 0.75% with the feed
+points at the top's M7 via sites, and clock skew 19.5 ps with 8.7 ps at the
+port registers.
+
+Hub
+---
+
+The first hub run reads the pending list when it starts. The row for the
+hub's RTL comparison, which the order-matrix fix had made unnecessary, was
+still there, so the comparison passed but the run failed on the row:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 1941 s
+     fail pending/*: nothing fails under the pending row gmc_dist:rtl: remove the row
+
+The run was stopped there and started again once the row was gone.
