@@ -575,3 +575,15 @@ in the last column.
      - -
      - -
      - ``signoff-final.rst``
+   * - signoff-hub-final-2
+     - 2d4b0bd
+     - gmc_dist
+     - A
+     - sign-off (PASS)
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``signoff-final.rst``

@@ -31,6 +31,13 @@ after the ECO stage's hold margin). Each run's figures are in
      - -
      - rtl, on the pending row only
      - 42 min
+   * - signoff-hub-final-2
+     - ``gmc_dist``
+     - A
+     - PASS
+     - +31.2 / +12.6
+     - none
+     - 89 min, six cores
 
 Slice
 -----
@@ -54,3 +61,9 @@ still there, so the comparison passed but the run failed on the row:
      fail pending/*: nothing fails under the pending row gmc_dist:rtl: remove the row
 
 The run was stopped there and started again once the row was gone.
+
+The second run passed every check: the RTL comparison (6 of 6 items, 1,450 s),
+mutants 100% and 95.0% in control, coverage 100%, 24 of 24 gate-level
+tests, DRC on sampled windows, IR drop 0.59% and clock skew 18.1 ps with
+11.8 ps at the port registers. Its timing audit of the constraints, one
+mode and corner a job, took most of the 89 minutes.

@@ -7,18 +7,18 @@ gmc_dist,bench_idle_start_ns,277.3
 gmc_dist,bench_requests_per_cycle,4.95
 gmc_dist,bench_workload_end_ns,6741.6
 gmc_dist,bench_workload_start_ns,3405.6
-gmc_dist,cell_area_um2,9303.8
+gmc_dist,cell_area_um2,9458.86
 gmc_dist,core_area_um2,13716.2
 gmc_dist,die_area_um2,13978.1
 gmc_dist,excepted_endpoints,0
 gmc_dist,exceptions,4
-gmc_dist,hold_slack_ns,0.007081
+gmc_dist,hold_slack_ns,0.012572
 gmc_dist,period_ns,0.833
-gmc_dist,power_mw,47.1632
-gmc_dist,setup_slack_ns,0.019851
+gmc_dist,power_mw,47.7438
+gmc_dist,setup_slack_ns,0.031161
 gmc_dist,synth_cells,49917
 gmc_dist,timed_endpoints,52394
-gmc_dist,wire_length_um,674861
+gmc_dist,wire_length_um,670912
 gmc_slice,bench_cycles,8119
 gmc_slice,bench_hit_latency_cycles,11
 gmc_slice,bench_idle_end_ns,610.9

@@ -22,71 +22,77 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**The design is not signed off.** Every level of both revisions is routed
-and streamed, and every level of revision A has been through a whole run of
-the sign-off command. The slice passes (`SIGNOFF PASS gmc_slice`). The hub
-and the top do not, and each open item stands in `signoff/pending`.
+**The design is not signed off as a whole.** Every level of both revisions
+is routed and streamed from the layouts of one commit (2d4b0bd, and 08f4b26
+for the tops' ECO margin). In whole runs of the sign-off command, revision
+A's slice and hub pass (`SIGNOFF PASS gmc_slice`, `SIGNOFF PASS gmc_dist`).
+The top and revision B have not had whole runs on these layouts yet. The
+results are in the table below and in `runs/signoff-final.rst`, and each
+open item stands in `signoff/pending`.
 
-The RTL is frozen at commit 1cc17f9. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 1cc17f9. One change followed, with the failing
+sign-off report as its reason: the hub's order matrix keeps its pair flops
+in generate scopes (81394e9, `runs/hub-rtl-compare.rst`). Both revisions
+were rebuilt from it. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.rst` and the project checks in
-`doc/checks.rst`, at the commit given. Slacks are at the SS corner (0.63 V,
-100 C) for setup and FF for hold, with 5% OCV and the specification's
-uncertainty, from the flow's timing of the extracted layout. They are
-estimates because the SRAMs have only typical timing views.
+`doc/checks.rst`, at the commit given. Sign-off slacks are at the SS corner
+(0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
+specification's uncertainty. They are estimates because the SRAMs have only
+typical timing views.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, routed (rev A) | 0.833 ns at SS | setup WNS: slice +14.8 ps, dist +5.8 ps, top +26.6 ps | route-1 2959ae4, route-5 79b30c2 |
-| core clock, routed (rev B) | 0.833 ns at SS | setup WNS: slice +10.7 ps, dist +19.5 ps, top +42.1 ps | route-1, route-5 |
-| core clock, sign-off | no negative slack | slice +19.8 ps setup, +13.2 ps hold (pass); hub +19.9 ps, +7.1 ps; top +9.7 ps, +7.2 ps | signoff-slice-2, signoff-hub-A, signoff-top-eco |
-| hold, routed | no negative slack | worst +1.8 ps (top A, FF) | route-5 |
-| root-gate gating check | no negative slack | +92.8 ps setup (SS), +234.4 ps hold (FF), top A | route-5 |
-| router violations, overflow | none | 0 and 0 at every level of both revisions | route-1, route-5 |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | bench run workload, 1b98dc9 |
-| hit latency | <= 11 cycles | 11 | bench run latency, 1b98dc9 |
-| hit latency from idle | <= 12 cycles | 11 | bench run latency, 1b98dc9 |
-| coverage, all bench runs | >= 90% of lines and branches | 100% of 1,122 lines and 418 branches, six points excluded with reasons | sign-off coverage, 8c520c2 |
-| mutants | 85% caught, 70% in control | slice: both bars met; hub 30 of 30, 19 of 20; top 26 of 30, 17 of 20 | signoff-slice-2, `runs/bench-mutants.rst` (1169962), signoff-top-A |
-| SLVT share | <= 25% of cells | 6.60% of 265,450 cells (rev A), 7.42% of 266,411 (rev B) | `make vt-share`, 79b30c2 |
-| idle power | <= 15% of full load | 9.2% (15.56 of 168.22 mW), on the layouts before the top's ECO stage | `make idle-power`, doc/checks.rst |
-| flat timing across the levels | no negative slack | register paths: +35.3 ps setup, +10.7 ps hold; all paths +31.5 ps, +3.6 ps | `make flat-timing` on route-5, doc/checks.rst |
-| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 (rev A); 1.47:1 (rev B, open) | floorplan check |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, dist 59.8% (rev A); 64.8%, 64.4% (rev B) | place-2 |
-| plain channels | <= 12 um | 11.50 to 11.52 um | floorplan check |
-| pin edges | N, E, S, W as specified | floorplan check passes in both revisions | floorplan check |
-| layers | partitions M1-M6, top M1-M7, power M8-M9 | set in the flow; sign-off's routing check passes on the partitions | signoff-slice-2 |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.91%, hub 0.56%, fed at the top's M7 via sites | `runs/ir-first.rst` |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check (`make top-ir`); the sign-off check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | `runs/top-ir-grid.rst`, route-5 layouts |
+| target | specification | revision A | revision B | run, commit |
+|---|---|---|---|---|
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (whole run, PASS); hub +31.2, +12.6 (whole run, PASS); top +29.8, +5.4 (slack only) | slice +17.7, +6.2; hub +30.8, +10.5; top +36.5, +3.7 (slack only) | signoff-slice-final, signoff-hub-final-2, signoff-top-slack-2, `--only slack` runs of B, 2d4b0bd |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +28.1 | slice +1.7, hub +8.7, top +24.0 | route-6 |
+| hold, routed | no negative slack | worst +10.6 ps (top, FF) | worst +10.4 ps (slice, FF) | route-6 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | route-6 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice 2 of 2, hub 2 of 2, top 5 of 5 items pass | `--only` runs, 2d4b0bd |
+| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | signoff-slice-final |
+| hit latency | <= 11 cycles | 11 | the same RTL | signoff-slice-final |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | signoff-slice-final |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-slice-final |
+| mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | signoff-slice-final, signoff-hub-final-2 |
+| SLVT share | <= 25% of cells | 6.76% of 268,695 cells | 6.87% of 261,822 | `make vt-share`, 2d4b0bd |
+| idle power | <= 15% of full load | partitions' standard cells: slice 2.6%, hub 0.7% of their load (the block's share waits on the top's run) | not run | `make idle-power --levels` of the partitions, 2d4b0bd |
+| flat timing across the levels | no negative slack | register paths +33.2 ps setup, +11.3 ps hold | +22.9 ps, +8.9 ps | `make flat-timing` on the flow's extraction, 2d4b0bd |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
+| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, 2d4b0bd |
+| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, 2d4b0bd |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, 2d4b0bd |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | not run | signoff-slice-final, signoff-hub-final-2 |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check; sign-off's check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | not run | `runs/top-ir-grid.rst`, route-5 layouts |
+| spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
-and removes 8% of the width, which leaves 1.47:1. This is listed as open.
+and removes 8% of the width, which leaves 1.47:1. The Revision B section
+governs, and the aspect is listed as open.
 
 ## Open items
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The hub's whole run caught 13 of 20 control mutants (bar 14). A mutants
-  run on the newer bench caught 30 of 30 and 19 of 20, which a whole run
-  has yet to confirm.
-- The top's first whole run failed four checks that are fixed since
-  (unread register bits, an unused crossing entry, three unbuffered ports
-  and a 0.8 ps setup miss), and the levels check, which needs every
-  partition to pass. The top has not had a second whole run.
-- The hub's RTL comparison leaves its queue counters and the allocators'
-  last-grant masks unpaired and fails, although the netlist is proved equal
-  to the RTL by the equivalence tool and passes every gate-level test. The
-  cause is not yet found.
+- The top of revision A had its whole run started on the final layout when
+  this was written; its slack-only run passes (+29.8 ps, +5.4 ps). The three
+  levels of revision B have had slack, electrical and frozen checks only,
+  which pass, and no whole run.
+- The idle power of the block and the top's own IR check wait on the top's
+  whole run, which gives the top's power.
 - The sign-off IR check cannot draw a hardened partition's current where
   the top feeds it, so the project's own check `make top-ir` stands in for
-  the top's share. It passes with 0.06 mV to spare on VSS.
+  the top's share (`runs/top-ir-grid.rst`).
 - Revision B's outline is 1.47:1, which the specification's two rules for it
-  make unavoidable. Revision B has no sign-off configuration yet.
+  make unavoidable.
 - The SRAMs have only typical timing and power views, so every slack and
   drop through them is an estimate.
+- The top's Liberty views read the register port's input setup up to
+  15.5 ps more optimistic than flat timing (`runs/handoff-views.rst`).
 
 ## Layout of the repository
 
@@ -94,7 +100,7 @@ and removes 8% of the width, which leaves 1.47:1. This is listed as open.
 |---|---|
 | `rtl/` | the RTL, one module per file; `gmc_pkg.sv` holds the sizes |
 | `sim/` | behavioural models of the two SRAMs and of the clock-gate cell |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (fourteen runs) |
 | `model/` | the reference model and the Murphi protocol models (`make model`) |
 | `tests/cases/` | directed cases that the reference model writes |
 | `constraints/` | SDC for each level in functional and scan-shift mode |
@@ -116,7 +122,7 @@ of one of its inputs changes, so touching a file redoes nothing.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the checks that CI runs on every landing |
-| `make bench` | all twelve bench runs in Verilator |
+| `make bench` | all fourteen bench runs in Verilator |
 | `make synth` | synthesis of every level |
 | `make gmc_top-gds` | every level through routing to GDS (`REVISION=B` for revision B) |
 | `make signoff` | both revisions rebuilt, the sign-off command on every level, and the project's own checks |
@@ -125,12 +131,19 @@ of one of its inputs changes, so touching a file redoes nothing.
 | `make scan-check` | the scan shift check through every chain |
 | `make model` | the Murphi models (outside CI) |
 | `make top-ir` | the top's own IR check, with each partition's current at the top's via sites |
+| `make checks` | the project's own checks of one revision (`REVISION=B` for revision B) |
+| `make handoff` | the top's hand-off views of one revision; `make handoff-check` compares them |
+| `make port-clocks` | the clock arrival at the top's port registers, timed flat across the levels |
+| `make doc-pictures` | the pictures of the routed slice, hub and revision B's top in `doc/` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top
-(and lock and design on the partitions), checks that a stage is redone only
-when its inputs change, takes every level of both revisions at full size
-through detailed routing to GDS, fails on negative slack or a router
-violation that `signoff/pending` does not list, proves each final netlist
-equal to the RTL, runs `signoff run --early` on each placed level, the
-floorplan check of both revisions, the scan shift check through every chain
-and the SLVT share. It ends with a line of passed and failed steps.
+(and lock and design on the partitions) in the background from its first
+step, checks that a stage is redone only when its inputs change, takes every
+level of both revisions at full size through detailed routing to GDS, fails
+on negative slack or a router violation that `signoff/pending` does not
+list, proves each final netlist equal to the RTL, runs `signoff run --early`
+on each placed level, the floorplan check of both revisions and its bad
+case, the scan shift check through every chain and the SLVT share. It ends
+with a line of passed and failed steps. In a fresh clone with an empty HOME
+it took 57 minutes, nearly all of them the function check of the top, which
+the flow runs beside (`runs/ci-fresh.rst`).
