@@ -12,8 +12,8 @@ and their behaviour are specified in :doc:`interface`. These notes give what
 the chip's top level needs to place, feed, clock, reset, time and test the
 block.
 
-The block is not signed off. The slice passes its whole sign-off run on the
-final layouts, the whole runs of the hub and the top have no result yet, and
+The block is not signed off. The slice and the hub pass their whole sign-off
+runs on the final layouts, the top's whole run has no result yet, and
 revision B has been through the frozen, electrical and slack checks only
 (see Open items and estimates). Unless a table says otherwise, the figures
 come from the final layouts, route-6 in the runs table: the partitions of
@@ -101,9 +101,9 @@ positive slack in these runs:
      - +17.7, +6.2
      - signoff-slice-final (A), slack-only run (B)
    * - ``gmc_dist``, sign-off
-     - +19.9, +7.1
+     - +31.2, +12.6
      - +30.8, +10.5
-     - signoff-hub-A on an earlier hub layout (A), slack-only run (B)
+     - signoff-hub-final-2 (A), slack-only run (B)
    * - ``gmc_top``, sign-off
      - +29.8, +5.4
      - +36.5, +3.7
@@ -237,9 +237,9 @@ standard cells only, on layouts routed before the route-5 top's last ECO.
      - 163.6
      - signoff-slice-final
    * - hub, full load
-     - 47.16
-     - 67.4
-     - signoff-hub-A, earlier layout
+     - 47.74
+     - 68.2
+     - signoff-hub-final-2
    * - top's own cells, full load
      - 18.50
      - 26.4
@@ -849,11 +849,11 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off. On the final layouts the slice passes its whole
-run (signoff-slice-final). The hub's first whole run there
-(signoff-hub-final-1) passed its RTL comparison, but failed that check because
-the pending list still held a row for it, and was stopped. The row is gone,
-and the hub's next whole run and the top's have no result yet. The top of
+The block is not signed off. On the final layouts the slice and the hub pass
+their whole runs (signoff-slice-final, signoff-hub-final-2). The hub's first
+whole run there (signoff-hub-final-1) passed its RTL comparison, but failed
+that check because the pending list still held a row for it, and was
+stopped. The top's whole run has no result yet. The top of
 08f4b26 passes the slack and electrical checks (signoff-top-slack-2). Revision
 B passes the frozen, electrical and slack checks at every level on the layouts
 of 2d4b0bd and has had no whole run. These rows stand in the pending list:
