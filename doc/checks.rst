@@ -11,6 +11,13 @@ go to ``build/checks/`` (``CHECKS_DIR``). A check that cannot find or read its i
 and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
 
+Unless a result names another run, the results below come from the final
+layouts, route-6 in the runs table: the partitions of commit 2d4b0bd and the
+tops of commit 08f4b26, which adds the ECO stage's hold margin. Some checks
+ran before that ECO, on the tops of 2d4b0bd, and say so. Where no run of the
+final layouts exists yet, the figure of an earlier layout stays with its run
+named.
+
 Every target runs on revision A by default and on revision B with
 ``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
 check. Revision B's results go beside revision A's under names that end in
@@ -69,8 +76,10 @@ declares three components and lists two::
    scripts/vt_share.py --flow tests/cases/vt_share_over
    scripts/vt_share.py --flow tests/cases/vt_share_unread
 
-Results of ``make vt-share`` and ``make vt-share REVISION=B`` on the routed
-DEFs of every level, as they stood at 21:03:
+The spare cells are RVT and count like any other cell.
+
+Results of ``make vt-share`` and ``make vt-share REVISION=B`` on the final
+DEFs of every level (partitions of 2d4b0bd, tops of 08f4b26):
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +91,21 @@ DEFs of every level, as they stood at 21:03:
      - RVT
      - result
    * - A
-     - 264,738
-     - 6.44%
-     - 9.44%
-     - 84.13%
+     - 269,346
+     - 6.74%
+     - 9.69%
+     - 83.57%
      - pass
    * - B
-     - 266,411
-     - 7.42%
-     - 9.35%
-     - 83.23%
+     - 262,218
+     - 6.86%
+     - 9.90%
+     - 83.24%
      - pass
+
+On the tops of 2d4b0bd, before the ECO stage's hold margin added 651 cells
+to revision A's top and 396 to revision B's, the same targets read 6.76% of
+268,695 cells and 6.87% of 261,822.
 
 Idle power
 ----------
@@ -117,9 +130,9 @@ and the hub. A partition's run measures the copy that its design file names
 The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
-Each power run takes 12 to 17 minutes. Results of the power runs on the
-routed levels (the hub as routed at 11:16, the slice at 11:55 and the top at
-12:34), gathered by ``scripts/idle_power.py --reuse``:
+Each power run takes 12 to 17 minutes. On the final layouts only revision
+A's partitions have been measured so far. Results of ``make idle-power`` on
+the partitions of 2d4b0bd:
 
 .. list-table::
    :header-rows: 1
@@ -131,39 +144,45 @@ routed levels (the hub as routed at 11:16, the slice at 11:55 and the top at
      - idle share
    * - ``gmc_slice``
      - 4
-     - 24.27
-     - 0.64
+     - 24.65
+     - 0.65
      - 2.6%
    * - ``gmc_dist``
      - 1
-     - 47.16
-     - 0.32
+     - 47.74
+     - 0.34
      - 0.7%
    * - ``gmc_top``
      - 1
-     - 23.98
-     - 12.69
-     - 52.9%
-   * - block
+     - not measured
+     - not measured
      -
-     - 168.22
-     - 15.56
-     - 9.2%
+   * - partitions only
+     -
+     - 146.35
+     - 2.93
+     - 2.0%
 
-The slice's earlier layout, routed at 10:53, gave 24.01 and 0.79 mW (3.3%).
-The check passes at 9.2%. Note that the levels were routed at different
-times, so a new run of every level on one set of layouts is still needed
-for sign-off.
+The top has no power run on its final layout, so the block's share is
+incomplete and the check fails, as it must::
+
+   FAIL idle_power: gmc_top not measured, so the block's share is incomplete
+
+The last run that measured every level was on the first routed layouts,
+before the top had its ECO stage. There the top read 23.98 mW at full load
+and 12.69 mW idle (52.9%), and the block 9.2% (15.56 of 168.22 mW), which
+passed. Until the top is measured again, that is the only figure for the
+whole block.
 
 Idle partition power is mostly leakage, because the root gates stop the
 partitions' clocks. The top's own registers and the clock root keep running
-while the block idles, so the top idles at over half of its full-load power
-and gives most of the block's idle power. The top's first power run, on its layout routed at 11:44,
-stopped on its extracted parasitics, where 1,094 nets that join partition
-pins to top buffers had no connections. The layout routed at 12:34 extracts
-cleanly. Note that the SRAMs'
-power rests on their typical-only Liberty views and fixed per-macro figures,
-which this check leaves out anyway.
+while the block idles, so in that earlier run the top idled at over half of
+its full-load power and gave most of the block's idle power. An earlier
+layout of the top stopped its power run on the extracted parasitics, where
+1,094 nets that join partition pins to top buffers had no connections, and
+the next layout extracted cleanly. Note that the SRAMs' power rests
+on their typical-only Liberty views and fixed per-macro figures, which this
+check leaves out anyway.
 
 Unknown outputs after reset
 ---------------------------
@@ -192,8 +211,8 @@ miss port's valid register in a copy of the RTL::
    make reset-x RESET_X_PATCH=tests/cases/reset_x_unreset.patch
 
 It fails with 17 unknown values of ``miss_valid`` in the last cycles of the
-reset. On the current RTL ``make reset-x`` passes:
-634 cycles checked, no unknown value, eight beats.
+reset. On the current RTL ``make reset-x`` passes, in the checks run with
+the layouts of 2d4b0bd: 634 cycles checked, no unknown value, eight beats.
 
 Flat timing
 -----------
@@ -231,56 +250,94 @@ The bad case ``tests/cases/flat_timing_tight.sed`` runs the core clock at
 
    make flat-timing FLAT_SDC_EDIT=tests/cases/flat_timing_tight.sed
 
-It fails with -193.0 ps of setup slack between registers at the slow
-corner. The check also failed plainly while the top had no routed
-netlist, and on its first run, which read the constraints before the clocks
-were marked as propagated. The input and output budgets then counted from an
+On the routed levels before the top had its ECO stage it failed with
+-193.0 ps of setup slack between registers at the slow corner, and on
+revision B's layouts before 2d4b0bd with -210.5 ps. The check also failed
+plainly while the top had no routed netlist, and on its first run, which
+read the constraints before the clocks were marked as propagated. The input and output budgets then counted from an
 ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
-Results of ``make flat-timing`` on every level as the flow of commit 79b30c2
-builds it (route-5), each with the flow's own extraction for both corners,
-worst slack in ps:
+Results of ``make flat-timing`` and ``make flat-timing REVISION=B`` on the
+layouts of 2d4b0bd, that is the final partitions and the tops before the
+ECO stage's hold margin of 08f4b26, each with the flow's own extraction for
+both corners, worst slack in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - revision
+     - mode
      - corner
      - setup, registers
      - hold, registers
      - setup, all paths
      - hold, all paths
-   * - func
+   * - A
+     - func
      - slow
-     - 35.3
-     - 44.8
-     - 31.5
-     - 20.2
-   * - func
+     - 33.2
+     - 43.3
+     - 27.9
+     - 34.1
+   * - A
+     - func
      - fast
-     - 261.9
-     - 10.7
-     - 180.2
-     - 3.6
-   * - shift
+     - 249.8
+     - 11.3
+     - 188.6
+     - 3.9
+   * - A
+     - shift
      - slow
-     - 163.9
-     - 44.8
-     - 163.9
-     - 20.2
-   * - shift
+     - 159.2
+     - 43.3
+     - 159.2
+     - 34.1
+   * - A
+     - shift
      - fast
-     - 480.7
-     - 10.7
-     - 480.7
-     - 3.6
+     - 476.8
+     - 11.3
+     - 476.8
+     - 3.9
+   * - B
+     - func
+     - slow
+     - 22.9
+     - 38.9
+     - 22.9
+     - 23.5
+   * - B
+     - func
+     - fast
+     - 247.8
+     - 8.9
+     - 180.1
+     - 8.9
+   * - B
+     - shift
+     - slow
+     - 171.5
+     - 38.9
+     - 171.5
+     - 23.5
+   * - B
+     - shift
+     - fast
+     - 480.8
+     - 8.9
+     - 480.8
+     - 8.9
 
-The check passes, and no path of the block has negative slack. The worst
-hold path that crosses a boundary ends in ``u_slice3`` (23.2 ps at the fast
-corner). The fast-corner figures use the slow corner's parasitics, so they
-are estimates. Not run: the flat timing with the sign-off runs' own corner
-parasitics.
+The check passes on both revisions, and no path of either has negative
+slack. The worst register path through a partition copy's ports is a hold
+path at the fast corner. In revision A it runs from a miss address register
+of ``u_slice3`` to the top's miss arbiter (32.4 ps), and in revision B from
+the fill drop flag of a bank in ``u_slice0`` to the top's register file
+(38.5 ps). The fast-corner figures use the slow corner's parasitics, so they
+are estimates. Not run: the flat timing of the tops of 08f4b26, and the flat
+timing with the sign-off runs' own corner parasitics.
 
 Equivalence
 -----------
@@ -306,27 +363,30 @@ netlist into an OR, which in the top drives ``tri3_req_ready``::
 The checker finds the difference at ``tri3_req_ready`` and names the OR as
 the suspect.
 
+Results of ``make equiv EQUIV_FROM=final`` on revision A's final netlists of
+2d4b0bd, with the number of instances that the checker dropped from each
+netlist (the ignored fill, tap and decap cells among them):
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - synthesized netlist
      - final netlist
+     - instances dropped
    * - ``gmc_slice``
-     - pass (15 s)
-     - pass, 40,546 fill and tap cells ignored
+     - pass
+     - 40,581
    * - ``gmc_dist``
-     - pass (17 s)
      - pass
+     - 57,040
    * - ``gmc_top``
-     - fail
      - pass
+     - 173,744
 
-The top's synthesized netlist in ``build/synth`` is older than the top's
-RTL, and the checker finds registers of the current RTL without a partner.
-The flow's top layout was built from a newer synthesis, and its final
-netlist is equal to the current RTL. The top must be synthesized again
-before ``make equiv`` passes.
+Not run with these layouts: ``make equiv`` on the synthesized netlists. Its
+last result, on the first routed levels, passed for the slice and the hub
+and failed for the top, whose synthesized netlist was then older than its
+RTL.
 
 Top IR drop
 -----------
@@ -352,13 +412,16 @@ does not converge to 1e-10 of the load.
 
 The bad case ``tests/cases/top_ir_half_feeds.sed`` removes every other feed
 point, and ``make top-ir-bad`` passes only if the check then fails on the
-drop and not on its inputs. On the current grid it read 29.41 mV (4.20%) on
-VDD and 23.14 mV (3.31%) on VSS. The solver gave the hand figures exactly for
-one M9 strap fed at one end.
+drop and not on its inputs. With the centred feed points it read 15.75 mV
+(2.25%) on VDD and 25.86 mV (3.70%) on VSS. The solver gave the hand figures
+exactly for one M9 strap fed at one end.
 
-Results of ``make top-ir`` on the top of commit 295bf16, with the powers of
-the IR runs in the runs record "First IR runs with the plan's feed points"
-(slice 114.12 mW, hub 47.16 mW, top 18.42 mW from its estimate run):
+The top's IR check has not been run on the final layouts. Its latest result
+is ``make top-ir`` on the top of commit 295bf16 with the feed points centred
+on the die, as the runs record "Top IR drop, VDD against VSS" gives it. The
+loads come from earlier layouts: the slice's 114.12 mW from signoff-slice-2,
+the hub's 47.16 mW from its IR run in the runs record "First IR runs with the
+plan's feed points", and the top's own 18.50 mW from signoff-top-A.
 
 .. list-table::
    :header-rows: 1
@@ -368,19 +431,19 @@ the IR runs in the runs record "First IR runs with the plan's feed points"
      - place
      - result
    * - VDD
-     - 10.66 mV (1.52%)
-     - north edge of ``u_slice1`` (392.14, 323.71)
+     - 8.92 mV (1.275%)
+     - north edge of ``u_slice1`` (381.34, 323.71)
      - pass
    * - VSS
-     - 13.94 mV (1.99%)
-     - south-west corner of ``u_slice2`` (2.70, 1.70)
+     - 8.58 mV (1.225%)
+     - north-west corner of ``u_slice0`` (2.70, 323.33)
      - pass
 
-The check passes with 0.06 mV to spare on VSS, at the die corner farthest
-from its rail's feed points. On the first mesh (1.6 um M8 and M9 straps
-every 20 um) it read 23.56 mV (3.37%) and 37.07 mV (5.30%), most of it in
-the spreading around each single feed point. Every figure rests on the
-SRAMs' typical-only power.
+Both rails pass with more than 5 mV to spare against the 14 mV of the top's
+share. The same layout read 10.66 mV (1.52%) and 13.94 mV (1.99%) while each
+rail's feed lattice stood 10 um off the centre, and the first mesh, of 1.6 um
+M8 and M9 straps every 20 um, had read 23.56 mV (3.37%) and 37.07 mV (5.30%).
+Every figure rests on the SRAMs' typical-only power.
 
 Revision B
 ----------
@@ -419,82 +482,6 @@ constraints are the same in both revisions.
   ``build/scan/NAME-revB``. At the final stage the scan check reads the
   ``final.v`` that the finish stage wrote and writes no netlist of its own.
 
-Results on revision B's routed layouts (the ``-revB`` folders as they stood
-at 21:00), each from its own make target with ``REVISION=B``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - figure
-   * - SLVT share
-     - pass
-     - 7.42% of 266,411 cells
-   * - idle power
-     - fail
-     - the top's power run needs revision B's partition reports
-   * - unknowns after reset
-     - pass
-     - 634 cycles, no unknown value (one run for both revisions)
-   * - equivalence
-     - pass
-     - synthesized netlists of every level (one run for both revisions)
-   * - flat timing
-     - pass
-     - registers +22.5 ps setup, +11.0 ps hold
-   * - top IR drop
-     - fail
-     - no sign-off report of revision B yet
-   * - floorplan
-     - pass
-     - slice 64.8%, hub 64.4% at the start of placement
-   * - scan shift, final netlists
-     - pass
-     - 8, 8 and 45 chains, and every broken run fails
-
-Flat timing of revision B, with the flow's own extraction for both corners
-(no sign-off run of revision B existed), worst slack in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - setup, registers
-     - hold, registers
-     - setup, all paths
-     - hold, all paths
-   * - func
-     - slow
-     - 22.5
-     - 40.2
-     - 22.5
-     - 29.1
-   * - func
-     - fast
-     - 259.4
-     - 11.0
-     - 192.8
-     - 11.0
-   * - shift
-     - slow
-     - 172.1
-     - 40.2
-     - 172.1
-     - 29.1
-   * - shift
-     - fast
-     - 501.7
-     - 11.0
-     - 501.7
-     - 11.0
-
-The worst hold path across a boundary runs from a miss address register of
-``u_slice3`` to the top's miss arbiter (33.3 ps at the fast corner). With
-``tests/cases/flat_timing_tight.sed`` the check fails on revision B too, with
--210.5 ps of setup slack between registers at the slow corner.
-
 Idle power and the top IR drop of revision B fail, as they must, until the
 whole sign-off runs of ``gmc_slice_b``, ``gmc_dist_b`` and ``gmc_top_b``
 exist. Idle power stops before any power run, with::
@@ -502,10 +489,11 @@ exist. Idle power stops before any power run, with::
    FAIL idle_power: signoff/gmc_top_b.toml takes gmc_slice's power from
    build/signoff/gmc_slice_b/report.json, which does not exist yet
 
-The partitions need no such report, and their power runs were made with
+The partitions need no such report, and their power runs can be made with
 ``scripts/idle_power.py --revision B --levels gmc_slice`` (and ``gmc_dist``).
-The check then fails because the top is not measured. Standard-cell power
-of revision B's partitions:
+The check then fails because the top is not measured. Revision B's idle
+power was not run on the final layouts. The only figures are those of its
+partitions on revision B's layouts before 2d4b0bd, from those two runs:
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +513,72 @@ of revision B's partitions:
      - 46.98
      - 0.33
      - 0.7%
+
+With revision A's partition powers standing in, revision B's top grid on its
+own feed points read 9.01 mV (1.29%) on VDD and 10.90 mV (1.56%) on VSS, on
+its top routed before 2d4b0bd (runs record "Top IR drop, VDD against VSS").
+This is an estimate, and ``make top-ir REVISION=B`` itself still fails for want of
+revision B's reports.
+
+Results on the final layouts
+----------------------------
+
+Each result comes from the make target named, with ``REVISION=B`` for
+revision B. The floorplan check is described in :doc:`floorplan`, Floorplan
+check, and the scan check in :doc:`scan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 24 24
+
+   * - check
+     - target
+     - layouts
+     - revision A
+     - revision B
+   * - SLVT share
+     - ``make vt-share``
+     - 2d4b0bd, tops 08f4b26
+     - pass, 6.74% of 269,346 cells
+     - pass, 6.86% of 262,218 cells
+   * - idle power
+     - ``make idle-power``
+     - 2d4b0bd
+     - fail, the top not measured (slice 2.6%, hub 0.7%)
+     - not run
+   * - unknowns after reset
+     - ``make reset-x``
+     - RTL
+     - pass, 634 cycles, no unknown value
+     - the same run (one RTL for both)
+   * - equivalence
+     - ``make equiv EQUIV_FROM=final``
+     - 2d4b0bd
+     - pass at every level
+     - not proved by this target
+   * - flat timing
+     - ``make flat-timing``
+     - 2d4b0bd
+     - pass, registers +33.2 ps setup, +11.3 ps hold
+     - pass, registers +22.9 ps setup, +8.9 ps hold
+   * - top IR drop
+     - ``make top-ir``
+     - none yet
+     - not run (1.275% and 1.225% on the top of 295bf16)
+     - fail, no sign-off report of revision B
+   * - floorplan
+     - ``make flow-check``
+     - 2d4b0bd, tops 08f4b26
+     - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
+     - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
+   * - scan shift, final netlists
+     - ``make scan-check SCAN_STAGE=final``
+     - 2d4b0bd
+     - pass, 8, 8 and 45 chains, and every broken run fails
+     - pass, 8, 8 and 45 chains, and every broken run fails
+
+The utilization is that of each partition at the start of placement,
+counting its flops as scan flops, and the channel is the plain gap between
+each slice and the hub, against the specification's 12 um. The scan check
+shifts a pattern through every chain of the slice, the hub and the whole
+top, and fails on each level when one scan input is rewired.

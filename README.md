@@ -56,7 +56,7 @@ typical timing views.
 | hit latency from idle | <= 12 cycles | 11 | the same RTL | signoff-slice-final |
 | coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-slice-final |
 | mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | signoff-slice-final, signoff-hub-final-2 |
-| SLVT share | <= 25% of cells | 6.76% of 268,695 cells | 6.87% of 261,822 | `make vt-share`, 2d4b0bd |
+| SLVT share | <= 25% of cells | 6.74% of 269,346 cells | 6.86% of 262,218 | `make vt-share`, 08f4b26 |
 | idle power | <= 15% of full load | partitions' standard cells: slice 2.6%, hub 0.7% of their load (the block's share waits on the top's run) | not run | `make idle-power --levels` of the partitions, 2d4b0bd |
 | flat timing across the levels | no negative slack | register paths +33.2 ps setup, +11.3 ps hold | +22.9 ps, +8.9 ps | `make flat-timing` on the flow's extraction, 2d4b0bd |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
