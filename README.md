@@ -67,7 +67,7 @@ typical timing views.
 | scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, 2d4b0bd |
 | unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | not run | signoff-slice-final, signoff-hub-final-2 |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check; sign-off's check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | not run | `runs/top-ir-grid.rst`, route-5 layouts |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check; sign-off's check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | not run | `runs/top-ir-grid.rst`, on the top layout before route-6 |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
