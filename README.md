@@ -57,7 +57,7 @@ typical timing views.
 | coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-slice-final |
 | mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | signoff-slice-final, signoff-hub-final-2 |
 | SLVT share | <= 25% of cells | 6.74% of 269,346 cells | 6.86% of 262,218 | `make vt-share`, 08f4b26 |
-| idle power | <= 15% of full load | partitions' standard cells: slice 2.6%, hub 0.7% of their load (the block's share waits on the top's run) | not run | `make idle-power --levels` of the partitions, 2d4b0bd |
+| idle power | <= 15% of full load | 8.8% (14.47 of 164.96 mW of standard cells; top 62.0%, slice 2.6%, hub 0.7% of their own) | not run | `make idle-power`, layouts of 08f4b26 |
 | flat timing across the levels | no negative slack | register paths +33.2 ps setup, +11.3 ps hold | +22.9 ps, +8.9 ps | `make flat-timing` on the flow's extraction, 2d4b0bd |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
 | outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
@@ -82,8 +82,9 @@ governs, and the aspect is listed as open.
   this was written; its slack-only run passes (+29.8 ps, +5.4 ps). The three
   levels of revision B have had slack, electrical and frozen checks only,
   which pass, and no whole run.
-- The idle power of the block and the top's own IR check wait on the top's
-  whole run, which gives the top's power.
+- The top's own IR check waits on the top's whole run, which gives the
+  top's power on the final layout. Revision B's idle power and IR checks
+  wait on its whole runs.
 - The sign-off IR check cannot draw a hardened partition's current where
   the top feeds it, so the project's own check `make top-ir` stands in for
   the top's share (`runs/top-ir-grid.rst`).
