@@ -154,25 +154,25 @@ the partitions of 2d4b0bd:
      - 0.7%
    * - ``gmc_top``
      - 1
-     - not measured
-     - not measured
+     - 18.61
+     - 11.54
+     - 62.0%
+   * - block
      -
-   * - partitions only
-     -
-     - 146.35
-     - 2.93
-     - 2.0%
+     - 164.96
+     - 14.47
+     - 8.8%
 
-The top has no power run on its final layout, so the block's share is
-incomplete and the check fails, as it must::
+The partitions were measured on the layouts of 2d4b0bd and the top on its
+layout of 08f4b26, after the partitions' whole runs, and the check passes::
 
-   FAIL idle_power: gmc_top not measured, so the block's share is incomplete
+   PASS idle_power: revision A's idle standard-cell power is 8.8% of full load, at most 15%
 
-The last run that measured every level was on the first routed layouts,
-before the top had its ECO stage. There the top read 23.98 mW at full load
-and 12.69 mW idle (52.9%), and the block 9.2% (15.56 of 168.22 mW), which
-passed. Until the top is measured again, that is the only figure for the
-whole block.
+Before the top's power run the check failed, as it must, because the top
+was not measured. The top's own registers and the clock root keep running
+while the block idles, so most of the idle power is the top's. The last
+earlier run that measured every level, on the first routed layouts, read
+9.2% (15.56 of 168.22 mW).
 
 Idle partition power is mostly leakage, because the root gates stop the
 partitions' clocks. The top's own registers and the clock root keep running
@@ -544,7 +544,7 @@ check, and the scan check in :doc:`scan`.
    * - idle power
      - ``make idle-power``
      - 2d4b0bd
-     - fail, the top not measured (slice 2.6%, hub 0.7%)
+     - pass, 8.8% (top 62.0%, slice 2.6%, hub 0.7%)
      - not run
    * - unknowns after reset
      - ``make reset-x``

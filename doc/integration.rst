@@ -250,20 +250,20 @@ standard cells only, on layouts routed before the route-5 top's last ECO.
      - signoff-top-A, with the partitions' earlier runs (slice 114.12 mW
        in signoff-slice-2)
    * - block, standard cells at full load
-     - 168.22
-     - 240.3
-     - ``make idle-power``
+     - 164.96
+     - 235.7
+     - ``make idle-power`` on the layouts of 08f4b26
    * - block, standard cells at idle
-     - 15.56
-     - 22.2
-     - ``make idle-power``
+     - 14.47
+     - 20.7
+     - ``make idle-power`` on the layouts of 08f4b26
 
 At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
 7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
-timing views give them no leakage, so the block's idle current is 22.2 mA
+timing views give them no leakage, so the block's idle current is 20.7 mA
 plus the SRAMs' leakage, which is not known. While the block idles, the
-top's own registers and the clock root keep running and draw 12.69 of the
-15.56 mW.
+top's own registers and the clock root keep running and draw 11.54 of the
+14.47 mW.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
