@@ -897,13 +897,12 @@ These figures rest on estimates or were not measured:
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
-* The idle power comes from levels routed at different times, before the
-  route-5 top's last ECO, and revision B's is not measured. The hub's
-  full-load power and IR drop come from earlier hub layouts (signoff-hub-A
-  and the run record First IR runs with the plan's feed points), the top's
-  own full-load power from signoff-top-A on the route-4 layout, and the
-  top's IR figures from the route-5 layout with those powers. The whole runs
-  of the hub and the top on the final layouts will replace them.
+* Revision A's idle power comes from the final layouts, and revision B's is
+  not measured. The top's own full-load power in the power table comes from
+  signoff-top-A on the route-4 layout (its power run on the final layout
+  read 18.61 mW of standard cells), and the top's IR figures from an earlier
+  top layout with the earlier partition powers. The top's whole run on the
+  final layout will replace them.
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.
