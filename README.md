@@ -67,7 +67,7 @@ typical timing views.
 | scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, 2d4b0bd |
 | unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | not run | signoff-slice-final, signoff-hub-final-2 |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check; sign-off's check, which cannot spread a partition's current, reads 5.30% and 5.10% (open, tool) | not run | `runs/top-ir-grid.rst`, on the top layout before route-6 |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; sign-off's check reads 5.32% VDD (open, tool) and 10.7% VSS at the north edge's top M1 rail, a fault of the layout (open) | not run | `make top-ir` on the layouts of 08f4b26 with the final partition powers; the top's whole run |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -82,12 +82,14 @@ governs, and the aspect is listed as open.
   this was written; its slack-only run passes (+29.8 ps, +5.4 ps). The three
   levels of revision B have had slack, electrical and frozen checks only,
   which pass, and no whole run.
-- The top's own IR check waits on the top's whole run, which gives the
-  top's power on the final layout. Revision B's idle power and IR checks
-  wait on its whole runs.
+- Revision B's idle power and IR checks wait on its whole runs.
 - The sign-off IR check cannot draw a hardened partition's current where
   the top feeds it, so the project's own check `make top-ir` stands in for
-  the top's share (`runs/top-ir-grid.rst`).
+  the top's share (`runs/top-ir-grid.rst`). On the final layout it also
+  finds 75 mV (10.7%) on the top row's VSS rail at the north edge over the
+  hub, where the ECO's hold buffers stand on rail that is fed only from far
+  away. That is a fault of the layout, which the own check does not model
+  (it stops at the M6 to M7 vias), and it is not yet fixed.
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
 - The SRAMs have only typical timing and power views, so every slack and
