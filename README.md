@@ -85,7 +85,7 @@ governs, and the aspect is listed as open.
 - Revision B's idle power and IR checks wait on its whole runs.
 - The sign-off IR check cannot draw a hardened partition's current where
   the top feeds it, so the project's own check `make top-ir` stands in for
-  the top's share (`runs/top-ir-grid.rst`). On the final layout it also
+  the top's share (`runs/top-ir-grid.rst`). On the final layout the sign-off check also
   finds 75 mV (10.7%) on the top row's VSS rail at the north edge over the
   hub, where the ECO's hold buffers stand on rail that is fed only from far
   away. That is a fault of the layout, which the own check does not model
