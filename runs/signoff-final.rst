@@ -67,3 +67,31 @@ mutants 100% and 95.0% in control, coverage 100%, 24 of 24 gate-level
 tests, DRC on sampled windows, IR drop 0.59% and clock skew 18.1 ps with
 11.8 ps at the port registers. Its timing audit of the constraints, one
 mode and corner a job, took most of the 89 minutes.
+
+Top
+---
+
+The top's whole run (revision A, layout of 08f4b26, three cores) started at
+02:33 after the hub's pass. By 04:00 every check it had finished passed
+(lock, design, structure, equiv, rtl, crossings, placement, grid, routing,
+LVS, parasitics, corners, slack, electrical, clocks, constraints, power,
+macros, bench, coverage and gate-level simulation) except the IR check,
+which is open on its pending rows:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3756 s
+     fail drop/VDD: 5.3224 % (at most 2), 37.3 mV at u_slice1 (387.624, 256.212)
+     fail drop/VSS: 10.721 % (at most 2), 75 mV at hold11083 (228.285, 325.08)
+
+VDD shows the tool's spreading of a slice's current from its pin middles,
+as before. VSS is new: 251 nodes of the top row's M1 rail at the north edge,
+x 184 to 268 um over the hub, read over 30 mV, up to 75 mV at the hold
+buffers that the ECO stage now puts beside the north input pins. That
+stretch of rail is fed only from far away. It is a fault of the layout, not
+of the tool, and it is listed as such; the project's own IR check stops at
+the M6 to M7 vias and does not see it (it reads 1.28% VDD and 1.23% VSS with
+the final partition powers). The fix is a connection for that rail in the
+top's grid, or keeping the hold buffers off the last row.
+
+The mutants and DRC checks were still running when this was written.
