@@ -587,3 +587,27 @@ in the last column.
      - 0
      - 9,458.9
      - ``signoff-final.rst``
+   * - top-edge-rails
+     - e61da3b
+     - gmc_top
+     - A
+     - routing, sign-off IR only
+     - +22.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - -
+     - ``top-edge-rails.rst``
+   * - top-edge-rails
+     - e61da3b
+     - gmc_top
+     - B
+     - routing
+     - +20.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - ``top-edge-rails.rst``
