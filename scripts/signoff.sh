@@ -24,9 +24,43 @@ step feed-points python3 scripts/power_sources.py
 # machine's memory. A partition's run takes six cores and the top's three.
 # Each run records its figures in runs/signoff.csv, and a top's levels check
 # reads its partitions' runs.
+#
+# Six runs take longer than one working session here, so a run is kept when
+# its report passed or is open on pending rows only, and nothing that it
+# read has changed since: the same sign-off version, the same content of
+# every tracked file outside runs/ and of every build file that the report
+# lists. A top's stamp takes in its partitions' stamps.
+input_stamp() {
+  local level=$1
+  {
+    signoff --version
+    git ls-files -z | grep -zv '^runs/' | xargs -0 sha256sum
+    python3 -c 'import json, sys; print("\n".join(sorted(json.load(open(sys.argv[1]))["inputs"])))' \
+      "build/signoff/$level/report.json" | grep '^build/' | xargs -r sha256sum
+    if [[ $level == gmc_top* ]]; then
+      cat build/signoff/gmc_slice${level#gmc_top}/stamp build/signoff/gmc_dist${level#gmc_top}/stamp
+    fi
+  } | sha256sum | cut -d' ' -f1
+}
+
+kept_run() {
+  local level=$1 report=build/signoff/$1/report.json
+  [ -s "$report" ] && [ -s "build/signoff/$level/stamp" ] || return 1
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PASS", "OPEN"))' "$report" \
+    || return 1
+  [ "$(input_stamp "$level")" = "$(cat "build/signoff/$level/stamp")" ]
+}
+
 for level in gmc_slice gmc_dist gmc_top gmc_slice_b gmc_dist_b gmc_top_b; do
+  if kept_run "$level"; then
+    echo "KEPT signoff-$level (inputs unchanged since its run)"
+    continue
+  fi
   cores=$([[ $level == gmc_top* ]] && echo 3 || echo 6)
   step signoff-$level signoff run signoff/$level.toml -j $cores --record --out build/signoff/$level
+  if [ -s "build/signoff/$level/report.json" ]; then
+    input_stamp "$level" > "build/signoff/$level/stamp"
+  fi
 done
 
 # OWN CHECKS
