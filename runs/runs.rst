@@ -611,3 +611,15 @@ in the last column.
      - 0
      - -
      - ``top-edge-rails.rst``
+   * - signoff-slice-b-final
+     - 2d4b0bd
+     - gmc_slice
+     - B
+     - sign-off (PASS)
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``signoff-final.rst``

@@ -3,8 +3,9 @@ Whole sign-off runs on the final layouts
 
 Each level went through a whole run of the sign-off command with
 ``--record``, one run at a time and partitions first, on the layouts of
-commit 2d4b0bd (the partitions of both revisions) and 08f4b26 (the tops,
-after the ECO stage's hold margin). Each run's figures are in
+commit 2d4b0bd (the partitions of both revisions) and e61da3b (the tops,
+with the ECO stage's hold margin of 08f4b26 and the grid stage's blocked
+edge rows). Each run's figures are in
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -38,6 +39,13 @@ after the ECO stage's hold margin). Each run's figures are in
      - +31.2 / +12.6
      - none
      - 89 min, six cores
+   * - signoff-slice-b-final
+     - ``gmc_slice``
+     - B
+     - PASS
+     - +17.7 / +6.2
+     - none
+     - 46 min, six cores
 
 Slice
 -----
@@ -47,6 +55,11 @@ lines and branches, 24 of 24 gate-level tests, the RTL comparison, DRC on
 sampled windows (0 violations), LVS by tracing, IR drop 0.75% with the feed
 points at the top's M7 via sites, and clock skew 19.5 ps with 8.7 ps at the
 port registers.
+
+Revision B's slice passed every check as well, frozen included (its ports
+and logic against revision A's final slice): mutants 96.7% and 75.0% in
+control, 24 of 24 gate-level tests, DRC and LVS, IR drop 0.89% (6.26 mV),
+clock skew 20.0 ps with 9.7 ps at the port registers, and 114.1 mW.
 
 Hub
 ---

@@ -39,6 +39,26 @@ gmc_slice,setup_slack_ns,0.01617
 gmc_slice,synth_cells,39541
 gmc_slice,timed_endpoints,42692
 gmc_slice,wire_length_um,491676
+gmc_slice_b,bench_cycles,8119
+gmc_slice_b,bench_hit_latency_cycles,11
+gmc_slice_b,bench_idle_end_ns,610.9
+gmc_slice_b,bench_idle_hit_latency_cycles,11
+gmc_slice_b,bench_idle_start_ns,277.3
+gmc_slice_b,bench_requests_per_cycle,4.95
+gmc_slice_b,bench_workload_end_ns,6741.6
+gmc_slice_b,bench_workload_start_ns,3405.6
+gmc_slice_b,cell_area_um2,6919.64
+gmc_slice_b,core_area_um2,24191
+gmc_slice_b,die_area_um2,24530.3
+gmc_slice_b,excepted_endpoints,0
+gmc_slice_b,exceptions,4
+gmc_slice_b,hold_slack_ns,0.006246
+gmc_slice_b,period_ns,0.833
+gmc_slice_b,power_mw,114.136
+gmc_slice_b,setup_slack_ns,0.0177
+gmc_slice_b,synth_cells,39541
+gmc_slice_b,timed_endpoints,42692
+gmc_slice_b,wire_length_um,482932
 gmc_top,bench_cycles,8119
 gmc_top,bench_hit_latency_cycles,11
 gmc_top,bench_idle_end_ns,610.9
