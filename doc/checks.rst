@@ -12,11 +12,11 @@ and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
 
 Unless a result names another run, the results below come from the final
-layouts, route-6 in the runs table: the partitions of commit 2d4b0bd and the
-tops of commit 08f4b26, which adds the ECO stage's hold margin. Some checks
-ran before that ECO, on the tops of 2d4b0bd, and say so. Where no run of the
-final layouts exists yet, the figure of an earlier layout stays with its run
-named.
+layouts: the partitions of commit 2d4b0bd (route-6 in the runs table) and the
+tops of commit e61da3b (top-edge-rails), whose power grid stage blocks the
+rows along the edge rails that the grid leaves without via stacks. Where no
+run of the final layouts exists yet, the figure of an earlier layout stays
+with its run named.
 
 Every target runs on revision A by default and on revision B with
 ``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
@@ -79,7 +79,7 @@ declares three components and lists two::
 The spare cells are RVT and count like any other cell.
 
 Results of ``make vt-share`` and ``make vt-share REVISION=B`` on the final
-DEFs of every level (partitions of 2d4b0bd, tops of 08f4b26):
+DEFs of every level (partitions of 2d4b0bd, tops of e61da3b):
 
 .. list-table::
    :header-rows: 1
@@ -91,21 +91,20 @@ DEFs of every level (partitions of 2d4b0bd, tops of 08f4b26):
      - RVT
      - result
    * - A
-     - 269,346
-     - 6.74%
-     - 9.69%
-     - 83.57%
+     - 269,548
+     - 6.82%
+     - 9.43%
+     - 83.75%
      - pass
    * - B
-     - 262,218
-     - 6.86%
-     - 9.90%
-     - 83.24%
+     - 262,415
+     - 6.58%
+     - 10.06%
+     - 83.36%
      - pass
 
-On the tops of 2d4b0bd, before the ECO stage's hold margin added 651 cells
-to revision A's top and 396 to revision B's, the same targets read 6.76% of
-268,695 cells and 6.87% of 261,822.
+On the tops of 08f4b26 the same targets read 6.74% of 269,346 cells and
+6.86% of 262,218.
 
 Idle power
 ----------
@@ -130,9 +129,9 @@ and the hub. A partition's run measures the copy that its design file names
 The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
-Each power run takes 12 to 17 minutes. On the final layouts only revision
-A's partitions have been measured so far. Results of ``make idle-power`` on
-the partitions of 2d4b0bd:
+Each power run takes 7 to 21 minutes. Only revision A has been measured on
+the final layouts. Results of ``make idle-power`` on the partitions of
+2d4b0bd and the top of e61da3b:
 
 .. list-table::
    :header-rows: 1
@@ -155,24 +154,27 @@ the partitions of 2d4b0bd:
    * - ``gmc_top``
      - 1
      - 18.61
-     - 11.54
-     - 62.0%
+     - 11.62
+     - 62.4%
    * - block
      -
      - 164.96
-     - 14.47
+     - 14.55
      - 8.8%
 
-The partitions were measured on the layouts of 2d4b0bd and the top on its
-layout of 08f4b26, after the partitions' whole runs, and the check passes::
+The partitions were measured on their layouts of 2d4b0bd, after their whole
+runs. The top's two power runs were made again on its layout of e61da3b
+(``scripts/idle_power.py --levels gmc_top``), and the block's share was then
+read from all six reports with ``--reuse``. The check passes::
 
    PASS idle_power: revision A's idle standard-cell power is 8.8% of full load, at most 15%
 
-Before the top's power run the check failed, as it must, because the top
-was not measured. The top's own registers and the clock root keep running
-while the block idles, so most of the idle power is the top's. The last
-earlier run that measured every level, on the first routed layouts, read
-9.2% (15.56 of 168.22 mW).
+On the top of 08f4b26 the top idled at 11.54 of 18.61 mW and the block at
+14.47 of 164.96 mW. Before the top's power run the check failed, as it must,
+because the top was not measured. The top's own registers and the clock
+root keep running while the block idles, so most of the idle power is the
+top's. The last earlier run that measured every level, on the first routed
+layouts, read 9.2% (15.56 of 168.22 mW).
 
 Idle partition power is mostly leakage, because the root gates stop the
 partitions' clocks. The top's own registers and the clock root keep running
@@ -259,9 +261,8 @@ ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
 Results of ``make flat-timing`` and ``make flat-timing REVISION=B`` on the
-layouts of 2d4b0bd, that is the final partitions and the tops before the
-ECO stage's hold margin of 08f4b26, each with the flow's own extraction for
-both corners, worst slack in ps:
+partitions of 2d4b0bd and the tops of e61da3b, each with the flow's own
+extraction for both corners, worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -277,67 +278,68 @@ both corners, worst slack in ps:
      - func
      - slow
      - 33.2
-     - 43.3
-     - 27.9
-     - 34.1
+     - 38.7
+     - 12.0
+     - 29.0
    * - A
      - func
      - fast
      - 249.8
-     - 11.3
-     - 188.6
-     - 3.9
+     - 11.7
+     - 181.9
+     - 3.8
    * - A
      - shift
      - slow
-     - 159.2
-     - 43.3
-     - 159.2
-     - 34.1
+     - 187.9
+     - 38.7
+     - 187.9
+     - 29.0
    * - A
      - shift
      - fast
-     - 476.8
-     - 11.3
-     - 476.8
-     - 3.9
+     - 511.4
+     - 11.7
+     - 511.4
+     - 3.8
    * - B
      - func
      - slow
      - 22.9
-     - 38.9
+     - 40.8
      - 22.9
-     - 23.5
+     - 40.7
    * - B
      - func
      - fast
      - 247.8
-     - 8.9
-     - 180.1
-     - 8.9
+     - 10.8
+     - 184.1
+     - 9.8
    * - B
      - shift
      - slow
-     - 171.5
-     - 38.9
-     - 171.5
-     - 23.5
+     - 170.4
+     - 40.8
+     - 170.4
+     - 40.7
    * - B
      - shift
      - fast
-     - 480.8
-     - 8.9
-     - 480.8
-     - 8.9
+     - 483.4
+     - 10.8
+     - 483.4
+     - 9.8
 
 The check passes on both revisions, and no path of either has negative
 slack. The worst register path through a partition copy's ports is a hold
-path at the fast corner. In revision A it runs from a miss address register
-of ``u_slice3`` to the top's miss arbiter (32.4 ps), and in revision B from
-the fill drop flag of a bank in ``u_slice0`` to the top's register file
-(38.5 ps). The fast-corner figures use the slow corner's parasitics, so they
-are estimates. Not run: the flat timing of the tops of 08f4b26, and the flat
-timing with the sign-off runs' own corner parasitics.
+path at the fast corner, from a miss address register of a slice to the
+top's miss arbiter: ``u_slice2`` in revision A (13.7 ps) and ``u_slice3`` in
+revision B (25.0 ps). The fast-corner figures use the slow corner's
+parasitics, so they are estimates. On the tops of 2d4b0bd the registers had
++33.2 ps of setup and +11.3 ps of hold in revision A, and +22.9 ps and
++8.9 ps in revision B. Not run: the flat timing with the sign-off runs' own
+corner parasitics.
 
 Equivalence
 -----------
@@ -363,9 +365,10 @@ netlist into an OR, which in the top drives ``tri3_req_ready``::
 The checker finds the difference at ``tri3_req_ready`` and names the OR as
 the suspect.
 
-Results of ``make equiv EQUIV_FROM=final`` on revision A's final netlists of
-2d4b0bd, with the number of instances that the checker dropped from each
-netlist (the ignored fill, tap and decap cells among them):
+Results of ``make equiv EQUIV_FROM=final`` on revision A's final netlists
+(partitions of 2d4b0bd, top of e61da3b), with the number of instances that
+the checker dropped from each netlist (the ignored fill, tap and decap cells
+among them):
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +384,7 @@ netlist (the ignored fill, tap and decap cells among them):
      - 57,040
    * - ``gmc_top``
      - pass
-     - 173,744
+     - 174,265
 
 Not run with these layouts: ``make equiv`` on the synthesized netlists. Its
 last result, on the first routed levels, passed for the slice and the hub
@@ -416,12 +419,12 @@ drop and not on its inputs. With the centred feed points it read 15.75 mV
 (2.25%) on VDD and 25.86 mV (3.70%) on VSS. The solver gave the hand figures
 exactly for one M9 strap fed at one end.
 
-The top's IR check has not been run on the final layouts. Its latest result
-is ``make top-ir`` on the top of commit 295bf16 with the feed points centred
-on the die, as the runs record "Top IR drop, VDD against VSS" gives it. The
-loads come from earlier layouts: the slice's 114.12 mW from signoff-slice-2,
-the hub's 47.16 mW from its IR run in the runs record "First IR runs with the
-plan's feed points", and the top's own 18.50 mW from signoff-top-A.
+Results of ``make top-ir`` on revision A's top of e61da3b. The top's whole
+run has no report yet, so the top's own 18.61 mW comes from the full-load
+power run of ``make idle-power`` on the same top
+(``TOP_IR_TOP_REPORT=build/checks/power/gmc_top-workload/report.json``). The
+slice's 114.51 mW and the hub's 47.74 mW are those of signoff-slice-final and
+signoff-hub-final-2 on the partitions of 2d4b0bd.
 
 .. list-table::
    :header-rows: 1
@@ -431,19 +434,25 @@ plan's feed points", and the top's own 18.50 mW from signoff-top-A.
      - place
      - result
    * - VDD
-     - 8.92 mV (1.275%)
+     - 8.95 mV (1.279%)
      - north edge of ``u_slice1`` (381.34, 323.71)
      - pass
    * - VSS
-     - 8.58 mV (1.225%)
+     - 8.61 mV (1.229%)
      - north-west corner of ``u_slice0`` (2.70, 323.33)
      - pass
 
 Both rails pass with more than 5 mV to spare against the 14 mV of the top's
-share. The same layout read 10.66 mV (1.52%) and 13.94 mV (1.99%) while each
-rail's feed lattice stood 10 um off the centre, and the first mesh, of 1.6 um
-M8 and M9 straps every 20 um, had read 23.56 mV (3.37%) and 37.07 mV (5.30%).
-Every figure rests on the SRAMs' typical-only power.
+share. The check models the grid from the M9 feed points down to the M6 to
+M7 vias only, so it cannot see a row rail without via stacks, such as the
+north edge rail that the top's whole run on 08f4b26 found.
+
+The top of 295bf16, with the loads of earlier layouts, read 8.92 mV (1.275%)
+and 8.58 mV (1.225%) with the centred feed points, 10.66 mV (1.52%) and
+13.94 mV (1.99%) while each rail's feed lattice stood 10 um off the centre,
+and, with the first mesh of 1.6 um M8 and M9 straps every 20 um, 23.56 mV
+(3.37%) and 37.07 mV (5.30%). Every figure rests on the SRAMs' typical-only
+power.
 
 Revision B
 ----------
@@ -517,8 +526,8 @@ partitions on revision B's layouts before 2d4b0bd, from those two runs:
 With revision A's partition powers standing in, revision B's top grid on its
 own feed points read 9.01 mV (1.29%) on VDD and 10.90 mV (1.56%) on VSS, on
 its top routed before 2d4b0bd (runs record "Top IR drop, VDD against VSS").
-This is an estimate, and ``make top-ir REVISION=B`` itself still fails for want of
-revision B's reports.
+This is an estimate, and it was not run again on the top of e61da3b. ``make
+top-ir REVISION=B`` itself still fails for want of revision B's reports.
 
 Results on the final layouts
 ----------------------------
@@ -538,13 +547,13 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - 2d4b0bd, tops 08f4b26
-     - pass, 6.74% of 269,346 cells
-     - pass, 6.86% of 262,218 cells
+     - 2d4b0bd, tops e61da3b
+     - pass, 6.82% of 269,548 cells
+     - pass, 6.58% of 262,415 cells
    * - idle power
      - ``make idle-power``
-     - 2d4b0bd
-     - pass, 8.8% (top 62.0%, slice 2.6%, hub 0.7%)
+     - 2d4b0bd, top e61da3b
+     - pass, 8.8% (top 62.4%, slice 2.6%, hub 0.7%)
      - not run
    * - unknowns after reset
      - ``make reset-x``
@@ -553,27 +562,27 @@ check, and the scan check in :doc:`scan`.
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - 2d4b0bd
+     - 2d4b0bd, top e61da3b
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - 2d4b0bd
-     - pass, registers +33.2 ps setup, +11.3 ps hold
-     - pass, registers +22.9 ps setup, +8.9 ps hold
+     - 2d4b0bd, tops e61da3b
+     - pass, registers +33.2 ps setup, +11.7 ps hold
+     - pass, registers +22.9 ps setup, +10.8 ps hold
    * - top IR drop
      - ``make top-ir``
-     - none yet
-     - not run (1.275% and 1.225% on the top of 295bf16)
-     - fail, no sign-off report of revision B
+     - 2d4b0bd, top e61da3b
+     - pass, 1.279% VDD and 1.229% VSS
+     - fail, for want of revision B's sign-off reports
    * - floorplan
      - ``make flow-check``
-     - 2d4b0bd, tops 08f4b26
+     - 2d4b0bd, tops e61da3b
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - 2d4b0bd
+     - 2d4b0bd, tops e61da3b
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

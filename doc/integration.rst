@@ -16,10 +16,11 @@ The block is not signed off. The slice and the hub pass their whole sign-off
 runs on the final layouts, the top's whole run has no result yet, and
 revision B has been through the frozen, electrical and slack checks only
 (see Open items and estimates). Unless a table says otherwise, the figures
-come from the final layouts, route-6 in the runs table: the partitions of
-commit 2d4b0bd and the tops of commit 08f4b26, which adds the ECO stage's
-hold margin. Each table or sentence names the run or the make target behind
-its figures. Where no run of the final layouts exists yet, the figure of an
+come from the final layouts: the partitions of commit 2d4b0bd (route-6 in the
+runs table) and the tops of commit e61da3b (top-edge-rails), whose power grid
+stage blocks the rows along the edge rails that the grid leaves without via
+stacks. Each table or sentence names the run or the make target behind its
+figures. Where no run of the final layouts exists yet, the figure of an
 earlier layout stays, and its run is named.
 
 Outline
@@ -60,7 +61,7 @@ signoff-slice-final and signoff-hub-A (an earlier hub layout of the same
 outline), and the top's equals the outline of the LEF that ``make handoff``
 writes. Revision B's sign-off runs so far do not report the die area, so its
 figures are the outlines of its final layouts and of its LEF (``make handoff
-REVISION=B`` on the layouts of 2d4b0bd).
+REVISION=B`` on the top of e61da3b and the partitions of 2d4b0bd).
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
 
@@ -93,9 +94,9 @@ positive slack in these runs:
      - +8.7, +11.5
      - ``make route-check``, route-6
    * - ``gmc_top``, flow
-     - +28.1, +10.6
-     - +24.0, +11.2
-     - ``make route-check``, route-6
+     - +22.6, +10.9
+     - +20.6, +10.8
+     - ``make route-check``, top-edge-rails (e61da3b)
    * - ``gmc_slice``, sign-off
      - +16.2, +13.0
      - +17.7, +6.2
@@ -107,16 +108,17 @@ positive slack in these runs:
    * - ``gmc_top``, sign-off
      - +29.8, +5.4
      - +36.5, +3.7
-     - signoff-top-slack-2 (A), slack-only run on the top of 2d4b0bd (B)
+     - signoff-top-slack-2 on the top of 08f4b26 (A), slack-only run on the
+       top of 2d4b0bd (B)
    * - register paths, flat across the levels
-     - +33.2, +11.3
-     - +22.9, +8.9
-     - ``make flat-timing`` on the flow's extraction, 2d4b0bd
+     - +33.2, +11.7
+     - +22.9, +10.8
+     - ``make flat-timing`` on the flow's extraction, tops e61da3b
 
 Revision B's slack-only runs made the frozen, electrical and slack checks of
 the sign-off command on the layouts of 2d4b0bd, before the top's ECO stage
 took its hold margin. The flat timing (:doc:`checks`, Flat timing) ran on the
-same layouts.
+tops of e61da3b with the partitions of 2d4b0bd.
 
 Pins
 ----
@@ -124,13 +126,13 @@ Pins
 ``make handoff`` writes ``gmc_top.pins.csv`` beside the views of each
 revision, with the name, direction, edge, layer, centre and size of every
 signal pin in micrometres. The figures below are from the pin files of both
-revisions that ``make handoff`` wrote on the layouts of 2d4b0bd, which list
-the same pins as those of the route-5 layouts. On the route-5 files, ``make
-handoff-check`` found both revisions equal but for the east edge's x
-coordinate, and no north, south or west pin in revision A's eastern strip
-(run record Hand-off views of the top). On the final layouts, the frozen
-check of revision B's top holds its pins and pin order to revision A's, with
-the 624 east pins excepted from pin shapes, and passes.
+revisions that ``make handoff`` wrote on the tops of e61da3b, which list the
+same pins as those of the route-5 layouts and of 2d4b0bd. On these files,
+``make handoff-check`` finds both revisions equal but for the east edge's x
+coordinate, and no north, south or west pin in revision A's eastern strip,
+which starts at x = 478.915 um. On the layouts of 2d4b0bd, the frozen check
+of revision B's top holds its pins and pin order to revision A's, with the
+624 east pins excepted from pin shapes, and passes.
 
 .. list-table:: Signal pins, the same in both revisions
    :header-rows: 1
@@ -181,7 +183,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
 typical. Its mesh runs on M8 and M9 over the whole die, and the LEF gives
 every stripe of it as a pin. The chip connects on M9.
 
-.. list-table:: Supply pins in the LEF (``make handoff`` on the layouts of 2d4b0bd)
+.. list-table:: Supply pins in the LEF (``make handoff`` on the tops of e61da3b)
    :header-rows: 1
    :widths: 12 16 16 14 21 21
 
@@ -218,11 +220,11 @@ above these points is the chip's own.
 
 Current is power over 0.7 V and flows in ``VDD`` and back in ``VSS`` alike.
 Full-load power is the ``power_mw`` of each level's whole sign-off run, with
-the SRAMs at their typical-only figures. Only the slice's comes from the
-final layouts so far. The hub's, the top's and the block's come from the
-earlier whole runs named below, on layouts before 2d4b0bd. Idle power is
-that of ``make idle-power`` (:doc:`checks`, Idle power), which measures
-standard cells only, on layouts routed before the route-5 top's last ECO.
+the SRAMs at their typical-only figures. The slice's and the hub's come from
+the final layouts. The top's and the block's come from signoff-top-A on the
+route-4 layout, with the partitions' earlier runs. The standard-cell figures
+are those of ``make idle-power`` (:doc:`checks`, Idle power) on the top of
+e61da3b and the partitions of 2d4b0bd.
 
 .. list-table:: Power and current a rail
    :header-rows: 1
@@ -252,18 +254,18 @@ standard cells only, on layouts routed before the route-5 top's last ECO.
    * - block, standard cells at full load
      - 164.96
      - 235.7
-     - ``make idle-power`` on the layouts of 08f4b26
+     - ``make idle-power``, top e61da3b
    * - block, standard cells at idle
-     - 14.47
-     - 20.7
-     - ``make idle-power`` on the layouts of 08f4b26
+     - 14.55
+     - 20.8
+     - ``make idle-power``, top e61da3b
 
 At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
 7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
-timing views give them no leakage, so the block's idle current is 20.7 mA
+timing views give them no leakage, so the block's idle current is 20.8 mA
 plus the SRAMs' leakage, which is not known. While the block idles, the
-top's own registers and the clock root keep running and draw 11.54 of the
-14.47 mW.
+top's own registers and the clock root keep running and draw 11.62 of the
+14.55 mW.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
@@ -281,10 +283,11 @@ above, and a partition at the M6 to M7 vias that the top places over it.
      - run
    * - top
      - 2% (14 mV)
-     - 8.92 mV (1.28%)
-     - 8.58 mV (1.23%)
-     - ``make top-ir`` on the route-5 top with the centred feed points and
-       the earlier full-load powers (run record Top IR drop, VDD against VSS)
+     - 8.95 mV (1.28%)
+     - 8.61 mV (1.23%)
+     - ``make top-ir`` on the top of e61da3b, with the partitions' powers of
+       signoff-slice-final and signoff-hub-final-2 and the top's own
+       18.61 mW from its power run of ``make idle-power``
    * - slice
      - 1% (7 mV)
      - 4.57 mV (0.65%)
@@ -297,19 +300,22 @@ above, and a partition at the M6 to M7 vias that the top places over it.
      - the hub's IR run at the via sites on an earlier layout (run record
        First IR runs with the plan's feed points)
 
-The drops of the top and a partition add to at most 13.80 mV, 1.97%
-(``VSS``, top and slice), within the 3%. The top's figures rest on the
-route-5 layout and the earlier powers. Revision B's top, with revision A's
-partition powers on its own grid and feed points, reads 1.29% (``VDD``) and
-1.56% (``VSS``) in ``make top-ir REVISION=B``.
+The drops of the top and a partition add to at most 13.83 mV, 1.98%
+(``VSS``, top and slice), within the 3%. With revision A's partition powers
+on revision B's own grid and feed points, ``make top-ir REVISION=B`` read
+1.29% (``VDD``) and 1.56% (``VSS``) on revision B's top routed before
+2d4b0bd. It was not run on revision B's top of e61da3b.
 
-The sign-off command's own IR check of the top reads 5.30% (``VDD``) and
-5.10% (``VSS``) on the route-5 layout with the centred feed points. It draws
-each partition's current at the middle of each of its M6 pins instead of over
-the top's via sites, so a slice's 163 mA climbs through a few of the top's M7
-straps. That item stands in the pending list under a ``tool:`` reason, and
-``make top-ir``, which spreads each partition's current over its via sites,
-stands in for it.
+The sign-off command's own IR check of the top reads 5.32% (``VDD``) and
+5.12% (``VSS``) on the top of e61da3b (``--only ir``, run record Top edge
+rails). It draws each partition's current at the middle of each of its M6
+pins instead of over the top's via sites, so a slice's 163 mA climbs through
+a few of the top's M7 straps. That item stands in the pending list under a
+``tool:`` reason, and ``make top-ir``, which spreads each partition's current
+over its via sites, stands in for it. On the top of 08f4b26 the same check
+read 10.72% on ``VSS`` at a hold buffer on the north edge rail, where the
+grid had left 86 um of rail without via stacks. The power grid stage now
+keeps cells other than taps, decaps and fillers off such stretches.
 
 Clocks
 ------
@@ -341,9 +347,9 @@ clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
 gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
-08f4b26) have +68.2 to +98.9 ps of setup at the slow corner and +248.5 to
-+286.9 ps of hold at the fast corner in revision A, and +60.9 to +94.5 ps and
-+212.4 to +267.1 ps in revision B.
+e61da3b) have +76.1 to +93.2 ps of setup at the slow corner and +235.3 to
++284.9 ps of hold at the fast corner in revision A, and +69.6 to +121.9 ps
+and +236.1 to +272.5 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -355,7 +361,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, 08f4b26)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, top e61da3b, partitions 2d4b0bd)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -369,169 +375,170 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - fast max
    * - ``tri*``, ``sta*`` in
      - 282
-     - 498.5
-     - 501.2
-     - 517.8
-     - 303.6
-     - 307.3
-     - 326.5
+     - 514.2
+     - 526.1
+     - 553.9
+     - 314.1
+     - 315.9
+     - 347.1
    * - ``tri*``, ``sta*`` out
      - 1,602
-     - 474.1
-     - 483.1
-     - 502.8
-     - 286.9
-     - 294.6
-     - 311.2
+     - 513.0
+     - 521.8
+     - 527.2
+     - 309.0
+     - 316.6
+     - 321.3
    * - ``umm*`` in
      - 94
-     - 494.3
-     - 501.6
-     - 517.7
-     - 302.3
-     - 308.6
-     - 326.4
+     - 514.1
+     - 519.0
+     - 536.5
+     - 319.6
+     - 322.8
+     - 325.8
    * - ``umm*`` out
      - 534
-     - 472.2
-     - 478.0
-     - 504.9
-     - 284.7
-     - 290.4
-     - 312.1
+     - 511.1
+     - 516.7
+     - 535.0
+     - 306.8
+     - 312.4
+     - 324.3
    * - ``fill_*``, ``miss_*`` in
      - 276
-     - 488.2
-     - 499.7
-     - 517.8
-     - 295.0
-     - 307.2
-     - 326.4
+     - 509.0
+     - 528.0
+     - 553.8
+     - 316.2
+     - 328.7
+     - 347.0
    * - ``fill_*``, ``miss_*`` out
      - 44
-     - 491.4
-     - 494.1
-     - 504.5
+     - 509.2
+     - 519.6
+     - 527.5
+     - 316.4
+     - 322.5
+     - 327.9
+   * - every ``clk`` port register
+     - 2,830
+     - 509.0
+     - 521.8
+     - 553.9
+     - 306.8
+     - 317.2
+     - 347.1
+   * - ``reg_*`` in, ``reg_clk``
+     - 27
+     - 95.9
+     - 97.7
+     - 98.1
+     - 58.1
+     - 60.1
+     - 60.6
+   * - ``reg_*`` out, ``reg_clk``
+     - 33
+     - 96.2
+     - 97.7
+     - 98.3
+     - 58.4
+     - 60.0
+     - 60.8
+
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, top e61da3b, partitions 2d4b0bd)
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 11 11
+
+   * - ports
+     - registers
+     - slow min
+     - slow mean
+     - slow max
+     - fast min
+     - fast mean
+     - fast max
+   * - ``tri*``, ``sta*`` in
+     - 282
+     - 503.1
+     - 511.1
+     - 526.5
+     - 303.8
+     - 311.1
+     - 322.6
+   * - ``tri*``, ``sta*`` out
+     - 1,602
+     - 500.1
+     - 513.4
+     - 523.9
      - 299.3
-     - 302.2
-     - 313.3
-   * - every ``clk`` port register
-     - 2,830
-     - 472.2
-     - 486.3
-     - 517.8
-     - 284.7
-     - 296.9
-     - 326.5
-   * - ``reg_*`` in, ``reg_clk``
-     - 27
-     - 95.7
-     - 96.8
-     - 97.6
-     - 57.5
-     - 58.6
-     - 59.4
-   * - ``reg_*`` out, ``reg_clk``
-     - 33
-     - 95.6
-     - 96.7
-     - 97.8
-     - 57.5
-     - 58.6
-     - 59.6
-
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, 08f4b26)
-   :header-rows: 1
-   :widths: 24 10 11 11 11 11 11 11
-
-   * - ports
-     - registers
-     - slow min
-     - slow mean
-     - slow max
-     - fast min
-     - fast mean
-     - fast max
-   * - ``tri*``, ``sta*`` in
-     - 282
-     - 494.6
-     - 500.5
-     - 532.4
-     - 295.1
-     - 302.3
-     - 321.0
-   * - ``tri*``, ``sta*`` out
-     - 1,602
-     - 494.5
-     - 533.1
-     - 543.8
-     - 296.4
-     - 317.1
-     - 327.8
+     - 308.3
+     - 319.0
    * - ``umm*`` in
      - 94
-     - 502.3
-     - 518.5
-     - 529.2
-     - 295.1
-     - 307.3
-     - 321.0
+     - 503.1
+     - 510.6
+     - 526.6
+     - 305.5
+     - 312.1
+     - 322.7
    * - ``umm*`` out
      - 534
-     - 520.0
-     - 527.0
-     - 538.1
-     - 307.2
-     - 312.3
-     - 321.8
+     - 500.2
+     - 507.2
+     - 520.1
+     - 298.3
+     - 303.5
+     - 320.1
    * - ``fill_*``, ``miss_*`` in
      - 276
-     - 502.2
-     - 518.5
-     - 529.8
-     - 295.0
-     - 306.6
-     - 321.0
+     - 502.9
+     - 512.7
+     - 524.4
+     - 303.6
+     - 309.6
+     - 321.3
    * - ``fill_*``, ``miss_*`` out
      - 44
-     - 517.1
-     - 520.4
-     - 521.3
-     - 300.3
-     - 304.0
-     - 311.4
+     - 510.2
+     - 512.1
+     - 522.4
+     - 306.9
+     - 309.2
+     - 320.5
    * - every ``clk`` port register
      - 2,830
-     - 494.5
+     - 500.1
+     - 511.8
      - 526.6
-     - 543.8
-     - 295.0
-     - 313.2
-     - 327.8
+     - 298.3
+     - 307.9
+     - 322.7
    * - ``reg_*`` in, ``reg_clk``
      - 27
-     - 92.8
-     - 94.6
-     - 95.4
-     - 55.8
-     - 57.5
-     - 58.0
+     - 65.0
+     - 65.9
+     - 66.1
+     - 39.6
+     - 40.4
+     - 40.7
    * - ``reg_*`` out, ``reg_clk``
      - 33
-     - 93.2
-     - 94.3
-     - 95.4
-     - 56.2
-     - 57.4
-     - 58.0
+     - 65.0
+     - 65.7
+     - 66.0
+     - 39.5
+     - 40.2
+     - 40.6
 
 The chip's tree should be balanced to the mean of every port register of a
-clock. On ``clk`` that is 486.3 ps (A) and 526.6 ps (B) at the slow corner,
-and every port register lies within 31.5 ps (A) and 32.1 ps (B) of it at that
-corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of the
-route-5 layout give the clock pin a tree path of 480.6 to 543.1 ps to the
-port registers at the slow corner of A (run record Hand-off views of the
-top). That comparison has not been made again on the final layouts.
+clock. On ``clk`` that is 521.8 ps (A) and 511.8 ps (B) at the slow corner,
+and every port register lies within 32.1 ps (A) and 14.8 ps (B) of it at that
+corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of the tops
+of e61da3b give the clock pin a tree path of 480.0 to 554.3 ps (A) and 477.2
+to 527.5 ps (B) at the slow corner, which covers the mean arrival of 518.9 ps
+and 504.7 ps that ``make handoff-check`` measures at the 702 port registers
+outside ``u_dist``.
 
 ``make port-clocks-bad`` runs the measurement without the parasitics of
 ``u_slice2``, and it fails, as it must. Each corner takes about 20 seconds
@@ -739,12 +746,14 @@ shift their value inverted, so a chain of odd length delivers its input
 inverted. Revision B's chains hold the same flops in the same order as
 revision A's, at every level, because revision B stitches in revision A's
 order and stops if a chain would differ. The top of revision B keeps a
-placement of its own, so its own chains take 30.5 mm of wire against 10.0 mm
-in revision A, and the shift mode still meets setup and hold in revision B's
-slack-only run. ``make scan-check`` shifts random data through all 45 chains
-of each revision's netlists, with both partitions' chains behind the top's
-ports, and passes in both revisions on the layouts of 2d4b0bd (:doc:`scan`,
-Results). Capture and fault coverage are not measured.
+placement of its own, so its own chains take 33.4 mm of wire against 9.7 mm
+in revision A (``scan_chains.rpt`` of the tops of e61da3b). The shift mode
+still meets setup and hold in revision B, in the slack-only run on its top
+of 2d4b0bd and in flat timing on its top of e61da3b. ``make scan-check``
+shifts random data through all 45 chains of each revision's netlists, with
+both partitions' chains behind the top's ports, and passes in both revisions
+on the tops of e61da3b and the partitions of 2d4b0bd (:doc:`scan`, Results).
+Capture and fault coverage are not measured.
 
 Spare cells
 -----------
@@ -834,8 +843,9 @@ off the clock edge. With a propagated clock the arcs are read as they stand.
   registers.
 
 ``make handoff-check-bad`` gives each check a deliberately wrong view, on
-which it must fail. The last run's figures are in the run record Hand-off
-views of the top.
+which it must fail. On the views of the tops of e61da3b, ``make
+handoff-check`` passes its port and pin items and fails its outline and
+timing items, for the reasons given under Open items and estimates.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -853,10 +863,11 @@ The block is not signed off. On the final layouts the slice and the hub pass
 their whole runs (signoff-slice-final, signoff-hub-final-2). The hub's first
 whole run there (signoff-hub-final-1) passed its RTL comparison, but failed
 that check because the pending list still held a row for it, and was
-stopped. The top's whole run has no result yet. The top of
-08f4b26 passes the slack and electrical checks (signoff-top-slack-2). Revision
-B passes the frozen, electrical and slack checks at every level on the layouts
-of 2d4b0bd and has had no whole run. These rows stand in the pending list:
+stopped. The top's whole run has no result yet. The top of 08f4b26 passes
+the slack and electrical checks (signoff-top-slack-2), and revision A's top
+of e61da3b has had only the sign-off IR check. Revision B passes the frozen,
+electrical and slack checks at every level on the layouts of 2d4b0bd and has
+had no whole run. These rows stand in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -873,13 +884,13 @@ of 2d4b0bd and has had no whole run. These rows stand in the pending list:
        outline.
    * - ``gmc_top:ir``
      - ``tool:`` the sign-off IR check cannot spread a partition's current
-       over the top's via sites and reads 5.30% and 5.10% on the route-5
-       layout. Our own check, ``make top-ir``, stands in for it (1.28% and
-       1.23% of the top's 2%).
+       over the top's via sites and reads 5.32% and 5.12% on the top of
+       e61da3b. Our own check, ``make top-ir``, stands in for it (1.28% and
+       1.23% of the top's 2% on the same top).
    * - ``gmc_top_b:ir``
      - ``tool:`` the same for revision B's top. ``make top-ir REVISION=B``
        stands in for it (1.29% and 1.56%, with revision A's partition
-       powers).
+       powers, on its top routed before 2d4b0bd).
 
 These figures rest on estimates or were not measured:
 
@@ -887,22 +898,24 @@ These figures rest on estimates or were not measured:
   slack through them uses that view with a 10% derate, every power and drop
   figure uses its typical power, and the views give the SRAMs no leakage, so
   the idle current leaves them out.
-* The Liberty views' input setup on the register port is up to 15.5 ps
-  optimistic against flat timing of the routed levels, in five of the six
-  corners of the two revisions (run record Hand-off views of the top). It is
-  a 10 ns clock with about 9.4 ns of slack, and the cause is not found.
-  Every other port group agrees within 3.3 ps. ``make handoff-check`` fails
-  its timing item on it, and its outline item until revision B has a whole
-  run.
+* On the views of the tops of e61da3b, ``make handoff-check`` finds the
+  Liberty views' input setup on the register port up to 14.3 ps optimistic
+  against flat timing of the routed levels, in all six corners of the two
+  revisions. It is a 10 ns clock with about 9.4 ns of slack, and the cause
+  is not found. One output of revision A, ``umm1_rsp_data[161]``, also
+  differs by more than the check's 5 ps: its setup is 6.8 ps (typical) and
+  8.1 ps (fast) optimistic, and its hold 5.3 ps (slow) and 5.1 ps (fast)
+  pessimistic. Every other comparison agrees within 3.8 ps. The check fails
+  its timing item on these 10 differences, and its outline item because
+  neither top has a whole sign-off report yet.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
 * Revision A's idle power comes from the final layouts, and revision B's is
-  not measured. The top's own full-load power in the power table comes from
-  signoff-top-A on the route-4 layout (its power run on the final layout
-  read 18.61 mW of standard cells), and the top's IR figures from an earlier
-  top layout with the earlier partition powers. The top's whole run on the
-  final layout will replace them.
+  not measured. The top's own and the block's full-load power in the power
+  table come from signoff-top-A on the route-4 layout (the top's power run
+  on its layout of e61da3b read 18.61 mW of standard cells). The top's whole
+  run on the final layout will replace them.
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.
@@ -913,8 +926,7 @@ These figures rest on estimates or were not measured:
   run, and the LEF's pin shapes have not been compared with the GDS.
 * The GDS reaches 23 nm past the die at the south and north edges in both
   revisions (y = -0.023 to 325.103 um), while the LEF gives the die itself
-  (``make handoff`` on the layouts of 2d4b0bd). The route-5 GDS of revision
-  A reached 40 nm below the die.
-* The hand-off views were written from the tops of 2d4b0bd, and ``make
-  handoff-check`` has not been run on them. Its figures above are from the
-  route-5 views.
+  (``make handoff`` on the tops of e61da3b, as on those of 2d4b0bd). The
+  edge rows' followpins and their via stacks are centred on the die's edge,
+  so half of each stands outside it. The route-5 GDS of revision A reached
+  40 nm below the die.
