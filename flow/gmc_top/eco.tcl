@@ -17,7 +17,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage 9_routed
 begin_eco
 buffer_bare_ports $port_buffer_cell $clock_ports
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 end_eco 9_eco_design
 
 # SETUP AND HOLD
