@@ -623,3 +623,51 @@ in the last column.
      - 0
      - 6,919.6
      - ``signoff-final.rst``
+   * - signoff-top-final-1
+     - 08f4b26
+     - gmc_top
+     - A
+     - sign-off (ended with the session; IR open on a layout fault)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff-final.rst``
+   * - signoff-top-final-2
+     - e61da3b
+     - gmc_top
+     - A
+     - sign-off (stopped; electrical failed on one pin)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff-final.rst``
+   * - signoff-top-slack-3
+     - 221fe66
+     - gmc_top
+     - A
+     - sign-off slack and electrical only
+     - +11.4
+     - 0
+     - +10.1
+     - -
+     - -
+     - -
+     - ``signoff-final.rst``
+   * - signoff-top-b-slack-3
+     - 221fe66
+     - gmc_top
+     - B
+     - sign-off slack, electrical and frozen only
+     - +12.6
+     - 0
+     - +6.7
+     - -
+     - -
+     - -
+     - ``signoff-final.rst``

@@ -84,12 +84,10 @@ mode and corner a job, took most of the 89 minutes.
 Top
 ---
 
-The top's whole run (revision A, layout of 08f4b26, three cores) started at
-02:33 after the hub's pass. By 04:00 every check it had finished passed
-(lock, design, structure, equiv, rtl, crossings, placement, grid, routing,
-LVS, parasitics, corners, slack, electrical, clocks, constraints, power,
-macros, bench, coverage and gate-level simulation) except the IR check,
-which is open on its pending rows:
+The first whole run of the top (revision A, layout of 08f4b26, three cores)
+started at 02:33 after the hub's pass. By 04:00 every check it had finished
+passed except the IR check, which read 75 mV (10.7%) of VSS drop on the
+north edge rail between the slices:
 
 .. code-block:: text
 
@@ -97,14 +95,49 @@ which is open on its pending rows:
      fail drop/VDD: 5.3224 % (at most 2), 37.3 mV at u_slice1 (387.624, 256.212)
      fail drop/VSS: 10.721 % (at most 2), 75 mV at hold11083 (228.285, 325.08)
 
-VDD shows the tool's spreading of a slice's current from its pin middles,
-as before. VSS is new: 251 nodes of the top row's M1 rail at the north edge,
-x 184 to 268 um over the hub, read over 30 mV, up to 75 mV at the hold
-buffers that the ECO stage now puts beside the north input pins. That
-stretch of rail is fed only from far away. It is a fault of the layout, not
-of the tool, and it is listed as such; the project's own IR check stops at
-the M6 to M7 vias and does not see it (it reads 1.28% VDD and 1.23% VSS with
-the final partition powers). The fix is a connection for that rail in the
-top's grid, or keeping the hold buffers off the last row.
+The grid had left that rail without via stacks for 86 um, where the north
+pins stand, and the ECO stage's hold buffers stood on it. The run ended
+with the working session before its verdict. The grid stage now blocks the
+rows along such rails (e61da3b, record ``top-edge-rails.rst``), and an IR
+run of the rebuilt top reads 5.32% VDD and 5.12% VSS, both at a slice's pin
+middle, which is the listed tool row.
 
-The mutants and DRC checks were still running when this was written.
+The second whole run, on the top of e61da3b, was stopped 45 minutes in,
+once its electrical check had failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2360 s
+     fail slew/func/SS: 1 pins over; worst u_dist/ret_data[1277] 0.304 ns (at most 0.3035)
+     fail slew/shift/SS: 1 pins over; worst u_dist/ret_data[1277] 0.304 ns (at most 0.3035)
+
+Every other check that had finished by then passed (lock, size, structure,
+design, placement, grid, crossings, LVS, RTL comparison, parasitics, slack
+and corners). The limit is the hub view's on its input pin. The flow's
+extraction read the pin below it, while sign-off derates by 5% and extracts
+on its own. The ECO stage's repair of slew and capacitance now keeps 15%
+clear of each limit (221fe66), which buffered 11 nets in A and 8 in B. A
+run of the slack and electrical checks on the rebuilt top then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, revision A
+     - electrical
+     - setup (ps)
+     - hold (ps)
+   * - e61da3b
+     - fail, 1 pin 0.5 ps over
+     - not read
+     - not read
+   * - 221fe66
+     - pass, 13 of 13
+     - +11.4
+     - +10.1
+
+Revision B's top of 221fe66 passed the same run with its frozen check
+(ports, logic, pins and pin order against revision A's top of 221fe66):
+electrical 13 of 13, frozen 5 of 5, +12.6 ps setup and +6.7 ps hold.
+
+The worst setup path is now the input ``tri2_req_valid`` into
+``u_client_ports.cli_id[16]``, a port path of the top.
