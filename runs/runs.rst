@@ -623,6 +623,18 @@ in the last column.
      - 0
      - 6,919.6
      - ``signoff-final.rst``
+   * - signoff-hub-b-final
+     - 2d4b0bd
+     - gmc_dist
+     - B
+     - sign-off (figures recorded, verdict not read)
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``signoff-final.rst``
    * - signoff-top-final-1
      - 08f4b26
      - gmc_top

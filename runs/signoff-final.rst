@@ -46,6 +46,13 @@ edge rows). Each run's figures are in
      - +17.7 / +6.2
      - none
      - 46 min, six cores
+   * - signoff-hub-b-final
+     - ``gmc_dist``
+     - B
+     - not read
+     - +30.8 / +10.5
+     - none among those read
+     - about 89 min, six cores
 
 Slice
 -----
@@ -60,6 +67,13 @@ Revision B's slice passed every check as well, frozen included (its ports
 and logic against revision A's final slice): mutants 96.7% and 75.0% in
 control, 24 of 24 gate-level tests, DRC and LVS, IR drop 0.89% (6.26 mV),
 clock skew 20.0 ps with 9.7 ps at the port registers, and 114.1 mW.
+
+Revision B's hub had a whole run on the same layouts (six cores, from
+07:18). It ran to its end and wrote its figures to ``runs/signoff.csv``
+(+30.8 ps setup, +10.5 ps hold, 48.6 mW, 12,998 um2 of die), but the build
+machine was replaced before its report and verdict line were read, so its
+verdict is not known. Every check whose line had been read by then had
+passed, frozen included. The run is to be repeated for its verdict.
 
 Hub
 ---

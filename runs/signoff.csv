@@ -19,6 +19,26 @@ gmc_dist,setup_slack_ns,0.031161
 gmc_dist,synth_cells,49917
 gmc_dist,timed_endpoints,52394
 gmc_dist,wire_length_um,670912
+gmc_dist_b,bench_cycles,8119
+gmc_dist_b,bench_hit_latency_cycles,11
+gmc_dist_b,bench_idle_end_ns,610.9
+gmc_dist_b,bench_idle_hit_latency_cycles,11
+gmc_dist_b,bench_idle_start_ns,277.3
+gmc_dist_b,bench_requests_per_cycle,4.95
+gmc_dist_b,bench_workload_end_ns,6741.6
+gmc_dist_b,bench_workload_start_ns,3405.6
+gmc_dist_b,cell_area_um2,9463.81
+gmc_dist_b,core_area_um2,12743.4
+gmc_dist_b,die_area_um2,12998.4
+gmc_dist_b,excepted_endpoints,0
+gmc_dist_b,exceptions,4
+gmc_dist_b,hold_slack_ns,0.010522
+gmc_dist_b,period_ns,0.833
+gmc_dist_b,power_mw,48.6361
+gmc_dist_b,setup_slack_ns,0.03084
+gmc_dist_b,synth_cells,49917
+gmc_dist_b,timed_endpoints,52394
+gmc_dist_b,wire_length_um,642297
 gmc_slice,bench_cycles,8119
 gmc_slice,bench_hit_latency_cycles,11
 gmc_slice,bench_idle_end_ns,610.9
