@@ -623,6 +623,42 @@ in the last column.
      - 0
      - 6,919.6
      - ``signoff-final.rst``
+   * - signoff-slice-final-2
+     - fd4d566
+     - gmc_slice
+     - A
+     - sign-off (PASS), rebuilt folder
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``signoff-final.rst``
+   * - signoff-hub-final-3
+     - fd4d566
+     - gmc_dist
+     - A
+     - sign-off (PASS), rebuilt folder
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``signoff-final.rst``
+   * - signoff-top-final-3
+     - fd4d566
+     - gmc_top
+     - A
+     - sign-off (OPEN on the tool row only)
+     - +11.4
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 1,791.7
+     - ``signoff-final.rst``
    * - signoff-hub-b-final
      - 2d4b0bd
      - gmc_dist

@@ -46,6 +46,27 @@ edge rows). Each run's figures are in
      - +17.7 / +6.2
      - none
      - 46 min, six cores
+   * - signoff-slice-final-2
+     - ``gmc_slice``
+     - A
+     - PASS
+     - +16.2 / +13.0
+     - none
+     - 30 min, six cores
+   * - signoff-hub-final-3
+     - ``gmc_dist``
+     - A
+     - PASS
+     - +31.2 / +12.6
+     - none
+     - 50 min, six cores
+   * - signoff-top-final-3
+     - ``gmc_top``
+     - A
+     - OPEN (pending row only)
+     - +11.4 / +10.1
+     - ir, the listed tool row
+     - 89 min, three cores
    * - signoff-hub-b-final
      - ``gmc_dist``
      - B
@@ -155,3 +176,63 @@ electrical 13 of 13, frozen 5 of 5, +12.6 ps setup and +6.7 ps hold.
 
 The worst setup path is now the input ``tri2_req_valid`` into
 ``u_client_ports.cli_id[16]``, a port path of the top.
+
+Third whole run of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was made again from the checkout of fd4d566 (layouts:
+partitions as in 2d4b0bd, tops as in 221fe66). The stages gave the same
+results as before: the partitions' whole runs, repeated on this build and
+recorded again, left their rows of ``runs/signoff.csv`` unchanged (slice
+A PASS in 30 minutes, hub A PASS in 50, six cores each). The top's whole
+run then followed on three cores and ended in 89 minutes:
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN gmc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  ir           0 of 2 items passed, 2301 s
+     fail drop/VDD: 5.3221 % (at most 2), 37.3 mV at u_slice1 (387.624, 256.212) [open: tool: ...]
+     fail drop/VSS: 5.1177 % (at most 2), 35.8 mV at u_slice1 (387.624, 255.828) [open: tool: ...]
+
+Every other check passed: electrical 13 of 13, slack 36 of 36 (+11.4 ps
+setup at SS, +10.1 ps hold at FF), corners, clocks, the RTL comparison,
+LVS, DRC on 350 of 1,749 windows (its 303,206
+markers lie in 14 rules that the command does not judge), mutants, coverage,
+24 of 24 gate-level tests, power (524.4 mW with each partition at its own
+run's power) and levels, which reads the partitions' passes of this build.
+The only open item is the IR check, on the listed tool row: both worst
+points are at ``u_slice1``'s pin middle, where the check draws the slice's
+current (record ``top-edge-rails.rst``), and the north edge's VSS rail,
+which read 10.7% in the first run, no longer appears. ``make top-ir``
+stands in for the top's share.
+
+.. list-table:: The top of revision A, whole runs
+   :header-rows: 1
+
+   * - run
+     - layout
+     - electrical
+     - setup / hold (ps)
+     - IR, worst point
+     - verdict
+   * - signoff-top-final-1
+     - 08f4b26
+     - not read
+     - not read
+     - VSS 10.7% at the north edge rail
+     - none (ended with the session)
+   * - signoff-top-final-2
+     - e61da3b
+     - 1 pin 0.5 ps over
+     - not read
+     - not reached
+     - stopped
+   * - signoff-top-final-3
+     - 221fe66
+     - 13 of 13
+     - +11.4 / +10.1
+     - VDD 5.32%, VSS 5.12% at a slice's pin middle (tool row)
+     - OPEN on the tool row only
+

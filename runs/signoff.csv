@@ -87,16 +87,16 @@ gmc_top,bench_idle_start_ns,277.3
 gmc_top,bench_requests_per_cycle,4.95
 gmc_top,bench_workload_end_ns,6741.6
 gmc_top,bench_workload_start_ns,3405.6
-gmc_top,cell_area_um2,1747.21
+gmc_top,cell_area_um2,1791.65
 gmc_top,core_area_um2,169224
 gmc_top,die_area_um2,169224
 gmc_top,excepted_endpoints,596
 gmc_top,exceptions,16
-gmc_top,hold_slack_ns,0.007103
+gmc_top,hold_slack_ns,0.010065
 gmc_top,max_delays_ns,0.833
 gmc_top,period_ns,0.833
-gmc_top,power_mw,522.13
-gmc_top,setup_slack_ns,-0.000834
+gmc_top,power_mw,524.374
+gmc_top,setup_slack_ns,0.011392
 gmc_top,synth_cells,5401
 gmc_top,timed_endpoints,21032
-gmc_top,wire_length_um,692894
+gmc_top,wire_length_um,693436
