@@ -659,6 +659,30 @@ in the last column.
      - 0
      - 1,791.7
      - ``signoff-final.rst``
+   * - signoff-slice-b-final-2
+     - 917f879
+     - gmc_slice
+     - B
+     - sign-off (PASS), rebuilt folder
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``signoff-final.rst``
+   * - signoff-hub-b-final-2
+     - 917f879
+     - gmc_dist
+     - B
+     - sign-off (PASS), rebuilt folder
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``signoff-final.rst``
    * - signoff-hub-b-final
      - 2d4b0bd
      - gmc_dist

@@ -67,6 +67,20 @@ edge rows). Each run's figures are in
      - +11.4 / +10.1
      - ir, the listed tool row
      - 89 min, three cores
+   * - signoff-slice-b-final-2
+     - ``gmc_slice``
+     - B
+     - PASS
+     - +17.7 / +6.2
+     - none
+     - 51 min, six cores
+   * - signoff-hub-b-final-2
+     - ``gmc_dist``
+     - B
+     - PASS
+     - +30.8 / +10.5
+     - none
+     - about 50 min, six cores
    * - signoff-hub-b-final
      - ``gmc_dist``
      - B
@@ -236,3 +250,17 @@ stands in for the top's share.
      - VDD 5.32%, VSS 5.12% at a slice's pin middle (tool row)
      - OPEN on the tool row only
 
+
+
+Revision B's partitions on the rebuilt folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the top's run, revision B's slice and hub ran whole again on the
+same build, one at a time, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS gmc_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gmc_dist_b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+This gives the hub's verdict that the earlier run's lost report did not.

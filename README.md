@@ -23,12 +23,19 @@ rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
 **The design is not signed off as a whole.** Every level of both revisions
-is routed and streamed from the layouts of one commit (2d4b0bd, and 08f4b26
-for the tops' ECO margin). In whole runs of the sign-off command, revision
-A's slice and hub pass (`SIGNOFF PASS gmc_slice`, `SIGNOFF PASS gmc_dist`).
-The top and revision B have not had whole runs on these layouts yet. The
-results are in the table below and in `runs/signoff-final.rst`, and each
-open item stands in `signoff/pending`.
+is routed and streamed: the partitions as of commit 2d4b0bd and the tops
+as of 221fe66 (the ECO stage's slew margin); later commits changed no
+layout. In whole runs of the sign-off command on these layouts, revision
+A's slice and hub pass (`SIGNOFF PASS gmc_slice`, `SIGNOFF PASS gmc_dist`)
+and revision A's top passes every check but the IR check, which is open on
+a listed tool row only (`SIGNOFF OPEN gmc_top`, run signoff-top-final-3).
+Revision B's slice and hub pass their whole runs (`SIGNOFF PASS
+gmc_slice_b`, `SIGNOFF PASS gmc_dist_b`), and its top has had the slack,
+electrical and frozen checks only, which pass; its whole run was started
+after them.
+No single `make signoff` has yet run all six configurations from one clean
+build (release 1.0 is not made). The results are in the table below and in
+`runs/signoff-final.rst`, and each open item stands in `signoff/pending`.
 
 The RTL was frozen at commit 1cc17f9. One change followed, with the failing
 sign-off report as its reason: the hub's order matrix keeps its pair flops
@@ -46,28 +53,28 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (whole run, PASS); hub +31.2, +12.6 (whole run, PASS); top +29.8, +5.4 (slack only) | slice +17.7, +6.2; hub +30.8, +10.5; top +36.5, +3.7 (slack only) | signoff-slice-final, signoff-hub-final-2, signoff-top-slack-2, `--only slack` runs of B, 2d4b0bd |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +28.1 | slice +1.7, hub +8.7, top +24.0 | route-6 |
-| hold, routed | no negative slack | worst +10.6 ps (top, FF) | worst +10.4 ps (slice, FF) | route-6 |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | route-6 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice 2 of 2, hub 2 of 2, top 5 of 5 items pass | `--only` runs, 2d4b0bd |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (slack and electrical only) | whole runs signoff-slice-final-2, signoff-hub-final-3, signoff-top-final-3, signoff-slice-b-final-2, signoff-hub-b-final-2; `--only slack,electrical,frozen` on B's top of 221fe66 |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, partitions route-6, tops 221fe66 |
+| hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, partitions route-6, tops 221fe66 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, 221fe66 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice 2 of 2 (whole run), hub and top pass (top 5 of 5 items) | signoff-slice-b-final; `--only` run of B's top, 221fe66 |
 | sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | signoff-slice-final |
 | hit latency | <= 11 cycles | 11 | the same RTL | signoff-slice-final |
 | hit latency from idle | <= 12 cycles | 11 | the same RTL | signoff-slice-final |
 | coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-slice-final |
 | mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | signoff-slice-final, signoff-hub-final-2 |
-| SLVT share | <= 25% of cells | 6.74% of 269,346 cells | 6.86% of 262,218 | `make vt-share`, 08f4b26 |
-| idle power | <= 15% of full load | 8.8% (14.47 of 164.96 mW of standard cells; top 62.0%, slice 2.6%, hub 0.7% of their own) | not run | `make idle-power`, layouts of 08f4b26 |
-| flat timing across the levels | no negative slack | register paths +33.2 ps setup, +11.3 ps hold | +22.9 ps, +8.9 ps | `make flat-timing` on the flow's extraction, 2d4b0bd |
+| SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, tops 221fe66 |
+| idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | not run (needs B's top run) | `make idle-power`, tops 221fe66 |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +22.9 ps, +10.8 ps | `make flat-timing`, tops 221fe66: A on the whole runs' extraction, B on the flow's |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
 | outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, 2d4b0bd |
 | plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check |
 | pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, 2d4b0bd |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, 2d4b0bd |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, tops 221fe66 |
 | unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | not run | signoff-slice-final, signoff-hub-final-2 |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; sign-off's check reads 5.32% VDD (open, tool) and 10.7% VSS at the north edge's top M1 rail, a fault of the layout (open) | not run | `make top-ir` on the layouts of 08f4b26 with the final partition powers; the top's whole run |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub in its whole run (passes) | signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | 1.29% VDD, 1.56% VSS by the own check with revision A's partition powers (estimate) | `make top-ir` on the tops of 221fe66 with the powers of the whole runs; signoff-top-final-3; `runs/top-ir-grid.rst` for B |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -78,24 +85,34 @@ governs, and the aspect is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top of revision A had its whole run started on the final layout when
-  this was written; its slack-only run passes (+29.8 ps, +5.4 ps). The three
-  levels of revision B have had slack, electrical and frozen checks only,
-  which pass, and no whole run.
-- Revision B's idle power and IR checks wait on its whole runs.
-- The sign-off IR check cannot draw a hardened partition's current where
-  the top feeds it, so the project's own check `make top-ir` stands in for
-  the top's share (`runs/top-ir-grid.rst`). On the final layout the sign-off check also
-  finds 75 mV (10.7%) on the top row's VSS rail at the north edge over the
-  hub, where the ECO's hold buffers stand on rail that is fed only from far
-  away. That is a fault of the layout, which the own check does not model
-  (it stops at the M6 to M7 vias), and it is not yet fixed.
+- Revision A's top: the sign-off IR check draws each hardened partition's
+  current at the middle of its M6 pins, so its figure (5.32% VDD, 5.12%
+  VSS, both at a slice's pin middle) is listed as a tool row; the project's
+  own check `make top-ir` stands in for the top's share (1.28% VDD, 1.23%
+  VSS, `runs/top-ir-grid.rst`, `runs/top-edge-rails.rst`). The north edge's
+  VSS rail fault (10.7%) that the first whole run found is fixed in the grid
+  stage.
+- Revision B: the top's whole run had not ended when this was written (slack, electrical and frozen
+  checks pass), so its IR figure and idle power are not measured; its IR
+  row stays listed as a tool row with the own check's estimate.
+- No release run: `make signoff` rebuilds both revisions and runs the six
+  whole runs one at a time (about six hours here: 30, 50 and 89 minutes a revision for the slice, hub and top, runs signoff-slice-final-2, signoff-hub-final-3 and signoff-top-final-3); it keeps a run whose
+  inputs have not changed, so that it can be finished over several
+  sittings. Release 1.0 is not made.
+- CI was not run again in a fresh clone since the tops' last changes; its
+  last fresh run took 57 minutes (`runs/ci-fresh.rst`).
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
 - The SRAMs have only typical timing and power views, so every slack and
   drop through them is an estimate.
-- The top's Liberty views read the register port's input setup up to
-  15.5 ps more optimistic than flat timing (`runs/handoff-views.rst`).
+- `make handoff-check` fails on ten timing differences between the top's
+  Liberty views and flat timing: the register port's input setup reads up
+  to 14.3 ps more optimistic in the model (B, slow corner; a 10 ns clock
+  with 9.4 ns of slack), and `umm1_rsp_data[161]` differs by 5.1 to 8.1 ps
+  in A (`runs/handoff-views.rst`). The cause is not found.
+- The mutant check passes its thresholds, but survivors remain (for
+  example in the clock gating's busy terms and the LRU rank rows); each
+  needs a better test.
 
 ## Layout of the repository
 
