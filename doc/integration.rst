@@ -859,15 +859,15 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off. On the final layouts the slice and the hub pass
-their whole runs (signoff-slice-final, signoff-hub-final-2). The hub's first
-whole run there (signoff-hub-final-1) passed its RTL comparison, but failed
-that check because the pending list still held a row for it, and was
-stopped. The top's whole run has no result yet. The top of 08f4b26 passes
-the slack and electrical checks (signoff-top-slack-2), and revision A's top
-of e61da3b has had only the sign-off IR check. Revision B passes the frozen,
-electrical and slack checks at every level on the layouts of 2d4b0bd and has
-had no whole run. These rows stand in the pending list:
+The block is not signed off. On the final layouts (partitions as of
+2d4b0bd, tops as of 221fe66) revision A's slice and hub pass their whole
+runs (signoff-slice-final-2, signoff-hub-final-3), and revision A's top
+passes every check of its whole run but the IR check, which is open on the
+listed tool row only (signoff-top-final-3: +11.4 ps setup, +10.1 ps hold).
+Revision B's slice and hub pass their whole runs (signoff-slice-b-final-2,
+signoff-hub-b-final-2); its top passes the frozen, electrical and slack
+checks (221fe66) and has had no finished whole run when this was written.
+These rows stand in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -885,7 +885,7 @@ had no whole run. These rows stand in the pending list:
    * - ``gmc_top:ir``
      - ``tool:`` the sign-off IR check cannot spread a partition's current
        over the top's via sites and reads 5.32% and 5.12% on the top of
-       e61da3b. Our own check, ``make top-ir``, stands in for it (1.28% and
+       221fe66 (signoff-top-final-3). Our own check, ``make top-ir``, stands in for it (1.28% and
        1.23% of the top's 2% on the same top).
    * - ``gmc_top_b:ir``
      - ``tool:`` the same for revision B's top. ``make top-ir REVISION=B``
@@ -906,8 +906,10 @@ These figures rest on estimates or were not measured:
   differs by more than the check's 5 ps: its setup is 6.8 ps (typical) and
   8.1 ps (fast) optimistic, and its hold 5.3 ps (slow) and 5.1 ps (fast)
   pessimistic. Every other comparison agrees within 3.8 ps. The check fails
-  its timing item on these 10 differences, and its outline item because
-  neither top has a whole sign-off report yet.
+  its timing item on these 10 differences (the same on the views of the
+  tops of 221fe66), and its outline item for revision B, whose top has no
+  whole sign-off report yet; revision A's outline item passes on
+  signoff-top-final-3.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
