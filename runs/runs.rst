@@ -683,6 +683,18 @@ in the last column.
      - 0
      - 9,463.8
      - ``signoff-final.rst``
+   * - signoff-top-b-final-1
+     - a1b6095
+     - gmc_top
+     - B
+     - sign-off (OPEN on the tool row only)
+     - +12.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 1,737.5
+     - ``signoff-final.rst``
    * - signoff-hub-b-final
      - 2d4b0bd
      - gmc_dist

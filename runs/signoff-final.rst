@@ -81,6 +81,13 @@ edge rows). Each run's figures are in
      - +30.8 / +10.5
      - none
      - about 50 min, six cores
+   * - signoff-top-b-final-1
+     - ``gmc_top``
+     - B
+     - OPEN (pending row only)
+     - +12.6 / +6.7
+     - ir, the listed tool row
+     - 91 min, three cores
    * - signoff-hub-b-final
      - ``gmc_dist``
      - B
@@ -264,3 +271,18 @@ same build, one at a time, with ``--record``:
    SIGNOFF PASS gmc_dist_b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 This gives the hub's verdict that the earlier run's lost report did not.
+
+Revision B's top then ran whole on three cores (91 minutes), its levels
+check reading the two passes above:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gmc_top_b (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   OPEN  ir           0 of 2 items passed, 1699 s
+     fail drop/VDD: 3.767 % (at most 2), 26.4 mV at u_slice0 (87.696, 256.212) [open: tool: ...]
+     fail drop/VSS: 4.546 % (at most 2), 31.8 mV at u_slice1 (372.072, 255.828) [open: tool: ...]
+
+Every other check passed, frozen included (+12.6 ps setup, +6.7 ps hold,
+523.0 mW, 155,601 um2). Both worst IR points stand at a slice's pin
+middle, as in revision A, which is the listed tool row ``gmc_top_b:ir``.
+

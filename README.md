@@ -30,9 +30,9 @@ A's slice and hub pass (`SIGNOFF PASS gmc_slice`, `SIGNOFF PASS gmc_dist`)
 and revision A's top passes every check but the IR check, which is open on
 a listed tool row only (`SIGNOFF OPEN gmc_top`, run signoff-top-final-3).
 Revision B's slice and hub pass their whole runs (`SIGNOFF PASS
-gmc_slice_b`, `SIGNOFF PASS gmc_dist_b`), and its top has had the slack,
-electrical and frozen checks only, which pass; its whole run was started
-after them.
+gmc_slice_b`, `SIGNOFF PASS gmc_dist_b`), and its top, like A's, passes
+every check but IR, open on its listed tool row only (`SIGNOFF OPEN
+gmc_top_b`, run signoff-top-b-final-1).
 No single `make signoff` has yet run all six configurations from one clean
 build (release 1.0 is not made). The results are in the table below and in
 `runs/signoff-final.rst`, and each open item stands in `signoff/pending`.
@@ -53,7 +53,7 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (slack and electrical only) | whole runs signoff-slice-final-2, signoff-hub-final-3, signoff-top-final-3, signoff-slice-b-final-2, signoff-hub-b-final-2; `--only slack,electrical,frozen` on B's top of 221fe66 |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | whole runs signoff-slice-final-2, signoff-hub-final-3, signoff-top-final-3, signoff-slice-b-final-2, signoff-hub-b-final-2, signoff-top-b-final-1 |
 | core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, partitions route-6, tops 221fe66 |
 | hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, partitions route-6, tops 221fe66 |
 | router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, 221fe66 |
@@ -74,7 +74,7 @@ typical timing views.
 | scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, tops 221fe66 |
 | unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub in its whole run (passes) | signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | 1.29% VDD, 1.56% VSS by the own check with revision A's partition powers (estimate) | `make top-ir` on the tops of 221fe66 with the powers of the whole runs; signoff-top-final-3; `runs/top-ir-grid.rst` for B |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.29% VDD, 1.56% VSS with revision A's partition powers (estimate); the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` on the tops of 221fe66 with the powers of the whole runs; signoff-top-final-3; `runs/top-ir-grid.rst` for B |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -92,7 +92,9 @@ governs, and the aspect is listed as open.
   VSS, `runs/top-ir-grid.rst`, `runs/top-edge-rails.rst`). The north edge's
   VSS rail fault (10.7%) that the first whole run found is fixed in the grid
   stage.
-- Revision B: the top's whole run had not ended when this was written (slack, electrical and frozen
+- Revision B: the top's whole run is open on its IR tool row only (3.77%
+  VDD, 4.55% VSS at a slice's pin middle); `make top-ir REVISION=B` and
+  idle power were not run again on its whole runs (slack, electrical and frozen
   checks pass), so its IR figure and idle power are not measured; its IR
   row stays listed as a tool row with the own check's estimate.
 - No release run: `make signoff` rebuilds both revisions and runs the six
