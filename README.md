@@ -94,9 +94,9 @@ governs, and the aspect is listed as open.
   stage.
 - Revision B: the top's whole run is open on its IR tool row only (3.77%
   VDD, 4.55% VSS at a slice's pin middle); `make top-ir REVISION=B` and
-  idle power were not run again on its whole runs (slack, electrical and frozen
-  checks pass), so its IR figure and idle power are not measured; its IR
-  row stays listed as a tool row with the own check's estimate.
+  idle power were not run again on its whole runs, so its own IR figure
+  (1.29% VDD, 1.56% VSS) is an estimate with revision A's partition powers
+  and its idle power is not measured.
 - No release run: `make signoff` rebuilds both revisions and runs the six
   whole runs one at a time (about six hours here: 30, 50 and 89 minutes a revision for the slice, hub and top, runs signoff-slice-final-2, signoff-hub-final-3 and signoff-top-final-3); it keeps a run whose
   inputs have not changed, so that it can be finished over several
