@@ -21,20 +21,21 @@ step feed-points python3 scripts/power_sources.py
 
 # SIGN-OFF BY LEVEL
 # One whole run at a time, because a run of a large level takes most of the
-# machine's memory. A partition's run takes six cores and the top's three.
-# Each run records its figures in runs/signoff.csv, and a top's levels check
-# reads its partitions' runs.
+# machine's memory: partitions first, then the tops. Each run records its
+# figures in runs/signoff.csv, and a top's levels check reads its
+# partitions' runs.
 #
 # Six runs take longer than one working session here, so a run is kept when
 # its report passed or is open on pending rows only, and nothing that it
 # read has changed since: the same sign-off version, the same content of
-# every tracked file outside runs/ and of every build file that the report
-# lists. A top's stamp takes in its partitions' stamps.
+# every tracked file outside runs/, doc/ and the README, which no run reads,
+# and of every build file that the report lists. A top's stamp takes in its
+# partitions' stamps.
 input_stamp() {
   local level=$1
   {
     signoff --version
-    git ls-files -z | grep -zv '^runs/' | xargs -0 sha256sum
+    git ls-files -z | grep -zvE '^(runs/|doc/|README\.md$)' | xargs -0 sha256sum
     python3 -c 'import json, sys; print("\n".join(sorted(json.load(open(sys.argv[1]))["inputs"])))' \
       "build/signoff/$level/report.json" | grep '^build/' | xargs -r sha256sum
     if [[ $level == gmc_top* ]]; then
@@ -51,33 +52,69 @@ kept_run() {
   [ "$(input_stamp "$level")" = "$(cat "build/signoff/$level/stamp")" ]
 }
 
-for level in gmc_slice gmc_dist gmc_top gmc_slice_b gmc_dist_b gmc_top_b; do
+signoff_level() {
+  local level=$1 cores=$2
   if kept_run "$level"; then
     echo "KEPT signoff-$level (inputs unchanged since its run)"
-    continue
+    return
   fi
-  cores=$([[ $level == gmc_top* ]] && echo 3 || echo 6)
-  step signoff-$level signoff run signoff/$level.toml -j $cores --record --out build/signoff/$level
+  step signoff-$level signoff run signoff/$level.toml -j "$cores" --record --out build/signoff/$level
   if [ -s "build/signoff/$level/report.json" ]; then
     input_stamp "$level" > "build/signoff/$level/stamp"
   fi
-done
+}
 
-# OWN CHECKS
-# Each revision's checks read that revision's layouts and sign-off runs.
-step route-revision-A make route-check REVISION=A
-step route-revision-B make route-check REVISION=B
-step equivalence make equiv EQUIV_FROM=final
-step reset-x make reset-x
-for revision in A B; do
-  step scan-shift-$revision make scan-check SCAN_STAGE=final REVISION=$revision
-  step vt-share-$revision make vt-share REVISION=$revision
-  step flat-timing-$revision make flat-timing REVISION=$revision
-  step top-ir-$revision make top-ir REVISION=$revision
-  step idle-power-$revision make idle-power REVISION=$revision
-  step floorplan-$revision make flow-check REVISION=$revision
-  step handoff-$revision make handoff REVISION=$revision
-done
+# MEMORY
+# The machine's free memory once a minute, for the run record.
+( while sleep 60; do echo "$(date -u +%FT%TZ) $(free -m | awk '/^Mem:/ {print $3 " MB used, " $7 " MB available"}')"; done ) \
+  > "$STEP_LOGS/memory.log" 2>&1 &
+memory_log=$!
+
+# OWN CHECKS ON THE LAYOUTS
+# These read only the layouts, so they run one after another on about three
+# cores beside the sign-off runs.
+chain "
+route-revision-A make route-check REVISION=A
+route-revision-B make route-check REVISION=B
+equivalence make equiv EQUIV_FROM=final
+reset-x make reset-x
+scan-shift-A make scan-check SCAN_STAGE=final REVISION=A
+scan-shift-B make scan-check SCAN_STAGE=final REVISION=B
+vt-share-A make vt-share REVISION=A
+vt-share-B make vt-share REVISION=B
+floorplan-A make flow-check REVISION=A
+floorplan-B make flow-check REVISION=B
+handoff-A make handoff REVISION=A
+handoff-B make handoff REVISION=B
+"
+
+# PARTITIONS
+# A partition's run takes eight cores. Idle power reads the partitions' runs
+# of its revision, so revision A's follows them on three cores beside
+# revision B's partition runs. Revision B's waits for the tops' runs, since
+# a top's run leaves too little memory beside it.
+signoff_level gmc_slice 8
+signoff_level gmc_dist 8
+chain "idle-power-A make idle-power REVISION=A"
+signoff_level gmc_slice_b 8
+signoff_level gmc_dist_b 8
+
+# TOPS
+# A top's run takes three cores and up to 36 GB. Its levels check reads its
+# partitions' runs, and the top's own IR check and flat timing read its run.
+signoff_level gmc_top 3
+chain "
+top-ir-A make top-ir REVISION=A
+flat-timing-A make flat-timing REVISION=A
+"
+signoff_level gmc_top_b 3
+chain "
+top-ir-B make top-ir REVISION=B
+flat-timing-B make flat-timing REVISION=B
+"
+step idle-power-B make idle-power REVISION=B IDLE_POWER_JOBS=8
+collect
 step handoff-check make handoff-check
+kill "$memory_log"
 
 summarize

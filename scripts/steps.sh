@@ -4,6 +4,7 @@ passed=0
 failed=0
 failures=()
 background_names=()
+background_pids=()
 mkdir -p "$STEP_LOGS"
 
 count() {
@@ -31,21 +32,46 @@ step() {
 # A step started in the background writes its exit status and time beside
 # its log; collect waits for every such step and counts it. A step whose
 # status file is missing counts as failed.
+logged() {
+  local name=$1
+  shift
+  local start=$SECONDS status=0
+  "$@" > "$STEP_LOGS/$name.log" 2>&1 || status=$?
+  echo "$status $((SECONDS - start))" > "$STEP_LOGS/$name.status"
+}
+
 background() {
   local name=$1
   shift
   rm -f "$STEP_LOGS/$name.status"
-  (
-    start=$SECONDS
-    status=0
-    "$@" > "$STEP_LOGS/$name.log" 2>&1 || status=$?
-    echo "$status $((SECONDS - start))" > "$STEP_LOGS/$name.status"
-  ) &
+  logged "$name" "$@" &
+  background_pids+=($!)
   background_names+=("$name")
 }
 
+# A chain runs its steps one after another in the background. Each line of
+# its list is a step's name and command; each step is counted by collect.
+chain() {
+  local line name
+  local -a words
+  while IFS= read -r line; do
+    [ -n "$line" ] || continue
+    read -r -a words <<< "$line"
+    rm -f "$STEP_LOGS/${words[0]}.status"
+    background_names+=("${words[0]}")
+  done <<< "$1"
+  (
+    while IFS= read -r line; do
+      [ -n "$line" ] || continue
+      read -r -a words <<< "$line"
+      logged "${words[@]}"
+    done <<< "$1"
+  ) &
+  background_pids+=($!)
+}
+
 collect() {
-  wait
+  [ ${#background_pids[@]} -eq 0 ] || wait "${background_pids[@]}"
   local name status seconds
   for name in "${background_names[@]}"; do
     if [ -s "$STEP_LOGS/$name.status" ]; then
@@ -58,6 +84,7 @@ collect() {
     count "$name" "$status" "$seconds"
   done
   background_names=()
+  background_pids=()
 }
 
 summarize() {
