@@ -25,6 +25,11 @@ Views
   writes the supply pins from the power grid's stripes: 57 VDD and 58 VSS
   stripes on M8 in both revisions, and 86 and 87 on M9 in A (79 and 80 in
   B).
+- Each Liberty view is written from the routed netlists of every level,
+  linked as one hierarchy with each partition copy's SPEF under its
+  instance, so that no partition's own Liberty view stands in the model.
+  The session adds the two supply terminals that the netlist lacks, so that
+  the cell keeps its ``VDD`` and ``VSS`` pg_pin groups.
 - The kit has one set of RC rules, so one extraction a level serves every
   corner. The top's SPEF covers the top's nets, and the partitions' SPEF are
   shipped beside it for the netlist's partition modules.
@@ -51,11 +56,16 @@ Checks
        east of x = 478.915 um
    * - outline
      - fail: A's LEF gives 169,223.6448 um2, equal to the sign-off run's
-       ``die_area_um2``, and revision B has no sign-off report yet
+       ``die_area_um2``, and revision B has no sign-off report yet. In the
+       later run on the main build below, neither revision's sign-off report
+       was in that build, so the check failed for both
    * - timing
-     - fail: every port group within 3.3 ps at every corner, except the
-       register port's input setup (model 5.5 to 15.5 ps more slack than
-       flat timing, in five of the six corners)
+     - fail: every output within 1.1 ps and every input within 0.1 ps of
+       flat timing at every corner of both revisions, except the register
+       port's input setup (model 5.7 to 14.3 ps more slack than flat
+       timing, six of the six corners). The first run, over the
+       partitions' Liberty views, also had ``umm1_rsp_data[161]`` of A off
+       by 5.1 to 8.1 ps
 
 ``make handoff-check-bad`` saw each check fail on its bad input: a LEF with
 ``reg_ack`` turned into an input, a north pin moved in B, an east pin on
@@ -101,15 +111,9 @@ Two settings had to match before the figures agreed:
      - -2.9
      - -0.6
 
-The register port's input setup stays apart. At the slow corner of A the
-flat path from ``reg_wdata[13]`` runs 533.5 ps through an adder chain to
-``u_register_port.quota_valid``, which gives a setup requirement of
-480.6 ps, while the model's arc reads 465.0 ps. The session that writes the
-model times the same path at 480.6 ps too, with the same delays, so the
-difference arises where the model is written, and its cause is not found.
-Dropping the net derate on the flat side moved the path by 0.9 ps only. The
-model is optimistic there by up to 15.5 ps on a 10 ns clock with 9.4 ns of
-slack. The input hold of the same ports agrees within 0.1 ps.
+The tables below are of the first run, whose model was written over the
+partitions' Liberty views. The causes of its two differences are in the
+next section.
 
 .. csv-table:: Slow corner, worst port slack in ps
    :header: ports, check, A flat, A model, A diff, B flat, B model, B diff
@@ -188,6 +192,132 @@ corner, while their spread is wider than it.
    A, slow, ``reg_clk``, 88.2 to 102.3, 95.4, 92.9 to 97.4
    B, slow, ``reg_clk``, 83.8 to 97.9, 90.7, 88.2 to 93.2
 
+Causes of the differences
+-------------------------
+
+A later run on the main build (both revisions rebuilt, B's top included)
+showed the same ten differences as the first: the register port's input
+setup at all six corners (A +12.5, +7.7 and +5.7 ps; B +14.3, +8.9 and
++6.6 ps, slow to fast) and ``umm1_rsp_data[161]`` of A (hold -5.3 and
+-5.1 ps at slow and fast, setup +6.8 and +8.1 ps at typical and fast).
+They have two separate causes.
+
+Boundary nets over the partitions' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model of the top reproduced the session that wrote it within 0.8 ps
+at ``umm1_rsp_data[161]``. The difference came from that session, which
+timed the partitions by their own Liberty views. The port is driven from
+``u_dist`` through ``load_slew8362``, on a net whose partition side (6.3 fF
+of wire from ``rebuffer16585``) the hub's view carries only as pin
+capacitance. The far end of the net then sees too fast an edge. At the fast
+corner, flat timing reads::
+
+    31.15   46.03   16.25  395.75 v u_dist/rebuffer16585/Y (BUFx3_ASAP7_75t_SL)
+           160.78   53.28  449.02 v load_slew8362/A (BUFx2_ASAP7_75t_L)
+    17.07   50.61   42.84  491.86 v load_slew8362/Y (BUFx2_ASAP7_75t_L)
+
+and the session over the hub's view::
+
+    31.15   67.50  217.55  406.12 v u_dist/rsp_data[1953] (gmc_dist)
+           129.90   38.34  444.46 v load_slew8362/A (BUFx2_ASAP7_75t_L)
+    17.07   49.94   39.18  483.65 v load_slew8362/Y (BUFx2_ASAP7_75t_L)
+
+The slew at ``load_slew8362/A`` is 20 to 31 ps low at every corner, and
+the port's arrival 0.4 to 8.2 ps early, which gives less hold slack and
+more setup slack than flat timing. We now write the model from the routed
+netlists of all levels with each partition copy's SPEF, as the flat side of
+the comparison is linked. Every output then agrees within 1.1 ps at every corner of both revisions. The
+model's clock tree paths are unchanged within 0.1 ps. Its ``minimum_period``
+now counts the partitions' inner paths too (A slow 778.5 to 799.8 ps, B slow
+775.3 to 810.1 ps).
+
+Register port and the full adder's carry arc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's path to ``u_register_port.quota_valid`` passes three
+``FAx1`` cells. In the kit's Liberty the sum output ``SN`` of ``FAx1`` has
+arcs from its own carry output ``CON`` besides those from the inputs, and
+the worst path takes it::
+
+    11.65   67.67   40.13   40.18 ^ rebuffer6917/Y (BUFx3_ASAP7_75t_R)
+     2.05   39.33   37.51   89.61 v _11620_/Y (INVx1_ASAP7_75t_R)
+     1.94   94.05   59.90  149.70 ^ _11621_/CON (FAx1_ASAP7_75t_R)
+     1.27   68.25   42.81  192.51 v _11621_/SN (FAx1_ASAP7_75t_R)
+
+``write_timing_model`` leaves the paths through ``CON`` to ``SN`` out of its
+setup arcs. In the session that writes the slow model of A, the setup
+requirement of ``reg_wdata[13]`` (data arrival less clock arrival plus the
+flop's setup, at zero slews) was timed as it stands and with that arc
+disabled on ``FAx1``:
+
+.. csv-table:: ``reg_wdata[13]`` setup requirement in ps, slow corner
+   :header: revision, edge, as timed, without CON to SN, model arc
+
+   A, rise, 457.79, 443.66, 443.70
+   A, fall, 455.19, 445.24, 445.28
+   B, rise, 502.03, 487.76, 487.77
+   B, fall, 498.64, 487.12, 487.14
+
+The model equals the timing without that arc within 0.04 ps. The gap is
+the same at every slew of the table (14.09 ps for the rise at data slews of
+0 to 80 ps and clock slews of 0 and 20 ps), it scales with the late derate
+(13.4 ps without derates) and it stays without parasitics (14.07 ps), so it
+is neither extrapolation, nor the clock's latency or derate, nor CRPR, nor
+the SPEF. Only two endpoints are reached from the port, and the model takes
+the worse.
+
+It also shows on a case of our own with one ``FAx1`` between buffered
+inputs and a flop on a buffered, propagated clock, with three inverters on
+``CON``. The same case with ``XNOR2xp5`` and ``MAJIxp5`` in its place has no
+such arc:
+
+.. csv-table:: Setup slack of each input in ps, slow corner, ideal ports
+   :header: case, input, timed, timed without CON to SN, model in a wrapper
+
+   ``FAx1``, a, 876.06, 888.71, 888.64
+   ``FAx1``, b, 873.41, 886.06, 885.97
+   ``FAx1``, ci, 878.21, 890.86, 890.76
+   ``XNOR2xp5`` and ``MAJIxp5``, a, 893.22, 893.22, 893.02
+   ``XNOR2xp5`` and ``MAJIxp5``, b, 892.58, 892.58, 892.38
+   ``XNOR2xp5`` and ``MAJIxp5``, ci, 897.47, 897.47, 897.33
+
+Hold agrees exactly in both cases. The fault lies in the model writer, so
+the project's scripts cannot mend it at the cause, and the design is left
+as it is. The smallest stand-in on our side would be a step in the
+Liberty session that times each input's setup requirement per clock and
+edge, as above, and raises that input's setup tables by any shortfall,
+which is constant over the table. It is not written yet. Until then the
+register port's model is optimistic by up to 14.3 ps against a 10 ns clock
+with 9.4 ns of slack, and the check keeps failing on it.
+
+.. csv-table:: Worst model-minus-flat difference in ps, ports above 5 ps before
+   :header: revision, corner, check, before, after
+
+   A, slow, ``reg_*`` input setup, +12.5, +12.5
+   A, typical, ``reg_*`` input setup, +7.7, +7.7
+   A, fast, ``reg_*`` input setup, +5.7, +5.7
+   B, slow, ``reg_*`` input setup, +14.3, +14.3
+   B, typical, ``reg_*`` input setup, +8.9, +8.9
+   B, fast, ``reg_*`` input setup, +6.6, +6.6
+   A, slow, ``umm*`` output hold, -5.3, -0.9
+   A, typical, ``umm*`` output setup, +6.8, -1.1
+   A, fast, ``umm*`` output hold, -5.1, -0.5
+   A, fast, ``umm*`` output setup, +8.1, -0.5
+
+``make handoff-check`` then failed on six timing differences (ten before)
+and on the outline, and passed ports and pins. ``make handoff-check-bad``
+saw every check fail on its bad input again.
+
+The partitions' own views are written by the same command. The hub holds
+300 ``FAx1`` cells and a slice 32, so their setup arcs can be optimistic in
+the same way wherever an input reaches an adder's sum through its carry.
+The top's layout stages and its sign-off time the partitions by those
+views. Our flat timing check (``make flat-timing``) links the netlists of
+every level instead, so it times such paths through the carry arc, and it
+finds no negative slack between registers. The partitions' views were not
+compared with flat timing port by port.
+
 What was not run
 ----------------
 
@@ -200,8 +330,13 @@ What was not run
   warns that it may then be too tight).
 - DRC of the GDS or a trial route of the LEF at a chip level, and any
   comparison of the LEF's pin shapes with the GDS.
+- The small case's ports were also tried unbuffered on an ideal clock,
+  where the model differed from timing in both directions (1.3 ps
+  optimistic with ``FAx1``, 6 to 15 ps pessimistic without it). That is not
+  explained, and the design's ports are all buffered on propagated clocks.
 
 Each revision's views took about a minute with three sessions of one
-thread side by side. ``make handoff-check`` took five minutes when every
+thread side by side, and a little over a minute once the Liberty sessions
+linked every level. ``make handoff-check`` took five minutes when every
 timing session ran, one after another, and about a minute when only the
 comparison ran. Each session peaked at about 1.2 GB.

@@ -29,17 +29,22 @@ $(HANDOFF_DIR)/gmc_top.lef: $(call handoff_needs,$(handoff_top)/final.def) flow/
 $(HANDOFF_DIR)/gmc_top.pins.csv: $(HANDOFF_DIR)/gmc_top.lef
 
 # LIBERTY
-# Each corner is written in its own session against the partitions' routed
-# views of that corner.
+# Each corner is written in its own session from the routed netlists and
+# parasitics of every level.
+handoff_netlists := $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.v) $(handoff_top)/final.v
+handoff_level_spefs := $(handoff_top)/final.spef $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.spef)
+handoff_instances := u_slice0 u_slice1 u_slice2 u_slice3 u_dist
+handoff_view_copies = $(foreach copy,$(handoff_instances),$(copy) $(call level_dir,$(if $(findstring slice,$(copy)),gmc_slice,gmc_dist))/final.spef)
+
 $(handoff_views): $(HANDOFF_DIR)/gmc_top_%.lib: $(call handoff_needs,$(handoff_top)/final.def \
-    $(foreach partition,$(handoff_partitions),$(ABSTRACT_DIR)/$(partition)_%.lib)) \
+    $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.def)) \
     flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top)
 	@mkdir -p $(@D)/work
-	$(STAGE) $@ $(handoff_top)/final.odb $(handoff_top)/final.spef \
-	  $(foreach partition,$(handoff_partitions),$(ABSTRACT_DIR)/$(partition)_$*.lib) \
+	$(STAGE) $@ $(handoff_netlists) $(handoff_level_spefs) \
 	  flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top) $(stage_values) -- \
-	  DESIGN=gmc_top VIEW_CORNER=$* FLOW_DIR=$(handoff_top) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
+	  DESIGN=gmc_top VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+	  VIEW_NETLISTS="$(handoff_netlists)" VIEW_TOP_SPEF=$(handoff_top)/final.spef \
+	  VIEW_COPIES="$(handoff_view_copies)" SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
 	  $(PNR_RUN) $(PNR_LOG) $(HANDOFF_DIR)/work/liberty_$*.log flow/handoff/liberty.tcl
 
 # RESOLVED CONSTRAINTS
@@ -83,7 +88,6 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/gmc_top.lef $(handoff_views) $(hando
 # levels are linked flat and timed with the same port constraints.
 HANDOFF_CHECK_DIR := $(HANDOFF_ROOT)/check/$(REVISION)
 handoff_groups = $(shell $(PYTHON) scripts/handoff_views.py groups --limits signoff/gmc_top.limits.toml)
-handoff_instances := u_slice0 u_slice1 u_slice2 u_slice3 u_dist
 handoff_timing := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).csv $(HANDOFF_CHECK_DIR)/model_$(corner).csv)
 
 $(HANDOFF_CHECK_DIR)/wrapper.v: $(HANDOFF_DIR)/MANIFEST.txt scripts/handoff_views.py

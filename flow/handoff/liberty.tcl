@@ -4,17 +4,44 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set design $::env(DESIGN)
 set out $::env(HANDOFF_DIR)
-read_db $::env(FLOW_DIR)/final.odb
+set platform $::env(PLATFORM_DIR)
 source $::env(FLOW_COMMON)/corners.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
 
-# PARTITION VIEWS
-# The routed partitions' own view of this corner, never a stand-in.
-foreach partition {gmc_slice gmc_dist} {
-  set view $::env(ABSTRACT_DIR)/${partition}_$corner.lib
-  if {![file exists $view]} {
-    error "HANDOFF: no $corner view of $partition in $::env(ABSTRACT_DIR)"
+# ROUTED LEVELS
+# The model is written from every level's routed netlist, with each partition
+# copy's own parasitics under its instance. Over the partitions' Liberty views
+# a boundary net's partition-side wire is only a pin load, which left output
+# arcs through it up to 8 ps off flat timing.
+foreach netlist $::env(VIEW_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $design
+read_spef $::env(VIEW_TOP_SPEF)
+foreach {instance spef} $::env(VIEW_COPIES) {
+  if {[llength [get_cells -quiet $instance/*]] == 0} {
+    error "HANDOFF: no cells under $instance"
   }
-  read_liberty -corner $corner $view
+  read_spef -path $instance $spef
+}
+
+# SUPPLY PORTS
+# The netlist has no supply ports, and the model takes its pg_pin groups from
+# the block's supply terminals.
+set block [ord::get_db_block]
+foreach {net_name use} {VDD POWER VSS GROUND} {
+  set net [odb::dbNet_create $block $net_name]
+  $net setSpecial
+  $net setSigType $use
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType $use
 }
 
 # CONSTRAINTS FOR THE VIEW
@@ -33,7 +60,6 @@ set stream [open $view_sdc w]
 puts $stream [join $kept \n]
 close $stream
 set ::clock_tree_built 1
-read_spef $::env(FLOW_DIR)/final.spef
 read_sdc $view_sdc
 
 # VIEW
