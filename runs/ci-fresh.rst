@@ -45,3 +45,12 @@ The flow now keeps the synthesized logic and revision B takes revision A's
 placement (``revb-frozen.rst``). With that, the hub of revision B routes
 with +8.7 ps of setup slack. CI was not run again end to end after that
 change.
+
+Later runs
+----------
+
+The CI service runs ``.ci/run`` on every landing. Its run on commit bbf260d
+passed in 2,653 s (44 min), which is inside the three-hour bound and the
+90-minute aim. Its step log is kept by the service, not here. The
+fresh-clone run on this machine was not repeated, because its two mutant
+jobs (about 13 GB each) cannot share the machine with a whole sign-off run.
