@@ -60,18 +60,21 @@ Checks
        later run on the main build below, neither revision's sign-off report
        was in that build, so the check failed for both
    * - timing
-     - fail: every output within 1.1 ps and every input within 0.1 ps of
-       flat timing at every corner of both revisions, except the register
-       port's input setup (model 5.7 to 14.3 ps more slack than flat
-       timing, six of the six corners). The first run, over the
+     - pass: every output within 1.1 ps and every input within 0.4 ps of
+       flat timing at every corner of both revisions, once the register
+       port's setup tables are raised as described below. Before that the
+       register port's input setup read 5.7 to 14.3 ps more slack in the
+       model than flat at all six corners. The first run, over the
        partitions' Liberty views, also had ``umm1_rsp_data[161]`` of A off
        by 5.1 to 8.1 ps
 
 ``make handoff-check-bad`` saw each check fail on its bad input: a LEF with
 ``reg_ack`` turned into an input, a north pin moved in B, an east pin on
 another layer in B, a north pin moved into the ceded strip, a report with
-another die area, revision B's fast flat timing against its slow model, and
-a slice's GDS in place of the top's.
+another die area, revision B's fast flat timing against its slow model,
+a slice's GDS in place of the top's, and two shortfall files for the raised
+setup tables, one naming ``reg_wdata[32]``, which the Liberty lacks, and one
+naming ``reg_wdata[13]`` against ``clk``, which has no setup group for it.
 
 Model against flat timing
 -------------------------
@@ -284,34 +287,100 @@ such arc:
 
 Hold agrees exactly in both cases. The fault lies in the model writer, so
 the project's scripts cannot mend it at the cause, and the design is left
-as it is. The smallest stand-in on our side would be a step in the
-Liberty session that times each input's setup requirement per clock and
-edge, as above, and raises that input's setup tables by any shortfall,
-which is constant over the table. It is not written yet. Until then the
-register port's model is optimistic by up to 14.3 ps against a 10 ns clock
-with 9.4 ns of slack, and the check keeps failing on it.
+as it is.
 
-.. csv-table:: Worst model-minus-flat difference in ps, ports above 5 ps before
-   :header: revision, corner, check, before, after
+Raised setup tables
+~~~~~~~~~~~~~~~~~~~
 
-   A, slow, ``reg_*`` input setup, +12.5, +12.5
-   A, typical, ``reg_*`` input setup, +7.7, +7.7
-   A, fast, ``reg_*`` input setup, +5.7, +5.7
-   B, slow, ``reg_*`` input setup, +14.3, +14.3
-   B, typical, ``reg_*`` input setup, +8.9, +8.9
-   B, fast, ``reg_*`` input setup, +6.6, +6.6
-   A, slow, ``umm*`` output hold, -5.3, -0.9
-   A, typical, ``umm*`` output setup, +6.8, -1.1
-   A, fast, ``umm*`` output hold, -5.1, -0.5
-   A, fast, ``umm*`` output setup, +8.1, -0.5
+We stand in for the missing arcs in the Liberty session itself. After the
+model is written to the work folder, the session times every input's worst
+setup slack for each data edge and capturing clock, disables ``CON`` to
+``SN`` on the ``FAx1`` library cells, and times it again. The difference is
+the input's shortfall, and every one of at least 0.005 ps goes into
+``work/setup_shortfall_CORNER.csv`` beside the slacks it came from.
+``scripts/raise_setup_tables.py`` then adds each shortfall to every entry of
+that pin's ``rise_constraint`` or ``fall_constraint`` in its
+``setup_rising`` or ``setup_falling`` group for that clock, and writes the
+result as the view. Every other table is copied unchanged. The library's
+``comment`` gives the range and the reason, and a comment beneath it lists
+each raised table. The script stops with an error if a pin, its setup
+group for the clock or the table is missing, or if the Liberty or the
+shortfall file cannot be read.
 
-``make handoff-check`` then failed on six timing differences (ten before)
-and on the outline, and passed ports and pins. ``make handoff-check-bad``
-saw every check fail on its bad input again.
+Only register port inputs were raised, all of them on ``reg_wdata``
+against ``reg_clk``:
 
-The partitions' own views are written by the same command. The hub holds
-300 ``FAx1`` cells and a slice 32, so their setup arcs can be optimistic in
-the same way wherever an input reaches an adder's sum through its carry.
+.. csv-table:: Raised setup tables
+   :header: revision, corner, tables, pins, shortfall in ps, ``reg_wdata[13]`` rise and fall
+
+   A, slow, 31, 16, 0.31 to 14.13, "14.13, 9.95"
+   A, typical, 21, 11, 2.47 to 9.80, "9.80, 7.76"
+   A, fast, 21, 11, 1.75 to 6.69, "6.69, 5.76"
+   B, slow, 31, 16, 0.29 to 14.27, "14.27, 11.52"
+   B, typical, 21, 11, 3.82 to 10.47, "10.47, 8.84"
+   B, fast, 21, 11, 2.66 to 7.40, "7.40, 6.64"
+
+The register port's setup then agrees with flat timing within 0.4 ps, now
+on the pessimistic side:
+
+.. csv-table:: ``reg_*`` input setup, worst model-minus-flat difference in ps
+   :header: revision, corner, before, after, port after
+
+   A, slow, +12.5, -0.4, ``reg_wdata[4]``
+   A, typical, +7.7, -0.3, ``reg_wdata[4]``
+   A, fast, +5.7, -0.2, ``reg_wdata[4]``
+   B, slow, +14.3, -0.4, ``reg_wdata[8]``
+   B, typical, +8.9, -0.4, ``reg_wdata[8]``
+   B, fast, +6.6, -0.4, ``reg_wdata[8]``
+
+The rest comes from the model itself. At the slow corner of A, for
+example, ``reg_wdata[0]`` had a fall requirement of 482.16 ps without the
+arc and 482.56 ps in the model as written, and the raise keeps that
+difference. At ``reg_wdata[13]`` the model stays 0.04 ps above the timing
+as it stands.
+
+Both changes
+~~~~~~~~~~~~
+
+.. csv-table:: Worst model-minus-flat difference in ps, ports above 5 ps in the first run
+   :header: revision, corner, check, first run, routed levels, setup tables raised
+
+   A, slow, ``reg_*`` input setup, +12.5, +12.5, -0.4
+   A, typical, ``reg_*`` input setup, +7.7, +7.7, -0.3
+   A, fast, ``reg_*`` input setup, +5.7, +5.7, -0.2
+   B, slow, ``reg_*`` input setup, +14.3, +14.3, -0.4
+   B, typical, ``reg_*`` input setup, +8.9, +8.9, -0.4
+   B, fast, ``reg_*`` input setup, +6.6, +6.6, -0.4
+   A, slow, ``umm*`` output hold, -5.3, -0.9, -0.9
+   A, typical, ``umm*`` output setup, +6.8, -1.1, -1.1
+   A, fast, ``umm*`` output hold, -5.1, -0.5, -0.5
+   A, fast, ``umm*`` output setup, +8.1, -0.5, -0.5
+
+With the model written from the routed levels, ``make handoff-check``
+failed on six timing differences (ten before) and on the outline. With the
+setup tables raised as well, it passed ports, pins and timing and failed on
+the outline alone, since neither sign-off report is in the main build::
+
+    reg_*          input setup      9432.2    9432.1        -0.4  reg_wdata[4]
+    reg_*          input setup      9397.6    9397.5        -0.4  reg_wdata[8]
+      A: no sign-off report at build/signoff/gmc_top/report.json
+      B: no sign-off report at build/signoff/gmc_top_b/report.json
+    FAIL handoff outline: 2 problems
+    PASS handoff timing
+    FAIL handoff-check
+
+``make handoff-check-bad`` saw every check fail on its bad input again,
+the two new cases among them::
+
+    FAIL raise setup tables: no pin reg_wdata[32] in the library gmc_top_slow
+    PASS handoff-check-bad raise_unknown_pin: the check fails
+    FAIL raise setup tables: pin reg_wdata[13] has 0 setup timing groups related to clk, not one
+    PASS handoff-check-bad raise_wrong_clock: the check fails
+
+The partitions' own views are written by the same command, and their setup
+tables are not raised. The hub holds 300 ``FAx1`` cells and a slice 32, so
+their setup arcs can be optimistic in the same way wherever an input
+reaches an adder's sum through its carry.
 The top's layout stages and its sign-off time the partitions by those
 views. Our flat timing check (``make flat-timing``) links the netlists of
 every level instead, so it times such paths through the carry arc, and it
@@ -330,6 +399,10 @@ What was not run
   warns that it may then be too tight).
 - DRC of the GDS or a trial route of the LEF at a chip level, and any
   comparison of the LEF's pin shapes with the GDS.
+- The raise takes the shortfall as constant over each table. That was
+  measured across slews only at ``reg_wdata[13]`` at the slow corner of A.
+  The other raised pins were compared with flat timing at the check's
+  ideal port transitions alone.
 - The small case's ports were also tried unbuffered on an ideal clock,
   where the model differed from timing in both directions (1.3 ps
   optimistic with ``FAx1``, 6 to 15 ps pessimistic without it). That is not
@@ -337,6 +410,7 @@ What was not run
 
 Each revision's views took about a minute with three sessions of one
 thread side by side, and a little over a minute once the Liberty sessions
-linked every level. ``make handoff-check`` took five minutes when every
-timing session ran, one after another, and about a minute when only the
-comparison ran. Each session peaked at about 1.2 GB.
+linked every level. With the shortfall timing, which adds a few seconds to
+each session, they took 1 min 22 s for A and 1 min 25 s for B.
+``make handoff-check`` took five minutes when every timing session ran, one
+after another, and about a minute when only the comparison ran. Each session peaked at about 1.2 GB.

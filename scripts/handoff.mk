@@ -30,7 +30,9 @@ $(HANDOFF_DIR)/gmc_top.pins.csv: $(HANDOFF_DIR)/gmc_top.lef
 
 # LIBERTY
 # Each corner is written in its own session from the routed netlists and
-# parasitics of every level.
+# parasitics of every level. The session also times each input's setup
+# shortfall of the model, and the view is the model with its setup tables
+# raised by that shortfall.
 handoff_netlists := $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.v) $(handoff_top)/final.v
 handoff_level_spefs := $(handoff_top)/final.spef $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.spef)
 handoff_instances := u_slice0 u_slice1 u_slice2 u_slice3 u_dist
@@ -38,14 +40,18 @@ handoff_view_copies = $(foreach copy,$(handoff_instances),$(copy) $(call level_d
 
 $(handoff_views): $(HANDOFF_DIR)/gmc_top_%.lib: $(call handoff_needs,$(handoff_top)/final.def \
     $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.def)) \
-    flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top)
+    flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top) scripts/raise_setup_tables.py
 	@mkdir -p $(@D)/work
-	$(STAGE) $@ $(handoff_netlists) $(handoff_level_spefs) \
+	$(STAGE) $(HANDOFF_DIR)/work/setup_shortfall_$*.csv $(handoff_netlists) $(handoff_level_spefs) \
 	  flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top) $(stage_values) -- \
 	  DESIGN=gmc_top VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
 	  VIEW_NETLISTS="$(handoff_netlists)" VIEW_TOP_SPEF=$(handoff_top)/final.spef \
 	  VIEW_COPIES="$(handoff_view_copies)" SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
 	  $(PNR_RUN) $(PNR_LOG) $(HANDOFF_DIR)/work/liberty_$*.log flow/handoff/liberty.tcl
+	$(STAGE) $@ $(HANDOFF_DIR)/work/gmc_top_$*.model.lib $(HANDOFF_DIR)/work/setup_shortfall_$*.csv \
+	  scripts/raise_setup_tables.py -- \
+	  $(PYTHON) scripts/raise_setup_tables.py --liberty $(HANDOFF_DIR)/work/gmc_top_$*.model.lib \
+	  --shortfall $(HANDOFF_DIR)/work/setup_shortfall_$*.csv --out $@
 
 # RESOLVED CONSTRAINTS
 # Each mode's sign-off constraints, written again at each corner with the
@@ -131,9 +137,10 @@ handoff-check:
 	$(handoff_check) timing --tolerance $(HANDOFF_TOLERANCE_PS) --out $(HANDOFF_ROOT)/check/timing.txt || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS handoff-check"; else echo "FAIL handoff-check"; fi; exit $$status
 
-# Each bad case edits a copy of one view, or puts a slice's GDS in place of
-# the top's, and each check must fail on it with its own verdict (exit 1),
-# never a crash.
+# Each bad case edits a copy of one view, puts a slice's GDS in place of
+# the top's, or raises the setup tables of a pin or clock that the Liberty
+# lacks, and each check must fail on it with its own verdict (exit 1), never
+# a crash.
 handoff_bad_dir := $(HANDOFF_ROOT)/check/bad
 handoff_expect_fail = status=0; $(1) > $(handoff_bad_dir)/$(2).txt 2>&1 || status=$$?; \
 	grep -E '^FAIL' $(handoff_bad_dir)/$(2).txt | head -3; \
@@ -141,6 +148,7 @@ handoff_expect_fail = status=0; $(1) > $(handoff_bad_dir)/$(2).txt 2>&1 || statu
 	else echo "FAIL handoff-check-bad $(2): exit $$status, where the check must fail"; bad=1; fi
 
 handoff_bad_inputs := $(foreach revision,A B,$(addprefix $(HANDOFF_ROOT)/$(revision)/,gmc_top.lef gmc_top.pins.csv)) \
+  $(HANDOFF_ROOT)/A/gmc_top_slow.lib \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/check/B/flat_$(corner).csv $(HANDOFF_ROOT)/check/B/model_$(corner).csv)
 
 handoff-check-bad:
@@ -165,4 +173,8 @@ handoff-check-bad:
 	$(call handoff_expect_fail,$(handoff_check) timing --tolerance $(HANDOFF_TOLERANCE_PS) --swap-corners B:fast:slow,timing); \
 	$(call handoff_expect_fail,$(KLAYOUT_PYTHON) scripts/handoff_views.py check-gds \
 	  --gds $(call level_dir,gmc_slice)/final.gds --lef $(HANDOFF_DIR)/gmc_top.lef,gds); \
+	for case in unknown_pin wrong_clock; do \
+	  $(call handoff_expect_fail,$(PYTHON) scripts/raise_setup_tables.py --liberty $(HANDOFF_ROOT)/A/gmc_top_slow.lib \
+	    --shortfall tests/cases/handoff_shortfall_$$case.csv --out $(handoff_bad_dir)/raised_$$case.lib,raise_$$case); \
+	done; \
 	exit $$bad
