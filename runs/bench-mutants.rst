@@ -505,3 +505,159 @@ Not checked
   number of misses stay the same. We found no port that shows it, but no
   proof or case settles it.
 
+
+Survivors of the make signoff run on commit 7059762
+----------------------------------------------------
+
+The whole sign-off runs of the ``make signoff`` run on commit 7059762 drew
+the same mutants as the runs above and judged them with the bench of that
+commit. ``gmc_slice`` caught 29 of 30 over all modules (one more proved
+equivalent) and 15 of 20 in control, and ``gmc_dist`` 30 of 30 (one more
+proved equivalent) and 19 of 20. Seven mutants survived. The six in the
+slice are the ones that the section above answered with none, and the one
+in the hub is mutant 108 again. The change texts name no bank or set, so we
+read each mutant's select line in the mutated netlist of its report. A
+mutant of ``g_bank[0]`` sits in banks 0, 2, 4 and 6, and one of
+``g_bank[1]`` in banks 1, 3, 5 and 7. Two of the earlier descriptions were
+wrong and are corrected here (94 and 97).
+
+Revision B's runs of the same ``make signoff`` (``gmc_slice_b`` and
+``gmc_dist_b``) drew the same mutants from the same mutated netlists and
+left the same survivors. Only the run that first caught some hub mutants
+differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 97
+     - in banks 0, 2, 4 and 6 the replay of a no-allocate primary never
+       closes its entry
+     - burst behind the replay, misses run
+   * - 8
+     - the client field of each slice's bank 0 output register resets to 2
+     - none, read only with the valid bit
+   * - 102
+     - the data field of each slice's bank 0 output register loads in every
+       cycle
+     - none, read only with the valid bit
+   * - 90
+     - banks 0, 2, 4 and 6 also read the tag memory for replay ops
+     - none, a replay's compare is not used
+   * - 106
+     - in banks 1, 3, 5 and 7 a lookup loads the entry field of the access
+       stage from the queue of granted ops
+     - none, only fill, replay and tag-write ops read it
+   * - 94
+     - during a core reset, set 60 of banks 0, 2, 4 and 6 loads the pending
+       rank row instead of the reset ranks
+     - none from any reset state, see below
+   * - 108 (hub)
+     - ``best_ways`` loads the step size under test whenever it is better,
+       in every state and not only in the compare state
+     - none, see below
+
+Mutant 97 can show, and our earlier answer was wrong. The entry stays open
+until its last waiter has had its beat, so while the primary has waiters
+every later lookup of the line joins it instead of missing again, against
+Interface, Where requests meet. The sequencer gap case already sends a burst
+of 16 lookups across the second fill of a no-allocate line in every bank,
+but it only checked that the burst drains. It now also requires at least
+three miss requests for the line, the two that the case sends and at least
+one from a lookup behind the replay. On the design the line sends three or
+four in every bank on seeds 1 to 5, and on the mutant two in each even bank
+on seeds 1, 2 and 5. The check adds no cycles. All fourteen runs pass on
+seed 1 in 12.3 s together (misses 3.6 s, quotas 5.1 s, the rest under
+1 s each), and the misses run also passes on seeds 2 to 5.
+
+The others cannot show at a port.
+
+* Mutants 8 and 102. The output valid of a slice's bank and its client and
+  data fields load on the same edge from the bank's return, so while the
+  valid is high both designs hold the same client and data. The only reader
+  is the return input register of ``gmc_dist``, which takes all three on one
+  edge and uses client and data only through the match with the valid bit.
+  A port with no match takes zeros into its return register.
+* Mutant 90. A replay carries its way from the miss table and never
+  allocates, so nothing uses its compare results. Hit, hit position, data
+  read and victim need a lookup, and the miss table takes the victim's
+  no-allocate flag only with an allocating lookup. The tag write-back merges
+  into the word on the memory output, but it follows its fill op by exactly
+  one cycle (the bank asserts this), and the fill reads the memory itself.
+* Mutant 106. The entry field reaches the miss table only as the close
+  entry of a fill or replay, the unlock entry of a tag write and the beat
+  entry of a fill or replay. Fill and replay ops load it in their own access
+  cycle in both designs, and a tag write keeps the field of the fill one
+  cycle ahead of it, which is never a lookup.
+* Mutant 94. The pending row is computed from a row of ranks, so after any
+  reset from a state that the design can reach, set 60 starts from some
+  order of the ranks 0 to 7 instead of the way numbers. Every way is then
+  invalid. A fill takes the least recent invalid way and gives it rank 0, so
+  the valid ways always hold ranks 0 to v-1 in order of use, whatever order
+  the invalid ways were in. Only the physical way that a line is placed in
+  changes, and no port shows it. The exception is power-up. If the compare
+  stage of an even bank rests on set 60 through the whole first reset and
+  that row powers up with two equal ranks, the reset keeps the tie, and the
+  victim logic can then pick a valid or locked way. No port can place the
+  pipeline there, and the mutants check starts from all ones, where it
+  rests on set 63.
+* Mutant 108. ``best_ways`` is read by the compare only once ``best_found``
+  is set, and by the apply state. From the counting state to the first
+  compare of each step ``best_found`` is low, and that compare loads the
+  same value in both designs. With ``best_found`` set, the sum under test in
+  the fetch and sum cycles of candidate (c, k) covers the first k-1
+  positions. It is 0 for k = 1. For a larger k, candidate (c, k-1) has just
+  been compared with that same sum S. If it became the best, S times k-1
+  is not above S times k. If it lost, S times the best ways is at most the
+  best sum times k-1, so it is not above the best sum times k either. In
+  the apply state the sum under test is 0. The products fit their 21 bits,
+  so none wraps. The value that is read is therefore the same in both
+  designs.
+
+We checked the new case on a hand copy of each slice mutant in a scratch
+copy of the RTL, applied only in the banks named above and selected at run
+time, and on the report's own mutated netlist built into the bench as the
+sign-off command builds it (all-ones start). For mutant 108 we ran the
+controller beside its mutated copy on random hit reports, with random
+epochs, resets and fixed-quota toggles, for 3 million cycles on each of
+seeds 1 to 3 (about 11,000 quota computations each). ``best_ways`` differed
+in 21% of the cycles, and the quotas, learned quotas, state and counters
+never differed. A copy that instead breaks ties toward the later candidate
+differed at its first computation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - runs
+     - without a mutant
+     - mutant 97
+     - mutants 8, 90, 94, 102 and 106
+   * - hand copy of the RTL, assertions on
+     - all 14, seed 1
+     - pass
+     - misses fails
+     - pass
+   * - report's mutated netlist of ``gmc_slice``
+     - the 12 sign-off runs
+     - pass
+     - misses fails
+     - pass
+
+Both failing runs stop first at the same line::
+
+  ERROR edge 11508 (9598000): sequencer gap, bank 0: line 000001341 sent 2 miss requests, so no lookup after the replay missed again
+
+Not checked:
+
+* No whole mutants run of ``gmc_slice`` has been made with the new check,
+  so the figure of 16 of 20 in control is expected, not measured.
+* The reasoning for mutants 8, 90, 94, 102, 106 and 108 is not a proof by
+  a tool. The sign-off command's proofs compare a partition's outputs in
+  every cycle. They found mutants 8 and 90 changing them (the return client
+  while its valid is low, the tag memory's read enable), which neither the
+  hub nor the bank reads then, and ended undecided at eight time frames for
+  the others.
+* Mutant 94 at power-up was reasoned only, not simulated.

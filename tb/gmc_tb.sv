@@ -1316,6 +1316,11 @@ module gmc_tb;
       wait_edges(40);
       release_all();
       drain();
+
+      // The burst outlasts the replay, so at least one of its lookups misses again. An entry that
+      // its replay leaves open takes the whole burst as waiters instead.
+      if (misses_of(lines[8]) < 3)
+        fail($sformatf("sequencer gap, bank %0d: line %h sent %0d miss requests, so no lookup after the replay missed again", bank, lines[8], misses_of(lines[8])));
     end
   endtask
 
