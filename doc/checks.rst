@@ -11,12 +11,13 @@ go to ``build/checks/`` (``CHECKS_DIR``). A check that cannot find or read its i
 and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
 
-Unless a result names another run, the results below come from the final
-layouts: the partitions of commit 2d4b0bd (route-6 in the runs table) and the
-tops of commit e61da3b (top-edge-rails), whose power grid stage blocks the
-rows along the edge rails that the grid leaves without via stacks. Where no
-run of the final layouts exists yet, the figure of an earlier layout stays
-with its run named.
+Unless a result names another run, the results below come from one
+``make signoff`` on commit 7059762 in a clean checkout with a new build
+folder (make-signoff-1 in the runs table). It rebuilt the final layouts,
+which are those of the partitions of commit 2d4b0bd (route-6) and of the
+tops of commit 221fe66 (the ECO stage's slew margin), and ran each check
+after the sign-off runs that it reads. Where a figure comes from an earlier
+layout, its run is named.
 
 Every target runs on revision A by default and on revision B with
 ``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
@@ -79,7 +80,7 @@ declares three components and lists two::
 The spare cells are RVT and count like any other cell.
 
 Results of ``make vt-share`` and ``make vt-share REVISION=B`` on the final
-DEFs of every level (partitions of 2d4b0bd, tops of e61da3b):
+DEFs of every level (make-signoff-1):
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +92,21 @@ DEFs of every level (partitions of 2d4b0bd, tops of e61da3b):
      - RVT
      - result
    * - A
-     - 269,548
+     - 269,533
      - 6.82%
      - 9.43%
      - 83.75%
      - pass
    * - B
-     - 262,415
+     - 262,425
      - 6.58%
      - 10.06%
      - 83.36%
      - pass
 
-On the tops of 08f4b26 the same targets read 6.74% of 269,346 cells and
-6.86% of 262,218.
+On the tops of e61da3b, before the ECO stage's slew margin, the same
+targets read 6.82% of 269,548 cells and 6.58% of 262,415, and on the tops of
+08f4b26 6.74% of 269,346 and 6.86% of 262,218.
 
 Idle power
 ----------
@@ -129,9 +131,9 @@ and the hub. A partition's run measures the copy that its design file names
 The check fails when any level has no final layout, since the block's share
 is then incomplete.
 
-Each power run takes 7 to 21 minutes. Only revision A has been measured on
-the final layouts. Results of ``make idle-power`` on the partitions of
-2d4b0bd and the top of e61da3b:
+Each power run takes 5 to 21 minutes. Results of ``make idle-power`` in
+make-signoff-1, where the six power runs of revision A took 52 minutes on
+three cores beside revision B's partition runs:
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +155,21 @@ the final layouts. Results of ``make idle-power`` on the partitions of
      - 0.7%
    * - ``gmc_top``
      - 1
-     - 18.61
+     - 18.60
      - 11.62
-     - 62.4%
+     - 62.5%
    * - block
      -
-     - 164.96
+     - 164.95
      - 14.55
      - 8.8%
 
-The partitions were measured on their layouts of 2d4b0bd, after their whole
-runs. The top's two power runs were made again on its layout of e61da3b
-(``scripts/idle_power.py --levels gmc_top``), and the block's share was then
-read from all six reports with ``--reuse``. The check passes::
+The check passes::
 
    PASS idle_power: revision A's idle standard-cell power is 8.8% of full load, at most 15%
 
-On the top of 08f4b26 the top idled at 11.54 of 18.61 mW and the block at
+On the top of e61da3b the top idled at 11.62 of 18.61 mW (62.4%), and on
+the top of 08f4b26 at 11.54 of 18.61 mW and the block at
 14.47 of 164.96 mW. Before the top's power run the check failed, as it must,
 because the top was not measured. The top's own registers and the clock
 root keep running while the block idles, so most of the idle power is the
@@ -213,8 +213,8 @@ miss port's valid register in a copy of the RTL::
    make reset-x RESET_X_PATCH=tests/cases/reset_x_unreset.patch
 
 It fails with 17 unknown values of ``miss_valid`` in the last cycles of the
-reset. On the current RTL ``make reset-x`` passes, in the checks run with
-the layouts of 2d4b0bd: 634 cycles checked, no unknown value, eight beats.
+reset. On the current RTL ``make reset-x`` passes (make-signoff-1): 634 cycles
+checked, no unknown value, eight beats.
 
 Flat timing
 -----------
@@ -366,7 +366,7 @@ The checker finds the difference at ``tri3_req_ready`` and names the OR as
 the suspect.
 
 Results of ``make equiv EQUIV_FROM=final`` on revision A's final netlists
-(partitions of 2d4b0bd, top of e61da3b), with the number of instances that
+(make-signoff-1), with the number of instances that
 the checker dropped from each netlist (the ignored fill, tap and decap cells
 among them):
 
@@ -384,7 +384,7 @@ among them):
      - 57,040
    * - ``gmc_top``
      - pass
-     - 174,265
+     - 174,232
 
 Not run with these layouts: ``make equiv`` on the synthesized netlists. Its
 last result, on the first routed levels, passed for the slice and the hub
@@ -499,10 +499,10 @@ exist. Idle power stops before any power run, with::
    build/signoff/gmc_slice_b/report.json, which does not exist yet
 
 The partitions need no such report, and their power runs can be made with
-``scripts/idle_power.py --revision B --levels gmc_slice`` (and ``gmc_dist``).
-The check then fails because the top is not measured. Revision B's idle
-power was not run on the final layouts. The only figures are those of its
-partitions on revision B's layouts before 2d4b0bd, from those two runs:
+``scripts/idle_power.py --revision B --levels gmc_slice gmc_dist``. The
+check then fails because the top is not measured. That was run on revision
+B's final layouts (the same layouts as in make-signoff-1, built from commit
+bbf260d), beside make-signoff-1:
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +514,17 @@ partitions on revision B's layouts before 2d4b0bd, from those two runs:
      - idle share
    * - ``gmc_slice``
      - 4
-     - 24.45
-     - 0.69
-     - 2.8%
+     - 24.27
+     - 0.61
+     - 2.5%
    * - ``gmc_dist``
      - 1
-     - 46.98
-     - 0.33
+     - 48.64
+     - 0.34
      - 0.7%
+
+On revision B's layouts before 2d4b0bd the slice read 0.69 of 24.45 mW
+(2.8%) and the hub 0.33 of 46.98 mW (0.7%).
 
 With revision A's partition powers standing in, revision B's top grid on its
 own feed points read 9.01 mV (1.29%) on VDD and 10.90 mV (1.56%) on VSS, on

@@ -6,22 +6,36 @@ share one RTL and one synthesized netlist. Revision B cedes the eastern 8% of
 revision A's width over the full height, and is placed and routed again. Its
 final netlist differs from revision A's only in cell sizes and buffers. The
 frozen check of the sign-off command holds every level of revision B to
-revision A's final layout, and passes at each of them in revision B's
-slack-only sign-off runs (run record Revision B held to revision A). The ports
-and their behaviour are specified in :doc:`interface`. These notes give what
-the chip's top level needs to place, feed, clock, reset, time and test the
-block.
+revision A's final layout, and passes at each of them in revision B's whole
+runs (signoff-slice-b-final-2, signoff-hub-b-final-2, signoff-top-b-final-1).
+The ports and their behaviour are specified in :doc:`interface`. These notes
+give what the chip's top level needs to place, feed, clock, reset, time and
+test the block.
 
-The block is not signed off. The slice and the hub pass their whole sign-off
-runs on the final layouts, the top's whole run has no result yet, and
-revision B has been through the frozen, electrical and slack checks only
-(see Open items and estimates). Unless a table says otherwise, the figures
-come from the final layouts: the partitions of commit 2d4b0bd (route-6 in the
-runs table) and the tops of commit e61da3b (top-edge-rails), whose power grid
-stage blocks the rows along the edge rails that the grid leaves without via
-stacks. Each table or sentence names the run or the make target behind its
-figures. Where no run of the final layouts exists yet, the figure of an
-earlier layout stays, and its run is named.
+The block is not signed off as a whole. The final layouts are the partitions
+of commit 2d4b0bd (route-6 in the runs table) and the tops of commit 221fe66,
+whose ECO stage keeps 15% clear of each slew and capacitance limit. Later
+commits changed no layout. In whole sign-off runs on these layouts, the slice
+and the hub of both revisions pass, and each top passes every check but the
+IR check, which is open on its listed tool row only (Open items and
+estimates). The figures below come from these runs:
+
+* make-signoff-1, one ``make signoff`` on commit 7059762 in a clean checkout
+  with a new build folder. It rebuilt both revisions and runs the six whole
+  sign-off runs one at a time, partitions first, with our own checks beside
+  them. When this was written, its four partition runs had passed, its run
+  of revision A's top was under way, and that of revision B's top had not
+  started.
+* the earlier whole runs on the same layouts: signoff-slice-final-2,
+  signoff-hub-final-3 and signoff-top-final-3 (revision A), and
+  signoff-slice-b-final-2, signoff-hub-b-final-2 and signoff-top-b-final-1
+  (revision B). The tops' figures are taken from these until make-signoff-1
+  has run them.
+* our own checks on the tops of 221fe66, each named by its make target.
+
+Each table or sentence names the run or the make target behind its figures.
+Where a figure still comes from an earlier layout, its run and layout are
+named.
 
 Outline
 -------
@@ -55,13 +69,10 @@ limits hold each level's die area to a goal, which the derivation in
      - 85.968 x 151.20
      - 12,998.4 of 13,060
 
-Revision A's areas are the ``die_area_um2`` of the sign-off runs
-signoff-top-slack-1 (placement check, layouts of 2d4b0bd),
-signoff-slice-final and signoff-hub-A (an earlier hub layout of the same
-outline), and the top's equals the outline of the LEF that ``make handoff``
-writes. Revision B's sign-off runs so far do not report the die area, so its
-figures are the outlines of its final layouts and of its LEF (``make handoff
-REVISION=B`` on the top of e61da3b and the partitions of 2d4b0bd).
+The areas are the ``die_area_um2`` of each level's whole sign-off run:
+make-signoff-1 for the partitions, and signoff-top-final-3 and
+signoff-top-b-final-1 for the tops. Each top's area equals the outline of
+the LEF that ``make handoff`` writes for its revision in make-signoff-1.
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
 
@@ -88,37 +99,39 @@ positive slack in these runs:
    * - ``gmc_slice``, flow
      - +10.7, +13.3
      - +1.7, +10.4
-     - ``make route-check``, route-6
+     - ``make route-check`` in make-signoff-1
    * - ``gmc_dist``, flow
      - +13.1, +14.8
      - +8.7, +11.5
-     - ``make route-check``, route-6
+     - ``make route-check`` in make-signoff-1
    * - ``gmc_top``, flow
      - +22.6, +10.9
-     - +20.6, +10.8
-     - ``make route-check``, top-edge-rails (e61da3b)
+     - +21.4, +10.8
+     - ``make route-check`` in make-signoff-1
    * - ``gmc_slice``, sign-off
      - +16.2, +13.0
      - +17.7, +6.2
-     - signoff-slice-final (A), slack-only run (B)
+     - make-signoff-1 (A and B)
    * - ``gmc_dist``, sign-off
      - +31.2, +12.6
      - +30.8, +10.5
-     - signoff-hub-final-2 (A), slack-only run (B)
+     - make-signoff-1 (A and B)
    * - ``gmc_top``, sign-off
-     - +29.8, +5.4
-     - +36.5, +3.7
-     - signoff-top-slack-2 on the top of 08f4b26 (A), slack-only run on the
-       top of 2d4b0bd (B)
+     - +11.4, +10.1
+     - +12.6, +6.7
+     - signoff-top-final-3 (A), signoff-top-b-final-1 (B)
    * - register paths, flat across the levels
-     - +33.2, +11.7
+     - +34.7, +9.8
      - +22.9, +10.8
-     - ``make flat-timing`` on the flow's extraction, tops e61da3b
+     - ``make flat-timing`` on the tops of 221fe66
 
-Revision B's slack-only runs made the frozen, electrical and slack checks of
-the sign-off command on the layouts of 2d4b0bd, before the top's ECO stage
-took its hold margin. The flat timing (:doc:`checks`, Flat timing) ran on the
-tops of e61da3b with the partitions of 2d4b0bd.
+make-signoff-1's partition runs give exactly the slacks of the earlier whole
+runs signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final-2 and
+signoff-hub-b-final-2.
+The flat timing (:doc:`checks`, Flat timing) of revision A read the corner
+parasitics of the whole runs, and that of revision B the flow's one
+extraction, which stands for both corners. The top's worst setup path in
+signoff-top-final-3 is a port path (see Port timing).
 
 Pins
 ----
@@ -126,13 +139,14 @@ Pins
 ``make handoff`` writes ``gmc_top.pins.csv`` beside the views of each
 revision, with the name, direction, edge, layer, centre and size of every
 signal pin in micrometres. The figures below are from the pin files of both
-revisions that ``make handoff`` wrote on the tops of e61da3b, which list the
-same pins as those of the route-5 layouts and of 2d4b0bd. On these files,
-``make handoff-check`` finds both revisions equal but for the east edge's x
+revisions that ``make handoff`` wrote in make-signoff-1 (tops of 221fe66),
+whose counts, layers and ranges are those of the earlier tops as well. On
+the views of commit bfd705a, built from the same layouts, ``make
+handoff-check`` finds both revisions equal but for the east edge's x
 coordinate, and no north, south or west pin in revision A's eastern strip,
-which starts at x = 478.915 um. On the layouts of 2d4b0bd, the frozen check
-of revision B's top holds its pins and pin order to revision A's, with the
-624 east pins excepted from pin shapes, and passes.
+which starts at x = 478.915 um. The frozen check of revision B's top holds
+its pins and pin order to revision A's, with the 624 east pins excepted from
+pin shapes, and passes in signoff-top-b-final-1.
 
 .. list-table:: Signal pins, the same in both revisions
    :header-rows: 1
@@ -183,7 +197,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
 typical. Its mesh runs on M8 and M9 over the whole die, and the LEF gives
 every stripe of it as a pin. The chip connects on M9.
 
-.. list-table:: Supply pins in the LEF (``make handoff`` on the tops of e61da3b)
+.. list-table:: Supply pins in the LEF (``make handoff`` in make-signoff-1)
    :header-rows: 1
    :widths: 12 16 16 14 21 21
 
@@ -220,13 +234,12 @@ above these points is the chip's own.
 
 Current is power over 0.7 V and flows in ``VDD`` and back in ``VSS`` alike.
 Full-load power is the ``power_mw`` of each level's whole sign-off run, with
-the SRAMs at their typical-only figures. The slice's and the hub's come from
-the final layouts. The top's and the block's come from signoff-top-A on the
-route-4 layout, with the partitions' earlier runs. The standard-cell figures
-are those of ``make idle-power`` (:doc:`checks`, Idle power) on the top of
-e61da3b and the partitions of 2d4b0bd.
+the SRAMs at their typical-only figures. The block's figure is that of the
+top's run, which adds each partition at the power of its own run. The
+standard-cell figures are those of ``make idle-power`` (:doc:`checks`, Idle
+power) in make-signoff-1.
 
-.. list-table:: Power and current a rail
+.. list-table:: Power and current a rail, revision A
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -237,28 +250,27 @@ e61da3b and the partitions of 2d4b0bd.
    * - each slice, full load, with its 10 SRAMs (89.86 mW)
      - 114.51
      - 163.6
-     - signoff-slice-final
+     - make-signoff-1 (``gmc_slice``)
    * - hub, full load
      - 47.74
      - 68.2
-     - signoff-hub-final-2
+     - make-signoff-1 (``gmc_dist``)
    * - top's own cells, full load
-     - 18.50
-     - 26.4
-     - signoff-top-A, route-4 layout
+     - 18.60
+     - 26.6
+     - ``make idle-power`` in make-signoff-1
    * - block, full load
-     - 522.13
-     - 745.9
-     - signoff-top-A, with the partitions' earlier runs (slice 114.12 mW
-       in signoff-slice-2)
+     - 524.37
+     - 749.1
+     - signoff-top-final-3
    * - block, standard cells at full load
-     - 164.96
-     - 235.7
-     - ``make idle-power``, top e61da3b
+     - 164.95
+     - 235.6
+     - ``make idle-power`` in make-signoff-1
    * - block, standard cells at idle
      - 14.55
      - 20.8
-     - ``make idle-power``, top e61da3b
+     - ``make idle-power`` in make-signoff-1
 
 At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
 7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
@@ -267,6 +279,15 @@ plus the SRAMs' leakage, which is not known. While the block idles, the
 top's own registers and the clock root keep running and draw 11.62 of the
 14.55 mW.
 
+Revision B draws 523.04 mW (747.2 mA) at full load (signoff-top-b-final-1),
+with each slice at 114.14 mW and the hub at 48.64 mW (make-signoff-1,
+``gmc_slice_b`` and ``gmc_dist_b``). Its feed points then carry 6.9 mA on
+``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions' standard cells idle
+at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of 48.64 mW in the hub
+(0.7%), from ``scripts/idle_power.py --revision B --levels gmc_slice
+gmc_dist`` on the same layouts. The top's power runs of revision B have not
+been made, so revision B's idle share of the block is not measured.
+
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
 and each level is fed where its current enters it: the top at the M9 points
@@ -274,48 +295,85 @@ above, and a partition at the M6 to M7 vias that the top places over it.
 
 .. list-table:: Static IR drop at 0.7 V
    :header-rows: 1
-   :widths: 14 12 20 20 34
+   :widths: 14 12 18 18 38
 
    * - level
      - share
      - VDD
      - VSS
      - run
-   * - top
+   * - top, A
      - 2% (14 mV)
-     - 8.95 mV (1.28%)
-     - 8.61 mV (1.23%)
-     - ``make top-ir`` on the top of e61da3b, with the partitions' powers of
-       signoff-slice-final and signoff-hub-final-2 and the top's own
-       18.61 mW from its power run of ``make idle-power``
-   * - slice
+     - 8.95 mV (1.279%)
+     - 8.61 mV (1.229%)
+     - ``make top-ir`` on the top of 221fe66, with the partitions' powers of
+       make-signoff-1 and the top's own 18.60 mW from its ``make
+       idle-power`` run
+   * - slice, A
      - 1% (7 mV)
      - 4.57 mV (0.65%)
      - 5.22 mV (0.75%)
-     - signoff-slice-final
-   * - hub
+     - make-signoff-1 (``gmc_slice``)
+   * - hub, A
      - 1% (7 mV)
-     - 3.93 mV (0.56%)
-     - 3.93 mV (0.56%)
-     - the hub's IR run at the via sites on an earlier layout (run record
-       First IR runs with the plan's feed points)
+     - 4.16 mV (0.59%)
+     - 3.62 mV (0.52%)
+     - make-signoff-1 (``gmc_dist``)
+   * - top, B
+     - 2% (14 mV)
+     - 9.01 mV (1.287%)
+     - 10.90 mV (1.558%)
+     - ``make top-ir REVISION=B`` on the top of 221fe66, with the slice's
+       power of make-signoff-1, the hub's of its partition power run and
+       revision A's 18.60 mW for the top's own cells (estimate)
+   * - slice, B
+     - 1% (7 mV)
+     - 5.83 mV (0.83%)
+     - 6.25 mV (0.89%)
+     - make-signoff-1 (``gmc_slice_b``)
+   * - hub, B
+     - 1% (7 mV)
+     - 6.88 mV (0.98%)
+     - 6.31 mV (0.90%)
+     - make-signoff-1 (``gmc_dist_b``)
 
-The drops of the top and a partition add to at most 13.83 mV, 1.98%
-(``VSS``, top and slice), within the 3%. With revision A's partition powers
-on revision B's own grid and feed points, ``make top-ir REVISION=B`` read
-1.29% (``VDD``) and 1.56% (``VSS``) on revision B's top routed before
-2d4b0bd. It was not run on revision B's top of e61da3b.
+The drops of the top and a partition add to at most 13.83 mV, 1.98%, in
+revision A (``VSS``, top and slice) and to at most 17.15 mV, 2.45%, in
+revision B (``VSS``, top and slice), within the 3%. Revision B's top figure
+is an estimate, because no report of revision B's top power was in the
+build that the check read. make-signoff-1 runs ``make top-ir REVISION=B``
+after its own run of that top.
 
-The sign-off command's own IR check of the top reads 5.32% (``VDD``) and
-5.12% (``VSS``) on the top of e61da3b (``--only ir``, run record Top edge
-rails). It draws each partition's current at the middle of each of its M6
-pins instead of over the top's via sites, so a slice's 163 mA climbs through
-a few of the top's M7 straps. That item stands in the pending list under a
-``tool:`` reason, and ``make top-ir``, which spreads each partition's current
-over its via sites, stands in for it. On the top of 08f4b26 the same check
-read 10.72% on ``VSS`` at a hold buffer on the north edge rail, where the
-grid had left 86 um of rail without via stacks. The power grid stage now
-keeps cells other than taps, decaps and fillers off such stretches.
+The sign-off command's own IR check of the top draws each partition's
+current at the middle of each of its M6 pins instead of over the top's via
+sites, so a slice's 163 mA climbs through a few of the top's M7 straps. In
+the tops' whole runs it reads:
+
+.. list-table:: The sign-off IR check of the top (tool row)
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - revision
+     - VDD
+     - VSS
+     - run
+   * - A
+     - 5.32%, 37.3 mV at ``u_slice1`` (387.624, 256.212)
+     - 5.12%, 35.8 mV at ``u_slice1`` (387.624, 255.828)
+     - signoff-top-final-3
+   * - B
+     - 3.77%, 26.4 mV at ``u_slice0`` (87.696, 256.212)
+     - 4.55%, 31.8 mV at ``u_slice1`` (372.072, 255.828)
+     - signoff-top-b-final-1
+
+Every worst point is a slice's pin middle. Each revision's item stands in
+the pending list under a ``tool:`` reason, and ``make top-ir``, which
+spreads each partition's current over its via sites, stands in for it. On
+the top of 08f4b26 the same check read 10.72% on ``VSS`` at a hold buffer on
+the north edge rail, where the grid had left 86 um of rail without via
+stacks. The power grid stage now keeps cells other than taps, decaps and
+fillers off such stretches, and that point no longer appears in
+signoff-top-final-3.
 
 Clocks
 ------
@@ -346,10 +404,10 @@ stops 65 or 66 cycles after its last work. The gates' test enable is
 clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
-gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
-e61da3b) have +76.1 to +93.2 ps of setup at the slow corner and +235.3 to
-+284.9 ps of hold at the fast corner in revision A, and +69.6 to +121.9 ps
-and +236.1 to +272.5 ps in revision B.
+gating checks in the final top layouts (``9_final_gating.rpt`` of the flow
+in make-signoff-1, tops of 221fe66) have +76.1 to +93.2 ps of setup at the
+slow corner and +235.3 to +284.9 ps of hold at the fast corner in revision
+A, and +69.6 to +121.9 ps and +236.1 to +272.5 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -361,7 +419,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, top e61da3b, partitions 2d4b0bd)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, tops of 221fe66)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -392,7 +450,7 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
    * - ``umm*`` in
      - 94
      - 514.1
-     - 519.0
+     - 519.1
      - 536.5
      - 319.6
      - 322.8
@@ -446,7 +504,7 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - 60.0
      - 60.8
 
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, top e61da3b, partitions 2d4b0bd)
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, tops of 221fe66)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -534,11 +592,11 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
 The chip's tree should be balanced to the mean of every port register of a
 clock. On ``clk`` that is 521.8 ps (A) and 511.8 ps (B) at the slow corner,
 and every port register lies within 32.1 ps (A) and 14.8 ps (B) of it at that
-corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of the tops
-of e61da3b give the clock pin a tree path of 480.0 to 554.3 ps (A) and 477.2
-to 527.5 ps (B) at the slow corner, which covers the mean arrival of 518.9 ps
-and 504.7 ps that ``make handoff-check`` measures at the 702 port registers
-outside ``u_dist``.
+corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of commit
+bfd705a, written from the tops of 221fe66, give the clock pin a tree path of
+480.0 to 554.3 ps (A) and 477.2 to 527.5 ps (B) at the slow corner, which
+covers the mean arrival of 518.9 ps and 504.7 ps that ``make handoff-check``
+measures at the 702 port registers outside ``u_dist``.
 
 ``make port-clocks-bad`` runs the measurement without the parasitics of
 ``u_slice2``, and it fails, as it must. Each corner takes about 20 seconds
@@ -598,13 +656,24 @@ reference register at each corner.
 The block's share is what is left of the cycle after the budget and 25 ps of
 setup uncertainty. The slacks below are the worst of any path that starts at
 an input or ends at an output of the group, setup at the slow corner and hold
-at the fast one. Revision A's come from the sign-off run signoff-top-slack-2
-(its top of 08f4b26, slack and electrical checks only), and revision B's from
-the slack-only run of its top of 2d4b0bd, before the ECO stage's hold margin.
-An input's figure is read from the worst path of each register that the
-input reaches, as the sign-off command reports it.
+at the fast one. An input's figure is read from the worst path of each
+register that the input reaches, as the sign-off command reports it.
 
-.. list-table:: Port budgets and their use, revision A (signoff-top-slack-2)
+The whole runs on the tops of 221fe66 give each top's worst slack, but their
+figures by port group were not read. The tables below therefore keep those
+of earlier tops: revision A's from signoff-top-slack-2 (its top of 08f4b26,
+slack and electrical checks only), and revision B's from the slack-only run
+of its top of 2d4b0bd, before the ECO stage's hold margin. On the final
+tops, every port path has at least the top's worst slack:
+
+* revision A, +11.4 ps of setup and +10.1 ps of hold (signoff-top-final-3).
+  The worst setup path is the input ``tri2_req_valid`` into
+  ``u_client_ports.cli_id[16]``, so the ``tri*`` and ``sta*`` inputs use
+  421.6 ps of their 433 ps share, against 400.7 ps in the table.
+* revision B, +12.6 ps of setup and +6.7 ps of hold
+  (signoff-top-b-final-1). Its worst paths were not read.
+
+.. list-table:: Port budgets and their use, revision A (signoff-top-slack-2, top of 08f4b26)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -649,7 +718,7 @@ input reaches, as the sign-off command reports it.
      - +17.2
      - +62.7
 
-.. list-table:: Port budgets and their use, revision B (slack-only run of revision B's top)
+.. list-table:: Port budgets and their use, revision B (slack-only run, top of 2d4b0bd)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -694,11 +763,12 @@ input reaches, as the sign-off command reports it.
      - +17.3
      - +62.2
 
-The tightest input at setup is ``miss_ready`` in both revisions, into the
-clock-gating logic (``u_clock_gating.slice_hold``). At hold it is
-``fill_tag[2]`` into the fill receiver in revision A and ``sta0_req_valid``
-into the north port input registers in revision B. The tightest output at
-setup is ``miss_tag`` in revision A and ``miss_addr`` in revision B.
+In these runs the tightest input at setup is ``miss_ready`` in both
+revisions, into the clock-gating logic (``u_clock_gating.slice_hold``). At
+hold it is ``fill_tag[2]`` into the fill receiver in revision A and
+``sta0_req_valid`` into the north port input registers in revision B. The
+tightest output at setup is ``miss_tag`` in revision A and ``miss_addr`` in
+revision B.
 
 Scan
 ----
@@ -747,12 +817,13 @@ inverted. Revision B's chains hold the same flops in the same order as
 revision A's, at every level, because revision B stitches in revision A's
 order and stops if a chain would differ. The top of revision B keeps a
 placement of its own, so its own chains take 33.4 mm of wire against 9.7 mm
-in revision A (``scan_chains.rpt`` of the tops of e61da3b). The shift mode
-still meets setup and hold in revision B, in the slack-only run on its top
-of 2d4b0bd and in flat timing on its top of e61da3b. ``make scan-check``
-shifts random data through all 45 chains of each revision's netlists, with
-both partitions' chains behind the top's ports, and passes in both revisions
-on the tops of e61da3b and the partitions of 2d4b0bd (:doc:`scan`, Results).
+in revision A (``scan_chains.rpt`` of the tops in make-signoff-1). The shift
+mode still meets setup and hold in revision B, in the whole run
+signoff-top-b-final-1 and in ``make flat-timing REVISION=B`` on its top of
+221fe66. ``make scan-check SCAN_STAGE=final`` shifts random data through all
+45 chains of each revision's final netlists, with both partitions' chains
+behind the top's ports, and passes in both revisions in make-signoff-1
+(:doc:`scan`, Results).
 Capture and fault coverage are not measured.
 
 Spare cells
@@ -767,8 +838,7 @@ pins and supply stripes as they are. :doc:`floorplan`, Spare cells, gives the
 cells of a group and their counts. The final layouts carry 43 groups in each
 slice, 60 in the hub and 14 in the top in revision A (2,460 cells), and 41,
 60 and 14 in revision B (2,380 cells), as ``spares.rpt`` of each level's
-flow lists them. The route-5 and earlier layouts, from which some figures
-above still come, carry none.
+flow lists them in make-signoff-1.
 
 Hand-off
 --------
@@ -793,7 +863,9 @@ another build, which is then only read.
        and supply pins on every M8 and M9 stripe of the block's mesh
    * - ``gmc_top_slow.lib``, ``gmc_top_typical.lib``, ``gmc_top_fast.lib``
      - one view for each corner, each written in a session with only that
-       corner loaded, against the partitions' routed views of that corner
+       corner loaded, from the routed netlists of every level with each
+       partition copy's parasitics, and with the register port's setup
+       tables raised as described below
    * - ``gmc_top.v``
      - routed netlist of the top, with the partitions' routed netlists as
        its ``gmc_slice`` and ``gmc_dist`` modules
@@ -827,6 +899,19 @@ derate the block's arcs as it derates its own cells (5% early and late).
 With an ideal clock, a view's clock pin takes the block's insertion delay
 off the clock edge. With a propagated clock the arcs are read as they stand.
 
+The timing-model writer leaves out the full adder's (``FAx1``) arcs from
+its carry output ``CON`` to its sum ``SN``, and the register port's inputs
+reach three such adders. The model therefore read their setup up to
+14.3 ps optimistic against flat timing. The Liberty step now times every
+input's setup with and without those arcs, and raises the input's setup
+tables by the difference (commit bfd705a). The register port's setup then
+reads 0.2 to 0.4 ps pessimistic. Writing the model from the routed
+netlists instead of the partitions' timing views (commit 2ebfb59) brought
+``umm1_rsp_data[161]`` of revision A, which had differed by 5.1 to 8.1 ps,
+within 1.1 ps. Every input now agrees with flat timing within 0.4 ps and
+every output within 1.1 ps, at every corner of both revisions (run record
+Hand-off views of the top, Causes of the differences).
+
 ``make handoff-check`` checks the views of both revisions:
 
 * the LEF, every Liberty view and the netlist have the same pins with the
@@ -843,9 +928,19 @@ off the clock edge. With a propagated clock the arcs are read as they stand.
   registers.
 
 ``make handoff-check-bad`` gives each check a deliberately wrong view, on
-which it must fail. On the views of the tops of e61da3b, ``make
-handoff-check`` passes its port and pin items and fails its outline and
-timing items, for the reasons given under Open items and estimates.
+which it must fail. On the views of commit bfd705a, written from the tops of
+221fe66, ``make handoff-check`` passes its port, pin and timing items on
+both revisions. Its outline item reads the tops' whole sign-off reports from
+the same build folder, where there were none, so it failed there for want
+of them. The die areas that signoff-top-final-3 and signoff-top-b-final-1
+report are those of the two LEF outlines.
+
+The views for the chip are those that ``make handoff`` writes at commit
+bfd705a or later. make-signoff-1 runs at commit 7059762, whose Liberty step
+has neither the routed partition netlists (2ebfb59) nor the raised setup
+tables (bfd705a). Its views are therefore of the kind that showed the ten
+timing differences of that run record, and its ``make handoff-check`` had
+not run when this was written.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -859,15 +954,17 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off. On the final layouts (partitions as of
-2d4b0bd, tops as of 221fe66) revision A's slice and hub pass their whole
-runs (signoff-slice-final-2, signoff-hub-final-3), and revision A's top
-passes every check of its whole run but the IR check, which is open on the
-listed tool row only (signoff-top-final-3: +11.4 ps setup, +10.1 ps hold).
-Revision B's slice and hub pass their whole runs (signoff-slice-b-final-2,
-signoff-hub-b-final-2); its top passes the frozen, electrical and slack
-checks (221fe66) and has had no finished whole run when this was written.
-These rows stand in the pending list:
+The block is not signed off as a whole. On the final layouts (partitions as
+of 2d4b0bd, tops as of 221fe66) the slice and the hub of both revisions
+pass their whole runs in make-signoff-1 (``SIGNOFF PASS`` for
+``gmc_slice``, ``gmc_dist``, ``gmc_slice_b`` and ``gmc_dist_b``). Each top
+passes every check of its whole run but the IR check, which is open on its
+listed tool row only: signoff-top-final-3 (``SIGNOFF OPEN gmc_top``, 28
+checks pass) and signoff-top-b-final-1 (``SIGNOFF OPEN gmc_top_b``, 29
+pass, the frozen check among them). When this was written, make-signoff-1
+had not yet finished either top, nor the checks that follow them: ``make
+top-ir`` and ``make flat-timing`` of each revision, revision B's idle power
+and ``make handoff-check``. These rows stand in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -884,13 +981,15 @@ These rows stand in the pending list:
        outline.
    * - ``gmc_top:ir``
      - ``tool:`` the sign-off IR check cannot spread a partition's current
-       over the top's via sites and reads 5.32% and 5.12% on the top of
-       221fe66 (signoff-top-final-3). Our own check, ``make top-ir``, stands in for it (1.28% and
-       1.23% of the top's 2% on the same top).
+       over the top's via sites, and reads 5.32% (``VDD``) and 5.12%
+       (``VSS``) at a slice's pin middle in signoff-top-final-3. Our own
+       check, ``make top-ir``, stands in for it with 1.279% and 1.229% of
+       the top's 2% on the same top.
    * - ``gmc_top_b:ir``
-     - ``tool:`` the same for revision B's top. ``make top-ir REVISION=B``
-       stands in for it (1.29% and 1.56%, with revision A's partition
-       powers, on its top routed before 2d4b0bd).
+     - ``tool:`` the same for revision B's top, which reads 3.77% and 4.55%
+       in signoff-top-b-final-1. ``make top-ir REVISION=B`` stands in for
+       it with 1.287% and 1.558% on the same top, an estimate with revision
+       A's power for the top's own cells.
 
 These figures rest on estimates or were not measured:
 
@@ -898,37 +997,37 @@ These figures rest on estimates or were not measured:
   slack through them uses that view with a 10% derate, every power and drop
   figure uses its typical power, and the views give the SRAMs no leakage, so
   the idle current leaves them out.
-* On the views of the tops of e61da3b, ``make handoff-check`` finds the
-  Liberty views' input setup on the register port up to 14.3 ps optimistic
-  against flat timing of the routed levels, in all six corners of the two
-  revisions. It is a 10 ns clock with about 9.4 ns of slack, and the cause
-  is not found. One output of revision A, ``umm1_rsp_data[161]``, also
-  differs by more than the check's 5 ps: its setup is 6.8 ps (typical) and
-  8.1 ps (fast) optimistic, and its hold 5.3 ps (slow) and 5.1 ps (fast)
-  pessimistic. Every other comparison agrees within 3.8 ps. The check fails
-  its timing item on these 10 differences (the same on the views of the
-  tops of 221fe66), and its outline item for revision B, whose top has no
-  whole sign-off report yet; revision A's outline item passes on
-  signoff-top-final-3.
+* The partitions' own timing views come from the same model writer as the
+  top's, and their setup tables are not raised. The hub holds 300 ``FAx1``
+  cells and a slice 32, so a partition input that reaches an adder's sum
+  through its carry can read optimistic in those views (run record Hand-off
+  views of the top). The top's layout stages and its sign-off time the
+  partitions through them. ``make flat-timing`` links every level's netlist
+  instead and times through the carry arc, and finds no negative slack
+  between registers in either revision (the slack table under Outline). The
+  partitions' views were not compared with flat timing port by port.
+* ``make handoff-check`` has not been run with the tops' whole sign-off
+  reports in the same build, so its outline item has not passed on the
+  final layouts. make-signoff-1's views lack both Liberty changes (see
+  Hand-off).
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
-* Revision A's idle power comes from the final layouts, and revision B's is
-  not measured. The top's own and the block's full-load power in the power
-  table come from signoff-top-A on the route-4 layout (the top's power run
-  on its layout of e61da3b read 18.61 mW of standard cells). The top's whole
-  run on the final layout will replace them.
+* Revision B's idle power is measured for its partitions only (see Power).
+  The top's two power runs of revision B were not made, so its idle share
+  of the block, and the top's own power in its IR estimate, are not
+  measured.
+* The port budget tables are those of earlier tops (signoff-top-slack-2 on
+  08f4b26 for A, the slack-only run on 2d4b0bd for B). The figures by port
+  group of the whole runs on 221fe66 were not read.
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.
-* Revision B's use of the port budgets and its top's sign-off slacks come
-  from its top of 2d4b0bd, before the ECO stage's hold margin, which moved
-  the top's fast hold in the flow's report from +7.0 ps to +11.2 ps.
 * No DRC of the GDS and no trial route of the LEF at a chip level have been
   run, and the LEF's pin shapes have not been compared with the GDS.
 * The GDS reaches 23 nm past the die at the south and north edges in both
   revisions (y = -0.023 to 325.103 um), while the LEF gives the die itself
-  (``make handoff`` on the tops of e61da3b, as on those of 2d4b0bd). The
-  edge rows' followpins and their via stacks are centred on the die's edge,
-  so half of each stands outside it. The route-5 GDS of revision A reached
-  40 nm below the die.
+  (``make handoff`` in make-signoff-1, as on the earlier tops since
+  2d4b0bd). The edge rows' followpins and their via stacks are centred on
+  the die's edge, so half of each stands outside it. The route-5 GDS of
+  revision A reached 40 nm below the die.
