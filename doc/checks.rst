@@ -526,11 +526,42 @@ bbf260d), beside make-signoff-1:
 On revision B's layouts before 2d4b0bd the slice read 0.69 of 24.45 mW
 (2.8%) and the hub 0.33 of 46.98 mW (0.7%).
 
-With revision A's partition powers standing in, revision B's top grid on its
-own feed points read 9.01 mV (1.29%) on VDD and 10.90 mV (1.56%) on VSS, on
-its top routed before 2d4b0bd (runs record "Top IR drop, VDD against VSS").
-This is an estimate, and it was not run again on the top of e61da3b. ``make
-top-ir REVISION=B`` itself still fails for want of revision B's reports.
+The top's two power runs of revision B were then made on the same layouts
+with ``--levels gmc_top``, after make-signoff-1's partition runs of revision
+B had written the reports that its configuration names, and the block's
+share read with ``--reuse``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - full load (mW)
+     - idle (mW)
+     - idle share
+   * - ``gmc_top``
+     - 1
+     - 17.85
+     - 11.73
+     - 65.7%
+   * - block
+     -
+     - 163.57
+     - 14.52
+     - 8.9%
+
+::
+
+   PASS idle_power: revision B's idle standard-cell power is 8.9% of full load, at most 15%
+
+``make top-ir REVISION=B`` read the same partition reports, with the top's
+own power from its full-load run
+(``TOP_IR_TOP_REPORT=build/checks/power-revB/gmc_top-workload/report.json``),
+and passes with 9.01 mV (1.287%) on VDD at the north edge over ``u_slice0``
+and 10.90 mV (1.558%) on VSS at its north-west corner. With revision A's
+partition powers standing in, its top routed before 2d4b0bd had read the
+same 1.29% and 1.56% (runs record "Top IR drop, VDD against VSS").
+make-signoff-1 runs both checks again after its run of revision B's top.
 
 Results on the final layouts
 ----------------------------
@@ -545,47 +576,47 @@ check, and the scan check in :doc:`scan`.
 
    * - check
      - target
-     - layouts
+     - run
      - revision A
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - 2d4b0bd, tops e61da3b
-     - pass, 6.82% of 269,548 cells
-     - pass, 6.58% of 262,415 cells
+     - make-signoff-1
+     - pass, 6.82% of 269,533 cells
+     - pass, 6.58% of 262,425 cells
    * - idle power
      - ``make idle-power``
-     - 2d4b0bd, top e61da3b
-     - pass, 8.8% (top 62.4%, slice 2.6%, hub 0.7%)
-     - not run
+     - make-signoff-1 (A), same layouts (B)
+     - pass, 8.8% (top 62.5%, slice 2.6%, hub 0.7%)
+     - pass, 8.9% (top 65.7%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - RTL
+     - make-signoff-1
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - 2d4b0bd, top e61da3b
+     - make-signoff-1
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - 2d4b0bd, tops e61da3b
-     - pass, registers +33.2 ps setup, +11.7 ps hold
-     - pass, registers +22.9 ps setup, +10.8 ps hold
+     - tops 221fe66
+     - pass, registers +34.7 ps setup, +9.8 ps hold (sign-off extraction)
+     - pass, registers +22.9 ps setup, +10.8 ps hold (flow extraction)
    * - top IR drop
      - ``make top-ir``
-     - 2d4b0bd, top e61da3b
+     - tops 221fe66
      - pass, 1.279% VDD and 1.229% VSS
-     - fail, for want of revision B's sign-off reports
+     - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - 2d4b0bd, tops e61da3b
+     - make-signoff-1
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - 2d4b0bd, tops e61da3b
+     - make-signoff-1
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

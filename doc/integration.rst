@@ -285,8 +285,10 @@ with each slice at 114.14 mW and the hub at 48.64 mW (make-signoff-1,
 ``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions' standard cells idle
 at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of 48.64 mW in the hub
 (0.7%), from ``scripts/idle_power.py --revision B --levels gmc_slice
-gmc_dist`` on the same layouts. The top's power runs of revision B have not
-been made, so revision B's idle share of the block is not measured.
+gmc_dist`` on the same layouts, and the top's own at 11.73 of 17.85 mW
+(65.7%, ``--levels gmc_top`` on the same layouts, with make-signoff-1's
+partition reports). The block idles at 14.52 of 163.57 mW of standard
+cells, 8.9%, against the specification's 15%.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
@@ -323,9 +325,9 @@ above, and a partition at the M6 to M7 vias that the top places over it.
      - 2% (14 mV)
      - 9.01 mV (1.287%)
      - 10.90 mV (1.558%)
-     - ``make top-ir REVISION=B`` on the top of 221fe66, with the slice's
-       power of make-signoff-1, the hub's of its partition power run and
-       revision A's 18.60 mW for the top's own cells (estimate)
+     - ``make top-ir REVISION=B`` on the top of 221fe66, with the
+       partitions' powers of make-signoff-1 and the top's own 17.85 mW
+       from its full-load power run
    * - slice, B
      - 1% (7 mV)
      - 5.83 mV (0.83%)
@@ -340,9 +342,10 @@ above, and a partition at the M6 to M7 vias that the top places over it.
 The drops of the top and a partition add to at most 13.83 mV, 1.98%, in
 revision A (``VSS``, top and slice) and to at most 17.15 mV, 2.45%, in
 revision B (``VSS``, top and slice), within the 3%. Revision B's top figure
-is an estimate, because no report of revision B's top power was in the
-build that the check read. make-signoff-1 runs ``make top-ir REVISION=B``
-after its own run of that top.
+comes from ``make top-ir REVISION=B`` with its own partitions' powers from
+make-signoff-1 and the top's own 17.85 mW from its full-load power run
+(``TOP_IR_TOP_REPORT=build/checks/power-revB/gmc_top-workload/report.json``):
+9.01 mV (1.287%) on ``VDD`` and 10.90 mV (1.558%) on ``VSS``.
 
 The sign-off command's own IR check of the top draws each partition's
 current at the middle of each of its M6 pins instead of over the top's via
@@ -988,8 +991,8 @@ and ``make handoff-check``. These rows stand in the pending list:
    * - ``gmc_top_b:ir``
      - ``tool:`` the same for revision B's top, which reads 3.77% and 4.55%
        in signoff-top-b-final-1. ``make top-ir REVISION=B`` stands in for
-       it with 1.287% and 1.558% on the same top, an estimate with revision
-       A's power for the top's own cells.
+       it with 1.287% and 1.558% on the same top, with revision B's own
+       powers.
 
 These figures rest on estimates or were not measured:
 
@@ -1013,10 +1016,9 @@ These figures rest on estimates or were not measured:
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
-* Revision B's idle power is measured for its partitions only (see Power).
-  The top's two power runs of revision B were not made, so its idle share
-  of the block, and the top's own power in its IR estimate, are not
-  measured.
+* Revision B's idle power (8.9%) and its top's own IR figure were measured
+  on the same layouts outside make-signoff-1, which runs both again after
+  its run of revision B's top.
 * The port budget tables are those of earlier tops (signoff-top-slack-2 on
   08f4b26 for A, the slack-only run on 2d4b0bd for B). The figures by port
   group of the whole runs on 221fe66 were not read.
