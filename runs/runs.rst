@@ -755,3 +755,51 @@ in the last column.
      - -
      - -
      - ``signoff-final.rst``
+   * - make-signoff-1 slice
+     - 7059762
+     - gmc_slice
+     - A
+     - sign-off (PASS), clean checkout
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-1.rst``
+   * - make-signoff-1 hub
+     - 7059762
+     - gmc_dist
+     - A
+     - sign-off (PASS), clean checkout
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``make-signoff-1.rst``
+   * - make-signoff-1 slice B
+     - 7059762
+     - gmc_slice
+     - B
+     - sign-off (PASS), clean checkout
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``make-signoff-1.rst``
+   * - make-signoff-1 hub B
+     - 7059762
+     - gmc_dist
+     - B
+     - sign-off (PASS), clean checkout
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``make-signoff-1.rst``

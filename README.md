@@ -25,17 +25,15 @@ as their abstracts.
 **The design is not signed off as a whole.** Every level of both revisions
 is routed and streamed: the partitions as of commit 2d4b0bd and the tops
 as of 221fe66 (the ECO stage's slew margin); later commits changed no
-layout. In whole runs of the sign-off command on these layouts, revision
-A's slice and hub pass (`SIGNOFF PASS gmc_slice`, `SIGNOFF PASS gmc_dist`)
-and revision A's top passes every check but the IR check, which is open on
-a listed tool row only (`SIGNOFF OPEN gmc_top`, run signoff-top-final-3).
-Revision B's slice and hub pass their whole runs (`SIGNOFF PASS
-gmc_slice_b`, `SIGNOFF PASS gmc_dist_b`), and its top, like A's, passes
-every check but IR, open on its listed tool row only (`SIGNOFF OPEN
-gmc_top_b`, run signoff-top-b-final-1).
-No single `make signoff` has yet run all six configurations from one clean
-build (release 1.0 is not made). The results are in the table below and in
-`runs/signoff-final.rst`, and each open item stands in `signoff/pending`.
+layout. One `make signoff` on commit 7059762, from a clean checkout with a
+new build folder (make-signoff-1, `runs/make-signoff-1.rst`), rebuilt both
+revisions and ran the six whole sign-off runs one at a time. All four
+partitions pass (`SIGNOFF PASS gmc_slice`, `gmc_dist`, `gmc_slice_b`,
+`gmc_dist_b`). The tops' runs in it follow; in the earlier whole runs on
+the same layouts each top passed every check but the IR check, which is
+open on its listed tool row only (`SIGNOFF OPEN gmc_top`, signoff-top-final-3,
+and `SIGNOFF OPEN gmc_top_b`, signoff-top-b-final-1). Release 1.0 is not
+made. Each open item stands in `signoff/pending`.
 
 The RTL was frozen at commit 1cc17f9. One change followed, with the failing
 sign-off report as its reason: the hub's order matrix keeps its pair flops
@@ -53,28 +51,28 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | whole runs signoff-slice-final-2, signoff-hub-final-3, signoff-top-final-3, signoff-slice-b-final-2, signoff-hub-b-final-2, signoff-top-b-final-1 |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, partitions route-6, tops 221fe66 |
-| hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, partitions route-6, tops 221fe66 |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, 221fe66 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice 2 of 2 (whole run), hub and top pass (top 5 of 5 items) | signoff-slice-b-final; `--only` run of B's top, 221fe66 |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | signoff-slice-final |
-| hit latency | <= 11 cycles | 11 | the same RTL | signoff-slice-final |
-| hit latency from idle | <= 12 cycles | 11 | the same RTL | signoff-slice-final |
-| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-slice-final |
-| mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | signoff-slice-final, signoff-hub-final-2 |
-| SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, tops 221fe66 |
-| idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | not run (needs B's top run) | `make idle-power`, tops 221fe66 |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | partitions make-signoff-1 (7059762); tops signoff-top-final-3, signoff-top-b-final-1 |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, make-signoff-1 |
+| hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, make-signoff-1 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, make-signoff-1 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice and hub pass (whole runs), top passes (whole run) | make-signoff-1; signoff-top-b-final-1 |
+| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-1 (`gmc_slice`) |
+| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-1 (`gmc_slice`) |
+| mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | make-signoff-1 (bench of 7059762; one more slice mutant caught since, not rerun) |
+| SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, make-signoff-1 |
+| idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.9% (14.52 of 163.57 mW; slice 2.5%, hub 0.7%) | `make idle-power`, make-signoff-1 (A); same layouts with make-signoff-1's partition reports (B) |
 | flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +22.9 ps, +10.8 ps | `make flat-timing`, tops 221fe66: A on the whole runs' extraction, B on the flow's |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
 | outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, 2d4b0bd |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, make-signoff-1 |
 | plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check |
-| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, 2d4b0bd |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, tops 221fe66 |
-| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x` |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub in its whole run (passes) | signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final |
-| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.29% VDD, 1.56% VSS with revision A's partition powers (estimate); the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` on the tops of 221fe66 with the powers of the whole runs; signoff-top-final-3; `runs/top-ir-grid.rst` for B |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, make-signoff-1 |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, make-signoff-1 |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, make-signoff-1 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-1 |
+| static IR drop, top | 2% (of 3% a rail) | 1.28% VDD, 1.23% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.287% VDD, 1.558% VSS with revision B's own powers; the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` on the tops of 221fe66 with the powers of the whole runs and B's top power run; signoff-top-final-3, signoff-top-b-final-1 |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -85,36 +83,35 @@ governs, and the aspect is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Revision A's top: the sign-off IR check draws each hardened partition's
-  current at the middle of its M6 pins, so its figure (5.32% VDD, 5.12%
-  VSS, both at a slice's pin middle) is listed as a tool row; the project's
-  own check `make top-ir` stands in for the top's share (1.28% VDD, 1.23%
-  VSS, `runs/top-ir-grid.rst`, `runs/top-edge-rails.rst`). The north edge's
-  VSS rail fault (10.7%) that the first whole run found is fixed in the grid
-  stage.
-- Revision B: the top's whole run is open on its IR tool row only (3.77%
-  VDD, 4.55% VSS at a slice's pin middle); `make top-ir REVISION=B` and
-  idle power were not run again on its whole runs, so its own IR figure
-  (1.29% VDD, 1.56% VSS) is an estimate with revision A's partition powers
-  and its idle power is not measured.
-- No release run: `make signoff` rebuilds both revisions and runs the six
-  whole runs one at a time (about six hours here: 30, 50 and 89 minutes a revision for the slice, hub and top, runs signoff-slice-final-2, signoff-hub-final-3 and signoff-top-final-3); it keeps a run whose
-  inputs have not changed, so that it can be finished over several
-  sittings. Release 1.0 is not made.
-- CI was not run again in a fresh clone since the tops' last changes; its
-  last fresh run took 57 minutes (`runs/ci-fresh.rst`).
+- Both tops: the sign-off IR check draws each hardened partition's current
+  at the middle of its M6 pins, so its figures (A 5.32% VDD, 5.12% VSS; B
+  3.77% and 4.55%, each at a slice's pin middle) are listed as tool rows.
+  The project's own check `make top-ir` stands in for the top's share
+  (A 1.279% VDD, 1.229% VSS; B 1.287% and 1.558%; `runs/top-ir-grid.rst`,
+  `runs/top-edge-rails.rst`).
+- Release 1.0 is not made. make-signoff-1 rebuilds and signs off all six
+  configurations from a clean checkout; its four partition runs passed, and
+  the tops' runs and the checks that read them take about four more hours
+  (`runs/make-signoff-1.rst`).
+- The mutant check passes its thresholds with survivors. Of the seven that
+  make-signoff-1 left, one (slice mutant 97) now has a bench case, which no
+  whole run has judged yet, and six are shown from the RTL to be invisible
+  at every port, by reasoning, not by a proof (`runs/bench-mutants.rst`).
+- The top's hand-off Liberty was up to 14.3 ps optimistic at the register
+  port's input setup, because the router's model writer leaves the full
+  adder's carry-to-sum arcs out of its setup arcs. Since commit bfd705a the
+  view's setup tables are raised by each input's timed shortfall, and
+  `make handoff-check` passes its timing item on both revisions. make-signoff-1
+  builds the views of 7059762, which lack this. The partitions' own timing
+  views, which the top's layout and sign-off read, are not raised; the flat
+  timing check, which reads netlists, covers paths across the levels
+  (`runs/handoff-views.rst`).
+- CI runs on every landing (2,653 s on bbf260d); the fresh-clone run on this
+  machine was last made on a4c3d39 (57 minutes, `runs/ci-fresh.rst`).
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
 - The SRAMs have only typical timing and power views, so every slack and
   drop through them is an estimate.
-- `make handoff-check` fails on ten timing differences between the top's
-  Liberty views and flat timing: the register port's input setup reads up
-  to 14.3 ps more optimistic in the model (B, slow corner; a 10 ns clock
-  with 9.4 ns of slack), and `umm1_rsp_data[161]` differs by 5.1 to 8.1 ps
-  in A (`runs/handoff-views.rst`). The cause is not found.
-- The mutant check passes its thresholds, but survivors remain (for
-  example in the clock gating's busy terms and the LRU rank rows); each
-  needs a better test.
 
 ## Layout of the repository
 
