@@ -260,9 +260,11 @@ read the constraints before the clocks were marked as propagated. The input and 
 ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
-Results of ``make flat-timing`` and ``make flat-timing REVISION=B`` on the
-partitions of 2d4b0bd and the tops of e61da3b, each with the flow's own
-extraction for both corners, worst slack in ps:
+Results of ``make flat-timing`` in make-signoff-1 for revision A, which read
+the netlists and the slow and fast parasitics of its three whole sign-off
+runs, and of ``make flat-timing REVISION=B`` on the same layouts in the main
+build (commit bbf260d), with the flow's own extraction for both corners,
+worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -277,31 +279,31 @@ extraction for both corners, worst slack in ps:
    * - A
      - func
      - slow
-     - 33.2
-     - 38.7
-     - 12.0
-     - 29.0
+     - 34.7
+     - 39.1
+     - 12.9
+     - 26.6
    * - A
      - func
      - fast
-     - 249.8
-     - 11.7
-     - 181.9
-     - 3.8
+     - 250.0
+     - 9.8
+     - 178.1
+     - 3.3
    * - A
      - shift
      - slow
-     - 187.9
-     - 38.7
-     - 187.9
-     - 29.0
+     - 196.5
+     - 39.1
+     - 196.5
+     - 26.6
    * - A
      - shift
      - fast
-     - 511.4
-     - 11.7
-     - 511.4
-     - 3.8
+     - 514.7
+     - 9.8
+     - 514.7
+     - 3.3
    * - B
      - func
      - slow
@@ -334,12 +336,13 @@ extraction for both corners, worst slack in ps:
 The check passes on both revisions, and no path of either has negative
 slack. The worst register path through a partition copy's ports is a hold
 path at the fast corner, from a miss address register of a slice to the
-top's miss arbiter: ``u_slice2`` in revision A (13.7 ps) and ``u_slice3`` in
-revision B (25.0 ps). The fast-corner figures use the slow corner's
-parasitics, so they are estimates. On the tops of 2d4b0bd the registers had
-+33.2 ps of setup and +11.3 ps of hold in revision A, and +22.9 ps and
-+8.9 ps in revision B. Not run: the flat timing with the sign-off runs' own
-corner parasitics.
+top's miss arbiter: ``u_slice2`` in revision A (9.8 ps) and ``u_slice3`` in
+revision B (25.0 ps). Revision B's
+fast-corner figures use the slow corner's parasitics, so they are
+estimates; make-signoff-1 times revision B on its own runs' parasitics after
+its run of revision B's top. On the tops of e61da3b, with the flow's
+extraction, revision A's registers had +33.2 ps of setup and +11.7 ps of
+hold.
 
 Equivalence
 -----------
@@ -419,12 +422,10 @@ drop and not on its inputs. With the centred feed points it read 15.75 mV
 (2.25%) on VDD and 25.86 mV (3.70%) on VSS. The solver gave the hand figures
 exactly for one M9 strap fed at one end.
 
-Results of ``make top-ir`` on revision A's top of e61da3b. The top's whole
-run has no report yet, so the top's own 18.61 mW comes from the full-load
-power run of ``make idle-power`` on the same top
-(``TOP_IR_TOP_REPORT=build/checks/power/gmc_top-workload/report.json``). The
-slice's 114.51 mW and the hub's 47.74 mW are those of signoff-slice-final and
-signoff-hub-final-2 on the partitions of 2d4b0bd.
+Results of ``make top-ir`` in make-signoff-1, on revision A's top of
+221fe66 with the powers of its three whole runs: the slice's 114.51 mW, the
+hub's 47.74 mW and the top's 524.37 mW, of which 18.60 mW is the top's own
+standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -601,12 +602,12 @@ check, and the scan check in :doc:`scan`.
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - tops 221fe66
+     - make-signoff-1 (A), tops 221fe66 (B)
      - pass, registers +34.7 ps setup, +9.8 ps hold (sign-off extraction)
      - pass, registers +22.9 ps setup, +10.8 ps hold (flow extraction)
    * - top IR drop
      - ``make top-ir``
-     - tops 221fe66
+     - make-signoff-1 (A), tops 221fe66 (B)
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan

@@ -51,6 +51,12 @@ Verdicts
      - +30.8 / +10.5
      - none
      - 2,911 s
+   * - ``gmc_top``
+     - A
+     - OPEN
+     - +11.4 / +10.1
+     - ir (tool row)
+     - 5,662 s
 
 Each partition run reports the same slacks, power, area and IR drop as its
 earlier whole run (signoff-slice-final-2, signoff-hub-final-3,
@@ -67,12 +73,37 @@ against revision A's final layouts (0 changes).
    SIGNOFF PASS gmc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS gmc_dist: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS gmc_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gmc_dist_b: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Revision A's top
+----------------
+
+The top's run took 94 minutes on three cores. Every check passed but the IR
+check, which failed on the two items of the listed tool row with the same
+figures as signoff-top-final-3, so the row was tried again and still holds:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2259 s
+     fail drop/VDD: 5.3221 % (at most 2), 37.3 mV at u_slice1 (387.624, 256.212) [open: tool: ...]
+     fail drop/VSS: 5.1177 % (at most 2), 35.8 mV at u_slice1 (387.624, 255.828) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 4997 s
+   PASS  drc          3 of 3 items passed, 5656 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN gmc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of signoff-top-final-3: 524.37 mW, a die of
+169,223.6 um2 and 1,791.6 um2 of cells. The mutants (83 minutes) and the
+DRC of 350 sampled windows (the last 58 minutes) are most of its time. The
+machine's memory in use peaked at 26.2 GB during this run, with revision
+B's top power runs beside it.
 
 Own checks
 ----------
 
 The checks that read only the layouts ran one after another beside the
-slice's run and all passed:
+slice's run and all passed, and after revision A's top run its own IR check
+and flat timing followed:
 
 .. code-block:: text
 
@@ -86,6 +117,8 @@ slice's run and all passed:
    vt-share-B         PASS vt_share: SLVT 6.58% of 262425 cells, at most 25%
    floorplan-A/B      every item passes
    handoff-A/B        views written
+   top-ir-A           pass drop/VDD: 8.95 mV, 1.279%; pass drop/VSS: 8.61 mV, 1.229%
+   flat-timing-A      registers +34.7 ps setup (slow), +9.8 ps hold (fast), sign-off parasitics; PASS
 
 Revision A's idle power followed its partitions' runs, on three cores
 beside revision B's partition runs, and took 52 minutes:

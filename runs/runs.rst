@@ -803,3 +803,15 @@ in the last column.
      - 0
      - 9,463.8
      - ``make-signoff-1.rst``
+   * - make-signoff-1 top
+     - 7059762
+     - gmc_top
+     - A
+     - sign-off (OPEN on the tool row only), clean checkout
+     - +11.4
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 1,791.6
+     - ``make-signoff-1.rst``
