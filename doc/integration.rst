@@ -24,8 +24,9 @@ estimates). The figures below come from these runs:
   with a new build folder. It rebuilt both revisions and runs the six whole
   sign-off runs one at a time, partitions first, with our own checks beside
   them. When this was written, its four partition runs had passed, its run
-  of revision A's top was under way, and that of revision B's top had not
-  started.
+  of revision A's top had ended open on the IR tool row only, with every
+  figure equal to signoff-top-final-3's, and its run of revision B's top
+  was under way.
 * the earlier whole runs on the same layouts: signoff-slice-final-2,
   signoff-hub-final-3 and signoff-top-final-3 (revision A), and
   signoff-slice-b-final-2, signoff-hub-b-final-2 and signoff-top-b-final-1
