@@ -90,17 +90,18 @@ handoff-B make handoff REVISION=B
 
 # PARTITIONS
 # A partition's run takes eight cores. Idle power reads the partitions' runs
-# of its revision, so revision A's follows them on three cores beside
-# revision B's partition runs. Revision B's waits for the tops' runs, since
-# a top's run leaves too little memory beside it.
+# of its revision, so each revision's follows them on three cores beside the
+# next runs. A top's run with the other revision's top power runs beside it
+# peaked at 26 GB in use.
 signoff_level gmc_slice 8
 signoff_level gmc_dist 8
 chain "idle-power-A make idle-power REVISION=A"
 signoff_level gmc_slice_b 8
 signoff_level gmc_dist_b 8
+chain "idle-power-B make idle-power REVISION=B"
 
 # TOPS
-# A top's run takes three cores and up to 36 GB. Its levels check reads its
+# A top's run takes three cores and about 95 minutes. Its levels check reads its
 # partitions' runs, and the top's own IR check and flat timing read its run.
 signoff_level gmc_top 3
 chain "
@@ -112,7 +113,6 @@ chain "
 top-ir-B make top-ir REVISION=B
 flat-timing-B make flat-timing REVISION=B
 "
-step idle-power-B make idle-power REVISION=B IDLE_POWER_JOBS=8
 collect
 step handoff-check make handoff-check
 kill "$memory_log"
