@@ -90,10 +90,11 @@ governs, and the aspect is listed as open.
   The project's own check `make top-ir` stands in for the top's share
   (A 1.279% VDD, 1.229% VSS; B 1.287% and 1.558%; `runs/top-ir-grid.rst`,
   `runs/top-edge-rails.rst`).
-- Release 1.0 is not made. make-signoff-1 rebuilds and signs off all six
-  configurations from a clean checkout; its four partition runs passed, and
-  the tops' runs and the checks that read them take about four more hours
-  (`runs/make-signoff-1.rst`).
+- Release 1.0 is not made. `make signoff` takes five and a half to six
+  hours here with one whole run at a time (make-signoff-1: partitions 24,
+  50, 23 and 49 minutes, each top about 95), which is longer than a working
+  sitting; it keeps an unchanged passing run so that it can span sittings
+  while the build folder survives (`runs/make-signoff-1.rst`).
 - The mutant check passes its thresholds with survivors. Of the seven that
   make-signoff-1 left, one (slice mutant 97) now has a bench case, which no
   whole run has judged yet, and six are shown from the RTL to be invisible
