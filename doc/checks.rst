@@ -260,11 +260,10 @@ read the constraints before the clocks were marked as propagated. The input and 
 ideal clock while the registers saw the built tree, and the check reported a
 hold slack of -447 ps on ``tri0_req_valid``.
 
-Results of ``make flat-timing`` in make-signoff-1 for revision A, which read
-the netlists and the slow and fast parasitics of its three whole sign-off
-runs, and of ``make flat-timing REVISION=B`` on the same layouts in the main
-build (commit bbf260d), with the flow's own extraction for both corners,
-worst slack in ps:
+Results of ``make flat-timing`` and ``make flat-timing REVISION=B`` in
+make-signoff-1, each after its top's whole run, so that it read the netlists
+and the slow and fast parasitics of its revision's three whole sign-off
+runs, worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -307,42 +306,40 @@ worst slack in ps:
    * - B
      - func
      - slow
-     - 22.9
-     - 40.8
-     - 22.9
-     - 40.7
+     - 30.1
+     - 39.0
+     - 23.2
+     - 36.4
    * - B
      - func
      - fast
-     - 247.8
-     - 10.8
-     - 184.1
-     - 9.8
+     - 249.1
+     - 6.6
+     - 186.7
+     - 2.1
    * - B
      - shift
      - slow
-     - 170.4
-     - 40.8
-     - 170.4
-     - 40.7
+     - 176.7
+     - 39.0
+     - 176.7
+     - 36.4
    * - B
      - shift
      - fast
-     - 483.4
-     - 10.8
-     - 483.4
-     - 9.8
+     - 480.9
+     - 6.6
+     - 480.9
+     - 2.1
 
 The check passes on both revisions, and no path of either has negative
 slack. The worst register path through a partition copy's ports is a hold
 path at the fast corner, from a miss address register of a slice to the
-top's miss arbiter: ``u_slice2`` in revision A (9.8 ps) and ``u_slice3`` in
-revision B (25.0 ps). Revision B's
-fast-corner figures use the slow corner's parasitics, so they are
-estimates; make-signoff-1 times revision B on its own runs' parasitics after
-its run of revision B's top. On the tops of e61da3b, with the flow's
-extraction, revision A's registers had +33.2 ps of setup and +11.7 ps of
-hold.
+top's miss arbiter: ``u_slice2`` in both revisions (9.8 ps in A, 16.2 ps in
+B). With the flow's own extraction for both corners, the same layouts read
++22.9 ps of setup and +10.8 ps of hold between registers in revision B (main
+build, commit bbf260d), and revision A's tops of e61da3b +33.2 ps and
++11.7 ps.
 
 Equivalence
 -----------
@@ -562,7 +559,8 @@ and passes with 9.01 mV (1.287%) on VDD at the north edge over ``u_slice0``
 and 10.90 mV (1.558%) on VSS at its north-west corner. With revision A's
 partition powers standing in, its top routed before 2d4b0bd had read the
 same 1.29% and 1.56% (runs record "Top IR drop, VDD against VSS").
-make-signoff-1 runs both checks again after its run of revision B's top.
+In make-signoff-1, after its run of revision B's top, ``make top-ir
+REVISION=B`` read the same 1.287% and 1.558% from the whole runs' powers.
 
 Results on the final layouts
 ----------------------------
@@ -602,12 +600,12 @@ check, and the scan check in :doc:`scan`.
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - make-signoff-1 (A), tops 221fe66 (B)
-     - pass, registers +34.7 ps setup, +9.8 ps hold (sign-off extraction)
-     - pass, registers +22.9 ps setup, +10.8 ps hold (flow extraction)
+     - make-signoff-1
+     - pass, registers +34.7 ps setup, +9.8 ps hold
+     - pass, registers +30.1 ps setup, +6.6 ps hold
    * - top IR drop
      - ``make top-ir``
-     - make-signoff-1 (A), tops 221fe66 (B)
+     - make-signoff-1
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan

@@ -23,10 +23,11 @@ estimates). The figures below come from these runs:
 * make-signoff-1, one ``make signoff`` on commit 7059762 in a clean checkout
   with a new build folder. It rebuilt both revisions and runs the six whole
   sign-off runs one at a time, partitions first, with our own checks beside
-  them. When this was written, its four partition runs had passed, its run
-  of revision A's top had ended open on the IR tool row only, with every
-  figure equal to signoff-top-final-3's, and its run of revision B's top
-  was under way.
+  them. Its four partition runs passed, and its runs of both tops ended
+  open on the IR tool rows only, with every figure equal to those of
+  signoff-top-final-3 and signoff-top-b-final-1. Its last steps (revision
+  B's idle power and the hand-off check) were still running when this was
+  written.
 * the earlier whole runs on the same layouts: signoff-slice-final-2,
   signoff-hub-final-3 and signoff-top-final-3 (revision A), and
   signoff-slice-b-final-2, signoff-hub-b-final-2 and signoff-top-b-final-1
@@ -120,11 +121,11 @@ positive slack in these runs:
    * - ``gmc_top``, sign-off
      - +11.4, +10.1
      - +12.6, +6.7
-     - signoff-top-final-3 (A), signoff-top-b-final-1 (B)
+     - make-signoff-1, as signoff-top-final-3 (A) and signoff-top-b-final-1 (B)
    * - register paths, flat across the levels
      - +34.7, +9.8
-     - +22.9, +10.8
-     - ``make flat-timing`` on the tops of 221fe66
+     - +30.1, +6.6
+     - ``make flat-timing`` in make-signoff-1, on the whole runs' parasitics
 
 make-signoff-1's partition runs give exactly the slacks of the earlier whole
 runs signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final-2 and
@@ -965,10 +966,11 @@ pass their whole runs in make-signoff-1 (``SIGNOFF PASS`` for
 passes every check of its whole run but the IR check, which is open on its
 listed tool row only: signoff-top-final-3 (``SIGNOFF OPEN gmc_top``, 28
 checks pass) and signoff-top-b-final-1 (``SIGNOFF OPEN gmc_top_b``, 29
-pass, the frozen check among them). When this was written, make-signoff-1
-had not yet finished either top, nor the checks that follow them: ``make
-top-ir`` and ``make flat-timing`` of each revision, revision B's idle power
-and ``make handoff-check``. These rows stand in the pending list:
+pass, the frozen check among them), and again in make-signoff-1 with the
+same figures. In make-signoff-1, ``make top-ir`` and ``make flat-timing``
+of both revisions passed after the tops' runs; revision B's idle power and
+``make handoff-check`` were still running when this was written. These rows
+stand in the pending list:
 
 .. list-table::
    :header-rows: 1

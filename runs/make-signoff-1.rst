@@ -57,6 +57,12 @@ Verdicts
      - +11.4 / +10.1
      - ir (tool row)
      - 5,662 s
+   * - ``gmc_top_b``
+     - B
+     - OPEN
+     - +12.6 / +6.7
+     - ir (tool row)
+     - 5,191 s
 
 Each partition run reports the same slacks, power, area and IR drop as its
 earlier whole run (signoff-slice-final-2, signoff-hub-final-3,
@@ -98,6 +104,27 @@ DRC of 350 sampled windows (the last 58 minutes) are most of its time. The
 machine's memory in use peaked at 26.2 GB during this run, with revision
 B's top power runs beside it.
 
+Revision B's top
+----------------
+
+Revision B's top ran in 87 minutes and, like revision A's, passed every
+check but the IR check, open on the listed tool row with the figures of
+signoff-top-b-final-1. The frozen check held it to revision A's final
+layout (5 of 5 items).
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 67 s
+   OPEN  ir           0 of 2 items passed, 2255 s
+     fail drop/VDD: 3.767 % (at most 2), 26.4 mV at u_slice0 (87.696, 256.212) [open: tool: ...]
+     fail drop/VSS: 4.546 % (at most 2), 31.8 mV at u_slice1 (372.072, 255.828) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 5014 s
+   PASS  drc          3 of 3 items passed, 5185 s
+   SIGNOFF OPEN gmc_top_b (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Its figures are those of signoff-top-b-final-1: +12.6 ps setup, +6.7 ps
+hold, 523.03 mW, a die of 155,601.5 um2 and 1,737.5 um2 of cells.
+
 Own checks
 ----------
 
@@ -119,6 +146,8 @@ and flat timing followed:
    handoff-A/B        views written
    top-ir-A           pass drop/VDD: 8.95 mV, 1.279%; pass drop/VSS: 8.61 mV, 1.229%
    flat-timing-A      registers +34.7 ps setup (slow), +9.8 ps hold (fast), sign-off parasitics; PASS
+   top-ir-B           pass drop/VDD: 9.01 mV, 1.287%; pass drop/VSS: 10.90 mV, 1.558%
+   flat-timing-B      registers +30.1 ps setup (slow), +6.6 ps hold (fast), sign-off parasitics; PASS
 
 Revision A's idle power followed its partitions' runs, on three cores
 beside revision B's partition runs, and took 52 minutes:
@@ -152,3 +181,17 @@ revision A's top:
    PASS idle_power: revision B's idle standard-cell power is 8.9% of full load, at most 15%
    pass drop/VDD: 9.01 mV, 1.287% (at most 2%), on M6 at (68.14, 323.712) over u_slice0
    pass drop/VSS: 10.90 mV, 1.558% (at most 2%), on M6 at (2.7, 323.328) over u_slice0
+
+Not finished at the time of this record
+---------------------------------------
+
+The run's last steps, revision B's idle power (six power runs, which this
+commit's script runs after revision B's top) and ``make handoff-check``,
+were still running when this record was landed, and their results were not
+read. Revision B's idle power is given above from the same layouts outside
+the run. Commit 7059762's hand-off views lack the two corrections that
+``handoff-views.rst`` describes, so its hand-off check cannot be expected
+to pass its timing item. The release bar (one ``make signoff`` that
+finishes with every configuration passing or open on listed rows only, and
+every own check passing) is therefore not shown by this run, and no release
+is made from it.

@@ -815,3 +815,15 @@ in the last column.
      - 0
      - 1,791.6
      - ``make-signoff-1.rst``
+   * - make-signoff-1 top B
+     - 7059762
+     - gmc_top
+     - B
+     - sign-off (OPEN on the tool row only), clean checkout
+     - +12.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 1,737.5
+     - ``make-signoff-1.rst``

@@ -27,13 +27,12 @@ is routed and streamed: the partitions as of commit 2d4b0bd and the tops
 as of 221fe66 (the ECO stage's slew margin); later commits changed no
 layout. One `make signoff` on commit 7059762, from a clean checkout with a
 new build folder (make-signoff-1, `runs/make-signoff-1.rst`), rebuilt both
-revisions and runs the six whole sign-off runs one at a time. All four
+revisions and ran the six whole sign-off runs one at a time. All four
 partitions pass (`SIGNOFF PASS gmc_slice`, `gmc_dist`, `gmc_slice_b`,
-`gmc_dist_b`), and revision A's top passes every check but the IR check,
-which is open on its listed tool row only (`SIGNOFF OPEN gmc_top`).
-Revision B's top is run last; in its earlier whole run on the same layout
-it was open on its IR tool row only (`SIGNOFF OPEN gmc_top_b`,
-signoff-top-b-final-1). Release 1.0 is not made. Each open item stands in
+`gmc_dist_b`), and each top passes every check but the IR check, which is
+open on its listed tool row only (`SIGNOFF OPEN gmc_top`, `SIGNOFF OPEN
+gmc_top_b`). Its last steps, revision B's idle power and the hand-off
+check, were still running when this was written. Release 1.0 is not made. Each open item stands in
 `signoff/pending`.
 
 The RTL was frozen at commit 1cc17f9. One change followed, with the failing
@@ -52,11 +51,11 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | make-signoff-1 (7059762); B's top signoff-top-b-final-1 |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | make-signoff-1 (7059762) |
 | core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, make-signoff-1 |
 | hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, make-signoff-1 |
 | router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, make-signoff-1 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice and hub pass (whole runs), top passes (whole run) | make-signoff-1; signoff-top-b-final-1 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-1 |
 | sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-1 (`gmc_slice`) |
 | hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
 | hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
@@ -64,7 +63,7 @@ typical timing views.
 | mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | make-signoff-1 (bench of 7059762; one more slice mutant caught since, not rerun) |
 | SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, make-signoff-1 |
 | idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.9% (14.52 of 163.57 mW; slice 2.5%, hub 0.7%) | `make idle-power`, make-signoff-1 (A); same layouts with make-signoff-1's partition reports (B) |
-| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +22.9 ps, +10.8 ps | `make flat-timing`: A in make-signoff-1 on its whole runs' extraction, B on the flow's (same layouts) |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +30.1 ps, +6.6 ps | `make flat-timing` in make-signoff-1, on the whole runs' parasitics |
 | outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
 | outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
 | partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, make-signoff-1 |
@@ -73,7 +72,7 @@ typical timing views.
 | scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, make-signoff-1 |
 | unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, make-signoff-1 |
 | static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-1 |
-| static IR drop, top | 2% (of 3% a rail) | 1.279% VDD, 1.229% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.287% VDD, 1.558% VSS with revision B's own powers; the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` with the powers of the whole runs (A in make-signoff-1) and B's top power run; make-signoff-1, signoff-top-b-final-1 |
+| static IR drop, top | 2% (of 3% a rail) | 1.279% VDD, 1.229% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.287% VDD, 1.558% VSS with revision B's own powers; the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` with the powers of the whole runs (A in make-signoff-1) and B's top power run; make-signoff-1 |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
