@@ -40,10 +40,12 @@ handoff_view_copies = $(foreach copy,$(handoff_instances),$(copy) $(call level_d
 
 $(handoff_views): $(HANDOFF_DIR)/gmc_top_%.lib: $(call handoff_needs,$(handoff_top)/final.def \
     $(foreach partition,$(handoff_partitions),$(call level_dir,$(partition))/final.def)) \
-    flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top) scripts/raise_setup_tables.py
+    flow/handoff/liberty.tcl flow/common/corners.tcl flow/common/setup_shortfall.tcl $(call sdc_inputs,gmc_top) \
+    scripts/raise_setup_tables.py
 	@mkdir -p $(@D)/work
 	$(STAGE) $(HANDOFF_DIR)/work/setup_shortfall_$*.csv $(handoff_netlists) $(handoff_level_spefs) \
-	  flow/handoff/liberty.tcl flow/common/corners.tcl $(call sdc_inputs,gmc_top) $(stage_values) -- \
+	  flow/handoff/liberty.tcl flow/common/corners.tcl flow/common/setup_shortfall.tcl $(call sdc_inputs,gmc_top) \
+	  $(stage_values) -- \
 	  DESIGN=gmc_top VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
 	  VIEW_NETLISTS="$(handoff_netlists)" VIEW_TOP_SPEF=$(handoff_top)/final.spef \
 	  VIEW_COPIES="$(handoff_view_copies)" SDC=$(abspath $(CONSTRAINTS_DIR)/gmc_top.func.sdc) \
@@ -52,6 +54,37 @@ $(handoff_views): $(HANDOFF_DIR)/gmc_top_%.lib: $(call handoff_needs,$(handoff_t
 	  scripts/raise_setup_tables.py -- \
 	  $(PYTHON) scripts/raise_setup_tables.py --liberty $(HANDOFF_DIR)/work/gmc_top_$*.model.lib \
 	  --shortfall $(HANDOFF_DIR)/work/setup_shortfall_$*.csv --out $@
+
+# SHORTFALL OF THE PARTITIONS' VIEWS
+# A measurement, not a check: each partition's view at each corner against its
+# routed netlist, with the view's own constraints and parasitics. The summary
+# gives each view's largest shortfall.
+PARTITION_SHORTFALL_DIR := $(HANDOFF_ROOT)/partitions/$(REVISION)
+partition_shortfalls := $(foreach partition,$(handoff_partitions),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(PARTITION_SHORTFALL_DIR)/$(partition)_$(corner).csv))
+
+define partition_shortfall
+$(PARTITION_SHORTFALL_DIR)/$(1)_$(2).csv: $(ABSTRACT_DIR)/$(1)_$(2).lib $(call level_dir,$(1))/final.def \
+    flow/handoff/partition_shortfall.tcl flow/common/corners.tcl flow/common/setup_shortfall.tcl
+	@mkdir -p $$(@D)
+	$(STAGE) $$@ $(call level_dir,$(1))/final.odb $(call level_dir,$(1))/final.spef $(call level_dir,$(1))/view_$(2).sdc \
+	  flow/handoff/partition_shortfall.tcl flow/common/corners.tcl flow/common/setup_shortfall.tcl $(stage_values) -- \
+	  VIEW_CORNER=$(2) FLOW_DIR=$(call level_dir,$(1)) SHORTFALL_OUT=$$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(PARTITION_SHORTFALL_DIR)/$(1)_$(2).log flow/handoff/partition_shortfall.tcl
+endef
+
+$(foreach partition,$(handoff_partitions),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call partition_shortfall,$(partition),$(corner)))))
+
+.PHONY: partition-shortfall
+partition-shortfall: $(partition_shortfalls)
+	@for file in $^; do \
+	  awk -F, -v view=$$(basename $$file .csv) \
+	    'FNR == 1 { if ($$0 !~ /^pin,clock,edge,shortfall_ps,/) { bad = 1; exit }; next } \
+	     { count++; if ($$4 > worst) { worst = $$4; pin = $$1 "/" $$3 } } \
+	     END { if (bad) { print view ": no header"; exit 1 }; printf "%s: %d input edges short, largest %.3f ps at %s\n", view, count, worst, count ? pin : "-" }' \
+	    $$file || exit 1; \
+	done
 
 # RESOLVED CONSTRAINTS
 # Each mode's sign-off constraints, written again at each corner with the

@@ -69,55 +69,6 @@ write_timing_model -library_name ${design}_$corner $out/work/${design}_$corner.m
 write_sdc -digits 4 $out/work/view_$corner.resolved.sdc
 
 # SETUP SHORTFALL OF THE MODEL
-# The model writer leaves the FAx1 arcs from CON to SN out of its setup arcs,
-# so an input whose worst path takes one reads optimistic in the model. Each
-# input's worst setup slack for each data edge and capturing clock is timed as
-# it stands and with those arcs disabled, and the difference is the amount by
-# which its setup table must be raised.
-proc worst_setup_slacks {} {
-  set worst {}
-  foreach port [all_inputs -no_clocks] {
-    foreach edge {rise fall} {
-      foreach path [find_timing_paths -${edge}_from $port -path_delay max] {
-        set clock [get_property $path endpoint_clock]
-        if {$clock eq ""} {
-          continue
-        }
-        set key [list [get_full_name $port] [get_full_name [lindex [get_property $clock sources] 0]] $edge]
-        set slack [get_property $path slack]
-        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-          dict set worst $key $slack
-        }
-      }
-    }
-  }
-  return $worst
-}
-
-set timed [worst_setup_slacks]
-if {[dict size $timed] == 0} {
-  error "HANDOFF: no input has a setup check"
-}
-set full_adders [get_lib_cells -quiet */FAx1_ASAP7_75t_*]
-if {[llength $full_adders] == 0} {
-  error "HANDOFF: no FAx1 library cell to disable CON to SN on"
-}
-set_disable_timing -from CON -to SN $full_adders
-set without [worst_setup_slacks]
-
-# Differences under 0.005 ps are float noise that the tables' two decimals
-# can't hold, so they are not written.
-set shortfall_file $out/work/setup_shortfall_$corner.csv
-set stream [open $shortfall_file.partial w]
-puts $stream "pin,clock,edge,shortfall_ps,timed_slack_ps,slack_without_ps"
-dict for {key slack} $timed {
-  if {![dict exists $without $key]} {
-    error "HANDOFF: [join $key { }] has no setup path once CON to SN is disabled"
-  }
-  set shortfall [expr {[dict get $without $key] - $slack}]
-  if {abs($shortfall) >= 0.005} {
-    puts $stream [format "%s,%s,%s,%.3f,%.3f,%.3f" {*}$key $shortfall $slack [dict get $without $key]]
-  }
-}
-close $stream
-file rename -force $shortfall_file.partial $shortfall_file
+# The view is the model with its setup tables raised by this shortfall.
+source $::env(FLOW_COMMON)/setup_shortfall.tcl
+write_setup_shortfall $out/work/setup_shortfall_$corner.csv HANDOFF
