@@ -13,7 +13,9 @@ and each one was seen to fail on a deliberate bad input, which is kept in
 
 Unless a result names another run, the results below come from one
 ``make signoff`` on commit 7059762 in a clean checkout with a new build
-folder (make-signoff-1 in the runs table). It rebuilt the final layouts,
+folder (make-signoff-1 in the runs table). The release run make-signoff-2,
+the same on commit b2f63a2, gave every one of them again, and the summary
+table at the end names it. Each run rebuilt the final layouts,
 which are those of the partitions of commit 2d4b0bd (route-6) and of the
 tops of commit 221fe66 (the ECO stage's slew margin), and ran each check
 after the sign-off runs that it reads. Where a figure comes from an earlier
@@ -580,42 +582,42 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - make-signoff-1
+     - make-signoff-2
      - pass, 6.82% of 269,533 cells
      - pass, 6.58% of 262,425 cells
    * - idle power
      - ``make idle-power``
-     - make-signoff-1 (A), same layouts (B)
+     - make-signoff-2
      - pass, 8.8% (top 62.5%, slice 2.6%, hub 0.7%)
      - pass, 8.9% (top 65.7%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - make-signoff-1
+     - make-signoff-2
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - make-signoff-1
+     - make-signoff-2
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - make-signoff-1
+     - make-signoff-2
      - pass, registers +34.7 ps setup, +9.8 ps hold
      - pass, registers +30.1 ps setup, +6.6 ps hold
    * - top IR drop
      - ``make top-ir``
-     - make-signoff-1
+     - make-signoff-2
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - make-signoff-1
+     - make-signoff-2
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - make-signoff-1
+     - make-signoff-2
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

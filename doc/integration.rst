@@ -20,19 +20,18 @@ and the hub of both revisions pass, and each top passes every check but the
 IR check, which is open on its listed tool row only (Open items and
 estimates). The figures below come from these runs:
 
-* make-signoff-1, one ``make signoff`` on commit 7059762 in a clean checkout
-  with a new build folder. It rebuilt both revisions and runs the six whole
-  sign-off runs one at a time, partitions first, with our own checks beside
-  them. Its four partition runs passed, and its runs of both tops ended
-  open on the IR tool rows only, with every figure equal to those of
-  signoff-top-final-3 and signoff-top-b-final-1. Its last steps (revision
-  B's idle power and the hand-off check) were still running when this was
-  written.
+* make-signoff-2, the release run of release 1.0: one ``make signoff`` on
+  commit b2f63a2 in a clean checkout with a new build folder. Its four
+  partition runs passed, its runs of both tops ended open on the IR tool
+  rows only, and our own checks and ``make handoff-check`` passed. Every
+  figure that it shares with make-signoff-1 is the same.
+* make-signoff-1, the same on commit 7059762, whose hand-off views lack the
+  two Liberty changes of Hand-off. Its figures are named where they were
+  first read, and make-signoff-2 gave them again.
 * the earlier whole runs on the same layouts: signoff-slice-final-2,
   signoff-hub-final-3 and signoff-top-final-3 (revision A), and
   signoff-slice-b-final-2, signoff-hub-b-final-2 and signoff-top-b-final-1
-  (revision B). The tops' figures are taken from these until make-signoff-1
-  has run them.
+  (revision B), with the same figures.
 * our own checks on the tops of 221fe66, each named by its make target.
 
 Each table or sentence names the run or the make target behind its figures.
@@ -286,11 +285,9 @@ with each slice at 114.14 mW and the hub at 48.64 mW (make-signoff-1,
 ``gmc_slice_b`` and ``gmc_dist_b``). Its feed points then carry 6.9 mA on
 ``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions' standard cells idle
 at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of 48.64 mW in the hub
-(0.7%), from ``scripts/idle_power.py --revision B --levels gmc_slice
-gmc_dist`` on the same layouts, and the top's own at 11.73 of 17.85 mW
-(65.7%, ``--levels gmc_top`` on the same layouts, with make-signoff-1's
-partition reports). The block idles at 14.52 of 163.57 mW of standard
-cells, 8.9%, against the specification's 15%.
+(0.7%), and the top's own at 11.73 of 17.85 mW (65.7%), from ``make
+idle-power REVISION=B`` in make-signoff-2. The block idles at 14.52 of
+163.57 mW of standard cells, 8.9%, against the specification's 15%.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
@@ -940,12 +937,10 @@ the same build folder, where there were none, so it failed there for want
 of them. The die areas that signoff-top-final-3 and signoff-top-b-final-1
 report are those of the two LEF outlines.
 
-The views for the chip are those that ``make handoff`` writes at commit
-bfd705a or later. make-signoff-1 runs at commit 7059762, whose Liberty step
-has neither the routed partition netlists (2ebfb59) nor the raised setup
-tables (bfd705a). Its views are therefore of the kind that showed the ten
-timing differences of that run record, and its ``make handoff-check`` had
-not run when this was written.
+The views for the chip are those that ``make handoff`` writes at the
+release commit b2f63a2 or later. In make-signoff-2 they were written from
+the final layouts, and ``make handoff-check`` passed every item on both
+revisions, the outline against that run's own sign-off reports included.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -959,17 +954,14 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off as a whole. On the final layouts (partitions as
-of 2d4b0bd, tops as of 221fe66) the slice and the hub of both revisions
-pass their whole runs in make-signoff-1 (``SIGNOFF PASS`` for
-``gmc_slice``, ``gmc_dist``, ``gmc_slice_b`` and ``gmc_dist_b``). Each top
-passes every check of its whole run but the IR check, which is open on its
-listed tool row only: signoff-top-final-3 (``SIGNOFF OPEN gmc_top``, 28
-checks pass) and signoff-top-b-final-1 (``SIGNOFF OPEN gmc_top_b``, 29
-pass, the frozen check among them), and again in make-signoff-1 with the
-same figures. In make-signoff-1, ``make top-ir`` and ``make flat-timing``
-of both revisions passed after the tops' runs; revision B's idle power and
-``make handoff-check`` were still running when this was written. These rows
+The block is not signed off as a whole. In the release run make-signoff-2
+(commit b2f63a2) the slice and the hub of both revisions pass their whole
+runs (``SIGNOFF PASS`` for ``gmc_slice``, ``gmc_dist``, ``gmc_slice_b`` and
+``gmc_dist_b``). Each top passes every check of its whole run but the IR
+check, which is open on its listed tool row only (``SIGNOFF OPEN gmc_top``,
+28 checks pass, and ``SIGNOFF OPEN gmc_top_b``, 29 pass, the frozen check
+among them). Our own checks and ``make handoff-check`` passed in the same
+run. These rows
 stand in the pending list:
 
 .. list-table::
@@ -988,14 +980,14 @@ stand in the pending list:
    * - ``gmc_top:ir``
      - ``tool:`` the sign-off IR check cannot spread a partition's current
        over the top's via sites, and reads 5.32% (``VDD``) and 5.12%
-       (``VSS``) at a slice's pin middle in signoff-top-final-3. Our own
-       check, ``make top-ir``, stands in for it with 1.279% and 1.229% of
-       the top's 2% on the same top.
+       (``VSS``) at a slice's pin middle in make-signoff-2, as in
+       signoff-top-final-3. Our own check, ``make top-ir``, stands in for
+       it with 1.279% and 1.229% of the top's 2% on the same top.
    * - ``gmc_top_b:ir``
      - ``tool:`` the same for revision B's top, which reads 3.77% and 4.55%
-       in signoff-top-b-final-1. ``make top-ir REVISION=B`` stands in for
-       it with 1.287% and 1.558% on the same top, with revision B's own
-       powers.
+       in make-signoff-2, as in signoff-top-b-final-1. ``make top-ir
+       REVISION=B`` stands in for it with 1.287% and 1.558% on the same
+       top, with revision B's own powers.
 
 These figures rest on estimates or were not measured:
 
@@ -1004,24 +996,19 @@ These figures rest on estimates or were not measured:
   figure uses its typical power, and the views give the SRAMs no leakage, so
   the idle current leaves them out.
 * The partitions' own timing views come from the same model writer as the
-  top's, and their setup tables are not raised. The hub holds 300 ``FAx1``
-  cells and a slice 32, so a partition input that reaches an adder's sum
-  through its carry can read optimistic in those views (run record Hand-off
-  views of the top). The top's layout stages and its sign-off time the
-  partitions through them. ``make flat-timing`` links every level's netlist
-  instead and times through the carry arc, and finds no negative slack
-  between registers in either revision (the slack table under Outline). The
-  partitions' views were not compared with flat timing port by port.
-* ``make handoff-check`` has not been run with the tops' whole sign-off
-  reports in the same build, so its outline item has not passed on the
-  final layouts. make-signoff-1's views lack both Liberty changes (see
-  Hand-off).
+  top's, and their setup tables are not raised. ``make
+  partition-shortfall`` measures their shortfall (run record Hand-off views
+  of the top, Shortfall of the partitions' views): the slice's view has
+  none, and the hub's reads ``credit_return[10]`` and ``[11]`` up to
+  25.5 ps (A) and 18.1 ps (B) optimistic at the slow corner. The top's
+  layout stages and its sign-off time the partitions through these views.
+  ``make flat-timing`` links every level's netlist instead and times through
+  the carry arc: every slow-corner setup path across the hub's boundary has
+  at least +80.6 ps (A) and +69.5 ps (B) in make-signoff-1. The views were
+  not compared with flat timing port by port beyond this arc.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
-* Revision B's idle power (8.9%) and its top's own IR figure were measured
-  on the same layouts outside make-signoff-1, which runs both again after
-  its run of revision B's top.
 * The port budget tables are those of earlier tops (signoff-top-slack-2 on
   08f4b26 for A, the slack-only run on 2d4b0bd for B). The figures by port
   group of the whole runs on 221fe66 were not read.

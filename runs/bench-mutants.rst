@@ -652,8 +652,8 @@ Both failing runs stop first at the same line::
 
 Not checked:
 
-* No whole mutants run of ``gmc_slice`` has been made with the new check,
-  so the figure of 16 of 20 in control is expected, not measured.
+* The whole run of ``gmc_slice`` in make-signoff-2 (commit b2f63a2, below)
+  measured the new check: 16 of 20 in control, with mutant 97 caught.
 * The reasoning for mutants 8, 90, 94, 102, 106 and 108 is not a proof by
   a tool. The sign-off command's proofs compare a partition's outputs in
   every cycle. They found mutants 8 and 90 changing them (the return client
@@ -661,3 +661,26 @@ Not checked:
   hub nor the bank reads then, and ended undecided at eight time frames for
   the others.
 * Mutant 94 at power-up was reasoned only, not simulated.
+
+Mutants in make-signoff-2
+-------------------------
+
+The release run (make-signoff-2, commit b2f63a2, the bench with the
+sequencer gap check) drew the same mutants. Mutant 97 is caught, and the
+survivors are those answered above:
+
+.. code-block:: text
+
+   gmc_slice  all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   gmc_slice  control 80 % (at least 70), 16 of 20 caught
+     note: survivor 8 (all), 90, 94, 102, 106 (control)
+   gmc_dist   all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   gmc_dist   control 95 % (at least 70), 19 of 20 caught
+     note: survivor 108 (control)
+
+.. csv-table:: Mutants caught in control
+   :header: level, make-signoff-1 (7059762), make-signoff-2 (b2f63a2)
+
+   ``gmc_slice``, 15 of 20 (75.0%), 16 of 20 (80.0%)
+   ``gmc_dist``, 19 of 20 (95.0%), 19 of 20 (95.0%)
+

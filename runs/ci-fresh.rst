@@ -50,7 +50,8 @@ Later runs
 ----------
 
 The CI service runs ``.ci/run`` on every landing. Its run on commit bbf260d
-passed in 2,653 s (44 min), which is inside the three-hour bound and the
+passed in 2,653 s (44 min), and its run on the landing of commit b2f63a2
+in 2,537 s (42 min). Both are inside the three-hour bound and the
 90-minute aim. Its step log is kept by the service, not here. The
 fresh-clone run on this machine was not repeated, because its two mutant
 jobs (about 13 GB each) cannot share the machine with a whole sign-off run.

@@ -384,14 +384,57 @@ reaches an adder's sum through its carry.
 The top's layout stages and its sign-off time the partitions by those
 views. Our flat timing check (``make flat-timing``) links the netlists of
 every level instead, so it times such paths through the carry arc, and it
-finds no negative slack between registers. The partitions' views were not
-compared with flat timing port by port.
+finds no negative slack between registers.
+
+Shortfall of the partitions' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make partition-shortfall`` (and ``REVISION=B``) measures the same
+shortfall for the partitions' own views: one session a partition and
+corner reads the routed database, the constraints and parasitics that the
+view was written from, and times each input with and without the carry arc,
+by the procedure that the top's Liberty session uses
+(``flow/common/setup_shortfall.tcl``). It is a measurement without a
+verdict; its summary fails on a file without its header line. Run
+partition-shortfall-1, on the main build's layouts (those of make-signoff-1):
+
+.. csv-table:: Largest shortfall of each partition's view in ps
+   :header: revision, level, slow, typical, fast, inputs short
+
+   A, ``gmc_slice``, 0, 0, 0, none
+   A, ``gmc_dist``, 25.49, 15.32, 7.85, "``credit_return[10]``, ``[11]``"
+   B, ``gmc_slice``, 0, 0, 0, none
+   B, ``gmc_dist``, 18.07, 10.90, 8.66, "``credit_return[10]``, ``[11]``"
+
+Only two of the hub's inputs are short, at both edges, and the slice's view
+has no shortfall. The hub's own slack on them with the view's budgets is at
+least 112.3 ps (A, slow, falling ``credit_return[10]``). The top's
+sign-off reads the paths from the slices into those two pins up to 25.5 ps
+(A) and 18.1 ps (B) optimistic. Flat timing times them through the arc: in
+make-signoff-1 every slow-corner setup path across the hub's boundary has
+at least +80.6 ps (A) and +69.5 ps (B) in the functional mode, so no path
+that the views misstate misses timing. The partitions' views were not
+compared with flat timing port by port beyond this arc, and their setup
+tables are not raised, since that would change the top's layout inputs.
+
+Moving the shortfall procedure out of the top's Liberty session into
+``flow/common/setup_shortfall.tcl`` changed none of its outputs: the
+shortfall files and the raised views of both revisions came out byte for
+byte the same, and ``make handoff-check`` passed again with make-signoff-1's
+sign-off reports (``HANDOFF_SIGNOFF_ROOT``), the outline item included::
+
+    PASS handoff ports
+    PASS handoff pins
+    PASS handoff outline
+    PASS handoff timing
+    PASS handoff-check
 
 What was not run
 ----------------
 
-- Revision B's outline against a signed-off die, since no whole sign-off run
-  of B exists. The check fails until one does.
+- The outline item in the same build as the sign-off runs: it was run in
+  the main build against make-signoff-1's reports of the same layouts
+  (above), and runs in the same build in ``make signoff``.
 - The shift mode's model. The Liberty views are of the functional mode, so
   the scan ports and the shift budgets are not compared.
 - Paths between the two clocks and from the resets, which the comparison

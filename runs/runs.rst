@@ -827,3 +827,99 @@ in the last column.
      - 0
      - 1,737.5
      - ``make-signoff-1.rst``
+   * - ir-retry-3
+     - 7059762
+     - gmc_top
+     - A, B
+     - sign-off IR check only (OPEN on the tool rows)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top-ir-grid.rst``
+   * - partition-shortfall-1
+     - 2d4b0bd layouts
+     - gmc_slice, gmc_dist
+     - A, B
+     - views' setup shortfall (slice none; hub up to 25.5 ps A, 18.1 ps B)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``handoff-views.rst``
+   * - make-signoff-2 slice
+     - b2f63a2
+     - gmc_slice
+     - A
+     - sign-off (PASS), release run
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-2.rst``
+   * - make-signoff-2 hub
+     - b2f63a2
+     - gmc_dist
+     - A
+     - sign-off (PASS), release run
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``make-signoff-2.rst``
+   * - make-signoff-2 slice B
+     - b2f63a2
+     - gmc_slice
+     - B
+     - sign-off (PASS), release run
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``make-signoff-2.rst``
+   * - make-signoff-2 hub B
+     - b2f63a2
+     - gmc_dist
+     - B
+     - sign-off (PASS), release run
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``make-signoff-2.rst``
+   * - make-signoff-2 top
+     - b2f63a2
+     - gmc_top
+     - A
+     - sign-off (OPEN on the tool row only), release run
+     - +11.4
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 1,791.6
+     - ``make-signoff-2.rst``
+   * - make-signoff-2 top B
+     - b2f63a2
+     - gmc_top
+     - B
+     - sign-off (OPEN on the tool row only), release run
+     - +12.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 1,737.5
+     - ``make-signoff-2.rst``

@@ -201,6 +201,28 @@ configuration kept outside the project that names them (19 minutes). It reads
 middles. The row stays, and it must carry these figures once the committed
 feed points are written again.
 
+Tried again with signoff 1.6d
+-----------------------------
+
+The check was run once more on each top of make-signoff-1 (run ir-retry-3,
+``signoff run signoff/gmc_top.toml --only ir -j 4`` and the same for
+``gmc_top_b``, each with its own ``--out``, on the layouts and feed points
+of that run). Its settings offer no way to spread a hardened partition's
+current (``signoff help settings`` lists ``power.corner``, ``macro_mw``,
+``mode``, ``sources``, ``volts``, ``workload`` and the window, nothing per
+macro pin). The figures are those of make-signoff-1 to the last digit::
+
+    OPEN  ir           0 of 2 items passed, 693 s
+            fail drop/VDD: 5.3221 % (at most 2), 37.3 mV at u_slice1 (387.624, 256.212)
+            fail drop/VSS: 5.1177 % (at most 2), 35.8 mV at u_slice1 (387.624, 255.828)
+
+    OPEN  ir           0 of 2 items passed, 626 s
+            fail drop/VDD: 3.767 % (at most 2), 26.4 mV at u_slice0 (87.696, 256.212)
+            fail drop/VSS: 4.546 % (at most 2), 31.8 mV at u_slice1 (372.072, 255.828)
+
+Both rows stay open as tool rows. Each run took about 11 minutes and
+peaked at 2.9 GB.
+
 Not checked
 -----------
 

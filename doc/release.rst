@@ -1,0 +1,111 @@
+Release 1.0
+===========
+
+Release 1.0 is commit b2f63a2 (tag ``v1.0``). It holds the RTL of the
+geometry and micromap cache, the testbench and reference model, the
+constraints of each level in the functional and scan-shift modes, the flow
+that takes every level of both revisions from the RTL to GDS, the sign-off
+configurations, our own checks and the scripts that write the hand-off
+views. Nothing built is committed. ``make signoff`` and ``make handoff``
+rebuild every result from a clean checkout, and :doc:`integration` says how
+the chip takes the block.
+
+The release run is make-signoff-2, one ``make signoff`` on the release
+commit in a fresh clone with a new build folder (run record Release run).
+Its layouts are those of the partitions as of commit 2d4b0bd and of the
+tops as of commit 221fe66.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision A
+     - revision B
+   * - ``gmc_slice``
+     - PASS, +16.2 ps setup, +13.0 ps hold
+     - PASS, +17.7, +6.2
+   * - ``gmc_dist``
+     - PASS, +31.2, +12.6
+     - PASS, +30.8, +10.5
+   * - ``gmc_top``
+     - OPEN on the IR tool row only, +11.4, +10.1
+     - OPEN on the IR tool row only, +12.6, +6.7
+
+The four partitions are signed off. The two tops are not, so the block as a
+whole is not signed off. Our own checks (route, equivalence, reset, scan
+shift, SLVT share, floorplan, idle power, the top's IR share and flat
+timing) and ``make handoff-check`` passed in the same run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - revision A
+     - revision B
+   * - full-load power (sign-off)
+     - 524.37 mW
+     - 523.03 mW
+   * - idle power of the standard cells
+     - 8.8% of full load
+     - 8.9%
+   * - die
+     - 520.56 x 325.08 um (169,224 um2)
+     - 478.656 x 325.08 um (155,601 um2)
+   * - SLVT share
+     - 6.82% of 269,533 cells
+     - 6.58% of 262,425 cells
+   * - flat timing between registers
+     - +34.7 ps setup, +9.8 ps hold
+     - +30.1 ps, +6.6 ps
+   * - static IR drop of the top, own check
+     - 1.279% VDD, 1.229% VSS
+     - 1.287%, 1.558%
+   * - static IR drop of the partitions
+     - slice 0.75%, hub 0.59%
+     - slice 0.89%, hub 0.98%
+
+The bench sustains 4.95 requests a cycle with a hit latency of 11 cycles,
+covers every line and branch, and catches 96.7% of the slice's mutants
+(80% in control) and every mutant of the hub (95% in control).
+
+Open items
+----------
+
+These rows stand in ``signoff/pending`` and failed in the release run:
+
+* ``gmc_top:ir`` and ``gmc_top_b:ir`` (tool rows). The sign-off IR check
+  draws each hardened partition's current at the middle of its M6 pins, and
+  reads 5.32% (VDD) and 5.12% (VSS) in revision A and 3.77% and 4.55% in
+  revision B at a slice's pin middle, against the top's 2%. ``make top-ir``,
+  with each partition's current spread over the top's via sites, stands in.
+* ``outline_revision_b``. Revision B is 1.47:1, since the specification
+  keeps the die's height and cedes 8% of its width, which cannot also give
+  1.6:1. The Revision B section governs.
+
+Known limits of the views
+-------------------------
+
+* The SRAMs have a typical-only timing and power view, so every slow and
+  fast figure through them is an estimate, and idle power leaves out their
+  leakage.
+* The Liberty views are of the functional mode. Shift budgets, paths
+  between the two clocks and paths from the resets are not in them, and
+  their delay arcs carry no on-chip variation.
+* The top's Liberty setup tables are raised by the shortfall that the
+  model writer leaves at the full adder's carry-to-sum arcs. The
+  partitions' own views, which the top's sign-off reads, are not raised.
+  The hub's reads ``credit_return[10]`` and ``[11]`` up to 25.5 ps
+  optimistic, where flat timing has at least +80.6 ps (A) and +69.5 ps (B)
+  on every path across the hub's boundary.
+* The GDS reaches 23 nm past the die at the north and south edges, where
+  the edge rows' followpins are centred on the die's edge. The LEF gives
+  the die itself.
+* No chip-level DRC of the GDS and no trial route of the LEF were run.
+* Five slice mutants and one hub mutant survive. Each is shown from the RTL
+  to be invisible at every port, by reasoning, not by a proof.

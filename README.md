@@ -22,17 +22,17 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**The design is not signed off as a whole.** Every level of both revisions
-is routed and streamed: the partitions as of commit 2d4b0bd and the tops
-as of 221fe66 (the ECO stage's slew margin); later commits changed no
-layout. One `make signoff` on commit 7059762, from a clean checkout with a
-new build folder (make-signoff-1, `runs/make-signoff-1.rst`), rebuilt both
-revisions and ran the six whole sign-off runs one at a time. All four
-partitions pass (`SIGNOFF PASS gmc_slice`, `gmc_dist`, `gmc_slice_b`,
-`gmc_dist_b`), and each top passes every check but the IR check, which is
-open on its listed tool row only (`SIGNOFF OPEN gmc_top`, `SIGNOFF OPEN
-gmc_top_b`). Its last steps, revision B's idle power and the hand-off
-check, were still running when this was written. Release 1.0 is not made. Each open item stands in
+**The design is not signed off as a whole.** Release 1.0 is commit
+b2f63a2 (tag `v1.0`, release notes in `doc/release.rst`). One `make signoff`
+on it, from a clean checkout with a new build folder (make-signoff-2,
+`runs/make-signoff-2.rst`), rebuilt every level of both revisions to GDS
+and ran the six whole sign-off runs one at a time. All four partitions pass
+(`SIGNOFF PASS gmc_slice`, `gmc_dist`, `gmc_slice_b`, `gmc_dist_b`), and
+each top passes every check but the IR check, which is open on its listed
+tool row only (`SIGNOFF OPEN gmc_top`, `SIGNOFF OPEN gmc_top_b`). The
+project's own checks and the hand-off check passed in the same run. The
+layouts are those of the partitions as of commit 2d4b0bd and the tops as of
+221fe66; later commits changed no layout. Each open item stands in
 `signoff/pending`.
 
 The RTL was frozen at commit 1cc17f9. One change followed, with the failing
@@ -51,28 +51,28 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | make-signoff-1 (7059762) |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, make-signoff-1 |
-| hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, make-signoff-1 |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, make-signoff-1 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-1 |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-1 (`gmc_slice`) |
-| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
-| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-1 (`gmc_slice`) |
-| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-1 (`gmc_slice`) |
-| mutants | 85% caught, 70% in control | slice 96.7% and 75.0%; hub 100% and 95.0% | the same RTL | make-signoff-1 (bench of 7059762; one more slice mutant caught since, not rerun) |
-| SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, make-signoff-1 |
-| idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.9% (14.52 of 163.57 mW; slice 2.5%, hub 0.7%) | `make idle-power`, make-signoff-1 (A); same layouts with make-signoff-1's partition reports (B) |
-| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +30.1 ps, +6.6 ps | `make flat-timing` in make-signoff-1, on the whole runs' parasitics |
-| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check |
-| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | sign-off placement check (signoff-top-slack-1), the LEF of `make handoff REVISION=B` |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, make-signoff-1 |
-| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check |
-| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, make-signoff-1 |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, make-signoff-1 |
-| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, make-signoff-1 |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-1 |
-| static IR drop, top | 2% (of 3% a rail) | 1.279% VDD, 1.229% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.287% VDD, 1.558% VSS with revision B's own powers; the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` with the powers of the whole runs (A in make-signoff-1) and B's top power run; make-signoff-1 |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold (PASS); hub +31.2, +12.6 (PASS); top +11.4, +10.1 (OPEN on the IR tool row only) | slice +17.7, +6.2 (PASS); hub +30.8, +10.5 (PASS); top +12.6, +6.7 (OPEN on the IR tool row only) | make-signoff-2 (b2f63a2) |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +22.6 | slice +1.7, hub +8.7, top +21.4 | `make route-check`, make-signoff-2 |
+| hold, routed | no negative slack | worst +10.9 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, make-signoff-2 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, make-signoff-2 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-2 |
+| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-2 (`gmc_slice`) |
+| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-2 (`gmc_slice`) |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-2 (`gmc_slice`) |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-2 (`gmc_slice`) |
+| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0% | the same RTL | make-signoff-2 |
+| SLVT share | <= 25% of cells | 6.82% of 269,533 cells | 6.58% of 262,425 | `make vt-share`, make-signoff-2 |
+| idle power | <= 15% of full load | 8.8% (14.55 of 164.95 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.9% (14.52 of 163.57 mW; slice 2.5%, hub 0.7%) | `make idle-power`, make-signoff-2 |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +9.8 ps hold | +30.1 ps, +6.6 ps | `make flat-timing` in make-signoff-2, on the whole runs' parasitics |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, make-signoff-2 |
+| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | the tops' whole runs and hand-off LEFs, make-signoff-2 |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, make-signoff-2 |
+| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, make-signoff-2 |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, make-signoff-2 |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, make-signoff-2 |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, make-signoff-2 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.75%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-2 |
+| static IR drop, top | 2% (of 3% a rail) | 1.279% VDD, 1.229% VSS by the own check from the M9 feed points to the M6-M7 vias; the sign-off check reads 5.32% VDD and 5.12% VSS at a slice's pin middle, where it draws the slice's current (open, tool row) | own check 1.287% VDD, 1.558% VSS with revision B's own powers; the sign-off check reads 3.77% VDD, 4.55% VSS at a slice's pin middle (open, tool row) | `make top-ir` with the powers of each revision's whole runs; make-signoff-2 |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -89,25 +89,23 @@ governs, and the aspect is listed as open.
   The project's own check `make top-ir` stands in for the top's share
   (A 1.279% VDD, 1.229% VSS; B 1.287% and 1.558%; `runs/top-ir-grid.rst`,
   `runs/top-edge-rails.rst`).
-- Release 1.0 is not made. `make signoff` takes five and a half to six
-  hours here with one whole run at a time (make-signoff-1: partitions 24,
-  50, 23 and 49 minutes, each top about 95), which is longer than a working
-  sitting; it keeps an unchanged passing run so that it can span sittings
-  while the build folder survives (`runs/make-signoff-1.rst`).
-- The mutant check passes its thresholds with survivors. Of the seven that
-  make-signoff-1 left, one (slice mutant 97) now has a bench case, which no
-  whole run has judged yet, and six are shown from the RTL to be invisible
-  at every port, by reasoning, not by a proof (`runs/bench-mutants.rst`).
-- The top's hand-off Liberty was up to 14.3 ps optimistic at the register
-  port's input setup, because the router's model writer leaves the full
-  adder's carry-to-sum arcs out of its setup arcs. Since commit bfd705a the
-  view's setup tables are raised by each input's timed shortfall, and
-  `make handoff-check` passes its timing item on both revisions. make-signoff-1
-  builds the views of 7059762, which lack this. The partitions' own timing
-  views, which the top's layout and sign-off read, are not raised; the flat
-  timing check, which reads netlists, covers paths across the levels
-  (`runs/handoff-views.rst`).
-- CI runs on every landing (2,653 s on bbf260d); the fresh-clone run on this
+- The mutant check passes its thresholds with survivors: slice mutants 8,
+  90, 94, 102 and 106 and hub mutant 108 in make-signoff-2. Each is shown
+  from the RTL to be invisible at every port, by reasoning, not by a proof
+  (`runs/bench-mutants.rst`).
+- The top's hand-off Liberty has its setup tables raised by each input's
+  timed shortfall, because the router's model writer leaves the full
+  adder's carry-to-sum arcs out of its setup arcs (up to 14.3 ps at the
+  register port). The partitions' own timing views, which the top's layout
+  and sign-off read, are not raised: `make partition-shortfall` finds the
+  slice's view exact at that arc and the hub's up to 25.5 ps (A) and
+  18.1 ps (B) optimistic at `credit_return[10]` and `[11]`, where flat
+  timing gives every path across the hub's boundary at least +80.6 ps (A)
+  and +69.5 ps (B) (`runs/handoff-views.rst`).
+- `make signoff` takes about five and a half hours here with one whole run at a time
+  (make-signoff-2). It keeps an unchanged passing run, so that it can span
+  working sittings while the build folder survives.
+- CI runs on every landing (2,537 s on b2f63a2); the fresh-clone run on this
   machine was last made on a4c3d39 (57 minutes, `runs/ci-fresh.rst`).
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
@@ -127,7 +125,7 @@ governs, and the aspect is listed as open.
 | `flow/` | the floorplan, scan, power grid, placement, clock tree and routing stages |
 | `scan/`, `scripts/` | the scan shift check, the floorplan check and CI |
 | `designs/`, `signoff/` | the sign-off design files, configurations, locked limits and open items |
-| `doc/` | plan, interface, floorplan, scan, protocol models, design review, integration notes |
+| `doc/` | plan, interface, floorplan, scan, protocol models, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
@@ -153,6 +151,7 @@ of one of its inputs changes, so touching a file redoes nothing.
 | `make top-ir` | the top's own IR check, with each partition's current at the top's via sites |
 | `make checks` | the project's own checks of one revision (`REVISION=B` for revision B) |
 | `make handoff` | the top's hand-off views of one revision; `make handoff-check` compares them |
+| `make partition-shortfall` | the setup shortfall of the partitions' own timing views at each corner (a measurement) |
 | `make port-clocks` | the clock arrival at the top's port registers, timed flat across the levels |
 | `make doc-pictures` | the pictures of the routed slice, hub and revision B's top in `doc/` |
 
