@@ -14,7 +14,10 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+# M5 straps every 5.4 um, as in the partitions, so that no top cell stands more
+# than 2.7 um along its rails from a via stack. At 10.8 um the top's own cells
+# between the north slices dropped up to 2.36% on VSS in revision B.
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
