@@ -101,14 +101,15 @@ signoff_level gmc_dist_b 8
 chain "idle-power-B make idle-power REVISION=B"
 
 # TOPS
-# A top's run takes three cores and about 95 minutes. Its levels check reads its
+# A top's run takes ten cores and about 31 minutes, and peaked at 32 GB in use
+# with revision A's idle power runs beside it. Its levels check reads its
 # partitions' runs, and the top's own IR check and flat timing read its run.
-signoff_level gmc_top 3
+signoff_level gmc_top 10
 chain "
 top-ir-A make top-ir REVISION=A
 flat-timing-A make flat-timing REVISION=A
 "
-signoff_level gmc_top_b 3
+signoff_level gmc_top_b 10
 chain "
 top-ir-B make top-ir REVISION=B
 flat-timing-B make flat-timing REVISION=B
