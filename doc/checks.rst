@@ -11,15 +11,16 @@ go to ``build/checks/`` (``CHECKS_DIR``). A check that cannot find or read its i
 and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
 
-Unless a result names another run, the results below come from one
-``make signoff`` on commit 7059762 in a clean checkout with a new build
-folder (make-signoff-1 in the runs table). The release run make-signoff-2,
-the same on commit b2f63a2, gave every one of them again, and the summary
-table at the end names it. Each run rebuilt the final layouts,
-which are those of the partitions of commit 2d4b0bd (route-6) and of the
-tops of commit 221fe66 (the ECO stage's slew margin), and ran each check
-after the sign-off runs that it reads. Where a figure comes from an earlier
-layout, its run is named.
+The summary table at the end gives each check's result on the final
+layouts: the partitions of commit 2d4b0bd (route-6) and the tops of commit
+b43609d, whose grid has M5 straps every 5.4 um and whose partitions'
+abstracts give a pin shape for each M5 strap (``runs/top-ir-pins.rst``).
+Each check ran after the whole runs that it reads (signoff-grid-1). Unless a
+result names another run, the detailed results in the sections below come
+from one ``make signoff`` on commit 7059762 in a clean checkout with a new
+build folder (make-signoff-1 in the runs table), on the earlier tops of
+commit 221fe66, and the release run make-signoff-2 on commit b2f63a2 gave
+every one of them again.
 
 Every target runs on revision A by default and on revision B with
 ``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
@@ -397,8 +398,16 @@ Top IR drop
 -----------
 
 The sign-off check draws a hardened partition's current at the middle of
-each of its M6 pins, so it cannot give the top's share of the drop. Our
-check solves the top's VDD and VSS grids as resistor networks instead. It
+each of its M6 pin shapes. While the partitions' abstracts wrote each M6
+strap as one shape, it drew a slice's whole current at 26 points in the
+slice's middle and could not give the top's share of the drop, and this
+check stood in for it. Since commit b43609d the abstracts write one shape
+for each of the partition's M5 straps, the sign-off check spreads the
+current as the partition draws it, and its figure is the top's share
+(``runs/top-ir-pins.rst``). This check remains as a second view of the
+upper grid. It stops at the M6 to M7 vias, so it does not see the top's own
+cells' drop below M6, which is where the sign-off check found revision B's
+worst drop. It solves the top's VDD and VSS grids as resistor networks. It
 reads the M7, M8 and M9 straps and the vias between them from the top's
 routed DEF and holds the M9 feed points of ``signoff/gmc_top.sources.toml``
 at the supply. Each partition copy draws its power at 0.7 V, spread evenly
@@ -582,42 +591,42 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - make-signoff-2
-     - pass, 6.82% of 269,533 cells
-     - pass, 6.58% of 262,425 cells
+     - signoff-grid-1
+     - pass, 6.77% of 269,239 cells
+     - pass, 6.54% of 261,521 cells
    * - idle power
      - ``make idle-power``
-     - make-signoff-2
-     - pass, 8.8% (top 62.5%, slice 2.6%, hub 0.7%)
-     - pass, 8.9% (top 65.7%, slice 2.5%, hub 0.7%)
+     - signoff-grid-1
+     - pass, 8.6% (top 61.7%, slice 2.6%, hub 0.7%)
+     - pass, 8.7% (top 65.0%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - make-signoff-2
+     - b43609d
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - make-signoff-2
+     - b43609d
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - make-signoff-2
-     - pass, registers +34.7 ps setup, +9.8 ps hold
-     - pass, registers +30.1 ps setup, +6.6 ps hold
+     - signoff-grid-1
+     - pass, registers +34.7 ps setup, +12.8 ps hold
+     - pass, registers +30.1 ps setup, +7.9 ps hold
    * - top IR drop
      - ``make top-ir``
-     - make-signoff-2
+     - signoff-grid-1
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - make-signoff-2
+     - b43609d
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - make-signoff-2
+     - b43609d
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

@@ -283,8 +283,13 @@ Power grid
      - 5.4
      - straps and supply pins
    * - top
-     - M5, M6
-     - 0.12, 0.288
+     - M5
+     - 0.12
+     - 5.4
+     - straps in the top area only
+   * - top
+     - M6
+     - 0.288
      - 10.8
      - straps in the top area only
    * - top
@@ -314,6 +319,24 @@ Current enters a partition's M6 straps only where a top M7 strap crosses
 them, which the 10.8 um pitch keeps well under the 20 um that the partition
 IR budget assumes. The top's M1 to M6 shapes stop at the partitions, whose
 abstracts block M1 to M6 over their whole area.
+
+The top's M5 straps stand every 5.4 um, as in the partitions, so that no top
+cell is more than 2.7 um along its rails from a via stack. With M5 every
+10.8 um, the band of top logic between revision B's north slices, which
+holds a row of clock buffers, dropped 2.36% on VSS in the sign-off IR check
+(``runs/top-ir-pins.rst``).
+
+A partition's abstract writes each of its M6 supply straps as one pin shape
+for each of its own M5 straps of the same net, cut halfway between
+neighbouring M5 straps. The shapes of a strap abut and together are the
+strap; the middle of each is a point where the partition takes current from
+it. The sign-off IR check draws a hardened partition's current at the middle
+of each pin shape, so it then spreads the current along the strap as the
+partition does. With one shape a strap, it drew a slice's whole current at
+26 points in the slice's middle and read over 5%. Where a top M7 strap
+crosses a cut between two shapes, the grid builder places a narrower cut
+array (4 by 5 cuts instead of 4 by 7), which happens at 832 of revision A's
+via arrays over its east slices and nowhere in revision B.
 
 The IR check of each level is fed where the current really enters it. Each
 configuration includes a generated ``signoff/NAME.sources.toml``, which

@@ -7,32 +7,32 @@ revision A's width over the full height, and is placed and routed again. Its
 final netlist differs from revision A's only in cell sizes and buffers. The
 frozen check of the sign-off command holds every level of revision B to
 revision A's final layout, and passes at each of them in revision B's whole
-runs (signoff-slice-b-final-2, signoff-hub-b-final-2, signoff-top-b-final-1).
+runs (signoff-grid-1).
 The ports and their behaviour are specified in :doc:`interface`. These notes
 give what the chip's top level needs to place, feed, clock, reset, time and
 test the block.
 
-The block is not signed off as a whole. The final layouts are the partitions
-of commit 2d4b0bd (route-6 in the runs table) and the tops of commit 221fe66,
-whose ECO stage keeps 15% clear of each slew and capacitance limit. Later
-commits changed no layout. In whole sign-off runs on these layouts, the slice
-and the hub of both revisions pass, and each top passes every check but the
-IR check, which is open on its listed tool row only (Open items and
-estimates). The figures below come from these runs:
+The final layouts are the partitions of commit 2d4b0bd (route-6 in the runs
+table) and the tops of commit b43609d. The tops were rebuilt there with the
+top's M5 straps every 5.4 um and with partition abstracts that give a pin
+shape for each of the partition's M5 straps (``runs/top-ir-pins.rst``).
+Whole sign-off runs of all six configurations on these layouts pass
+(signoff-grid-1, ``runs/signoff-grid.rst``), and our own checks and ``make
+handoff-check`` pass on them. One ``make signoff`` from a clean checkout of
+b43609d, which the project's rule asks for before the block counts as
+signed off, has not been run. The figures below come from these runs:
 
+* signoff-grid-1, the whole runs on the layouts of b43609d, and our own
+  checks run after them, each named by its make target.
 * make-signoff-2, the release run of release 1.0: one ``make signoff`` on
-  commit b2f63a2 in a clean checkout with a new build folder. Its four
-  partition runs passed, its runs of both tops ended open on the IR tool
-  rows only, and our own checks and ``make handoff-check`` passed. Every
-  figure that it shares with make-signoff-1 is the same.
-* make-signoff-1, the same on commit 7059762, whose hand-off views lack the
-  two Liberty changes of Hand-off. Its figures are named where they were
-  first read, and make-signoff-2 gave them again.
-* the earlier whole runs on the same layouts: signoff-slice-final-2,
-  signoff-hub-final-3 and signoff-top-final-3 (revision A), and
-  signoff-slice-b-final-2, signoff-hub-b-final-2 and signoff-top-b-final-1
-  (revision B), with the same figures.
-* our own checks on the tops of 221fe66, each named by its make target.
+  commit b2f63a2 in a clean checkout with a new build folder, on the same
+  partitions and on the tops of commit 221fe66. Its four partition runs
+  passed, and its runs of both tops ended open on the IR tool rows only.
+  Release 1.0's views are of those tops.
+* make-signoff-1, the same on commit 7059762, and the earlier whole runs on
+  the partitions (signoff-slice-final-2, signoff-hub-final-3,
+  signoff-slice-b-final-2, signoff-hub-b-final-2), with the same partition
+  figures.
 
 Each table or sentence names the run or the make target behind its figures.
 Where a figure still comes from an earlier layout, its run and layout are
@@ -71,9 +71,8 @@ limits hold each level's die area to a goal, which the derivation in
      - 12,998.4 of 13,060
 
 The areas are the ``die_area_um2`` of each level's whole sign-off run:
-make-signoff-1 for the partitions, and signoff-top-final-3 and
-signoff-top-b-final-1 for the tops. Each top's area equals the outline of
-the LEF that ``make handoff`` writes for its revision in make-signoff-1.
+signoff-grid-1. Each top's area equals the outline of the LEF that ``make
+handoff`` writes for its revision, which ``make handoff-check`` compares.
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
 
@@ -100,39 +99,37 @@ positive slack in these runs:
    * - ``gmc_slice``, flow
      - +10.7, +13.3
      - +1.7, +10.4
-     - ``make route-check`` in make-signoff-1
+     - ``make route-check``, b43609d
    * - ``gmc_dist``, flow
      - +13.1, +14.8
      - +8.7, +11.5
-     - ``make route-check`` in make-signoff-1
+     - ``make route-check``, b43609d
    * - ``gmc_top``, flow
-     - +22.6, +10.9
-     - +21.4, +10.8
-     - ``make route-check`` in make-signoff-1
+     - +26.3, +11.5
+     - +37.1, +11.0
+     - ``make route-check``, b43609d
    * - ``gmc_slice``, sign-off
      - +16.2, +13.0
      - +17.7, +6.2
-     - make-signoff-1 (A and B)
+     - signoff-grid-1
    * - ``gmc_dist``, sign-off
      - +31.2, +12.6
      - +30.8, +10.5
-     - make-signoff-1 (A and B)
+     - signoff-grid-1
    * - ``gmc_top``, sign-off
-     - +11.4, +10.1
-     - +12.6, +6.7
-     - make-signoff-1, as signoff-top-final-3 (A) and signoff-top-b-final-1 (B)
+     - +36.0, +2.3
+     - +47.8, +4.0
+     - signoff-grid-1
    * - register paths, flat across the levels
-     - +34.7, +9.8
-     - +30.1, +6.6
-     - ``make flat-timing`` in make-signoff-1, on the whole runs' parasitics
+     - +34.7, +12.8
+     - +30.1, +7.9
+     - ``make flat-timing`` after signoff-grid-1
 
-make-signoff-1's partition runs give exactly the slacks of the earlier whole
-runs signoff-slice-final-2, signoff-hub-final-3, signoff-slice-b-final-2 and
-signoff-hub-b-final-2.
-The flat timing (:doc:`checks`, Flat timing) of revision A read the corner
-parasitics of the whole runs, and that of revision B the flow's one
-extraction, which stands for both corners. The top's worst setup path in
-signoff-top-final-3 is a port path (see Port timing).
+The partitions' slacks equal those of make-signoff-1 and of the earlier
+whole runs on the same layouts.
+The flat timing (:doc:`checks`, Flat timing) read the corner parasitics of
+the whole runs. The tops' worst paths in sign-off are port paths of the fill
+port (see Port timing).
 
 Pins
 ----
@@ -238,7 +235,7 @@ Full-load power is the ``power_mw`` of each level's whole sign-off run, with
 the SRAMs at their typical-only figures. The block's figure is that of the
 top's run, which adds each partition at the power of its own run. The
 standard-cell figures are those of ``make idle-power`` (:doc:`checks`, Idle
-power) in make-signoff-1.
+power) after signoff-grid-1.
 
 .. list-table:: Power and current a rail, revision A
    :header-rows: 1
@@ -257,44 +254,44 @@ power) in make-signoff-1.
      - 68.2
      - make-signoff-1 (``gmc_dist``)
    * - top's own cells, full load
-     - 18.60
-     - 26.6
-     - ``make idle-power`` in make-signoff-1
+     - 18.30
+     - 26.1
+     - ``make idle-power``
    * - block, full load
-     - 524.37
-     - 749.1
-     - signoff-top-final-3
+     - 524.07
+     - 748.7
+     - signoff-grid-1 (``gmc_top``)
    * - block, standard cells at full load
-     - 164.95
-     - 235.6
-     - ``make idle-power`` in make-signoff-1
+     - 164.65
+     - 235.2
+     - ``make idle-power``
    * - block, standard cells at idle
-     - 14.55
-     - 20.8
-     - ``make idle-power`` in make-signoff-1
+     - 14.22
+     - 20.3
+     - ``make idle-power``
 
 At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
 7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
-timing views give them no leakage, so the block's idle current is 20.8 mA
+timing views give them no leakage, so the block's idle current is 20.3 mA
 plus the SRAMs' leakage, which is not known. While the block idles, the
-top's own registers and the clock root keep running and draw 11.62 of the
-14.55 mW.
+top's own registers and the clock root keep running and draw 11.29 of the
+14.22 mW.
 
-Revision B draws 523.04 mW (747.2 mA) at full load (signoff-top-b-final-1),
-with each slice at 114.14 mW and the hub at 48.64 mW (make-signoff-1,
-``gmc_slice_b`` and ``gmc_dist_b``). Its feed points then carry 6.9 mA on
-``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions' standard cells idle
-at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of 48.64 mW in the hub
-(0.7%), and the top's own at 11.73 of 17.85 mW (65.7%), from ``make
-idle-power REVISION=B`` in make-signoff-2. The block idles at 14.52 of
-163.57 mW of standard cells, 8.9%, against the specification's 15%.
+Revision B draws 522.77 mW (746.8 mA) at full load (signoff-grid-1, ``gmc_top_b``),
+with each slice at 114.14 mW and the hub at 48.64 mW. Its feed points then
+carry 6.9 mA on ``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions'
+standard cells idle at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of
+48.64 mW in the hub (0.7%), and the top's own at 11.44 of 17.59 mW (65.0%),
+from ``make idle-power REVISION=B`` after signoff-grid-1. The block idles at
+14.23 of 163.30 mW of standard cells, 8.7%, against the specification's 15%.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
 and each level is fed where its current enters it: the top at the M9 points
-above, and a partition at the M6 to M7 vias that the top places over it.
+above, and a partition at the M6 to M7 vias that the top places over it. The
+figures are those of the sign-off IR check in the whole runs signoff-grid-1.
 
-.. list-table:: Static IR drop at 0.7 V
+.. list-table:: Static IR drop at 0.7 V (signoff-grid-1)
    :header-rows: 1
    :widths: 14 12 18 18 38
 
@@ -302,80 +299,57 @@ above, and a partition at the M6 to M7 vias that the top places over it.
      - share
      - VDD
      - VSS
-     - run
+     - worst place
    * - top, A
      - 2% (14 mV)
-     - 8.95 mV (1.279%)
-     - 8.61 mV (1.229%)
-     - ``make top-ir`` on the top of 221fe66, with the partitions' powers of
-       make-signoff-1 and the top's own 18.60 mW from its ``make
-       idle-power`` run
+     - 6.40 mV (0.914%)
+     - 6.94 mV (0.991%)
+     - top cells between the north slices (``rebuffer4977``,
+       ``rebuffer4917``)
    * - slice, A
      - 1% (7 mV)
-     - 4.57 mV (0.65%)
-     - 5.22 mV (0.75%)
-     - make-signoff-1 (``gmc_slice``)
+     - 4.57 mV (0.653%)
+     - 5.16 mV (0.737%)
+     - a leaf clock buffer and an SRAM clock buffer
    * - hub, A
      - 1% (7 mV)
-     - 4.16 mV (0.59%)
-     - 3.62 mV (0.52%)
-     - make-signoff-1 (``gmc_dist``)
+     - 4.16 mV (0.594%)
+     - 3.62 mV (0.518%)
+     - port and repair buffers at the west edge
    * - top, B
      - 2% (14 mV)
-     - 9.01 mV (1.287%)
-     - 10.90 mV (1.558%)
-     - ``make top-ir REVISION=B`` on the top of 221fe66, with the
-       partitions' powers of make-signoff-1 and the top's own 17.85 mW
-       from its full-load power run
+     - 7.86 mV (1.123%)
+     - 8.93 mV (1.276%)
+     - top cells between the north slices (``rebuffer5242``,
+       ``rebuffer5201``)
    * - slice, B
      - 1% (7 mV)
-     - 5.83 mV (0.83%)
-     - 6.25 mV (0.89%)
-     - make-signoff-1 (``gmc_slice_b``)
+     - 5.83 mV (0.833%)
+     - 6.25 mV (0.894%)
+     - a clock buffer in the slice's middle
    * - hub, B
      - 1% (7 mV)
-     - 6.88 mV (0.98%)
-     - 6.31 mV (0.90%)
-     - make-signoff-1 (``gmc_dist_b``)
+     - 6.88 mV (0.983%)
+     - 6.31 mV (0.902%)
+     - port buffers at the west edge
 
-The drops of the top and a partition add to at most 13.83 mV, 1.98%, in
-revision A (``VSS``, top and slice) and to at most 17.15 mV, 2.45%, in
-revision B (``VSS``, top and slice), within the 3%. Revision B's top figure
-comes from ``make top-ir REVISION=B`` with its own partitions' powers from
-make-signoff-1 and the top's own 17.85 mW from its full-load power run
-(``TOP_IR_TOP_REPORT=build/checks/power-revB/gmc_top-workload/report.json``):
-9.01 mV (1.287%) on ``VDD`` and 10.90 mV (1.558%) on ``VSS``.
+The worst drops of the top and a partition add to at most 12.10 mV, 1.73%,
+in revision A (``VSS``, top and slice) and 15.24 mV, 2.18%, in revision B
+(``VSS``, top and hub), within the 3%. Each sum is an upper bound, since
+the worst nodes of the two levels are not on one path.
 
-The sign-off command's own IR check of the top draws each partition's
-current at the middle of each of its M6 pins instead of over the top's via
-sites, so a slice's 163 mA climbs through a few of the top's M7 straps. In
-the tops' whole runs it reads:
-
-.. list-table:: The sign-off IR check of the top (tool row)
-   :header-rows: 1
-   :widths: 12 30 30 28
-
-   * - revision
-     - VDD
-     - VSS
-     - run
-   * - A
-     - 5.32%, 37.3 mV at ``u_slice1`` (387.624, 256.212)
-     - 5.12%, 35.8 mV at ``u_slice1`` (387.624, 255.828)
-     - signoff-top-final-3
-   * - B
-     - 3.77%, 26.4 mV at ``u_slice0`` (87.696, 256.212)
-     - 4.55%, 31.8 mV at ``u_slice1`` (372.072, 255.828)
-     - signoff-top-b-final-1
-
-Every worst point is a slice's pin middle. Each revision's item stands in
-the pending list under a ``tool:`` reason, and ``make top-ir``, which
-spreads each partition's current over its via sites, stands in for it. On
-the top of 08f4b26 the same check read 10.72% on ``VSS`` at a hold buffer on
-the north edge rail, where the grid had left 86 um of rail without via
-stacks. The power grid stage now keeps cells other than taps, decaps and
-fillers off such stretches, and that point no longer appears in
-signoff-top-final-3.
+The sign-off check draws each hardened partition's current at the middle of
+each of its pin shapes. The partitions' abstracts give one shape for each of
+the partition's M5 straps (:doc:`floorplan`, Power grid), so the current is
+spread along each M6 strap as the partition takes it. With one shape a
+strap, in the release run make-signoff-2, the check read 5.32% (``VDD``) and
+5.12% (``VSS``) in revision A and 3.77% and 4.55% in revision B, each at the
+middle of a slice, and stood open on tool rows. Our own ``make top-ir``
+solves the top's grid from the M9 points down to the M6 to M7 vias, with
+each partition's current over its via sites. It reads 1.279% and 1.229% in
+revision A and 1.287% and 1.558% in revision B, and it does not
+reach the top's own cells below M6, where the sign-off check finds the
+worst drop of both revisions.
 
 Clocks
 ------
@@ -406,10 +380,10 @@ stops 65 or 66 cycles after its last work. The gates' test enable is
 clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
-gating checks in the final top layouts (``9_final_gating.rpt`` of the flow
-in make-signoff-1, tops of 221fe66) have +76.1 to +93.2 ps of setup at the
-slow corner and +235.3 to +284.9 ps of hold at the fast corner in revision
-A, and +69.6 to +121.9 ps and +236.1 to +272.5 ps in revision B.
+gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
+tops of b43609d) have +84.8 to +120.0 ps of setup at the slow corner and
++248.0 to +289.2 ps of hold at the fast corner in revision A, and +54.2 to
++106.8 ps and +251.5 to +297.1 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -421,7 +395,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, tops of 221fe66)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, tops of b43609d)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -435,170 +409,169 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - fast max
    * - ``tri*``, ``sta*`` in
      - 282
-     - 514.2
-     - 526.1
-     - 553.9
-     - 314.1
-     - 315.9
-     - 347.1
+     - 500.5
+     - 504.5
+     - 529.2
+     - 302.9
+     - 305.8
+     - 323.0
    * - ``tri*``, ``sta*`` out
      - 1,602
-     - 513.0
-     - 521.8
-     - 527.2
-     - 309.0
-     - 316.6
-     - 321.3
+     - 497.0
+     - 505.8
+     - 510.1
+     - 302.1
+     - 309.8
+     - 314.6
    * - ``umm*`` in
      - 94
-     - 514.1
-     - 519.1
-     - 536.5
-     - 319.6
-     - 322.8
-     - 325.8
-   * - ``umm*`` out
-     - 534
-     - 511.1
-     - 516.7
-     - 535.0
-     - 306.8
-     - 312.4
-     - 324.3
-   * - ``fill_*``, ``miss_*`` in
-     - 276
-     - 509.0
-     - 528.0
-     - 553.8
-     - 316.2
-     - 328.7
-     - 347.0
-   * - ``fill_*``, ``miss_*`` out
-     - 44
-     - 509.2
-     - 519.6
-     - 527.5
-     - 316.4
-     - 322.5
-     - 327.9
-   * - every ``clk`` port register
-     - 2,830
-     - 509.0
-     - 521.8
-     - 553.9
-     - 306.8
-     - 317.2
-     - 347.1
-   * - ``reg_*`` in, ``reg_clk``
-     - 27
-     - 95.9
-     - 97.7
-     - 98.1
-     - 58.1
-     - 60.1
-     - 60.6
-   * - ``reg_*`` out, ``reg_clk``
-     - 33
-     - 96.2
-     - 97.7
-     - 98.3
-     - 58.4
-     - 60.0
-     - 60.8
-
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, tops of 221fe66)
-   :header-rows: 1
-   :widths: 24 10 11 11 11 11 11 11
-
-   * - ports
-     - registers
-     - slow min
-     - slow mean
-     - slow max
-     - fast min
-     - fast mean
-     - fast max
-   * - ``tri*``, ``sta*`` in
-     - 282
-     - 503.1
-     - 511.1
-     - 526.5
-     - 303.8
-     - 311.1
-     - 322.6
-   * - ``tri*``, ``sta*`` out
-     - 1,602
-     - 500.1
-     - 513.4
-     - 523.9
-     - 299.3
-     - 308.3
-     - 319.0
-   * - ``umm*`` in
-     - 94
-     - 503.1
-     - 510.6
-     - 526.6
-     - 305.5
-     - 312.1
-     - 322.7
-   * - ``umm*`` out
-     - 534
-     - 500.2
-     - 507.2
-     - 520.1
-     - 298.3
-     - 303.5
+     - 517.3
+     - 519.4
+     - 529.3
+     - 317.9
      - 320.1
+     - 323.0
+   * - ``umm*`` out
+     - 534
+     - 495.1
+     - 500.8
+     - 517.4
+     - 300.0
+     - 305.6
+     - 319.4
    * - ``fill_*``, ``miss_*`` in
      - 276
-     - 502.9
-     - 512.7
-     - 524.4
-     - 303.6
-     - 309.6
-     - 321.3
+     - 513.5
+     - 520.0
+     - 529.9
+     - 307.9
+     - 313.4
+     - 323.6
    * - ``fill_*``, ``miss_*`` out
      - 44
-     - 510.2
-     - 512.1
-     - 522.4
-     - 306.9
-     - 309.2
-     - 320.5
+     - 514.8
+     - 527.9
+     - 529.9
+     - 309.4
+     - 322.0
+     - 323.7
    * - every ``clk`` port register
      - 2,830
-     - 500.1
-     - 511.8
-     - 526.6
-     - 298.3
-     - 307.9
-     - 322.7
+     - 495.1
+     - 506.9
+     - 529.9
+     - 300.0
+     - 309.5
+     - 323.7
    * - ``reg_*`` in, ``reg_clk``
      - 27
-     - 65.0
-     - 65.9
-     - 66.1
-     - 39.6
-     - 40.4
-     - 40.7
+     - 93.4
+     - 95.7
+     - 96.5
+     - 56.4
+     - 58.1
+     - 58.8
    * - ``reg_*`` out, ``reg_clk``
      - 33
-     - 65.0
-     - 65.7
-     - 66.0
-     - 39.5
-     - 40.2
-     - 40.6
+     - 93.7
+     - 95.5
+     - 96.0
+     - 56.7
+     - 58.0
+     - 58.4
+
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, tops of b43609d)
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 11 11
+
+   * - ports
+     - registers
+     - slow min
+     - slow mean
+     - slow max
+     - fast min
+     - fast mean
+     - fast max
+   * - ``tri*``, ``sta*`` in
+     - 282
+     - 531.9
+     - 536.1
+     - 560.3
+     - 315.5
+     - 317.9
+     - 339.7
+   * - ``tri*``, ``sta*`` out
+     - 1,602
+     - 514.5
+     - 527.8
+     - 538.3
+     - 311.0
+     - 319.9
+     - 330.6
+   * - ``umm*`` in
+     - 94
+     - 539.7
+     - 549.7
+     - 559.0
+     - 319.5
+     - 329.2
+     - 340.5
+   * - ``umm*`` out
+     - 534
+     - 514.6
+     - 521.6
+     - 541.3
+     - 310.0
+     - 315.1
+     - 324.5
+   * - ``fill_*``, ``miss_*`` in
+     - 276
+     - 541.8
+     - 551.0
+     - 560.9
+     - 326.8
+     - 332.2
+     - 339.8
+   * - ``fill_*``, ``miss_*`` out
+     - 44
+     - 546.4
+     - 549.7
+     - 552.1
+     - 328.6
+     - 330.6
+     - 333.4
+   * - every ``clk`` port register
+     - 2,830
+     - 514.5
+     - 530.8
+     - 560.9
+     - 310.0
+     - 320.5
+     - 340.5
+   * - ``reg_*`` in, ``reg_clk``
+     - 27
+     - 66.2
+     - 67.2
+     - 67.7
+     - 40.4
+     - 41.3
+     - 41.6
+   * - ``reg_*`` out, ``reg_clk``
+     - 33
+     - 66.1
+     - 66.8
+     - 67.5
+     - 40.3
+     - 41.0
+     - 41.7
 
 The chip's tree should be balanced to the mean of every port register of a
-clock. On ``clk`` that is 521.8 ps (A) and 511.8 ps (B) at the slow corner,
-and every port register lies within 32.1 ps (A) and 14.8 ps (B) of it at that
-corner. The skew on ``reg_clk`` is under 3 ps. The Liberty views of commit
-bfd705a, written from the tops of 221fe66, give the clock pin a tree path of
-480.0 to 554.3 ps (A) and 477.2 to 527.5 ps (B) at the slow corner, which
-covers the mean arrival of 518.9 ps and 504.7 ps that ``make handoff-check``
-measures at the 702 port registers outside ``u_dist``.
+clock. On ``clk`` that is 506.9 ps (A) and 530.8 ps (B) at the slow corner,
+and every port register lies within 23.0 ps (A) and 30.1 ps (B) of it at that
+corner. The skew on ``reg_clk`` is 3.1 ps (A) and 1.6 ps (B). ``make handoff-check`` on these tops measures a mean arrival of 508.2 ps (A) and
+537.6 ps (B) at the 702 port registers outside ``u_dist`` at the slow corner,
+and the Liberty views give the clock pin a tree path of 473.4 to 539.6 ps
+(A) and 476.9 to 561.9 ps (B), which covers it.
 
 ``make port-clocks-bad`` runs the measurement without the parasitics of
 ``u_slice2``, and it fails, as it must. Each corner takes about 20 seconds
@@ -661,19 +634,19 @@ an input or ends at an output of the group, setup at the slow corner and hold
 at the fast one. An input's figure is read from the worst path of each
 register that the input reaches, as the sign-off command reports it.
 
-The whole runs on the tops of 221fe66 give each top's worst slack, but their
+The whole runs on the tops of b43609d give each top's worst slack, but their
 figures by port group were not read. The tables below therefore keep those
 of earlier tops: revision A's from signoff-top-slack-2 (its top of 08f4b26,
 slack and electrical checks only), and revision B's from the slack-only run
 of its top of 2d4b0bd, before the ECO stage's hold margin. On the final
 tops, every port path has at least the top's worst slack:
 
-* revision A, +11.4 ps of setup and +10.1 ps of hold (signoff-top-final-3).
-  The worst setup path is the input ``tri2_req_valid`` into
-  ``u_client_ports.cli_id[16]``, so the ``tri*`` and ``sta*`` inputs use
-  421.6 ps of their 433 ps share, against 400.7 ps in the table.
-* revision B, +12.6 ps of setup and +6.7 ps of hold
-  (signoff-top-b-final-1). Its worst paths were not read.
+* revision A, +36.0 ps of setup and +2.3 ps of hold (signoff-grid-1). The
+  worst setup path starts at the input ``fill_data[206]`` and the worst hold
+  path at ``fill_data[200]``, whose receiving register is clocked 49 ps
+  after the reference register of the port budgets at the fast corner.
+* revision B, +47.8 ps of setup and +4.0 ps of hold (signoff-grid-1, and a
+  slack-only run before it). Its worst paths were not read.
 
 .. list-table:: Port budgets and their use, revision A (signoff-top-slack-2, top of 08f4b26)
    :header-rows: 1
@@ -937,10 +910,12 @@ the same build folder, where there were none, so it failed there for want
 of them. The die areas that signoff-top-final-3 and signoff-top-b-final-1
 report are those of the two LEF outlines.
 
-The views for the chip are those that ``make handoff`` writes at the
-release commit b2f63a2 or later. In make-signoff-2 they were written from
-the final layouts, and ``make handoff-check`` passed every item on both
-revisions, the outline against that run's own sign-off reports included.
+Release 1.0's views are those that ``make handoff`` writes at commit
+b2f63a2, from the tops of 221fe66, and ``make handoff-check`` passed every
+item on them in make-signoff-2. The views of the final tops are those that
+``make handoff`` writes at b43609d or later. After signoff-grid-1,
+``make handoff-check`` passed every item on them in both revisions, the
+outline against those runs' reports included.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -954,15 +929,11 @@ on.
 Open items and estimates
 ------------------------
 
-The block is not signed off as a whole. In the release run make-signoff-2
-(commit b2f63a2) the slice and the hub of both revisions pass their whole
-runs (``SIGNOFF PASS`` for ``gmc_slice``, ``gmc_dist``, ``gmc_slice_b`` and
-``gmc_dist_b``). Each top passes every check of its whole run but the IR
-check, which is open on its listed tool row only (``SIGNOFF OPEN gmc_top``,
-28 checks pass, and ``SIGNOFF OPEN gmc_top_b``, 29 pass, the frozen check
-among them). Our own checks and ``make handoff-check`` passed in the same
-run. These rows
-stand in the pending list:
+Every configuration passes its whole run on the final layouts
+(signoff-grid-1), and our own checks and ``make handoff-check`` pass on them.
+The block is not signed off until one ``make signoff`` from a clean checkout
+of the final commit passes, which has not been run. This row stands in the
+pending list:
 
 .. list-table::
    :header-rows: 1
@@ -977,17 +948,6 @@ stand in the pending list:
        every east and south pin. The Revision B section governs
        (:doc:`plan`, Open items), and revision B's area goal takes the ceded
        outline.
-   * - ``gmc_top:ir``
-     - ``tool:`` the sign-off IR check cannot spread a partition's current
-       over the top's via sites, and reads 5.32% (``VDD``) and 5.12%
-       (``VSS``) at a slice's pin middle in make-signoff-2, as in
-       signoff-top-final-3. Our own check, ``make top-ir``, stands in for
-       it with 1.279% and 1.229% of the top's 2% on the same top.
-   * - ``gmc_top_b:ir``
-     - ``tool:`` the same for revision B's top, which reads 3.77% and 4.55%
-       in make-signoff-2, as in signoff-top-b-final-1. ``make top-ir
-       REVISION=B`` stands in for it with 1.287% and 1.558% on the same
-       top, with revision B's own powers.
 
 These figures rest on estimates or were not measured:
 
@@ -1004,14 +964,16 @@ These figures rest on estimates or were not measured:
   layout stages and its sign-off time the partitions through these views.
   ``make flat-timing`` links every level's netlist instead and times through
   the carry arc: every slow-corner setup path across the hub's boundary has
-  at least +80.6 ps (A) and +69.5 ps (B) in make-signoff-1. The views were
+  at least +97.7 ps (A) and +74.6 ps (B) after signoff-grid-1. The views were
   not compared with flat timing port by port beyond this arc.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
 * The port budget tables are those of earlier tops (signoff-top-slack-2 on
   08f4b26 for A, the slack-only run on 2d4b0bd for B). The figures by port
-  group of the whole runs on 221fe66 were not read.
+  group of the whole runs on b43609d were not read.
+* The tops' hold margins at the fill port's inputs are thin in sign-off:
+  +2.3 ps (A) and +4.0 ps (B).
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.

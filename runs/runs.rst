@@ -923,3 +923,111 @@ in the last column.
      - 0
      - 1,737.5
      - ``make-signoff-2.rst``
+   * - ir-retry-4
+     - 5a97260
+     - gmc_top
+     - A, B
+     - sign-off IR check only (fails as in the release run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top-ir-pins.rst``
+   * - ir-pins-1
+     - 5a97260 tops, b43609d abstracts
+     - gmc_top
+     - A, B
+     - sign-off IR check only (A 1.84%, B 2.36% at the top's cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top-ir-pins.rst``
+   * - ir-grid-1
+     - b43609d
+     - gmc_top
+     - A, B
+     - sign-off IR check only (A 0.99%, B 1.28%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top-ir-pins.rst``
+   * - signoff-grid-1 slice
+     - b43609d
+     - gmc_slice
+     - A
+     - sign-off (PASS)
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``signoff-grid.rst``
+   * - signoff-grid-1 hub
+     - 5a97260, inputs as at b43609d
+     - gmc_dist
+     - A
+     - sign-off (PASS)
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``signoff-grid.rst``
+   * - signoff-grid-1 top
+     - b43609d
+     - gmc_top
+     - A
+     - sign-off (PASS)
+     - +36.0
+     - 0
+     - +2.3
+     - -
+     - 0
+     - 1,735.1
+     - ``signoff-grid.rst``
+   * - signoff-grid-1 slice B
+     - b43609d
+     - gmc_slice
+     - B
+     - sign-off (PASS)
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``signoff-grid.rst``
+   * - signoff-grid-1 hub B
+     - b43609d
+     - gmc_dist
+     - B
+     - sign-off (PASS)
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``signoff-grid.rst``
+   * - signoff-grid-1 top B
+     - b43609d
+     - gmc_top
+     - B
+     - sign-off (PASS)
+     - +47.8
+     - 0
+     - +4.0
+     - -
+     - 0
+     - 1,683.1
+     - ``signoff-grid.rst``

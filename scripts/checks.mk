@@ -65,8 +65,11 @@ idle-power:
 	  --out $(CHECKS_DIR)/power$(revision_suffix) -j $(IDLE_POWER_JOBS) $(IDLE_POWER_OPTIONS)
 
 # TOP GRID IR DROP
-# The sign-off check cannot spread a hardened partition's current over the top's via sites, so the top's own
-# share of the drop is solved here. Each level's power comes from its whole sign-off run unless a report is named.
+# The top's grid from the M9 feed points down to the M6 to M7 vias, with each partition's current spread over the
+# top's via sites above it. It stood in for the sign-off IR check while that drew a partition's current at the middle
+# of each of its pins; since the abstracts write a pin shape for each partition M5 strap, the sign-off check serves,
+# and this one remains as a second view of the upper grid. It does not reach the top's cells below M6.
+# Each level's power comes from its whole sign-off run unless a report is named.
 # The deliberate bad case tests/cases/top_ir_half_feeds.sed drops every other feed point and must fail on the drop.
 TOP_IR_SLICE_REPORT ?= $(BUILD)/signoff/gmc_slice$(signoff_suffix)/report.json
 TOP_IR_DIST_REPORT ?= $(BUILD)/signoff/gmc_dist$(signoff_suffix)/report.json
