@@ -112,6 +112,30 @@ flow-check-bad:
 	if [ $$status -eq 1 ] && [ $$passed -eq 0 ]; then echo "PASS flow-check-bad: every pin item fails on the moved pins"; \
 	else echo "FAIL flow-check-bad: exit $$status, and every pin item must fail"; exit 1; fi
 
+# PORT BUDGETS
+# The port budgets and the slack left to each port group, setup at the slow corner and hold at the fast one,
+# read from the top's whole sign-off run. PORT_SLACK_RUN names another run's folder. This is a table for the
+# integration notes, not a pass or fail on the budgets, which the sign-off run judges; it fails only when it
+# cannot read the run. The deliberate bad case tests/cases/port_slack_cut_row.sed cuts the slack off the
+# first output row, and port-slack-bad must see the table fail on it.
+PORT_SLACK_RUN ?= $(BUILD)/signoff/gmc_top$(signoff_suffix)
+.PHONY: port-slack port-slack-bad
+port-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/port_slack.py --limits signoff/gmc_top$(signoff_suffix).limits.toml --run $(PORT_SLACK_RUN) \
+	  | tee $(CHECKS_DIR)/port_slack$(revision_suffix).txt; exit $${PIPESTATUS[0]}
+
+port-slack-bad:
+	@rm -rf $(CHECKS_DIR)/port_slack_bad && mkdir -p $(CHECKS_DIR)/port_slack_bad/timing/func/SS $(CHECKS_DIR)/port_slack_bad/timing/func/FF
+	@sed -f tests/cases/port_slack_cut_row.sed $(PORT_SLACK_RUN)/timing/func/SS/sta.tsv > $(CHECKS_DIR)/port_slack_bad/timing/func/SS/sta.tsv
+	@cp $(PORT_SLACK_RUN)/timing/func/FF/sta.tsv $(CHECKS_DIR)/port_slack_bad/timing/func/FF/sta.tsv
+	@if $(PYTHON) scripts/port_slack.py --limits signoff/gmc_top$(signoff_suffix).limits.toml \
+	  --run $(CHECKS_DIR)/port_slack_bad > /dev/null 2> $(CHECKS_DIR)/port_slack_bad.txt; then \
+	  echo "FAIL port-slack-bad: the table was written from a cut slack row"; exit 1; fi; \
+	if grep -q "cannot read the slack row" $(CHECKS_DIR)/port_slack_bad.txt; then \
+	  echo "PASS port-slack-bad: $$(cat $(CHECKS_DIR)/port_slack_bad.txt)"; \
+	else echo "FAIL port-slack-bad: failed for another reason: $$(cat $(CHECKS_DIR)/port_slack_bad.txt)"; exit 1; fi
+
 # ALL PROJECT CHECKS
 # Each check runs for the revision given, which the sub-makes inherit.
 .PHONY: checks
