@@ -15,7 +15,10 @@ The summary table at the end gives each check's result on the final
 layouts: the partitions of commit 2d4b0bd (route-6) and the tops of commit
 b43609d, whose grid has M5 straps every 5.4 um and whose partitions'
 abstracts give a pin shape for each M5 strap (``runs/top-ir-pins.rst``).
-Each check ran after the whole runs that it reads (signoff-grid-1). Unless a
+Each check ran after the whole runs that it reads (signoff-grid-1), and
+again in the release run of release 1.1, one ``make signoff`` on commit
+014cb93 in a clean checkout with a new build folder (make-signoff-3), with
+the same results. Unless a
 result names another run, the detailed results in the sections below come
 from one ``make signoff`` on commit 7059762 in a clean checkout with a new
 build folder (make-signoff-1 in the runs table), on the earlier tops of
@@ -591,42 +594,42 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - signoff-grid-1
+     - make-signoff-3
      - pass, 6.77% of 269,239 cells
      - pass, 6.54% of 261,521 cells
    * - idle power
      - ``make idle-power``
-     - signoff-grid-1
+     - make-signoff-3
      - pass, 8.6% (top 61.7%, slice 2.6%, hub 0.7%)
      - pass, 8.7% (top 65.0%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - b43609d
+     - make-signoff-3
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - b43609d
+     - make-signoff-3
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - signoff-grid-1
+     - make-signoff-3
      - pass, registers +34.7 ps setup, +12.8 ps hold
      - pass, registers +30.1 ps setup, +7.9 ps hold
    * - top IR drop
      - ``make top-ir``
-     - signoff-grid-1
+     - make-signoff-3
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - b43609d
+     - make-signoff-3
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - b43609d
+     - make-signoff-3
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

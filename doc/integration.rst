@@ -7,7 +7,7 @@ revision A's width over the full height, and is placed and routed again. Its
 final netlist differs from revision A's only in cell sizes and buffers. The
 frozen check of the sign-off command holds every level of revision B to
 revision A's final layout, and passes at each of them in revision B's whole
-runs (signoff-grid-1).
+runs (signoff-grid-1 and make-signoff-3).
 The ports and their behaviour are specified in :doc:`interface`. These notes
 give what the chip's top level needs to place, feed, clock, reset, time and
 test the block.
@@ -16,19 +16,20 @@ The final layouts are the partitions of commit 2d4b0bd (route-6 in the runs
 table) and the tops of commit b43609d. The tops were rebuilt there with the
 top's M5 straps every 5.4 um and with partition abstracts that give a pin
 shape for each of the partition's M5 straps (``runs/top-ir-pins.rst``).
-Whole sign-off runs of all six configurations on these layouts pass
-(signoff-grid-1, ``runs/signoff-grid.rst``), and our own checks and ``make
-handoff-check`` pass on them. One ``make signoff`` from a clean checkout of
-b43609d, which the project's rule asks for before the block counts as
-signed off, has not been run. The figures below come from these runs:
+The block is signed off: one ``make signoff`` on commit 014cb93, the
+release commit of release 1.1, in a clean checkout with a new build folder
+(make-signoff-3, ``runs/make-signoff-3.rst``), gave SIGNOFF PASS for all six
+configurations, and our own checks and ``make handoff-check`` passed in the
+same run. The figures below come from these runs:
 
-* signoff-grid-1, the whole runs on the layouts of b43609d, and our own
-  checks run after them, each named by its make target.
+* make-signoff-3, the release run of release 1.1, on these layouts, and our
+  own checks run in it, each named by its make target.
+* signoff-grid-1, the whole runs on the same layouts before it, with the
+  same figures (``runs/signoff-grid.rst``).
 * make-signoff-2, the release run of release 1.0: one ``make signoff`` on
-  commit b2f63a2 in a clean checkout with a new build folder, on the same
-  partitions and on the tops of commit 221fe66. Its four partition runs
-  passed, and its runs of both tops ended open on the IR tool rows only.
-  Release 1.0's views are of those tops.
+  commit b2f63a2, on the same partitions and on the tops of commit 221fe66.
+  Its four partition runs passed, and its runs of both tops ended open on
+  the IR tool rows only.
 * make-signoff-1, the same on commit 7059762, and the earlier whole runs on
   the partitions (signoff-slice-final-2, signoff-hub-final-3,
   signoff-slice-b-final-2, signoff-hub-b-final-2), with the same partition
@@ -634,21 +635,18 @@ an input or ends at an output of the group, setup at the slow corner and hold
 at the fast one. An input's figure is read from the worst path of each
 register that the input reaches, as the sign-off command reports it.
 
-The whole runs on the tops of b43609d give each top's worst slack, but their
-figures by port group were not read. The tables below therefore keep those
-of earlier tops: revision A's from signoff-top-slack-2 (its top of 08f4b26,
-slack and electrical checks only), and revision B's from the slack-only run
-of its top of 2d4b0bd, before the ECO stage's hold margin. On the final
-tops, every port path has at least the top's worst slack:
+The tables below are written by ``make port-slack`` (revision B with
+``REVISION=B``) from the functional timing tables of each top's whole
+sign-off run in make-signoff-3, the release run of release 1.1. The
+sign-off command lists one worst path for each register and each output, so
+an input shows only where it starts the worst path of a register that it
+reaches. At setup that is 6 of the 276 ``tri*`` and ``sta*`` inputs in
+revision A and 7 in revision B, 37 and 3 of the 92 ``umm*`` inputs, all 265
+``fill_*`` and ``miss_*`` inputs and 26 of the 42 ``reg_*`` inputs; at hold,
+all 276, 50 and 91 of 92, all 265 and 26 of 42. An input that does not show
+has at least the slack of the paths that its registers list.
 
-* revision A, +36.0 ps of setup and +2.3 ps of hold (signoff-grid-1). The
-  worst setup path starts at the input ``fill_data[206]`` and the worst hold
-  path at ``fill_data[200]``, whose receiving register is clocked 49 ps
-  after the reference register of the port budgets at the fast corner.
-* revision B, +47.8 ps of setup and +4.0 ps of hold (signoff-grid-1, and a
-  slack-only run before it). Its worst paths were not read.
-
-.. list-table:: Port budgets and their use, revision A (signoff-top-slack-2, top of 08f4b26)
+.. list-table:: Port budgets and their use, revision A (make-signoff-3, ``gmc_top``)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -663,87 +661,89 @@ tops, every port path has at least the top's worst slack:
    * - ``tri*``, ``sta*``
      - 375
      - 433
-     - 400.7
-     - 307.2
-     - +32.3, +125.8
-     - +6.9
-     - +81.5
+     - 390.6
+     - 323.4
+     - +42.4, +109.6
+     - +10.2
+     - +77.5
    * - ``umm*``
      - 300
      - 508
-     - 384.7
-     - 402.6
-     - +123.3, +105.4
-     - +31.9
-     - +102.9
+     - 381.0
+     - 397.5
+     - +127.0, +110.5
+     - +20.7
+     - +104.9
    * - ``fill_*``, ``miss_*``
      - 455
      - 353
-     - 323.2
-     - 273.0
-     - +29.8, +80.0
-     - +5.4
-     - +65.5
-   * - ``reg_*`` on ``reg_clk``
-     - 4,000
-     - 5,975
-     - 680.7
-     - 277.4
-     - +5,294.3, +5,697.6
-     - +17.2
-     - +62.7
-
-.. list-table:: Port budgets and their use, revision B (slack-only run, top of 2d4b0bd)
-   :header-rows: 1
-   :widths: 20 11 11 12 12 12 11 11
-
-   * - ports
-     - budget (ps)
-     - share (ps)
-     - used, in (ps)
-     - used, out (ps)
-     - setup slack, in, out (ps)
-     - hold slack, in (ps)
-     - hold slack, out (ps)
-   * - ``tri*``, ``sta*``
-     - 375
-     - 433
-     - 394.1
-     - 321.0
-     - +38.9, +112.0
-     - +3.7
-     - +90.9
-   * - ``umm*``
-     - 300
-     - 508
-     - 369.1
-     - 420.5
-     - +138.9, +87.5
-     - +16.4
-     - +124.3
-   * - ``fill_*``, ``miss_*``
-     - 455
-     - 353
-     - 316.5
-     - 261.8
-     - +36.5, +91.2
-     - +9.8
-     - +67.8
-   * - ``reg_*`` on ``reg_clk``
-     - 4,000
-     - 5,975
-     - 666.8
-     - 290.9
-     - +5,308.2, +5,684.1
-     - +17.3
+     - 317.0
+     - 274.4
+     - +36.0, +78.6
+     - +2.3
      - +62.2
+   * - ``reg_*`` on ``reg_clk``
+     - 4,000
+     - 5,975
+     - 680.0
+     - 349.9
+     - +5,295.0, +5,625.1
+     - +16.7
+     - +63.1
 
-In these runs the tightest input at setup is ``miss_ready`` in both
-revisions, into the clock-gating logic (``u_clock_gating.slice_hold``). At
-hold it is ``fill_tag[2]`` into the fill receiver in revision A and
-``sta0_req_valid`` into the north port input registers in revision B. The
-tightest output at setup is ``miss_tag`` in revision A and ``miss_addr`` in
-revision B.
+.. list-table:: Port budgets and their use, revision B (make-signoff-3, ``gmc_top_b``)
+   :header-rows: 1
+   :widths: 20 11 11 12 12 12 11 11
+
+   * - ports
+     - budget (ps)
+     - share (ps)
+     - used, in (ps)
+     - used, out (ps)
+     - setup slack, in, out (ps)
+     - hold slack, in (ps)
+     - hold slack, out (ps)
+   * - ``tri*``, ``sta*``
+     - 375
+     - 433
+     - 385.2
+     - 323.7
+     - +47.8, +109.3
+     - +8.7
+     - +78.0
+   * - ``umm*``
+     - 300
+     - 508
+     - 378.2
+     - 398.8
+     - +129.8, +109.2
+     - +13.6
+     - +110.6
+   * - ``fill_*``, ``miss_*``
+     - 455
+     - 353
+     - 303.4
+     - 278.9
+     - +49.6, +74.1
+     - +4.0
+     - +81.8
+   * - ``reg_*`` on ``reg_clk``
+     - 4,000
+     - 5,975
+     - 672.5
+     - 313.1
+     - +5,302.5, +5,661.9
+     - +17.0
+     - +61.5
+
+The tightest input at setup is ``fill_data[206]`` into the fill receiver in
+revision A (``miss_ready`` into ``u_clock_gating.slice_hold`` follows at
++37.1 ps) and ``tri2_req_valid`` in revision B. At hold it is
+``fill_data[200]`` in revision A, whose receiving register is clocked 49 ps
+after the reference register of the port budgets at the fast corner, and
+``fill_data[221]`` in revision B; both fill port inputs hold by only a few
+picoseconds. The tightest output at setup is ``miss_tag[5]`` in both
+revisions.
 
 Scan
 ----
@@ -913,9 +913,10 @@ report are those of the two LEF outlines.
 Release 1.0's views are those that ``make handoff`` writes at commit
 b2f63a2, from the tops of 221fe66, and ``make handoff-check`` passed every
 item on them in make-signoff-2. The views of the final tops are those that
-``make handoff`` writes at b43609d or later. After signoff-grid-1,
-``make handoff-check`` passed every item on them in both revisions, the
-outline against those runs' reports included.
+``make handoff`` writes at b43609d or later, and those of release 1.1 are
+written at its commit 014cb93. After signoff-grid-1, and again in
+make-signoff-3, ``make handoff-check`` passed every item on them in both
+revisions, the outline against those runs' reports included.
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -929,11 +930,10 @@ on.
 Open items and estimates
 ------------------------
 
-Every configuration passes its whole run on the final layouts
-(signoff-grid-1), and our own checks and ``make handoff-check`` pass on them.
-The block is not signed off until one ``make signoff`` from a clean checkout
-of the final commit passes, which has not been run. This row stands in the
-pending list:
+One ``make signoff`` from a clean checkout of commit 014cb93
+(make-signoff-3) gave SIGNOFF PASS for every configuration on the final
+layouts, and our own checks and ``make handoff-check`` passed in it. This
+row stands in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -964,14 +964,14 @@ These figures rest on estimates or were not measured:
   layout stages and its sign-off time the partitions through these views.
   ``make flat-timing`` links every level's netlist instead and times through
   the carry arc: every slow-corner setup path across the hub's boundary has
-  at least +97.7 ps (A) and +74.6 ps (B) after signoff-grid-1. The views were
+  at least +97.7 ps (A) and +74.6 ps (B) in make-signoff-3. The views were
   not compared with flat timing port by port beyond this arc.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
   in them.
-* The port budget tables are those of earlier tops (signoff-top-slack-2 on
-  08f4b26 for A, the slack-only run on 2d4b0bd for B). The figures by port
-  group of the whole runs on b43609d were not read.
+* The port budget tables show an input only where it starts the worst path
+  that the sign-off command lists for a register it reaches; most ``tri*``,
+  ``sta*`` and ``umm*`` inputs do not show at setup (Port timing).
 * The tops' hold margins at the fill port's inputs are thin in sign-off:
   +2.3 ps (A) and +4.0 ps (B).
 * The clock arrivals of ``make port-clocks`` are for the functional mode at

@@ -1031,3 +1031,87 @@ in the last column.
      - 0
      - 1,683.1
      - ``signoff-grid.rst``
+   * - make-signoff-3, first start
+     - 014cb93
+     - gmc_slice
+     - A
+     - sign-off (PASS, lock not compared), stopped
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 slice
+     - 014cb93
+     - gmc_slice
+     - A
+     - sign-off (PASS), release run
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 hub
+     - 014cb93
+     - gmc_dist
+     - A
+     - sign-off (PASS), release run
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 slice B
+     - 014cb93
+     - gmc_slice
+     - B
+     - sign-off (PASS), release run
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 hub B
+     - 014cb93
+     - gmc_dist
+     - B
+     - sign-off (PASS), release run
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 top
+     - 014cb93
+     - gmc_top
+     - A
+     - sign-off (PASS), release run
+     - +36.0
+     - 0
+     - +2.3
+     - -
+     - 0
+     - 1,735.1
+     - ``make-signoff-3.rst``
+   * - make-signoff-3 top B
+     - 014cb93
+     - gmc_top
+     - B
+     - sign-off (PASS), release run
+     - +47.8
+     - 0
+     - +4.0
+     - -
+     - 0
+     - 1,683.1
+     - ``make-signoff-3.rst``

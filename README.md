@@ -22,25 +22,19 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**All six configurations pass their whole sign-off runs, but the design is
-not yet signed off by the project's rule**, which asks for one `make signoff`
-from a clean checkout. Release 1.0 is commit b2f63a2 (tag `v1.0`, release
-notes in `doc/release.rst`). Its release run (make-signoff-2,
-`runs/make-signoff-2.rst`) passed the four partitions, and each top passed
-every check but the IR check, then open on a tool row. Commit b43609d
-removed the cause of that row on the design side. Each partition's abstract
-now writes its M6 supply straps as one pin shape for each of its M5 straps,
-so that the sign-off IR check spreads a partition's current as the
-partition draws it. The check then found a drop of 2.36% among the top's
-own cells between revision B's north slices, and the top's M5 straps now
-stand every 5.4 um instead of 10.8 (`runs/top-ir-pins.rst`). Only the tops
-were rebuilt. Whole runs of all six configurations on the layouts of
-b43609d, one at a time with `--record` (signoff-grid-1,
-`runs/signoff-grid.rst`), give `SIGNOFF PASS` for `gmc_slice`, `gmc_dist`,
-`gmc_top`, `gmc_slice_b`, `gmc_dist_b` and `gmc_top_b`, and the project's
-own checks and `make handoff-check` pass on the same layouts. One `make
-signoff` from a clean checkout of b43609d has not been run. `signoff/pending`
-holds one open item, the aspect of revision B's outline.
+**The design is signed off: one `make signoff` from a clean checkout gives
+`SIGNOFF PASS` for all six configurations** (`gmc_slice`, `gmc_dist` and
+`gmc_top` in revisions A and B), and the project's own checks and `make
+handoff-check` pass in the same run. That run is make-signoff-3 on commit
+014cb93, the release commit of release 1.1 (tag `v1.1`, release notes in
+`doc/release.rst`, run record `runs/make-signoff-3.rst`): a fresh clone with
+a new build folder, 31 of 31 steps passed in 3 h 42 min. Its layouts are the
+partitions of commit 2d4b0bd and the tops of commit b43609d, whose partition
+abstracts write each M6 supply strap as one pin shape for each of the
+partition's M5 straps and whose top grid has M5 straps every 5.4 um
+(`runs/top-ir-pins.rst`). `signoff/pending` holds one open item, the aspect
+of revision B's outline, which the specification's Revision B section makes
+unavoidable.
 
 The RTL was frozen at commit 1cc17f9. One change followed, with the failing
 sign-off report as its reason: the hub's order matrix keeps its pair flops
@@ -58,28 +52,28 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +36.0, +2.3 (all PASS) | slice +17.7, +6.2; hub +30.8, +10.5; top +47.8, +4.0 (all PASS) | signoff-grid-1 (b43609d) |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +26.3 | slice +1.7, hub +8.7, top +37.1 | `make route-check`, b43609d |
-| hold, routed | no negative slack | worst +11.5 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, b43609d |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, b43609d |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | signoff-grid-1 |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | signoff-grid-1 (`gmc_slice`) |
-| hit latency | <= 11 cycles | 11 | the same RTL | signoff-grid-1 (`gmc_slice`) |
-| hit latency from idle | <= 12 cycles | 11 | the same RTL | signoff-grid-1 (`gmc_slice`) |
-| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | signoff-grid-1 (`gmc_slice`) |
-| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 85.0% | the same RTL | signoff-grid-1 |
-| SLVT share | <= 25% of cells | 6.77% of 269,239 cells | 6.54% of 261,521 | `make vt-share`, b43609d |
-| idle power | <= 15% of full load | 8.6% (14.22 of 164.65 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.7% (14.23 of 163.30 mW; slice 2.5%, hub 0.7%) | `make idle-power` on signoff-grid-1 |
-| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +12.8 ps hold | +30.1 ps, +7.9 ps | `make flat-timing` on signoff-grid-1's parasitics |
-| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, b43609d |
-| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | signoff-grid-1 |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, b43609d |
-| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, b43609d |
-| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, b43609d |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, b43609d |
-| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, b43609d |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | signoff-grid-1 |
-| static IR drop, top | 2% (of 3% a rail) | 0.914% VDD, 0.991% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.123% VDD, 1.276% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | signoff-grid-1; `make top-ir` on its powers |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +36.0, +2.3 (all PASS) | slice +17.7, +6.2; hub +30.8, +10.5; top +47.8, +4.0 (all PASS) | make-signoff-3 (014cb93) |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +26.3 | slice +1.7, hub +8.7, top +37.1 | `make route-check`, in make-signoff-3 |
+| hold, routed | no negative slack | worst +11.5 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, in make-signoff-3 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in make-signoff-3 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-3 (014cb93) |
+| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-3 (`gmc_slice`) |
+| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-3 (`gmc_slice`) |
+| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 85.0% | the same RTL | make-signoff-3 |
+| SLVT share | <= 25% of cells | 6.77% of 269,239 cells | 6.54% of 261,521 | `make vt-share`, in make-signoff-3 |
+| idle power | <= 15% of full load | 8.6% (14.22 of 164.65 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.7% (14.23 of 163.30 mW; slice 2.5%, hub 0.7%) | `make idle-power` in make-signoff-3 |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +12.8 ps hold | +30.1 ps, +7.9 ps | `make flat-timing` in make-signoff-3 |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, in make-signoff-3 |
+| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | make-signoff-3 |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, in make-signoff-3 |
+| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, in make-signoff-3 |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, in make-signoff-3 |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, in make-signoff-3 |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, in make-signoff-3 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-3 |
+| static IR drop, top | 2% (of 3% a rail) | 0.914% VDD, 0.991% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.123% VDD, 1.276% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | make-signoff-3; `make top-ir` in the same run |
 | spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
@@ -90,13 +84,11 @@ governs, and the aspect is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- `make signoff` from a clean checkout has not been run on b43609d, so the
-  design is not signed off by the project's rule although every
-  configuration passed its whole run. Its hold margins are thin at the
-  tops' fill port inputs: +2.3 ps (A) and +4.0 ps (B) in sign-off.
+- The tops' sign-off hold margins are thin at the fill port inputs:
+  +2.3 ps (A) and +4.0 ps (B), into the fill receiver (make-signoff-3).
 - The mutant check passes its thresholds with survivors: slice mutants 8,
   90, 94, 102 and 106, hub mutant 108 and top mutants 5, 9, 18, 24, 91, 92
-  and 105 in signoff-grid-1. The slice's and the hub's are shown from the RTL
+  and 105 in make-signoff-3. The slice's and the hub's are shown from the RTL
   to be invisible at every port, by reasoning, not by a proof, and so are
   the top's but 18 and 92, which have no case yet (`runs/bench-mutants.rst`).
 - The top's hand-off Liberty has its setup tables raised by each input's
@@ -106,12 +98,12 @@ governs, and the aspect is listed as open.
   and sign-off read, are not raised: `make partition-shortfall` finds the
   slice's view exact at that arc and the hub's up to 25.5 ps (A) and
   18.1 ps (B) optimistic at `credit_return[10]` and `[11]`, where flat
-  timing gives every path across the hub's boundary at least +80.6 ps (A)
-  and +69.5 ps (B) (`runs/handoff-views.rst`).
-- `make signoff` takes about five and a half hours here with one whole run at a time
-  (make-signoff-2). It keeps an unchanged passing run, so that it can span
+  timing gives every path across the hub's boundary at least +97.7 ps (A)
+  and +74.6 ps (B) in make-signoff-3 (`runs/handoff-views.rst`).
+- `make signoff` takes 3 h 42 min here with one whole run at a time
+  (make-signoff-3), and its memory in use peaked at 41.8 GB of 47. It keeps an unchanged passing run, so that it can span
   working sittings while the build folder survives.
-- CI runs on every landing (2,537 s on b2f63a2); the fresh-clone run on this
+- CI runs on every landing (2,492 s on 45b4792); the fresh-clone run on this
   machine was last made on a4c3d39 (57 minutes, `runs/ci-fresh.rst`).
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
@@ -159,6 +151,7 @@ of one of its inputs changes, so touching a file redoes nothing.
 | `make handoff` | the top's hand-off views of one revision; `make handoff-check` compares them |
 | `make partition-shortfall` | the setup shortfall of the partitions' own timing views at each corner (a measurement) |
 | `make port-clocks` | the clock arrival at the top's port registers, timed flat across the levels |
+| `make port-slack` | the port budgets and each port group's share and slacks, read from the top's whole sign-off run |
 | `make doc-pictures` | the pictures of the routed slice, hub and revision B's top in `doc/` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top
