@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Since release 1.1
+-----------------
+
+* The bench's misses run has a new case, gap at every record: a burst of
+  lookups behind a no-allocate replay with the primary in each record of
+  every bank's miss table. It catches a hand copy of top mutant 92, which
+  make-signoff-3 left alive. The invalidate from idle sweep now offers its
+  request at every offset in every bank. Top mutant 18 still passes every
+  run. The bench's watchdog is 200,000 cycles, since the misses run now
+  takes about 101,000.
+* No sign-off or mutants run has been made on these changes; release 1.1
+  stands as below.
+
 Release 1.1
 -----------
 

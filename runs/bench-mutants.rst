@@ -86,10 +86,10 @@ it is.
    * - 18
      - the quiet term that an invalidate-all waits for ignores slice 1's
        busy flag
-     - none yet
+     - none, one cycle short of showing (Top mutants 18 and 92, below)
    * - 92
      - the close of entry 9 in bank 2 leaves the entry open
-     - none yet
+     - gap at every record, misses run (Top mutants 18 and 92, below)
    * - 19
      - a ``QUOTA`` field above 8 passes the bounds check
      - proved harmless in the third run
@@ -489,21 +489,15 @@ Not checked
   has not yet been through a whole mutants run.
 * Mutant 18 could let an invalidate-all start while a lookup is inside
   slice 1 but no longer in ``gmc_dist``, so that it misses instead of
-  hitting. The register file waits for eight quiet cycles, which should
-  cover the four cycles from the bank request register to tag compare, and
-  no case aims a lookup at that moment.
+  hitting. The section Top mutants 18 and 92 below aims a lookup at that
+  moment and measures why it cannot show.
 
 * Mutant 108 of the hub is the only survivor of the last mutants run. We
   argue above that it cannot show, but no proof has settled it.
 * The slice cases were checked on hand mutants only. No mutants run of
   ``gmc_slice`` has been made with them.
-* Mutant 92 matters only after a fill or replay op has closed entry 9 of
-  bank 2 and before the entry frees, which for a normal fill is the cycle
-  of its tag write, where a tag hit wins anyway. For a no-allocate entry a
-  lookup in the cycle or two after the replay would join the closing entry
-  instead of sending the next miss a cycle later, and the line and the
-  number of misses stay the same. We found no port that shows it, but no
-  proof or case settles it.
+* Mutant 92 is answered by a case in the section Top mutants 18 and 92
+  below. Our first reading of it, that no port shows it, was wrong.
 
 
 Survivors of the make signoff run on commit 7059762
@@ -684,3 +678,104 @@ survivors are those answered above:
    ``gmc_slice``, 15 of 20 (75.0%), 16 of 20 (80.0%)
    ``gmc_dist``, 19 of 20 (95.0%), 19 of 20 (95.0%)
 
+Top mutants 18 and 92
+---------------------
+
+These two top survivors of make-signoff-3 (release 1.1, commit 014cb93) had
+no case. Both now have one, and each was run on a hand copy of its mutant in
+a scratch copy of the RTL outside the repository, built as ``make
+bench-build`` builds the bench.
+
+Mutant 92 keeps entry 9 of bank 2 open after the fill or replay op that
+closes it. After a no-allocate replay the entry is freed only once its last
+waiter has had its beat, so while waiters remain, a later lookup of the
+line joins the entry instead of missing again. The plan says that lookups
+granted more than one cycle after a no-allocate fill's replay miss again
+(Assabet-GMC plan, Banks). The sequencer gap case sends its
+burst behind the replay only with the line in record 8, where the mutant
+does not sit.
+
+The new case, gap at every record, runs in the misses run after the retire
+case. In every bank and for each of the 16 records, eight held misses lock
+every way of set 57 and held misses of set 58 fill the records below the
+aimed one (the lowest free record is the one that a new miss takes), so that
+the ninth line of set 57 goes out as a no-allocate miss in that record. The
+case reads the record from the miss tag and fails if the line took another.
+The held misses of set 58 then retire, leaving seven free records for
+waiters, the line's fill is released, and 16 lookups of the line from one
+port follow it. At least one of them must miss again.
+
+The case takes 41,970 cycles, and the misses run grows from about 59,000 to
+101,000 cycles, which passed the bench's watchdog of 100,000 cycles. The
+watchdog, a backstop behind the stall check, is now 200,000 cycles. All
+fourteen runs pass on seed 1 in 18.3 s together (misses 7.2 s, quotas
+5.7 s), and the misses and idle runs also on seeds 2 to 5.
+
+Mutant 18 leaves slice 1's busy flag out of the quiet term, the term that
+an invalidate-all waits eight cycles for. The sweep of the invalidate from
+idle case in the idle run now offers its request at each of the eight
+offsets in every bank, not only in the bank of the offset's own number, so
+that in every slice a lookup taken on the last edge before ready falls (the
+fourth after the write reaches the core) is inside the slice while the
+invalidation waits. The idle run now takes 26,456 cycles on seed 1.
+
+To see how near the mutant comes, a scratch monitor in a copy of the bench
+outside the repository built the quiet term four more times, each with one
+slice's busy flag left out, and measured over all fourteen runs on seed 1
+the longest run of cycles in which that term was quiet while the design's
+own term was not, and the longest quiet run of that term across such a
+stretch while an invalidation waited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run, seed 1
+     - longest stretch quiet only without the slice's flag
+     - longest quiet run across it during an invalidation
+   * - idle (invalidate from idle sweep)
+     - 7 cycles, in every slice
+     - 7 cycles, in every slice
+   * - latency, misses (slice 0), quotas
+     - 7 cycles
+     - none during an invalidation
+   * - the other ten runs
+     - 3 cycles at most
+     - none during an invalidation
+
+A slice holds a lookup alone, with ``gmc_dist`` no longer busy, for seven
+cycles: from its input register to its output register, after which the
+hub's return stage is busy again. The invalidation needs eight quiet cycles
+in a row, so the mutant's count reaches seven and is then cleared by the
+return, and its pulse goes out on the same edge as the design's. A lookup
+waiting longer inside a slice waits on a miss-table record, which keeps the
+slice's pending flag, also in the quiet term, high. The mutant cannot show
+at a port with the pipeline as it is, one cycle short of it, by this
+reasoning and this measure, not by a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build, seed 1
+     - runs
+     - result
+   * - the bench of this change, no mutant
+     - all 14 (``make bench``)
+     - pass
+   * - hand copy of mutant 92
+     - misses
+     - fails
+   * - hand copy of mutant 18
+     - all 14
+     - pass
+   * - scratch monitor, no mutant
+     - all 14
+     - pass, with the figures above
+
+The failing run stops first at this line::
+
+  ERROR edge 35596 (29687000): gap at record 9, bank 2: line 00019f1ca sent 1 miss request, so no lookup after the replay missed again
+
+Not checked: no whole mutants run of ``gmc_top`` has been made with these
+cases yet, so the count in make-signoff-3 (86.7%, 85% in control) stands
+until one is. The hand copies stand for the report's mutants only as far
+as their texts name the change.

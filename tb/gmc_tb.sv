@@ -1324,6 +1324,97 @@ module gmc_tb;
     end
   endtask
 
+  // Gap at every record: the burst of the sequencer gap case, with the no-allocate primary in each
+  // record of the miss table in turn. The eight lockers of set 57 and held misses in set 58 take
+  // the records below it, the lowest free record being the one that a new miss takes, and each
+  // miss tag names its record. For a record below 8 the held misses come first and the one in that
+  // record retires before the ninth line goes out, so that the line takes the record it freed.
+  // Every other held miss then retires, which leaves seven free records for waiters whatever the
+  // line's record. A lookup granted more than a cycle after the replay misses again; an entry that
+  // its replay leaves open takes the whole burst as waiters, and the line then sends one miss
+  // request only.
+  task automatic case_gap_entries();
+    logic [ADDR_BITS-1:0] lockers [8];
+    logic [ADDR_BITS-1:0] held [$];
+    logic [ADDR_BITS-1:0] line;
+    logic [ADDR_BITS-1:0] freed_line;
+    int base;
+    int waited;
+    longint start_edge;
+    start_edge = edge_count;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int entry = 0; entry < MT_ENTRIES; entry++) begin
+        base = 2000 + 32 * (MT_ENTRIES * bank + entry);
+        for (int tag = 0; tag < 8; tag++)
+          lockers[tag] = line_address(bank, 57, base + tag);
+        line = line_address(bank, 57, base + 8);
+        held.delete();
+        for (int count = 0; count < (entry < 8 ? entry + 1 : entry - 8); count++)
+          held.push_back(line_address(bank, 58, base + 9 + count));
+        hold_fills = 1'b1;
+        if (entry < 8) begin
+          foreach (held[index])
+            issue(index % CLIENTS, 1, held[index]);
+          foreach (held[index])
+            wait_miss_pending(held[index]);
+        end
+        for (int tag = 0; tag < 8; tag++)
+          issue(tag, 0, lockers[tag]);
+        if (entry >= 8)
+          foreach (held[index])
+            issue(index % CLIENTS, 1, held[index]);
+        for (int tag = 0; tag < 8; tag++)
+          wait_miss_pending(lockers[tag]);
+        foreach (held[index])
+          wait_miss_pending(held[index]);
+        if (entry < 8) begin
+          freed_line = held[0];
+          foreach (held[index])
+            if (pending_line.exists(held[index]) && pending_line[held[index]] % MT_ENTRIES == entry)
+              freed_line = held[index];
+          release_line(freed_line);
+          wait_fill_taken(freed_line);
+          waited = 0;
+          while (line_requests.exists(freed_line) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+          end
+          wait_edges(4);
+          for (int index = held.size() - 1; index >= 0; index--)
+            if (held[index] == freed_line)
+              held.delete(index);
+        end
+        issue(6, 2, line);
+        wait_miss_pending(line);
+        if (pending_line.exists(line) && pending_line[line] % MT_ENTRIES != entry)
+          fail($sformatf("gap at record %0d, bank %0d: line %h took record %0d", entry, bank, line, pending_line[line] % MT_ENTRIES));
+        foreach (held[index])
+          release_line(held[index]);
+        waited = 0;
+        while (held.size() != 0 && waited < 400) begin
+          if (line_requests.exists(held[0]))
+            @(posedge clk);
+          else
+            void'(held.pop_front());
+          waited++;
+        end
+        if (held.size() != 0)
+          fail($sformatf("gap at record %0d, bank %0d: a held miss of set 58 did not retire", entry, bank));
+        wait_edges(4);
+        release_line(line);
+        wait_edges(bank);
+        for (int count = 0; count < 16; count++)
+          issue(7, 1, line);
+        wait_queues_empty();
+        wait_edges(40);
+        release_all();
+        drain();
+        if (misses_of(line) < 2)
+          fail($sformatf("gap at record %0d, bank %0d: line %h sent %0d miss request, so no lookup after the replay missed again", entry, bank, line, misses_of(line)));
+      end
+    $display("gap at every record: %0d records in %0d banks in %0d cycles", MT_ENTRIES, BANKS, edge_count - start_edge);
+  endtask
+
   // Late waiter: eight held misses lock every way of a set in bank 3, and a ninth line goes out
   // without a way, with no other request for it. A lookup of that line from another port follows
   // its fill at a swept offset. The last offset that sends no second miss puts the lookup one slot
@@ -1639,6 +1730,7 @@ module gmc_tb;
     case_gap();
     case_late_waiter();
     case_retire();
+    case_gap_entries();
 
     // capacity misses and waiters under load
     stream_pattern = PATTERN_SET;
@@ -1857,7 +1949,9 @@ module gmc_tb;
   // port samples reg_req on a reg_clk edge and the core performs the write on the third clk edge
   // after it, so ready must be high for the fourth edge and low on every port from the fifth until
   // the invalidation is done. A request for the line offered at a swept edge after the write is
-  // either taken by the fourth edge and hits, or taken after the clear and misses.
+  // either taken by the fourth edge and hits, or taken after the clear and misses. Every bank
+  // takes the request at every offset, so that in each slice a lookup taken just before the fall
+  // is still inside the slice while the invalidation waits for its run of quiet cycles.
   bit ready_log_on = 1'b0;
   longint ready_log_edge [$];
   logic [CLIENTS-1:0] ready_log_value [$];
@@ -1874,8 +1968,11 @@ module gmc_tb;
     longint rise_edge;
     longint take_edge;
     bit near;
-    for (int offset = 0; offset < 8; offset++) begin
-      line = line_address(offset, 9, 400 + offset);
+    int bank;
+    for (int trial = 0; trial < 8 * BANKS; trial++) begin
+      int offset = trial % 8;
+      bank = (offset + trial / 8) % BANKS;
+      line = line_address(bank, 9, 400 + trial);
       issue(1, 0, line);
       drain();
       wait_edges(100);
@@ -1911,33 +2008,33 @@ module gmc_tb;
         if (ready_log_edge[index] > request_edge && fall_edge < 0 && ready_log_value[index] !== '1) begin
           fall_edge = ready_log_edge[index];
           if (ready_log_value[index] !== '0)
-            fail($sformatf("invalidate from idle, offset %0d: ready %b at the fall", offset, ready_log_value[index]));
+            fail($sformatf("invalidate from idle, bank %0d, offset %0d: ready %b at the fall", bank, offset, ready_log_value[index]));
         end else if (fall_edge >= 0 && rise_edge < 0 && ready_log_value[index] !== '0) begin
           rise_edge = ready_log_edge[index];
         end
       end
       near = request_phase < 0.02 || request_phase > period_ns - 0.02;
       if (request_edge < 0 || fall_edge < 0)
-        fail($sformatf("invalidate from idle, offset %0d: ready never fell after the write", offset));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: ready never fell after the write", bank, offset));
       else if (fall_edge != request_edge + 5 && !(near && fall_edge >= request_edge + 4 && fall_edge <= request_edge + 6))
-        fail($sformatf("invalidate from idle, offset %0d: ready fell before edge %0d, %0d edges after reg_req was sampled, expected 5", offset, fall_edge, fall_edge - request_edge));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: ready fell before edge %0d, %0d edges after reg_req was sampled, expected 5", bank, offset, fall_edge, fall_edge - request_edge));
       if (rise_edge >= 0 && rise_edge - fall_edge < 8)
-        fail($sformatf("invalidate from idle, offset %0d: ready back after %0d cycles", offset, rise_edge - fall_edge));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: ready back after %0d cycles", bank, offset, rise_edge - fall_edge));
 
       // the request for the line
       take_edge = accept_log.size() == 1 ? accept_log[0] : -1;
       if (take_edge < 0)
-        fail($sformatf("invalidate from idle, offset %0d: %0d requests accepted, expected 1", offset, accept_log.size()));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: %0d requests accepted, expected 1", bank, offset, accept_log.size()));
       else if (take_edge <= request_edge + (near ? 5 : 4))
-        expect_line_misses(line, 1, $sformatf("invalidate from idle, offset %0d, taken by the edge after the write", offset));
+        expect_line_misses(line, 1, $sformatf("invalidate from idle, bank %0d, offset %0d, taken by the edge after the write", bank, offset));
       else if (take_edge < fall_edge) begin
-        fail($sformatf("invalidate from idle, offset %0d: request taken %0d edges after reg_req was sampled, later than the edge after the write", offset, take_edge - request_edge));
-        expect_line_misses(line, 2, $sformatf("invalidate from idle, offset %0d, taken late", offset));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: request taken %0d edges after reg_req was sampled, later than the edge after the write", bank, offset, take_edge - request_edge));
+        expect_line_misses(line, 2, $sformatf("invalidate from idle, bank %0d, offset %0d, taken late", bank, offset));
       end else if (rise_edge < 0 || take_edge < rise_edge)
-        fail($sformatf("invalidate from idle, offset %0d: request taken at edge %0d while ready was low", offset, take_edge));
+        fail($sformatf("invalidate from idle, bank %0d, offset %0d: request taken at edge %0d while ready was low", bank, offset, take_edge));
       else
-        expect_line_misses(line, 2, $sformatf("invalidate from idle, offset %0d, taken after the clear", offset));
-      $display("invalidate from idle, offset %0d: ready fell %0d edges after reg_req was sampled, low for %0d, request taken %0d edges after it", offset, fall_edge - request_edge, rise_edge - fall_edge, take_edge - request_edge);
+        expect_line_misses(line, 2, $sformatf("invalidate from idle, bank %0d, offset %0d, taken after the clear", bank, offset));
+      $display("invalidate from idle, bank %0d, offset %0d: ready fell %0d edges after reg_req was sampled, low for %0d, request taken %0d edges after it", bank, offset, fall_edge - request_edge, rise_edge - fall_edge, take_edge - request_edge);
     end
   endtask
 
@@ -2638,7 +2735,9 @@ module gmc_tb;
   endtask
 
   // WATCHDOG
-  longint watchdog_edges = 100000;
+  // A backstop for a run that never ends; the stall check below finds a lost beat much sooner. The
+  // misses run, the longest, takes about 101,000 cycles.
+  longint watchdog_edges = 200000;
 
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_edges));

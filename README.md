@@ -90,7 +90,11 @@ governs, and the aspect is listed as open.
   90, 94, 102 and 106, hub mutant 108 and top mutants 5, 9, 18, 24, 91, 92
   and 105 in make-signoff-3. The slice's and the hub's are shown from the RTL
   to be invisible at every port, by reasoning, not by a proof, and so are
-  the top's but 18 and 92, which have no case yet (`runs/bench-mutants.rst`).
+  the top's but 92. Mutant 92 is caught by a case added since (gap at every
+  record, in the misses run) on a hand copy of it; mutant 18 comes one cycle
+  short of showing, by reasoning and a scratch measure. No mutants run of
+  the top has been made with the new cases yet (`runs/bench-mutants.rst`,
+  Top mutants 18 and 92).
 - The top's hand-off Liberty has its setup tables raised by each input's
   timed shortfall, because the router's model writer leaves the full
   adder's carry-to-sum arcs out of its setup arcs (up to 14.3 ps at the
