@@ -11,8 +11,11 @@ Since release 1.1
   request at every offset in every bank. Top mutant 18 still passes every
   run. The bench's watchdog is 200,000 cycles, since the misses run now
   takes about 101,000.
-* No sign-off or mutants run has been made on these changes; release 1.1
-  stands as below.
+* The fresh-clone CI run on 4e1e30d, whose function check of the top runs
+  the bench, coverage and mutants checks, passed all 21 steps in 47 minutes
+  and caught 18 of the top's 20 control mutants (90%; 17 in make-signoff-3),
+  mutant 92 among them. No whole sign-off run has been made on these
+  changes; release 1.1 stands as below.
 
 Release 1.1
 -----------

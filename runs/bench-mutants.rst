@@ -775,7 +775,29 @@ The failing run stops first at this line::
 
   ERROR edge 35596 (29687000): gap at record 9, bank 2: line 00019f1ca sent 1 miss request, so no lookup after the replay missed again
 
-Not checked: no whole mutants run of ``gmc_top`` has been made with these
-cases yet, so the count in make-signoff-3 (86.7%, 85% in control) stands
-until one is. The hand copies stand for the report's mutants only as far
-as their texts name the change.
+The whole mutants run of ``gmc_top`` in the fresh-clone CI run on commit
+4e1e30d (``ci-fresh.rst``) drew the same mutants, judged with these cases.
+Mutant 92 is caught, and the survivors are the other six of make-signoff-3:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2825 s
+   all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   note: survivor 18 (all): rtl/gmc_top.sv:612: u_clock_gating.slice_busy_seen[1] stuck at 0 in '|slice_busy_seen', in the logic of control_busy
+
+.. csv-table:: Mutants of ``gmc_top`` caught
+   :header: run, commit, all, in control, survivors
+
+   make-signoff-3, 014cb93, 26 of 30 (86.7%), 17 of 20 (85.0%), "5, 9, 18, 24, 91, 92, 105"
+   fresh-clone CI, daad4ec, 26 of 30 (86.7%), 17 of 20 (85.0%), "5, 9, 18, 24, 91, 92, 105"
+   fresh-clone CI, 4e1e30d, 26 of 30 (86.7%), 18 of 20 (90.0%), "5, 9, 18, 24, 91, 105"
+
+The report names mutant 92 as ``'close_entry == ENTRY_BITS'(entry)' stuck
+at 0`` in the logic of ``u_slice1.g_bank[0].u_bank.u_miss.open``, which is
+bank 2. The case covers all 16 records of every bank, so it does not rest on
+the record that the hand copy assumed.
+
+Not checked: the hand copies stand for the report's mutants only as far as
+their texts name the change. Mutant 18's reasoning is not a proof, and the
+monitor ran on seed 1 only.

@@ -55,3 +55,65 @@ in 2,537 s (42 min). Both are inside the three-hour bound and the
 90-minute aim. Its step log is kept by the service, not here. The
 fresh-clone run on this machine was not repeated, because its two mutant
 jobs (about 13 GB each) cannot share the machine with a whole sign-off run.
+
+Runs on daad4ec and 4e1e30d
+---------------------------
+
+After the machine was replaced, with an empty build cache, ``.ci/run`` was
+run twice more end to end, each in a fresh clone with an empty ``HOME``,
+``CI=true`` and a new build folder. Both passed every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - steps
+     - function check of the top
+     - beside it
+   * - daad4ec
+     - 3,135 s (52 min)
+     - 21 of 21 passed
+     - 3,133 s (bench 1,076 s, coverage 1,118 s, mutants 3,132 s)
+     - two bench builds and bench runs
+   * - 4e1e30d
+     - 2,828 s (47 min)
+     - 21 of 21 passed
+     - 2,826 s (bench 1,295 s, coverage 1,294 s, mutants 2,825 s)
+     - nothing
+
+The step lines of the run on 4e1e30d:
+
+.. code-block:: text
+
+   PASS function-gmc_dist (5 s)
+   PASS function-gmc_slice (6 s)
+   PASS stage-records (2 s)
+   PASS stage-check-fails-on-bad-case (1 s)
+   PASS synthesis (15 s)
+   PASS flow-revision-A (175 s)
+   PASS partition-views (15 s)
+   PASS flow-revision-B (212 s)
+   PASS route-revision-A (1 s)
+   PASS route-revision-B (1 s)
+   PASS route-check-fails-on-bad-case (1 s)
+   PASS floorplan-A (18 s)
+   PASS floorplan-B (17 s)
+   PASS floorplan-check-fails-on-moved-pins (9 s)
+   PASS scan-shift (22 s)
+   PASS vt-share (1 s)
+   PASS function-gmc_top (2826 s)
+   PASS equivalence (45 s)
+   PASS early-gmc_slice (126 s)
+   PASS early-gmc_dist (217 s)
+   PASS early-gmc_top (58 s)
+   0 failing step(s): none
+   21 passed, 0 failed
+
+The function check of the top is again the whole run's time; the other
+steps end within 16 minutes beside it. Its mutants part took 5 minutes
+less on 4e1e30d than on daad4ec although the misses run is longer, because
+nothing else shared the machine. Its lock step reads N/A in a clone that
+has no locked limits beside it, as in every CI run. The mutants figures of
+both runs are in ``bench-mutants.rst``, Top mutants 18 and 92.
+

@@ -539,6 +539,30 @@ in the last column.
      - 0
      - -
      - ``ci-fresh.rst``
+   * - ci-fresh-2
+     - daad4ec
+     - all
+     - A, B
+     - CI (21 of 21 steps passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci-fresh.rst``
+   * - ci-fresh-3
+     - 4e1e30d
+     - all
+     - A, B
+     - CI (21 of 21 steps passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci-fresh.rst``
    * - signoff-slice-final
      - 2d4b0bd
      - gmc_slice
