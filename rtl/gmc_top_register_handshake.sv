@@ -28,7 +28,9 @@ module gmc_top_register_handshake (
   // HANDSHAKE
   // An access neither starts nor completes while the core is in reset. One that has started keeps
   // its read data, because a core reset clears nothing here and ends any invalidation it waits for.
-  assign access = request_sync & ~pending & ~acknowledge & core_active;
+  // The handshake's own reset also holds the access off, since it clears pending and acknowledge
+  // while the request from before the reset is still high for a few cycles.
+  assign access = request_sync & ~pending & ~acknowledge & core_active & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
