@@ -218,15 +218,19 @@ holds every gate open.
    * - S9
      - "Ready and ``fill_ready`` rise within 8 cycles after ``rst_n``
        rises." A ``COMMAND`` write raised during a core reset is performed
-       on the fourth edge after it. Its invalidation holds ready low for its
-       eight quiet cycles, so ready is back some 14 cycles after the reset.
+       on the fourth edge after it at the earliest. Its invalidation holds
+       ready low for its eight quiet cycles, so ready is back 14 cycles after
+       the reset at the earliest.
      - medium
-     - The interface makes this the one exception and bounds it at 16
-       cycles. Acknowledging such a write at once would need the port
-       valids in the invalidation's decode, and requests taken on the
-       write's edge and the next would keep lines that the command must
-       clear.
-     - bench run invalidate_reset (a write held over a reset)
+     - The interface makes this the one exception. If no request is
+       accepted meanwhile, ready is back within 16 cycles after ``rst_n``
+       rises or within one ``reg_clk`` period and 16 cycles after
+       ``reg_req`` rose, whichever is later. Acknowledging such a write at
+       once would need the port valids in the invalidation's decode, and
+       requests taken on the write's edge and the next would keep lines that
+       the command must clear.
+     - bench run invalidate_reset (a write raised during a reset and held
+       over it, not within a ``reg_clk`` period of its end)
    * - S10
      - "The dist gate stays open for ... the dist's own busy flag." The
        quota computation (124 cycles for an epoch with no hits) is not in

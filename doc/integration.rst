@@ -615,8 +615,8 @@ the reset. :doc:`interface`, Resets, gives the cycle counts.
      - unchanged
 
 No port accepts a transfer while the logic behind it is in reset. Ready and
-``fill_ready`` rise within 8 cycles after ``rst_n`` rises, or 16 when a
-``COMMAND`` write was held over the reset.
+``fill_ready`` rise within 8 cycles after ``rst_n`` rises, except for ready
+after a ``COMMAND`` write held over the reset (:doc:`interface`, Resets).
 
 Port timing
 -----------

@@ -255,7 +255,8 @@ miss request.
 * ``miss_valid`` is low for at least one cycle after each request is taken,
   so the port sends at most one request every two cycles.
 * Requests from one bank (one value of ``miss_tag`` bits 6:4) are valid on
-  the port at least five cycles apart.
+  the port at least five cycles apart, counted from the first cycle in which
+  each is valid.
 
 The bank field of ``miss_tag`` has three bits. With one bank a slice only four
 banks exist, and bit 6 is zero. An entry is in use from its miss request until
@@ -437,10 +438,10 @@ falls one cycle after the ``clk`` edge at which the block performs the write,
 so a request can still be accepted on the edge after it. Requests already
 accepted, that one included, are served as usual with their misses, whose
 fills the L1 must still return. When nothing is queued, in flight or
-outstanding, every line is made invalid at once, the register access is
-acknowledged and ready rises. Requests accepted after that miss. Fills are
-taken throughout. Software issues the command after it has rewritten memory
-that the cache may hold.
+outstanding, every line is made invalid at once and ready rises, and
+``reg_ack`` follows through the register port's synchronizer. Requests
+accepted after that miss. Fills are taken throughout. Software issues the
+command after it has rewritten memory that the cache may hold.
 
 Resets
 ------
@@ -448,12 +449,12 @@ Resets
 The register file is in the core domain. Each reset must be held low for at
 least 4 cycles of its own clock, with ``clk`` running for both. Counting
 rising edges after the pin falls, ready on every client port and
-``fill_ready`` are low from the fourth ``clk`` edge at the latest, and the
-rest of the core reset holds from the fifth. Beats can appear on ``P_rsp_*``
-until then. Ready and ``fill_ready`` rise within 8 cycles after ``rst_n``
-rises, except for ready after a ``COMMAND`` write held over the reset (see
-below). ``reg_ack`` is low from the fourth ``reg_clk`` edge after
-``reg_rst_n`` falls.
+``fill_ready`` are low at the fourth ``clk`` edge at the latest, so that edge
+takes no request or fill beat, and ``P_rsp_valid`` and ``miss_valid`` are low
+at the fifth. Beats can appear on ``P_rsp_*`` until then. Ready and
+``fill_ready`` rise within 8 cycles after ``rst_n`` rises, except for ready
+after a ``COMMAND`` write held over the reset (see below). ``reg_ack`` is low
+from the fourth ``reg_clk`` edge after ``reg_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +490,23 @@ below). ``reg_ack`` is low from the fourth ``reg_clk`` edge after
      - unchanged
 
 * The L1 must be reset with ``rst_n`` and must drop the misses outstanding
-  at the reset (see Misses and fills).
+  at the reset (see Misses and fills). A miss request or fill beat that
+  passes after ``rst_n`` falls is dropped with the reset.
 * A register access that the core took before its reset completes with the
   data it read. One that it had not taken is performed after the reset, on
   reset values. A core reset during an invalidation ends it, since the reset
   clears every line, and the access is acknowledged once the reset ends.
 * A write to ``COMMAND`` that the core had not taken before the reset starts
   an invalidation after it, as in Invalidate-all. Ready can then be high for
-  a cycle or two before it falls, and it is back within 16 cycles after
-  ``rst_n`` rises.
+  up to one ``reg_clk`` period before it falls. If no request is accepted
+  meanwhile, it is back within 16 cycles after ``rst_n`` rises or within one
+  ``reg_clk`` period and 16 cycles after ``reg_req`` rose, whichever is
+  later.
 * After a register reset the requester must repeat any access in progress,
   which may or may not have taken effect. An invalidation that has started
-  runs to its end and holds ready low meanwhile, without an acknowledge.
+  runs to its end and holds ready low meanwhile, without an acknowledge. An
+  access started meanwhile is acknowledged once the invalidation has ended,
+  and a read returns the value from when the core took it.
 * A request on the first edge at which ready is high after a reset, and a
   register access started in the first ``reg_clk`` cycle after
   ``reg_rst_n`` rises, are served like any other.
@@ -546,7 +552,8 @@ Where requests meet
        and only steer later victim choices. A write to ``QUOTA`` while
        ``quota_fixed`` is 0 only stores the value, and clearing
        ``quota_fixed`` brings back the controller's quotas at once. A new
-       ``EPOCH`` value ends the epoch in progress within the new length. No
+       ``EPOCH`` value ends the epoch in progress when the number of cycles
+       counted in it next reaches a multiple of the new length. No
        request is lost or held by any of these writes.
    * - requests of one port to different banks
      - served in any order

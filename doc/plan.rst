@@ -42,7 +42,9 @@ These are the specification's targets.
    * - Hit latency
      - as stated in :doc:`interface`, Latency
    * - Sustained workload
-     - at least 4.5 accepted requests a cycle (2.8 with one bank a slice)
+     - at least 4.5 accepted requests a cycle (2.8 with one bank a slice),
+       with a request offered on every port every cycle from a working set
+       that fits the cache, so that every request hits after warm-up
    * - SLVT share
      - at most 25% of cells, LVT unrestricted
    * - Idle power
@@ -399,8 +401,10 @@ A core reset ends an invalidation, because it clears every valid bit and
 while the register file's copy of the core reset is asserted, so the
 acknowledge follows on the first edge after that copy is released. A
 ``COMMAND`` write that the core takes only after a reset starts an ordinary
-invalidation on the fourth edge after ``rst_n`` rises, and its eight quiet
-cycles put ready back some 14 cycles after the reset instead of 8.
+invalidation on the fourth edge after ``rst_n`` rises, or once its request
+has crossed into ``clk`` if that is later. Its eight quiet cycles put ready
+back some 10 cycles after the write is performed, which is 14 cycles after
+the reset at the earliest instead of 8.
 
 Memories
 --------
@@ -587,7 +591,7 @@ Synthesized sizes
 The first synthesis at full size (run synth-1) gave 209,556 cells in the
 block with two banks a slice, against 157,300 in a trial with one bank a
 slice. ``BANKS_PER_SLICE`` is 2, which comes nearer 265,000 and is the only
-setting that sustains 4.5 requests a cycle.
+setting that meets the sustained workload of Targets.
 
 The netlists of the second placement (run place-2), with every register
 kept and the top's transport registers, give these sizes. Cell area is at

@@ -57,7 +57,7 @@ typical timing views.
 | hold, routed | no negative slack | worst +11.5 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, in make-signoff-3 |
 | router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in make-signoff-3 |
 | frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-3 (014cb93) |
-| sustained workload | >= 4.5 requests a cycle | 4.950 | the same RTL | make-signoff-3 (`gmc_slice`) |
+| sustained workload | >= 4.5 requests a cycle, a request offered on every port every cycle from a working set that fits the cache | 4.950 | the same RTL | make-signoff-3 (`gmc_slice`) |
 | hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
 | hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
 | coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-3 (`gmc_slice`) |
