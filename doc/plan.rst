@@ -493,7 +493,11 @@ pins and each passes a two-flop synchronizer in its own domain.
   flops fall from the synchronizer's output, one edge before any input
   register is cleared.
 * The core side of the register handshake is reset by the register reset
-  synchronized into ``clk``.
+  synchronized into ``clk``, and takes no access while that reset is
+  asserted. The request from before the reset is still high for a few
+  cycles after the reset has cleared the handshake, and would otherwise be
+  performed again on every edge. The minimum reset width lets the request
+  fall before the reset is released.
 
 The two core synchronizers may resolve a cycle apart. A request taken in the
 first cycle of ready reaches ``gmc_dist`` three edges after the top's release,
