@@ -63,10 +63,12 @@ module gmc_tb;
   end
 
   // The register clock starts at an odd offset and its period is no multiple of the core period, so
-  // the two drift through every phase relation.
+  // the two drift through every phase relation. A run may change the half period between accesses.
+  real reg_half_ns = 5.0;
+
   initial begin
     #3.137;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #(reg_half_ns) reg_clk = ~reg_clk;
   end
 
   always @(posedge clk) begin
@@ -2154,6 +2156,137 @@ module gmc_tb;
   endtask
 
   // REGISTER RESET
+  // Register resets in each phase of a write that acts on the core. An acknowledged write has been
+  // performed once and one not yet acknowledged at most once, so a COMMAND write drops ready at most
+  // once and lines requested from the reset on still hit, and MISSES holds the misses taken since
+  // one clear. Cold misses run throughout, so that a second clear would lose some.
+  string write_phase_name [3] = '{"waiting for reg_ack", "reg_req and reg_ack high", "reg_req low and reg_ack high"};
+  longint misses_base = 0;                   // bench miss count at the last clear of MISSES
+  longint reg_edge_misses = 0;               // bench miss count at the last reg_clk edge
+
+  always @(posedge reg_clk)
+    reg_edge_misses = misses_total;
+
+  task automatic reset_in_write(input logic [7:0] address, input int phase, input real half_ns);
+    string name;
+    string where;
+    logic [ADDR_BITS-1:0] lines [3];
+    longint raise_misses;
+    longint ack_misses;
+    longint release_misses;
+    longint latest_clear;
+    longint count;
+    logic [31:0] value;
+    int falls;
+    int expected_falls;
+    int missed_again;
+    string fall_edges;
+    if (address == REG_COMMAND)
+      name = "COMMAND";
+    else
+      name = "MISSES";
+    where = $sformatf("register reset during a %s write, %s, reg_clk %0.1f MHz", name, write_phase_name[phase], 500.0 / half_ns);
+    reg_half_ns = half_ns;
+    start_streams(4);
+    wait_edges(100);
+    ready_log_edge.delete();
+    ready_log_value.delete();
+    ready_log_on = 1'b1;
+    fork
+      begin
+        logic [31:0] unused;
+        bit done;
+        register_access(1'b1, address, 32'd1, unused, done);
+      end
+    join_none
+
+    // reset in the chosen phase
+    wait_handshake_phase(0, 1'b1);
+    raise_misses = reg_edge_misses;
+    if (phase == 0) begin
+      // One reg_clk cycle after reg_req was sampled the core has performed the write, and
+      // reg_ack is still two cycles away.
+      wait_handshake_phase(0, 1'b1);
+    end else begin
+      wait_handshake_phase(1, 1'b1);
+      ack_misses = misses_total;
+      if (phase == 2)
+        wait_handshake_phase(2, 1'b0);
+    end
+    reg_rst_n = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      lines[index] = line_address(3 * index, 20, cold_tag);
+      cold_tag++;
+      issue(1 + index, 2, lines[index]);
+    end
+    repeat (5) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    release_misses = misses_total;
+    wait (!reg_port_busy);
+    reg_half_ns = 5.0;
+    stop_streams();
+    drain();
+
+    // the lines still hit
+    for (int index = 0; index < 3; index++)
+      issue(4 + index, 2, lines[index]);
+    drain();
+    ready_log_on = 1'b0;
+    missed_again = 0;
+    for (int index = 0; index < 3; index++)
+      if (misses_of(lines[index]) != 1)
+        missed_again++;
+    if (missed_again != 0)
+      fail($sformatf("%s: %0d of 3 lines requested from the reset on missed again", where, missed_again));
+
+    // one invalidation at most
+    // An invalidation drops ready on every port at once. A full queue drops one port, and under
+    // the cold misses the last open port can close that way, which is not counted.
+    falls = 0;
+    fall_edges = "";
+    foreach (ready_log_value[index])
+      if (index > 0 && ready_log_value[index] === '0 && $countones(ready_log_value[index - 1]) >= 2) begin
+        falls++;
+        fall_edges = $sformatf("%s %0d", fall_edges, ready_log_edge[index]);
+      end
+    expected_falls = address == REG_COMMAND ? 1 : 0;
+    if (falls > expected_falls || (falls < expected_falls && phase != 0))
+      fail($sformatf("%s: ready fell on every port %0d times (edges%s), expected %0d", where, falls, fall_edges, expected_falls));
+
+    // MISSES counts from one clear
+    // A write not yet acknowledged may take effect up to the reset's end, so in phase 0 a clear
+    // repeated within the reset reads like one late clear, and only a clear after it fails.
+    if (address == REG_MISSES) begin
+      reg_read(REG_MISSES, value);
+      count = misses_total;
+      latest_clear = phase == 0 ? release_misses : ack_misses;
+      if (!(value >= count - latest_clear && value <= count - raise_misses) && !(phase == 0 && value == count - misses_base))
+        fail($sformatf("%s: MISSES reads %0d, expected %0d to %0d for one clear%s", where, value, count - latest_clear,
+                       count - raise_misses, phase == 0 ? $sformatf(" or %0d for none", count - misses_base) : ""));
+      misses_base = count - value;
+    end
+    $display("%s: ready fell %0d times", where, falls);
+  endtask
+
+  task automatic reset_in_writes();
+    stream_pattern = PATTERN_COLD_MIX;
+    cold_percent = 100;
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    reg_write_value(REG_MISSES, 32'd0);
+    misses_base = misses_total;
+    for (int phase = 0; phase < 3; phase++) begin
+      reset_in_write(REG_COMMAND, phase, 5.0);
+      reset_in_write(REG_MISSES, phase, 5.0);
+    end
+
+    // slow register clock
+    for (int phase = 0; phase < 3; phase++) begin
+      reset_in_write(REG_COMMAND, phase, 200.0);
+      reset_in_write(REG_MISSES, phase, 200.0);
+    end
+  endtask
+
   task automatic test_reg_reset();
     longint accepted_before;
     int cycles;
@@ -2202,6 +2335,8 @@ module gmc_tb;
     if (reg_aborts < 2)
       fail($sformatf("reg_reset: only %0d accesses were cut by a reset", reg_aborts));
     $display("reg_reset: %0d ID reads, %0d cut by a reset", reader_reads, reg_aborts);
+
+    reset_in_writes();
   endtask
 
   // REGISTERS
