@@ -135,11 +135,6 @@ module = "gmc_top_register_file"
 text = ["if (miss_low_full)"]
 reason = "the high half of MISSES steps after 65,536 miss requests, at least 131,000 cycles at one request every two cycles"
 
-[[coverage.exclude]]
-module = "gmc_dist_quota"
-text = ["hit_count[i] <= count_sum[i][HIT_COUNT_BITS] ? '1"]
-reason = "a hit counter saturates after 65,535 hits of one class at one rank within one epoch, over 8,000 cycles of hits from every port at that rank, longer than any run"
-
 # POWER WINDOW
 # The workload run's window by default. The idle power check selects the idle run's window with -D.
 

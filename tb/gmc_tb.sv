@@ -1848,6 +1848,64 @@ module gmc_tb;
   endtask
 
   // QUOTAS
+  localparam int SATURATION_EPOCH = 14;
+  localparam int SATURATION_HITS = 65541;
+  localparam int SATURATION_SET = 20;          // class 2 set in banks 1 to 4
+  localparam logic [31:0] SATURATION_QUOTAS = 32'h0000_1421;
+
+  // Class 1 hits rank 1 more often in one epoch than a 16-bit counter holds. The saturated count
+  // wins class 1 the first spare way and class 2 takes the rest. A count that wrapped to 5 would
+  // lose every step to class 2, whose ten hits at each rank give it all four ways (0x1511).
+  task automatic case_hit_saturation();
+    int rank_tag [5] = '{1, 0, 4, 3, 2};       // tag that holds each rank once warmed
+    logic [31:0] quotas;
+    int epoch_cycles;
+    epoch_cycles = 1 << SATURATION_EPOCH;
+    pulse_core_reset(10);
+    reg_write_value(REG_CONTROL, 32'd0);
+    reg_write_value(REG_EPOCH, 32'(SATURATION_EPOCH));
+
+    // Every set gets tags 0 and 1, and the class 2 sets three older lines. The fills go in oldest
+    // first and each tag is drained before the next, because two fills of one set that return out
+    // of order would swap their ranks.
+    for (int rank = 4; rank >= 0; rank--) begin
+      for (int set = 0; set < SETS; set++)
+        for (int bank = 0; bank < BANKS; bank++)
+          if (rank <= 1 || (set == SATURATION_SET && bank >= 1 && bank <= 4))
+            issue(bank, 0, line_address(bank, set, rank_tag[rank]));
+      drain();
+    end
+
+    // Each bank has its own port, and a set sees its two lines in turn, 64 requests apart.
+    for (int hit = 0; hit < SATURATION_HITS; hit++)
+      issue(hit % BANKS, 1, line_address(hit % BANKS, (hit / BANKS) % SETS, (hit / (BANKS * SETS)) % 2));
+    drain();
+
+    // Cycling over the lines of ranks 0 to r, oldest first, hits rank r every time.
+    for (int rank = 1; rank <= 4; rank++)
+      for (int hit = 0; hit < 10; hit++)
+        issue(rank, 2, line_address(rank, SATURATION_SET, rank_tag[rank - hit % (rank + 1)]));
+    drain();
+    $display("hit saturation: hits done %0d cycles after the reset", edge_count - core_release_edge);
+    if (edge_count - core_release_edge > epoch_cycles - 40)
+      fail($sformatf("hit saturation: hits ran %0d cycles past the reset, beyond the epoch of %0d", edge_count - core_release_edge, epoch_cycles));
+
+    // The epoch ends later by any idle pause around the register writes, and its quotas take up
+    // to 128 cycles more.
+    clocks_kept = 1'b1;
+    fork
+      keep_clocks();
+    join_none
+    while (edge_count - core_release_edge < epoch_cycles + 600)
+      @(posedge clk);
+    reg_read(REG_QUOTA_NOW, quotas);
+    if (quotas !== SATURATION_QUOTAS)
+      fail($sformatf("hit saturation: QUOTA_NOW %h after %0d class 1 hits at rank 1, expected %h", quotas, SATURATION_HITS, SATURATION_QUOTAS));
+    clocks_kept = 1'b0;
+    wait (!keeper_running);
+    drain();
+  endtask
+
   task automatic test_quotas();
     release_core_reset();
     fill_delay_min = 4;
@@ -1874,6 +1932,9 @@ module gmc_tb;
 
     // Races for the same ways at every class and position, each from its own reset.
     run_case("tests/cases/quotas_races.hex");
+
+    // One epoch of hits past what a counter holds.
+    case_hit_saturation();
   endtask
 
   // IDLE
