@@ -559,7 +559,7 @@ floorplan, so every run gives the same names (``spare_N_MEMBER``, such as
 ``spare_7_nand_1``) in the same places. ``spares.rpt`` in the stage folder
 lists every group.
 
-.. list-table:: Spare groups and all cells in the final DEF of each level, from one flow run of both revisions
+.. list-table:: Spare groups and all standard cells in the final DEF of each level (make-signoff-4)
    :header-rows: 1
 
    * - level
@@ -568,18 +568,18 @@ lists every group.
      - revision B
    * - gmc_slice
      - 19
-     - 43 groups, 430 of 46,744 cells (0.92%)
-     - 41 groups, 410 of 46,939 cells (0.87%)
+     - 43 groups, 430 of 47,211 cells (0.91%)
+     - 41 groups, 410 of 45,844 cells (0.89%)
    * - gmc_dist
      - 15
-     - 60 groups, 600 of 68,366 cells (0.88%)
-     - 60 groups, 600 of 66,247 cells (0.91%)
+     - 60 groups, 600 of 66,293 cells (0.91%)
+     - 60 groups, 600 of 64,832 cells (0.93%)
    * - gmc_top
      - 40
-     - 14 groups, 140 of 13,619 cells (1.03%)
-     - 14 groups, 140 of 13,632 cells (1.03%)
+     - 14 groups, 140 of 13,722 cells (1.02%)
+     - 14 groups, 140 of 13,838 cells (1.01%)
 
-Taps, fill and decap are not counted. The slice's grid loses 20 of its 63
+Taps, fill, decap, SRAMs and the top's partition instances are not counted. The slice's grid loses 20 of its 63
 anchors (22 in revision B) to the SRAMs.
 
 The gates, the tie cells and the two tie nets are marked dont_touch, so

@@ -4,18 +4,38 @@ Release notes
 Since release 1.1
 -----------------
 
-* The bench's misses run has a new case, gap at every record: a burst of
-  lookups behind a no-allocate replay with the primary in each record of
-  every bank's miss table. It catches a hand copy of top mutant 92, which
-  make-signoff-3 left alive. The invalidate from idle sweep now offers its
-  request at every offset in every bank. Top mutant 18 still passes every
-  run. The bench's watchdog is 200,000 cycles, since the misses run now
-  takes about 101,000.
-* The fresh-clone CI run on 4e1e30d, whose function check of the top runs
-  the bench, coverage and mutants checks, passed all 21 steps in 47 minutes
-  and caught 18 of the top's 20 control mutants (90%; 17 in make-signoff-3),
-  mutant 92 among them. No whole sign-off run has been made on these
-  changes; release 1.1 stands as below.
+No release has been made since release 1.1, which stands as below.
+
+* RTL: the core side of the register handshake takes no access while the
+  register reset is asserted (commit 551a24d). Before, a register reset
+  performed the last register access again on every ``clk`` edge for some
+  cycles, an acknowledged one included, so a ``COMMAND`` write could run a
+  second invalidate-all and a ``MISSES`` write clear the counter again (run
+  record Register resets during a register write). The partitions' RTL is
+  unchanged.
+* Bench: the reg_reset run resets the register domain in each phase of a
+  ``COMMAND`` and a ``MISSES`` write, at 100 MHz and 2.5 MHz; 8 of its 12
+  rounds fail on the RTL before the fix. The quotas run saturates the quota
+  controller's hit counters and checks the quotas that saturation gives
+  (run record Saturation of the quota controller's hit counters), and both
+  top configurations no longer exclude that branch from coverage. The
+  misses run has the case gap at every record, and the invalidate from idle
+  sweep offers its request at every offset in every bank.
+* Interface and plan: eight rules are stated where a reader had to guess,
+  among them the ready bound after a ``COMMAND`` write held over a core
+  reset, which now counts from the request when that is later.
+* make-signoff-4, one ``make signoff`` on commit ef07c6d in a new clone
+  with a new build folder, rebuilt both revisions from the changed RTL. It
+  gave SIGNOFF PASS for both partitions of both revisions and for revision
+  B's top, and **SIGNOFF FAIL for revision A's top**: hold at the fast
+  corner misses by 13.0 ps at 84 fill port inputs (``fill_data[104]`` into
+  the fill receiver), and the clock arrival at 58 of the 709 port registers
+  lies up to 50.5 ps from the mean, against 41.65 ps allowed. The fill
+  receiver's registers sit on a slow branch of the rebuilt clock tree. The
+  router's own timing of that layout had +12.1 ps of hold, so its repair
+  did not act on them. Revision A's top of the new RTL is therefore not
+  signed off, and no release is made of it (run record Release run
+  make-signoff-4).
 
 Release 1.1
 -----------

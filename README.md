@@ -22,25 +22,30 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**The design is signed off: one `make signoff` from a clean checkout gives
-`SIGNOFF PASS` for all six configurations** (`gmc_slice`, `gmc_dist` and
-`gmc_top` in revisions A and B), and the project's own checks and `make
-handoff-check` pass in the same run. That run is make-signoff-3 on commit
-014cb93, the release commit of release 1.1 (tag `v1.1`, release notes in
-`doc/release.rst`, run record `runs/make-signoff-3.rst`): a fresh clone with
-a new build folder, 31 of 31 steps passed in 3 h 42 min. Its layouts are the
-partitions of commit 2d4b0bd and the tops of commit b43609d, whose partition
-abstracts write each M6 supply strap as one pin shape for each of the
-partition's M5 straps and whose top grid has M5 straps every 5.4 um
-(`runs/top-ir-pins.rst`). `signoff/pending` holds one open item, the aspect
-of revision B's outline, which the specification's Revision B section makes
-unavoidable.
+**The current commit is not signed off: revision A's top fails sign-off.**
+One `make signoff` on commit ef07c6d in a new clone with a new build folder
+(make-signoff-4, run record `runs/make-signoff-4.rst`) rebuilt both
+revisions from the RTL of commit 551a24d. It gave `SIGNOFF PASS` for
+`gmc_slice` and `gmc_dist` in both revisions and for `gmc_top_b`, and
+`SIGNOFF FAIL` for `gmc_top`: fast-corner hold misses by 13.0 ps at 84 fill
+port inputs, and 58 of the 709 port registers are clocked up to 50.5 ps from
+the mean, against 41.65 ps. Every own check and `make handoff-check` passed
+in that run (30 of 31 steps, 4 h 21 min). The last signed-off state is
+release 1.1, commit 014cb93 (tag `v1.1`, make-signoff-3), on the RTL before
+the register handshake fix. `signoff/pending` holds one open item, the
+aspect of revision B's outline, which the specification's Revision B
+section makes unavoidable.
 
-The RTL was frozen at commit 1cc17f9. One change followed, with the failing
-sign-off report as its reason: the hub's order matrix keeps its pair flops
-in generate scopes (81394e9, `runs/hub-rtl-compare.rst`). Both revisions
-were rebuilt from it. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL was frozen at commit 1cc17f9. Two changes followed, each with its
+reason named in its commit: the hub's order matrix keeps its pair flops in
+generate scopes (81394e9, a failing sign-off report,
+`runs/hub-rtl-compare.rst`), and the core side of the register handshake
+takes no access while the register reset is asserted (551a24d, a failing
+bench case, `runs/register-reset-writes.rst`). Both revisions were rebuilt
+from the changed RTL each time, not changed by an ECO, so no ECO script or
+patch stands outside the flow, whose own ECO stage runs in every build. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Targets and results
 
@@ -52,29 +57,29 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +36.0, +2.3 (all PASS) | slice +17.7, +6.2; hub +30.8, +10.5; top +47.8, +4.0 (all PASS) | make-signoff-3 (014cb93) |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +26.3 | slice +1.7, hub +8.7, top +37.1 | `make route-check`, in make-signoff-3 |
-| hold, routed | no negative slack | worst +11.5 ps (top, FF) | worst +10.4 ps (slice, FF) | `make route-check`, in make-signoff-3 |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in make-signoff-3 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-3 (014cb93) |
-| sustained workload | >= 4.5 requests a cycle, a request offered on every port every cycle from a working set that fits the cache | 4.950 | the same RTL | make-signoff-3 (`gmc_slice`) |
-| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
-| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-3 (`gmc_slice`) |
-| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% | the same RTL | make-signoff-3 (`gmc_slice`) |
-| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 85.0% | the same RTL | make-signoff-3 |
-| SLVT share | <= 25% of cells | 6.77% of 269,239 cells | 6.54% of 261,521 | `make vt-share`, in make-signoff-3 |
-| idle power | <= 15% of full load | 8.6% (14.22 of 164.65 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.7% (14.23 of 163.30 mW; slice 2.5%, hub 0.7%) | `make idle-power` in make-signoff-3 |
-| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +12.8 ps hold | +30.1 ps, +7.9 ps | `make flat-timing` in make-signoff-3 |
-| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, in make-signoff-3 |
-| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | make-signoff-3 |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, in make-signoff-3 |
-| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, in make-signoff-3 |
-| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, in make-signoff-3 |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, in make-signoff-3 |
-| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, in make-signoff-3 |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-3 |
-| static IR drop, top | 2% (of 3% a rail) | 0.914% VDD, 0.991% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.123% VDD, 1.276% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | make-signoff-3; `make top-ir` in the same run |
-| spare cells | about 1% of cells | slice 0.92%, hub 0.88%, top 1.03% | 0.87%, 0.91%, 1.03% | doc/floorplan.rst, Spare cells |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +18.9, -13.0 (top FAIL) | slice +17.7, +6.2; hub +30.8, +10.5; top +15.4, +8.0 (all PASS) | make-signoff-4 (ef07c6d) |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +31.1 | slice +1.7, hub +8.7, top +29.2 | `make route-check`, in make-signoff-4 |
+| hold, routed | no negative slack | worst +12.1 ps (top, FF) | worst +10.1 ps (top, FF) | `make route-check`, in make-signoff-4 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in make-signoff-4 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-4 (ef07c6d) |
+| sustained workload | >= 4.5 requests a cycle, a request offered on every port every cycle from a working set that fits the cache | 4.950 | the same RTL | make-signoff-4 (`gmc_top`) |
+| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-4 (`gmc_top`) |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-4 (`gmc_top`) |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% (1,116 of 1,116 lines, 421 of 421 branches, no saturation exclusion) | the same RTL | make-signoff-4 (`gmc_top`) |
+| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 90.0% | the same RTL | make-signoff-4 |
+| SLVT share | <= 25% of cells | 6.76% of 268,859 cells | 6.54% of 262,046 | `make vt-share`, in make-signoff-4 |
+| idle power | <= 15% of full load | 8.7% (14.26 of 164.71 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 8.9% (14.63 of 163.77 mW; hub 0.7%) | `make idle-power` in make-signoff-4 |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +8.7 ps hold | +30.1 ps, +5.6 ps | `make flat-timing` in make-signoff-4 |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, in make-signoff-4 |
+| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | make-signoff-4 |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, in make-signoff-4 |
+| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, in make-signoff-4 |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, in make-signoff-4 |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, in make-signoff-4 |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, in make-signoff-4 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-4 |
+| static IR drop, top | 2% (of 3% a rail) | 1.148% VDD, 1.099% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.156% VDD, 1.274% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | make-signoff-4; `make top-ir` in the same run |
+| spare cells | about 1% of cells | slice 0.91%, hub 0.91%, top 1.02% | 0.89%, 0.93%, 1.01% | make-signoff-4, doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. The Revision B section
@@ -84,17 +89,8 @@ governs, and the aspect is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The tops' sign-off hold margins are thin at the fill port inputs:
-  +2.3 ps (A) and +4.0 ps (B), into the fill receiver (make-signoff-3).
-- The mutant check passes its thresholds with survivors: slice mutants 8,
-  90, 94, 102 and 106, hub mutant 108 and top mutants 5, 9, 18, 24, 91, 92
-  and 105 in make-signoff-3. The slice's and the hub's are shown from the RTL
-  to be invisible at every port, by reasoning, not by a proof, and so are
-  the top's but 92. Mutant 92 is caught by a case added since (gap at every
-  record, in the misses run): the fresh-clone CI run on 4e1e30d caught 18
-  of the top's 20 control mutants (90%), against 17 in make-signoff-3.
-  Mutant 18 comes one cycle short of showing, by reasoning and a scratch
-  measure (`runs/bench-mutants.rst`, Top mutants 18 and 92).
+- Revision A's top fails sign-off hold at the fast corner by 13.0 ps at 84 fill port inputs, and its port clock skew (50.5 ps against 41.65) at the fill receiver's registers, which sit on a slow branch of the tree rebuilt from the new RTL (make-signoff-4). Revision B's top holds by +8.0 ps. An ECO of that branch on the routed database, followed by a new sign-off of the top, was not made.
+- The mutant check passes its thresholds with survivors: slice mutants 8, 90, 94, 102 and 106, hub mutant 108 and top mutants 5, 9, 18, 24, 91 and 105 in make-signoff-4. They are shown from the RTL to be invisible at every port, by reasoning, not by a proof; mutant 18 comes one cycle short of showing (`runs/bench-mutants.rst`).
 - The top's hand-off Liberty has its setup tables raised by each input's
   timed shortfall, because the router's model writer leaves the full
   adder's carry-to-sum arcs out of its setup arcs (up to 14.3 ps at the
@@ -102,14 +98,27 @@ governs, and the aspect is listed as open.
   and sign-off read, are not raised: `make partition-shortfall` finds the
   slice's view exact at that arc and the hub's up to 25.5 ps (A) and
   18.1 ps (B) optimistic at `credit_return[10]` and `[11]`, where flat
-  timing gives every path across the hub's boundary at least +97.7 ps (A)
-  and +74.6 ps (B) in make-signoff-3 (`runs/handoff-views.rst`).
-- `make signoff` takes 3 h 42 min here with one whole run at a time
-  (make-signoff-3), and its memory in use peaked at 41.8 GB of 47. It keeps an unchanged passing run, so that it can span
-  working sittings while the build folder survives.
+  timing gives every path across the hub's boundary at least +90.2 ps (A)
+  and +58.0 ps (B) in make-signoff-4 (`runs/handoff-views.rst`).
+- `make signoff` takes 4 h 21 min here with one whole run at a time
+  (make-signoff-4), and its memory in use peaked at 39.6 GB of 47. It keeps
+  an unchanged passing run, so that it can span working sittings while the
+  build folder survives.
 - CI runs on every landing (2,492 s on 45b4792); the fresh-clone run on this
   machine was last made on 4e1e30d (47 minutes, 21 of 21 steps passed,
-  `runs/ci-fresh.rst`).
+  `runs/ci-fresh.rst`), not on the bench of release 1.2, because its mutant
+  jobs cannot share the machine's memory with a whole sign-off run.
+- The bench has known gaps. Four of the reg_reset run's twelve register
+  reset rounds pass on the RTL before the handshake fix, and three of them
+  (a `MISSES` write before `reg_ack` at both clocks, a `COMMAND` write
+  before `reg_ack` at 100 MHz) cannot fail on it
+  (`runs/register-reset-writes.rst`). The hit saturation case tells a
+  wrapping counter from a saturating one only while the class 1 count stays
+  between 65,536 and 65,545 (`runs/hit-saturation.rst`). No run raises a
+  `COMMAND` write within one `reg_clk` period of the end of a core reset,
+  so the later arm of the interface's ready bound after such a write is not
+  exercised, and the workload run does not assert that every request after
+  warm-up hits.
 - Revision B's outline is 1.47:1, which the specification's two rules for it
   make unavoidable.
 - The SRAMs have only typical timing and power views, so every slack and
