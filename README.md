@@ -106,7 +106,7 @@ governs, and the aspect is listed as open.
   build folder survives.
 - CI runs on every landing (2,492 s on 45b4792); the fresh-clone run on this
   machine was last made on 4e1e30d (47 minutes, 21 of 21 steps passed,
-  `runs/ci-fresh.rst`), not on the bench of release 1.2, because its mutant
+  `runs/ci-fresh.rst`), not on the bench of ef07c6d, because its mutant
   jobs cannot share the machine's memory with a whole sign-off run.
 - The bench has known gaps. Four of the reg_reset run's twelve register
   reset rounds pass on the RTL before the handshake fix, and three of them
