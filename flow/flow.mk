@@ -177,7 +177,8 @@ top_route_inputs := $(route_inputs) flow/gmc_top/partition_views.tcl flow/gmc_to
 $(eval $(call flow_stage,gmc_top,6,cts,$(call level_dir,gmc_top)/5_place.odb $(top_route_inputs) $(top_views) flow/common/port_buffers.tcl))
 $(eval $(call flow_stage,gmc_top,7,groute,$(call level_dir,gmc_top)/6_cts.odb $(top_route_inputs)))
 $(eval $(call flow_stage,gmc_top,8,droute,$(call level_dir,gmc_top)/7_groute.odb $(route_inputs) $(call sdc_inputs,gmc_top)))
-$(eval $(call flow_stage,gmc_top,9,eco,$(call level_dir,gmc_top)/8_droute.odb $(top_route_inputs) flow/common/eco.tcl flow/common/port_buffers.tcl))
+$(eval $(call flow_stage,gmc_top,9,eco,$(call level_dir,gmc_top)/8_droute.odb $(top_route_inputs) flow/common/eco.tcl flow/common/port_buffers.tcl \
+  flow/gmc_top/port_clocks.tcl))
 
 $(call level_dir,gmc_top)/final.def: $(call level_dir,gmc_top)/9_eco.odb flow/gmc_top/finish.tcl flow/gmc_top/settings.tcl \
     $(top_route_inputs)

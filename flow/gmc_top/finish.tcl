@@ -17,5 +17,10 @@ write_verilog $::env(FLOW_DIR)/final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
+# The port budgets' reference register is chosen from the wires loaded when
+# the constraints are read, so they are read again on the extracted wires,
+# and the SPEF once more for the loads.
+read_sdc $flow_sdc
+read_spef $::env(FLOW_DIR)/final.spef
 report_stage 9_final
 report_gating 9_final
