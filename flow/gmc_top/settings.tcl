@@ -76,6 +76,6 @@ set route_iterations 64
 
 # ECO
 set eco_setup_margin 25        ;# ps, sign-off read an input port's path 18 ps worse than the final report
-set eco_hold_margin 20         ;# ps, sign-off, which times each corner alone, read a fill_data input 8.9 ps closer to a hold miss than the final report
+set eco_hold_margin 20         ;# ps, sign-off, which times each corner alone, read the worst hold 6.5 ps (A, 10 ps margin) and 9.2 ps (B) tighter than the final report
 set port_clock_late_limit 35  ;# ps after the port registers' mean clock arrival, inside sign-off's 41.65 (5% of the period)
 set eco_slew_margin 15         ;# percent, sign-off (5% derates, its own extraction) read a hub input pin 0.5 ps over its 303.5 ps slew limit
