@@ -13,17 +13,14 @@ and each one was seen to fail on a deliberate bad input, which is kept in
 
 The summary table at the end gives each check's result on the final
 layouts: the partitions of commit 2d4b0bd (route-6) and the tops of commit
-b43609d, whose grid has M5 straps every 5.4 um and whose partitions'
-abstracts give a pin shape for each M5 strap (``runs/top-ir-pins.rst``).
-Each check ran after the whole runs that it reads (signoff-grid-1), and
-again in the release run of release 1.1, one ``make signoff`` on commit
-014cb93 in a clean checkout with a new build folder (make-signoff-3), with
-the same results. Unless a
-result names another run, the detailed results in the sections below come
-from one ``make signoff`` on commit 7059762 in a clean checkout with a new
-build folder (make-signoff-1 in the runs table), on the earlier tops of
-commit 221fe66, and the release run make-signoff-2 on commit b2f63a2 gave
-every one of them again.
+1ba17b9, whose ECO stage balances late port registers' clocks
+(:doc:`floorplan`, ECO stage). Each check ran on them in top-eco-1
+(``runs/tops-eco.rst``), after the tops' whole runs where it reads them.
+Unless a result names another run, the detailed results in the sections
+below come from one ``make signoff`` on commit 7059762 in a clean checkout
+with a new build folder (make-signoff-1 in the runs table), on the earlier
+tops of commit 221fe66, and the release runs make-signoff-2 and
+make-signoff-3 gave every one of them again.
 
 Every target runs on revision A by default and on revision B with
 ``REVISION=B``, and ``make checks REVISION=B`` passes the revision on to each
@@ -594,42 +591,42 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - make-signoff-3
-     - pass, 6.77% of 269,239 cells
-     - pass, 6.54% of 261,521 cells
+     - top-eco-1
+     - pass, 6.73% of 269,824 cells
+     - pass, 6.52% of 262,885 cells
    * - idle power
      - ``make idle-power``
-     - make-signoff-3
-     - pass, 8.6% (top 61.7%, slice 2.6%, hub 0.7%)
-     - pass, 8.7% (top 65.0%, slice 2.5%, hub 0.7%)
+     - top-eco-1
+     - pass, 8.8% (top 62.4%, slice 2.6%, hub 0.7%)
+     - pass, 9.0% (top 65.7%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - make-signoff-3
+     - top-eco-1
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - make-signoff-3
+     - top-eco-1
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - make-signoff-3
-     - pass, registers +34.7 ps setup, +12.8 ps hold
-     - pass, registers +30.1 ps setup, +7.9 ps hold
+     - top-eco-1
+     - pass, registers +34.7 ps setup, +13.0 ps hold
+     - pass, registers +30.1 ps setup, +8.8 ps hold
    * - top IR drop
      - ``make top-ir``
-     - make-signoff-3
+     - top-eco-1
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - make-signoff-3
+     - top-eco-1
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - make-signoff-3
+     - top-eco-1
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

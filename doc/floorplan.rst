@@ -912,6 +912,41 @@ Setup is repaired with 30 ps of margin and hold with 10 ps. With 10 ps of
 setup margin, 16 outputs fed from the hub's return registers met timing at
 global routing and missed it by up to 10.8 ps once extracted.
 
+ECO stage
+~~~~~~~~~
+
+``make gmc_top-gds`` runs an ECO stage (``9_eco``) on the routed database
+before the final stage. Each of its steps notes every cell and its place,
+makes its changes, legalises, strips the wires of every net on a new,
+resized or moved cell, and routes those nets again around the others.
+
+1. Port buffers, slew and capacitance: the ports that timing repair left
+   bare get their buffer again, and electrical repair runs with a 15%
+   margin on the extraction of this session.
+2. Port register clocks: sign-off holds every register on a port path
+   within 5% of the period (41.65 ps) of the port registers' mean clock
+   arrival, at each corner. The tree builder balances the top's registers
+   against the partitions' clock pins and can leave a branch of port
+   registers late behind weak buffers. Each clock buffer above a port
+   register that arrives more than 35 ps after the mean, at either corner,
+   is upsized to ``BUFx12`` when every port register below it arrives after
+   the mean at both corners, so that no early register moves earlier. The
+   step is skipped when no register is that late.
+3. Setup and hold: repair with 25 ps of setup margin and 20 ps of hold
+   margin.
+
+Steps 2 and 3 time the layout on its extraction read back from SPEF. The
+constraints are read again on those wires, and the SPEF once more for the
+loads, because the port budgets count from the register whose clock arrival
+is nearest the mean, and that register is chosen from the wires loaded when
+the constraints are read. The final stage does the same before its report.
+The flow loads the slow and the fast corner in one session, where that
+register is the one nearest the mean at both; sign-off times each corner
+alone, and read the worst hold at the fast corner 6.5 ps (revision A,
+repaired with 10 ps of margin) and 9.2 ps (revision B) tighter than the
+final report did, which sets the hold margin of 20 ps (run record Tops after
+the port clock ECO).
+
 Routing
 ~~~~~~~
 

@@ -7,33 +7,31 @@ revision A's width over the full height, and is placed and routed again. Its
 final netlist differs from revision A's only in cell sizes and buffers. The
 frozen check of the sign-off command holds every level of revision B to
 revision A's final layout, and passes at each of them in revision B's whole
-runs (signoff-grid-1 and make-signoff-3).
+runs (make-signoff-4 for the partitions, top-eco-1 for the top).
 The ports and their behaviour are specified in :doc:`interface`. These notes
 give what the chip's top level needs to place, feed, clock, reset, time and
 test the block.
 
 The final layouts are the partitions of commit 2d4b0bd (route-6 in the runs
-table) and the tops of commit b43609d. The tops were rebuilt there with the
-top's M5 straps every 5.4 um and with partition abstracts that give a pin
-shape for each of the partition's M5 straps (``runs/top-ir-pins.rst``).
-The block is signed off: one ``make signoff`` on commit 014cb93, the
-release commit of release 1.1, in a clean checkout with a new build folder
-(make-signoff-3, ``runs/make-signoff-3.rst``), gave SIGNOFF PASS for all six
-configurations, and our own checks and ``make handoff-check`` passed in the
-same run. The figures below come from these runs:
+table), rebuilt unchanged in make-signoff-4, and the tops of commit 1ba17b9,
+whose ECO stage balances late port registers' clocks and repairs timing on
+the constraints read again after extraction (:doc:`floorplan`, ECO stage).
+Every level of both revisions passes sign-off on these layouts: the
+partitions in make-signoff-4, one ``make signoff`` on commit ef07c6d in a
+new clone with a new build folder (``runs/make-signoff-4.rst``), and the
+tops in top-eco-1, their whole sign-off runs on the layouts of 1ba17b9 in
+the same build folder (``runs/tops-eco.rst``). Every input that the
+partitions' reports record is unchanged at 1ba17b9. top-eco-1 was not one
+``make signoff``, and no release was made of it; release 1.1 (commit
+014cb93, make-signoff-3) is the last release, on the RTL before the
+register handshake fix. The figures below come from these runs:
 
-* make-signoff-3, the release run of release 1.1, on these layouts, and our
-  own checks run in it, each named by its make target.
-* signoff-grid-1, the whole runs on the same layouts before it, with the
-  same figures (``runs/signoff-grid.rst``).
-* make-signoff-2, the release run of release 1.0: one ``make signoff`` on
-  commit b2f63a2, on the same partitions and on the tops of commit 221fe66.
-  Its four partition runs passed, and its runs of both tops ended open on
-  the IR tool rows only.
-* make-signoff-1, the same on commit 7059762, and the earlier whole runs on
-  the partitions (signoff-slice-final-2, signoff-hub-final-3,
-  signoff-slice-b-final-2, signoff-hub-b-final-2), with the same partition
-  figures.
+* top-eco-1, on the tops, and our own checks run in it, each named by its
+  make target.
+* make-signoff-4, on the partitions. Its partition figures equal those of
+  make-signoff-3, the release run of release 1.1, and of signoff-grid-1.
+* make-signoff-2 and make-signoff-1, the earlier whole runs, where a
+  figure from them is named as such.
 
 Each table or sentence names the run or the make target behind its figures.
 Where a figure still comes from an earlier layout, its run and layout are
@@ -72,7 +70,7 @@ limits hold each level's die area to a goal, which the derivation in
      - 12,998.4 of 13,060
 
 The areas are the ``die_area_um2`` of each level's whole sign-off run:
-signoff-grid-1. Each top's area equals the outline of the LEF that ``make
+make-signoff-4 for the partitions and top-eco-1 for the tops. Each top's area equals the outline of the LEF that ``make
 handoff`` writes for its revision, which ``make handoff-check`` compares.
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
@@ -100,37 +98,37 @@ positive slack in these runs:
    * - ``gmc_slice``, flow
      - +10.7, +13.3
      - +1.7, +10.4
-     - ``make route-check``, b43609d
+     - ``make route-check`` in top-eco-1
    * - ``gmc_dist``, flow
      - +13.1, +14.8
      - +8.7, +11.5
-     - ``make route-check``, b43609d
+     - ``make route-check`` in top-eco-1
    * - ``gmc_top``, flow
-     - +26.3, +11.5
-     - +37.1, +11.0
-     - ``make route-check``, b43609d
+     - +9.0, +17.2
+     - +13.5, +20.2
+     - ``make route-check`` in top-eco-1
    * - ``gmc_slice``, sign-off
      - +16.2, +13.0
      - +17.7, +6.2
-     - signoff-grid-1
+     - make-signoff-4
    * - ``gmc_dist``, sign-off
      - +31.2, +12.6
      - +30.8, +10.5
-     - signoff-grid-1
+     - make-signoff-4
    * - ``gmc_top``, sign-off
-     - +36.0, +2.3
-     - +47.8, +4.0
-     - signoff-grid-1
+     - +3.8, +12.4
+     - +12.3, +11.0
+     - top-eco-1
    * - register paths, flat across the levels
-     - +34.7, +12.8
-     - +30.1, +7.9
-     - ``make flat-timing`` after signoff-grid-1
+     - +34.7, +13.0
+     - +30.1, +8.8
+     - ``make flat-timing`` in top-eco-1
 
-The partitions' slacks equal those of make-signoff-1 and of the earlier
-whole runs on the same layouts.
 The flat timing (:doc:`checks`, Flat timing) read the corner parasitics of
-the whole runs. The tops' worst paths in sign-off are port paths of the fill
-port (see Port timing).
+the whole runs. In sign-off, both of revision A's worst paths and revision
+B's worst setup path are port paths (see Port timing). Revision B's worst
+hold path runs from the register ``dist_quota[10]`` to the scan input of
+``u_fill_receiver.fill_wr_data[312]``, which functional mode also times.
 
 Pins
 ----
@@ -236,7 +234,8 @@ Full-load power is the ``power_mw`` of each level's whole sign-off run, with
 the SRAMs at their typical-only figures. The block's figure is that of the
 top's run, which adds each partition at the power of its own run. The
 standard-cell figures are those of ``make idle-power`` (:doc:`checks`, Idle
-power) after signoff-grid-1.
+power) in top-eco-1. The partitions' full-load figures equal those of their
+runs in make-signoff-4.
 
 .. list-table:: Power and current a rail, revision A
    :header-rows: 1
@@ -255,44 +254,45 @@ power) after signoff-grid-1.
      - 68.2
      - make-signoff-1 (``gmc_dist``)
    * - top's own cells, full load
-     - 18.30
-     - 26.1
+     - 18.62
+     - 26.6
      - ``make idle-power``
    * - block, full load
-     - 524.07
-     - 748.7
-     - signoff-grid-1 (``gmc_top``)
+     - 524.40
+     - 749.1
+     - top-eco-1 (``gmc_top``)
    * - block, standard cells at full load
-     - 164.65
-     - 235.2
+     - 164.97
+     - 235.7
      - ``make idle-power``
    * - block, standard cells at idle
-     - 14.22
-     - 20.3
+     - 14.54
+     - 20.8
      - ``make idle-power``
 
 At full load the feed points of revision A carry 5.9 mA each on ``VDD`` and
 7.2 mA on ``VSS`` on average. The idle figure leaves out the SRAMs, whose
-timing views give them no leakage, so the block's idle current is 20.3 mA
+timing views give them no leakage, so the block's idle current is 20.8 mA
 plus the SRAMs' leakage, which is not known. While the block idles, the
-top's own registers and the clock root keep running and draw 11.29 of the
-14.22 mW.
+top's own registers and the clock root keep running and draw 11.61 of the
+14.54 mW.
 
-Revision B draws 522.77 mW (746.8 mA) at full load (signoff-grid-1, ``gmc_top_b``),
+Revision B draws 523.37 mW (747.7 mA) at full load (top-eco-1, ``gmc_top_b``),
 with each slice at 114.14 mW and the hub at 48.64 mW. Its feed points then
 carry 6.9 mA on ``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions'
 standard cells idle at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of
-48.64 mW in the hub (0.7%), and the top's own at 11.44 of 17.59 mW (65.0%),
-from ``make idle-power REVISION=B`` after signoff-grid-1. The block idles at
-14.23 of 163.30 mW of standard cells, 8.7%, against the specification's 15%.
+48.64 mW in the hub (0.7%), and the top's own at 11.95 of 18.19 mW (65.7%),
+from ``make idle-power REVISION=B`` in top-eco-1. The block idles at
+14.74 of 163.91 mW of standard cells, 9.0%, against the specification's 15%.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
 and each level is fed where its current enters it: the top at the M9 points
 above, and a partition at the M6 to M7 vias that the top places over it. The
-figures are those of the sign-off IR check in the whole runs signoff-grid-1.
+figures are those of the sign-off IR check in the whole runs: the tops'
+in top-eco-1, the partitions' in make-signoff-4.
 
-.. list-table:: Static IR drop at 0.7 V (signoff-grid-1)
+.. list-table:: Static IR drop at 0.7 V (top-eco-1 and make-signoff-4)
    :header-rows: 1
    :widths: 14 12 18 18 38
 
@@ -303,10 +303,10 @@ figures are those of the sign-off IR check in the whole runs signoff-grid-1.
      - worst place
    * - top, A
      - 2% (14 mV)
-     - 6.40 mV (0.914%)
-     - 6.94 mV (0.991%)
-     - top cells between the north slices (``rebuffer4977``,
-       ``rebuffer4917``)
+     - 8.04 mV (1.149%)
+     - 7.62 mV (1.088%)
+     - top cells between the south slices (``clkbuf_3_0_0_clk``) and
+       between the north slices (``rebuffer4980``)
    * - slice, A
      - 1% (7 mV)
      - 4.57 mV (0.653%)
@@ -319,10 +319,10 @@ figures are those of the sign-off IR check in the whole runs signoff-grid-1.
      - port and repair buffers at the west edge
    * - top, B
      - 2% (14 mV)
-     - 7.86 mV (1.123%)
-     - 8.93 mV (1.276%)
-     - top cells between the north slices (``rebuffer5242``,
-       ``rebuffer5201``)
+     - 8.02 mV (1.146%)
+     - 8.68 mV (1.241%)
+     - top cells between the north slices (``rebuffer6020``,
+       ``rebuffer6122``)
    * - slice, B
      - 1% (7 mV)
      - 5.83 mV (0.833%)
@@ -334,8 +334,8 @@ figures are those of the sign-off IR check in the whole runs signoff-grid-1.
      - 6.31 mV (0.902%)
      - port buffers at the west edge
 
-The worst drops of the top and a partition add to at most 12.10 mV, 1.73%,
-in revision A (``VSS``, top and slice) and 15.24 mV, 2.18%, in revision B
+The worst drops of the top and a partition add to at most 12.78 mV, 1.83%,
+in revision A (``VSS``, top and slice) and 14.99 mV, 2.14%, in revision B
 (``VSS``, top and hub), within the 3%. Each sum is an upper bound, since
 the worst nodes of the two levels are not on one path.
 
@@ -382,9 +382,9 @@ clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
 gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
-tops of b43609d) have +84.8 to +120.0 ps of setup at the slow corner and
-+248.0 to +289.2 ps of hold at the fast corner in revision A, and +54.2 to
-+106.8 ps and +251.5 to +297.1 ps in revision B.
+tops of 1ba17b9 in top-eco-1) have +95.3 to +123.7 ps of setup at the slow
+corner and +241.7 to +277.4 ps of hold at the fast corner in revision A,
+and +79.7 to +117.5 ps and +248.8 to +274.7 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -396,7 +396,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks``, tops of b43609d)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks`` in top-eco-1)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -410,78 +410,86 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - fast max
    * - ``tri*``, ``sta*`` in
      - 282
-     - 500.5
-     - 504.5
-     - 529.2
-     - 302.9
-     - 305.8
-     - 323.0
+     - 499.6
+     - 512.2
+     - 535.5
+     - 298.8
+     - 303.2
+     - 327.8
    * - ``tri*``, ``sta*`` out
      - 1,602
-     - 497.0
-     - 505.8
-     - 510.1
-     - 302.1
-     - 309.8
-     - 314.6
+     - 492.5
+     - 501.4
+     - 524.1
+     - 294.6
+     - 302.2
+     - 306.9
    * - ``umm*`` in
      - 94
-     - 517.3
-     - 519.4
-     - 529.3
-     - 317.9
-     - 320.1
-     - 323.0
+     - 506.4
+     - 511.9
+     - 535.5
+     - 305.0
+     - 306.7
+     - 327.8
    * - ``umm*`` out
      - 534
-     - 495.1
-     - 500.8
-     - 517.4
-     - 300.0
-     - 305.6
-     - 319.4
+     - 490.6
+     - 496.3
+     - 507.2
+     - 292.4
+     - 298.0
+     - 304.7
    * - ``fill_*``, ``miss_*`` in
      - 276
-     - 513.5
-     - 520.0
-     - 529.9
-     - 307.9
-     - 313.4
-     - 323.6
+     - 509.2
+     - 517.7
+     - 540.0
+     - 298.7
+     - 308.7
+     - 330.6
    * - ``fill_*``, ``miss_*`` out
      - 44
-     - 514.8
-     - 527.9
-     - 529.9
-     - 309.4
-     - 322.0
-     - 323.7
-   * - every ``clk`` port register
-     - 2,830
-     - 495.1
-     - 506.9
-     - 529.9
-     - 300.0
+     - 511.8
+     - 516.3
+     - 517.1
+     - 302.6
+     - 303.9
      - 309.5
-     - 323.7
+   * - every ``clk`` port register
+     - 2,830
+     - 490.6
+     - 503.7
+     - 540.0
+     - 292.4
+     - 302.3
+     - 330.6
    * - ``reg_*`` in, ``reg_clk``
      - 27
-     - 93.4
-     - 95.7
-     - 96.5
-     - 56.4
-     - 58.1
-     - 58.8
+     - 96.3
+     - 96.8
+     - 97.5
+     - 58.9
+     - 59.2
+     - 59.6
    * - ``reg_*`` out, ``reg_clk``
      - 33
-     - 93.7
-     - 95.5
-     - 96.0
-     - 56.7
-     - 58.0
-     - 58.4
+     - 95.7
+     - 96.9
+     - 97.5
+     - 58.6
+     - 59.3
+     - 59.7
+   * - every ``reg_clk`` port register
+     - 60
+     - 95.7
+     - 96.9
+     - 97.5
+     - 58.6
+     - 59.3
+     - 59.7
 
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B``, tops of b43609d)
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B`` in top-eco-1)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -495,84 +503,93 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - fast max
    * - ``tri*``, ``sta*`` in
      - 282
-     - 531.9
-     - 536.1
-     - 560.3
-     - 315.5
-     - 317.9
-     - 339.7
+     - 476.6
+     - 480.2
+     - 512.6
+     - 285.0
+     - 288.0
+     - 318.3
    * - ``tri*``, ``sta*`` out
      - 1,602
-     - 514.5
-     - 527.8
-     - 538.3
-     - 311.0
-     - 319.9
-     - 330.6
+     - 463.0
+     - 476.4
+     - 486.9
+     - 279.6
+     - 288.5
+     - 299.2
    * - ``umm*`` in
      - 94
-     - 539.7
-     - 549.7
-     - 559.0
-     - 319.5
-     - 329.2
-     - 340.5
+     - 479.4
+     - 485.6
+     - 512.4
+     - 291.1
+     - 296.1
+     - 318.2
    * - ``umm*`` out
      - 534
-     - 514.6
-     - 521.6
-     - 541.3
-     - 310.0
-     - 315.1
-     - 324.5
+     - 463.1
+     - 470.2
+     - 487.2
+     - 278.6
+     - 283.7
+     - 296.5
    * - ``fill_*``, ``miss_*`` in
      - 276
-     - 541.8
-     - 551.0
-     - 560.9
-     - 326.8
-     - 332.2
-     - 339.8
+     - 473.3
+     - 483.5
+     - 512.5
+     - 291.1
+     - 296.4
+     - 318.3
    * - ``fill_*``, ``miss_*`` out
      - 44
-     - 546.4
-     - 549.7
-     - 552.1
-     - 328.6
-     - 330.6
-     - 333.4
+     - 480.5
+     - 485.1
+     - 494.8
+     - 293.4
+     - 295.9
+     - 304.7
    * - every ``clk`` port register
      - 2,830
-     - 514.5
-     - 530.8
-     - 560.9
-     - 310.0
-     - 320.5
-     - 340.5
+     - 463.0
+     - 476.7
+     - 512.6
+     - 278.6
+     - 288.7
+     - 318.3
    * - ``reg_*`` in, ``reg_clk``
      - 27
-     - 66.2
-     - 67.2
-     - 67.7
-     - 40.4
-     - 41.3
-     - 41.6
+     - 91.7
+     - 93.4
+     - 93.7
+     - 54.6
+     - 56.4
+     - 57.2
    * - ``reg_*`` out, ``reg_clk``
      - 33
-     - 66.1
-     - 66.8
-     - 67.5
-     - 40.3
-     - 41.0
-     - 41.7
+     - 91.9
+     - 93.3
+     - 94.0
+     - 54.9
+     - 56.6
+     - 57.3
+   * - every ``reg_clk`` port register
+     - 60
+     - 91.7
+     - 93.4
+     - 94.0
+     - 54.6
+     - 56.5
+     - 57.3
 
 The chip's tree should be balanced to the mean of every port register of a
-clock. On ``clk`` that is 506.9 ps (A) and 530.8 ps (B) at the slow corner,
-and every port register lies within 23.0 ps (A) and 30.1 ps (B) of it at that
-corner. The skew on ``reg_clk`` is 3.1 ps (A) and 1.6 ps (B). ``make handoff-check`` on these tops measures a mean arrival of 508.2 ps (A) and
-537.6 ps (B) at the 702 port registers outside ``u_dist`` at the slow corner,
-and the Liberty views give the clock pin a tree path of 473.4 to 539.6 ps
-(A) and 476.9 to 561.9 ps (B), which covers it.
+clock. On ``clk`` that is 503.7 ps (A) and 476.7 ps (B) at the slow corner,
+and every port register lies within 36.3 ps (A) and 35.9 ps (B) of it at that
+corner. The skew on ``reg_clk`` is 1.8 ps (A) and 2.3 ps (B). ``make
+handoff-check`` on these tops measures a mean arrival of 508.3 ps (A) and
+476.0 ps (B) at the 702 port registers outside ``u_dist`` at the slow corner,
+and the Liberty views give the clock pin a tree path of 470.4 to 541.3 ps
+(A) and 445.5 to 519.6 ps (B), which covers it.
 
 ``make port-clocks-bad`` runs the measurement without the parasitics of
 ``u_slice2``, and it fails, as it must. Each corner takes about 20 seconds
@@ -637,16 +654,16 @@ register that the input reaches, as the sign-off command reports it.
 
 The tables below are written by ``make port-slack`` (revision B with
 ``REVISION=B``) from the functional timing tables of each top's whole
-sign-off run in make-signoff-3, the release run of release 1.1. The
-sign-off command lists one worst path for each register and each output, so
-an input shows only where it starts the worst path of a register that it
-reaches. At setup that is 6 of the 276 ``tri*`` and ``sta*`` inputs in
-revision A and 7 in revision B, 37 and 3 of the 92 ``umm*`` inputs, all 265
-``fill_*`` and ``miss_*`` inputs and 26 of the 42 ``reg_*`` inputs; at hold,
-all 276, 50 and 91 of 92, all 265 and 26 of 42. An input that does not show
-has at least the slack of the paths that its registers list.
+sign-off run in top-eco-1 (``runs/tops-eco.rst``). The sign-off command
+lists one worst path for each register and each output, so an input shows
+only where it starts the worst path of a register that it reaches. At setup
+that is 27 of the 276 ``tri*`` and ``sta*`` inputs in revision A and 6 in
+revision B, 85 and 12 of the 92 ``umm*`` inputs, all 265 ``fill_*`` and
+``miss_*`` inputs and 26 of the 42 ``reg_*`` inputs; at hold, 244 and 275,
+45 and 87, all 265 and 26 of 42. An input that does not show has at least
+the slack of the paths that its registers list.
 
-.. list-table:: Port budgets and their use, revision A (make-signoff-3, ``gmc_top``)
+.. list-table:: Port budgets and their use, revision A (top-eco-1, ``gmc_top``)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -661,37 +678,37 @@ has at least the slack of the paths that its registers list.
    * - ``tri*``, ``sta*``
      - 375
      - 433
-     - 390.6
-     - 323.4
-     - +42.4, +109.6
-     - +10.2
-     - +77.5
+     - 408.2
+     - 330.5
+     - +24.8, +102.5
+     - +18.3
+     - +84.4
    * - ``umm*``
      - 300
      - 508
-     - 381.0
-     - 397.5
-     - +127.0, +110.5
-     - +20.7
-     - +104.9
+     - 403.1
+     - 433.7
+     - +104.9, +74.3
+     - +25.0
+     - +112.5
    * - ``fill_*``, ``miss_*``
      - 455
      - 353
-     - 317.0
-     - 274.4
-     - +36.0, +78.6
-     - +2.3
-     - +62.2
+     - 349.2
+     - 291.6
+     - +3.8, +61.4
+     - +12.4
+     - +70.5
    * - ``reg_*`` on ``reg_clk``
      - 4,000
      - 5,975
-     - 680.0
-     - 349.9
-     - +5,295.0, +5,625.1
-     - +16.7
-     - +63.1
+     - 668.2
+     - 289.8
+     - +5,306.8, +5,685.2
+     - +27.0
+     - +63.5
 
-.. list-table:: Port budgets and their use, revision B (make-signoff-3, ``gmc_top_b``)
+.. list-table:: Port budgets and their use, revision B (top-eco-1, ``gmc_top_b``)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -706,44 +723,42 @@ has at least the slack of the paths that its registers list.
    * - ``tri*``, ``sta*``
      - 375
      - 433
-     - 385.2
-     - 323.7
-     - +47.8, +109.3
-     - +8.7
-     - +78.0
+     - 420.7
+     - 320.6
+     - +12.3, +112.4
+     - +24.7
+     - +82.7
    * - ``umm*``
      - 300
      - 508
-     - 378.2
-     - 398.8
-     - +129.8, +109.2
-     - +13.6
-     - +110.6
+     - 424.6
+     - 383.4
+     - +83.4, +124.6
+     - +26.6
+     - +107.0
    * - ``fill_*``, ``miss_*``
      - 455
      - 353
-     - 303.4
-     - 278.9
-     - +49.6, +74.1
-     - +4.0
-     - +81.8
-   * - ``reg_*`` on ``reg_clk``
-     - 4,000
-     - 5,975
-     - 672.5
-     - 313.1
-     - +5,302.5, +5,661.9
+     - 339.6
+     - 254.2
+     - +13.4, +98.8
      - +17.0
-     - +61.5
+     - +76.1
+   * - ``reg_*`` on ``reg_clk``
+     - 4,000
+     - 5,975
+     - 679.1
+     - 290.5
+     - +5,295.9, +5,684.5
+     - +25.2
+     - +63.5
 
-The tightest input at setup is ``fill_data[206]`` into the fill receiver in
-revision A (``miss_ready`` into ``u_clock_gating.slice_hold`` follows at
-+37.1 ps) and ``tri2_req_valid`` in revision B. At hold it is
-``fill_data[200]`` in revision A, whose receiving register is clocked 49 ps
-after the reference register of the port budgets at the fast corner, and
-``fill_data[221]`` in revision B; both fill port inputs hold by only a few
-picoseconds. The tightest output at setup is ``miss_tag[5]`` in both
-revisions.
+The tightest input at setup is ``miss_ready`` into
+``u_clock_gating.slice_hold`` in revision A, on a path that also carries
+hold buffers of the ECO stage, and ``tri1_req_valid`` in revision B. At
+hold it is ``fill_data[20]`` into the fill receiver in revision A and
+``tri2_req_valid`` in revision B. The tightest output at setup is
+``miss_tag[5]`` in revision A and ``miss_addr[2]`` in revision B.
 
 Scan
 ----
@@ -913,10 +928,11 @@ report are those of the two LEF outlines.
 Release 1.0's views are those that ``make handoff`` writes at commit
 b2f63a2, from the tops of 221fe66, and ``make handoff-check`` passed every
 item on them in make-signoff-2. The views of the final tops are those that
-``make handoff`` writes at b43609d or later, and those of release 1.1 are
-written at its commit 014cb93. After signoff-grid-1, and again in
-make-signoff-3, ``make handoff-check`` passed every item on them in both
-revisions, the outline against those runs' reports included.
+``make handoff`` writes at 1ba17b9 or later, and those of release 1.1 are
+written at its commit 014cb93. In top-eco-1, ``make handoff`` wrote the
+views of both revisions from the tops of 1ba17b9, and ``make handoff-check``
+passed every item on them, the outline against that run's reports
+included (see Clocks for its insertion delays).
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -930,10 +946,10 @@ on.
 Open items and estimates
 ------------------------
 
-One ``make signoff`` from a clean checkout of commit 014cb93
-(make-signoff-3) gave SIGNOFF PASS for every configuration on the final
-layouts, and our own checks and ``make handoff-check`` passed in it. This
-row stands in the pending list:
+The partitions' runs of make-signoff-4 and the tops' runs of top-eco-1 gave
+SIGNOFF PASS for every configuration on the final layouts, and our own
+checks and ``make handoff-check`` passed on them. This row stands in the
+pending list:
 
 .. list-table::
    :header-rows: 1
@@ -964,7 +980,7 @@ These figures rest on estimates or were not measured:
   layout stages and its sign-off time the partitions through these views.
   ``make flat-timing`` links every level's netlist instead and times through
   the carry arc: every slow-corner setup path across the hub's boundary has
-  at least +97.7 ps (A) and +74.6 ps (B) in make-signoff-3. The views were
+  at least +90.2 ps (A) and +58.2 ps (B) in top-eco-1. The views were
   not compared with flat timing port by port beyond this arc.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not
@@ -972,8 +988,11 @@ These figures rest on estimates or were not measured:
 * The port budget tables show an input only where it starts the worst path
   that the sign-off command lists for a register it reaches; most ``tri*``,
   ``sta*`` and ``umm*`` inputs do not show at setup (Port timing).
-* The tops' hold margins at the fill port's inputs are thin in sign-off:
-  +2.3 ps (A) and +4.0 ps (B).
+* The tops' margins are thin in sign-off: revision A's setup is +3.8 ps at
+  ``miss_ready`` into the clock gating's hold registers, and hold is
+  +12.4 ps (A, at ``fill_data[20]``) and +11.0 ps (B). The flow times its
+  port paths with both corners in one session and reads the worst hold 4.9 to
+  9.2 ps looser than sign-off, which its ECO hold margin of 20 ps allows for.
 * The clock arrivals of ``make port-clocks`` are for the functional mode at
   the slow and fast corners, without on-chip variation. The typical corner
   and the shift mode were not run.

@@ -27,15 +27,24 @@ No release has been made since release 1.1, which stands as below.
 * make-signoff-4, one ``make signoff`` on commit ef07c6d in a new clone
   with a new build folder, rebuilt both revisions from the changed RTL. It
   gave SIGNOFF PASS for both partitions of both revisions and for revision
-  B's top, and **SIGNOFF FAIL for revision A's top**: hold at the fast
-  corner misses by 13.0 ps at 84 fill port inputs (``fill_data[104]`` into
-  the fill receiver), and the clock arrival at 58 of the 709 port registers
-  lies up to 50.5 ps from the mean, against 41.65 ps allowed. The fill
-  receiver's registers sit on a slow branch of the rebuilt clock tree. The
-  router's own timing of that layout had +12.1 ps of hold, so its repair
-  did not act on them. Revision A's top of the new RTL is therefore not
-  signed off, and no release is made of it (run record Release run
-  make-signoff-4).
+  B's top, and SIGNOFF FAIL for revision A's top: hold at the fast corner
+  missed by 13.0 ps at 84 fill port inputs, and the clock arrival at 58 of
+  the 709 port registers lay up to 50.5 ps from the mean, against 41.65 ps
+  (run record Release run make-signoff-4).
+* Flow: the top's ECO stage reads the constraints again on the extracted
+  wires, so that the port budgets' reference register is chosen from them,
+  upsizes the clock buffers above port registers more than 35 ps late, and
+  repairs hold with 20 ps of margin (commit 1ba17b9; :doc:`floorplan`, ECO
+  stage).
+* top-eco-1 rebuilt both tops with it and ran their whole sign-off runs by
+  hand in make-signoff-4's build folder: SIGNOFF PASS for ``gmc_top``
+  (+3.8 ps setup, +12.4 ps hold, port skew 28.1 ps) and ``gmc_top_b``
+  (+12.3, +11.0, 34.8), with the own checks and ``make handoff-check``
+  passing on the layouts (run record Tops after the port clock ECO). With
+  the partitions' runs of make-signoff-4, whose recorded inputs are
+  unchanged, every level of both revisions passes sign-off on the layouts
+  of commit 1ba17b9. No whole ``make signoff`` ran on that commit, so no
+  release was made.
 
 Release 1.1
 -----------

@@ -1139,3 +1139,111 @@ in the last column.
      - 0
      - 1,683.1
      - ``make-signoff-3.rst``
+   * - make-signoff-4 slice
+     - ef07c6d
+     - gmc_slice
+     - A
+     - sign-off (PASS)
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-4.rst``
+   * - make-signoff-4 hub
+     - ef07c6d
+     - gmc_dist
+     - A
+     - sign-off (PASS)
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``make-signoff-4.rst``
+   * - make-signoff-4 slice B
+     - ef07c6d
+     - gmc_slice
+     - B
+     - sign-off (PASS)
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``make-signoff-4.rst``
+   * - make-signoff-4 hub B
+     - ef07c6d
+     - gmc_dist
+     - B
+     - sign-off (PASS)
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``make-signoff-4.rst``
+   * - make-signoff-4 top
+     - ef07c6d
+     - gmc_top
+     - A
+     - sign-off (FAIL: fast hold, port skew)
+     - +18.9
+     - 0
+     - -13.0
+     - -
+     - 0
+     - 1,722.8
+     - ``make-signoff-4.rst``
+   * - make-signoff-4 top B
+     - ef07c6d
+     - gmc_top
+     - B
+     - sign-off (PASS)
+     - +15.4
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 1,717.2
+     - ``make-signoff-4.rst``
+   * - top-eco-1 judge, 10 ps hold margin
+     - 5956349 with the ECO steps, uncommitted
+     - gmc_top
+     - A
+     - sign-off slack and clocks only (pass)
+     - +21.4
+     - 0
+     - +4.0
+     - -
+     - -
+     - -
+     - ``tops-eco.rst``
+   * - top-eco-1 top
+     - 1ba17b9
+     - gmc_top
+     - A
+     - sign-off (PASS)
+     - +3.8
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 1,803.5
+     - ``tops-eco.rst``
+   * - top-eco-1 top B
+     - 1ba17b9
+     - gmc_top
+     - B
+     - sign-off (PASS)
+     - +12.3
+     - 0
+     - +11.0
+     - -
+     - 0
+     - 1,781.7
+     - ``tops-eco.rst``

@@ -87,19 +87,19 @@ gmc_top,bench_idle_start_ns,277.3
 gmc_top,bench_requests_per_cycle,4.95
 gmc_top,bench_workload_end_ns,6741.6
 gmc_top,bench_workload_start_ns,3405.6
-gmc_top,cell_area_um2,1722.79
+gmc_top,cell_area_um2,1803.53
 gmc_top,core_area_um2,169224
 gmc_top,die_area_um2,169224
 gmc_top,excepted_endpoints,596
 gmc_top,exceptions,16
-gmc_top,hold_slack_ns,-0.012965
+gmc_top,hold_slack_ns,0.012351
 gmc_top,max_delays_ns,0.833
 gmc_top,period_ns,0.833
-gmc_top,power_mw,524.132
-gmc_top,setup_slack_ns,0.018899
+gmc_top,power_mw,524.396
+gmc_top,setup_slack_ns,0.003805
 gmc_top,synth_cells,5395
 gmc_top,timed_endpoints,21032
-gmc_top,wire_length_um,691549
+gmc_top,wire_length_um,693109
 gmc_top_b,bench_cycles,8119
 gmc_top_b,bench_hit_latency_cycles,11
 gmc_top_b,bench_idle_end_ns,610.9
@@ -108,16 +108,16 @@ gmc_top_b,bench_idle_start_ns,277.3
 gmc_top_b,bench_requests_per_cycle,4.95
 gmc_top_b,bench_workload_end_ns,6741.6
 gmc_top_b,bench_workload_start_ns,3405.6
-gmc_top_b,cell_area_um2,1717.23
+gmc_top_b,cell_area_um2,1781.68
 gmc_top_b,core_area_um2,155601
 gmc_top_b,die_area_um2,155601
 gmc_top_b,excepted_endpoints,596
 gmc_top_b,exceptions,16
-gmc_top_b,hold_slack_ns,0.007958
+gmc_top_b,hold_slack_ns,0.011013
 gmc_top_b,max_delays_ns,0.833
 gmc_top_b,period_ns,0.833
-gmc_top_b,power_mw,523.236
-gmc_top_b,setup_slack_ns,0.015447
+gmc_top_b,power_mw,523.375
+gmc_top_b,setup_slack_ns,0.012261
 gmc_top_b,synth_cells,5395
 gmc_top_b,timed_endpoints,21032
-gmc_top_b,wire_length_um,676732
+gmc_top_b,wire_length_um,678028
