@@ -16,15 +16,15 @@ Cause of make-signoff-4's failure
 make-signoff-4 failed revision A's top on fast-corner hold (-13.0 ps at 84
 ``fill_data`` inputs) and on port clock skew (50.5 ps against 41.65 at 58
 of 709 port registers), while the final report of the flow read +12.1 ps of
-hold. Two causes were found by timing that routed layout in a session of
-its own with the fast corner alone (not a sign-off run):
+hold. Two causes were found by timing that routed layout in sessions of
+their own with one corner loaded at a time (not sign-off runs):
 
 * The port budgets count from the register whose clock arrival is nearest
   the mean (``at_mean_arrival`` in the constraints), and that register is
   chosen from the wires loaded when the constraints are read. The ECO stage
-  and the final stage read the constraints before the routed extraction,
-  so the reference was chosen from estimated wires: it was
-  ``u_fill_receiver.data[167]``, itself on the late branch. With the
+  and the final stage read the constraints before the routed extraction
+  was loaded, so the reference was chosen without it: in the fast-corner
+  session it was ``u_fill_receiver.data[167]``, itself on the late branch. With the
   constraints read again on the extracted wires, that session read -7.4 ps
   of hold (reference ``u_client_ports.cli_addr[237]``), and -12.3 ps with
   the first reference and no new read.
