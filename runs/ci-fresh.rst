@@ -117,3 +117,14 @@ nothing else shared the machine. Its lock step reads N/A in a clone that
 has no locked limits beside it, as in every CI run. The mutants figures of
 both runs are in ``bench-mutants.rst``, Top mutants 18 and 92.
 
+Run on 7edd165
+--------------
+
+``.ci/run`` was run once more end to end on commit 7edd165, in a fresh
+clone with an empty ``HOME``, ``CI=true`` and a new build folder, with
+nothing else running on the machine. It passed all 21 steps in about
+3,330 s (18:42 to 19:38 UTC, 56 min); the function check of the top took
+3,331 s of it, and the other steps ended within 13 minutes beside it. This
+is the first fresh-clone run on the bench of ef07c6d (register reset
+rounds and hit saturation case), which 7edd165 keeps unchanged.
+

@@ -261,7 +261,5 @@ Not run
 * A whole ``make signoff`` on 1ba17b9 or later, and so no release run and
   no release tag.
 * ``signoff run --release``.
-* The fresh-clone CI on this machine, whose mutant jobs cannot share the
-  memory with a sign-off run.
 * A chip-level DRC of the GDS and a trial route of the LEF.
 

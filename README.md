@@ -125,9 +125,8 @@ governs, and the aspect is listed as open.
   an unchanged passing run, so that it can span working sittings while the
   build folder survives.
 - CI runs on every landing (2,492 s on 45b4792); the fresh-clone run on this
-  machine was last made on 4e1e30d (47 minutes, 21 of 21 steps passed,
-  `runs/ci-fresh.rst`), not on the bench of ef07c6d, because its mutant
-  jobs cannot share the machine's memory with a whole sign-off run.
+  machine was last made on 7edd165 (56 minutes, 21 of 21 steps passed,
+  `runs/ci-fresh.rst`).
 - The bench has known gaps. Four of the reg_reset run's twelve register
   reset rounds pass on the RTL before the handshake fix, and three of them
   (a `MISSES` write before `reg_ack` at both clocks, a `COMMAND` write
