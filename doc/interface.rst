@@ -498,10 +498,10 @@ from the fourth ``reg_clk`` edge after ``reg_rst_n`` falls.
   clears every line, and the access is acknowledged once the reset ends.
 * A write to ``COMMAND`` that the core had not taken before the reset starts
   an invalidation after it, as in Invalidate-all. Ready can then be high for
-  up to one ``reg_clk`` period before it falls. If no request is accepted
-  meanwhile, it is back within 16 cycles after ``rst_n`` rises or within one
-  ``reg_clk`` period and 16 cycles after ``reg_req`` rose, whichever is
-  later.
+  up to one ``reg_clk`` period and two cycles before it falls. If no request
+  is accepted meanwhile, it is back within 16 cycles after ``rst_n`` rises or
+  within one ``reg_clk`` period and 16 cycles after ``reg_req`` rose,
+  whichever is later.
 * After a register reset the requester must repeat any access in progress,
   which may or may not have taken effect. An invalidation that has started
   runs to its end and holds ready low meanwhile, without an acknowledge. An
