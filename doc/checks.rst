@@ -12,10 +12,10 @@ and each one was seen to fail on a deliberate bad input, which is kept in
 ``tests/cases/`` where it is small.
 
 The summary table at the end gives each check's result on the final
-layouts: the partitions of commit 2d4b0bd (route-6) and the tops of commit
-1ba17b9, whose ECO stage balances late port registers' clocks
-(:doc:`floorplan`, ECO stage). Each check ran on them in top-eco-1
-(``runs/tops-eco.rst``), after the tops' whole runs where it reads them.
+layouts, those of commit 730e73b, release 1.2, whose top ECO stage balances
+late port registers' clocks (:doc:`floorplan`, ECO stage). Each check ran
+on them in make-signoff-5, one ``make signoff`` on that commit
+(``runs/make-signoff-5.rst``), after the whole runs that it reads.
 Unless a result names another run, the detailed results in the sections
 below come from one ``make signoff`` on commit 7059762 in a clean checkout
 with a new build folder (make-signoff-1 in the runs table), on the earlier
@@ -591,42 +591,42 @@ check, and the scan check in :doc:`scan`.
      - revision B
    * - SLVT share
      - ``make vt-share``
-     - top-eco-1
+     - make-signoff-5
      - pass, 6.73% of 269,824 cells
      - pass, 6.52% of 262,885 cells
    * - idle power
      - ``make idle-power``
-     - top-eco-1
+     - make-signoff-5
      - pass, 8.8% (top 62.4%, slice 2.6%, hub 0.7%)
      - pass, 9.0% (top 65.7%, slice 2.5%, hub 0.7%)
    * - unknowns after reset
      - ``make reset-x``
-     - top-eco-1
+     - make-signoff-5
      - pass, 634 cycles, no unknown value
      - the same run (one RTL for both)
    * - equivalence
      - ``make equiv EQUIV_FROM=final``
-     - top-eco-1
+     - make-signoff-5
      - pass at every level
      - not proved by this target
    * - flat timing
      - ``make flat-timing``
-     - top-eco-1
+     - make-signoff-5
      - pass, registers +34.7 ps setup, +13.0 ps hold
      - pass, registers +30.1 ps setup, +8.8 ps hold
    * - top IR drop
      - ``make top-ir``
-     - top-eco-1
+     - make-signoff-5
      - pass, 1.279% VDD and 1.229% VSS
      - pass, 1.287% VDD and 1.558% VSS
    * - floorplan
      - ``make flow-check``
-     - top-eco-1
+     - make-signoff-5
      - pass, slice 59.7% and hub 59.8% (plan 60%), channels 11.496 to 11.520 um
      - pass, slice 64.8% and hub 64.4% (plan 65%), channels 11.496 to 11.520 um
    * - scan shift, final netlists
      - ``make scan-check SCAN_STAGE=final``
-     - top-eco-1
+     - make-signoff-5
      - pass, 8, 8 and 45 chains, and every broken run fails
      - pass, 8, 8 and 45 chains, and every broken run fails
 

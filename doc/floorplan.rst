@@ -559,7 +559,7 @@ floorplan, so every run gives the same names (``spare_N_MEMBER``, such as
 ``spare_7_nand_1``) in the same places. ``spares.rpt`` in the stage folder
 lists every group.
 
-.. list-table:: Spare groups and all standard cells in the final DEF of each level (make-signoff-4)
+.. list-table:: Spare groups and all standard cells in the final DEF of each level (make-signoff-5)
    :header-rows: 1
 
    * - level
@@ -576,8 +576,8 @@ lists every group.
      - 60 groups, 600 of 64,832 cells (0.93%)
    * - gmc_top
      - 40
-     - 14 groups, 140 of 13,722 cells (1.02%)
-     - 14 groups, 140 of 13,838 cells (1.01%)
+     - 14 groups, 140 of 14,687 cells (0.95%)
+     - 14 groups, 140 of 14,677 cells (0.95%)
 
 Taps, fill, decap, SRAMs and the top's partition instances are not counted. The slice's grid loses 20 of its 63
 anchors (22 in revision B) to the SRAMs.

@@ -7,29 +7,21 @@ revision A's width over the full height, and is placed and routed again. Its
 final netlist differs from revision A's only in cell sizes and buffers. The
 frozen check of the sign-off command holds every level of revision B to
 revision A's final layout, and passes at each of them in revision B's whole
-runs (make-signoff-4 for the partitions, top-eco-1 for the top).
+runs in make-signoff-5.
 The ports and their behaviour are specified in :doc:`interface`. These notes
 give what the chip's top level needs to place, feed, clock, reset, time and
 test the block.
 
-The final layouts are the partitions of commit 2d4b0bd (route-6 in the runs
-table), rebuilt unchanged in make-signoff-4, and the tops of commit 1ba17b9,
-whose ECO stage balances late port registers' clocks and repairs timing on
-the constraints read again after extraction (:doc:`floorplan`, ECO stage).
-Every level of both revisions passes sign-off on these layouts: the
-partitions in make-signoff-4, one ``make signoff`` on commit ef07c6d in a
-new clone with a new build folder (``runs/make-signoff-4.rst``), and the
-tops in top-eco-1, their whole sign-off runs on the layouts of 1ba17b9 in
-the same build folder (``runs/tops-eco.rst``). Every input that the
-partitions' reports record is unchanged at 1ba17b9. top-eco-1 was not one
-``make signoff``, and no release was made of it; release 1.1 (commit
-014cb93, make-signoff-3) is the last release, on the RTL before the
-register handshake fix. The figures below come from these runs:
+The final layouts are those that ``make signoff`` builds at commit 730e73b,
+release 1.2: the tops with the ECO stage that balances late port registers'
+clocks and repairs timing on the constraints read again after extraction
+(:doc:`floorplan`, ECO stage). Every level of both revisions passes sign-off
+on them in make-signoff-5, one ``make signoff`` on that commit in a new
+clone with a new build folder (``runs/make-signoff-5.rst``). The figures
+below come from these runs:
 
-* top-eco-1, on the tops, and our own checks run in it, each named by its
-  make target.
-* make-signoff-4, on the partitions. Its partition figures equal those of
-  make-signoff-3, the release run of release 1.1, and of signoff-grid-1.
+* make-signoff-5, and our own checks run in it, each named by its make
+  target.
 * make-signoff-2 and make-signoff-1, the earlier whole runs, where a
   figure from them is named as such.
 
@@ -70,7 +62,7 @@ limits hold each level's die area to a goal, which the derivation in
      - 12,998.4 of 13,060
 
 The areas are the ``die_area_um2`` of each level's whole sign-off run:
-make-signoff-4 for the partitions and top-eco-1 for the tops. Each top's area equals the outline of the LEF that ``make
+make-signoff-5. Each top's area equals the outline of the LEF that ``make
 handoff`` writes for its revision, which ``make handoff-check`` compares.
 
 Revision A is 1.601 times as wide as it is tall. Revision B gives up these:
@@ -98,31 +90,31 @@ positive slack in these runs:
    * - ``gmc_slice``, flow
      - +10.7, +13.3
      - +1.7, +10.4
-     - ``make route-check`` in top-eco-1
+     - ``make route-check`` in make-signoff-5
    * - ``gmc_dist``, flow
      - +13.1, +14.8
      - +8.7, +11.5
-     - ``make route-check`` in top-eco-1
+     - ``make route-check`` in make-signoff-5
    * - ``gmc_top``, flow
      - +9.0, +17.2
      - +13.5, +20.2
-     - ``make route-check`` in top-eco-1
+     - ``make route-check`` in make-signoff-5
    * - ``gmc_slice``, sign-off
      - +16.2, +13.0
      - +17.7, +6.2
-     - make-signoff-4
+     - make-signoff-5
    * - ``gmc_dist``, sign-off
      - +31.2, +12.6
      - +30.8, +10.5
-     - make-signoff-4
+     - make-signoff-5
    * - ``gmc_top``, sign-off
      - +3.8, +12.4
      - +12.3, +11.0
-     - top-eco-1
+     - make-signoff-5
    * - register paths, flat across the levels
      - +34.7, +13.0
      - +30.1, +8.8
-     - ``make flat-timing`` in top-eco-1
+     - ``make flat-timing`` in make-signoff-5
 
 The flat timing (:doc:`checks`, Flat timing) read the corner parasitics of
 the whole runs. In sign-off, both of revision A's worst paths and revision
@@ -234,8 +226,7 @@ Full-load power is the ``power_mw`` of each level's whole sign-off run, with
 the SRAMs at their typical-only figures. The block's figure is that of the
 top's run, which adds each partition at the power of its own run. The
 standard-cell figures are those of ``make idle-power`` (:doc:`checks`, Idle
-power) in top-eco-1. The partitions' full-load figures equal those of their
-runs in make-signoff-4.
+power) in make-signoff-5.
 
 .. list-table:: Power and current a rail, revision A
    :header-rows: 1
@@ -260,7 +251,7 @@ runs in make-signoff-4.
    * - block, full load
      - 524.40
      - 749.1
-     - top-eco-1 (``gmc_top``)
+     - make-signoff-5 (``gmc_top``)
    * - block, standard cells at full load
      - 164.97
      - 235.7
@@ -277,22 +268,22 @@ plus the SRAMs' leakage, which is not known. While the block idles, the
 top's own registers and the clock root keep running and draw 11.61 of the
 14.54 mW.
 
-Revision B draws 523.37 mW (747.7 mA) at full load (top-eco-1, ``gmc_top_b``),
+Revision B draws 523.37 mW (747.7 mA) at full load (make-signoff-5, ``gmc_top_b``),
 with each slice at 114.14 mW and the hub at 48.64 mW. Its feed points then
 carry 6.9 mA on ``VDD`` and 7.8 mA on ``VSS`` on average. Its partitions'
 standard cells idle at 0.61 of 24.27 mW in a slice (2.5%) and 0.34 of
 48.64 mW in the hub (0.7%), and the top's own at 11.95 of 18.19 mW (65.7%),
-from ``make idle-power REVISION=B`` in top-eco-1. The block idles at
+from ``make idle-power REVISION=B`` in make-signoff-5. The block idles at
 14.74 of 163.91 mW of standard cells, 9.0%, against the specification's 15%.
 
 The specification allows 3% of the supply (21 mV) of static drop a rail.
 Because the drops of the levels add, the top takes 2% and each partition 1%,
 and each level is fed where its current enters it: the top at the M9 points
 above, and a partition at the M6 to M7 vias that the top places over it. The
-figures are those of the sign-off IR check in the whole runs: the tops'
-in top-eco-1, the partitions' in make-signoff-4.
+figures are those of the sign-off IR check in the whole runs of
+make-signoff-5.
 
-.. list-table:: Static IR drop at 0.7 V (top-eco-1 and make-signoff-4)
+.. list-table:: Static IR drop at 0.7 V (make-signoff-5)
    :header-rows: 1
    :widths: 14 12 18 18 38
 
@@ -382,9 +373,9 @@ clock root run whenever ``clk`` runs.
 
 The gates are clocked ahead of the registers that form their enables. Their
 gating checks in the final top layouts (``9_final_gating.rpt`` of the flow,
-tops of 1ba17b9 in top-eco-1) have +95.3 to +123.7 ps of setup at the slow
-corner and +241.7 to +277.4 ps of hold at the fast corner in revision A,
-and +79.7 to +117.5 ps and +248.8 to +274.7 ps in revision B.
+tops in make-signoff-5) have +95.3 to +123.7 ps of setup at the slow
+corner and at least +241.7 ps of hold at the fast corner in revision A,
+and +79.7 to +117.5 ps and at least +248.8 ps in revision B.
 
 The sign-off command's clock figures count the registers of one level only.
 ``make port-clocks`` therefore links the routed top with its partitions into
@@ -396,7 +387,7 @@ the block's own insertion delay, to which the chip adds its derates. The
 outputs of the client ports come from the hub's return registers, so 2,128 of
 the 2,830 ``clk`` port registers stand inside ``u_dist``.
 
-.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks`` in top-eco-1)
+.. list-table:: Clock arrival at the port registers in ps, revision A (``make port-clocks`` in make-signoff-5)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -489,7 +480,7 @@ the 2,830 ``clk`` port registers stand inside ``u_dist``.
      - 59.3
      - 59.7
 
-.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B`` in top-eco-1)
+.. list-table:: Clock arrival at the port registers in ps, revision B (``make port-clocks REVISION=B`` in make-signoff-5)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -654,7 +645,7 @@ register that the input reaches, as the sign-off command reports it.
 
 The tables below are written by ``make port-slack`` (revision B with
 ``REVISION=B``) from the functional timing tables of each top's whole
-sign-off run in top-eco-1 (``runs/tops-eco.rst``). The sign-off command
+sign-off run in make-signoff-5 (``runs/make-signoff-5.rst``). The sign-off command
 lists one worst path for each register and each output, so an input shows
 only where it starts the worst path of a register that it reaches. At setup
 that is 27 of the 276 ``tri*`` and ``sta*`` inputs in revision A and 6 in
@@ -663,7 +654,7 @@ revision B, 85 and 12 of the 92 ``umm*`` inputs, all 265 ``fill_*`` and
 45 and 87, all 265 and 26 of 42. An input that does not show has at least
 the slack of the paths that its registers list.
 
-.. list-table:: Port budgets and their use, revision A (top-eco-1, ``gmc_top``)
+.. list-table:: Port budgets and their use, revision A (make-signoff-5, ``gmc_top``)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -708,7 +699,7 @@ the slack of the paths that its registers list.
      - +27.0
      - +63.5
 
-.. list-table:: Port budgets and their use, revision B (top-eco-1, ``gmc_top_b``)
+.. list-table:: Port budgets and their use, revision B (make-signoff-5, ``gmc_top_b``)
    :header-rows: 1
    :widths: 20 11 11 12 12 12 11 11
 
@@ -928,11 +919,11 @@ report are those of the two LEF outlines.
 Release 1.0's views are those that ``make handoff`` writes at commit
 b2f63a2, from the tops of 221fe66, and ``make handoff-check`` passed every
 item on them in make-signoff-2. The views of the final tops are those that
-``make handoff`` writes at 1ba17b9 or later, and those of release 1.1 are
-written at its commit 014cb93. In top-eco-1, ``make handoff`` wrote the
-views of both revisions from the tops of 1ba17b9, and ``make handoff-check``
-passed every item on them, the outline against that run's reports
-included (see Clocks for its insertion delays).
+``make handoff`` writes at commit 730e73b, release 1.2, and those of
+release 1.1 are written at its commit 014cb93. In make-signoff-5, ``make
+handoff`` wrote the views of both revisions from the final tops, and ``make
+handoff-check`` passed every item on them, the outline against that run's
+reports included (see Clocks for its insertion delays).
 
 A memory that takes the place of the tag macro (``fakeram7_64x256``) must
 keep a read's data on its output through the cycle after the read. A fill's
@@ -946,9 +937,9 @@ on.
 Open items and estimates
 ------------------------
 
-The partitions' runs of make-signoff-4 and the tops' runs of top-eco-1 gave
-SIGNOFF PASS for every configuration on the final layouts, and our own
-checks and ``make handoff-check`` passed on them. This row stands in the
+make-signoff-5 gave SIGNOFF PASS for every configuration on the final
+layouts, and our own checks and ``make handoff-check`` passed in the same
+run. This row stands in the
 pending list:
 
 .. list-table::
@@ -980,7 +971,7 @@ These figures rest on estimates or were not measured:
   layout stages and its sign-off time the partitions through these views.
   ``make flat-timing`` links every level's netlist instead and times through
   the carry arc: every slow-corner setup path across the hub's boundary has
-  at least +90.2 ps (A) and +58.2 ps (B) in top-eco-1. The views were
+  at least +90.2 ps (A) and +58.2 ps (B) in make-signoff-5. The views were
   not compared with flat timing port by port beyond this arc.
 * The Liberty views are of the functional mode. The scan ports' shift
   budgets, paths between the two clocks and paths from the resets are not

@@ -1,10 +1,18 @@
 Release notes
 =============
 
-Since release 1.1
------------------
+Release 1.2
+-----------
 
-No release has been made since release 1.1, which stands as below.
+Release 1.2 is commit 730e73b (tag ``v1.2``). **It is signed off**: its
+release run, make-signoff-5, is one ``make signoff`` on the release commit
+in a new clone with a new build folder, and it gave SIGNOFF PASS for all
+six configurations, with the project's own checks and ``make
+handoff-check`` passing in the same run (run record Release run of release
+1.2).
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * RTL: the core side of the register handshake takes no access while the
   register reset is asserted (commit 551a24d). Before, a register reset
@@ -23,28 +31,93 @@ No release has been made since release 1.1, which stands as below.
   sweep offers its request at every offset in every bank.
 * Interface and plan: eight rules are stated where a reader had to guess,
   among them the ready bound after a ``COMMAND`` write held over a core
-  reset, which now counts from the request when that is later.
-* make-signoff-4, one ``make signoff`` on commit ef07c6d in a new clone
-  with a new build folder, rebuilt both revisions from the changed RTL. It
-  gave SIGNOFF PASS for both partitions of both revisions and for revision
-  B's top, and SIGNOFF FAIL for revision A's top: hold at the fast corner
-  missed by 13.0 ps at 84 fill port inputs, and the clock arrival at 58 of
-  the 709 port registers lay up to 50.5 ps from the mean, against 41.65 ps
-  (run record Release run make-signoff-4).
+  reset, which counts from the request when that is later. Ready can be
+  high for up to one ``reg_clk`` period and two cycles before such a write
+  takes it down.
 * Flow: the top's ECO stage reads the constraints again on the extracted
   wires, so that the port budgets' reference register is chosen from them,
   upsizes the clock buffers above port registers more than 35 ps late, and
-  repairs hold with 20 ps of margin (commit 1ba17b9; :doc:`floorplan`, ECO
-  stage).
-* top-eco-1 rebuilt both tops with it and ran their whole sign-off runs by
-  hand in make-signoff-4's build folder: SIGNOFF PASS for ``gmc_top``
-  (+3.8 ps setup, +12.4 ps hold, port skew 28.1 ps) and ``gmc_top_b``
-  (+12.3, +11.0, 34.8), with the own checks and ``make handoff-check``
-  passing on the layouts (run record Tops after the port clock ECO). With
-  the partitions' runs of make-signoff-4, whose recorded inputs are
-  unchanged, every level of both revisions passes sign-off on the layouts
-  of commit 1ba17b9. No whole ``make signoff`` ran on that commit, so no
-  release was made.
+  repairs hold with 20 ps of margin (:doc:`floorplan`, ECO stage). The
+  partitions' sign-off figures equal those of release 1.1.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision A
+     - revision B
+   * - ``gmc_slice``
+     - PASS, +16.2 ps setup, +13.0 ps hold
+     - PASS, +17.7, +6.2
+   * - ``gmc_dist``
+     - PASS, +31.2, +12.6
+     - PASS, +30.8, +10.5
+   * - ``gmc_top``
+     - PASS, +3.8, +12.4
+     - PASS, +12.3, +11.0
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - revision A
+     - revision B
+   * - full-load power (sign-off)
+     - 524.40 mW
+     - 523.37 mW
+   * - idle power of the standard cells
+     - 8.8% of full load
+     - 9.0%
+   * - die
+     - 520.56 x 325.08 um (169,224 um2)
+     - 478.656 x 325.08 um (155,601 um2)
+   * - SLVT share
+     - 6.73% of 269,824 cells
+     - 6.52% of 262,885 cells
+   * - flat timing between registers
+     - +34.7 ps setup, +13.0 ps hold
+     - +30.1 ps, +8.8 ps
+   * - static IR drop of the top, sign-off
+     - 1.149% VDD, 1.088% VSS
+     - 1.146%, 1.241%
+   * - static IR drop of the top, own check to the M6-M7 vias
+     - 1.279% VDD, 1.229% VSS
+     - 1.287%, 1.558%
+   * - static IR drop of the partitions (worse rail)
+     - slice 0.737%, hub 0.594%
+     - slice 0.894%, hub 0.983%
+
+The bench sustains 4.95 requests a cycle with a hit latency of 11 cycles,
+covers every line and branch, and catches 96.7% of the slice's mutants
+(80% in control), every mutant of the hub (95% in control) and 86.7% of the
+top's (90% in control).
+
+Open items and known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``outline_revision_b`` stays in ``signoff/pending``. Revision B is
+  1.47:1, since the specification keeps the die's height and cedes 8% of
+  its width, which cannot also give 1.6:1. The Revision B section governs.
+* The tops' margins are thin in sign-off: revision A's setup is +3.8 ps at
+  ``miss_ready`` into the clock gating's hold registers, and hold is
+  +12.4 ps (A) and +11.0 ps (B).
+* Top mutants 5, 9, 18, 24, 91 and 105, slice mutants 8, 90, 94, 102 and
+  106 and hub mutant 108 survive. They are shown from the RTL to be
+  invisible at every port, by reasoning, not by a proof.
+* The hub's own timing view reads ``credit_return[10]`` and ``[11]`` up to
+  25.5 ps (A) and 18.1 ps (B) optimistic at setup, where flat timing has at
+  least +90.2 ps (A) and +58.2 ps (B) on every path across the hub's
+  boundary (make-signoff-5).
+* The limits of release 1.0's views below still hold: typical-only SRAM
+  views, functional-mode Liberty without on-chip variation, the 23 nm GDS
+  overhang at the north and south edges, and no chip-level DRC or trial
+  route.
 
 Release 1.1
 -----------

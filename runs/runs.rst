@@ -1247,3 +1247,75 @@ in the last column.
      - 0
      - 1,781.7
      - ``tops-eco.rst``
+   * - make-signoff-5 slice
+     - 730e73b
+     - gmc_slice
+     - A
+     - sign-off (PASS), release run
+     - +16.2
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 7,028.9
+     - ``make-signoff-5.rst``
+   * - make-signoff-5 hub
+     - 730e73b
+     - gmc_dist
+     - A
+     - sign-off (PASS), release run
+     - +31.2
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 9,458.9
+     - ``make-signoff-5.rst``
+   * - make-signoff-5 slice B
+     - 730e73b
+     - gmc_slice
+     - B
+     - sign-off (PASS), release run
+     - +17.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 6,919.6
+     - ``make-signoff-5.rst``
+   * - make-signoff-5 hub B
+     - 730e73b
+     - gmc_dist
+     - B
+     - sign-off (PASS), release run
+     - +30.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 9,463.8
+     - ``make-signoff-5.rst``
+   * - make-signoff-5 top
+     - 730e73b
+     - gmc_top
+     - A
+     - sign-off (PASS), release run
+     - +3.8
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 1,803.5
+     - ``make-signoff-5.rst``
+   * - make-signoff-5 top B
+     - 730e73b
+     - gmc_top
+     - B
+     - sign-off (PASS), release run
+     - +12.3
+     - 0
+     - +11.0
+     - -
+     - 0
+     - 1,781.7
+     - ``make-signoff-5.rst``

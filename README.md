@@ -22,24 +22,15 @@ the corners, the hub in the middle, the band of top logic between the slice
 rows and the eastern strip that revision B gives up. The partitions are drawn
 as their abstracts.
 
-**Every level of both revisions passes sign-off on the layouts of commit
-1ba17b9.** The partitions' runs are those of make-signoff-4, one `make
-signoff` on commit ef07c6d in a new clone with a new build folder
-(`runs/make-signoff-4.rst`), which rebuilt both revisions from the RTL of
-commit 551a24d: `SIGNOFF PASS` for `gmc_slice`, `gmc_dist`, `gmc_slice_b` and
-`gmc_dist_b`. Revision A's top failed there on fast hold and port clock skew
-at the fill receiver. Commit 1ba17b9 changed only the top's ECO stage, and
-both tops were rebuilt with it and signed off in run top-eco-1
-(`runs/tops-eco.rst`): `SIGNOFF PASS` for `gmc_top` (+3.8 ps setup, +12.4 ps
-hold, port skew 28.1 of 41.65 ps) and `gmc_top_b` (+12.3, +11.0, 34.8).
-Every input that the six reports record is unchanged at 1ba17b9 and after
-the comment fix of 2df0365, whose rebuilt tops have the same final DEF.
-top-eco-1 was run step by step in make-signoff-4's build folder, not as one
-`make signoff`, so no release was made of it: release 1.1, commit 014cb93
-(tag `v1.1`, make-signoff-3), on the RTL before the register handshake fix,
-stays the last release. `signoff/pending` holds one open item, the aspect
-of revision B's outline, which the specification's Revision B section makes
-unavoidable.
+**Every level of both revisions passes sign-off in one `make signoff`.**
+make-signoff-5 ran it on commit 730e73b in a new clone with a new build
+folder: it rebuilt both revisions from the checkout to GDS, ECOs included,
+gave `SIGNOFF PASS` for `gmc_slice`, `gmc_dist`, `gmc_top`, `gmc_slice_b`,
+`gmc_dist_b` and `gmc_top_b`, and the project's own checks and `make
+handoff-check` passed in the same run (`runs/make-signoff-5.rst`). Commit
+730e73b is release 1.2 (tag `v1.2`, `doc/release.rst`). `signoff/pending`
+holds one open item, the aspect of revision B's outline, which the
+specification's Revision B section makes unavoidable.
 
 The RTL was frozen at commit 1cc17f9. Two changes followed, each with its
 reason named in its commit: the hub's order matrix keeps its pair flops in
@@ -62,29 +53,29 @@ typical timing views.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +3.8, +12.4 (all PASS) | slice +17.7, +6.2; hub +30.8, +10.5; top +12.3, +11.0 (all PASS) | partitions make-signoff-4 (ef07c6d), tops top-eco-1 (1ba17b9) |
-| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +9.0 | slice +1.7, hub +8.7, top +13.5 | `make route-check`, in top-eco-1 |
-| hold, routed | no negative slack | worst +13.3 ps (slice, FF) | worst +10.4 ps (slice, FF) | `make route-check`, in top-eco-1 |
-| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in top-eco-1 |
-| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-4 (slice, hub), top-eco-1 (top) |
-| sustained workload | >= 4.5 requests a cycle, a request offered on every port every cycle from a working set that fits the cache | 4.950 | the same RTL | top-eco-1 (`gmc_top`) |
-| hit latency | <= 11 cycles | 11 | the same RTL | top-eco-1 (`gmc_top`) |
-| hit latency from idle | <= 12 cycles | 11 | the same RTL | top-eco-1 (`gmc_top`) |
-| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% (1,116 of 1,116 lines, 421 of 421 branches, no saturation exclusion) | the same RTL | top-eco-1 (`gmc_top`) |
-| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 90.0% | the same RTL | make-signoff-4 (slice, hub), top-eco-1 (top) |
-| SLVT share | <= 25% of cells | 6.73% of 269,824 cells | 6.52% of 262,885 | `make vt-share`, in top-eco-1 |
-| idle power | <= 15% of full load | 8.8% (14.54 of 164.97 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 9.0% (14.74 of 163.91 mW; hub 0.7%) | `make idle-power` in top-eco-1 |
-| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +13.0 ps hold | +30.1 ps, +8.8 ps | `make flat-timing` in top-eco-1 |
-| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, in top-eco-1 |
-| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | top-eco-1 |
-| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, in top-eco-1 |
-| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, in top-eco-1 |
-| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, in top-eco-1 |
-| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, in top-eco-1 |
-| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, in top-eco-1 |
-| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-4 |
-| static IR drop, top | 2% (of 3% a rail) | 1.149% VDD, 1.088% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.146% VDD, 1.241% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | top-eco-1, with `make top-ir` |
-| spare cells | about 1% of cells | slice 0.91%, hub 0.91%, top 1.02% | 0.89%, 0.93%, 1.01% | make-signoff-4, doc/floorplan.rst, Spare cells |
+| core clock, sign-off | no negative slack | slice +16.2 ps setup, +13.0 ps hold; hub +31.2, +12.6; top +3.8, +12.4 (all PASS) | slice +17.7, +6.2; hub +30.8, +10.5; top +12.3, +11.0 (all PASS) | make-signoff-5 (730e73b) |
+| core clock, routed | 0.833 ns at SS | slice +10.7 ps, hub +13.1, top +9.0 | slice +1.7, hub +8.7, top +13.5 | `make route-check`, in make-signoff-5 |
+| hold, routed | no negative slack | worst +13.3 ps (slice, FF) | worst +10.4 ps (slice, FF) | `make route-check`, in make-signoff-5 |
+| router violations, overflow | none | 0 and 0 at every level | 0 and 0 at every level | `make route-check`, in make-signoff-5 |
+| frozen design | B's netlist differs from A's only in sizes and buffers | - | slice, hub and top pass (whole runs) | make-signoff-5 |
+| sustained workload | >= 4.5 requests a cycle, a request offered on every port every cycle from a working set that fits the cache | 4.950 | the same RTL | make-signoff-5 (`gmc_top`) |
+| hit latency | <= 11 cycles | 11 | the same RTL | make-signoff-5 (`gmc_top`) |
+| hit latency from idle | <= 12 cycles | 11 | the same RTL | make-signoff-5 (`gmc_top`) |
+| coverage, all bench runs | >= 90% of lines and branches | 100% and 100% (1,116 of 1,116 lines, 421 of 421 branches, no saturation exclusion) | the same RTL | make-signoff-5 (`gmc_top`) |
+| mutants | 85% caught, 70% in control | slice 96.7% and 80.0%; hub 100% and 95.0%; top 86.7% and 90.0% | the same RTL | make-signoff-5 |
+| SLVT share | <= 25% of cells | 6.73% of 269,824 cells | 6.52% of 262,885 | `make vt-share`, in make-signoff-5 |
+| idle power | <= 15% of full load | 8.8% (14.54 of 164.97 mW of standard cells; slice 2.6%, hub 0.7% of their own) | 9.0% (14.74 of 163.91 mW; hub 0.7%) | `make idle-power` in make-signoff-5 |
+| flat timing across the levels | no negative slack | register paths +34.7 ps setup, +13.0 ps hold | +30.1 ps, +8.8 ps | `make flat-timing` in make-signoff-5 |
+| outline | rectangle 1.6:1 | 520.56 x 325.08 um, 1.601:1 | 478.656 x 325.08 um, 1.47:1 (open) | floorplan check, in make-signoff-5 |
+| outline goal (die area) | top 170,000 / 156,400 um2 | 169,224 um2 | 155,601 um2 | make-signoff-5 |
+| partition utilization at start | 60% (rev B 65%) | slice 59.7%, hub 59.8% | 64.8%, 64.4% | floorplan check, in make-signoff-5 |
+| plain channels | <= 12 um | 11.50 to 11.52 um | the same | floorplan check, in make-signoff-5 |
+| pin edges | N, E, S, W as specified | floorplan check passes | passes, N/S/W pins at A's coordinates | floorplan check, in make-signoff-5 |
+| scan shift through every chain | every chain shifts | 8, 8 and 45 chains pass | 8, 8 and 45 pass | `make scan-check SCAN_STAGE=final`, in make-signoff-5 |
+| unknown outputs after reset | none | none (RTL) | the same RTL | `make reset-x`, in make-signoff-5 |
+| static IR drop, partitions | 1% each (of 3% a rail) | slice 0.74%, hub 0.59% | slice 0.89%, hub 0.98% | make-signoff-5 |
+| static IR drop, top | 2% (of 3% a rail) | 1.149% VDD, 1.088% VSS, at the top's own cells; the own check `make top-ir`, which stops at the M6-M7 vias, reads 1.279% and 1.229% | 1.146% VDD, 1.241% VSS, at the top's own cells; `make top-ir` 1.287% VDD and 1.558% VSS | make-signoff-5, with `make top-ir` |
+| spare cells | about 1% of cells | slice 0.91%, hub 0.91%, top 0.95% | 0.89%, 0.93%, 0.95% | make-signoff-5, doc/floorplan.rst, Spare cells |
 
 Revision B's outline cannot be 1.6:1: the specification keeps the die height
 and removes 8% of the width, which leaves 1.47:1. The Revision B section
@@ -94,23 +85,17 @@ governs, and the aspect is listed as open.
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The tops pass sign-off with thin margins: revision A's setup is +3.8 ps
-  at `miss_ready` into the clock gating's hold registers, on a path where
-  the ECO stage's hold buffers stand, and hold is +12.4 ps (A) and +11.0 ps
-  (B). The flow times both corners in one session and read the worst hold
-  4.9 ps (A) and 9.2 ps (B) looser than sign-off, which times each corner
-  alone; the ECO's hold margin of 20 ps allows for that gap, not more
-  (`runs/tops-eco.rst`). Flat timing across the levels reads -3.1 ps of
+- The tops pass sign-off with thin margins in make-signoff-5: revision A's
+  setup is +3.8 ps at `miss_ready` into the clock gating's hold registers,
+  on a path where the ECO stage's hold buffers stand, and hold is +12.4 ps
+  (A) and +11.0 ps (B). The flow times both corners in one session, and
+  its final report reads the worst hold as +17.2 ps (A) and +20.2 ps (B),
+  looser than sign-off, which times each corner alone; the ECO's hold
+  margin of 20 ps allows for that gap, not more (`runs/tops-eco.rst`). Flat timing across the levels reads -3.1 ps of
   setup on a port path of revision A at the slow corner; the check judges
   only register paths, since the flat mean clock arrival that the port
   budgets count from takes in the partitions' registers.
-- The sign-off of the current layouts is split over two runs: the
-  partitions' runs of make-signoff-4 on ef07c6d, whose recorded inputs are
-  unchanged, and the tops' runs of top-eco-1 on 1ba17b9, run by hand in the
-  same build folder. No whole `make signoff` ran on 1ba17b9 or later, so no
-  release was made; `make signoff` runs all six levels again from a clean
-  checkout, since its keep rule counts every tracked file.
-- The mutant check passes its thresholds with survivors: slice mutants 8, 90, 94, 102 and 106, hub mutant 108 in make-signoff-4 and top mutants 5, 9, 18, 24, 91 and 105 in top-eco-1. They are shown from the RTL to be invisible at every port, by reasoning, not by a proof; mutant 18 comes one cycle short of showing (`runs/bench-mutants.rst`).
+- The mutant check passes its thresholds with survivors: slice mutants 8, 90, 94, 102 and 106, hub mutant 108 and top mutants 5, 9, 18, 24, 91 and 105 in make-signoff-5. They are shown from the RTL to be invisible at every port, by reasoning, not by a proof; mutant 18 comes one cycle short of showing (`runs/bench-mutants.rst`).
 - The top's hand-off Liberty has its setup tables raised by each input's
   timed shortfall, because the router's model writer leaves the full
   adder's carry-to-sum arcs out of its setup arcs (up to 14.3 ps at the
@@ -119,9 +104,9 @@ governs, and the aspect is listed as open.
   slice's view exact at that arc and the hub's up to 25.5 ps (A) and
   18.1 ps (B) optimistic at `credit_return[10]` and `[11]`, where flat
   timing gives every path across the hub's boundary at least +90.2 ps (A)
-  and +58.2 ps (B) in top-eco-1 (`runs/handoff-views.rst`).
-- `make signoff` takes 4 h 21 min here with one whole run at a time
-  (make-signoff-4), and its memory in use peaked at 39.6 GB of 47. It keeps
+  and +58.2 ps (B) in make-signoff-5 (`runs/handoff-views.rst`).
+- `make signoff` takes 4 h 56 min here with one whole run at a time
+  (make-signoff-5), and its memory in use peaked at 38.5 GB of 47. It keeps
   an unchanged passing run, so that it can span working sittings while the
   build folder survives.
 - CI runs on every landing (2,492 s on 45b4792); the fresh-clone run on this
